@@ -3,7 +3,7 @@
 # Reference clock, bank 0, upper-left PLL input
 LOCATE COMP "osc_clk" SITE "B3";
 IOBUF PORT "osc_clk" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "osc_clk" 25 MHZ;
+FREQUENCY PORT "osc_clk" 25.00075 MHZ;
 
 # Camera 0 receive, bank 7, ECLK0 and left CLKDIV0
 LOCATE COMP "cam0_rx_clk" SITE "P6";
@@ -14,7 +14,7 @@ IOBUF PORT "cam0_rx_clk" IO_TYPE=LVDS;
 IOBUF PORT "cam0_rx_data[0]" IO_TYPE=LVDS;
 IOBUF PORT "cam0_rx_data[1]" IO_TYPE=LVDS;
 IOBUF PORT "cam0_rx_data[2]" IO_TYPE=LVDS;
-FREQUENCY PORT "cam0_rx_clk" 300 MHZ;
+FREQUENCY PORT "cam0_rx_clk" 300.03 MHZ;
 
 # Camera 0 transmit, bank 7, ECLK1 from the upper-left PLL
 LOCATE COMP "cam0_tx_clk" SITE "N3";
@@ -35,7 +35,7 @@ IOBUF PORT "cam1_rx_clk" IO_TYPE=LVDS;
 IOBUF PORT "cam1_rx_data[0]" IO_TYPE=LVDS;
 IOBUF PORT "cam1_rx_data[1]" IO_TYPE=LVDS;
 IOBUF PORT "cam1_rx_data[2]" IO_TYPE=LVDS;
-FREQUENCY PORT "cam1_rx_clk" 300 MHZ;
+FREQUENCY PORT "cam1_rx_clk" 300.03 MHZ;
 
 # Camera 1 transmit, bank 6, ECLK0 from the lower-left PLL
 LOCATE COMP "cam1_tx_clk" SITE "R6";
@@ -56,7 +56,7 @@ IOBUF PORT "cam2_rx_clk" IO_TYPE=LVDS;
 IOBUF PORT "cam2_rx_data[0]" IO_TYPE=LVDS;
 IOBUF PORT "cam2_rx_data[1]" IO_TYPE=LVDS;
 IOBUF PORT "cam2_rx_data[2]" IO_TYPE=LVDS;
-FREQUENCY PORT "cam2_rx_clk" 300 MHZ;
+FREQUENCY PORT "cam2_rx_clk" 300.03 MHZ;
 
 # Camera 2 transmit, bank 2, ECLK1 from the upper-right PLL
 LOCATE COMP "cam2_tx_clk" SITE "N30";
@@ -77,7 +77,7 @@ IOBUF PORT "cam3_rx_clk" IO_TYPE=LVDS;
 IOBUF PORT "cam3_rx_data[0]" IO_TYPE=LVDS;
 IOBUF PORT "cam3_rx_data[1]" IO_TYPE=LVDS;
 IOBUF PORT "cam3_rx_data[2]" IO_TYPE=LVDS;
-FREQUENCY PORT "cam3_rx_clk" 300 MHZ;
+FREQUENCY PORT "cam3_rx_clk" 300.03 MHZ;
 
 # Camera 3 transmit, bank 3, ECLK0 from the lower-right PLL
 LOCATE COMP "cam3_tx_clk" SITE "R27";

@@ -153,6 +153,14 @@ Clocks and crossings
    ``rx_sclk[i]``          CLKDIVF /2 of ``rx_eclk[i]``               150 MHz   lvds_rx i
    ======================= ========================================== ========= =================
 
+Each sensor clock is 300 MHz within ±100 ppm, the figure that the frame
+synchronization below allows for, and the oscillator is 25 MHz within ±30 ppm,
+an assumed board figure that the testbench also drives. The constraint file
+times each clock input at its fastest (``cam<i>_rx_clk`` at 300.03 MHz,
+``osc_clk`` at 25.00075 MHz, so ``clk_core`` at 100.003 MHz), and the pin check
+compares each constraint with the frozen plan's nominal frequency raised by its
+tolerance.
+
 Every unit port carries the clock of its own domain. ``doc/clocks.rst`` gives
 the PLL settings, the edge clocks and dividers of each camera and the gearbox
 start sequences.

@@ -22,12 +22,16 @@ io-pinout-bad:
 	mkdir -p $(IO_BUILD)
 	sed -e 's/"cam0_tx_data\[0\]" SITE "K6"/"cam0_tx_data[0]" SITE "K7"/' \
 	    -e 's/"cam3_reset_n" SITE "B26"/"cam3_reset_n" SITE "A26"/' \
-	    -e '/FREQUENCY PORT "cam2_rx_clk"/d' $(IO_LPF) > $(IO_BUILD)/broken.lpf
+	    -e '/FREQUENCY PORT "cam2_rx_clk"/d' -e 's/"cam1_rx_clk" 300.03 MHZ/"cam1_rx_clk" 300 MHZ/' \
+	    $(IO_LPF) > $(IO_BUILD)/broken.lpf
 	! python3 scripts/check_pinout.py $(IO_BUILD)/broken.lpf $(IO_TOP) > $(IO_BUILD)/broken_pinout.log
 	cat $(IO_BUILD)/broken_pinout.log
 	grep -q 'cam0_tx_data\[0\]: LVDS on K7, a complement' $(IO_BUILD)/broken_pinout.log
 	grep -q 'pin A26 is already used' $(IO_BUILD)/broken_pinout.log
-	grep -q 'cam2_rx_clk: FREQUENCY (none), the frozen plan gives 300.0' $(IO_BUILD)/broken_pinout.log
+	grep -q "cam2_rx_clk: FREQUENCY (none), the frozen plan's 300.0 MHz at its fastest gives 300.03" \
+		$(IO_BUILD)/broken_pinout.log
+	grep -q "cam1_rx_clk: FREQUENCY 300.0, the frozen plan's 300.0 MHz at its fastest gives 300.03" \
+		$(IO_BUILD)/broken_pinout.log
 	@echo "io-pinout-bad: the broken copy failed as it must"
 
 # A move to a free pin of the same bank breaks no rule of the database, so only the frozen plan

@@ -65,14 +65,51 @@ pnr-seeds: $(TOP_BUILD)/synth.json
 bitstream: $(TOP_BUILD)/seed$(SEED)/routed.config
 	ecppack --compress $< $(TOP_BUILD)/seed$(SEED)/$(TOP).bit
 
-# Full-size results from committed files, outside CI
+# Full-size results from committed files, outside CI. The simulators that several stages share and
+# the netlist are built first, then every stage runs side by side within FULL_JOBS jobs, each into
+# build/full/<stage>.log, and build/full/summary.md gives each stage's result and wall time.
+FULL_JOBS   ?= 12
+FULL_LOGS   := $(BUILD)/full
+FULL_SHARED := $(TB_BUILD)/rtl/tb_sim $(TBE_SIM) $(TBC_SIM) $(TOP_BUILD)/synth.json
+FULL_STAGES := tb-full-length place-and-route tb-netlist tb-coverage tb-stats tb-stats-negative tb-ctrl \
+	tb-events tb-events-negative tb-reload-broken tb-full-line tb-r2 sim-4state model-report model-vectors
+
+.PHONY: place-and-route $(addprefix full-stage-,$(FULL_STAGES))
+
+# Seeds, their skew and crossing reports and the committed seed's bitstream, going on after a miss
+place-and-route: $(TOP_BUILD)/synth.json
+	$(MAKE) synth; synthesized=$$?; $(MAKE) pnr-seeds; routed=$$?; $(MAKE) sta-reports; reports=$$?; \
+		$(MAKE) bitstream; packed=$$?; \
+		echo "place-and-route: synth $$synthesized, seeds $$routed, reports $$reports, bitstream $$packed (0 passed)"; \
+		test $$synthesized -eq 0 -a $$routed -eq 0 -a $$reports -eq 0 -a $$packed -eq 0
+
 full:
-	$(MAKE) model-report model-vectors
-	$(MAKE) -k tb-full-line tb-r2 tb-events tb-events-negative tb-full-length tb-stats tb-stats-negative tb-ctrl \
-		tb-reload-broken tb-coverage tb-netlist
-	$(MAKE) pnr-seeds; routed=$$?; $(MAKE) sta-reports; reports=$$?; test $$routed -eq 0 -a $$reports -eq 0
-	$(MAKE) bitstream
-	@echo "full: all stages finished"
+	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
+	@tree=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
+		git diff --quiet HEAD 2>/dev/null || tree="$$tree with uncommitted changes"; \
+		echo "full: commit $$tree, started $$(date -u '+%Y-%m-%d %H:%M') UTC" | tee $(FULL_LOGS)/summary.md
+	@start=$$(date +%s); \
+		if $(MAKE) -k -j$(FULL_JOBS) $(FULL_SHARED) > $(FULL_LOGS)/shared.log 2>&1; then \
+			echo "full: shared builds passed in $$(( $$(date +%s) - start )) s" | tee -a $(FULL_LOGS)/summary.md; \
+		else echo "full: shared builds FAILED, see $(FULL_LOGS)/shared.log" | tee -a $(FULL_LOGS)/summary.md; fi
+	@start=$$(date +%s); $(MAKE) -k -j$(FULL_JOBS) $(addprefix full-stage-,$(FULL_STAGES)); \
+		passed=0; failed=0; for stage in $(FULL_STAGES); do \
+			if [ -e $(FULL_LOGS)/$$stage.passed ]; then passed=$$((passed + 1)); \
+			else failed=$$((failed + 1)); fi; \
+		done; \
+		echo "full: $$passed stages passed, $$failed failed in $$(( $$(date +%s) - start )) s" \
+			| tee -a $(FULL_LOGS)/summary.md; test $$failed -eq 0
+
+$(addprefix full-stage-,$(FULL_STAGES)): full-stage-%:
+	@echo "full: stage $* started"; start=$$(date +%s); \
+	if $(MAKE) $* > $(FULL_LOGS)/$*.log 2>&1; then \
+		touch $(FULL_LOGS)/$*.passed; \
+		echo "full: stage $* passed in $$(( $$(date +%s) - start )) s" | tee -a $(FULL_LOGS)/summary.md; \
+	else \
+		echo "full: stage $* FAILED after $$(( $$(date +%s) - start )) s, see $(FULL_LOGS)/$*.log" \
+			| tee -a $(FULL_LOGS)/summary.md; \
+		tail -30 $(FULL_LOGS)/$*.log; exit 1; \
+	fi
 
 # Continuous integration: lint, unit and model tests, planted bugs, top-level testbench, synthesis
 # and packing. The stages run side by side, each into its own log, and CI_JOBS bounds the jobs of

@@ -72,6 +72,19 @@ def read_ports(path):
     return ports
 
 
+# Clock tolerances of the specification ("Clocks and crossings"). The LPF constrains each clock input
+# at its fastest, the plan's nominal frequency plus the tolerance.
+TOLERANCE_PPM = {"osc_clk": 30.0, "cam0_rx_clk": 100.0, "cam1_rx_clk": 100.0, "cam2_rx_clk": 100.0,
+                 "cam3_rx_clk": 100.0}
+
+
+def constrained_frequency(port, nominal):
+    """Frequency in MHz that the LPF must give a port of the plan, or None."""
+    if nominal is None:
+        return None
+    return round(nominal * (1.0 + TOLERANCE_PPM.get(port, 0.0) * 1e-6), 6)
+
+
 def read_lpf(path, misses):
     """LOCATE sites, IOBUF attributes and FREQUENCY of every port in the LPF."""
     locate, attributes, frequency = {}, {}, {}
@@ -213,9 +226,11 @@ def main():
             if given.get(key) != row["iobuf"].get(key):
                 misses.append("%s: %s=%s, the frozen plan gives %s" % (port, key, given.get(key, "(none)"),
                                                                       row["iobuf"].get(key, "(none)")))
-        if frequency.get(port) != row["frequency"]:
-            misses.append("%s: FREQUENCY %s, the frozen plan gives %s" % (port, frequency.get(port, "(none)"),
-                                                                         row["frequency"] or "(none)"))
+        expected = constrained_frequency(port, row["frequency"])
+        given = frequency.get(port)
+        if (given is None) != (expected is None) or (given is not None and abs(given - expected) > 1e-6):
+            misses.append("%s: FREQUENCY %s, the frozen plan's %s MHz at its fastest gives %s" % (
+                    port, frequency.get(port, "(none)"), row["frequency"] or "(none)", expected or "(none)"))
 
     used = {}
     bank_types = {}
