@@ -2,7 +2,7 @@
 
 SEED_DIR = $(TOP_BUILD)/seed$(SEED)
 
-.PHONY: skew-report cdc-report sta-reports sta-reports-bad skew-report-bad cdc-report-bad
+.PHONY: skew-report cdc-report io-timing sta-reports sta-reports-bad skew-report-bad cdc-report-bad io-timing-bad
 
 # Walk the routed clock trees inside nextpnr, then check skew, STOP windows and unrouted sinks
 skew-report:
@@ -18,15 +18,20 @@ skew-report:
 cdc-report:
 	python3 scripts/cdc_report.py $(SEED_DIR) --output $(SEED_DIR)/cdc.md
 
-# Both reports on every seed of make full, going on after a failure
+# Routed delays at every pin for the interface budgets, with the skew report's clock arrivals
+io-timing:
+	python3 scripts/io_timing.py $(SEED_DIR) --output $(SEED_DIR)/io_timing.md
+
+# Every report on every seed of make full, going on after a failure
 sta-reports:
 	status=0; for seed in $(SEEDS); do \
 		$(MAKE) skew-report SEED=$$seed || status=1; \
 		$(MAKE) cdc-report SEED=$$seed || status=1; \
+		$(MAKE) io-timing SEED=$$seed || status=1; \
 	done; exit $$status
 
 # Each report on a bad copy of its input must fail with the planted fault
-sta-reports-bad: skew-report-bad cdc-report-bad
+sta-reports-bad: skew-report-bad cdc-report-bad io-timing-bad
 
 skew-report-bad:
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
@@ -51,3 +56,34 @@ cdc-report-bad:
 		$(SEED_DIR)/broken_table.md
 	grep -q 'FAIL 4 crossing paths match no crossing of the table' $(SEED_DIR)/broken_table.md
 	@echo "cdc-report-bad: the tightened bound, the row without a bound and the unlisted crossing failed as they must"
+
+# A link net without its routing, a run without its report and a late forwarded clock
+IO_BAD_DIR = $(SEED_DIR)/broken_io
+io-timing-bad:
+	rm -rf $(IO_BAD_DIR) && mkdir -p $(IO_BAD_DIR)/unrouted $(IO_BAD_DIR)/no_report $(IO_BAD_DIR)/late_clock
+	for name in routed.json report.json pnr.log clocks.json; do \
+		ln -s $(abspath $(SEED_DIR))/$$name $(IO_BAD_DIR)/no_report/$$name; \
+		ln -s $(abspath $(SEED_DIR))/$$name $(IO_BAD_DIR)/late_clock/$$name; \
+	done
+	for name in report.json pnr.log clocks.json; do \
+		ln -s $(abspath $(SEED_DIR))/$$name $(IO_BAD_DIR)/unrouted/$$name; \
+	done
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+		top = [m for m in d['modules'].values() if 'top' in m.get('attributes', {})][0]; \
+		bits = top['netnames']['cam1_tx_data[0]\$$TRELLIS_IO_OUT']['bits']; \
+		[n['attributes'].pop('ROUTING', None) for n in top['netnames'].values() if n['bits'] == bits]; \
+		json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(IO_BAD_DIR)/unrouted/routed.json
+	! python3 scripts/io_timing.py $(IO_BAD_DIR)/unrouted --output $(IO_BAD_DIR)/unrouted.md > $(IO_BAD_DIR)/unrouted.txt
+	grep 'FAIL net cam1_tx_data\[0\]$$TRELLIS_IO_OUT has no routing' $(IO_BAD_DIR)/unrouted.txt
+	rm $(IO_BAD_DIR)/no_report/report.json
+	! python3 scripts/io_timing.py $(IO_BAD_DIR)/no_report --output $(IO_BAD_DIR)/no_report.md > $(IO_BAD_DIR)/no_report.txt
+	grep 'FAIL report .*no_report/report.json is missing' $(IO_BAD_DIR)/no_report.txt
+	rm $(IO_BAD_DIR)/late_clock/clocks.json
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+		[g.update(eclk_ps=[g['eclk_ps'][0] + 300, g['eclk_ps'][1] + 300]) for g in d['gearboxes'] \
+		 if g['iologic'].startswith('cam2_tx_clk')]; \
+		json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/clocks.json $(IO_BAD_DIR)/late_clock/clocks.json
+	! python3 scripts/io_timing.py $(IO_BAD_DIR)/late_clock --output $(IO_BAD_DIR)/late_clock.md > $(IO_BAD_DIR)/late_clock.txt
+	grep 'FAIL camera 2 output clock-to-data skew: 0.300 ns, over the allowance of 0.100 ns' $(IO_BAD_DIR)/late_clock.txt
+	test $$(grep -c 'FAIL camera' $(IO_BAD_DIR)/late_clock.txt) -eq 1
+	@echo "io-timing-bad: the unrouted net, the missing report and the late clock failed as they must"
