@@ -201,14 +201,14 @@ first status bit, over frames at 20 phases of ``clk_ctrl``.
      - 2.0
      - assumed
    * - routing from the pad to the first synchronizer flop
-     - 4.0
-     - allowance, 2.7 routed
+     - 3.0
+     - allowance, see below
    * - synchronizer, edge detection and the falling-edge MISO flop
      - 50.0
      - design, 30.0 to 50.0
    * - MISO flop clock to Q and routing to the pad
-     - 4.0
-     - allowance, 2.5 routed
+     - 5.0
+     - allowance, see below
    * - FPGA output buffer, LVCMOS33, 8 mA, 15 pF
      - 5.0
      - assumed
@@ -225,16 +225,47 @@ first status bit, over frames at 20 phases of ``clk_ctrl``.
      - 18.0
      - 100.0 − 67.0 − 15.0
 
-The routed figures come from ``make pins-ctrl`` (``runs/ooc-ctrl-2.md``), which
-places the control block with ``clock_gen`` on the pins of
-``constraints/panay_isp.lpf``. The largest of two runs is given. Their placement
-is free, and in the whole design the block sits in the centre of the device, so
-the budget carries an allowance of 4.0 ns for each routed term, which the
-whole-design run must confirm. nextpnr reports the fabric part of each pin path
-only, so the buffer delays are assumptions. The clock tree delay does not enter
-the budget, because the input is sampled at a random phase and the sampling and
-MISO flops share the same tree. With a 45% duty cycle (90 ns low) the margin is
-8.0 ns. Hold at the MCU is not at risk, because MISO changes at least 30 ns after
+``make io-timing`` measures the routed terms in each whole-design run and fails
+when one is over its allowance. The table below gives the least and most over
+seeds 1 to 4 of place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``). The
+allowances were first 4.0 ns for each path, from the control block placed alone
+on the pins (``make pins-ctrl``, ``runs/ooc-ctrl-2.md``, 2.7 and 2.5 ns). In the
+whole design the MISO path reached 4.07 ns on seed 2, so the output allowance is
+now 5.0 ns and the input allowance 3.0 ns, which keeps the sum of the terms and
+the margin. nextpnr reports the fabric part of each pin path only, so the buffer
+delays are assumptions. The clock tree delay does not enter the budget, because
+the input is sampled at a random phase and the sampling and MISO flops share the
+same tree. With a 45% duty cycle (90 ns low) the margin is 8.0 ns.
+
+.. list-table:: Routed SPI pin paths, place and route 8, seeds 1 to 4
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Least (ns)
+     - Most (ns)
+     - Allowance (ns)
+   * - ``spi_sclk`` pad to its first synchronizer flop
+     - 1.109
+     - 1.535
+     - 3.0
+   * - ``spi_cs_n`` pad to its first synchronizer flop
+     - 1.121
+     - 1.829
+     - 3.0
+   * - ``spi_mosi`` pad to its first synchronizer flop
+     - 1.029
+     - 1.772
+     - 3.0
+   * - ``spi_miso``, falling ``clk_ctrl`` edge to the pad
+     - 3.209
+     - 4.070
+     - 5.0
+
+Within one seed, ``spi_mosi`` reaches its flop at most 0.44 ns after
+``spi_sclk`` reaches its own (seed 1), which the 5 ns between the 20 ns clock
+period and the required MOSI hold of 25 ns covers together with the input
+buffers. Hold at the MCU is not at risk, because MISO changes at least 30 ns after
 the falling edge, which comes a full high time after the sampling edge. The same
 chain times the first status bit after ``spi_cs_n`` falls. That is why
 ``spi_cs_n`` must fall at least 100 ns before the first rising edge.
@@ -638,6 +669,33 @@ after SCL falls, to bridge the undefined region of that edge. The master waits
 four ticks, because three measured 299.985 ns with the oscillator at +30 ppm in
 the top-level cases (``runs/tb-6.md``).
 
+The routing inside the FPGA is small against the 100 ns tick. Every pin path must
+stay within one control period (20 ns) of its clock edge, which ``make io-timing``
+checks. In place and route 8 the SDA path of a camera is at most 0.27 ns shorter
+than its SCL path (seed 1, camera 0), so the data hold at the pins is at least
+399.7 ns, and at most 2.37 ns longer (seed 4, camera 3).
+
+.. list-table:: Routed I2C pin paths, place and route 8, seeds 1 to 4, all cameras
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Least (ns)
+     - Most (ns)
+     - Allowance (ns)
+   * - ``cam<i>_scl`` pull-low enable, ``clk_ctrl`` edge to the pad
+     - 3.659
+     - 5.933
+     - 20.0
+   * - ``cam<i>_sda`` pull-low enable, ``clk_ctrl`` edge to the pad
+     - 4.877
+     - 6.378
+     - 20.0
+   * - ``cam<i>_scl`` and ``cam<i>_sda`` pads to their first synchronizer flop
+     - 0.778
+     - 2.673
+     - 20.0
+
 A device that sends data must have it valid within 0.9 µs of the falling edge, as
 fast mode requires. The master samples it 0.6 µs into the high phase, at least
 1.4 µs after the falling edge.
@@ -908,10 +966,53 @@ path 40 ns:
      - 15.5
      - 40.0 − 24.5
 
+The two allowances hold in the whole design. ``make io-timing`` measures every
+flash pin path in each routed run and fails when one is over its allowance. The
+table gives the least and most over seeds 1 to 4 of place and route 8
+(``runs/pnr-8.md``, ``runs/sta-2.md``). The capture flops' setup time is 0 ns in
+the speed-grade database, so the input path is routing alone.
+
+.. list-table:: Routed flash pin paths, place and route 8, seeds 1 to 4
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Least (ns)
+     - Most (ns)
+     - Allowance (ns)
+   * - clock flop to ``USRMCLK``
+     - 1.404
+     - 1.758
+     - 4.0
+   * - ``qspi_io[3:0]`` pads to their capture flops, with setup
+     - 2.206
+     - 3.777
+     - 4.5
+   * - ``qspi_cs_n`` flop to its pad
+     - 1.106
+     - 1.379
+     - 4.0
+   * - ``qspi_io[3:0]`` output flops to their pads
+     - 1.176
+     - 1.517
+     - 4.0
+   * - ``qspi_io[3:0]`` output enables to their pads
+     - 1.696
+     - 2.315
+     - 20.0
+   * - clock enable to ``USRMCLK`` (``USRMCLKTS``)
+     - 4.841
+     - 5.759
+     - 20.0
+
 Hold is met because the data changes only after the next falling edge has left
 the FPGA, reached the flash and passed its output hold time, all after the
 capture edge. The command and address have a half clock (20 ns) of setup at the
-flash, less the difference between the clock and IO0 paths (a few ns).
+flash, less the difference between the clock and IO0 paths. Inside the FPGA the
+clock path is at most 0.31 ns longer than the IO0 path of the same seed (seed 4).
+The difference between the ``USRMCLK`` output buffer on the configuration clock
+pin and the IO0 output buffer is not known here and is assumed under 3 ns, which
+leaves more than 16 ns of setup and hold at the flash.
 
 Control reset
 -------------

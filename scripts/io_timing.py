@@ -22,13 +22,14 @@ MATCH_TOLERANCE = 1
 LINK_SKEW_ALLOWANCE = 100
 CORE_PERIOD = 10000
 CONTROL_PERIOD = 20000
-SPI_ALLOWANCE = 4000
+SPI_INPUT_ALLOWANCE = 3000
+MISO_ALLOWANCE = 5000
 FLASH_OUTPUT_ALLOWANCE = 4000
 FLASH_INPUT_ALLOWANCE = 4500
 
 # Control pins: the pin's cell and port, what drives or samples it, and its allowance
 CONTROL_OUTPUTS = [
-    ("spi_miso", "spi_miso$tr_io", "I", "MISO", SPI_ALLOWANCE),
+    ("spi_miso", "spi_miso$tr_io", "I", "MISO", MISO_ALLOWANCE),
     ("irq_n", "irq_n$tr_io", "I", "interrupt", CONTROL_PERIOD),
     ("qspi_clk", "flash_clock", "PADDO", "flash clock to USRMCLK", FLASH_OUTPUT_ALLOWANCE),
     ("qspi_clk", "flash_clock", "PADDT", "flash clock enable to USRMCLK", CONTROL_PERIOD),
@@ -38,7 +39,7 @@ CONTROL_OUTPUTS = [
      for port, what, allowance in (("I", "flash data out", FLASH_OUTPUT_ALLOWANCE),
                                    ("T", "flash data enable", CONTROL_PERIOD))]
 CONTROL_INPUTS = [
-    ("spi_sclk", SPI_ALLOWANCE), ("spi_cs_n", SPI_ALLOWANCE), ("spi_mosi", SPI_ALLOWANCE),
+    ("spi_sclk", SPI_INPUT_ALLOWANCE), ("spi_cs_n", SPI_INPUT_ALLOWANCE), ("spi_mosi", SPI_INPUT_ALLOWANCE),
 ] + [(f"qspi_io[{bit}]", FLASH_INPUT_ALLOWANCE) for bit in range(4)]
 
 
