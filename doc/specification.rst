@@ -105,6 +105,99 @@ position of the 36-bit sync 0xFFF000000 on each lane, and deskews the lanes by u
 to three words on the SOR. A row is accepted when all three lanes decode the same
 SOR, header and EOR and the row holds ``H_ACTIVE`` pixels.
 
+Sensor link timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's DELAYF is trained until its IDDRX2F samples the middle of the eye,
+so the training takes out every static offset between a lane and the forwarded
+clock: the sensor's own clock-to-data skew, the board and package skew and the
+FPGA's clock and data paths. Only what changes from bit to bit, or after the
+training, closes the eye. The sensor's clock offset moves clock and data
+together and changes only the unit interval, so the budget takes the fastest
+sensor clock.
+
+.. list-table:: Sensor link budget per lane, sensor clock at 300 MHz + 100 ppm
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Term
+     - ns
+     - Source
+   * - unit interval at 600.06 Mb/s
+     - 1.6665
+     - this specification
+   * - sensor data jitter against its forwarded clock, peak to peak
+     - 0.250
+     - **assumed**
+   * - duty-cycle distortion of the forwarded clock
+     - 0.100
+     - **assumed**
+   * - intersymbol interference and crosstalk, board and package
+     - 0.100
+     - **assumed**
+   * - IDDRX2F setup and hold window
+     - 0.300
+     - **assumed**
+   * - eye at the IDDRX2F
+     - 0.9165
+     - the unit interval less the terms above, 36 taps
+   * - centring error of the training
+     - ±0.050
+     - half the stride of 4 taps
+   * - drift of the clock path against the data path after training
+     - ±0.100
+     - **assumed**
+   * - margin on each side of the sampling point
+     - 0.308
+     - 0.9165 / 2 − 0.050 − 0.100
+
+The DELAYF step is taken as 25 ps (128 taps), the figure of the simulation model
+in ``doc/clocks.rst``. The data sheet is not among the project's documents, so
+the step is **assumed**. The training delays the data only, and scores taps 0 to
+124 in steps of 4, 3.100 ns in all. The eye recurs every unit interval, so the
+sweep holds one whole eye at any static offset if it spans a unit interval plus
+the eye, 2.583 ns. That leaves 0.517 ns of the sweep. ``rx_train`` accepts a lane
+when the longest run of good points holds ``MIN_EYE`` / 4 = 4 points. An eye of
+16 taps (0.400 ns) or more therefore always passes, one of 12 taps or fewer never
+does, and the budgeted eye of 36 taps passes with 20 taps to spare. When no eye
+passes, the receiver sweeps again and the camera stays out of ``LIVE``
+(`Cable loss and relock`_).
+
+Lanes are aligned in three steps, so the lane-to-lane skew does not enter the
+eye. The DELAYF centres each lane on its own, ``rx_lane_align`` finds each lane's
+bit offset from its own sync, and ``rx_row_decode`` deskews whole words on the
+SOR. The deskew takes three words (36 unit intervals, 60.0 ns) of lane-to-lane
+skew, against an **assumed** 0.5 ns between the pairs of one sensor's cable and
+board. The rx unit testbench runs skews of up to three words plus 1.5 ns.
+
+In nextpnr's model of the routed design, the data path from the pad through the
+DELAYF to the IDDRX2F and the clock path from the clock pad to the ECLK pin of
+each IDDRX2F are the same on every lane. The model has no delay through the
+input buffers, the DELAYF, the ECLKSYNCB or the edge clock buffer, so on silicon
+the ECLK comes later than it shows. That moves the eye within the sweep, which
+the training takes out. ``make io-timing`` fails when the data paths of one
+camera differ by more than 0.100 ns.
+
+.. list-table:: Routed input link paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Path, every lane of every camera
+     - Least (ns)
+     - Most (ns)
+   * - data pad to the DELAYF to the IDDRX2F, at tap 0
+     - 0.150
+     - 0.150
+   * - clock pad to the ECLK pin of the IDDRX2F
+     - 0.450
+     - 0.450
+   * - ECLK later than the data
+     - 0.300
+     - 0.300
+   * - spread of the data paths within a camera
+     - 0.000
+     - 0.000
+
 Output link
 -----------
 
@@ -135,6 +228,95 @@ output frames sent since the transmitter's reset, modulo 4,096. A gray row
 (dropped, lost or disabled camera, or within two rows of such a row, see
 `Rows next to a gray row`_) carries 0x8080 in every pixel word, with bit 13 of the
 status set, and bit 14 clear when the camera was not live at the row's read.
+
+Output link timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarded clock is a fourth ODDRX2F lane that sends 1010 in every nibble
+(``tx_phy``), so it changes at every bit boundary. It is edge aligned with the
+data at the pins: it rises at the start of the first and third bit of each
+nibble and falls at the start of the second and fourth, or the reverse if the
+ODDRX2F sends D3 first (``doc/clocks.rst``, Gearbox ports and bit order). Either
+way its edges fall on the bit boundaries. The four ODDRX2F of a
+camera share one ECLK and load their first word on the same ECLK edge
+(``doc/clocks.rst``, Transmit gearbox start), so the lanes leave the FPGA word
+aligned. The ECU's deserializer must therefore sample each lane a quarter clock
+period (0.833 ns, half a unit interval) after each clock edge, with a 90° phase
+shift of the forwarded clock or with its own per-lane training.
+
+.. list-table:: Output link budget per lane, at the ECU's pins
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Term
+     - ns
+     - Source
+   * - unit interval at 600 Mb/s
+     - 1.6667
+     - this specification
+   * - clock-to-data and lane-to-lane skew of the FPGA routing
+     - 0.100
+     - allowance, see below
+   * - ODDRX2F clock to output and LVDS output buffer skew between pairs of one bank
+     - 0.200
+     - **assumed**
+   * - package skew between pairs
+     - 0.050
+     - **assumed**
+   * - transmit PLL output jitter, peak to peak
+     - 0.100
+     - **assumed**
+   * - duty-cycle distortion of the forwarded clock
+     - 0.100
+     - **assumed**
+   * - data valid window at the FPGA pins
+     - 1.117
+     - the unit interval less the terms above
+   * - board, connector and cable skew between pairs to the ECU
+     - 0.150
+     - **assumed**
+   * - data valid window at the ECU's pins
+     - 0.967
+     - 1.117 − 0.150
+   * - setup or hold of the ECU's deserializer, each with its sampling phase error
+     - 0.483
+     - at most, half the window around a sample 0.833 ns after the clock edge
+
+Every skew term is well under a unit interval, so the ECU needs no per-lane
+deskew of whole bits or words. A deserializer that trains each lane, as the
+receiver here does, takes out the static part of the skew terms and has the
+jitter and duty-cycle terms alone to meet.
+
+In nextpnr's model of the routed design, the ECLK reaches every ODDRX2F at the
+same time and every ODDRX2F reaches its pad through two 50 ps pips, so the skew
+at the pins is 0. The model has no delay through the ODDRX2F, the DELAYF or the
+output buffer, which the assumed terms above carry. Cameras 0 and 2 have a
+zero-tap output DELAYF on all four pins (``doc/clocks.rst``), on the clock as on
+the data, so it does not add skew. ``make io-timing`` fails when the
+clock-to-data or lane-to-lane skew of a camera exceeds the allowance of 0.100 ns.
+
+.. list-table:: Routed output link paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Path, every lane and clock of every camera
+     - Least (ns)
+     - Most (ns)
+   * - clock source (PLL CLKOP) to the ECLK pin of the ODDRX2F
+     - 0.350
+     - 0.350
+   * - ODDRX2F to its pad
+     - 0.100
+     - 0.100
+   * - lane-to-lane skew at the pads
+     - 0.000
+     - 0.000
+   * - clock less data at the pads
+     - 0.000
+     - 0.000
+   * - ECLK less SCLK at the ODDRX2F
+     - −0.100
+     - −0.100
 
 Clocks and crossings
 --------------------
@@ -296,6 +478,127 @@ it are sent gray too, as `Rows next to a gray row`_ describes.
 Every output is sent on the same transmit line strobe, so the four outputs start
 each row within two tx SCLK cycles plus their routed skew of each other, well
 inside the one-line limit.
+
+Frame-sync and sensor reset outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``clk_core`` register drives every ``cam<i>_fsync`` pin from the master
+timing's ``fsync``. Synthesis merges the four copies in the RTL into one
+flip-flop, so every pin changes on the same core clock edge, one cycle after the
+master timing, and the pulse lasts exactly ``FSYNC_WIDTH`` core cycles (10.0 µs
+at the default of 1,000). The pins differ only by their routing. Each sensor
+samples the pulse with its own clock, so its row 0 starts within the sum below
+of its nominal point, against the ring window's 21.4 µs early and 22.2 µs late.
+
+.. list-table:: Frame-sync budget
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Term
+     - ns
+     - Source
+   * - leading edge, pin to pin, FPGA routing
+     - 0.665
+     - routed, the most of the table below
+   * - output buffers and board, pin to pin
+     - 1.0
+     - **assumed**
+   * - sensor's sampling of the pulse, one period of an input clock of 24 MHz or more
+     - 41.7
+     - **assumed**
+   * - start of row 0 against its nominal point, at most
+     - 43.4
+     - sum of the terms above
+   * - least pulse width that a sensor takes
+     - 1,000
+     - **assumed**, against the 10,000 sent
+
+``cam<i>_reset_n`` comes from a ``clk_core`` register of each camera, low while
+``CAM_CTRL.SENSOR_RESET`` is set and while the core is in reset. The bit is a
+frame setting, so the pin changes only at an apply point, once a frame. A bit
+that you keep set across one apply holds the sensor in reset for at least a
+frame (33.3 ms at the defaults), and a bit set and cleared between two applies
+gives no pulse. The sensor's least reset width and its wait from the end of reset
+to its first I2C access are **assumed** to be under one frame, and you time them
+with the frame count and the I2C commands (``doc/interface.rst``). ``make
+io-timing`` fails when either output is more than one core period (10 ns) from
+its clock edge to the pad.
+
+.. list-table:: Routed frame-sync and reset paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Path
+     - Least (ns)
+     - Most (ns)
+   * - ``clk_core`` edge to a ``cam<i>_fsync`` pad
+     - 3.783
+     - 5.135
+   * - spread of the four ``cam<i>_fsync`` pads within one seed
+     - 0.384
+     - 0.665
+   * - ``clk_core`` edge to a ``cam<i>_reset_n`` pad
+     - 1.598
+     - 4.911
+
+FIFO levels
+~~~~~~~~~~~
+
+The rx FIFO (512 × 36) is written at the sensor's word rate and read by
+``expo_align`` whenever it is not empty. During a row each lane delivers a 12-bit
+word every 20.0 ns, three pixels across the lanes, so the receiver writes 1.5
+entries of two pixels every 20 ns, 0.75 a core cycle, and the reader can take one
+a cycle. An entry leaves the count only after its Gray pointer has crossed and
+the reader has taken it, one rx SCLK cycle and up to four core cycles (46.7 ns),
+while the receiver adds an entry every 13.3 ns. The FIFO therefore holds only the entries
+in flight, up to 4, and it never fills while the core runs. The full-length runs
+show a peak of 4 on every camera (``runs/tb-full-1.md``, ``runs/tb-full-2.md``,
+``runs/tb-full-3.md``). A few entries would do, so 512 is far more than needed,
+but a 36-bit FIFO in block RAM takes one DP16KD at any depth up to 512. Only a
+distributed-RAM FIFO of 16 entries would free that block RAM, at about 54 LUTs
+per camera (nine 16 × 4 RAMs) in
+the receiver, which is already over its estimate, while 38 of the 208 block RAMs
+are free. The FIFO stays in block RAM.
+
+The tx FIFO (1,024 × 18) is filled by the core from early in the line and
+emptied by the link from the transmit strobe. The ring is read from cycle 0 of
+the line, and the alignment, merge, reconstruction and tone pipelines deliver the
+first pixel to ``lvds_tx`` at cycle *P* = 121. ``lvds_tx`` writes the header one
+cycle later and each pixel word two cycles after it arrives, one a cycle, until
+the last pixel arrives in cycle *P* + ``H_ACTIVE`` − 1 = 2,040. By the strobe,
+cycle ``TX_CYCLE`` = 1,024, it has written ``TX_CYCLE`` − *P* − 1 = 902 entries,
+and the link's show-ahead buffer has already taken four of them (the header and
+three pixels), so the FIFO holds ``TX_CYCLE`` − *P* − 5 = 898. The link then
+sends the four start-of-row words and the header, 20 tx SCLK cycles (13.3 core
+cycles) without a pixel, and the level peaks at 911. From there the link takes
+three pixel words every four tx SCLK cycles, 1.125 a core cycle against the
+core's one. Over the 1,017 cycles from the strobe to the end of the row's input,
+the level therefore falls by 1.125 × (1,017 − 13.3) − 1,017 = 112 entries. With
+the row's ``H_ACTIVE`` + 1 entries, less the last two pixels still in the input
+registers and the four in the show-ahead buffer:
+
+    *L*\ :sub:`low` = ``H_ACTIVE`` − 5 − 9/8 × (*P* + ``H_ACTIVE`` − ``TX_CYCLE`` − 13.3) = 1,915 − 1,129.1 = 785.9
+
+which is the lowest level of 786 that every camera shows in the full-length runs
+and in ``full_line``. The level is the same on every camera and in every run,
+because *P*, the strobe and both rates are fixed in core cycles. The sensors'
+clock offsets change only when a row reaches the ring, not when it is read. The
+same formula gives 5 at ``TX_CYCLE`` = 330 and an underrun at 300, as the
+verification runs with those values found (``doc/verification.rst``). The core
+writes for only 1,017 cycles of the row after the strobe, which is why the level
+falls by 112 and not by an eighth of the whole row.
+
+The level stays above the 3 entries in flight to the reader while ``TX_CYCLE`` ≥
+329, and the peak, ``TX_CYCLE`` − *P* + 8, stays within the FIFO while
+``TX_CYCLE`` ≤ 1,137. The register rules of ``doc/model.rst`` (514 to 1,024)
+keep inside both. The default fills the FIFO to 911 of 1,024 entries, so its
+depth is set by the largest ``TX_CYCLE``, and it is one DP16KD in its 1,024 × 18
+shape.
+
+*P* and the levels were read from a trace of camera 0's FIFO pointers, added to
+a copy of the top-level testbench for one run of ``full_line`` on the RTL of
+commit abaaa16 and not kept: 898 at the strobe, 911 at the peak and 786 at the
+end of each row's input, the figures above.
 
 Timing restart
 ~~~~~~~~~~~~~~
