@@ -189,7 +189,7 @@ skew-report SEED=n`` runs it on a routed whole-design run and fails on any
 gearbox outside the budget, any clock from the wrong source, any STOP release
 outside its window and any unrouted sink. ``make full`` runs it on every seed.
 
-.. table:: ECLK less SCLK arrival, whole design (``runs/sta-1.md``)
+.. table:: ECLK less SCLK arrival, whole design, place and route 5 and 8 (``runs/sta-1.md``, ``runs/pnr-8.md``)
 
    ======================= ========= ========= ========== ============
    Gearboxes               ECLK (ns) SCLK (ns) Skew (ns)  Budget (ns)
@@ -201,7 +201,9 @@ outside its window and any unrouted sink. ``make full`` runs it on every seed.
 Every pip on these routes is 50 ps in nextpnr's database and CLKDIVF has no
 delay in its model, so these figures count pips rather than measuring silicon.
 The CLKDIVF delay makes the receive skew more negative by its own amount, and
-both figures must be confirmed on the board.
+both figures must be confirmed on the board. The timing budgets of the links at
+their pins, which ``make io-timing`` measures from the same clock arrivals, are in
+``doc/specification.rst`` (Sensor link, Output link).
 
 Global clock routing
 --------------------
