@@ -174,8 +174,8 @@ In nextpnr's model of the routed design, the data path from the pad through the
 DELAYF to the IDDRX2F and the clock path from the clock pad to the ECLK pin of
 each IDDRX2F are the same on every lane. The model has no delay through the
 input buffers, the DELAYF, the ECLKSYNCB or the edge clock buffer, so on silicon
-the ECLK comes later than it shows. That moves the eye within the sweep, which
-the training takes out. ``make io-timing`` fails when the data paths of one
+both paths are longer by amounts not known here. Their difference moves the eye
+within the sweep, which the training takes out. ``make io-timing`` fails when the data paths of one
 camera differ by more than 0.100 ns.
 
 .. list-table:: Routed input link paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
@@ -237,10 +237,9 @@ The forwarded clock is a fourth ODDRX2F lane that sends 1010 in every nibble
 data at the pins: it rises at the start of the first and third bit of each
 nibble and falls at the start of the second and fourth, or the reverse if the
 ODDRX2F sends D3 first (``doc/clocks.rst``, Gearbox ports and bit order). Either
-way its edges fall on the bit boundaries. The four ODDRX2F of a
-camera share one ECLK and load their first word on the same ECLK edge
-(``doc/clocks.rst``, Transmit gearbox start), so the lanes leave the FPGA word
-aligned. The ECU's deserializer must therefore sample each lane a quarter clock
+way its edges fall on the bit boundaries. The four ODDRX2F of a camera share one
+ECLK and load their first word on the same ECLK edge (``doc/clocks.rst``,
+Transmit gearbox start), so the lanes leave the FPGA word aligned. The ECU's deserializer must therefore sample each lane a quarter clock
 period (0.833 ns, half a unit interval) after each clock edge, with a 90° phase
 shift of the forwarded clock or with its own per-lane training.
 
@@ -556,9 +555,8 @@ show a peak of 4 on every camera (``runs/tb-full-1.md``, ``runs/tb-full-2.md``,
 ``runs/tb-full-3.md``). A few entries would do, so 512 is far more than needed,
 but a 36-bit FIFO in block RAM takes one DP16KD at any depth up to 512. Only a
 distributed-RAM FIFO of 16 entries would free that block RAM, at about 54 LUTs
-per camera (nine 16 × 4 RAMs) in
-the receiver, which is already over its estimate, while 38 of the 208 block RAMs
-are free. The FIFO stays in block RAM.
+per camera (nine 16 × 4 RAMs) in the receiver, which is already over its
+estimate, while 38 of the 208 block RAMs are free. The FIFO stays in block RAM.
 
 The tx FIFO (1,024 × 18) is filled by the core from early in the line and
 emptied by the link from the transmit strobe. The ring is read from cycle 0 of
