@@ -1011,8 +1011,8 @@ capture edge. The command and address have a half clock (20 ns) of setup at the
 flash, less the difference between the clock and IO0 paths. Inside the FPGA the
 clock path is at most 0.31 ns longer than the IO0 path of the same seed (seed 4).
 The difference between the ``USRMCLK`` output buffer on the configuration clock
-pin and the IO0 output buffer is not known here and is assumed under 3 ns, which
-leaves more than 16 ns of setup and hold at the flash.
+pin and the IO0 output buffer is not known here and is **assumed** under 3 ns,
+which leaves more than 16 ns of setup and hold at the flash.
 
 Control reset
 -------------
