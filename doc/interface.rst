@@ -671,9 +671,9 @@ the top-level cases (``runs/tb-6.md``).
 
 The routing inside the FPGA is small against the 100 ns tick. Every pin path must
 stay within one control period (20 ns) of its clock edge, which ``make io-timing``
-checks. In place and route 8 the SDA path of a camera is at most 0.27 ns shorter
-than its SCL path (seed 1, camera 0), so the data hold at the pins is at least
-399.7 ns, and at most 2.37 ns longer (seed 4, camera 3).
+checks. In place and route 8 the SDA path of a camera lies between 0.27 ns
+shorter (seed 1, camera 0) and 2.37 ns longer (seed 4, camera 3) than its SCL
+path, so the data hold at the pins is at least 399.7 ns.
 
 .. list-table:: Routed I2C pin paths, place and route 8, seeds 1 to 4, all cameras
    :header-rows: 1
