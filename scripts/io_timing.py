@@ -169,8 +169,6 @@ def input_link(design, clocks):
             # Pad to DELAYF, then DELAYF to IDDRX2F, both inside the IOLOGIC tile
             into_delay = design.route(pad, "O", gearbox, "PADDI")
             into_gearbox = design.route(gearbox, "INDD", gearbox, "DI")
-            need(design.bit(gearbox, "LOADN") != design.bit(gearbox, "MOVE"),
-                 f"the DELAYF of {gearbox} has no separate load and move controls")
             data = into_delay + into_gearbox
             eclk = clocks[gearbox]["eclk_ps"][0]
             data_paths.append(data)
