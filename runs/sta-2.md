@@ -5,6 +5,7 @@
 | Routed runs | the four seeds of run 8 (`runs/pnr-8.md`): netlist of RTL b148ac7, nextpnr-ecp5 0.11.1, with the `clocks.json` of its skew reports |
 | Report | `make io-timing SEED=n` on copies of the run 8 folders, first at commit 5e50178, then at a4b7d97 with the MISO allowances split |
 | Failure check | `make io-timing-bad SEED=1` |
+| Release loop | `make sta-reports SEEDS="1 2"` with `flow/sta.mk` of commit 5e50178, which runs the report after the skew and crossing reports of each seed |
 | FIFO trace | one run of `full_line` with a pointer trace added to a copy of `sim/tb/tb_top.v` (not kept), RTL of commit abaaa16 |
 
 `scripts/io_timing.py` reads a routed run folder and writes `io_timing.md`: for
@@ -17,6 +18,12 @@ nextpnr's `report.json`, and each one from a flip-flop, or into one from a pad,
 must equal the flip-flop's clock to Q plus the routed sum within 1 ps, so the
 two sources are checked against each other. A routed figure over the allowance
 of its budget fails the report. Each seed takes 7 to 9 s.
+
+In `make sta-reports SEEDS="1 2"` the skew report of seed 2 failed on camera 1's
+receive clock (149.32 MHz), the miss that `runs/pnr-8.md` records, and the loop
+went on: the crossing report passed and the pin report passed on both seeds,
+with the same figures as the runs on the copied clock delays. The `clocks.json`
+that the skew report wrote is identical to that of run 8 on both seeds.
 
 ## The links show no skew in nextpnr's model
 
