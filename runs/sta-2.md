@@ -14,8 +14,8 @@ report's `clocks.json`) and the routed delay between the gearbox and the pad, an
 for every other pin the path from its launching flip-flop or to its first
 flip-flop. The link figures are pip sums along the routing in `routed.json`, as
 `scripts/path_report.py` forms them. The other figures are the arrivals of
-nextpnr's `report.json`, and each one from a flip-flop, or into one from a pad,
-must equal the flip-flop's clock to Q plus the routed sum within 1 ps, so the
+nextpnr's `report.json`. Each one from a flip-flop must equal its clock to Q
+plus the routed sum, and each one from a pad the routed sum, within 1 ps, so the
 two sources are checked against each other. A routed figure over the allowance
 of its budget fails the report. Each seed takes 7 to 9 s.
 
