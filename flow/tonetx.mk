@@ -4,11 +4,11 @@ TONETX_BUILD := $(BUILD)/tonetx
 TONETX_DEVICE := --85k --package CABGA756 --speed 8
 VERILATOR_TB := verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
 
-.PHONY: lint-tonetx unit-tone unit-tone-netlist unit-tx unit-timing unit-timing-mutants ooc-tone ooc-tx ooc-tx-logic \
+.PHONY: lint-tonetx unit-tone unit-tone-broken unit-tone-netlist unit-tx unit-timing unit-timing-mutants ooc-tone ooc-tx ooc-tx-logic \
 	ooc-timing
 
 lint: lint-tonetx
-test: unit-tone unit-tx unit-timing unit-timing-mutants
+test: unit-tone unit-tone-broken unit-tx unit-timing unit-timing-mutants
 
 lint-tonetx:
 	verilator --lint-only -Wall rtl/tone/tone_yuv.v
@@ -26,6 +26,23 @@ unit-tone: $(TONE_SOURCES) sim/unit/tone/tb_tone_yuv.v sim/unit/tone/vectors.py
 		> $(TONETX_BUILD)/unit-tone/verilate.log 2>&1 || (cat $(TONETX_BUILD)/unit-tone/verilate.log; false)
 	$(TONETX_BUILD)/unit-tone/obj/tb_tone_yuv +vectors=$(TONETX_BUILD)/unit-tone | tee $(TONETX_BUILD)/unit-tone/run.log
 	grep -q "^[1-9][0-9]* passed, 0 failed" $(TONETX_BUILD)/unit-tone/run.log
+
+# A broken copy that forms the table index one octave high must fail the RAM address check
+TONE_BROKEN := $(TONETX_BUILD)/unit-tone-broken
+
+unit-tone-broken: $(TONE_SOURCES) sim/unit/tone/tb_tone_yuv.v sim/unit/tone/vectors.py
+	mkdir -p $(TONE_BROKEN)
+	sed "s/index4    <= {top3 - 5'd3, normal3\[11:8\]};/index4    <= {top3 - 5'd2, normal3[11:8]};/" \
+		rtl/tone/tone_yuv.v > $(TONE_BROKEN)/tone_yuv.v
+	! cmp -s rtl/tone/tone_yuv.v $(TONE_BROKEN)/tone_yuv.v
+	$(PYTHON) sim/unit/tone/vectors.py $(TONE_BROKEN)
+	$(VERILATOR_TB) --top-module tb_tone_yuv -GTONE_PAIR_FILE='"$(abspath $(TONE_BROKEN))/tone_pairs.hex"' \
+		--Mdir $(TONE_BROKEN)/obj -o tb_tone_yuv sim/unit/tone/tb_tone_yuv.v $(TONE_BROKEN)/tone_yuv.v \
+		> $(TONE_BROKEN)/verilate.log 2>&1 || (cat $(TONE_BROKEN)/verilate.log; false)
+	$(TONE_BROKEN)/obj/tb_tone_yuv +vectors=$(TONE_BROKEN) > $(TONE_BROKEN)/run.log
+	grep -E "tone RAM|passed," $(TONE_BROKEN)/run.log
+	grep -q "^tone_yuv: FAIL  tone RAM reads of valid pixels reach word" $(TONE_BROKEN)/run.log
+	@echo "unit-tone-broken: the broken copy was caught"
 
 # The same test on the synthesized netlist, which checks the block RAM mapping of
 # the pair words and their half-word writes. The cell models must come before

@@ -238,6 +238,49 @@ module tb_tone_yuv;
         end
     endtask
 
+    // Track the tone RAM words that valid pixels read. The largest plane value,
+    // mantissa 2^17 - 1 at exponent 8, must read word 351, the last whose upper
+    // half holds a table entry.
+    localparam integer LAST_READ_WORD = 351;
+    integer highest_word = -1;
+    integer reads_beyond = 0;
+
+`ifndef NETLIST
+    wire        read_valid = dut.flag_pipe[7*3];
+    wire [26:0] read_words = {dut.gen_tone[2].index4, dut.gen_tone[1].index4, dut.gen_tone[0].index4};
+    integer     lane;
+    integer     word;
+
+    always @(posedge clk) begin
+        if (read_valid) begin
+            for (lane = 0; lane < 3; lane = lane + 1) begin
+                word = {23'd0, read_words[9*lane +: 9]};
+                if (word > highest_word)
+                    highest_word = word;
+                if (word > LAST_READ_WORD)
+                    reads_beyond = reads_beyond + 1;
+            end
+        end
+    end
+`endif
+
+    task check_reach;
+        begin
+`ifdef NETLIST
+            $display("tone_yuv: SKIP  tone RAM address check, the netlist has no index4 register by name");
+`else
+            if (highest_word == LAST_READ_WORD && reads_beyond == 0) begin
+                passed = passed + 1;
+                $display("tone_yuv: PASS  tone RAM reads of valid pixels end at word %0d", highest_word);
+            end else begin
+                failed = failed + 1;
+                $display("tone_yuv: FAIL  tone RAM reads of valid pixels reach word %0d, %0d reads beyond word %0d",
+                         highest_word, reads_beyond, LAST_READ_WORD);
+            end
+`endif
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
             $display("tone_yuv: no +vectors folder given");
@@ -253,6 +296,7 @@ module tb_tone_yuv;
         run_phase("b");
 
         $display("tone_yuv: %0d rows seen", rows_seen);
+        check_reach;
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
