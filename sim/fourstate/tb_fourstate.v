@@ -463,7 +463,9 @@ module tb_fourstate;
         // Report each pin. Strings go through variables, because Icarus passes an
         // empty string for a conditional string expression in a task argument.
         for (index = 0; index < PIN_CHECKS; index = index + 1) begin
-            if (index >= OPEN_DRAIN_FIRST)
+            if (index == PIN_CHECKS - 1)
+                check_text = $sformatf("%0s released or driven, never X or Z", check_name[index]);
+            else if (index >= OPEN_DRAIN_FIRST)
                 check_text = $sformatf("%0s only released or driven low", check_name[index]);
             else
                 check_text = $sformatf("%0s never X or Z", check_name[index]);
