@@ -917,7 +917,11 @@ as a small float. For *v* < 16 the index is *v*. Otherwise, with *E* the positio
 of its leading one, the index is 16 (*E* − 3) + the next four bits, and the next
 eight bits are the fraction. The 353-entry tone table of 12-bit values is
 interpolated between the entry *T*\ [*i*] and the next one as *T*\ [*i*] +
-(((*T*\ [*i*\ +1] − *T*\ [*i*]) *f* + 128) >> 8), with an arithmetic shift. Y, Cb and Cr follow BT.709 in
+(((*T*\ [*i*\ +1] − *T*\ [*i*]) *f* + 128) >> 8), with an arithmetic shift. The
+exponent from the reconstruction is at most 8, so *v* < 2\ :sup:`25`, the index
+is at most 351 and entry 352 is read only as the upper end of interval 351. The
+RAM's words 353 to 511 are never read, hold zero in the bitstream and stay
+unknown in the four-state run (``runs/fourstate-2.md``). Y, Cb and Cr follow BT.709 in
 limited range, with coefficients scaled by 2\ :sup:`20` / 4,096.
 
 .. table:: YUV coefficients
