@@ -23,6 +23,7 @@ sta-reports:
 	status=0; for seed in $(SEEDS); do \
 		$(MAKE) skew-report SEED=$$seed || status=1; \
 		$(MAKE) cdc-report SEED=$$seed || status=1; \
+		$(MAKE) placement-report SEED=$$seed || status=1; \
 	done; exit $$status
 
 # Each report on a bad copy of its input must fail with the planted fault
@@ -51,3 +52,47 @@ cdc-report-bad:
 		$(SEED_DIR)/broken_table.md
 	grep -q 'FAIL 4 crossing paths match no crossing of the table' $(SEED_DIR)/broken_table.md
 	@echo "cdc-report-bad: the tightened bound, the row without a bound and the unlisted crossing failed as they must"
+
+# Placement of each camera against the floorplan regions, with the device's sites from nextpnr
+.PHONY: placement-report placement-report-bad
+
+placement-report:
+	PLACEMENT_SITES=$(SEED_DIR)/sites.json nextpnr-ecp5 $(DEVICE) --run scripts/placement_report.py \
+		-l $(SEED_DIR)/sites_nextpnr.log > /dev/null
+	python3 scripts/placement_report.py $(SEED_DIR)/routed.json --sites $(SEED_DIR)/sites.json \
+		--output $(SEED_DIR)/placement.md
+
+# A missing design, an unplaced cell, a camera with no cells, and a block RAM and a STOP flip-flop
+# moved out of their regions must each fail
+PLACEMENT_BAD = $(SEED_DIR)/broken_placement
+PLACEMENT_EDIT = import json, sys; d = json.load(open(sys.argv[1])); \
+	cells = next(m for m in d['modules'].values() if m['attributes'].get('top'))['cells']; \
+	first = lambda prefix, kind: min(n for n, c in cells.items() if n.startswith(prefix) and c['type'] == kind)
+
+placement-report-bad: placement-report
+	! python3 scripts/placement_report.py $(SEED_DIR)/missing.json --sites $(SEED_DIR)/sites.json \
+		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
+	grep 'FAIL placed design .*missing.json not found' $(PLACEMENT_BAD).txt
+	python3 -c "$(PLACEMENT_EDIT); del cells[first('gen_camera[2].', 'TRELLIS_FF')]['attributes']['NEXTPNR_BEL']; \
+		json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(PLACEMENT_BAD).json
+	! python3 scripts/placement_report.py $(PLACEMENT_BAD).json --sites $(SEED_DIR)/sites.json \
+		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
+	grep 'FAIL 1 cells have no placement, first gen_camera\[2\]' $(PLACEMENT_BAD).txt
+	python3 -c "$(PLACEMENT_EDIT); json.dump({'modules': {'top': {'attributes': {'top': '1'}, \
+		'cells': {n.replace('gen_camera[3].', 'gen_camera[7].'): c for n, c in cells.items()}}}}, \
+		open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(PLACEMENT_BAD).json
+	! python3 scripts/placement_report.py $(PLACEMENT_BAD).json --sites $(SEED_DIR)/sites.json \
+		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
+	grep 'FAIL camera 3 has no cells' $(PLACEMENT_BAD).txt
+	grep 'FAIL camera 7 has cells but no region' $(PLACEMENT_BAD).txt
+	python3 -c "$(PLACEMENT_EDIT); \
+		cells[first('gen_camera[0].', 'DP16KD')]['attributes']['NEXTPNR_BEL'] = 'X116/Y70/EBR0'; \
+		cells[first('gen_camera[1].channel.tx_sequencer.eclk_stop', 'TRELLIS_FF')]['attributes']['NEXTPNR_BEL'] \
+		= 'X30/Y47/SLICEA.FF0'; json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(PLACEMENT_BAD).json
+	! python3 scripts/placement_report.py $(PLACEMENT_BAD).json --sites $(SEED_DIR)/sites.json \
+		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
+	grep 'FAIL camera 0 DP16KD gen_camera\[0\].* at X116/Y70 is outside its region' $(PLACEMENT_BAD).txt
+	grep 'FAIL STOP flip-flop gen_camera\[1\].* at X30/Y47 is outside the left STOP region' $(PLACEMENT_BAD).txt
+	test $$(grep -c ' FAIL ' $(PLACEMENT_BAD).txt) -eq 2
+	rm -f $(PLACEMENT_BAD).json
+	@echo "placement-report-bad: the missing design, the unplaced cell, the empty camera and the two moved cells failed as they must"
