@@ -1,0 +1,289 @@
+Floorplan
+=========
+
+The floorplan follows the pins. Cameras 0 and 1 have their LVDS banks on the
+left edge of the LFE5U-85F and cameras 2 and 3 on the right (``doc/pinout.rst``),
+so each camera's block RAMs, multipliers and receiver logic are held in a region
+on its own half of the device. The four transmit STOP flip-flops are held beside
+their edge clock synchronizers. Every other cell is placed freely by nextpnr.
+
+The floorplan is ``flow/floorplan.py``, a pre-place script that ``make pnr`` and
+``make pnr-seeds`` pass to nextpnr-ecp5 with ``--pre-place``. It creates the
+regions with ``createRectangularRegion`` and holds cells in them with
+``constrainCellToRegion``. A region only keeps the cells held in it inside. It
+does not keep other cells out.
+
+Device columns and rows
+-----------------------
+
+Coordinates are nextpnr's tile columns (X0 to X126) and rows (Y0 to Y95), with Y0
+at the top. The logic fabric spans X2 to X124 and Y2 to Y93. The hard blocks
+lie in rows across the whole width. The site counts in this document are from
+nextpnr-ecp5 0.11.1's BEL list, as ``make placement-report`` writes them
+(``runs/floorplan-1.md``).
+
+.. table:: Hard-block rows of the LFE5U-85F
+
+   ============ ====================== ============== ===============
+   Block        Rows                   Sites, X ≤ 62  Sites, X ≥ 63
+   ============ ====================== ============== ===============
+   MULT18X18D   Y10, Y34, Y58          27 per row     25 per row
+   DP16KD       Y22, Y46, Y70, Y82     27 per row     25 per row
+   ============ ====================== ============== ===============
+
+The upper half (Y0 to Y47) has two multiplier rows and the lower half one, so
+quadrant regions split at Y47 would leave each lower camera with 27 or 25
+multipliers against the 32 it uses. The regions of one side therefore overlap
+on Y30 to Y48, and both cameras of a side can use the multiplier row at Y34 and
+the block RAM row at Y46.
+
+Camera regions
+--------------
+
+.. table:: Camera regions (``REGIONS`` in ``flow/floorplan.py``, bounds inclusive)
+
+   ========= =========== ========== ============ ================
+   Region    Columns     Rows       DP16KD sites MULT18X18D sites
+   ========= =========== ========== ============ ================
+   camera0   X0 to X62   Y0 to Y48  54           54
+   camera1   X0 to X62   Y30 to Y94 81           54
+   camera2   X63 to X125 Y0 to Y48  50           50
+   camera3   X63 to X125 Y30 to Y94 75           50
+   ========= =========== ========== ============ ================
+
+Each region holds these cells of its camera (names under
+``gen_camera[i].channel``):
+
+- every DP16KD and MULT18X18D of the camera, so its hard blocks sit beside its
+  pins and never take the other side's sites,
+- every cell of the receiver (``.receiver.`` in the name), because the
+  receiver's DELAYF training compares and its reset fan-out missed the 150 MHz
+  receive clock on every seed when the receiver was free (``runs/pnr-7.md``).
+
+The right regions end at X125, so the edge clock cells of cameras 2 and 3 at
+X126 lie outside them. The pins fix those cells, and the floorplan does not hold
+them.
+
+Block RAMs and multipliers against sites
+----------------------------------------
+
+Each camera uses 42 DP16KD (receiver 1, aligner 9, merge 11, reconstruction 15,
+tone 3, statistics 2, transmitter 1) and 32 MULT18X18D (merge 9, reconstruction
+18, tone 5). Because the regions of a side overlap, you must compare what both
+cameras of a side hold with the sites of both regions together:
+
+.. table:: Hard-block sites per side against the two cameras of the side
+
+   ======= ======= ============ ==== ==== ================ ==== ====
+   Side    Cameras DP16KD sites Held Fill MULT18X18D sites Held Fill
+   ======= ======= ============ ==== ==== ================ ==== ====
+   X ≤ 62  0, 1    108          84   78%  81               64   79%
+   X ≥ 63  2, 3    100          84   84%  75               64   85%
+   ======= ======= ============ ==== ==== ================ ==== ====
+
+A side keeps 17 (left) or 11 (right) multiplier sites spare, and 24 or 16 block
+RAM sites before the control block takes its two. One camera alone would fit its own region too: the smallest region
+has 50 sites of each kind against 42 and 32. The two block RAMs of the control
+block are free, and nextpnr placed them near the centre (X55 to X78 on Y46 or
+Y70 in run 8), in sites that the cameras left over. No camera places a
+multiplier on the other side, so the cameras never compete for multiplier
+columns.
+
+The figures come from nextpnr's BEL list, counted the way nextpnr assigns a site
+to a region. ``runs/pnr-1.md`` gave 84 multiplier sites on the left and 72 on the
+right, and ``doc/specification.rst`` (*Resource budget*) repeats the 72. The
+count here replaces them.
+
+STOP regions
+------------
+
+.. table:: STOP regions (``STOP_REGIONS`` in ``flow/floorplan.py``)
+
+   ============= ============= =========== ====================================
+   Region        Columns       Rows        Holds
+   ============= ============= =========== ====================================
+   tx_stop_left  X2 to X11     Y40 to Y53  STOP flip-flops of cameras 0 and 1
+   tx_stop_right X115 to X124  Y40 to Y53  STOP flip-flops of cameras 2 and 3
+   ============= ============= =========== ====================================
+
+Each transmit ECLKSYNCB sits at the middle of its edge (X0 or X126, Y46 and
+Y47), and the STOP release from ``tx_start_seq`` must reach it within one ECLK
+period, 3.333 ns, after its launching edge (``doc/clocks.rst``, *Transmit gearbox
+start*). From the fabric's centre the release arrived 3.44 to 4.45 ns after the
+edge (``runs/sta-1.md``). The script finds each flip-flop as the driver of the
+STOP pin of an ECLKSYNCB named ``gen_tx_edge[i].edge_sync``, so it stops with an
+error unless it finds four. A region of two columns stalled nextpnr's legaliser on
+three of four seeds, so each region spans ten (``runs/pnr-6.md``). In run 8 the
+release arrived 1.49 to 2.32 ns after its edge on seeds 1 to 4
+(``runs/pnr-8.md``).
+
+The receive ECLKSYNCB synchronizes STOP to the sensor clock itself
+(``doc/clocks.rst``, *Receive gearbox start*), so its STOP flip-flop has no window
+and is not held.
+
+What is left free
+-----------------
+
+The logic of the aligner, merge, reconstruction, tone, statistics, transmitter,
+link monitor and the start sequencers of each camera is free, and so are the
+control block, the settings crossing, the master timing and the reset
+synchronizers. The control block and the master timing serve all four cameras.
+Each camera registers its settings and the master timing again, so the fan-out
+from the centre is one register-to-register route per camera
+(``doc/specification.rst``, *Changes from the plan*).
+
+The camera logic is free because nextpnr 0.11's strict legaliser stalls when the
+regions hold much of it. The legaliser tries random sites near each cell with no
+limit on the number of tries, so a region whose flip-flop sites are taken by
+cells that it may not move makes it loop. The runs that decided each step:
+
+.. list-table:: Floorplan variants of the whole design
+   :header-rows: 1
+
+   * - Held in the camera regions
+     - Result
+     - Record
+   * - Every camera cell
+     - Legalised, core 75.05 MHz
+     - ``runs/pnr-1.md``
+   * - Every camera cell, 15,300 flip-flops per camera
+     - Legaliser stopped after 60 min
+     - ``runs/pnr-2.md``, run 2
+   * - Every camera cell, delay lines moved to block RAM
+     - Legalised, core 76.15 MHz
+     - ``runs/pnr-2.md``, run 3
+   * - Every camera cell, aligner decode registered
+     - Legaliser stopped after 20 min on seeds 1 and 2
+     - ``runs/pnr-4.md``
+   * - Hard blocks only
+     - Core 98.04 MHz, a receive clock at 134.26 MHz
+     - ``runs/pnr-4.md``
+   * - Hard blocks, receiver, aligner, transmitter and link monitor
+     - Every clock on seeds 1, 3 and 4
+     - ``runs/pnr-5.md``
+   * - The same, with the complete control plane
+     - Legaliser unfinished after 25 min on seeds 1 to 5
+     - ``runs/pnr-6.md``
+   * - Hard blocks only
+     - Every clock on seed 1, the core clock missed in the aligner on seeds 2 to 4
+     - ``runs/pnr-6.md``
+   * - Hard blocks only, aligner paths registered
+     - A receive clock missed on every seed, in the receiver
+     - ``runs/pnr-7.md``
+   * - Hard blocks and receiver
+     - Every clock on seeds 1, 3 and 4, every seed legalised at once
+     - ``runs/pnr-8.md``
+
+Measured placement
+------------------
+
+``scripts/placement_report.py`` measures where each camera's cells sit. LUT
+cells are TRELLIS_COMB and TRELLIS_RAMW (LUT4 and carry halves and distributed
+RAM write ports), FF cells are TRELLIS_FF. Each camera has about 10,500 LUT
+cells, 11,600 FF cells, 42 DP16KD and 32 MULT18X18D. Carry feed-through cells,
+which nextpnr's packer names without a hierarchy, are counted with the unit that
+owns their carry chain. A camera's own side is X ≤ 62 for cameras 0 and 1 and
+X ≥ 63 for cameras 2 and 3.
+
+.. list-table:: Share of each camera's cells on its own side and in its region, run 8 seed 1 (``runs/pnr-8.md``)
+   :header-rows: 1
+
+   * - Camera
+     - LUT on own side
+     - FF on own side
+     - DP16KD on own side
+     - MULT18X18D on own side
+     - LUT in region
+     - FF in region
+   * - 0
+     - 98.6%
+     - 99.0%
+     - 100%
+     - 100%
+     - 95.5%
+     - 97.3%
+   * - 1
+     - 98.2%
+     - 99.0%
+     - 100%
+     - 100%
+     - 98.2%
+     - 99.0%
+   * - 2
+     - 97.4%
+     - 97.4%
+     - 100%
+     - 100%
+     - 96.8%
+     - 96.1%
+   * - 3
+     - 92.5%
+     - 94.3%
+     - 100%
+     - 100%
+     - 92.5%
+     - 94.3%
+
+The block RAMs, the multipliers and the receiver are always in their region,
+because they are held. Of the free logic, the reconstruction strays most. On
+this seed 18.4% of camera 3's reconstruction logic cells sit on the left, in
+the lower left corner among camera 1's cells. The merge and the tone stage keep
+at least 99.8% of their logic on their own side in every camera. The control block sits
+across the middle (63% to 79% of its cells right of X62 on seeds 1 to 4), and the
+master timing in the centre columns X53 to X70. ``runs/floorplan-1.md`` gives
+the figures of all four seeds.
+
+Checking a placement
+--------------------
+
+Run the report on a routed seed:
+
+::
+
+   make placement-report SEED=1
+
+It asks nextpnr-ecp5 for the device's DP16KD, MULT18X18D and slice sites
+(``nextpnr-ecp5 --run scripts/placement_report.py``), reads the regions, the
+camera name pattern and the receiver name test from ``flow/floorplan.py`` with
+Python's parser, and writes ``build/top/seed1/placement.md``. The report has the
+sites of each region and side against what the cameras hold, the share of each
+camera's cells on its own side and in its region, the same per unit over the
+four cameras, where every top-level unit sits, and each STOP flip-flop. On the
+console it prints one line per camera.
+
+The report fails on a missing or unreadable file, a cell without a placement, a
+camera region with no cells or a camera without a region, a held cell outside
+its region, a carry feed-through cell in no chain with a named cell, or a STOP
+flip-flop that is missing or outside its STOP region. The shares are figures,
+not pass or fail. ``make sta-reports`` runs the report on every seed.
+``make placement-report-bad SEED=1`` gives the report a missing design and four
+copies of the seed's design, each with a planted fault (a cell without a
+placement, camera 3 renamed to camera 7, a block RAM and a STOP flip-flop moved
+out of their regions), and fails unless the report catches each.
+
+To draw the placement with the region outlines, run:
+
+::
+
+   python3 scripts/io_placement_png.py build/top/seed1/routed.json placement.png flow/floorplan.py
+
+Changing the floorplan
+----------------------
+
+Edit ``REGIONS`` or ``STOP_REGIONS`` in ``flow/floorplan.py``, keeping them
+literal tables, because the report reads them without running the script. Then
+run ``make pnr-seeds`` (the place-and-route stamp covers ``flow/floorplan.py``,
+so every seed is placed again) and ``make sta-reports``. Check the following:
+
+- Every seed legalises within a few minutes. A ``Strict legalising`` step that
+  runs on for longer means that a region is too full of held cells, so widen it
+  or hold fewer cells.
+- Each side keeps at least 64 multiplier and 84 block RAM sites for its two
+  cameras, and each region at least 32 and 42 for its own camera.
+- The placement report passes on every seed, and the shares do not fall.
+- The timing summary, the skew report and the crossing report pass on the
+  committed seed and on at least one other.
+
+If you hold another unit, add its name test beside the receiver's and run the
+legaliser on all four seeds before you keep it, because that is where runs 2, 4
+and 6 stalled.
