@@ -82,12 +82,12 @@ cameras of a side hold with the sites of both regions together:
    ======= ======= ============ ==== ==== ================ ==== ====
 
 A side keeps 17 (left) or 11 (right) multiplier sites spare, and 24 or 16 block
-RAM sites before the control block takes its two. One camera alone would fit its own region too: the smallest region
-has 50 sites of each kind against 42 and 32. The two block RAMs of the control
-block are free, and nextpnr placed them near the centre (X55 to X78 on Y46 or
-Y70 in run 8), in sites that the cameras left over. No camera places a
-multiplier on the other side, so the cameras never compete for multiplier
-columns.
+RAM sites before the control block takes its two. One camera alone would fit
+its own region too, because the smallest region has 50 sites of each kind
+against 42 and 32. The two block RAMs of the control block are free, and
+nextpnr placed them near the centre (X55 to X78 on Y46 or Y70 in run 8), in
+sites that the cameras left over. No camera places a multiplier on the other
+side, so the cameras never compete for multiplier columns.
 
 The figures come from nextpnr's BEL list, counted the way nextpnr assigns a site
 to a region. ``runs/pnr-1.md`` gave 84 multiplier sites on the left and 72 on the
@@ -227,11 +227,11 @@ X ≥ 63 for cameras 2 and 3.
 The block RAMs, the multipliers and the receiver are always in their region,
 because they are held. Of the free logic, the reconstruction strays most. On
 this seed 18.4% of camera 3's reconstruction logic cells sit on the left, in
-the lower left corner among camera 1's cells. The merge and the tone stage keep
-at least 99.8% of their logic on their own side in every camera. The control block sits
-across the middle (63% to 79% of its cells right of X62 on seeds 1 to 4), and the
-master timing in the centre columns X53 to X70. ``runs/floorplan-1.md`` gives
-the figures of all four seeds.
+the lower left corner among camera 1's cells, while the merge and the tone
+stage keep at least 99.8% of their logic on their own side in every camera.
+The control block sits across the middle (63% to 79% of its cells right of X62
+on seeds 1 to 4), and the master timing in the centre columns X53 to X70.
+``runs/floorplan-1.md`` gives the figures of all four seeds.
 
 Checking a placement
 --------------------
@@ -256,10 +256,11 @@ camera region with no cells or a camera without a region, a held cell outside
 its region, a carry feed-through cell in no chain with a named cell, or a STOP
 flip-flop that is missing or outside its STOP region. The shares are figures,
 not pass or fail. ``make sta-reports`` runs the report on every seed.
-``make placement-report-bad SEED=1`` gives the report a missing design and four
-copies of the seed's design, each with a planted fault (a cell without a
-placement, camera 3 renamed to camera 7, a block RAM and a STOP flip-flop moved
-out of their regions), and fails unless the report catches each.
+``make placement-report-bad SEED=1`` gives the report a missing design and three
+copies of the seed's design with four planted faults between them (a cell
+without a placement, camera 3 renamed to camera 7, and a block RAM and a STOP
+flip-flop moved out of their regions), and fails unless the report catches
+each.
 
 To draw the placement with the region outlines, run:
 
@@ -284,6 +285,7 @@ so every seed is placed again) and ``make sta-reports``. Check the following:
 - The timing summary, the skew report and the crossing report pass on the
   committed seed and on at least one other.
 
-If you hold another unit, add its name test beside the receiver's and run the
-legaliser on all four seeds before you keep it, because that is where runs 2, 4
-and 6 stalled.
+If you hold another unit, add its name test beside the receiver's, extend the
+held-cell test of ``scripts/placement_report.py`` to match, and run all four
+seeds before you keep it, because runs 2, 4 and 6 stalled in the legaliser
+with more units held.

@@ -95,6 +95,11 @@ class Floorplan:
         elif isinstance(value, (ast.Dict, ast.Set)):
             values[name] = ast.literal_eval(value)
 
+    def sides(self):
+        """Each half once, left first."""
+        halves = {self.side(camera) for camera in self.regions}
+        return sorted(halves, key=lambda side: (side[0] is not None, side[0] or 0))
+
     def side(self, camera):
         """Columns of the camera's half, open towards the device edge."""
         x0, _, x1, _ = self.regions[camera]
@@ -198,20 +203,23 @@ def carry_owners(cells, owners):
         f"(their feed-through cells go to the unit with most cells in the chain)")
 
 
+Placed = collections.namedtuple("Placed", "name kind resource camera unit x y")
+
+
 def place(cells, floorplan):
-    """One record per cell: name, type, class, owner and tile."""
+    """One record per cell with its resource, owner and tile."""
     owners = {name: owner_of(name, floorplan) for name in cells}
     carry_owners(cells, owners)
     unplaced, records = [], []
     for name, cell in cells.items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = BEL_LOCATION.match(bel)
+        match = BEL_LOCATION.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             unplaced.append(name)
             continue
         kind = cell["type"]
-        records.append((name, kind, CLASSES.get(kind, "other"), owners[name], int(match.group(1)),
-                        int(match.group(2))))
+        camera, unit = owners[name]
+        records.append(Placed(name, kind, CLASSES.get(kind, "other"), camera, unit,
+                              int(match.group(1)), int(match.group(2))))
     need(not unplaced, f"{len(unplaced)} cells have no placement, first {unplaced[0] if unplaced else '-'}")
     return records
 
@@ -245,26 +253,21 @@ def side_name(side):
     return f"X{side[0]} to X{side[1]}"
 
 
-def report(records, cells, floorplan, sites):
-    lines = []
-    failures = []
-    cameras = sorted(floorplan.regions)
+def is_held(record, floorplan):
+    return record.kind in floorplan.hard_blocks or floorplan.receiver in record.name
 
-    # Check every camera against its region
-    found = {owner[0] for _, _, _, owner, _, _ in records if owner[0] != "top level"}
-    for camera in sorted(found - set(cameras)):
-        failures.append(f"camera {camera} has cells but no region in the floorplan")
-    by_camera = {camera: [record for record in records if record[3][0] == camera] for camera in cameras}
-    for camera in cameras:
-        if not by_camera[camera]:
-            failures.append(f"camera {camera} has no cells")
-    if failures:
-        return lines, failures
 
-    # Count the sites of each region and side
-    sides = sorted({floorplan.side(camera) for camera in cameras}, key=lambda side: (side[0] is not None, side))
-    side_cameras = {side: [camera for camera in cameras if floorplan.side(camera) == side] for side in sides}
-    held = {camera: collections.Counter(record[2] for record in by_camera[camera]) for camera in cameras}
+def in_region(record, floorplan):
+    return inside(floorplan.regions[record.camera], record.x, record.y)
+
+
+def on_own_side(record, floorplan):
+    return on_side(floorplan.side(record.camera), record.x)
+
+
+def site_tables(lines, floorplan, sites, by_camera):
+    cameras = sorted(by_camera)
+    held = {camera: collections.Counter(record.resource for record in by_camera[camera]) for camera in cameras}
     lines.append("## Block RAM and multiplier sites")
     lines.append("")
     lines.append(f"Sites from the {sites['source']}. Region bounds are inclusive.")
@@ -277,9 +280,11 @@ def report(records, cells, floorplan, sites):
                      sites_in(sites, "TRELLIS_COMB", box)])
     table(lines, ["Region", "Columns", "Rows", "DP16KD sites", "DP16KD of its camera",
                   "MULT18X18D sites", "MULT18X18D of its camera", "LUT sites"], rows)
+
+    # Count both regions of a side together, because they overlap
     rows = []
-    for side in sides:
-        members = side_cameras[side]
+    for side in floorplan.sides():
+        members = [camera for camera in cameras if floorplan.side(camera) == side]
         boxes = [floorplan.regions[camera] for camera in members]
         row = [side_name(side), ", ".join(str(camera) for camera in members)]
         for kind in ("DP16KD", "MULT18X18D"):
@@ -293,79 +298,107 @@ def report(records, cells, floorplan, sites):
     table(lines, ["Columns", "Cameras", "DP16KD sites", "In both regions", "Held", "Fill",
                   "MULT18X18D sites", "In both regions", "Held", "Fill"], rows)
 
-    # Measure each camera's share on its own side and in its region
+
+def camera_table(lines, floorplan, by_camera):
     lines.append("## Cells of each camera on its own side and in its region")
     rows, summary = [], []
-    for camera in cameras:
-        side = floorplan.side(camera)
-        box = floorplan.regions[camera]
+    for camera, records in sorted(by_camera.items()):
         shares = []
-        for kind in CLASS_ORDER:
-            chosen = [record for record in by_camera[camera] if record[2] == kind]
+        for resource in CLASS_ORDER:
+            chosen = [record for record in records if record.resource == resource]
             if not chosen:
                 continue
-            own = sum(on_side(side, x) for _, _, _, _, x, _ in chosen)
-            region = sum(inside(box, x, y) for _, _, _, _, x, y in chosen)
-            rows.append([camera, kind, len(chosen), own, percent(own, len(chosen)), region,
+            own = sum(on_own_side(record, floorplan) for record in chosen)
+            region = sum(in_region(record, floorplan) for record in chosen)
+            rows.append([camera, resource, len(chosen), own, percent(own, len(chosen)), region,
                          percent(region, len(chosen))])
-            if kind != "other":
-                shares.append(f"{kind} {percent(own, len(chosen))}")
+            if resource != "other":
+                shares.append(f"{resource} {percent(own, len(chosen))}")
         summary.append(f"camera {camera} on its own side: {', '.join(shares)}")
     table(lines, ["Camera", "Cells", "Count", "On own side", "Share", "In region", "Share"], rows)
+    return summary
 
-    # Measure each unit over the four cameras
+
+def unit_table(lines, floorplan, by_camera):
     lines.append("## Units of the cameras")
     lines.append("")
     lines.append("LUT cells are TRELLIS_COMB and TRELLIS_RAMW, FF cells TRELLIS_FF, and logic cells both. "
                  "Held cells are those that the floorplan places in the camera's region by name or type.")
     units = collections.defaultdict(list)
-    for camera in cameras:
-        for record in by_camera[camera]:
-            units[record[3][1]].append((camera, record))
+    for records in by_camera.values():
+        for record in records:
+            units[record.unit].append(record)
     rows = []
     for unit in sorted(units, key=lambda name: -len(units[name])):
-        logic = [(camera, record) for camera, record in units[unit] if record[2] in ("LUT", "FF")]
-        held_cells = sum(1 for camera, record in units[unit] if is_held(record, floorplan))
-        own = region = 0
+        logic = [record for record in units[unit] if record.resource in ("LUT", "FF")]
+        hard = sum(record.resource in ("DP16KD", "MULT18X18D") for record in units[unit])
+        held = sum(is_held(record, floorplan) for record in units[unit])
+        own = sum(on_own_side(record, floorplan) for record in logic)
+        region = sum(in_region(record, floorplan) for record in logic)
+
+        # Find the camera whose copy of the unit strays most
         least = None
-        for camera in cameras:
-            mine = [record for owner, record in logic if owner == camera]
-            mine_own = sum(on_side(floorplan.side(camera), record[4]) for record in mine)
-            own += mine_own
-            region += sum(inside(floorplan.regions[camera], record[4], record[5]) for record in mine)
-            if mine and (least is None or mine_own / len(mine) < least[0]):
-                least = (mine_own / len(mine), camera)
-        hard = sum(1 for camera, record in units[unit] if record[2] in ("DP16KD", "MULT18X18D"))
-        rows.append([unit, len(logic), hard, held_cells, percent(own, len(logic)), percent(region, len(logic)),
+        for camera in sorted(by_camera):
+            mine = [record for record in logic if record.camera == camera]
+            if mine:
+                share = sum(on_own_side(record, floorplan) for record in mine) / len(mine)
+                if least is None or share < least[0]:
+                    least = (share, camera)
+        rows.append([unit, len(logic), hard, held, percent(own, len(logic)), percent(region, len(logic)),
                      "-" if least is None else f"{100.0 * least[0]:.1f}% (camera {least[1]})"])
     table(lines, ["Unit", "Logic cells", "Block RAMs and multipliers", "Held cells", "Logic on own side",
                   "Logic in region", "Least on own side, one camera"], rows)
 
-    # Show where the unconstrained top-level units sit
+
+def top_level_table(lines, floorplan, records):
     lines.append("## Top-level units")
     groups = collections.defaultdict(list)
     for record in records:
-        if record[3][0] == "top level":
-            groups[record[3][1]].append(record)
+        if record.camera == "top level":
+            groups[record.unit].append(record)
+    sides = floorplan.sides()
     rows = []
     for group in sorted(groups, key=lambda name: -len(groups[name])):
         chosen = groups[group]
-        kinds = collections.Counter(record[2] for record in chosen)
-        xs = [record[4] for record in chosen]
-        ys = [record[5] for record in chosen]
-        row = [group, kinds["LUT"], kinds["FF"], kinds["DP16KD"] + kinds["MULT18X18D"], kinds["other"]]
+        resources = collections.Counter(record.resource for record in chosen)
+        xs = [record.x for record in chosen]
+        ys = [record.y for record in chosen]
+        row = [group, resources["LUT"], resources["FF"], resources["DP16KD"] + resources["MULT18X18D"],
+               resources["other"]]
         row += [percent(sum(on_side(side, x) for x in xs), len(xs)) for side in sides]
         row += [f"{sum(xs) / len(xs):.0f}, {sum(ys) / len(ys):.0f}", span(min(xs), max(xs)), span(min(ys), max(ys))]
         rows.append(row)
     table(lines, ["Instance", "LUT", "FF", "Block RAMs and multipliers", "Other"]
           + [f"In {side_name(side)}" for side in sides] + ["Mean column, row", "Columns", "Rows"], rows)
 
+
+def report(records, cells, floorplan, sites):
+    lines, failures = [], []
+    cameras = sorted(floorplan.regions)
+
+    # Check every camera against its region
+    found = {record.camera for record in records if record.camera != "top level"}
+    for camera in sorted(found - set(cameras)):
+        failures.append(f"camera {camera} has cells but no region in the floorplan")
+    by_camera = {camera: [record for record in records if record.camera == camera] for camera in cameras}
+    for camera in cameras:
+        if not by_camera[camera]:
+            failures.append(f"camera {camera} has no cells")
+    if failures:
+        return lines, failures
+
+    site_tables(lines, floorplan, sites, by_camera)
+    summary = camera_table(lines, floorplan, by_camera)
+    unit_table(lines, floorplan, by_camera)
+    top_level_table(lines, floorplan, records)
+
     # Check the cells that the floorplan holds
     for camera in cameras:
         outside = [record for record in by_camera[camera]
-                   if is_held(record, floorplan) and not inside(floorplan.regions[camera], record[4], record[5])]
-        for name, kind, _, _, x, y in outside[:5]:
-            failures.append(f"camera {camera} {kind} {name} at X{x}/Y{y} is outside its region")
+                   if is_held(record, floorplan) and not in_region(record, floorplan)]
+        for record in outside[:5]:
+            failures.append(f"camera {camera} {record.kind} {record.name} at X{record.x}/Y{record.y} "
+                            f"is outside its region")
         if len(outside) > 5:
             failures.append(f"camera {camera}: {len(outside) - 5} more held cells outside its region")
     stop_rows, stop_failures = stop_flip_flops(records, cells, floorplan, len(cameras))
@@ -375,18 +408,12 @@ def report(records, cells, floorplan, sites):
     return lines + [""] + [f"- {line}" for line in summary], failures
 
 
-def is_held(record, floorplan):
-    name, kind = record[0], record[1]
-    return kind in floorplan.hard_blocks or floorplan.receiver in name
-
-
 def stop_flip_flops(records, cells, floorplan, expected):
     """Find the flip-flop driving each transmit ECLKSYNCB's STOP and check its region."""
-    location = {record[0]: (record[4], record[5]) for record in records}
+    location = {record.name: (record.x, record.y) for record in records}
     edges = {}
     for name, cell in cells.items():
-        match = floorplan.tx_edge.search(name)
-        if cell["type"] == "ECLKSYNCB" and match:
+        if cell["type"] == "ECLKSYNCB" and floorplan.tx_edge.search(name):
             edges[name] = cell.get("connections", {}).get("STOP", [])
     drivers = {}
     wanted = {bit for bits in edges.values() for bit in bits}
@@ -405,8 +432,9 @@ def stop_flip_flops(records, cells, floorplan, expected):
             failures.append(f"{edge}: STOP has no driving cell")
             continue
         driver = drivers[bits[0]]
-        edge_x = location[edge][0]
+
         # Take the STOP region nearest to the edge clock's column
+        edge_x = location[edge][0]
         side, box = min(floorplan.stop_regions.items(),
                         key=lambda item: min(abs(edge_x - item[1][0]), abs(edge_x - item[1][2])))
         x, y = location[driver]
