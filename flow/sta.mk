@@ -27,7 +27,7 @@ sta-reports:
 	done; exit $$status
 
 # Each report on a bad copy of its input must fail with the planted fault
-sta-reports-bad: skew-report-bad cdc-report-bad
+sta-reports-bad: skew-report-bad cdc-report-bad placement-report-bad
 
 skew-report-bad:
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
