@@ -91,8 +91,7 @@ side, so the cameras never compete for multiplier columns.
 
 The figures come from nextpnr's BEL list, counted the way nextpnr assigns a site
 to a region. ``runs/pnr-1.md`` gave 84 multiplier sites on the left and 72 on the
-right, and ``doc/specification.rst`` (*Resource budget*) repeats the 72. The
-count here replaces them.
+right. The count here replaces them.
 
 STOP regions
 ------------

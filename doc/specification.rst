@@ -1464,9 +1464,10 @@ block RAMs (its register read-back and its counters). The control block uses 2,6
 logic cells against the requirements' 2,500 (``runs/ooc-ctrl-4.md``). The merge
 and the reconstruction hold their long delay lines in block RAM, because
 flip-flops, not LUTs, were the scarce resource in the first whole-design run
-(``runs/pnr-1.md``). Each floorplan region holds at least 36 multipliers (the right
-side has 72 for two cameras), so 32 per camera leaves 4 spare in each right-side
-region. The specification's estimate of 14 multipliers for the reconstruction
+(``runs/pnr-1.md``). nextpnr's site list gives 81 multiplier sites on the left
+side and 75 on the right, and at least 50 in each camera region, so the two
+cameras of a side (64 multipliers) leave 17 and 11 spare (``doc/floorplan.rst``).
+``runs/pnr-1.md`` had counted 84 and 72. The specification's estimate of 14 multipliers for the reconstruction
 assumed fewer products than the green derivation and a full 3 × 3 matrix need.
 
 Changes from the plan
