@@ -1,7 +1,9 @@
 // Receive gearbox of one camera
 `default_nettype none
 
-module rx_phy (
+module rx_phy #(
+    parameter RX_Q0_FIRST = 1
+) (
     input  wire        rx_clk,
     input  wire [2:0]  rx_data,
     input  wire        eclk_stop,
@@ -31,11 +33,14 @@ module rx_phy (
         .CDIVX  (rx_sclk)
     );
 
-    // Delay and deserialize each lane, earliest bit to the top of the nibble
+    // Delay and deserialize each lane, earliest bit to the top of the nibble.
+    // RX_Q0_FIRST names the IDDRX2F output that holds the earliest bit, an
+    // order no available documentation confirms, so bring-up may clear it.
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : gen_lane
-            wire delayed;
+            wire       delayed;
+            wire [3:0] word;
 
             DELAYF #(
                 .DEL_MODE ("USER_DEFINED"),
@@ -55,11 +60,17 @@ module rx_phy (
                 .ECLK   (rx_eclk),
                 .RST    (gearbox_reset),
                 .ALIGNWD(1'b0),
-                .Q0     (rx_bits[4*lane+3]),
-                .Q1     (rx_bits[4*lane+2]),
-                .Q2     (rx_bits[4*lane+1]),
-                .Q3     (rx_bits[4*lane])
+                .Q0     (word[3]),
+                .Q1     (word[2]),
+                .Q2     (word[1]),
+                .Q3     (word[0])
             );
+
+            if (RX_Q0_FIRST) begin : gen_q0_first
+                assign rx_bits[4*lane +: 4] = word;
+            end else begin : gen_q3_first
+                assign rx_bits[4*lane +: 4] = {word[0], word[1], word[2], word[3]};
+            end
         end
     endgenerate
 endmodule

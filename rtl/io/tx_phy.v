@@ -2,7 +2,8 @@
 `default_nettype none
 
 module tx_phy #(
-    parameter OUTPUT_DELAY = 0
+    parameter OUTPUT_DELAY = 0,
+    parameter TX_D0_FIRST  = 1
 ) (
     input  wire        tx_sclk,
     input  wire        tx_eclk,
@@ -11,8 +12,12 @@ module tx_phy #(
     output wire        tx_clk,
     output wire [2:0]  tx_data
 );
-    // Lane 3 is the forwarded clock, a 1010 pattern at 300 MHz, edge aligned
+    // Lane 3 is the forwarded clock, a 1010 pattern at 300 MHz, edge aligned.
+    // TX_D0_FIRST names the ODDRX2F input sent first, an order no available
+    // documentation confirms. Each nibble is reversed when it is cleared, the
+    // clock nibble included, so the pins carry the same bits in both orders.
     wire [15:0] words = {4'b1010, tx_bits};
+    wire [15:0] ordered;
     wire [3:0]  serial;
     wire [3:0]  pins;
 
@@ -22,14 +27,20 @@ module tx_phy #(
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
+            if (TX_D0_FIRST) begin : gen_d0_first
+                assign ordered[4*lane +: 4] = words[4*lane +: 4];
+            end else begin : gen_d3_first
+                assign ordered[4*lane +: 4] = {words[4*lane], words[4*lane+1], words[4*lane+2], words[4*lane+3]};
+            end
+
             ODDRX2F serializer (
                 .SCLK(tx_sclk),
                 .ECLK(tx_eclk),
                 .RST (gearbox_reset),
-                .D0  (words[4*lane+3]),
-                .D1  (words[4*lane+2]),
-                .D2  (words[4*lane+1]),
-                .D3  (words[4*lane]),
+                .D0  (ordered[4*lane+3]),
+                .D1  (ordered[4*lane+2]),
+                .D2  (ordered[4*lane+1]),
+                .D3  (ordered[4*lane]),
                 .Q   (serial[lane])
             );
 

@@ -3,7 +3,9 @@
 
 module camera_channel #(
     parameter [1:0] CAMERA          = 2'd0,
-    parameter       TX_OUTPUT_DELAY = 0
+    parameter       TX_OUTPUT_DELAY = 0,
+    parameter       RX_Q0_FIRST     = 1,
+    parameter       TX_D0_FIRST     = 1
 ) (
     // pads
     input  wire        rx_clk_pad,
@@ -262,7 +264,9 @@ module camera_channel #(
     wire [2:0]  delay_cflag;
     wire        rx_reset;
 
-    rx_phy rx_gearbox (
+    rx_phy #(
+        .RX_Q0_FIRST(RX_Q0_FIRST)
+    ) rx_gearbox (
         .rx_clk         (rx_clk_pad),
         .rx_data        (rx_data_pad),
         .eclk_stop      (seq_eclk_stop),
@@ -611,7 +615,8 @@ module camera_channel #(
     end
 
     tx_phy #(
-        .OUTPUT_DELAY(TX_OUTPUT_DELAY)
+        .OUTPUT_DELAY(TX_OUTPUT_DELAY),
+        .TX_D0_FIRST (TX_D0_FIRST)
     ) tx_gearbox (
         .tx_sclk      (tx_sclk),
         .tx_eclk      (tx_eclk),

@@ -1,7 +1,10 @@
 // I/O check design
 `default_nettype none
 
-module io_check_top (
+module io_check_top #(
+    parameter RX_Q0_FIRST = 1,
+    parameter TX_D0_FIRST = 1
+) (
     input  wire       osc_clk,
     input  wire       rst_n,
     input  wire       cam0_rx_clk,
@@ -113,7 +116,9 @@ module io_check_top (
                 .ready        (rx_ready)
             );
 
-            rx_phy receiver (
+            rx_phy #(
+                .RX_Q0_FIRST(RX_Q0_FIRST)
+            ) receiver (
                 .rx_clk         (rx_clk_pin[camera]),
                 .rx_data        (rx_data_pin[3*camera+2:3*camera]),
                 .eclk_stop      (rx_eclk_stop),
@@ -173,7 +178,8 @@ module io_check_top (
 
             // Cameras 0 and 2 take ECLK0 of their bank for the receiver
             tx_phy #(
-                .OUTPUT_DELAY(camera % 2 == 0)
+                .OUTPUT_DELAY(camera % 2 == 0),
+                .TX_D0_FIRST (TX_D0_FIRST)
             ) transmitter (
                 .tx_sclk      (tx_sclk[camera]),
                 .tx_eclk      (tx_eclk[camera]),

@@ -3,7 +3,10 @@
 
 `default_nettype none
 
-module panay_isp_top (
+module panay_isp_top #(
+    parameter RX_Q0_FIRST = 1,
+    parameter TX_D0_FIRST = 1
+) (
     input  wire       osc_clk,
     input  wire       rst_n,
 
@@ -527,7 +530,9 @@ module panay_isp_top (
 
             camera_channel #(
                 .CAMERA         (camera),
-                .TX_OUTPUT_DELAY(camera % 2 == 0)
+                .TX_OUTPUT_DELAY(camera % 2 == 0),
+                .RX_Q0_FIRST    (RX_Q0_FIRST),
+                .TX_D0_FIRST    (TX_D0_FIRST)
             ) channel (
                 .rx_clk_pad            (rx_clk_pad[camera]),
                 .rx_data_pad           (rx_data_pad[3*camera +: 3]),
