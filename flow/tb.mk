@@ -20,7 +20,8 @@ TB_VERILATE := verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps --
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" -Isim/tb -Irtl/ctrl -Irtl/tables
 
 .PHONY: tb-selftest tb-smoke tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
-	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length
+	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length \
+	tb-bit-order tb-bit-order-negative
 
 # Stand-in image for the self-test
 $(TB_BUILD)/stub/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(wildcard sim/tb/stub/*.v)
@@ -42,6 +43,46 @@ $(TB_BUILD)/rtl/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tabl
 	@echo "tb: building the testbench around $(TB_TOP_FILE) and $(words $(TB_RTL)) RTL files"
 	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_BUILD)/rtl -o tb_sim sim/tb/tb_top.v $(TB_MODELS) $(TB_RTL) $(TB_HARNESS) \
 		> $(TB_BUILD)/rtl/build.log 2>&1 || { tail -40 $(TB_BUILD)/rtl/build.log; exit 1; }
+
+# Gearbox bit order. TB_RX_Q0_FIRST and TB_TX_D0_FIRST set the image's parameters, and
+# IDDRX2F_Q3_FIRST and ODDRX2F_D3_FIRST make the primitive models take Q3 and D3 as the earliest bit
+TB_ORDER_FLIPPED       := -DTB_GEARBOX_ORDER -DTB_RX_Q0_FIRST=0 -DTB_TX_D0_FIRST=0
+TB_ORDER_both_flipped  := $(TB_ORDER_FLIPPED) -DIDDRX2F_Q3_FIRST -DODDRX2F_D3_FIRST
+TB_ORDER_rx_reversed   := -DIDDRX2F_Q3_FIRST
+TB_ORDER_tx_reversed   := -DODDRX2F_D3_FIRST
+TB_ORDER_BUILDS := $(foreach build,both_flipped rx_reversed tx_reversed,$(TB_BUILD)/$(build)/tb_sim)
+
+$(TB_ORDER_BUILDS): $(TB_BUILD)/%/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check
+	@mkdir -p $(TB_BUILD)/$*
+	@echo "tb: building the testbench with $(TB_ORDER_$*)"
+	$(TB_VERILATE) $(TB_PROBES) $(TB_ORDER_$*) -Mdir $(TB_BUILD)/$* -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(TB_RTL) $(TB_HARNESS) > $(TB_BUILD)/$*/build.log 2>&1 || { tail -40 $(TB_BUILD)/$*/build.log; exit 1; }
+
+# Both gearbox orders reversed in the models and cleared in the image must pass
+tb-bit-order: $(TB_BUILD)/both_flipped/tb_sim
+	$(TB_RUN) $< smoke $(TB_BUILD)/bit_order $(TB_SHORT)
+
+# Each order reversed in the models alone, with the image's defaults, must fail with its own symptom.
+# The receivers train but never lock, and the output link shows each start of row with its nibbles
+# reversed. Both runs stop at 1.5 ms, after the point where the passing case has every camera live.
+TB_ORDER_NEGATIVE := $(TB_BUILD)/bit_order_negative
+
+tb-bit-order-negative: $(TB_BUILD)/rx_reversed/tb_sim $(TB_BUILD)/tx_reversed/tb_sim
+	@mkdir -p $(TB_ORDER_NEGATIVE)
+	! $(TB_RUN) $(TB_BUILD)/rx_reversed/tb_sim smoke $(TB_ORDER_NEGATIVE)/rx $(TB_SHORT) -- --limit-ms 1.5 \
+		> $(TB_ORDER_NEGATIVE)/rx.log 2>&1
+	@tail -1 $(TB_ORDER_NEGATIVE)/rx.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+		{ tail -20 $(TB_ORDER_NEGATIVE)/rx.log; echo "tb: FAIL the reversed receive order did not end in failed checks"; exit 1; }
+	grep -m1 -E "waiting for live cameras, CAM_STATUS( 000001[0-3]a){4}$$" $(TB_ORDER_NEGATIVE)/rx.log
+	grep -c "FAIL camera [0-3]: 0 of 24 case rows received" $(TB_ORDER_NEGATIVE)/rx.log | grep -qx 4
+	! $(TB_RUN) $(TB_BUILD)/tx_reversed/tb_sim smoke $(TB_ORDER_NEGATIVE)/tx $(TB_SHORT) -- --limit-ms 1.5 \
+		> $(TB_ORDER_NEGATIVE)/tx.log 2>&1
+	@tail -1 $(TB_ORDER_NEGATIVE)/tx.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+		{ tail -20 $(TB_ORDER_NEGATIVE)/tx.log; echo "tb: FAIL the reversed transmit order did not end in failed checks"; exit 1; }
+	grep "every camera reports live" $(TB_ORDER_NEGATIVE)/tx.log
+	grep -c "FAIL camera [0-3] output framing errors" $(TB_ORDER_NEGATIVE)/tx.log | grep -qx 4
+	grep -m1 "camera 0 output: start of row with the bits of every nibble reversed" $(TB_ORDER_NEGATIVE)/tx.log
+	@echo "tb: PASS the reversed receive order never locks and the reversed transmit order shows reversed nibbles"
 
 # Cases, each with sensor clocks at least 200 ppm apart. Sensors of the short cases stay in
 # standby until the first frame sync, which ends the image's default frame, to save its run time.
@@ -94,7 +135,7 @@ TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-re
 	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative
 
 tb-ci:
-	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped $(TB_CI_EVENTS) $(TB_CI_CONTROL)
+	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-bit-order $(TB_CI_EVENTS) $(TB_CI_CONTROL)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check

@@ -14,7 +14,8 @@ module IDDRX2F (
 );
     parameter GSR = "ENABLED";
 
-    // Q0 is the earliest bit of the word and Q3 the latest
+    // Q0 is the earliest bit of the word and Q3 the latest, or the reverse
+    // with IDDRX2F_Q3_FIRST defined, to model the other order
     reg       rise_bit;
     reg [1:0] early_pair;
     reg [3:0] word;
@@ -65,7 +66,11 @@ module IDDRX2F (
             {Q3, Q2, Q1, Q0} <= 4'b0000;
             align_last <= 1'b0;
         end else begin
+`ifdef IDDRX2F_Q3_FIRST
+            {Q0, Q1, Q2, Q3} <= word;
+`else
             {Q3, Q2, Q1, Q0} <= word;
+`endif
             align_last <= ALIGNWD;
             if (ALIGNWD && !align_last)
                 slip_request <= ~slip_request;

@@ -13,7 +13,8 @@ module ODDRX2F (
 );
     parameter GSR = "ENABLED";
 
-    // D0 is sent first and D3 last. A word is loaded on every second ECLK
+    // D0 is sent first and D3 last, or the reverse with ODDRX2F_D3_FIRST
+    // defined, to model the other order. A word is loaded on every second ECLK
     // rising edge, counted from the first edge after RST is released, so the
     // load cycle of each instance is set by the end of its own reset.
     reg [3:0] hold;
@@ -31,7 +32,11 @@ module ODDRX2F (
         if (RST)
             hold <= 4'b0000;
         else
+`ifdef ODDRX2F_D3_FIRST
+            hold <= {D0, D1, D2, D3};
+`else
             hold <= {D3, D2, D1, D0};
+`endif
 
     always @(posedge ECLK or negedge ECLK or posedge RST) begin
         if (RST) begin

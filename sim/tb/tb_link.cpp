@@ -13,6 +13,12 @@ const uint16_t END_WORDS[4] = {0xFFFF, 0x0000, 0x0000, 0x9000};
 const size_t HISTORY = 128;
 const size_t MAX_ROW_WORDS = 1 + 2047 / 3 + 1 + 4 + 2;
 
+// Reverse the bits of every nibble
+uint64_t nibbles_reversed(uint64_t value) {
+    value = ((value >> 1) & 0x5555555555555555ull) | ((value & 0x5555555555555555ull) << 1);
+    return ((value >> 2) & 0x3333333333333333ull) | ((value & 0x3333333333333333ull) << 2);
+}
+
 }  // namespace
 
 uint16_t crc16_ccitt_false(const uint16_t* words, size_t count) {
@@ -99,6 +105,13 @@ void OutputMonitor::fire(uint64_t time_ps, uint8_t data_pins) {
             begin_row(63);
         } else if (found > 0) {
             framing_error("start of row on " + std::to_string(found) + " lanes only");
+        } else {
+            // Name the symptom of a transmit gearbox that sends the other bit order
+            int reversed = 0;
+            for (int lane = 0; lane < LANES; ++lane)
+                reversed += nibbles_reversed(shift_[lane]) == START_OF_ROW;
+            if (reversed == LANES)
+                framing_error("start of row with the bits of every nibble reversed");
         }
         break;
     }

@@ -155,7 +155,16 @@ module tb_top (
     assign qspi_image_out = 4'd0;
 `endif
 
+    // Pass the gearbox bit order only when it differs, because the stand-in image and the netlist
+    // have no parameters
+`ifdef TB_GEARBOX_ORDER
+    panay_isp_top #(
+        .RX_Q0_FIRST(`TB_RX_Q0_FIRST),
+        .TX_D0_FIRST(`TB_TX_D0_FIRST)
+    ) dut (
+`else
     panay_isp_top dut (
+`endif
         .osc_clk      (osc_clk),
         .rst_n        (rst_n),
         .cam0_rx_clk  (cam0_rx_clk),
