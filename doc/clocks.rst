@@ -223,17 +223,61 @@ Gearbox ports and bit order
 
 Each lane carries words most significant bit first. In ``rx_bits`` and
 ``tx_bits``, lane *l* is bits [4\ *l*\ +3:4\ *l*], and bit 4\ *l*\ +3 is the
-earliest bit of the SCLK cycle. The wrappers connect bit 4\ *l*\ +3 to Q0 of
-IDDRX2F and D0 of ODDRX2F, and bit 4\ *l* to Q3 and D3, because Q0 and D0 are
-taken as the earliest bits. The stored pages of the ECP5 and ECP5-5G High-Speed
-I/O Interface technical note that could be searched cover the contents, the
-receive and transmit interface timing constraints, DQS grouping and the memory
-interface features, but none of them describes the IDDRX2F or ODDRX2F ports or
-states the order of Q0 to Q3 or D0 to D3. The order is therefore not confirmed
-from Lattice's documentation. The
-models use the same order, so the simulations cannot find a reversal, and the
-first board loopback must confirm it before the lane alignment depends on it.
-The mapping is in the port connections of ``rx_phy`` and ``tx_phy`` only.
+earliest bit of the SCLK cycle. The stored pages of the ECP5 and ECP5-5G
+High-Speed I/O Interface technical note that could be searched cover the
+contents, the receive and transmit interface timing constraints, DQS grouping
+and the memory interface features, but none of them describes the IDDRX2F or
+ODDRX2F ports or states the order of Q0 to Q3 or D0 to D3. The order is
+therefore not confirmed from Lattice's documentation, and the first board
+loopback must confirm it.
+
+One parameter for each direction sets the order, so that you can change it at
+bring-up without editing the RTL. Each is a parameter of ``panay_isp_top`` and
+``io_check_top``, passed down through ``camera_channel`` to the wrapper.
+
+.. table:: Gearbox bit order parameters
+
+   =============== ======= ======= ==========================================================
+   Parameter       Wrapper Default Meaning
+   =============== ======= ======= ==========================================================
+   ``RX_Q0_FIRST`` rx_phy  1       1 takes Q0 of IDDRX2F as the earliest bit, 0 takes Q3
+   ``TX_D0_FIRST`` tx_phy  1       1 takes D0 of ODDRX2F as the first bit sent, 0 takes D3
+   =============== ======= ======= ==========================================================
+
+With the defaults, bit 4\ *l*\ +3 goes to Q0 and D0 and bit 4\ *l* to Q3 and
+D3, and the synthesized wrappers have exactly the cells and connections they
+had before the parameters existed. Clearing a parameter reverses the four bits
+of every lane inside the wrapper. The forwarded clock's nibble is reversed with
+the data, so the clock pin sends 1010 from the first bit of the SCLK cycle in
+both orders.
+
+A board whose gearbox has the other order shows one of two symptoms, and you
+clear the parameter that matches it.
+
+.. list-table:: Bit order symptoms
+   :header-rows: 1
+
+   * - Symptom
+     - Clear
+   * - ``CAM_STATUS.RX_STATE`` stays in training or alignment (1 to 3), and
+       ``RX_LOCKED`` and ``LIVE`` never set, on every camera
+     - ``RX_Q0_FIRST``
+   * - Cameras are live, but the ECU finds no start of row, or finds each word
+       with the bits of every nibble reversed
+     - ``TX_D0_FIRST``
+
+The idle pattern 1010 read in the other order is 0101, which still alternates,
+so DELAYF training can pass in either order. The receive symptom then shows at
+alignment, where the sync words and start codes never decode.
+
+The IDDRX2F and ODDRX2F simulation models take Q3 and D3 as the earliest bit
+when ``IDDRX2F_Q3_FIRST`` and ``ODDRX2F_D3_FIRST`` are defined. ``make
+tb-bit-order`` runs ``smoke`` with both models reversed and both parameters
+cleared, and must pass. ``make tb-bit-order-negative`` reverses each model alone
+with the default parameters, and must fail with the symptom of the table.
+``runs/tb-13.md`` records both. These runs show that the parameter change alone
+is enough in simulation. They do not show which order the silicon has, so the
+order stays a known issue until a board loopback shows it.
 
 .. table:: ``clock_gen``
 
@@ -249,7 +293,7 @@ The mapping is in the port connections of ``rx_phy`` and ``tx_phy`` only.
    ``pll_lock``       out 4     LOCK of the upper-left, lower-left, upper-right and lower-right PLL
    ================== === ===== ==============================================
 
-.. table:: ``rx_phy`` (one camera)
+.. table:: ``rx_phy`` (one camera, parameter ``RX_Q0_FIRST``)
 
    =================== === ===== =====================================================
    Port                Dir Width Meaning
@@ -266,7 +310,7 @@ The mapping is in the port connections of ``rx_phy`` and ``tx_phy`` only.
    ``rx_bits``         out 12    four bits per lane per ``rx_sclk``
    =================== === ===== =====================================================
 
-.. table:: ``tx_phy`` (one camera, parameter ``OUTPUT_DELAY``)
+.. table:: ``tx_phy`` (one camera, parameters ``OUTPUT_DELAY`` and ``TX_D0_FIRST``)
 
    ================== === ===== ================================================
    Port               Dir Width Meaning
