@@ -14,8 +14,8 @@ module tx_phy #(
 );
     // Lane 3 is the forwarded clock, a 1010 pattern at 300 MHz, edge aligned.
     // TX_D0_FIRST names the ODDRX2F input sent first, an order no available
-    // documentation confirms. Each nibble is reversed when it is cleared, the
-    // clock nibble included, so the pins carry the same bits in both orders.
+    // documentation confirms. Clearing it reverses every nibble, the clock's
+    // too, so a gearbox that sends D3 first still puts 1010 on the clock pin.
     wire [15:0] words = {4'b1010, tx_bits};
     wire [15:0] ordered;
     wire [3:0]  serial;
