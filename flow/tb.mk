@@ -3,7 +3,7 @@
 TB_BUILD    := $(BUILD)/tb
 TB_TOP_FILE := rtl/top/panay_isp_top.v
 TB_HARNESS  := $(addprefix sim/tb/,tb_main.cpp tb_case.cpp tb_sensor.cpp tb_link.cpp tb_spi.cpp tb_score.cpp \
-	tb_events.cpp tb_stats.cpp tb_i2c.cpp tb_flash.cpp tb_control.cpp)
+	tb_events.cpp tb_stats.cpp tb_i2c.cpp tb_flash.cpp tb_control.cpp tb_quasi.cpp)
 TB_DEPENDS  := $(TB_HARNESS) $(wildcard sim/tb/*.h) sim/tb/tb_top.v
 TB_MODELS   := $(sort $(filter-out %_tb.v,$(wildcard sim/ecp5/*.v)))
 TB_RTL      := $(sort $(filter-out rtl/top/io_check_top.v,$(wildcard rtl/*/*.v)))
@@ -20,7 +20,8 @@ TB_VERILATE := verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps --
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" -Isim/tb -Irtl/ctrl -Irtl/tables
 
 .PHONY: tb-selftest tb-smoke tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
-	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length
+	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length \
+	tb-hactive-broken
 
 # Stand-in image for the self-test
 $(TB_BUILD)/stub/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(wildcard sim/tb/stub/*.v)
@@ -81,6 +82,32 @@ tb-stats-negative: $(TB_BUILD)/rtl/tb_sim
 		{ echo "tb: FAIL the run with the wrong expected value did not end with exactly two failures"; exit 1; }
 	@echo "tb: PASS the stats case fails on the wrong expected value of camera 2, frame 0, entry 69"
 
+# The smoke case on a copy of the RTL that flips bit 0 of H_ACTIVE at every transmitter in the core
+# cycle before each line strobe. The transmitter reads the right value a few cycles later, so the
+# rows stay correct, and the run must fail on the row start check of each camera and nothing else.
+TB_HACTIVE_BROKEN := $(TB_BUILD)/hactive_broken
+TB_HACTIVE_FILE   := rtl/top/camera_channel.v
+TB_HACTIVE_BREAK  := s/\.h_active    (h_active),/.h_active    (h_active ^ {10'd0, line_toggle_in != line_toggle}),/
+
+tb-hactive-broken: | tb-top-check
+	rm -rf $(TB_HACTIVE_BROKEN) && mkdir -p $(TB_HACTIVE_BROKEN) && cp -r rtl $(TB_HACTIVE_BROKEN)/rtl
+	sed -i "$(TB_HACTIVE_BREAK)" $(TB_HACTIVE_BROKEN)/$(TB_HACTIVE_FILE)
+	@! cmp -s $(TB_HACTIVE_FILE) $(TB_HACTIVE_BROKEN)/$(TB_HACTIVE_FILE) || \
+		{ echo "tb: FAIL the fault was not planted in $(TB_HACTIVE_FILE)"; exit 1; }
+	@echo "tb: building the testbench around the copy with H_ACTIVE changed at the line strobe"
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_HACTIVE_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TB_HACTIVE_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TB_HACTIVE_BROKEN)/build.log 2>&1 \
+		|| { tail -40 $(TB_HACTIVE_BROKEN)/build.log; exit 1; }
+	! $(TB_RUN) $(TB_HACTIVE_BROKEN)/obj/tb_sim smoke $(TB_HACTIVE_BROKEN)/smoke $(TB_SHORT) \
+		> $(TB_HACTIVE_BROKEN)/run.out 2>&1
+	@test $$(grep -Ec "FAIL camera [0-3] H_ACTIVE held .* of [1-9][0-9]* row starts \([1-9][0-9]* misses" \
+		$(TB_HACTIVE_BROKEN)/smoke/run.log) -eq 4 || \
+		{ echo "tb: FAIL the copy did not fail the H_ACTIVE row start check of every camera"; exit 1; }
+	@tail -1 $(TB_HACTIVE_BROKEN)/smoke/run.log | grep -Eq '^[0-9]+ passed, 4 failed$$' || \
+		{ echo "tb: FAIL the copy failed more than the four H_ACTIVE checks"; exit 1; }
+	@grep "FAIL camera 0 H_ACTIVE" $(TB_HACTIVE_BROKEN)/smoke/run.log
+	@echo "tb: PASS the smoke case fails on H_ACTIVE changed at the line strobe, and on nothing else"
+
 # R2 keeps the case's slowest clock on every sensor, streams from power-on and adds the longest
 # synchronizer delay
 tb-r2: $(TB_BUILD)/rtl/tb_sim
@@ -94,7 +121,8 @@ TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-re
 	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative
 
 tb-ci:
-	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped $(TB_CI_EVENTS) $(TB_CI_CONTROL)
+	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-hactive-broken $(TB_CI_EVENTS) \
+		$(TB_CI_CONTROL)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check

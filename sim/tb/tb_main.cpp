@@ -25,6 +25,7 @@
 #include "tb_control.h"
 #include "tb_events.h"
 #include "tb_link.h"
+#include "tb_quasi.h"
 #include "tb_report.h"
 #include "tb_score.h"
 #include "tb_sensor.h"
@@ -790,6 +791,7 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
         score_.summarize();
     check_link_states();
 #ifdef TB_PROBES
+    check_h_active(*t, video);
     for (int camera = 0; camera < CAMERAS; ++camera) {
         FirstCycle& first = first_[camera];
         if (first.port.empty() || first.judged)

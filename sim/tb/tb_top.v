@@ -76,7 +76,10 @@ module tb_top (
     output wire [43:0] probe_tx_write,
     output wire [43:0] probe_tx_read,
     output wire [3:0]  probe_tx_filling,
-    output wire [3:0]  probe_tx_sending
+    output wire [3:0]  probe_tx_sending,
+    output wire [127:0] probe_h_active_reads,
+    output wire [127:0] probe_h_active_misses,
+    output wire [127:0] probe_h_active_least
 `endif
 );
 
@@ -205,6 +208,9 @@ module tb_top (
 `endif
 
 `ifdef TB_PROBES
+    localparam real H_ACTIVE_STATIC_NS = 3000.0;
+    localparam real H_ACTIVE_HOLD_NS   = 6.667;
+
     // Tap the FIFO pointers of every camera. Each next pointer leads its own
     // pointer by one, so their difference is the occupancy.
     genvar camera;
@@ -218,6 +224,47 @@ module tb_top (
             // Mark where the core writes a row into the tx FIFO and the link sends its pixels
             assign probe_tx_filling[camera] = dut.gen_camera[camera].channel.transmitter.in_valid;
             assign probe_tx_sending[camera] = dut.gen_camera[camera].channel.transmitter.pixels_remain;
+
+            // Check H_ACTIVE at the transmitter around every row start. It crosses from clk_core with
+            // no synchronizer, so it must have held still for the routed bound of its crossing (the
+            // least TX_CYCLE, 3,000 ns) when a row start reads it, and must not change in the tx SCLK
+            // period after, which covers a change launched on the same edge as the read.
+            wire [10:0] tx_h_active = dut.gen_camera[camera].channel.transmitter.h_active;
+            realtime    h_active_changed = 0.0;
+            realtime    row_begun = -1.0e9;
+            realtime    h_active_static;
+            reg  [31:0] h_active_reads = 0;
+            reg  [31:0] h_active_misses = 0;
+            reg  [31:0] h_active_least = 32'hFFFFFFFF;
+
+            always @(tx_h_active) begin
+                h_active_changed = $realtime;
+                if ($realtime - row_begun < H_ACTIVE_HOLD_NS) begin
+                    h_active_misses = h_active_misses + 1;
+                    if (h_active_misses <= 5)
+                        $display("tb_top: camera %0d H_ACTIVE changed to %0d %0.2f ns after a row start at %0.3f us",
+                                 camera, tx_h_active, $realtime - row_begun, $realtime * 1.0e-3);
+                end
+            end
+
+            always @(posedge dut.gen_camera[camera].channel.tx_sclk)
+                if (dut.gen_camera[camera].channel.transmitter.row_begin) begin
+                    h_active_reads = h_active_reads + 1;
+                    row_begun = $realtime;
+                    h_active_static = $realtime - h_active_changed;
+                    if (h_active_static < 4.0e9 && h_active_static < h_active_least)
+                        h_active_least = $rtoi(h_active_static);
+                    if (h_active_static < H_ACTIVE_STATIC_NS) begin
+                        h_active_misses = h_active_misses + 1;
+                        if (h_active_misses <= 5)
+                            $display("tb_top: camera %0d H_ACTIVE read at a row start at %0.3f us, %0.2f ns after it changed",
+                                     camera, $realtime * 1.0e-3, h_active_static);
+                    end
+                end
+
+            assign probe_h_active_reads[32*camera +: 32]  = h_active_reads;
+            assign probe_h_active_misses[32*camera +: 32] = h_active_misses;
+            assign probe_h_active_least[32*camera +: 32]  = h_active_least;
         end
     endgenerate
 `endif

@@ -1,0 +1,25 @@
+// Quasi-static settings at their readers
+
+#include "tb_quasi.h"
+
+#include "Vtb_top.h"
+#include "tb_case.h"
+#include "tb_report.h"
+
+#include <cstdio>
+
+#ifdef TB_PROBES
+void check_h_active(const Vtb_top& top, bool rows_expected) {
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        uint32_t reads = top.probe_h_active_reads[camera];
+        uint32_t misses = top.probe_h_active_misses[camera];
+        uint32_t least = top.probe_h_active_least[camera];
+        char static_for[32] = "no row start";
+        if (reads > 0)
+            std::snprintf(static_for, sizeof static_for, "%u ns", least);
+        report.check(misses == 0 && (reads > 0 || !rows_expected), true,
+                     "camera %d H_ACTIVE held 3000 ns before and one tx SCLK after each of %u row starts "
+                     "(%u misses, least time held before a read %s)", camera, reads, misses, static_for);
+    }
+}
+#endif

@@ -1,0 +1,7 @@
+// Quasi-static settings at their readers
+#pragma once
+
+class Vtb_top;
+
+// Count the H_ACTIVE misses of tb_top.v's row start check, one check per camera
+void check_h_active(const Vtb_top& top, bool rows_expected);
