@@ -24,16 +24,19 @@ unit-stats-netlist:
 	yosys -q -l $(STATS_BUILD)/netlist/synth.log -p "read_verilog -DSYNTHESIS $(STATS_RTL); \
 		synth_ecp5 -nowidelut -top camera_stats; write_verilog -noattr $(STATS_BUILD)/netlist/camera_stats_netlist.v"
 	grep -c "DP16KD #" $(STATS_BUILD)/netlist/camera_stats_netlist.v | grep -qx 2
-	VERILATOR_FLAGS="-Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(STATS_CELLS)" sim/unit/stats/run.sh \
+	VERILATOR_FLAGS="-Wno-lint -Wno-style -Wno-MULTIDRIVEN -DSTATS_NETLIST -I$(STATS_CELLS)" sim/unit/stats/run.sh \
 		$(STATS_BUILD)/netlist pass $(STATS_BUILD)/netlist/camera_stats_netlist.v sim/tb/netlist/DP16KD.v \
 		$(STATS_CELLS)/cells_sim.v
 
 # Broken copies that the test must catch: no forwarding at distance three in the
-# bin update, a reset that keeps the shown buffer, and gray rows in the sums
-STATS_BROKEN := hazard reset gray
+# bin update, a reset that keeps the shown buffer, gray rows in the sums, and writes
+# to the shown half, which must fail the collision check as well
+STATS_BROKEN := hazard reset gray shown
 STATS_BROKEN_hazard := s/wire hit_f = write_f \&\& /wire hit_f = 1'b0 \&\& /
 STATS_BROKEN_reset  := s/shown\[0\] <= 1'b0;/shown[0] <= shown[0];/
 STATS_BROKEN_gray   := s/plane_inside \&\& !plane_window_data\[26\]/plane_inside/
+STATS_BROKEN_shown  := s/store_address <= {fill_half, /store_address <= {shown[1], /
+STATS_EXPECT_shown  := FAIL no buffer quarter read while written
 
 unit-stats-broken: $(addprefix unit-stats-broken-,$(STATS_BROKEN))
 
@@ -42,6 +45,7 @@ unit-stats-broken-%:
 	for file in $(STATS_RTL); do sed -e "$(STATS_BROKEN_$*)" $$file > $(STATS_BUILD)/broken-$*/rtl/$$(basename $$file); done
 	! diff -r rtl/stats $(STATS_BUILD)/broken-$*/rtl
 	sim/unit/stats/run.sh $(STATS_BUILD)/broken-$* fail $(addprefix $(STATS_BUILD)/broken-$*/rtl/,$(notdir $(STATS_RTL)))
+	$(if $(STATS_EXPECT_$*),grep "$(STATS_EXPECT_$*)" $(STATS_BUILD)/broken-$*/check.log)
 
 # Out of context at the core aim on clk and the control aim on read_clk
 STATS_SEEDS     ?= 1 2 3

@@ -103,10 +103,55 @@ module tb_stats;
         taken = $rtoi(($realtime - 1.0) * 1000.0);
     end
 
+    // Check that no quarter of the double buffer is read within one control period of a write to it.
+    // The buffer has no routed path between the clocks, so this stands in for the crossing's bound.
+    // The netlist has no store or buffer_address to probe, so its run leaves this out.
+`ifndef STATS_NETLIST
+    localparam real COLLISION_NS = 20.0;
+
+    realtime quarter_written [0:3];
+    realtime quarter_read [0:3];
+    integer  buffer_writes = 0;
+    integer  buffer_reads = 0;
+    integer  collisions = 0;
+
+    initial
+        for (index = 0; index < 4; index = index + 1) begin
+            quarter_written[index] = -1.0e9;
+            quarter_read[index] = -1.0e9;
+        end
+
+    always @(posedge clk)
+        if (running && dut.store) begin
+            buffer_writes = buffer_writes + 1;
+            quarter_written[dut.store_address[8:7]] = $realtime;
+            if ($realtime - quarter_read[dut.store_address[8:7]] < COLLISION_NS) begin
+                collisions = collisions + 1;
+                if (collisions <= 5)
+                    $display("stats: quarter %0d written %0.2f ns after a read", dut.store_address[8:7],
+                             $realtime - quarter_read[dut.store_address[8:7]]);
+            end
+        end
+
+    always @(posedge read_clk)
+        if (running) begin
+            buffer_reads = buffer_reads + 1;
+            quarter_read[dut.buffer_address[8:7]] = $realtime;
+            if ($realtime - quarter_written[dut.buffer_address[8:7]] < COLLISION_NS) begin
+                collisions = collisions + 1;
+                if (collisions <= 5)
+                    $display("stats: quarter %0d read %0.2f ns after a write", dut.buffer_address[8:7],
+                             $realtime - quarter_written[dut.buffer_address[8:7]]);
+            end
+        end
+
+`endif
+
     // Drive one stimulus line per core cycle
     reg [31:0] token [0:8];
     integer    fields;
     integer    lines = 0;
+    integer    index;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
@@ -146,6 +191,11 @@ module tb_stats;
             $fatal(1);
         end
         $display("stats: %0d cycles driven, %0d swaps, %0d words read", lines, swaps, words);
+`ifndef STATS_NETLIST
+        $fwrite(capture, "C %0d %0d %0d\n", buffer_writes, buffer_reads, collisions);
+`else
+        $fwrite(capture, "C netlist\n");
+`endif
         $fclose(capture);
         $finish;
     end

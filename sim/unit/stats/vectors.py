@@ -268,7 +268,7 @@ def generate(folder):
 def check(folder):
     folder = pathlib.Path(folder)
     published = json.loads((folder / "expected.json").read_text())["published"]
-    resets, swaps, words = [], [], []
+    resets, swaps, words, collisions = [], [], [], []
     for number, line in enumerate((folder / "capture.txt").read_text().splitlines(), 1):
         token = line.split()
         if token and token[0] == "R" and len(token) == 2:
@@ -277,6 +277,10 @@ def check(folder):
             swaps.append((int(token[1]), int(token[2])))
         elif token and token[0] == "W" and len(token) == 4:
             words.append((int(token[1]), int(token[2], 16), int(token[3], 16)))
+        elif token and token[0] == "C" and len(token) == 4:
+            collisions.append([int(value) for value in token[1:]])
+        elif token == ["C", "netlist"]:
+            collisions.append(None)
         else:
             print(f"check: capture line {number} not understood: {line!r}")
             return 1
@@ -292,7 +296,17 @@ def check(folder):
             if failed <= 20:
                 print(f"check: FAIL {text}")
 
-    # swaps: one per published frame, a fixed time after its last pixel
+    # buffer quarters: none read within one control period of a write to it
+    if collisions == [None]:
+        print("check: buffer collisions not checked, the netlist has no buffer signals to probe")
+    else:
+        writes, reads, misses = collisions[0] if len(collisions) == 1 else (0, 0, -1)
+        result(writes > 0 and reads > 0 and misses == 0,
+               f"no buffer quarter read while written: {writes} writes, {reads} reads, {misses} collisions")
+        print(f"check: {writes} buffer writes and {reads} reads, {misses} of them within 20 ns of each other "
+              f"in one quarter")
+
+
     result(len(swaps) == len(published), f"{len(swaps)} swaps for {len(published)} published frames")
     for index, ((_, cycle), frame) in enumerate(zip(swaps, published)):
         result(cycle - frame["eof_cycle"] == SWAP_DELAY,
