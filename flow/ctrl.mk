@@ -12,7 +12,7 @@ CTRL_SPACE := $(CTRL_EMPTY) $(CTRL_EMPTY)
 
 .PHONY: regmap regmap-check lint-ctrl unit-ctrl unit-ctrl-icarus unit-ctrl-mutants ooc-ctrl pins-ctrl \
 	ctrl-power-up-check \
-	unit-i2c unit-loader unit-i2c-broken unit-loader-broken
+	unit-i2c unit-loader unit-i2c-broken unit-loader-broken unit-loader-late
 
 test: regmap-check unit-ctrl unit-i2c unit-loader ctrl-power-up-check
 lint: lint-ctrl
@@ -87,6 +87,26 @@ unit-loader: sim/unit/loader/tb_loader.v $(CTRL_RTL) rtl/ctrl/regmap.vh sim/unit
 		-s tb_loader sim/unit/loader/tb_loader.v $(CTRL_RTL)
 	vvp -n $(LOADER_BUILD)/tb.vvp | tee $(LOADER_BUILD)/run.log
 	grep -q '^loader: [0-9]* passed, 0 failed$$' $(LOADER_BUILD)/run.log
+
+# The loader test with the flash's output valid time raised from 8 to 32 ns, which puts the unknown
+# nibble at the loader's fixed sampling edge. It must fail, which shows that the test checks the
+# sampling phase.
+LOADER_LATE := $(LOADER_BUILD)/late
+
+unit-loader-late: sim/unit/loader/tb_loader.v $(CTRL_RTL) rtl/ctrl/regmap.vh sim/unit/ctrl/unit_checks.vh \
+	$(LOADER_IMAGES)/images.vh
+	mkdir -p $(LOADER_LATE)
+	sed 's/localparam real FLASH_VALID = 8.0;/localparam real FLASH_VALID = 32.0;/' sim/unit/loader/tb_loader.v \
+		> $(LOADER_LATE)/tb_loader.v
+	@! cmp -s sim/unit/loader/tb_loader.v $(LOADER_LATE)/tb_loader.v || \
+		{ echo "unit-loader-late: FAIL the valid time was not raised"; exit 1; }
+	iverilog -g2012 -Irtl/ctrl -Isim/unit/ctrl -I$(LOADER_IMAGES) '-DIMAGES="$(LOADER_IMAGES)"' -o $(LOADER_LATE)/tb.vvp \
+		-s tb_loader $(LOADER_LATE)/tb_loader.v $(CTRL_RTL)
+	vvp -n $(LOADER_LATE)/tb.vvp > $(LOADER_LATE)/run.log 2>&1 || true
+	@grep -Eq '^loader: [0-9]+ passed, [1-9][0-9]* failed$$' $(LOADER_LATE)/run.log || \
+		{ tail -5 $(LOADER_LATE)/run.log; echo "unit-loader-late: FAIL the late flash data was not caught"; exit 1; }
+	@echo "unit-loader-late: PASS the loader test fails with flash data valid 32 ns after the clock ($$(grep \
+		'^loader: ' $(LOADER_LATE)/run.log))"
 
 # Each broken copy must fail its unit test
 I2C_BROKEN := no-stretch-wait short-low no-glitch-filter no-recovery acknowledge-ignored no-timeout

@@ -6,7 +6,7 @@ STATS_RTL   := rtl/stats/stats_window.v rtl/stats/stats_histogram.v rtl/stats/ca
 .PHONY: lint-stats unit-stats unit-stats-netlist unit-stats-broken ooc-stats
 
 lint: lint-stats
-test: unit-stats
+test: unit-stats unit-stats-broken-shown
 
 lint-stats:
 	verilator --lint-only -Wall --top-module camera_stats $(STATS_RTL)

@@ -118,7 +118,7 @@ tb-r2: $(TB_BUILD)/rtl/tb_sim
 # minute with the timing restart.
 TB_JOBS := $(if $(findstring jobserver,$(MAKEFLAGS)),,-j4)
 TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-reset_device tb-first_cycle_rx \
-	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative
+	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative tb-table-broken
 
 tb-ci:
 	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-hactive-broken $(TB_CI_EVENTS) \

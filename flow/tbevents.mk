@@ -7,7 +7,7 @@ TBE_CASES := reset_rx reset_pipeline reset_tx cable_drop staggered_reconnect res
 TBE_PLAIN := single_drop
 TBE_JOBS  ?= 5
 
-.PHONY: $(addprefix tb-,$(TBE_CASES) $(TBE_PLAIN)) tb-events tb-events-negative tb-reset-negative
+.PHONY: $(addprefix tb-,$(TBE_CASES) $(TBE_PLAIN)) tb-events tb-events-negative tb-reset-negative tb-table-broken
 
 # Own copy of the testbench around the image, with the link monitor state probe, so that these runs
 # share no build with the other cases
@@ -76,3 +76,27 @@ tb-reset-negative: $(TBE_SIM)
 		{ echo "tbevents: FAIL the run with a plain reset write ended without failures"; exit 1; }
 	@echo "tbevents: PASS reset_control without its windows and configuration fails ($$(tail -1 \
 		$(TBE_RESET_NEGATIVE)/run.log))"
+
+# Run first_cycle_pipeline on a copy of the RTL whose bank takes table writes for a live camera. The
+# table write of the case then meets the camera with its applied ENABLE set, which must fail the
+# table write check of tb_top.v.
+TBE_TABLE_BROKEN := $(TBE_BUILD)/table_broken
+TBE_TABLE_FILE   := rtl/ctrl/reg_bank.v
+TBE_TABLE_BREAK  := s/wire table_guard = .*;/wire table_guard = 1'b0;/
+
+tb-table-broken: | tb-top-check
+	rm -rf $(TBE_TABLE_BROKEN) && mkdir -p $(TBE_TABLE_BROKEN) && cp -r rtl $(TBE_TABLE_BROKEN)/rtl
+	sed -i "$(TBE_TABLE_BREAK)" $(TBE_TABLE_BROKEN)/$(TBE_TABLE_FILE)
+	@! cmp -s $(TBE_TABLE_FILE) $(TBE_TABLE_BROKEN)/$(TBE_TABLE_FILE) || \
+		{ echo "tbevents: FAIL the fault was not planted in $(TBE_TABLE_FILE)"; exit 1; }
+	@echo "tbevents: building the testbench around the copy that writes tables of a live camera"
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TBE_TABLE_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TBE_TABLE_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TBE_TABLE_BROKEN)/build.log 2>&1 \
+		|| { tail -40 $(TBE_TABLE_BROKEN)/build.log; exit 1; }
+	! $(TB_RUN) $(TBE_TABLE_BROKEN)/obj/tb_sim first_cycle_pipeline $(TBE_TABLE_BROKEN)/first_cycle_pipeline \
+		$(TB_SHORT) --events $(TBE_TABLE_BROKEN)/events.txt -- --events $(TBE_TABLE_BROKEN)/events.txt \
+		> $(TBE_TABLE_BROKEN)/run.out 2>&1
+	@grep -E "FAIL camera [0-3]: [1-9][0-9]* table writes, none with .* \([1-9][0-9]* misses\)" \
+		$(TBE_TABLE_BROKEN)/first_cycle_pipeline/run.log || \
+		{ echo "tbevents: FAIL the copy did not fail the table write check"; exit 1; }
+	@echo "tbevents: PASS first_cycle_pipeline fails the table write check on a bank that writes a live camera"

@@ -79,7 +79,9 @@ module tb_top (
     output wire [3:0]  probe_tx_sending,
     output wire [127:0] probe_h_active_reads,
     output wire [127:0] probe_h_active_misses,
-    output wire [127:0] probe_h_active_least
+    output wire [127:0] probe_h_active_least,
+    output wire [127:0] probe_table_writes,
+    output wire [127:0] probe_table_misses
 `endif
 );
 
@@ -261,6 +263,42 @@ module tb_top (
                                      camera, $realtime * 1.0e-3, h_active_static);
                     end
                 end
+
+            // Check that every table write meets a camera with its applied ENABLE clear, and that every
+            // pixel that is not gray reaches the transmitter at least three line strobes after the
+            // camera's last table write. The table readers lie within 2.1 lines of the transmitter,
+            // so no such pixel was formed from a table while it could be written.
+            reg  [31:0] table_writes = 0;
+            reg  [31:0] table_misses = 0;
+            integer     strobes_since_write = 1000;
+
+            always @(posedge dut.gen_camera[camera].channel.table_clk)
+                if (dut.gen_camera[camera].channel.table_write) begin
+                    table_writes = table_writes + 1;
+                    strobes_since_write = 0;
+                    if (dut.gen_camera[camera].channel.enable) begin
+                        table_misses = table_misses + 1;
+                        if (table_misses <= 5)
+                            $display("tb_top: camera %0d table written at %0.3f us with its applied ENABLE set",
+                                     camera, $realtime * 1.0e-3);
+                    end
+                end
+
+            always @(dut.gen_camera[camera].channel.transmitter.line_level)
+                if (strobes_since_write < 1000)
+                    strobes_since_write = strobes_since_write + 1;
+
+            always @(posedge dut.gen_camera[camera].channel.clk)
+                if (dut.gen_camera[camera].channel.transmitter.in_valid && !dut.gen_camera[camera].channel.transmitter.in_gray
+                        && strobes_since_write < 3) begin
+                    table_misses = table_misses + 1;
+                    if (table_misses <= 5)
+                        $display("tb_top: camera %0d pixel not gray at the transmitter at %0.3f us, %0d strobes after a table write",
+                                 camera, $realtime * 1.0e-3, strobes_since_write);
+                end
+
+            assign probe_table_writes[32*camera +: 32] = table_writes;
+            assign probe_table_misses[32*camera +: 32] = table_misses;
 
             assign probe_h_active_reads[32*camera +: 32]  = h_active_reads;
             assign probe_h_active_misses[32*camera +: 32] = h_active_misses;
