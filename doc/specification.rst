@@ -196,7 +196,8 @@ start sequences.
      - toggle to its first flop under one core period (10 ns)
    * - control to table RAMs
      - second EBR port on ``clk_ctrl``, writes only while the camera is not live
-     - no routed path: the crossing is inside the block RAM, and no core read of a table happens while it can be written
+     - no routed path: the crossing is inside the block RAM, and no pixel that is not gray is formed from a table
+       while it can be written, by the top-level table write check
    * - core to control status
      - two-flop synchronizers on single-bit levels, counters by toggle handshake
      - each level or toggle to its first flop under one core period (10 ns)
@@ -207,11 +208,13 @@ start sequences.
      - double buffer in one DP16KD, written on ``clk_core`` and read on ``clk_ctrl``, shown-buffer code of
        two bits through a two-flop synchronizer, swap toggle (`Statistics`_)
      - each code bit to its first flop under one core period (10 ns), which bounds the code bits' skew too.
-       No routed path through the buffer, because a half is never read while it is written
+       No routed path through the buffer, because a half is never read while it is written, by the
+       collision check of the statistics unit test
    * - ``H_ACTIVE`` to tx *i*
      - read by the link side only at a row start, at least two lines after the ``apply`` point, or
        ``TX_CYCLE`` cycles after it for a row fetched before a timing restart
-     - under the least ``TX_CYCLE`` of 300 core cycles (3,000 ns), the time the value is static before it is read
+     - under the least ``TX_CYCLE`` of 300 core cycles (3,000 ns), the time the value is static before it is
+       read, by the top-level ``H_ACTIVE`` row start check
    * - reset requests
      - two-flop reset synchronizers and asynchronous-reset registers, asynchronous assert, synchronous release
      - each request reaches all its registers of one clock within one period of that clock
@@ -230,7 +233,8 @@ start sequences.
    * - flash data to control
      - sampled on ``clk_ctrl`` at a fixed phase of the flash clock, which the loader drives at
        half the control clock; the read budget is in ``doc/interface.rst``
-     - each pin to its first flop under one control period (20 ns)
+     - each pin to its first flop under one control period (20 ns), stable when sampled by the loader unit
+       test
 
 The two-flop synchronizers carry the attribute ``(* async_reg = "true" *)`` and
 the Gray pointers are registered in the source domain before they cross. Because
@@ -253,9 +257,50 @@ see the release within one period of that clock of each other. The report checks
 each arrival against the earliest arrival of the same request in the same clock. Each receive start step lasts 16
 core cycles while ECLK is stopped. The transmit STOP window is the one in
 ``doc/clocks.rst``, where ``make skew-report`` checks it with the clock arrivals.
-``H_ACTIVE`` is read at a row start at least two lines after it changes, or
-``TX_CYCLE`` cycles after a timing restart, and no testbench assertion checks
-that yet, so the report lists it as open.
+Four crossings carry data that is static when it is read, and a check in
+simulation shows each one. Each check fails on its own faulty copy of the RTL or
+of the testbench, and ``make cdc-report`` names it in its last column.
+
+.. list-table:: Checks of the static crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Check
+     - Run in
+     - Shown failing by
+   * - ``H_ACTIVE`` to tx *i*
+     - ``H_ACTIVE`` at each transmitter has not changed for 3,000 ns before a row
+       start reads it, and does not change in the tx SCLK period after it
+     - every top-level case of the RTL (``TB_PROBES``)
+     - ``make tb-hactive-broken``
+   * - control to table RAMs
+     - every table write meets the camera with its applied ``ENABLE`` clear, and every
+       pixel that is not gray reaches the transmitter at least three line strobes after
+       the camera's last table write
+     - every top-level case of the RTL (``TB_PROBES``)
+     - ``make tb-table-broken``
+   * - core statistics to control
+     - no quarter of the double buffer is read within 20 ns of a write to it
+     - ``make unit-stats``
+     - ``make unit-stats-broken-shown``
+   * - flash data to control
+     - unknown data is driven between the flash's output hold and output valid
+       times, and the loaded registers and tables must equal the image
+     - ``make unit-loader``
+     - ``make unit-loader-late``
+
+``H_ACTIVE`` has no synchronizer. The settings copy changes it at the apply point,
+at least two lines before the next row start, or ``TX_CYCLE`` cycles before it
+after a timing restart. The 3,000 ns window of the check equals the routed bound
+of the crossing, so every change has reached the transmitter's flops before a row
+start that the check passes. The tx SCLK period after the read covers a change
+launched at the instant of the reading edge, because both clocks are derived from
+the 25 MHz reference and keep a fixed phase. The table readers lie within 2.1 lines
+of the transmitter (`Frame synchronization, ring and latency`_), so three line
+strobes cover every pixel that was read from a table before the write. The loader
+samples each nibble one flash clock period (40 ns) after the falling edge that
+launched it. The unit test passes with the flash's output valid time at 8 ns and at
+28 ns and fails at 32 ns, where the data becomes valid after the sampling edge.
 
 Frame synchronization, ring and latency
 ---------------------------------------

@@ -39,7 +39,7 @@ skew-report-bad:
 	test $$(grep -cE '^cam(1_tx_data\[0\]|2_rx_data\[1\]).* MISS$$' $(SEED_DIR)/broken_skew.txt) -eq 2
 	@echo "skew-report-bad: the two edited gearboxes failed as they must"
 
-# A tightened bound, a row without a bound and a crossing left out of the list
+# A tightened bound, a row without a bound, a crossing left out of the list and one without evidence
 cdc-report-bad:
 	! python3 scripts/cdc_report.py $(SEED_DIR) --bound-scale 0.2 --output $(SEED_DIR)/broken_bound.md
 	grep 'FAIL line strobe toggle (core line strobe to tx \*i\*): FAIL, [0-9]* over the bound' $(SEED_DIR)/broken_bound.md
@@ -50,4 +50,7 @@ cdc-report-bad:
 	grep -q 'FAIL clock-present toggle (rx clock present to core): FAIL, the table gives no bound' \
 		$(SEED_DIR)/broken_table.md
 	grep -q 'FAIL 4 crossing paths match no crossing of the table' $(SEED_DIR)/broken_table.md
-	@echo "cdc-report-bad: the tightened bound, the row without a bound and the unlisted crossing failed as they must"
+	! python3 scripts/cdc_report.py $(SEED_DIR) --open-crossing H_ACTIVE --output $(SEED_DIR)/broken_open.md
+	grep -q 'FAIL H_ACTIVE (``H_ACTIVE`` to tx \*i\*): open' $(SEED_DIR)/broken_open.md
+	@echo "cdc-report-bad: the tightened bound, the row without a bound, the unlisted crossing and the crossing" \
+		"without evidence failed as they must"

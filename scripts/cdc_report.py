@@ -110,12 +110,19 @@ CROSSINGS = [
     Crossing("statistics shown-buffer code", "core statistics to control",
              CAMERA + r"stats\.shown(?!_meta|_sync)", CAMERA + r"stats\.shown_meta", "faster clock"),
 
-    # Quasi-static settings read in another domain
+    # Data static when read. The block RAM crossings have no routed path, so their rows carry only
+    # the evidence.
+    Crossing("statistics double buffer", "core statistics to control", r"(?!)", r"(?!)", "faster clock",
+             evidence="unit test check 'no buffer quarter read while written', none within 20 ns "
+                      "(`make unit-stats`, fails on `make unit-stats-broken-shown`)", required=False),
+    Crossing("table RAM write port", "control to table RAMs", r"(?!)", r"(?!)", "faster clock",
+             evidence="top-level check 'table writes, none with the applied ENABLE set or within three line "
+                      "strobes before a pixel that is not gray reaches the transmitter' in every top-level "
+                      "case of the RTL (fails on `make tb-table-broken`)", required=False),
     Crossing("H_ACTIVE", "``H_ACTIVE`` to tx *i*",
              CAMERA + r"h_active", CAMERA + r"transmitter\.", "least TX_CYCLE",
-             evidence="OPEN: no proof or testbench assertion; the argument is the specification's "
-                      "(read only at a row start, two lines after the apply point or TX_CYCLE "
-                      "cycles after a timing restart)"),
+             evidence="top-level check 'H_ACTIVE held 3000 ns before and one tx SCLK after each row start' "
+                      "in every top-level case of the RTL (fails on `make tb-hactive-broken`)"),
 
     # Resets
     Crossing("reset request", "reset requests",
@@ -139,7 +146,9 @@ CROSSINGS = [
     Crossing("I2C pin synchronizer", "I2C pins to control",
              r"^cam\d_(scl|sda)(\$|$)", r"^control\.sensor\[\d\]\.i2c\.(scl|sda)_sync", "capture clock"),
     Crossing("flash data input", "flash data to control",
-             r"^qspi_io(\[\d\])?(\$|$)", r"^control\.loader\.word", "capture clock"),
+             r"^qspi_io(\[\d\])?(\$|$)", r"^control\.loader\.word", "capture clock",
+             evidence="`make unit-loader` drives unknown data outside the flash's valid window and passes, "
+                      "and fails with the data valid after the sampling edge (`make unit-loader-late`)"),
 ]
 
 # Paths to output pins are interface timing, not crossings, and are listed apart
@@ -246,12 +255,18 @@ def main():
     # Options for showing that the report fails
     parser.add_argument("--bound-scale", type=float, default=1.0, help="multiply every bound (test only)")
     parser.add_argument("--drop-crossing", action="append", default=[], help="leave out a crossing by name (test only)")
+    parser.add_argument("--open-crossing", action="append", default=[],
+                        help="take away a crossing's evidence by name (test only)")
     args = parser.parse_args()
-    for name in args.drop_crossing:
+    for name in args.drop_crossing + args.open_crossing:
         need(any(kind.name == name for kind in CROSSINGS), f"no crossing named '{name}'")
+    for kind in CROSSINGS:
+        if kind.name in args.open_crossing:
+            kind.evidence = "OPEN: evidence taken away for the test"
     crossings = [kind for kind in CROSSINGS if kind.name not in args.drop_crossing]
-    if args.bound_scale != 1.0 or crossings != CROSSINGS:
-        log(f"test run: bounds scaled by {args.bound_scale}, left out: {', '.join(args.drop_crossing) or 'none'}")
+    if args.bound_scale != 1.0 or crossings != CROSSINGS or args.open_crossing:
+        log(f"test run: bounds scaled by {args.bound_scale}, left out: {', '.join(args.drop_crossing) or 'none'}, "
+            f"evidence taken away: {', '.join(args.open_crossing) or 'none'}")
     started = time.time()
 
     spec = read_crossing_table(pathlib.Path(args.spec))
@@ -274,8 +289,10 @@ def main():
         log(f"{len(pairs)} crossing paths found after {time.time() - started:.0f} s")
         failures, rows, unmatched, outputs, open_items = match_and_print(pairs, graph, spec, crossings,
                                                                          args.bound_scale)
+        # A crossing whose data is only argued to be static fails until a check shows it
         for kind in open_items:
             log(f"OPEN {kind.name}: {kind.evidence}")
+            failures.append(f"{kind.name} ({kind.row}): open, {kind.evidence}")
         for line in failures:
             log(f"FAIL {line}")
         over = sum(row[7] > row[6] for row in rows)
@@ -390,7 +407,7 @@ def match_and_print(pairs, graph, spec, crossings, bound_scale):
         failures.append(f"{len(unmatched)} crossing paths match no crossing of the table, "
                         f"for example {unmatched[0][0]} -> {unmatched[0][1]}")
 
-    open_items = [kind for kind in crossings if kind.evidence.startswith("OPEN") and per_kind[id(kind)]]
+    open_items = [kind for kind in crossings if kind.evidence.startswith("OPEN")]
     return failures, rows, unmatched, outputs, open_items
 
 
