@@ -274,9 +274,9 @@ of the testbench, and ``make cdc-report`` names it in its last column.
      - every top-level case of the RTL (``TB_PROBES``)
      - ``make tb-hactive-broken``
    * - control to table RAMs
-     - every table write meets the camera with its applied ``ENABLE`` clear, and every
-       pixel that is not gray reaches the transmitter at least three line strobes after
-       the camera's last table write
+     - every table write meets the camera while it is not live, and every pixel that is
+       not gray reaches the transmitter at least three line strobes after the camera's
+       last table write
      - every top-level case of the RTL (``TB_PROBES``)
      - ``make tb-table-broken``
    * - core statistics to control

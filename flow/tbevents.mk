@@ -78,8 +78,8 @@ tb-reset-negative: $(TBE_SIM)
 		$(TBE_RESET_NEGATIVE)/run.log))"
 
 # Run first_cycle_pipeline on a copy of the RTL whose bank takes table writes for a live camera. The
-# table write of the case then meets the camera with its applied ENABLE set, which must fail the
-# table write check of tb_top.v.
+# table write of the case then meets the camera while it is live, which must fail the table write
+# check of tb_top.v.
 TBE_TABLE_BROKEN := $(TBE_BUILD)/table_broken
 TBE_TABLE_FILE   := rtl/ctrl/reg_bank.v
 TBE_TABLE_BREAK  := s/wire table_guard = .*;/wire table_guard = 1'b0;/
@@ -96,7 +96,7 @@ tb-table-broken: | tb-top-check
 	! $(TB_RUN) $(TBE_TABLE_BROKEN)/obj/tb_sim first_cycle_pipeline $(TBE_TABLE_BROKEN)/first_cycle_pipeline \
 		$(TB_SHORT) --events $(TBE_TABLE_BROKEN)/events.txt -- --events $(TBE_TABLE_BROKEN)/events.txt \
 		> $(TBE_TABLE_BROKEN)/run.out 2>&1
-	@grep -E "FAIL camera [0-3]: [1-9][0-9]* table writes, none with .* \([1-9][0-9]* misses\)" \
+	@grep -E "FAIL camera [0-3]: [1-9][0-9]* table writes, none while live .* \([1-9][0-9]* misses\)" \
 		$(TBE_TABLE_BROKEN)/first_cycle_pipeline/run.log || \
 		{ echo "tbevents: FAIL the copy did not fail the table write check"; exit 1; }
 	@echo "tbevents: PASS first_cycle_pipeline fails the table write check on a bank that writes a live camera"

@@ -116,8 +116,8 @@ CROSSINGS = [
              evidence="unit test check 'no buffer quarter read while written', none within 20 ns "
                       "(`make unit-stats`, fails on `make unit-stats-broken-shown`)", required=False),
     Crossing("table RAM write port", "control to table RAMs", r"(?!)", r"(?!)", "faster clock",
-             evidence="top-level check 'table writes, none with the applied ENABLE set or within three line "
-                      "strobes before a pixel that is not gray reaches the transmitter' in every top-level "
+             evidence="top-level check 'table writes, none while live or within three line strobes before a "
+                      "pixel that is not gray reaches the transmitter' in every top-level "
                       "case of the RTL (fails on `make tb-table-broken`)", required=False),
     Crossing("H_ACTIVE", "``H_ACTIVE`` to tx *i*",
              CAMERA + r"h_active", CAMERA + r"transmitter\.", "least TX_CYCLE",

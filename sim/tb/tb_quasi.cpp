@@ -26,8 +26,8 @@ void check_h_active(const Vtb_top& top, bool rows_expected) {
 void check_table_writes(const Vtb_top& top) {
     for (int camera = 0; camera < CAMERAS; ++camera)
         report.check(top.probe_table_misses[camera] == 0, true,
-                     "camera %d: %u table writes, none with the applied ENABLE set or within three line strobes "
-                     "before a pixel that is not gray reaches the transmitter (%u misses)", camera,
+                     "camera %d: %u table writes, none while live or within three line strobes before a "
+                     "pixel that is not gray reaches the transmitter (%u misses)", camera,
                      top.probe_table_writes[camera], top.probe_table_misses[camera]);
 }
 #endif

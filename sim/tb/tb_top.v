@@ -264,7 +264,7 @@ module tb_top (
                     end
                 end
 
-            // Check that every table write meets a camera with its applied ENABLE clear, and that every
+            // Check that every table write meets a camera that is not live, and that every
             // pixel that is not gray reaches the transmitter at least three line strobes after the
             // camera's last table write. The table readers lie within 2.1 lines of the transmitter,
             // so no such pixel was formed from a table while it could be written.
@@ -276,10 +276,10 @@ module tb_top (
                 if (dut.gen_camera[camera].channel.table_write) begin
                     table_writes = table_writes + 1;
                     strobes_since_write = 0;
-                    if (dut.gen_camera[camera].channel.enable) begin
+                    if (dut.gen_camera[camera].channel.live) begin
                         table_misses = table_misses + 1;
                         if (table_misses <= 5)
-                            $display("tb_top: camera %0d table written at %0.3f us with its applied ENABLE set",
+                            $display("tb_top: camera %0d table written at %0.3f us while it is live",
                                      camera, $realtime * 1.0e-3);
                     end
                 end
