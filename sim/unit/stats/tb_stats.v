@@ -114,6 +114,7 @@ module tb_stats;
     integer  buffer_writes = 0;
     integer  buffer_reads = 0;
     integer  collisions = 0;
+    integer  index;
 
     initial
         for (index = 0; index < 4; index = index + 1) begin
@@ -151,7 +152,6 @@ module tb_stats;
     reg [31:0] token [0:8];
     integer    fields;
     integer    lines = 0;
-    integer    index;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
