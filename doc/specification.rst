@@ -272,7 +272,7 @@ of the testbench, and ``make cdc-report`` names it in its last column.
      - ``H_ACTIVE`` at each transmitter has not changed for 3,000 ns before a row
        start reads it, and does not change in the tx SCLK period after it
      - every top-level case of the RTL (``TB_PROBES``)
-     - ``make tb-hactive-broken``
+     - ``make tb-hactive-broken`` (before the read) and ``make tb-hactive-broken-hold``
    * - control to table RAMs
      - every table write meets the camera while it is not live, and every pixel that is
        not gray reaches the transmitter at least three line strobes after the camera's

@@ -82,31 +82,38 @@ tb-stats-negative: $(TB_BUILD)/rtl/tb_sim
 		{ echo "tb: FAIL the run with the wrong expected value did not end with exactly two failures"; exit 1; }
 	@echo "tb: PASS the stats case fails on the wrong expected value of camera 2, frame 0, entry 69"
 
-# The smoke case on a copy of the RTL that flips bit 0 of H_ACTIVE at every transmitter in the core
-# cycle before each line strobe. The transmitter reads the right value a few cycles later, so the
-# rows stay correct, and the run must fail on the row start check of each camera and nothing else.
-TB_HACTIVE_BROKEN := $(TB_BUILD)/hactive_broken
-TB_HACTIVE_FILE   := rtl/top/camera_channel.v
-TB_HACTIVE_BREAK  := s/\.h_active    (h_active),/.h_active    (h_active ^ {10'd0, line_toggle_in != line_toggle}),/
+# The smoke case on copies of the RTL that flip bit 0 of H_ACTIVE at every transmitter: in the core
+# cycle before each line strobe (strobe), or from the row start's own edge for the four cycles of
+# the start sync (hold). The transmitter reads the right value in both, so the rows stay correct,
+# and the run must fail on the row start check of each camera and nothing else.
+TB_HACTIVE_FILE         := rtl/top/camera_channel.v
+TB_HACTIVE_BREAK_strobe := s/\.h_active    (h_active),/.h_active    (h_active ^ {10'd0, line_toggle_in != line_toggle}),/
+TB_HACTIVE_SEEN_strobe  := ns after it changed
+TB_HACTIVE_BREAK_hold   := s/\.h_active    (h_active),/.h_active    (h_active ^ {10'd0, transmitter.section == 3'd1}),/
+TB_HACTIVE_SEEN_hold    := ns after a row start at
 
-tb-hactive-broken: | tb-top-check
-	rm -rf $(TB_HACTIVE_BROKEN) && mkdir -p $(TB_HACTIVE_BROKEN) && cp -r rtl $(TB_HACTIVE_BROKEN)/rtl
-	sed -i "$(TB_HACTIVE_BREAK)" $(TB_HACTIVE_BROKEN)/$(TB_HACTIVE_FILE)
-	@! cmp -s $(TB_HACTIVE_FILE) $(TB_HACTIVE_BROKEN)/$(TB_HACTIVE_FILE) || \
-		{ echo "tb: FAIL the fault was not planted in $(TB_HACTIVE_FILE)"; exit 1; }
-	@echo "tb: building the testbench around the copy with H_ACTIVE changed at the line strobe"
-	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_HACTIVE_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
-		$(addprefix $(TB_HACTIVE_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TB_HACTIVE_BROKEN)/build.log 2>&1 \
-		|| { tail -40 $(TB_HACTIVE_BROKEN)/build.log; exit 1; }
-	! $(TB_RUN) $(TB_HACTIVE_BROKEN)/obj/tb_sim smoke $(TB_HACTIVE_BROKEN)/smoke $(TB_SHORT) \
-		> $(TB_HACTIVE_BROKEN)/run.out 2>&1
+tb-hactive-broken: tb-hactive-broken-strobe
+
+tb-hactive-broken-%: | tb-top-check
+	rm -rf $(TB_BUILD)/hactive_$* && mkdir -p $(TB_BUILD)/hactive_$* && cp -r rtl $(TB_BUILD)/hactive_$*/rtl
+	sed -i "$(TB_HACTIVE_BREAK_$*)" $(TB_BUILD)/hactive_$*/$(TB_HACTIVE_FILE)
+	@! cmp -s $(TB_HACTIVE_FILE) $(TB_BUILD)/hactive_$*/$(TB_HACTIVE_FILE) || \
+		{ echo "tb: FAIL the fault '$*' was not planted in $(TB_HACTIVE_FILE)"; exit 1; }
+	@echo "tb: building the testbench around the copy with H_ACTIVE changed ($*)"
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_BUILD)/hactive_$*/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TB_BUILD)/hactive_$*/,$(TB_RTL)) $(TB_HARNESS) > $(TB_BUILD)/hactive_$*/build.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/hactive_$*/build.log; exit 1; }
+	! $(TB_RUN) $(TB_BUILD)/hactive_$*/obj/tb_sim smoke $(TB_BUILD)/hactive_$*/smoke $(TB_SHORT) \
+		> $(TB_BUILD)/hactive_$*/run.out 2>&1
 	@test $$(grep -Ec "FAIL camera [0-3] H_ACTIVE held .* of [1-9][0-9]* row starts \([1-9][0-9]* misses" \
-		$(TB_HACTIVE_BROKEN)/smoke/run.log) -eq 4 || \
-		{ echo "tb: FAIL the copy did not fail the H_ACTIVE row start check of every camera"; exit 1; }
-	@tail -1 $(TB_HACTIVE_BROKEN)/smoke/run.log | grep -Eq '^[0-9]+ passed, 4 failed$$' || \
-		{ echo "tb: FAIL the copy failed more than the four H_ACTIVE checks"; exit 1; }
-	@grep "FAIL camera 0 H_ACTIVE" $(TB_HACTIVE_BROKEN)/smoke/run.log
-	@echo "tb: PASS the smoke case fails on H_ACTIVE changed at the line strobe, and on nothing else"
+		$(TB_BUILD)/hactive_$*/smoke/run.log) -eq 4 || \
+		{ echo "tb: FAIL the copy '$*' did not fail the H_ACTIVE row start check of every camera"; exit 1; }
+	@grep -q "tb_top: camera 0 H_ACTIVE .*$(TB_HACTIVE_SEEN_$*)" $(TB_BUILD)/hactive_$*/smoke/run.log || \
+		{ echo "tb: FAIL the copy '$*' failed on the other side of the row start"; exit 1; }
+	@tail -1 $(TB_BUILD)/hactive_$*/smoke/run.log | grep -Eq '^[0-9]+ passed, 4 failed$$' || \
+		{ echo "tb: FAIL the copy '$*' failed more than the four H_ACTIVE checks"; exit 1; }
+	@grep "FAIL camera 0 H_ACTIVE" $(TB_BUILD)/hactive_$*/smoke/run.log
+	@echo "tb: PASS the smoke case fails on H_ACTIVE changed next to each row start ($*), and on nothing else"
 
 # R2 keeps the case's slowest clock on every sensor, streams from power-on and adds the longest
 # synchronizer delay

@@ -122,7 +122,8 @@ CROSSINGS = [
     Crossing("H_ACTIVE", "``H_ACTIVE`` to tx *i*",
              CAMERA + r"h_active", CAMERA + r"transmitter\.", "least TX_CYCLE",
              evidence="top-level check 'H_ACTIVE held 3000 ns before and one tx SCLK after each row start' "
-                      "in every top-level case of the RTL (fails on `make tb-hactive-broken`)"),
+                      "in every top-level case of the RTL (fails on `make tb-hactive-broken` and "
+                      "`make tb-hactive-broken-hold`)"),
 
     # Resets
     Crossing("reset request", "reset requests",

@@ -12,7 +12,7 @@ column and now fails on a crossing whose evidence is still open.
 
 | Crossing | Check | Where | Shown failing by |
 |---|---|---|---|
-| `H_ACTIVE` to tx *i* | `H_ACTIVE` at the transmitter's input unchanged for 3,000 ns before each row start (`row_begin`) and for one tx SCLK period (6.667 ns) after it | `sim/tb/tb_top.v` under `TB_PROBES`, counted by `sim/tb/tb_quasi.cpp`, one check per camera in every top-level case of the RTL | `make tb-hactive-broken` (in `tb-ci`) |
+| `H_ACTIVE` to tx *i* | `H_ACTIVE` at the transmitter's input unchanged for 3,000 ns before each row start (`row_begin`) and for one tx SCLK period (6.667 ns) after it | `sim/tb/tb_top.v` under `TB_PROBES`, counted by `sim/tb/tb_quasi.cpp`, one check per camera in every top-level case of the RTL | `make tb-hactive-broken` (in `tb-ci`) and `make tb-hactive-broken-hold` (in `make full`) |
 | control to table RAMs | every table write at a camera finds it not live (`camera_channel.live` low), and no pixel that is not gray enters the transmitter within three line strobes after the camera's last table write | same | `make tb-table-broken` (in `tb-ci`) |
 | core statistics to control | no quarter of the double buffer (`store_address[8:7]`, `buffer_address[8:7]`) is read within 20 ns of a write to it | `sim/unit/stats/tb_stats.v`, judged by `vectors.py check` | `make unit-stats-broken-shown` (in `make test`) |
 | flash data to control | the flash model of `tb_loader` drives X from its output hold (2 ns) to its output valid time (8 ns), and the loaded registers and tables must equal the image | `make unit-loader` (existing) | `make unit-loader-late` (in `make full`) |
@@ -77,8 +77,8 @@ four for the table writes.
 
 ## Negative runs
 
-`tb-hactive-broken` builds a copy of the RTL in which `camera_channel` hands the
-transmitter `h_active ^ {10'd0, line_toggle_in != line_toggle}`, so bit 0 flips
+`tb-hactive-broken` (the copy `strobe`) builds a copy of the RTL in which
+`camera_channel` hands the transmitter `h_active ^ {10'd0, line_toggle_in != line_toggle}`, so bit 0 flips
 for the core cycle before each line strobe. The transmitter reads the right
 value about 27 ns later, and every row is still correct, so only the new check
 can see it:
@@ -90,6 +90,20 @@ tb_top: camera 0 H_ACTIVE read at a row start at 101.629 us, 26.67 ns after it c
 ```
 
 The run ends with exactly these four failures, which the target requires.
+
+`tb-hactive-broken-hold` flips the same bit from the row start's own tx SCLK
+edge for the four cycles of the start sync
+(`h_active ^ {10'd0, transmitter.section == 3'd1}`). The transmitter has taken
+the value on that edge, so again the rows are correct, and only the part of the
+check after the read can see it:
+
+```
+tb_top: camera 0 H_ACTIVE changed to 1921 0.00 ns after a row start at 101.629 us
+[    0.745831 ms] FAIL camera 0 H_ACTIVE held 3000 ns before and one tx SCLK after each of 71 row starts (71 misses, least time held before a read 4093 ns)
+150 passed, 4 failed
+```
+
+It takes 1 min 46 s with its own build, so it is part of `make full`.
 
 `tb-table-broken` runs `first_cycle_pipeline` on a copy whose bank has
 `table_guard` tied low, so the case's table write reaches a live camera:
@@ -136,12 +150,12 @@ No case read `H_ACTIVE` less than 14,985 ns after it changed, so the shortest
 path of the specification's argument, a row fetched before a timing restart and
 sent `TX_CYCLE` cycles after it, was not exercised by these cases. The check
 would judge it against the same 3,000 ns window.
-The `H_ACTIVE` hold part (a change within 6.667 ns after a row start) and the
-table check's pixel part (a pixel that is not gray within three strobes of a
-write) never fired in a negative run, so only the other halves of those checks
-have been seen failing. The statistics collision check is left out of
+The table check's pixel part (a pixel that is not gray within three strobes of a
+write) never fired in a negative run, so only its other half has been seen
+failing. The statistics collision check is left out of
 `unit-stats-netlist`, whose netlist has no `store` or `buffer_address` to probe,
-and the run says so. The top-level checks need `TB_PROBES`, so the netlist smoke
+and the run says so (`make unit-stats-netlist`: 22,315 passed, 0 failed, one
+check fewer than the RTL run). The top-level checks need `TB_PROBES`, so the netlist smoke
 case and the stand-in self-test do not run them. The full-length cases, `make
 ci` and `make full` were not run with these checks.
 
