@@ -46,10 +46,13 @@ $(RXALIGN_BUILD)/ooc-rx/synth.json: $(RXALIGN_RX_SOURCES)
 	mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)synth.log -p "read_verilog $^; synth_ecp5 -top lvds_rx -nowidelut -json $@; tee -o $(dir $@)stat.txt stat"
 
+# A third above SCLK at the fastest sensor clock, 300.03 MHz / 2
+RXALIGN_RX_FREQ         := 200.02
+
 ooc-rx: $(RXALIGN_BUILD)/ooc-rx/synth.json
 	@grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|DPR16X4' $(dir $<)stat.txt | tail -n 6
 	@for seed in $(RXALIGN_SEEDS); do \
-		( $(RXALIGN_NEXTPNR) --freq 200 --json $< --seed $$seed --report $(dir $<)report-$$seed.json \
+		( $(RXALIGN_NEXTPNR) --freq $(RXALIGN_RX_FREQ) --json $< --seed $$seed --report $(dir $<)report-$$seed.json \
 			-l $(dir $<)pnr-$$seed.log > /dev/null 2>&1; echo $$? > $(dir $<)exit-$$seed ) & \
 	done; \
 	wait; \
@@ -101,9 +104,9 @@ ooc-align: $(RXALIGN_BUILD)/ooc-align/synth.json
 	exit $$status
 
 # Show that the checks catch a broken copy: the receiver keeps rows whose
-# headers disagree, the FIFO's full test inverts one pointer bit instead of
-# two, and the aligner drops the SPD offset. Each target passes only if the
-# check fails.
+# headers disagree, the trainer's early count compare lags the count, the
+# FIFO's full test inverts one pointer bit instead of two, and the aligner
+# drops the SPD offset. Each target passes only if the check fails.
 RXALIGN_BROKEN          := $(RXALIGN_BUILD)/broken
 
 unit-rx-broken: $(RXALIGN_RX_SOURCES) sim/unit/rx/rx_tb.v
@@ -117,6 +120,16 @@ unit-rx-broken: $(RXALIGN_RX_SOURCES) sim/unit/rx/rx_tb.v
 	$(RXALIGN_BROKEN)/rx/Vrx_tb +case=$(RXALIGN_BROKEN)/rx/basic $$(cat $(RXALIGN_BROKEN)/rx/basic/plusargs) \
 		> $(RXALIGN_BROKEN)/rx/basic/sim.log
 	! $(PYTHON) sim/unit/rx/rx_check.py $(RXALIGN_BROKEN)/rx/basic $(RXALIGN_BROKEN)/rx/basic/sim.log
+	mkdir -p $(RXALIGN_BROKEN)/train
+	cp $(RXALIGN_RX_SOURCES) $(RXALIGN_BROKEN)/train/
+	sed -i 's/count_low  <= count_clear || count_zero;/count_low  <= count_clear;/' $(RXALIGN_BROKEN)/train/rx_train.v
+	! cmp -s rtl/rx/rx_train.v $(RXALIGN_BROKEN)/train/rx_train.v
+	$(RXALIGN_VERILATOR) --top-module rx_tb -Mdir $(RXALIGN_BROKEN)/train/obj -o ../Vrx_tb sim/unit/rx/rx_tb.v \
+		$(addprefix $(RXALIGN_BROKEN)/train/,$(notdir $(RXALIGN_RX_SOURCES))) > $(RXALIGN_BROKEN)/train/build.log 2>&1
+	$(RXALIGN_BROKEN)/train/Vrx_tb +case=$(RXALIGN_BROKEN)/rx/basic $$(cat $(RXALIGN_BROKEN)/rx/basic/plusargs) \
+		> $(RXALIGN_BROKEN)/train/sim.log
+	grep -E 'MISS|register comparisons' $(RXALIGN_BROKEN)/train/sim.log | head -n 3
+	grep -q 'CHECK FAIL [1-9][0-9]* of [0-9]* register comparisons missed' $(RXALIGN_BROKEN)/train/sim.log
 	cp rtl/common/async_fifo.v rtl/common/sync_bit.v $(RXALIGN_BROKEN)/fifo/
 	sed -i 's/{~read_gray_w\[PTR_BITS-1:PTR_BITS-2\]/{read_gray_w[PTR_BITS-1], ~read_gray_w[PTR_BITS-2]/' $(RXALIGN_BROKEN)/fifo/async_fifo.v
 	! cmp -s rtl/common/async_fifo.v $(RXALIGN_BROKEN)/fifo/async_fifo.v
@@ -124,7 +137,7 @@ unit-rx-broken: $(RXALIGN_RX_SOURCES) sim/unit/rx/rx_tb.v
 		$(RXALIGN_BROKEN)/fifo/async_fifo.v $(RXALIGN_BROKEN)/fifo/sync_bit.v > $(RXALIGN_BROKEN)/fifo/build.log 2>&1
 	$(RXALIGN_BROKEN)/fifo/Vfifo_tb +seed=11 | grep -E 'MISS|passed' | tail -n 4
 	$(RXALIGN_BROKEN)/fifo/Vfifo_tb +seed=11 | grep -q ' [1-9][0-9]* failed'
-	@echo "unit-rx-broken: both broken copies were caught"
+	@echo "unit-rx-broken: all three broken copies were caught"
 
 unit-align-broken: $(RXALIGN_ALIGN_SOURCES) sim/unit/align/align_tb.v
 	mkdir -p $(RXALIGN_BROKEN)/align

@@ -40,6 +40,7 @@ module async_fifo #(
     reg                write_match;
     reg                write_request;
     reg                write_ack;
+    reg                write_blocked;
     wire               flush_command_w;
     wire [PTR_BITS-1:0] read_gray_w;
 
@@ -64,6 +65,7 @@ module async_fifo #(
         write_match       = 1'b0;
         write_request     = 1'b1;
         write_ack         = 1'b0;
+        write_blocked     = 1'b1;
         read_address      = {ADDR_BITS{1'b0}};
         read_binary_next  = PTR_ONE;
         read_gray         = PTR_ZERO;
@@ -96,7 +98,7 @@ module async_fifo #(
     wire [PTR_BITS-1:0] read_after   = read_binary_next + 1'b1;
 
     // Write port
-    wire write_hold = write_reset || write_request || flush_command_w || write_ack;
+    wire write_hold = write_reset || write_blocked || flush_command_w;
     wire write_accept = write_enable && !write_hold && !write_match;
 
     assign write_full = write_hold || write_match;
@@ -126,6 +128,10 @@ module async_fifo #(
             write_request <= 1'b1;
         else if (flush_command_w)
             write_request <= 1'b0;
+
+        // Keep write_request || write_ack in one flop for the accept decode
+        write_blocked <= write_reset || (write_request && !flush_command_w)
+                      || (flush_command_w && write_gray == PTR_ZERO);
     end
 
     // Read port

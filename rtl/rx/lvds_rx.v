@@ -50,13 +50,25 @@ module lvds_rx #(
             clock_toggle <= !clock_toggle;
     end
 
+    // Give each branch its own copy of the reset a cycle later. The keep
+    // attribute stops synthesis from merging the copies back into one flop,
+    // which would load the synchronizer's output with every reset pin again.
+    reg reset_sequence;
+    reg reset_train;
+    reg reset_align;
+    reg reset_fifo;
+
+    (* keep *) always @(posedge rx_sclk) reset_sequence <= rx_reset;
+    (* keep *) always @(posedge rx_sclk) reset_train    <= rx_reset;
+    (* keep *) always @(posedge rx_sclk) reset_fifo     <= rx_reset;
+
     // Register the gearbox bits and count word phases
     reg [11:0] bits;
     reg [1:0]  phase;
 
     always @(posedge rx_sclk) begin
         bits  <= rx_bits;
-        phase <= rx_reset || phase == 2'd2 ? 2'd0 : phase + 1'b1;
+        phase <= reset_sequence || phase == 2'd2 ? 2'd0 : phase + 1'b1;
     end
 
     // Relock request from the core
@@ -87,7 +99,7 @@ module lvds_rx #(
         .RETRIES     (RETRIES)
     ) train (
         .clk            (rx_sclk),
-        .reset          (rx_reset),
+        .reset          (reset_train),
         .start          (train_start),
         .nibbles        (bits),
         .delay_cflag    (delay_cflag),
@@ -99,7 +111,8 @@ module lvds_rx #(
         .trained        (trained)
     );
 
-    // Word alignment per lane
+    // Word alignment per lane, held in reset until a cycle after the
+    // sequencer enters alignment
     reg         hunt;
     wire [2:0]  lane_locked;
     wire [2:0]  word_valid;
@@ -108,12 +121,15 @@ module lvds_rx #(
     wire [2:0]  slip;
     wire        aligning = state == STATE_ALIGN || state == STATE_LOCKED;
 
+    always @(posedge rx_sclk)
+        reset_align <= rx_reset || reset_sequence || !aligning;
+
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : gen_lane
             rx_lane_align align (
                 .clk       (rx_sclk),
-                .reset     (rx_reset || !aligning),
+                .reset     (reset_align),
                 .hunt      (hunt),
                 .nibble    (bits[4*lane +: 4]),
                 .phase     (phase),
@@ -127,6 +143,7 @@ module lvds_rx #(
     endgenerate
 
     // Deskew, decode and pack the rows
+    reg         decode_clear;
     wire        entry_write;
     wire [35:0] entry_data;
     wire        entry_full;
@@ -135,8 +152,7 @@ module lvds_rx #(
 
     rx_row_decode decode (
         .clk        (rx_sclk),
-        .reset      (rx_reset),
-        .hunt       (hunt),
+        .clear      (decode_clear),
         .enable     (aligning && &lane_locked),
         .word_valid (word_valid),
         .words      (words),
@@ -153,11 +169,14 @@ module lvds_rx #(
     reg       locked;
     wire      error_event = row_error || |slip;
 
+    // decode_clear is the decoder's own reset copy or'ed with hunt, a cycle
+    // ahead of both
     always @(posedge rx_sclk) begin
-        train_start <= 1'b0;
-        hunt        <= 1'b0;
-        locked      <= state == STATE_LOCKED && !rx_reset;
-        if (rx_reset) begin
+        train_start  <= 1'b0;
+        hunt         <= 1'b0;
+        decode_clear <= rx_reset;
+        locked       <= state == STATE_LOCKED && !reset_sequence;
+        if (reset_sequence) begin
             state  <= STATE_RESET;
             errors <= 2'd0;
         end else begin
@@ -176,9 +195,10 @@ module lvds_rx #(
                         state <= STATE_TRAIN;
                 default: begin
                     if (relock_rx || (error_event && errors == ERROR_LIMIT - 1)) begin
-                        hunt   <= 1'b1;
-                        errors <= 2'd0;
-                        state  <= STATE_ALIGN;
+                        hunt         <= 1'b1;
+                        decode_clear <= 1'b1;
+                        errors       <= 2'd0;
+                        state        <= STATE_ALIGN;
                     end else if (error_event) begin
                         errors <= errors + 1'b1;
                     end else if (row_good) begin
@@ -196,7 +216,7 @@ module lvds_rx #(
         .ADDR_BITS(9)
     ) fifo (
         .write_clk   (rx_sclk),
-        .write_reset (rx_reset),
+        .write_reset (reset_fifo),
         .write_enable(entry_write),
         .write_data  (entry_data),
         .write_full  (entry_full),

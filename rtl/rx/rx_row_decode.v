@@ -5,8 +5,7 @@ module rx_row_decode #(
     parameter MAX_SKEW = 4
 ) (
     input  wire        clk,
-    input  wire        reset,
-    input  wire        hunt,
+    input  wire        clear,
     input  wire        enable,
     input  wire [2:0]  word_valid,
     input  wire [35:0] words,
@@ -61,7 +60,7 @@ module rx_row_decode #(
                                                    sync && value == 12'h900, sync && value == 12'h800, value};
 
             always @(posedge clk)
-                if (reset || hunt) begin
+                if (clear) begin
                     write_pointer <= 5'd0;
                     read_pointer  <= 5'd0;
                 end else begin
@@ -73,21 +72,19 @@ module rx_row_decode #(
 
             // Register the head; it is stale for one cycle after a pop
             reg [16:0] head_word;
-            reg        head_valid;
-            reg        stale;
+            reg        head_present;
             reg        crowded;
 
             always @(posedge clk) begin
-                head_word  <= memory[read_pointer[3:0]];
-                head_valid <= write_pointer != read_pointer && !(reset || hunt);
-                stale      <= pop[g];
-                crowded    <= depth > SKEW_COUNT;
+                head_word    <= memory[read_pointer[3:0]];
+                head_present <= write_pointer != read_pointer && !clear && !pop[g];
+                crowded      <= depth > SKEW_COUNT;
             end
 
             assign over_skew[g] = crowded;
 
             assign head[17*g +: 17] = head_word;
-            assign present[g]       = head_valid && !stale;
+            assign present[g]       = head_present;
         end
     endgenerate
 
@@ -205,10 +202,10 @@ module rx_row_decode #(
         entry_valid <= 1'b0;
         entry_start <= 1'b0;
 
-        active   <= enable && !(reset || hunt);
-        row_take <= row_step && !(reset || hunt);
+        active   <= enable && !clear;
+        row_take <= row_step && !clear;
 
-        if (reset || hunt || !active) begin
+        if (clear || !active) begin
             state    <= SEARCH;
             held     <= 3'd0;
             dropping <= 1'b1;

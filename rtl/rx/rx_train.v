@@ -62,20 +62,26 @@ module rx_train #(
     reg [7:0]  retries;
     reg        witnessed;
     reg [2:0]  point_good;
-    reg [2:0]  cflag_seen;
     reg [20:0] target;
     reg [2:0]  moving;
     reg        tap_done;
     reg        second_half;
     reg [6:0]  seek_tap;
     reg        last_point;
+    reg        last_tap;
     reg        seek_at_end;
     reg        retry_end;
+    reg        count_end;
+    reg        count_zero;
+    reg        count_low;
+    reg        cflag_any;
+    reg  [2:0] lane_good;
 
     // Compare the counters a cycle early, off the state decode; none of them
     // changes within four cycles of its use
     always @(posedge clk) begin
         last_point  <= step >= LAST_POINT;
+        last_tap    <= step == LAST_TAP;
         seek_at_end <= seek_tap >= LAST_SEEK;
         retry_end   <= retries == RETRY_LAST;
     end
@@ -87,11 +93,40 @@ module rx_train #(
     wire [2:0] parked = second_half ? 3'b010 : 3'b001;
 
     wire sampling     = state == SAMPLE_TAP || state == VERIFY_CHECK || state == SEEK;
-    wire sample_first = sampling && count == 8'd0;
-    wire sample_last  = sampling && count == {2'b00, SAMPLE_LAST};
+    wire sample_first = sampling && count_zero;
+    wire sample_last  = sampling && count_end;
     wire clear        = state == LOAD;
 
-    wire [2:0]  lane_good;
+    // Every state is entered with the count at zero and counts up by one a
+    // cycle to its own last value, which count_end flags a cycle ahead. The
+    // compare is a sum of terms because a case on the state becomes a ROM
+    // whose address register takes the whole next-state logic.
+    wire end_ahead = (state == LOAD && count == 8'd2 + {2'b00, SETTLE_LAST})
+                  || (sampling && count == {2'b00, SAMPLE_LAST} - 1'b1)
+                  || (state == SEEK_MOVE && count == SEEK_LAST - 1'b1)
+                  || ((state == SETTLE_TAP || state == VERIFY) && count == {2'b00, SETTLE_LAST} - 1'b1)
+                  || (state == STEP && count == {2'b00, MOVE_LAST} - 1'b1)
+                  || (state == DECIDE && count == 8'd1)
+                  || ((state == CENTER_LOAD || state == CENTER_STEP) && count == 8'd2);
+
+    wire count_clear = count_end || state == IDLE || state == JUDGE || state > VERIFY_CHECK
+                    || (state == STEP && last_point);
+
+    always @(posedge clk) begin
+        count      <= count_clear ? 8'd0 : count + 1'b1;
+        count_end  <= !count_clear && end_ahead;
+        count_zero <= count_clear;
+        count_low  <= count_clear || count_zero;
+    end
+
+    // Decode the status flags from the registered state
+    always @(posedge clk) begin
+        sweeping  <= !reset && (state == LOAD || state == SEEK || state == SEEK_MOVE || state == SETTLE_TAP
+                             || state == SAMPLE_TAP || state == JUDGE || state == STEP || state == DECIDE);
+        centering <= !reset && (state == CENTER_LOAD || state == CENTER_STEP || state == VERIFY
+                             || state == VERIFY_CHECK);
+    end
+
     wire [2:0]  eye_valid;
     wire [20:0] centers;
     wire [2:0]  reached = {step == target[20:14], step == target[13:7], step == target[6:0]};
@@ -104,8 +139,6 @@ module rx_train #(
             wire [3:0] nibble = nibbles[4*lane +: 4];
             reg  [3:0] first;
             reg  [3:0] good_nibble;
-            reg        steady;
-            reg        idle_first;
             reg  [7:0] run_length;
             reg  [6:0] run_start;
             reg  [3:0] run_nibble;
@@ -122,7 +155,6 @@ module rx_train #(
             wire [7:0] span = (best_length - 1'b1) << STRIDE_SHIFT;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign lane_good[lane]      = steady && idle_first;
             assign eye_valid[lane]      = valid;
             assign centers[7*lane +: 7] = center;
 
@@ -132,15 +164,15 @@ module rx_train #(
                 valid  <= best_length >= EYE_MINIMUM;
             end
 
-            // Keep a window only if every sample is the same idle nibble, and
-            // remember the nibble of a counted window in which the lane was good
+            // Keep a window only if its first nibble is idle and every sample
+            // repeats it, and remember the nibble of a counted window in which
+            // the lane was good
             always @(posedge clk) begin
                 if (sample_first) begin
-                    first      <= nibble;
-                    steady     <= 1'b1;
-                    idle_first <= nibble == 4'b1010 || nibble == 4'b0101;
+                    first           <= nibble;
+                    lane_good[lane] <= nibble == 4'b1010 || nibble == 4'b0101;
                 end else if (sampling && nibble != first) begin
-                    steady <= 1'b0;
+                    lane_good[lane] <= 1'b0;
                 end
                 if (state == JUDGE && witness && lane_good[lane])
                     good_nibble <= first;
@@ -180,7 +212,7 @@ module rx_train #(
     // without one, which outlasts a full-size row pair, score it bad.
 
     always @(posedge clk)
-        tap_done <= state == JUDGE && !reset && !(|cflag_seen)
+        tap_done <= state == JUDGE && !reset && !cflag_any
                  && ((witness && witnessed) || (!witness && retry_end));
 
     // Seek, sweep each half, centre every lane and verify
@@ -191,35 +223,24 @@ module rx_train #(
             state       <= IDLE;
             delay_loadn <= 3'b111;
             delay_move  <= 3'b000;
-            sweeping    <= 1'b0;
-            centering   <= 1'b0;
         end else begin
             case (state)
                 IDLE:
-                    if (start) begin
+                    if (start)
                         state <= LOAD;
-                        count <= 8'd0;
-                    end
 
                 // Return every tap to zero
                 LOAD: begin
-                    sweeping    <= 1'b1;
-                    centering   <= 1'b0;
                     second_half <= 1'b0;
                     seek_tap    <= 7'd0;
-                    delay_loadn <= count < 8'd2 ? 3'b000 : 3'b111;
-                    count       <= count + 1'b1;
-                    if (count == 8'd3 + {2'b00, SETTLE_LAST}) begin
+                    delay_loadn <= count_low ? 3'b000 : 3'b111;
+                    if (count_end)
                         state <= SEEK;
-                        count <= 8'd0;
-                    end
                 end
 
                 // Find a tap where lane 0 shows the idle pattern, MIN_EYE taps at a time
-                SEEK: begin
-                    count <= count + 1'b1;
+                SEEK:
                     if (sample_last) begin
-                        count <= 8'd0;
                         if (lane_good[0]) begin
                             state <= SETTLE_TAP;
                             step  <= 7'd0;
@@ -227,47 +248,38 @@ module rx_train #(
                             state <= SEEK_MOVE;
                         end
                     end
-                end
 
                 SEEK_MOVE: begin
-                    count <= count + 1'b1;
                     if (seek_at_end) begin
-                        delay_loadn[0] <= count >= 8'd2;
+                        delay_loadn[0] <= !count_low;
                         delay_move[0]  <= 1'b0;
                     end else begin
                         delay_move[0] <= !count[1];
                     end
-                    if (count == SEEK_LAST) begin
-                        count    <= 8'd0;
+                    if (count_end) begin
                         seek_tap <= seek_at_end ? 7'd0 : seek_tap + SEEK_STEP;
                         state    <= SEEK;
                     end
                 end
 
                 SETTLE_TAP: begin
-                    count      <= count + 1'b1;
                     retries    <= 8'd0;
                     witnessed  <= 1'b0;
                     point_good <= 3'b000;
-                    if (count == {2'b00, SETTLE_LAST}) begin
+                    if (count_end)
                         state <= SAMPLE_TAP;
-                        count <= 8'd0;
-                    end
                 end
 
-                SAMPLE_TAP: begin
-                    count <= count + 1'b1;
+                SAMPLE_TAP:
                     if (sample_last) begin
-                        cflag_seen <= delay_cflag & swept;
-                        state      <= JUDGE;
-                        count      <= 8'd0;
+                        cflag_any <= |(delay_cflag & swept);
+                        state     <= JUDGE;
                     end
-                end
 
                 // A swept lane never stands at its last tap, so CFLAG means the
                 // tap count is lost and training starts again
                 JUDGE:
-                    if (|cflag_seen) begin
+                    if (cflag_any) begin
                         state <= LOAD;
                     end else if (witness) begin
                         point_good <= point_good | lane_good;
@@ -285,24 +297,18 @@ module rx_train #(
                 STEP:
                     if (last_point) begin
                         state <= DECIDE;
-                        count <= 8'd0;
                     end else begin
-                        count      <= count + 1'b1;
                         delay_move <= count[1] ? 3'b000 : swept;
                         if (count[1:0] == 2'd3)
                             step <= step + 1'b1;
-                        if (count == {2'b00, MOVE_LAST}) begin
+                        if (count_end)
                             state <= SETTLE_TAP;
-                            count <= 8'd0;
-                        end
                     end
 
                 // After the first half, park lane 1 at its centre and sweep
                 // lane 0; after the second, centre every lane
-                DECIDE: begin
-                    count <= count + 1'b1;
-                    if (count == 8'd2) begin
-                        count  <= 8'd0;
+                DECIDE:
+                    if (count_end) begin
                         target <= centers;
                         if (!second_half && eye_valid[1]) begin
                             state  <= CENTER_LOAD;
@@ -314,67 +320,50 @@ module rx_train #(
                             state <= LOAD;
                         end
                     end
-                end
 
                 // Return every lane to zero, lane 0 for its own sweep
                 CENTER_LOAD: begin
-                    sweeping    <= 1'b0;
-                    centering   <= 1'b1;
-                    delay_loadn <= count < 8'd2 ? 3'b000 : 3'b111;
-                    count       <= count + 1'b1;
+                    delay_loadn <= count_low ? 3'b000 : 3'b111;
                     step        <= 7'd0;
-                    if (count == 8'd3) begin
+                    if (count_end)
                         state <= CENTER_STEP;
-                        count <= 8'd0;
-                    end
                 end
 
                 // Step each moving lane up to its own centre
                 CENTER_STEP: begin
-                    count      <= count + 1'b1;
-                    delay_move <= count < 8'd2 ? moving & ~reached : 3'b000;
+                    delay_move <= count_low ? moving & ~reached : 3'b000;
                     moving     <= moving & ~reached;
-                    if (count == 8'd3) begin
-                        count <= 8'd0;
-                        step  <= step + 1'b1;
-                        if (step == LAST_TAP || moving == 3'b000) begin
+                    if (count_end) begin
+                        step <= step + 1'b1;
+                        if (last_tap || moving == 3'b000) begin
                             if (second_half) begin
                                 state <= VERIFY;
                             end else begin
                                 state       <= SETTLE_TAP;
                                 step        <= 7'd0;
                                 second_half <= 1'b1;
-                                sweeping    <= 1'b1;
-                                centering   <= 1'b0;
                             end
                         end
                     end
                 end
 
                 VERIFY: begin
-                    count   <= count + 1'b1;
                     retries <= 8'd0;
-                    if (count == {2'b00, SETTLE_LAST}) begin
+                    if (count_end)
                         state <= VERIFY_CHECK;
-                        count <= 8'd0;
-                    end
                 end
 
                 // Every lane must show the idle pattern at its centre in one window
-                VERIFY_CHECK: begin
-                    count <= count + 1'b1;
+                VERIFY_CHECK:
                     if (sample_last) begin
-                        count   <= 8'd0;
                         retries <= retries + 1'b1;
                         if (&lane_good) begin
-                            state     <= IDLE;
-                            centering <= 1'b0;
-                            trained   <= 1'b1;
+                            state   <= IDLE;
+                            trained <= 1'b1;
                         end else if (retry_end) begin
                             state <= LOAD;
                         end
                     end
-                end
 
                 default:
                     state <= IDLE;

@@ -71,6 +71,8 @@ module fifo_tb;
     always @(posedge write_clk) begin
         if (write_reset && !write_full)
             miss("write port open during write reset");
+        if (dut.write_blocked != (dut.write_request || dut.write_ack))
+            miss("write_blocked differs from write_request or write_ack");
         if (write_enable && !write_full) begin
             next_number <= next_number + 1'b1;
             writes = writes + 1;

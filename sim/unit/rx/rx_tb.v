@@ -210,6 +210,91 @@ module rx_tb;
         else if (cycle > 20)
             rx_reset <= 1'b0;
 
+    // Compare the registers that stand in for a decode with the decode
+    // itself on every rx cycle
+    integer    register_checks = 0;
+    integer    register_misses = 0;
+    reg        sampled = 1'b0;
+    reg  [2:0] head_valid = 3'b000;
+    reg  [2:0] head_stale = 3'b000;
+    reg  [7:0] count_last;
+    integer    judged;
+    reg  [2:0] steady = 3'b000;
+    reg  [2:0] idle_first = 3'b000;
+
+    function [3:0] first_nibble;
+        input integer index;
+        first_nibble = index == 0 ? dut.train.gen_lane[0].first
+                     : index == 1 ? dut.train.gen_lane[1].first : dut.train.gen_lane[2].first;
+    endfunction
+
+    always @(*)
+        case (dut.train.state)
+            4'd1:              count_last = 8'd3 + {2'b00, dut.train.SETTLE_LAST};
+            4'd2, 4'd5, 4'd12: count_last = {2'b00, dut.train.SAMPLE_LAST};
+            4'd3:              count_last = dut.train.SEEK_LAST;
+            4'd4, 4'd11:       count_last = {2'b00, dut.train.SETTLE_LAST};
+            4'd7:              count_last = {2'b00, dut.train.MOVE_LAST};
+            4'd8:              count_last = 8'd2;
+            default:           count_last = 8'd3;
+        endcase
+
+    task register_miss;
+        input [8*48-1:0] text;
+        begin
+            if (register_misses < 10)
+                $display("rx_tb: MISS cycle %0d, %0s", cycle, text);
+            register_misses = register_misses + 1;
+        end
+    endtask
+
+    always @(posedge rx_sclk) begin
+        head_valid <= {dut.decode.gen_lane[2].write_pointer != dut.decode.gen_lane[2].read_pointer,
+                       dut.decode.gen_lane[1].write_pointer != dut.decode.gen_lane[1].read_pointer,
+                       dut.decode.gen_lane[0].write_pointer != dut.decode.gen_lane[0].read_pointer}
+                    & ~{3{dut.decode.clear}};
+        head_stale <= dut.decode.pop;
+        for (judged = 0; judged < 3; judged = judged + 1)
+            if (dut.train.sample_first) begin
+                steady[judged]     <= 1'b1;
+                idle_first[judged] <= dut.bits[4*judged +: 4] == 4'b1010 || dut.bits[4*judged +: 4] == 4'b0101;
+            end else if (dut.train.sampling && dut.bits[4*judged +: 4] != first_nibble(judged)) begin
+                steady[judged] <= 1'b0;
+            end
+        if (dut.train.sample_first)
+            sampled <= 1'b1;
+
+        if (cycle > 30) begin
+            register_checks = register_checks + 1;
+            if (dut.train.count_zero != (dut.train.count == 8'd0))
+                register_miss("count_zero");
+            if (dut.train.count_low != (dut.train.count < 8'd2))
+                register_miss("count_low");
+            if (dut.train.state != 4'd0 && dut.train.state != 4'd6
+                && dut.train.count_end != (dut.train.count == count_last))
+                register_miss("count_end");
+            if (sampled && dut.train.lane_good != (steady & idle_first))
+                register_miss("lane_good");
+            if (dut.train.state == 4'd7 && dut.train.last_point != (dut.train.step >= dut.train.LAST_POINT))
+                register_miss("last_point");
+            if (dut.train.state == 4'd10 && dut.train.count_end && dut.train.last_tap != (dut.train.step == dut.train.LAST_TAP))
+                register_miss("last_tap");
+            if (dut.train.state == 4'd3 && dut.train.seek_at_end != (dut.train.seek_tap >= dut.train.LAST_SEEK))
+                register_miss("seek_at_end");
+            if ((dut.train.state == 4'd6 || (dut.train.state == 4'd12 && dut.train.count_end))
+                && dut.train.retry_end != (dut.train.retries == dut.train.RETRY_LAST))
+                register_miss("retry_end");
+            if (dut.decode.present != (head_valid & ~head_stale))
+                register_miss("head_present");
+            if (dut.decode_clear != (dut.reset_sequence || dut.hunt))
+                register_miss("decode_clear");
+            if ((dut.reset_sequence || !dut.aligning) && !dut.reset_align)
+                register_miss("reset_align");
+            if (dut.fifo.write_blocked != (dut.fifo.write_request || dut.fifo.write_ack))
+                register_miss("write_blocked");
+        end
+    end
+
     reg [8*256-1:0] folder;
     integer skew_0;
     integer skew_1;
@@ -257,6 +342,13 @@ module rx_tb;
             $display("CHECK PASS receiver locked at the end");
         end
         $fclose(log);
+        checks = checks + 1;
+        if (register_misses != 0) begin
+            failures = failures + 1;
+            $display("CHECK FAIL %0d of %0d register comparisons missed", register_misses, register_checks);
+        end else begin
+            $display("CHECK PASS %0d register comparisons", register_checks);
+        end
         $display("rx_tb: %0d entries read, %0d bench checks, %0d failed", entries, checks, failures);
         $finish;
     end
