@@ -169,7 +169,7 @@ module lvds_rx #(
     reg       locked;
     wire      error_event = row_error || |slip;
 
-    // decode_clear is the decoder's own reset copy or'ed with hunt, a cycle
+    // Set decode_clear for the decoder's reset copy or for hunt, a cycle
     // ahead of both
     always @(posedge rx_sclk) begin
         train_start  <= 1'b0;

@@ -98,9 +98,10 @@ module rx_train #(
     wire clear        = state == LOAD;
 
     // Every state is entered with the count at zero and counts up by one a
-    // cycle to its own last value, which count_end flags a cycle ahead. The
-    // compare is a sum of terms because a case on the state becomes a ROM
-    // whose address register takes the whole next-state logic.
+    // cycle to its own last value, which count_end flags a cycle ahead, so no
+    // last value may be zero (SETTLE of two or more). The compare is a sum of
+    // terms because a case on the state becomes a ROM whose address register
+    // takes the whole next-state logic.
     wire end_ahead = (state == LOAD && count == 8'd2 + {2'b00, SETTLE_LAST})
                   || (sampling && count == {2'b00, SAMPLE_LAST} - 1'b1)
                   || (state == SEEK_MOVE && count == SEEK_LAST - 1'b1)
