@@ -154,7 +154,7 @@ The longest crossing between the two clocks is 1.21 ns after the change (seed
 
 `make synth` at fb8dbb5 passes `scripts/check_synth.py`. Each camera's receive
 reset flip-flop (`receiver.reset_to_core.data_in_TRELLIS_FF_Q`, the name that
-the crossing report matches) now drives seven loads in camera 1: the three
+the crossing report matches) now drives seven loads: the three
 plain copies (`reset_sequence`, `reset_train` and `reset_fifo`), the input
 logic of `decode_clear` and `reset_align`, the relock synchronizer and the
 core-side synchronizer. All five registers are present in every camera, so the
@@ -164,12 +164,12 @@ each, against 1,416 and 932 on the netlist of `runs/pnr-8.md`.
 
 ## Logic levels in the whole-design netlist
 
-The same walk, from each endpoint's D, M, CE and LSR pins back through LUTs to
-the flip-flops, with a carry cell's input counted as a level and its carry-in
-not, was made on the `make synth` netlists of abaaa16 and fb8dbb5. Its figures
-for the trainer's compare into `centering` (8) and the decoder's pop (7) in
-camera 1 before the change equal the levels that place and route 8 reported
-for those paths. The table gives the deepest path into each group of
+A walk by hand like the one above, here from each endpoint's D, M, CE and LSR
+pins back through LUTs to the flip-flops, with a carry cell's input counted as
+a level and its carry-in not, was made on the `make synth` netlists of abaaa16
+and fb8dbb5. Before the change it gives 8 levels into camera 1's `centering`
+and 7 into camera 3's read pointer enables, the levels that the reports of
+place and route 8 gave for those paths. The table gives the deepest path into each group of
 endpoints in cameras 0 to 3.
 
 | Endpoints | Before | After |
