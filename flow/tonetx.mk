@@ -4,11 +4,11 @@ TONETX_BUILD := $(BUILD)/tonetx
 TONETX_DEVICE := --85k --package CABGA756 --speed 8
 VERILATOR_TB := verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
 
-.PHONY: lint-tonetx unit-tone unit-tone-netlist unit-tx unit-timing unit-timing-mutants ooc-tone ooc-tx ooc-tx-logic \
+.PHONY: lint-tonetx unit-tone unit-tone-netlist unit-tx unit-tx-broken unit-timing unit-timing-mutants ooc-tone ooc-tx ooc-tx-logic \
 	ooc-timing
 
 lint: lint-tonetx
-test: unit-tone unit-tx unit-timing unit-timing-mutants
+test: unit-tone unit-tx unit-tx-broken unit-timing unit-timing-mutants
 
 lint-tonetx:
 	verilator --lint-only -Wall rtl/tone/tone_yuv.v
@@ -106,6 +106,25 @@ unit-tx: $(TX_SOURCES) sim/unit/tx/tb_lvds_tx.v sim/unit/tx/link.py
 	$(TONETX_BUILD)/unit-tx/obj/tb_lvds_tx +vectors=$(TONETX_BUILD)/unit-tx | tee $(TONETX_BUILD)/unit-tx/run.log
 	$(PYTHON) sim/unit/tx/link.py check $(TONETX_BUILD)/unit-tx | tee $(TONETX_BUILD)/unit-tx/check.log
 	grep -q "^[1-9][0-9]* passed, 0 failed" $(TONETX_BUILD)/unit-tx/check.log
+
+# The same test on a copy that flags every row with a missing word, rows cut by a core
+# reset too, which must fail on those rows
+TX_BROKEN := $(TONETX_BUILD)/unit-tx-broken
+
+unit-tx-broken: $(TX_SOURCES) sim/unit/tx/tb_lvds_tx.v sim/unit/tx/link.py
+	mkdir -p $(TX_BROKEN)
+	sed 's/ \&\& !row_excused \&\& !fifo_flush;/;/' rtl/tx/lvds_tx.v > $(TX_BROKEN)/lvds_tx.v
+	@! cmp -s rtl/tx/lvds_tx.v $(TX_BROKEN)/lvds_tx.v || { echo "unit-tx-broken: FAIL the fault was not planted"; exit 1; }
+	$(PYTHON) sim/unit/tx/link.py generate $(TX_BROKEN)
+	$(VERILATOR_TB) --top-module tb_lvds_tx --Mdir $(TX_BROKEN)/obj -o tb_lvds_tx \
+		sim/unit/tx/tb_lvds_tx.v $(TX_BROKEN)/lvds_tx.v $(filter-out rtl/tx/lvds_tx.v,$(TX_SOURCES)) \
+		> $(TX_BROKEN)/verilate.log 2>&1 || (cat $(TX_BROKEN)/verilate.log; false)
+	rm -f $(TX_BROKEN)/capture.txt
+	$(TX_BROKEN)/obj/tb_lvds_tx +vectors=$(TX_BROKEN) > $(TX_BROKEN)/run.log
+	! $(PYTHON) sim/unit/tx/link.py check $(TX_BROKEN) > $(TX_BROKEN)/check.log
+	@grep "underrun pulses in a row cut by a core reset" $(TX_BROKEN)/check.log || \
+		{ echo "unit-tx-broken: FAIL the copy was not caught on a row cut by a core reset"; exit 1; }
+	@echo "unit-tx-broken: PASS the copy fails ($$(tail -1 $(TX_BROKEN)/check.log))"
 
 $(eval $(call ooc_unit,tx,$(TX_SOURCES),lvds_tx,clk:133 tx_sclk:200))
 

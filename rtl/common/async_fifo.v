@@ -15,7 +15,8 @@ module async_fifo #(
     input  wire             read_reset,
     input  wire             read_enable,
     output reg  [WIDTH-1:0] read_data,
-    output wire             read_empty
+    output wire             read_empty,
+    output wire             read_flush
 );
     localparam PTR_BITS = ADDR_BITS + 1;
     localparam [PTR_BITS-1:0] PTR_ZERO = {PTR_BITS{1'b0}};
@@ -133,6 +134,7 @@ module async_fifo #(
     wire read_accept = read_enable && !read_hold && !read_match;
 
     assign read_empty = read_hold || read_match;
+    assign read_flush = read_state != READ_RUN;
 
     always @(posedge read_clk)
         if (read_accept)

@@ -191,6 +191,10 @@ module lvds_rx #(
     end
 
     // rx to core FIFO
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire fifo_flush;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     async_fifo #(
         .WIDTH    (36),
         .ADDR_BITS(9)
@@ -204,7 +208,8 @@ module lvds_rx #(
         .read_reset  (reset),
         .read_enable (fifo_read),
         .read_data   (fifo_data),
-        .read_empty  (fifo_empty)
+        .read_empty  (fifo_empty),
+        .read_flush  (fifo_flush)
     );
 
     // Status levels in the core domain from rx registers, cleared while the rx

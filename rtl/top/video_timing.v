@@ -29,11 +29,13 @@ module video_timing (
     reg [10:0] line;
     reg [11:0] fsync_left;
 
-    // Compare with "at or past the end", so a smaller H_TOTAL or V_TOTAL taken
-    // at the apply point ends the line or frame at once instead of wrapping
-    // the counter.
+    // Compare with "at or past the end", so a smaller H_TOTAL taken at the
+    // apply point ends the line at once instead of wrapping the counter. The
+    // apply line is always the last of its frame, because a larger V_TOTAL
+    // taken there would otherwise run the counter on with no frame start.
+    reg  apply_line;
     wire line_end  = cycle >= h_total - 12'd1;
-    wire frame_end = line >= v_total - 11'd1;
+    wire frame_end = apply_line || line >= v_total - 11'd1;
     wire line_zero = cycle == 12'd0;
     wire fsync_go  = line == fsync_line && cycle == fsync_cycle;
 
@@ -53,6 +55,14 @@ module video_timing (
         end else begin
             cycle <= cycle + 12'd1;
         end
+    end
+
+    // Mark the apply line from its cycle 0, before the new settings arrive
+    always @(posedge clk) begin
+        if (jump || line_end)
+            apply_line <= 1'b0;
+        else if (line_zero && line >= v_total - 11'd1)
+            apply_line <= 1'b1;
     end
 
     // Register the line outputs

@@ -76,6 +76,7 @@ module lvds_tx #(
 
     // Cross to the transmit clock
     wire        fifo_empty;
+    wire        fifo_flush;
     wire        fifo_read;
     wire [17:0] fifo_data;
 
@@ -92,7 +93,8 @@ module lvds_tx #(
         .read_reset  (tx_reset),
         .read_enable (fifo_read),
         .read_data   (fifo_data),
-        .read_empty  (fifo_empty)
+        .read_empty  (fifo_empty),
+        .read_flush  (fifo_flush)
     );
 
     // Synchronize the line strobe. The edge register follows the toggle
@@ -243,6 +245,30 @@ module lvds_tx #(
         pixel_sink    <= fetch_active_next && pixels_remain_next && !row_underrun_next;
     end
 
+    // Count the entries fetched before the last flush and mark a row that
+    // began on one of them, or that a flush met. The flush shows on the read
+    // side before the buffer runs dry, so it is seen ahead of the first
+    // missing word.
+    reg   [2:0] stale_entries;
+    reg         flush_last;
+    reg         row_excused;
+
+    always @(posedge tx_sclk) begin
+        flush_last <= fifo_flush;
+        if (fifo_flush && !flush_last)
+            stale_entries <= buffer_claimed - {2'd0, buffer_pop};
+        else if (buffer_pop && stale_entries != 3'd0)
+            stale_entries <= stale_entries - 3'd1;
+        if (row_begin)
+            row_excused <= stale_entries != 3'd0 || fifo_flush;
+        else if (fifo_flush)
+            row_excused <= 1'b1;
+        if (tx_reset) begin
+            stale_entries <= 3'd0;
+            row_excused   <= 1'b0;
+        end
+    end
+
     // Pick the sync word of a start or end of row
     function [15:0] sync_word;
         input [1:0] index;
@@ -352,7 +378,9 @@ module lvds_tx #(
         // Flag the first missing word of a row. The writer is slower than the
         // link, so a row never catches up once a word is missing, and every
         // later word of the row is sent as gray to keep the pixels in place.
-        underrun <= missing && !row_underrun;
+        // A row cut by a FIFO flush is not flagged, because its words were
+        // removed by a reset, not sent late.
+        underrun <= missing && !row_underrun && !row_excused && !fifo_flush;
 
         if (tx_reset) begin
             section     <= SECTION_IDLE;

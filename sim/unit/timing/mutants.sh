@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Broken copies of the video timing restart
+# Broken copies of the video timing restart and apply line
 set -u -o pipefail
 
 if [ $# -ne 2 ]; then
@@ -16,6 +16,7 @@ mutants=(
     "ignored|s/wire jump = reset || restart;/wire jump = reset;/"
     "strobe|s/if (!jump \&\& cycle == tx_cycle)/if (!reset \&\& cycle == tx_cycle)/"
     "fsync|s/if (fsync_go \&\& !restart)/if (fsync_go)/"
+    "grow|s/wire frame_end = apply_line || /wire frame_end = /"
 )
 
 caught=0

@@ -5,7 +5,7 @@ The reference follows the specification (sections Rates and line timing, and
 Frame synchronization, ring and latency): each output cycle has a position
 (line, cycle); the first cycle after reset is cycle 0 of line V_TOTAL - 1; a
 line ends at cycle H_TOTAL - 1 or past it, and a frame after line V_TOTAL - 1
-or past it. Every output is a function of the position and the settings of
+or past it, or after the apply line whatever V_TOTAL it brings in. Every output is a function of the position and the settings of
 that cycle, and new settings take effect in the cycle after an apply pulse.
 A restart pulse moves the position to the apply point like a one-cycle reset,
 except that a frame-sync pulse already running keeps its width and none starts
@@ -83,6 +83,7 @@ def reference(settings, resets, restarts, cycles):
     line = cycle = 0
     toggle = 0
     fsync_left = 0
+    last_line = False
     for n in range(cycles):
         if switch:
             values = settings[upcoming][1]
@@ -93,6 +94,7 @@ def reference(settings, resets, restarts, cycles):
             outputs = pack(0, 0, 0, 0, 0, 0, 0, toggle)
             line, cycle = v_total - 1, 0
             fsync_left = 0
+            last_line = False
         elif n in restart_cycles:
             landings.append(dict(cycle=n, line=line, position=cycle, fsync=fsync_left > 0,
                                  fsync_go=line == values["fsync_line"] and cycle == values["fsync_cycle"],
@@ -101,6 +103,7 @@ def reference(settings, resets, restarts, cycles):
             outputs = pack(0, 0, 0, 0, 0, 0, int(fsync_left > 0), toggle)
             fsync_left = max(fsync_left - 1, 0)
             line, cycle = v_total - 1, 0
+            last_line = False
         else:
             zero = int(cycle == 0)
             apply = int(zero and line == v_total - 1)
@@ -111,8 +114,10 @@ def reference(settings, resets, restarts, cycles):
             outputs = pack(zero, line, int(zero and line <= values["v_active"] + 1), line,
                            int(zero and line == 0), apply, int(fsync_left > 0), toggle)
             fsync_left = max(fsync_left - 1, 0)
+            last_line = last_line or (zero and line >= v_total - 1)
             if cycle >= h_total - 1:
-                line, cycle = (0 if line >= v_total - 1 else line + 1), 0
+                line, cycle = (0 if last_line or line >= v_total - 1 else line + 1), 0
+                last_line = False
             else:
                 cycle += 1
             if apply:

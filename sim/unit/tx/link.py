@@ -60,7 +60,8 @@ class Scenario:
         """Add one master line, optionally writing one row.
 
         row: dict with start, width, sof, gray, valid and expect: 'exact', 'prefix' (pixels
-        then gray words from an underrun), 'any' (may be cut or missing) or 'dropped'.
+        then gray words from an underrun), 'any' (may be cut or missing), 'cut' (may be cut
+        or missing by a core reset, with no underrun pulse) or 'dropped'.
         core_reset, tx_reset: (cycle, length) within the line.
         """
         base = len(self.cycles)
@@ -162,10 +163,18 @@ def generate(folder, seed):
     scene.line(260, 72, row(48, 12, expect="any"), tx_reset=(30, 3))
     scene.line(260, 72, row(48, 12))
 
-    # Core reset at the apply point of a blanking line, then in mid-row
+    # Core reset at the apply point of a blanking line, then in mid-row. A row that the
+    # reset cuts is not an underrun.
     scene.line(260, 72, None, core_reset=(0, 16))
     scene.line(260, 72, row(48, 12))
-    scene.line(260, 72, row(48, 12, expect="any"), core_reset=(30, 16))
+    scene.line(260, 72, row(48, 12, expect="cut"), core_reset=(30, 16))
+    scene.line(260, 72, row(48, 12))
+
+    # Core reset after a whole row is written and before its strobe, while the link holds
+    # its header and first words, then while the link sends a full-size row
+    scene.line(260, 72, row(48, 12, expect="cut"), core_reset=(64, 16))
+    scene.line(260, 72, row(48, 12))
+    scene.line(2960, 1024, row(1920, 150, expect="cut"), core_reset=(1400, 16))
     scene.line(260, 72, row(48, 12))
 
     # A row that starts in the first cycle after a core reset ends is refused,
@@ -344,7 +353,11 @@ def check(folder):
                      f"{name}: starts {None if strobe is None else cycle - strobe} cycles after the strobe")
         result.check(row["header"] == [header] * LANES, f"{name}: header {row['header']}, want {header:04x}")
 
-        if want["expect"] == "any":
+        if want["expect"] == "cut":
+            end = row.get("end_bit", row["bit"]) // 4
+            span = [p for p in pulses if cycle <= p <= end + 8]
+            result.check(len(span) == 0, f"{name}: {len(span)} underrun pulses in a row cut by a core reset")
+        if want["expect"] in ("any", "cut"):
             continue
         if not result.check(row["complete"], f"{name}: no end of row"):
             continue
@@ -372,7 +385,9 @@ def check(folder):
                      f"{name}: CRC {row['crc']}, want {crc16(words):04x}")
 
     result.check(current is None, "rows sent beyond those written")
+    late = sum(want["expect"] == "prefix" for want in expected)
     print(f"link: {len(pulses)} underrun pulses in all")
+    result.check(len(pulses) == late, f"{len(pulses)} underrun pulses, want one for each of the {late} late rows")
     print(f"{result.passed} passed, {result.failed} failed")
     return 0 if result.failed == 0 and result.passed > 0 else 1
 
