@@ -305,6 +305,13 @@ a colour matrix), you set ``SETTINGS_HOLD``, write the group, and clear
 ``SETTINGS_HOLD``. While the hold is set, every apply keeps the settings that
 were applied last.
 
+The line of the apply is always the last line of its frame, so a new ``V_TOTAL``
+takes effect with the next frame and never stretches or cuts the current one. A
+new ``H_TOTAL`` already sets the length of the apply line. You write
+``FSYNC_LINE`` with ``V_TOTAL`` so that the frame-sync pulse keeps its place
+before the frame end. The specification's *Settings apply and frame length* gives
+what the output links and the sensors see.
+
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -389,7 +396,8 @@ The refusal and the command's timing are given under `Commands`_. The apply
 that follows the restart copies the bank's settings, unless ``SETTINGS_HOLD`` is
 set, and the new frame starts one line later. Every output stays gray. A row that the
 transmitter has started, or whose header it has fetched, is sent to its end with
-gray words and sets ``TX_UNDERRUN``. The first row after that is row 0 of the new
+gray words. It does not set ``TX_UNDERRUN``, so the flag reads 0 after a restart
+unless a real underrun came as well. The first row after that is row 0 of the new
 frame, with frame start set. The next frame-sync pulse starts ``FSYNC_LINE`` + 1
 lines and ``FSYNC_CYCLE`` cycles after the restart, and a pulse in progress keeps
 its width. A sensor that still has rows to send when the restart lands misses
@@ -463,7 +471,10 @@ from two ``clk_ctrl`` cycles after the event or the clear.
      - an active row of camera *c* was missing at its read point and was sent gray
        (also counted in ``DROPPED_ROWS``)
    * - ``TX_UNDERRUN[c]``
-     - camera *c*'s transmitter ran out of data in a row
+     - camera *c*'s transmitter ran out of data in a row whose header was written
+       into its tx FIFO after the FIFO's last flush. A row cut by a pipeline reset,
+       a timing restart or a tx reset, which flush the FIFO, does not set it
+       (specification, *Output link*)
    * - ``I2C_DONE[c]``
      - camera *c*'s I2C command ended, successfully, with a NACK or with a timeout
    * - ``STATS_DONE[c]``

@@ -136,6 +136,27 @@ output frames sent since the transmitter's reset, modulo 4,096. A gray row
 `Rows next to a gray row`_) carries 0x8080 in every pixel word, with bit 13 of the
 status set, and bit 14 clear when the camera was not live at the row's read.
 
+The transmitter starts a row at a line strobe that finds a row header at the head
+of its FIFO. A pixel word that has not reached the FIFO when the link needs it is
+missing. The transmitter then sends it and every later word of the row as 0x8080,
+so that the pixels keep their places, and the row counts as an underrun, which
+sets ``IRQ_STATUS.TX_UNDERRUN``. The writer delivers one word per core cycle and
+the link takes 1.125, so a row does not catch up once a word is missing, and one
+row gives at most one underrun.
+
+A missing word is an underrun only when the tx FIFO has not been flushed since
+the row's header was written into it, and no flush starts before the row ends.
+A pipeline reset, a timing restart and a tx reset each flush the FIFO, so the
+row that such a reset cuts, and a row whose header the transmitter fetched before
+the flush, are sent with gray words but do not set ``TX_UNDERRUN``. The rows
+after the flush are written from the next row start and count again. The
+transmitter sees the flush on the FIFO's read side (``read_flush``). The flush
+request crosses with the write pointer and at most one core cycle after it, so
+``read_flush`` rises at most one tx SCLK cycle after the read side sees the FIFO
+empty, while the last word read takes three more cycles through the fetch
+registers and the buffer. A missing word that a flush caused is therefore known
+as such when it is due.
+
 Clocks and crossings
 --------------------
 
@@ -297,6 +318,55 @@ Every output is sent on the same transmit line strobe, so the four outputs start
 each row within two tx SCLK cycles plus their routed skew of each other, well
 inside the one-line limit.
 
+Settings apply and frame length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core copies the frame settings at the apply point, cycle 0 of line
+``V_TOTAL`` − 1, and they reach ``video_timing`` a few cycles later. The line
+that holds the apply is always the last line of its frame, whatever ``V_TOTAL``
+the apply brings in, so the next frame starts at the end of that line with every
+new setting in force from its line 0. A new ``H_TOTAL`` already sets the length
+of the apply line itself, and a smaller one ends that line at once. The frame
+that holds the apply keeps the old ``V_TOTAL``, the old ``V_ACTIVE`` and its own
+frame-sync pulse, so a geometry change never cuts or stretches a frame.
+
+When ``V_TOTAL`` changes from *V*\ :sub:`1` to *V*\ :sub:`2` at an apply, you see the
+following at the ports.
+
+.. list-table:: Outcome of a change of ``V_TOTAL`` at an apply
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Outcome
+   * - Output links
+     - Row 0 of the next frame follows the last row of the old frame
+       *V*\ :sub:`1` − ``V_ACTIVE`` + 1 lines later, as at any frame start, and
+       every frame after it has *V*\ :sub:`2` − ``V_ACTIVE`` + 1 lines from its
+       last row to the next row 0. The longest gap between two output rows is
+       therefore the vertical blanking of the old or the new frame (46 lines,
+       1.36 ms, at the defaults). All four outputs keep one master line.
+   * - ``cam<i>_fsync``
+     - The pulse of the frame that holds the apply comes at the old
+       ``FSYNC_LINE``, and the next at the new ``FSYNC_LINE`` of the next frame,
+       *V*\ :sub:`1` − ``FSYNC_LINE``\ :sub:`1` + ``FSYNC_LINE``\ :sub:`2` lines
+       later. With ``FSYNC_LINE`` at ``V_TOTAL`` − 3 in both settings, as in the
+       defaults, that is exactly *V*\ :sub:`2` lines, and every later pulse
+       follows at *V*\ :sub:`2` lines.
+   * - Sensor links
+     - The sensor frame that the old pulse started is read in the first new
+       frame on its usual schedule, so no row misses its read point when you keep
+       ``FSYNC_LINE`` at ``V_TOTAL`` − 3. A larger ``V_ACTIVE`` reads rows that the
+       sensor does not send until you change its frame over I2C. They are sent gray
+       and counted in ``DROPPED_ROWS``, and a live camera declares a row loss after
+       ``WATCHDOG`` of them.
+
+You write ``V_TOTAL`` and ``FSYNC_LINE`` in the same frame, or between
+``SETTINGS_HOLD`` set and cleared, because an apply that takes one without the
+other moves the pulse against the frame end, and the sensor's rows then miss
+their read points for a frame. ``make tb-frame_grow`` checks the table above on
+all four cameras (``runs/tb-12.md``).
+
 Timing restart
 ~~~~~~~~~~~~~~
 
@@ -337,7 +407,8 @@ follows.
    * - Transmitters
      - The row that the transmitter is sending, and a row whose header it has
        already fetched, are sent to their end at their strobes, with gray words in
-       place of the pixels that the flush removed, and ``TX_UNDERRUN`` is set.
+       place of the pixels that the flush removed. ``TX_UNDERRUN`` stays clear,
+       because the flush, not a late writer, removed those words (`Output link`_).
        The other rows of the cut frame are not sent. The link then sends idle
        until row 0 of the new frame, which carries the frame start, and the frame
        count rises by one as at any frame start.

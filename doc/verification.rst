@@ -241,9 +241,16 @@ How to run
      - the ``stats`` case on the RTL
    * - ``tb-stats-negative``
      - the ``stats`` case with one wrong expected entry, which must fail
+   * - ``tb-restart-status``
+     - the ``smoke`` case with ``IRQ_STATUS.TX_UNDERRUN`` read after the timing restart, where it must
+       be 0 on every camera, and at the end of the case, where it must be 0 again
+   * - ``tb-restart-status-broken``
+     - the same on a copy of ``rtl/`` whose camera 1 leaves the last word of every live row out of its
+       tx FIFO, a real underrun. The restart must still leave the flag at 0, the end must read camera
+       1's bit alone, and the run fails on camera 1's rows
    * - ``tb-ci``
-     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, the reset and first-cycle event
-       cases, ``tb-reset-negative`` and the three short loader cases (*Control-plane cases*)
+     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``, the reset and
+       first-cycle event cases, ``tb-reset-negative`` and the three short loader cases (*Control-plane cases*)
    * - ``tb-coverage``
      - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of the RTL's lines
    * - ``tb-netlist``
@@ -466,7 +473,20 @@ the other three, against the rows their sensors leave out.
                                    taken in the first ``clk_ctrl`` cycle after the reset ends
    ``first_cycle_tx``       3      ``RESET.TX`` of camera 0, placed so that a line strobe meets
                                    the first tx SCLK cycle after the reset
+   ``frame_grow``           4      ``FSYNC_LINE`` 21 in frame 1, line 3.1, and ``V_TOTAL`` 24
+                                   in line 7.1, so the apply at the end of that frame takes
+                                   a frame of 24 lines in place of 18
    ======================== ====== ============================================================
+
+In ``frame_grow`` the harness also keeps the leading edge of every frame-sync
+pulse and the start of every output row from the case start. Every pulse interval
+must be the old frame (18 lines), the new one (24) or the old frame's tail after
+its pulse plus the new frame's head (also 24), at least one of them new. Every
+output row must start one line after the row before it, each within 20 ns. Row 0
+of case frames 1 and 2 must follow the old blanking (7 lines), because the writes
+land in case frame 1 and its frame keeps the old length, and row 0 of case frame 3
+the new blanking (13 lines). Every row must also match the model, which shows that
+no sensor row missed its read point across the change.
 
 ``reset_pipeline`` cannot tell a reset that was taken from one that was ignored,
 since both give model rows. It shows that the reset does not disturb the output.
@@ -512,7 +532,7 @@ the writes out of place, failed the placement checks (``runs/tb-9.md``).
 ``tb-ci`` runs the five reset cases, the three first-cycle cases and
 ``tb-reset-negative``, which sends the control reset of ``reset_control`` as a
 plain write with no windows and no configuration after it, and must fail.
-``cable_drop``, ``staggered_reconnect``, ``single_drop`` and
+``cable_drop``, ``staggered_reconnect``, ``single_drop``, ``frame_grow`` and
 ``tb-events-negative`` run in ``make full`` (``make tb-events``).
 
 Results
@@ -1074,27 +1094,30 @@ interface guide gives under *Control reset*:
 * The rows keep the case timing up to the first apply after the load. Every row
   that starts more than 2.8 lines after the write, and so was read after it, is
   gray with camera valid clear, to the end of the case.
-* That apply takes the reset ``V_TOTAL`` of 1,125 lines while the line counter is
-  at line 17, so the counter runs on to the new end and the next frame starts
-  about 33 ms later. Each camera's last row must therefore be row 11 of a frame,
-  start less than one case frame after the load ended, and be followed by no row
-  for more than two case frames.
+* That apply takes the reset geometry at line 17, the last line of its case
+  frame, so the frame of the reset geometry follows at once (the specification's
+  *Settings apply and frame length*). Each camera's last case row must be row 11
+  of a frame and start less than one case frame after the load ended. Row 0 of the
+  reset geometry, with frame start, must follow it within one case frame and five
+  reset lines, and the next rows, at least six in all, must each start one line of
+  2,960 cycles after the one before (within 20 ns).
 * After that apply, ``STATUS.CRC_ERROR`` and ``IRQ_STATUS.CRC_ERROR`` read 1 and
   ``STATUS.LOADED`` reads 0.
 * The case then writes ``COMMAND.RESTART_TIMING``, as you would to see the reset
   geometry without waiting out that frame. The write must not be refused, because
   every ``ENABLE`` is 0. Every camera must then send row 0 with frame start and
   the next five rows, each of 1,920 pixels and starting one line of 2,960 cycles
-  after the previous row (within 20 ns).
+  after the previous row (within 20 ns). One row whose header the link fetched
+  before the restart may come first, and is printed.
 * Every register of the image reads its reset value after the load and again
   after these rows, and ``CAM_STATUS.LIVE`` is 0 on every camera at the end.
 
 The expected geometry comes from the register map's reset values, written into
-the control file's ``reset_geometry`` line. The restart's own apply copies the
-same reset values, so the rows of the reset geometry show what the bank holds,
-and the missing case frame alone shows that the first apply took it. The row
-count of a whole 1080p frame is not checked, because the frame takes 33.3 ms,
-more than the harness allows the case.
+the control file's ``reset_geometry`` line. The rows of the reset geometry before
+the restart show that the first apply took it, and those after it that the
+restart's own apply copies the same values. The row count of a whole 1080p frame
+is not checked, because the frame takes 33.3 ms, more than the harness allows the
+case.
 
 A reload or control reset case ends early, with the rows not received counted as
 failures, once a camera has sent no row for two frames of the case geometry or more

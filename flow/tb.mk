@@ -19,7 +19,7 @@ TB_VERILATE := verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps --
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -CFLAGS -std=c++17 \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" -Isim/tb -Irtl/ctrl -Irtl/tables
 
-.PHONY: tb-selftest tb-smoke tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
+.PHONY: tb-selftest tb-smoke tb-restart-status tb-restart-status-broken tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
 	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length
 
 # Stand-in image for the self-test
@@ -81,6 +81,33 @@ tb-stats-negative: $(TB_BUILD)/rtl/tb_sim
 		{ echo "tb: FAIL the run with the wrong expected value did not end with exactly two failures"; exit 1; }
 	@echo "tb: PASS the stats case fails on the wrong expected value of camera 2, frame 0, entry 69"
 
+# The smoke case with TX_UNDERRUN read after the timing restart, which must leave it at 0 on every
+# camera, and again at the end of the case
+tb-restart-status: $(TB_BUILD)/rtl/tb_sim
+	$(TB_RUN) $< smoke $(TB_BUILD)/restart_status $(TB_SHORT) --underrun-expected 0
+
+# The same on a copy of the RTL whose camera 1 leaves the last word of every live row out of its tx
+# FIFO, a real underrun. The restart must still leave TX_UNDERRUN at 0, and the end of the case must
+# read camera 1's bit alone. The rows of camera 1 then differ from the model, so the run fails.
+TB_UNDERRUN_BROKEN := $(TB_BUILD)/restart_status_broken
+TB_UNDERRUN_FILE   := rtl/top/camera_channel.v
+TB_UNDERRUN_BREAK  := s/\.in_valid    (tone_valid),/.in_valid    (tone_valid \&\& !(CAMERA == 2'd1 \&\& tone_eol \&\& row_live)),/
+
+tb-restart-status-broken: | tb-top-check
+	rm -rf $(TB_UNDERRUN_BROKEN)/rtl && mkdir -p $(TB_UNDERRUN_BROKEN) && cp -r rtl $(TB_UNDERRUN_BROKEN)/rtl
+	sed -i "$(TB_UNDERRUN_BREAK)" $(TB_UNDERRUN_BROKEN)/$(TB_UNDERRUN_FILE)
+	@! cmp -s $(TB_UNDERRUN_FILE) $(TB_UNDERRUN_BROKEN)/$(TB_UNDERRUN_FILE) || \
+		{ echo "tb: FAIL the stall was not planted in $(TB_UNDERRUN_FILE)"; exit 1; }
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_UNDERRUN_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TB_UNDERRUN_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TB_UNDERRUN_BROKEN)/build.log 2>&1 \
+		|| { tail -40 $(TB_UNDERRUN_BROKEN)/build.log; exit 1; }
+	! $(TB_RUN) $(TB_UNDERRUN_BROKEN)/obj/tb_sim smoke $(TB_UNDERRUN_BROKEN)/smoke $(TB_SHORT) \
+		--underrun-expected 2 > $(TB_UNDERRUN_BROKEN)/run.out
+	@grep "PASS TX_UNDERRUN 0 after the timing restart" $(TB_UNDERRUN_BROKEN)/smoke/run.log && \
+		grep "PASS TX_UNDERRUN 2 at the end of the case" $(TB_UNDERRUN_BROKEN)/smoke/run.log || \
+		{ echo "tb: FAIL the planted underrun of camera 1 was not the only one seen"; exit 1; }
+	@echo "tb: PASS the planted underrun sets TX_UNDERRUN of camera 1 alone, and the restart sets none"
+
 # R2 keeps the case's slowest clock on every sensor, streams from power-on and adds the longest
 # synchronizer delay
 tb-r2: $(TB_BUILD)/rtl/tb_sim
@@ -94,7 +121,8 @@ TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-re
 	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative
 
 tb-ci:
-	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped $(TB_CI_EVENTS) $(TB_CI_CONTROL)
+	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-restart-status $(TB_CI_EVENTS) \
+		$(TB_CI_CONTROL)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check

@@ -3,7 +3,7 @@
 TBE_BUILD := $(BUILD)/tbevents
 TBE_SIM   := $(TBE_BUILD)/rtl/tb_sim
 TBE_CASES := reset_rx reset_pipeline reset_tx cable_drop staggered_reconnect reset_control reset_device \
-	first_cycle_rx first_cycle_pipeline first_cycle_tx
+	first_cycle_rx first_cycle_pipeline first_cycle_tx frame_grow
 TBE_PLAIN := single_drop
 TBE_JOBS  ?= 5
 

@@ -332,6 +332,22 @@ CASES.update({
 })
 
 
+def frame_write(name, value, frame, row, phase):
+    register = next(r for r in regmap.GLOBAL if r.name == name)
+    return {"type": "spi_write", "camera": 0, "frame": frame, "row": row, "phase": phase,
+            "address": register.offset, "data": value, "gray": [], "pause": [], "relock_lines": 0,
+            "text": f"{name} {value} in frame {frame} row {row}"}
+
+
+# V_TOTAL grows from 18 to 24 lines at an apply, with FSYNC_LINE kept three lines before the end
+CASES["frame_grow"] = {
+    "text": "V_TOTAL grows from 18 to 24 lines at an ordinary apply: the frame that holds the apply keeps its "
+            "length, the next frame has the new blanking, every row is sent on the line grid and bit-exact.",
+    "active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": 4, "cameras": EVENT_CAMERAS,
+    "events": [frame_write("FSYNC_LINE", 21, 1, 3, 0.1), frame_write("V_TOTAL", 24, 1, 7, 0.1)],
+}
+
+
 # Statistics of every camera after every frame. Reading the 74 defined entries of four cameras
 # takes 4 x 77 SPI frames of 9.9 us (3.05 ms), so the frame is 130 lines of 29.6 us (3.85 ms).
 # Full rows let the plane sums of the whole frame carry into their high words.

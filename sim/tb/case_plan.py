@@ -137,6 +137,10 @@ def plan(folder, options):
     lines += [f"osc_ppm {float(osc_ppm):.3f}", f"jitter_ps {options.jitter_ps:.1f}", f"seed {options.seed}",
               f"spi_khz {options.spi_khz}", f"sensor_start {options.sensor_start.replace('-', '_')}",
               f"stream_on {options.stream_on}", f"restart_timing {int(options.restart_timing)}"]
+    if options.underrun_expected is not None:
+        if not options.restart_timing or not 0 <= options.underrun_expected < 1 << regmap.CAMERAS:
+            raise PlanError("--underrun-expected needs --restart-timing and one bit per camera")
+        lines.append(f"underrun_expected {options.underrun_expected}")
     synchronizer = options.fsync_latency
     if synchronizer is None:
         synchronizer = int(case.get("fsync_synchronizer_cycles", 2))
@@ -155,6 +159,17 @@ def plan(folder, options):
         except (EventError, KeyError, ValueError) as error:
             raise PlanError(f"timed events: {error}")
         print(f"case_plan: wrote {count} timed events into {options.events}")
+    # Frame-sync and row timing around a change of V_TOTAL that a timed write makes
+    global_names = {reg.offset: reg.name for reg in regmap.GLOBAL}
+    changes = {global_names.get(int(e["address"])): (int(e["data"]), int(e["frame"]))
+               for e in timed if e["type"] == "spi_write"}
+    if "V_TOTAL" in changes:
+        fsync_before = int(written.get("FSYNC_LINE", next(r for r in regmap.GLOBAL if r.name == "FSYNC_LINE")
+                                       .fields[0].reset))
+        fsync_after = changes.get("FSYNC_LINE", (fsync_before, 0))[0]
+        v_total, frame = changes["V_TOTAL"]
+        lines.append(f"frame_change {v_total} {fsync_before} {fsync_after} {frame}")
+
     for event in case.get("events", []):
         kind = require(event, "type", "event")
         if kind in TIMED_EVENTS:
@@ -205,6 +220,8 @@ def main():
                         help="when the lanes start the idle pattern; standby also holds the clock until then")
     parser.add_argument("--restart-timing", action="store_true",
                         help="restart the master timing after the register and table writes, before the enables")
+    parser.add_argument("--underrun-expected", type=lambda s: int(s, 0),
+                        help="check TX_UNDERRUN: 0 after the timing restart, this camera mask at the end")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--events", help="file for the case's timed events, passed to the harness's --events")
     options = parser.parse_args()

@@ -193,6 +193,12 @@ bool load_case(const std::string& plan_path, Case& result, std::string& error) {
             int flag = -1;
             ok = bool(tokens >> flag) && (flag == 0 || flag == 1);
             result.restart_timing = flag == 1;
+        } else if (key == "underrun_expected") {
+            ok = bool(tokens >> result.underrun_expected) && result.underrun_expected >= 0 &&
+                 result.underrun_expected < (1 << CAMERAS);
+        } else if (key == "frame_change") {
+            ok = bool(tokens >> result.v_total_after >> result.fsync_line_before >> result.fsync_line_after >>
+                      result.frame_change_frame) && result.v_total_after > 0;
         } else if (key == "spi_khz") {
             ok = bool(tokens >> result.spi_khz);
         } else if (key == "camera") {

@@ -71,6 +71,11 @@ struct Case {
     int spi_khz = 5000;
     bool stream_at_start = false;
     bool restart_timing = false;
+    int underrun_expected = -1;
+    int v_total_after = 0;
+    int fsync_line_before = 0;
+    int fsync_line_after = 0;
+    int frame_change_frame = 0;
     CameraSetup camera[CAMERAS];
     std::vector<RegisterWrite> writes;
     std::vector<RegisterWrite> enables;

@@ -32,8 +32,13 @@ const double ROW_GRID_PS = 20000.0;
 const double SILENT_FRAMES = 2.0;
 const int MAX_TIMING_ERRORS = 16;
 
-// Output rows of the reset geometry to watch after the timing restart that follows a failed load
+// Output rows of the reset geometry to watch after the first apply and after the timing restart that
+// follow a failed load
 const int RESET_ROWS = 6;
+
+// Reset lines from the end of the case frame that holds the first apply to row 0 of the reset
+// geometry: the apply line at the reset H_TOTAL, then about 2.4 lines from the read to the output
+const double APPLIED_GAP_LINES = 5.0;
 
 // Stretches of the I2C cases, the short one inside and the long one beyond the 1 ms timeout
 const uint64_t SHORT_STRETCH_PS = 400 * US;
@@ -796,19 +801,24 @@ void ControlScript::failed_load_script() {
         });
     });
 
-    // Check that the case frame after the first apply did not come, because that apply took the reset
-    // V_TOTAL. The line counter runs on to the new end, so the next frame of the reset geometry would
-    // start 33 ms later, so the case restarts the timing to see it.
+    // Check that the frame after the first apply has the reset geometry. That apply took the reset
+    // V_TOTAL at line V_TOTAL - 1 of the case frame, which stays the last line of its frame, so row 0 of
+    // the reset geometry follows the last case row within one case frame and a few reset lines. The
+    // case then restarts the timing, as you would to bring in a new geometry at once.
     then([this](Next next) {
         double case_frame_ps = double(test_.geometry.v_total) * line_ps_;
+        double reset_line_ps = line_ps_ * reset_geometry_.h_total / test_.geometry.h_total;
         for (int camera = 0; camera < CAMERAS; ++camera) {
             const CameraRows& r = rows_[camera];
-            double last = r.last_start_ps - load_end_ps_;
-            double quiet = double(report.now_ps) - r.last_start_ps;
-            report.check(last < case_frame_ps && quiet > SILENT_FRAMES * case_frame_ps &&
-                         r.last_index == test_.geometry.v_active - 1, true,
-                         "camera %d last case row %d at %.2f lines after the load, then no row for %.2f case frames",
-                         camera, r.last_index, last / line_ps_, quiet / case_frame_ps);
+            double last = r.case_last_ps - load_end_ps_;
+            double gap = r.applied_first_ps - r.case_last_ps;
+            report.check(last < case_frame_ps && r.case_last_index == test_.geometry.v_active - 1 &&
+                         r.applied_first_ok && gap > 0.0 && gap < case_frame_ps + APPLIED_GAP_LINES * reset_line_ps &&
+                         r.applied_rows >= RESET_ROWS && r.applied_misses == 0, true,
+                         "camera %d last case row %d at %.2f lines after the load, row 0 of the reset geometry "
+                         "%.3f us after it, then %d rows in lines of %d cycles, %d misses", camera,
+                         r.case_last_index, last / line_ps_, gap * 1e-6, r.applied_rows, reset_geometry_.h_total,
+                         r.applied_misses);
         }
         write("COMMAND.RESTART_TIMING", -1, 1, [this, next](uint16_t status) {
             restart_ps_ = double(report.now_ps);
@@ -925,11 +935,18 @@ void ControlScript::output_row(const OutputRow& row) {
             ++r.gray_after_load;
     }
 
-    // Expect rows of the reset geometry from row 0 after the restart that follows a failed load
+    // Expect rows of the reset geometry from row 0 after the restart that follows a failed load. One row
+    // whose header the link fetched before the restart may come first.
     if (row.start_ps > restart_ps_) {
         const Geometry& g = reset_geometry_;
         double reset_line_ps = line_ps_ * g.h_total / test_.geometry.h_total;
         bool first = r.reset_rows == 0;
+        if (first && !frame_start && r.leftover_rows == 0) {
+            ++r.leftover_rows;
+            report.progress("control: camera %d row %d at %.3f us, fetched before the restart", row.camera, index,
+                            row.start_ps * 1e-6);
+            return;
+        }
         double lines = first ? 0.0 : (row.start_ps - r.last_start_ps) / reset_line_ps;
         bool on_grid = first ? frame_start && index == 0
                              : std::fabs(lines - 1.0) * reset_line_ps <= ROW_GRID_PS && index == r.last_index + 1;
@@ -939,6 +956,29 @@ void ControlScript::output_row(const OutputRow& row) {
             report.check(false, false, "camera %d row %d of the reset geometry: %zu pixels, %.4f lines of %d cycles "
                          "after the previous row", row.camera, index, row.pixels.size(), lines, g.h_total);
         }
+        r.last_start_ps = row.start_ps;
+        r.last_index = index;
+        return;
+    }
+
+    // Expect rows of the reset geometry, on its own line grid, from the frame after the first apply
+    // that follows a failed load
+    const Geometry& reset = reset_geometry_;
+    if (load_outcome_ != "complete" && load_over_ && reset.h_active != test_.geometry.h_active &&
+        int(row.pixels.size()) == reset.h_active) {
+        double reset_line_ps = line_ps_ * reset.h_total / test_.geometry.h_total;
+        if (r.applied_rows == 0) {
+            r.case_last_ps = r.last_start_ps;
+            r.case_last_index = r.last_index;
+            r.applied_first_ps = row.start_ps;
+            r.applied_first_ok = frame_start && index == 0;
+        } else if (std::fabs((row.start_ps - r.last_start_ps) / reset_line_ps - 1.0) * reset_line_ps > ROW_GRID_PS ||
+                   index != r.last_index + 1) {
+            ++r.applied_misses;
+            report.check(false, false, "camera %d row %d of the reset geometry %.4f lines after the previous row",
+                         row.camera, index, (row.start_ps - r.last_start_ps) / reset_line_ps);
+        }
+        ++r.applied_rows;
         r.last_start_ps = row.start_ps;
         r.last_index = index;
         return;

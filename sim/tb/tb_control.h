@@ -85,6 +85,13 @@ private:
         int gray_after_load = 0;
         int reset_rows = 0;
         int reset_misses = 0;
+        int leftover_rows = 0;
+        int applied_rows = 0;
+        int applied_misses = 0;
+        bool applied_first_ok = false;
+        double applied_first_ps = -1.0;
+        double case_last_ps = -1.0;
+        int case_last_index = -1;
         std::vector<double> frame_starts;
     };
 

@@ -107,6 +107,8 @@ public:
                     first.next_row_ps = row.start_ps;
                 if (control_)
                     control_->output_row(row);
+                if (cleared_)
+                    output_rows_ps_[row.camera].push_back({row.start_ps, (row.header >> 14) & 1});
                 score_.row_done(row);
             };
         }
@@ -202,6 +204,12 @@ private:
     bool closing_ = false;
     bool finished_ = false;
     uint64_t last_fsync_ps_[CAMERAS] = {0, 0, 0, 0};
+
+    // Frame-sync leading edges and output row starts from the case start, for a change of V_TOTAL
+    uint8_t fsync_level_[CAMERAS] = {0, 0, 0, 0};
+    std::vector<double> fsync_rise_ps_[CAMERAS];
+    std::vector<std::pair<double, int>> output_rows_ps_[CAMERAS];
+    void check_frame_change();
 
     // Reset of the register bank during the case
     bool reconfiguring_ = false;
@@ -431,6 +439,11 @@ void Harness::configure() {
         report.check(*mismatches == 0, true, "%d of %d written registers read back unchanged", *reads - *mismatches,
                      *reads);
         report.check(refused.get(value) == 0, true, "no register or table write refused (IRQ_STATUS %08x)", value);
+        if (test_.underrun_expected >= 0) {
+            const Field& underrun = field("IRQ_STATUS.TX_UNDERRUN");
+            report.check(underrun.get(value) == 0, true, "TX_UNDERRUN %x after the timing restart, expected 0",
+                         underrun.get(value));
+        }
         report.progress("IRQ_STATUS %08x before it is cleared", value);
         spi_.write(uint16_t(refused.address), 0xFFFFFFFFu, [this](uint16_t, uint32_t) {
             configured_ = true;
@@ -548,18 +561,86 @@ void Harness::clear_events() {
         stats_.start_case();
 }
 
+// Check the frame-sync pulses and output rows around a change of V_TOTAL. The frame that holds the
+// apply keeps the old length, so every pulse interval is the old or the new frame, or the old frame's
+// tail after its pulse and the new frame's head. The write lands in the frame that carries case frame
+// f, whose apply ends it, so the gap before row 0 of case frames 1 to f + 1 is the old blanking and
+// every later one the new.
+void Harness::check_frame_change() {
+    const Geometry& g = test_.geometry;
+    double line_ps = frame_ps_ / double(g.v_total);
+    const double tolerance_ps = 20000.0;
+    int before = g.v_total, after = test_.v_total_after;
+    int tail = before - test_.fsync_line_before + test_.fsync_line_after;
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        const std::vector<double>& rises = fsync_rise_ps_[camera];
+        int old_pulses = 0, new_pulses = 0, other_pulses = 0;
+        double longest = 0.0;
+        for (size_t k = 1; k < rises.size(); ++k) {
+            double lines = (rises[k] - rises[k - 1]) / line_ps;
+            longest = std::max(longest, lines);
+            bool is_old = std::fabs(lines - before) * line_ps <= tolerance_ps;
+            bool is_new = std::fabs(lines - after) * line_ps <= tolerance_ps ||
+                          std::fabs(lines - tail) * line_ps <= tolerance_ps;
+            old_pulses += is_old;
+            new_pulses += is_new && !is_old;
+            if (!is_old && !is_new) {
+                ++other_pulses;
+                report.detail("camera %d frame-sync pulse %.4f lines after the previous one", camera, lines);
+            }
+        }
+        report.check(other_pulses == 0 && old_pulses > 0 && new_pulses > 0, true,
+                     "camera %d frame-sync pulses: %d of %d lines, %d of %d or %d lines, %d others, longest "
+                     "interval %.3f lines", camera, old_pulses, before, new_pulses, after, tail, other_pulses,
+                     longest);
+
+        const std::vector<std::pair<double, int>>& rows = output_rows_ps_[camera];
+        int off_grid = 0, new_frames = 0, frame = 0;
+        double widest = 0.0;
+        for (size_t k = 1; k < rows.size(); ++k) {
+            double lines = (rows[k].first - rows[k - 1].first) / line_ps;
+            widest = std::max(widest, lines);
+            bool on_grid;
+            if (rows[k].second) {
+                ++frame;
+                int blanking = (frame > test_.frame_change_frame + 1 ? after : before) - g.v_active + 1;
+                on_grid = std::fabs(lines - blanking) * line_ps <= tolerance_ps;
+                new_frames += on_grid && blanking != before - g.v_active + 1;
+            } else {
+                on_grid = std::fabs(lines - 1.0) * line_ps <= tolerance_ps;
+            }
+            if (!on_grid) {
+                ++off_grid;
+                report.detail("camera %d output row at %.3f us %.4f lines after the previous one", camera,
+                              rows[k].first * 1e-6, lines);
+            }
+        }
+        report.check(off_grid == 0 && new_frames > 0 && rows.size() > 1, true,
+                     "camera %d output rows: %zu from the case start, %d off the line grid, %d frames after the "
+                     "new blanking, widest gap %.3f lines (%.3f us)", camera, rows.size(), off_grid, new_frames,
+                     widest, widest * line_ps * 1e-6);
+    }
+}
+
 void Harness::close() {
     closing_ = true;
     probing_ = false;
     if (control_ && control_->close([this] { finished_ = true; }))
         return;
     report.progress("every case row received, reading the status registers");
+    if (test_.v_total_after > 0)
+        check_frame_change();
     const Field& lost = field("IRQ_STATUS.LOST");
     const Field& dropped = field("IRQ_STATUS.ROW_DROPPED");
     spi_.read(uint16_t(lost.address), [this, lost, dropped](uint16_t, uint32_t value) {
         report.check(lost.get(value) == events_.lost(), true, "cameras lost during the case %x, expected %x "
                      "(IRQ_STATUS %08x)", lost.get(value), events_.lost(), value);
-        if (require_probes) {
+        if (test_.underrun_expected >= 0) {
+            const Field& underrun = field("IRQ_STATUS.TX_UNDERRUN");
+            report.check(int(underrun.get(value)) == test_.underrun_expected, true,
+                         "TX_UNDERRUN %x at the end of the case, expected %x", underrun.get(value),
+                         test_.underrun_expected);
+        } else if (require_probes) {
             const Field& underrun = field("IRQ_STATUS.TX_UNDERRUN");
             report.check(underrun.get(value) == 0, true, "no tx FIFO underrun during the case (TX_UNDERRUN %x)",
                          underrun.get(value));
@@ -728,6 +809,11 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
         for (int camera = 0; camera < CAMERAS; ++camera) {
             monitor_[camera]->observe(now, *tx_clk_[camera], *tx_data_[camera]);
             sensor_[camera]->observe_fsync(now, *fsync_[camera]);
+            if (*fsync_[camera] != fsync_level_[camera]) {
+                fsync_level_[camera] = *fsync_[camera];
+                if (fsync_level_[camera] && cleared_)
+                    fsync_rise_ps_[camera].push_back(double(now));
+            }
         }
         spi_.observe(now, t->spi_miso);
 #ifdef TB_PROBES
