@@ -86,12 +86,13 @@ tb-stats-negative: $(TB_BUILD)/rtl/tb_sim
 tb-restart-status: $(TB_BUILD)/rtl/tb_sim
 	$(TB_RUN) $< smoke $(TB_BUILD)/restart_status $(TB_SHORT) --underrun-expected 0
 
-# The same on a copy of the RTL whose camera 1 leaves the last word of every live row out of its tx
-# FIFO, a real underrun. The restart must still leave TX_UNDERRUN at 0, and the end of the case must
+# The same on a copy of the RTL whose camera 1 transmitter finds the last word of each row missing
+# from output frame 6 on, which is case frame 0 with the committed clocks, a real underrun after the
+# events are cleared. The restart must still leave TX_UNDERRUN at 0, and the end of the case must
 # read camera 1's bit alone. The rows of camera 1 then differ from the model, so the run fails.
 TB_UNDERRUN_BROKEN := $(TB_BUILD)/restart_status_broken
-TB_UNDERRUN_FILE   := rtl/top/camera_channel.v
-TB_UNDERRUN_BREAK  := s/\.in_valid    (tone_valid),/.in_valid    (tone_valid \&\& !(CAMERA == 2'd1 \&\& tone_eol \&\& row_live)),/
+TB_UNDERRUN_FILE   := rtl/tx/lvds_tx.v
+TB_UNDERRUN_BREAK  := s/wire take_pixel = pixel_sink \&\& head_pixel;/wire take_pixel = pixel_sink \&\& head_pixel \&\& !(CAMERA == 2'd1 \&\& frame_count >= 12'd6 \&\& pixels_left == 11'd1);/
 
 tb-restart-status-broken: | tb-top-check
 	rm -rf $(TB_UNDERRUN_BROKEN)/rtl && mkdir -p $(TB_UNDERRUN_BROKEN) && cp -r rtl $(TB_UNDERRUN_BROKEN)/rtl
