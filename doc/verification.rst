@@ -561,6 +561,13 @@ equal to the model or, inside a window, to an allowed gray row:
 ``reset_control``, ``reset_device`` and the three first-cycle cases passed in the
 same runs, and their figures are not repeated here.
 
+``frame_grow`` is in ``runs/tb-12.md``. It passes with 256 checks: every camera
+sees pulse intervals of 18, 18 and 24 lines and a widest row gap of 13 lines
+(52.0 µs), after the old blanking of 7 lines before case frames 1 and 2. The
+earlier RTL, which ran the frame of the apply on to the larger ``V_TOTAL``, fails
+it with 77 checks: a pulse 6 lines after the previous one, which the sensors
+ignore, and 12 gray rows per camera.
+
 The earlier failures (``runs/tb-5.md``) were the last rows read before each loss.
 Their reconstruction window read the zeros of the rows after the loss, and they
 went out with camera valid set. They are now gray, as the specification's *Rows
@@ -1186,7 +1193,9 @@ decc141:
      - pass (246 checks at decc141, 365 s). The case rows stop 12.7 lines after
        the load, and every camera sends rows of 1,920 pixels in lines of 2,960
        cycles from row 0 after the restart. ``r10_control_reset`` passes again
-       at decc141 with 1,049 checks.
+       at decc141 with 1,049 checks. With the checks of the reset geometry after
+       the first apply, the case passes with 246 checks in ``runs/tb-12.md``, row
+       0 of the reset geometry 111.974 µs after the last case row.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

@@ -810,15 +810,18 @@ void ControlScript::failed_load_script() {
         double reset_line_ps = line_ps_ * reset_geometry_.h_total / test_.geometry.h_total;
         for (int camera = 0; camera < CAMERAS; ++camera) {
             const CameraRows& r = rows_[camera];
-            double last = r.case_last_ps - load_end_ps_;
-            double gap = r.applied_first_ps - r.case_last_ps;
-            report.check(last < case_frame_ps && r.case_last_index == test_.geometry.v_active - 1 &&
+            bool applied = r.applied_rows > 0;
+            double case_last_ps = applied ? r.case_last_ps : r.last_start_ps;
+            int case_last_index = applied ? r.case_last_index : r.last_index;
+            double last = case_last_ps - load_end_ps_;
+            double gap = applied ? r.applied_first_ps - case_last_ps : double(report.now_ps) - case_last_ps;
+            report.check(applied && last < case_frame_ps && case_last_index == test_.geometry.v_active - 1 &&
                          r.applied_first_ok && gap > 0.0 && gap < case_frame_ps + APPLIED_GAP_LINES * reset_line_ps &&
                          r.applied_rows >= RESET_ROWS && r.applied_misses == 0, true,
-                         "camera %d last case row %d at %.2f lines after the load, row 0 of the reset geometry "
-                         "%.3f us after it, then %d rows in lines of %d cycles, %d misses", camera,
-                         r.case_last_index, last / line_ps_, gap * 1e-6, r.applied_rows, reset_geometry_.h_total,
-                         r.applied_misses);
+                         "camera %d last case row %d at %.2f lines after the load, %s %.3f us after it, then %d "
+                         "rows in lines of %d cycles, %d misses", camera, case_last_index, last / line_ps_,
+                         applied ? "row 0 of the reset geometry" : "no row of the reset geometry", gap * 1e-6,
+                         r.applied_rows, reset_geometry_.h_total, r.applied_misses);
         }
         write("COMMAND.RESTART_TIMING", -1, 1, [this, next](uint16_t status) {
             restart_ps_ = double(report.now_ps);

@@ -1,0 +1,109 @@
+# TX_UNDERRUN after a timing restart, and a larger V_TOTAL at an apply
+
+## TX_UNDERRUN set by every timing restart
+
+Every short case showed `IRQ_STATUS` 000ffff0 before the harness cleared it
+(`runs/tb-9.md`), so a first `COMMAND.RESTART_TIMING` set `TX_UNDERRUN` on all
+four cameras. The restart's apply takes a pipeline reset of 16 cycles, which
+resets the core side of `lvds_tx` and flushes the tx FIFO. The row that the
+link was sending, and a row whose header the link had already fetched, then
+found no pixel words, and `lvds_tx` pulsed `underrun` at the first missing word
+as for a late writer. `RESET.PIPELINE` did the same.
+
+The rule is now that a missing word is an underrun only when the tx FIFO has not
+been flushed since the row's header was written, and no flush starts before the
+row ends. `async_fifo` gives its read side's flush state as `read_flush`, and
+`lvds_tx` counts the entries fetched before a flush and marks a row that begins
+on one of them, or that a flush meets, so that its missing words give no pulse.
+The flush request crosses with the write pointer and at most one core cycle after
+it, so `read_flush` rises before the last word written ahead of the reset has left
+the fetch registers and the buffer. The specification's *Output link* and the
+interface guide's `TX_UNDERRUN` entry state the rule. `lvds_rx` leaves the new
+port unused.
+
+## A larger V_TOTAL at an apply
+
+`video_timing` ended a frame after line `V_TOTAL` − 1 or past it, with the
+`V_TOTAL` in force at that moment. The apply comes at cycle 0 of line
+*V*1 − 1 and the new settings arrive a few cycles later, so with a larger
+*V*2 the counter ran on from line *V*1 − 1 to *V*2 − 1 with no frame start. The
+reads of those lines reached `expo_align`, but `rccb_recon` passes rows only
+from a frame start to the frame's end, so no output row was sent until row 0 of
+the next frame. A smaller `V_TOTAL` already ended the frame at the apply line,
+because the line counter was then at or past the new end. An ordinary apply
+always meets the counter at exactly *V*1 − 1, and a restart moves it to the apply
+point of the settings in force, so the counter is never past the old end.
+
+The gap between two output rows was then *V*2 − `V_ACTIVE`1 + 1 lines instead of
+*V*1 − `V_ACTIVE`1 + 1, the lines from the apply line on at the new `H_TOTAL`.
+From the specification's frame timing:
+
+| Change | Gap before | Gap now |
+|---|---|---|
+| 1080p, `V_TOTAL` 1,125 to 2,047 (largest 11-bit value) | 968 lines, 28.65 ms | 46 lines, 1.36 ms |
+| `V_ACTIVE` 4 to 1,080 with `V_TOTAL` 2,047 (worst case) | 2,044 lines, 60.5 ms | the old frame's blanking |
+| `r10_corrupt`: 18-line case frame (400 cycles) to the reset geometry, counter at line 17 | 6 case lines and 1,108 lines of 29.6 µs, about 32.8 ms (the case saw no row for 8.81 case frames, 0.63 ms, before it restarted the timing) | 111.974 µs to row 0 of the reset geometry |
+
+The frame-sync pulse of the stretched frame came at the new `FSYNC_LINE` if that
+line lay in the stretch, `FSYNC_LINE`2 − `FSYNC_LINE`1 lines after the previous
+pulse, which a sensor still sending its frame ignores. Its rows then come on the
+old schedule, ahead of their read points, and the next frame is gray with every
+row counted in `DROPPED_ROWS`. The four outputs kept one master line either way,
+so the skew requirement held, but an output that sends nothing for up to 60 ms
+does not keep its timing.
+
+`video_timing` now marks the apply line from its cycle 0 and ends the frame at
+the end of that line, whatever `V_TOTAL` the apply brings in. That is one
+flip-flop and one term of the frame-end compare. The frame that holds the apply
+keeps its length and its pulse, and the next frame has every new setting from
+line 0. With `FSYNC_LINE` at `V_TOTAL` − 3 in both settings, the pulse interval
+across the change is exactly the new frame. The specification's *Settings apply
+and frame length* gives the outcome at the ports.
+
+## Results
+
+Commands on this branch at 444b680 (RTL) and e259f33 and its successor (harness
+and cases). "Previous RTL" is `rtl/` of abaaa16 with the same testbench, built
+into `build/old` by the same Verilator command.
+
+| Command | Previous RTL | Now |
+|---|---|---|
+| `make unit-tx` (rows cut by a core reset carry no underrun pulse, one pulse per late row) | 716 passed, 4 failed: three cut rows with a pulse each, 5 pulses for 2 late rows | 720 passed, 0 failed, 2 pulses |
+| `make unit-tx-broken` (the excuse taken out) | | fails as required, 716 passed, 4 failed |
+| `make unit-timing` | | 7,700 passed, 0 failed |
+| `make unit-timing-mutants` | | 4 of 4 caught: restart ignored 396 failed, strobe 195, frame sync 2, apply line dropped (the previous frame end) 188 |
+| `smoke` with `--underrun-expected 0` (`tb-restart-status`) | 151 passed, 1 failed: `FAIL TX_UNDERRUN f after the timing restart, expected 0` | 152 passed, 0 failed |
+| `make tb-restart-status-broken` | | passes: `TX_UNDERRUN 0 after the timing restart`, `TX_UNDERRUN 2 at the end of the case`, the run 123 passed, 25 failed, all on camera 1's last pixel words |
+| `frame_grow` (`make tb-frame_grow`) | 183 passed, 77 failed | 256 passed, 0 failed, 39 s |
+| `r10_corrupt` (`make tb-ctrl-r10_corrupt`) | see below | 246 passed, 0 failed, 387 s |
+
+`frame_grow` on the previous RTL, every camera alike:
+
+```
+[    0.588619 ms] FAIL camera 0 frame sync 10.00 lines before the sensor frame ends
+[    0.750827 ms] FAIL camera 0 frame-sync pulses: 2 of 18 lines, 1 of 24 or 24 lines, 1 others, longest interval 24.000 lines
+[    0.750827 ms] FAIL camera 0 output rows: 48 on the line grid, 1 frames after the new blanking, widest gap 13.000 lines (51.997 us), 1 off the grid
+[    0.840027 ms] FAIL camera 0 DROPPED_ROWS 12, expected 0
+[    0.840027 ms] FAIL camera 0: 12 rows differ from the model (576 pixel words)
+```
+
+and now:
+
+```
+[    0.726828 ms] PASS camera 0 frame-sync pulses: 2 of 18 lines, 1 of 24 or 24 lines, 0 others, longest interval 24.000 lines
+[    0.726828 ms] PASS camera 0 output rows: 48 on the line grid, 1 frames after the new blanking, widest gap 13.000 lines (51.997 us), 0 off the grid
+```
+
+The wording of the row check changed after these runs to "48 from the case
+start, 0 off the line grid". `r10_corrupt` now expects the reset geometry right
+after the first apply that follows the failed load:
+
+```
+[   17.222428 ms] PASS camera 0 last case row 11 at 12.69 lines after the load, row 0 of the reset geometry 111.974 us after it, then 18 rows in lines of 2960 cycles, 0 misses
+[   17.259821 ms] control: camera 0 row 18 at 17242.463 us, fetched before the restart
+[   17.513828 ms] PASS camera 0 sent 6 rows of 1920 x 1080 in lines of 2960 cycles from row 0 after the restart, 0 misses
+```
+
+The row fetched before the restart is the one that the specification's *Timing
+restart* allows. The old check of `r10_corrupt` could not meet it, because no row
+was sent at that restart before.
