@@ -245,9 +245,10 @@ How to run
      - the ``smoke`` case with ``IRQ_STATUS.TX_UNDERRUN`` read after the timing restart, where it must
        be 0 on every camera, and at the end of the case, where it must be 0 again
    * - ``tb-restart-status-broken``
-     - the same on a copy of ``rtl/`` whose camera 1 leaves the last word of every live row out of its
-       tx FIFO, a real underrun. The restart must still leave the flag at 0, the end must read camera
-       1's bit alone, and the run fails on camera 1's rows
+     - the same on a copy of ``rtl/`` whose camera 1 transmitter finds the last word of each row
+       missing from output frame 6 on (case frame 0 with the committed clocks), a real underrun. The
+       restart must still leave the flag at 0, the end must read camera 1's bit alone, and the run
+       fails on camera 1's rows. Part of ``make full``
    * - ``tb-ci``
      - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``, the reset and
        first-cycle event cases, ``tb-reset-negative`` and the three short loader cases (*Control-plane cases*)
