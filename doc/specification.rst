@@ -151,11 +151,11 @@ row that such a reset cuts, and a row whose header the transmitter fetched befor
 the flush, are sent with gray words but do not set ``TX_UNDERRUN``. The rows
 after the flush are written from the next row start and count again. The
 transmitter sees the flush on the FIFO's read side (``read_flush``). The flush
-request crosses with the write pointer and at most one core cycle after it, so
-``read_flush`` rises at most one tx SCLK cycle after the read side sees the FIFO
-empty, while the last word read takes three more cycles through the fetch
-registers and the buffer. A missing word that a flush caused is therefore known
-as such when it is due.
+request crosses through the same synchronizer as the write pointer and at most one
+core cycle after it, so ``read_flush`` rises at most two tx SCLK cycles after the
+last word written before the reset is read. That word takes four more cycles
+through the fetch registers and the buffer before the link can find the next one
+missing, so a missing word that a flush caused is known as such when it is due.
 
 Clocks and crossings
 --------------------

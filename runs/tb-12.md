@@ -15,9 +15,12 @@ been flushed since the row's header was written, and no flush starts before the
 row ends. `async_fifo` gives its read side's flush state as `read_flush`, and
 `lvds_tx` counts the entries fetched before a flush and marks a row that begins
 on one of them, or that a flush meets, so that its missing words give no pulse.
-The flush request crosses with the write pointer and at most one core cycle after
-it, so `read_flush` rises before the last word written ahead of the reset has left
-the fetch registers and the buffer. The specification's *Output link* and the
+The flush request crosses through the same synchronizer as the write pointer and
+at most one core cycle after it, so `read_flush` rises at most two tx SCLK cycles
+after the last word written ahead of the reset is read, while that word needs four
+more cycles through the fetch registers and the buffer before a later word can be
+found missing. This margin was read from the RTL and is not checked by an
+assertion; the unit test's cut rows show no pulse. The specification's *Output link* and the
 interface guide's `TX_UNDERRUN` entry state the rule. `lvds_rx` leaves the new
 port unused.
 
@@ -75,7 +78,7 @@ into `build/old` by the same Verilator command.
 | `smoke` with `--underrun-expected 0` (`tb-restart-status`) | 151 passed, 1 failed: `FAIL TX_UNDERRUN f after the timing restart, expected 0` | 152 passed, 0 failed |
 | `make tb-restart-status-broken` | | passes: `TX_UNDERRUN 0 after the timing restart`, `TX_UNDERRUN 2 at the end of the case`, the run 123 passed, 25 failed, all on camera 1's last pixel words |
 | `frame_grow` (`make tb-frame_grow`) | 183 passed, 77 failed | 256 passed, 0 failed, 39 s |
-| `r10_corrupt` (`make tb-ctrl-r10_corrupt`) | see below | 246 passed, 0 failed, 387 s |
+| `r10_corrupt` (`make tb-ctrl-r10_corrupt`) | 242 passed, 4 failed: `last case row 11 at 12.69 lines after the load, no row of the reset geometry 634.553 us after it` on each camera | 246 passed, 0 failed, 292 s |
 
 `frame_grow` on the previous RTL, every camera alike:
 
@@ -107,3 +110,35 @@ after the first apply that follows the failed load:
 The row fetched before the restart is the one that the specification's *Timing
 restart* allows. The old check of `r10_corrupt` could not meet it, because no row
 was sent at that restart before.
+
+## Other checks
+
+| Command | Result |
+|---|---|
+| `make lint` | no warning |
+| `make unit-rx` (the FIFO with its new port) | every run passes, `rx_check: 80 passed, 0 failed` on the last |
+| `make ooc-tx OOC_SEEDS=1` | `tx_sclk` 194.74 MHz against 200, `clk` 267.17 MHz. The miss is the block RAM output path of `runs/ooc-tx-1.md` (4.26 ns clock to data and 0.87 ns of routing into `landing`), 196.46 MHz on seed 1 there |
+| `make ooc-tx-logic OOC_SEEDS=1` | `tx_sclk` 238.49 MHz (242.25 on seed 1 in `runs/ooc-tx-1.md`), `clk` 274.05 MHz, 414 LUT4, 24 CCU2C and 445 flip-flops after synthesis |
+| `make ooc-timing OOC_SEEDS=1` | 204.33 MHz against 133 (219.49 on seed 1 in `runs/tb-9.md`), 53 flip-flops against 52 |
+| `make docs-check` | 9 documents, 0 problems |
+
+## tb-ci
+
+`make -j3 tb-ci` at bfab8a9, with the testbench builds at `verilator -j 2`
+(`TB_VERILATE` given on the command line), 3 min 16 s. `tb-ci` started its own
+`make -j4`, because it did not see the job server. Every case passed: the
+self-test (11), the cell check (19,996), `smoke` and `dropped_row` (146 each),
+`restart_status` (148), `reset_rx` (296), `reset_pipeline` (199), `reset_tx` (198),
+`reset_control` (405), `reset_device` (408), `first_cycle_rx` (299),
+`first_cycle_pipeline` (251), `first_cycle_tx` (201), `loader_spi_write` (37),
+`loader_corrupt` (171), `loader_boot` (211), and `tb-reset-negative` failed as it
+must (81 passed, 77 failed).
+
+`reset_control` gave 449 checks in `runs/tb-9.md` and `runs/tb-10.md`, and 449 on
+the previous RTL here too. Its blank flash fails the load, so the first apply
+after it takes the reset geometry while the case frame holds the apply. That
+frame of 1,080 rows now starts at once, and the harness's timing restart cuts it,
+so 11 rows of case frame 2 per camera are left out inside the case's window
+instead of arriving gray, and the rows counted per camera fall from 96 to 85.
+Every row that came still matched the model. The negative run changed the same
+way (85 passed and 57 failed before).
