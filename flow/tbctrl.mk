@@ -6,7 +6,7 @@ TBC_CASES := i2c_sensors loader_boot loader_corrupt loader_spi_write loader_relo
 TBC_RUN   := sim/tb/run_control_case.sh
 
 .PHONY: calib-images calib-images-check tb-ctrl $(addprefix tb-ctrl-,$(TBC_CASES)) tb-i2c tb-loader tb-r10 \
-	tb-r10-corrupt tb-reload-broken
+	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative
 
 test: calib-images-check
 
@@ -36,7 +36,10 @@ define tbc_case
 tb-ctrl-$(1): $$(TBC_SIM)
 	$$(TBC_RUN) $$< $(1) $$(TBC_BUILD)/$(1)
 endef
-$(foreach name,$(TBC_CASES),$(eval $(call tbc_case,$(name))))
+$(foreach name,$(TBC_CASES) bringup,$(eval $(call tbc_case,$(name))))
+
+# Bring-up from power-on as the interface guide gives it, with a cable drop on camera 2
+tb-bringup: tb-ctrl-bringup
 
 tb-i2c: tb-ctrl-i2c_sensors
 
@@ -70,3 +73,26 @@ tb-reload-broken: | tb-top-check
 	@grep -E "^\[.*\] FAIL camera [0-3]: [1-9][0-9]* rows differ from the model" $(TBC_BROKEN)/loader_reload/run.log || \
 		{ echo "tbctrl: FAIL the broken copy did not fail on rows that differ from the model"; exit 1; }
 	@echo "tbctrl: PASS the reload case fails on a copy whose crossing ignores the loader"
+
+# The bring-up case with I2C_DONE taken from the STATS_DONE bits, a wrong bit in the interrupt enable and
+# status, which must fail on the first sensor command's missing interrupt. The run stops at 3 ms, after
+# the first command's wait.
+TBC_BRINGUP_NEGATIVE := $(TBC_BUILD)/bringup_negative
+TBC_WRONG_BIT        := s/^field IRQ_STATUS.I2C_DONE -1 004 20 4$$/field IRQ_STATUS.I2C_DONE -1 004 24 4/
+
+tb-bringup-negative: $(TBC_SIM)
+	@mkdir -p $(TBC_BRINGUP_NEGATIVE)
+	$(PYTHON) -m model.control_cases --case bringup --out $(TBC_BRINGUP_NEGATIVE)/case > $(TBC_BRINGUP_NEGATIVE)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TBC_BRINGUP_NEGATIVE)/case --out $(TBC_BRINGUP_NEGATIVE)/plan.txt \
+		--sensor-start standby --restart-timing --events $(TBC_BRINGUP_NEGATIVE)/events.txt
+	sed "$(TBC_WRONG_BIT)" $(TBC_BRINGUP_NEGATIVE)/case/control.txt > $(TBC_BRINGUP_NEGATIVE)/control_wrong_bit.txt
+	@! cmp -s $(TBC_BRINGUP_NEGATIVE)/case/control.txt $(TBC_BRINGUP_NEGATIVE)/control_wrong_bit.txt || \
+		{ echo "tbctrl: FAIL the wrong bit was not planted"; exit 1; }
+	! $< --plan $(TBC_BRINGUP_NEGATIVE)/plan.txt --control $(TBC_BRINGUP_NEGATIVE)/control_wrong_bit.txt \
+		--events $(TBC_BRINGUP_NEGATIVE)/events.txt --limit-ms 3 > $(TBC_BRINGUP_NEGATIVE)/run.log 2>&1
+	@tail -1 $(TBC_BRINGUP_NEGATIVE)/run.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+		{ echo "tbctrl: FAIL the run with the wrong bit ended without failures"; exit 1; }
+	@grep "FAIL no I2C_DONE interrupt within 1000 us, cameras f still waiting" $(TBC_BRINGUP_NEGATIVE)/run.log || \
+		{ echo "tbctrl: FAIL the run with the wrong bit did not fail on the missing I2C_DONE interrupt"; exit 1; }
+	@echo "tbctrl: PASS the bring-up case fails with I2C_DONE on a wrong bit ($$(tail -1 \
+		$(TBC_BRINGUP_NEGATIVE)/run.log))"

@@ -69,7 +69,7 @@ bitstream: $(TOP_BUILD)/seed$(SEED)/routed.config
 full:
 	$(MAKE) model-report model-vectors
 	$(MAKE) -k tb-full-line tb-r2 tb-events tb-events-negative tb-full-length tb-stats tb-stats-negative tb-ctrl \
-		tb-reload-broken tb-coverage tb-netlist
+		tb-bringup tb-reload-broken tb-coverage tb-netlist
 	$(MAKE) pnr-seeds; routed=$$?; $(MAKE) sta-reports; reports=$$?; test $$routed -eq 0 -a $$reports -eq 0
 	$(MAKE) bitstream
 	@echo "full: all stages finished"

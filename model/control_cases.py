@@ -11,7 +11,9 @@ import numpy as np
 from . import calib, regmap, tables
 from .pipeline import REGISTERS, camera_registers, run_frame, with_fields
 from .scenes import SCENES, render
-from .vectors import (EVENT_CAMERAS, UI_PS, check_geometry, compact_json, hex_rows, make_geometry, window_of)
+from .stats import Window
+from .vectors import (ALL_PAIRS, EVENT_CAMERAS, UI_PS, build_case, check_geometry, compact_json, contact, hex_rows,
+                      make_geometry, window_of)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 IMAGES = ROOT / "tests" / "cases" / "calibration"
@@ -347,6 +349,92 @@ def build(name, out):
     print(f"control_cases: {name}: {frames} frames, wrote {out}")
 
 
+# Bring-up from power-on as the interface guide gives it: calibration from the flash, sensor set-up over
+# I2C, geometry, timing restart, enables, statistics at every STATS_DONE, and a cable drop on camera 2.
+# Reading the 74 entries of four cameras takes 308 SPI frames of 9.9 us (3.05 ms), so the frame is
+# 900 lines of 4 us (3.6 ms).
+BRINGUP = "bringup"
+BRINGUP_CAMERA = 2
+BRINGUP_CASE = {
+    "text": "Bring-up from power-on written from the interface guide: calibration load from the flash, sensor "
+            "set-up over I2C, geometry, timing restart and enables, the statistics of every camera at each "
+            "STATS_DONE interrupt, and a cable drop on camera 2 seen by its LOST and RELOCKED interrupts.",
+    "generator": f"python3 -m model.control_cases --case {BRINGUP} --out DIR",
+    "active": (48, 12), "frame": (1920, 1080), "v_total": 900, "frames": 5,
+    "cameras": [dict(camera, window=window) for camera, window in
+                zip(EVENT_CAMERAS, (Window(), Window(4, 43, 1, 10), Window(0, 47, 0, 11), Window(10, 30, 2, 9)))],
+    "events": [contact(BRINGUP_CAMERA, 1, 4, 0.1, [], "camera 2 cable drops in frame 1 row 4"),
+               contact(BRINGUP_CAMERA, 2, 3, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 3")],
+}
+
+# Case frames of camera 2 that the drop turns gray, whose statistics the model does not give
+BRINGUP_GRAY_FRAMES = (1, 2)
+
+# Sensor set-up of every camera: [command, register, bytes, value], a write with the value or a read that
+# must return it
+SENSOR_SETUP = [
+    ["write", 0x0103, 1, 0x01],
+    ["write", 0x0340, 2, 0x0384],
+    ["write", 0x0100, 1, 0x01],
+    ["read", 0x0340, 2, 0x0384],
+    ["read", 0x0100, 1, 0x01],
+]
+
+# Camera registers of the bring-up script beyond the common ones
+BRINGUP_CAMERA_REGISTERS = ("STATS_INDEX", "STATS_DATA", "DROPPED_ROWS", "CAM_CTRL", "FRAMES")
+
+
+def bringup_image(registers):
+    """Return the words and header of the bring-up calibration: the camera registers and every tone table."""
+    description = {
+        "text": "Bring-up calibration: each camera's registers of the case, disabled, and the default tone curve.",
+        "registers": [{"address": f"0x{address:03x}", "value": value} for address, value in registers],
+        "tables": [{"camera": camera, "name": "TONE", "first": 0, "entries": "default"}
+                   for camera in range(regmap.CAMERAS)],
+    }
+    return calib.generate(f"--case {BRINGUP}", description=description)
+
+
+def build_bringup(out):
+    build_case(BRINGUP, out, BRINGUP_CASE)
+    case = json.loads((out / "case.json").read_text())
+
+    # Camera registers come from the flash, the global ones over SPI
+    camera_writes = [[a, v] for a, v, _ in case["register_writes"] if a >= regmap.camera_address(0, 0)]
+    case["register_writes"] = [w for w in case["register_writes"] if w[0] < regmap.camera_address(0, 0)]
+    words, header = bringup_image(camera_writes)
+    image = out / "calibration.hex"
+    image.write_text(calib.hex_text(words, header))
+
+    # Statistics go to the script, which reads them at each STATS_DONE, not to the harness's reader
+    stats = case["files"].pop("stats")
+    (out / "case.json").write_text(compact_json(case) + "\n")
+
+    resets = reset_values()
+    lines = [f"# {BRINGUP_CASE['text']}", f"script {BRINGUP}", "video yes", "configure spi",
+             f"flash {image} 2 2", "load complete"]
+    lines += [f"i2c {camera} {device:02x}" for camera, device in enumerate(I2C_DEVICES)]
+    lines += [f"sensor {command} {register:04x} {count} {value:04x}" for command, register, count, value in SENSOR_SETUP]
+    loaded = calib.calibration(words, dict(resets))[0]
+    lines += [f"expect {name_of(a)} {a:03x} {loaded[a] & 0xFFFFFFFF:08x} {field_mask(a):08x}" for a, _ in camera_writes]
+    for camera in range(regmap.CAMERAS):
+        for frame, name in enumerate(stats[camera]):
+            if camera == BRINGUP_CAMERA and frame in BRINGUP_GRAY_FRAMES:
+                lines.append(f"stats_gray {camera} {frame}")
+            else:
+                lines.append(f"stats_expect {camera} {frame} {out / name}")
+    lines += [f"cable {e['camera']} {e['frame']} {e['row']} {e['phase']} {'connect' if e['connected'] else 'drop'}"
+              for e in BRINGUP_CASE["events"]]
+    lines += field_lines()
+    for camera in range(regmap.CAMERAS):
+        for reg in regmap.CAMERA:
+            if reg.name in BRINGUP_CAMERA_REGISTERS and reg.name not in SCRIPT_CAMERA:
+                address = regmap.camera_address(camera, reg.offset)
+                lines += [f"field {reg.name}.{f.name} {camera} {address:03x} {f.lsb} {f.width}" for f in reg.fields]
+    (out / "control.txt").write_text("\n".join(lines) + "\n")
+    print(f"control_cases: {BRINGUP}: {case['frames']} frames, {len(words)}-word image, wrote {out}")
+
+
 VIDEO_LESS = ("loader_spi_write",)
 
 
@@ -376,7 +464,7 @@ def expect_lines(name, case, good, resets, after_regs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a control-plane case folder, or the calibration images")
-    parser.add_argument("--case", choices=sorted(CASES))
+    parser.add_argument("--case", choices=sorted(CASES) + [BRINGUP])
     parser.add_argument("--out", type=pathlib.Path, help="case folder to write")
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
@@ -399,7 +487,10 @@ def main():
             return 0
         if not args.case or not args.out:
             parser.error("give --case and --out, or --images")
-        build(args.case, args.out)
+        if args.case == BRINGUP:
+            build_bringup(args.out)
+        else:
+            build(args.case, args.out)
     except (CaseError, calib.ImageError, ValueError) as error:
         print(f"control_cases: FAIL {error}")
         return 1

@@ -19,12 +19,14 @@ echo "run_control_case: $name at commit $revision, simulator of $(date -r "$simu
 mkdir -p "$folder"
 rm -rf "$folder/case"
 python3 -m model.control_cases --case "$name" --out "$folder/case" || exit 1
-python3 "$tree/sim/tb/case_plan.py" "$folder/case" --out "$folder/plan.txt" --sensor-start standby --restart-timing ||
-    exit 1
+events=()
+grep -q '"type": "cable"' "$folder/case/case.json" && events=(--events "$folder/events.txt")
+python3 "$tree/sim/tb/case_plan.py" "$folder/case" --out "$folder/plan.txt" --sensor-start standby --restart-timing \
+    "${events[@]}" || exit 1
 
 # Run, keeping the log, and require the closing line
 began=$(date +%s)
-"$simulator" --plan "$folder/plan.txt" --control "$folder/case/control.txt" 2>&1 | tee "$folder/run.log"
+"$simulator" --plan "$folder/plan.txt" --control "$folder/case/control.txt" "${events[@]}" 2>&1 | tee "$folder/run.log"
 result=${PIPESTATUS[0]}
 echo "run_control_case: $name took $(( $(date +%s) - began )) s of wall time"
 tail -1 "$folder/run.log" | grep -Eq '^[0-9]+ passed, [0-9]+ failed$' ||

@@ -40,6 +40,11 @@ const uint64_t SHORT_STRETCH_PS = 400 * US;
 const uint64_t LONG_STRETCH_PS = 2500 * US;
 const uint64_t TIMEOUT_PS = 1 * MS;
 
+// Statistics entries 0 to 73, and the longest wait for an I2C command's interrupt (a two-byte read with
+// the bus recovery takes at most 212 us)
+const int STATS_ENTRIES = 74;
+const uint64_t I2C_IRQ_LIMIT_PS = 1 * MS;
+
 bool yes_no(std::istringstream& tokens, bool& value) {
     std::string word;
     if (!(tokens >> word) || (word != "yes" && word != "no"))
@@ -121,6 +126,44 @@ bool ControlScript::load(const std::string& path, std::string& error) {
             Geometry& g = reset_geometry_;
             ok = bool(tokens >> g.h_total >> g.v_total >> g.h_active >> g.v_active) && g.h_total > 0 &&
                  g.v_total > 0;
+        } else if (key == "sensor") {
+            SensorStep step;
+            std::string command, address, value;
+            ok = bool(tokens >> command >> address >> step.bytes >> value) && (command == "write" || command == "read") &&
+                 (step.bytes == 1 || step.bytes == 2);
+            if (ok) {
+                step.read = command == "read";
+                step.address = uint16_t(std::stoul(address, nullptr, 16));
+                step.value = uint16_t(std::stoul(value, nullptr, 16));
+                sensor_steps_.push_back(step);
+            }
+        } else if (key == "stats_expect" || key == "stats_gray") {
+            int camera = -1, frame = -1;
+            ok = bool(tokens >> camera >> frame) && camera >= 0 && camera < CAMERAS && frame >= 0;
+            if (ok && key == "stats_gray") {
+                stats_gray_.insert({camera, frame});
+            } else if (ok) {
+                std::string name;
+                std::ifstream stats;
+                std::vector<uint32_t> entries;
+                std::string word;
+                ok = bool(tokens >> name);
+                if (ok)
+                    stats.open(name);
+                while (ok && stats >> word)
+                    entries.push_back(uint32_t(std::stoul(word, nullptr, 16)));
+                ok = ok && entries.size() == size_t(STATS_ENTRIES);
+                if (ok)
+                    stats_expected_[{camera, frame}] = entries;
+            }
+        } else if (key == "cable") {
+            CableStep step;
+            std::string kind;
+            ok = bool(tokens >> step.camera >> step.frame >> step.row >> step.phase >> kind) &&
+                 (kind == "drop" || kind == "connect") && step.camera >= 0 && step.camera < CAMERAS;
+            step.connect = kind == "connect";
+            if (ok)
+                cable_steps_.push_back(step);
         } else if (key == "event") {
             ok = bool(tokens >> event_kind_ >> event_frame_ >> event_row_ >> event_phase_) &&
                  (event_kind_ == "reload" || event_kind_ == "control_reset");
@@ -133,13 +176,17 @@ bool ControlScript::load(const std::string& path, std::string& error) {
         }
     }
     static const char* const SCRIPTS[] = {"i2c", "loader_boot", "loader_spi_write", "loader_corrupt", "reload",
-                                          "control_reset"};
+                                          "control_reset", "bringup"};
     if (std::find(std::begin(SCRIPTS), std::end(SCRIPTS), script_) == std::end(SCRIPTS)) {
         error = path + ": unknown script '" + script_ + "'";
         return false;
     }
     if (event_kind_ == "control_reset" && load_outcome_ != "complete" && reset_geometry_.h_total == 0) {
         error = path + ": a failed load after a control reset needs the reset geometry";
+        return false;
+    }
+    if (script_ == "bringup" && (sensor_steps_.empty() || stats_expected_.empty() || cable_steps_.size() != 2)) {
+        error = path + ": the bringup script needs sensor steps, expected statistics and a drop with its reconnection";
         return false;
     }
     if (script_ != "i2c" && !has_flash) {
@@ -319,6 +366,8 @@ void ControlScript::loading(Next resume) {
         report.check(loaded == 0, true, "STATUS.LOADED %u while the first load runs", loaded);
         if (script_ == "loader_spi_write")
             spi_write_script();
+        if (script_ == "bringup")
+            bringup_loading();
         steps_.push_back([resume](Next) { resume(); });
         run();
     });
@@ -335,6 +384,10 @@ void ControlScript::booted(Next resume) {
             read("IRQ_STATUS.WRITE_REFUSED", -1, [](uint16_t, uint32_t refused) {
                 report.check(refused == 1, true, "IRQ_STATUS.WRITE_REFUSED %u after writes during the load", refused);
             });
+        }
+        if (script_ == "bringup") {
+            check_registers([this, resume] { bringup_setup(resume); });
+            return;
         }
         if (script_ == "loader_boot" || script_ == "loader_spi_write" || script_ == "loader_corrupt") {
             check_registers([this, resume] {
@@ -728,11 +781,34 @@ void ControlScript::case_started() {
         run();
         return;
     }
+    if (script_ == "bringup") {
+        isr_mask_ = field("IRQ_STATUS.STATS_DONE").put(0xF) | field("IRQ_STATUS.LOST").put(0xF) |
+                    field("IRQ_STATUS.RELOCKED").put(0xF);
+        write("IRQ_ENABLE.ENABLE", -1, isr_mask_ >> field("IRQ_ENABLE.ENABLE").lsb, [this](uint16_t) {
+            isr_on_ = true;
+            report.progress("control: STATS_DONE, LOST and RELOCKED interrupts enabled (IRQ_ENABLE %07x)", isr_mask_);
+        });
+        return;
+    }
     if (event_kind_ == "none")
         done_ = true;
 }
 
 void ControlScript::row_started(int camera, int frame, int row, double start_ps) {
+    // Note the frame whose statistics the next swap shows, and the time of each cable step
+    if (script_ == "bringup") {
+        if (row == test_.geometry.v_active - 1)
+            stats_frame_[camera] = frame;
+        for (CableStep& step : cable_steps_) {
+            if (step.camera != camera || step.frame != frame)
+                continue;
+            if (row == step.row)
+                step.row_ps = start_ps;
+            else if (row == step.row + 1 && step.row_ps >= 0.0)
+                step.time_ps = step.row_ps + step.phase * (start_ps - step.row_ps);
+        }
+        return;
+    }
     if (camera != 0 || event_kind_ == "none" || frame != event_frame_)
         return;
     if (row == 0)
@@ -850,6 +926,336 @@ void ControlScript::failed_load_script() {
     then([this](Next next) { check_registers(next); });
 }
 
+void ControlScript::bringup_loading() {
+    // Ask for the LOAD_DONE interrupt while the boot load runs, which the bank refuses
+    then([this](Next next) {
+        write("IRQ_ENABLE.ENABLE", -1, field("IRQ_STATUS.LOAD_DONE").put(1) >> field("IRQ_ENABLE.ENABLE").lsb);
+        read("IRQ_ENABLE.ENABLE", -1, [next](uint16_t status, uint32_t enabled) {
+            report.check((status & 3) == 3 && enabled == 0, true, "IRQ_ENABLE write during the boot load refused "
+                         "(status word %04x, IRQ_ENABLE %07x), so the boot load is polled", status, enabled);
+            next();
+        });
+    });
+}
+
+void ControlScript::bringup_setup(Next resume) {
+    // Expect the image ready, then clear the load's events
+    then([this](Next next) {
+        spi_.read(uint16_t(field("STATUS.LOADED").address), [this](uint16_t status, uint32_t value) {
+            uint32_t dirty = field("STATUS.TABLES_DIRTY").get(value);
+            uint32_t locked = field("STATUS.PLL_LOCKED").get(value);
+            report.check((status >> 8) == 0xA5 && field("STATUS.LOADED").get(value) == 1 && dirty == 0 &&
+                         locked == 1, true, "image ready: STATUS %08x (LOADED, PLL_LOCKED, TABLES_DIRTY %u), status "
+                         "word %04x", value, dirty, status);
+        });
+        spi_.write(uint16_t(field("IRQ_STATUS.LOAD_DONE").address),
+                   field("IRQ_STATUS.LOAD_DONE").put(1) | field("IRQ_STATUS.WRITE_REFUSED").put(1));
+        // Cameras without a sensor stream are lost and miss rows from power-on, so those events stay
+        spi_.read(uint16_t(field("IRQ_STATUS.LOAD_DONE").address), [this, next](uint16_t status, uint32_t value) {
+            uint32_t cleared = field("IRQ_STATUS.LOAD_DONE").get(value) | field("IRQ_STATUS.WRITE_REFUSED").get(value);
+            report.check(cleared == 0 && !(status & 6) && irq_n_ == 1, true, "IRQ_STATUS %08x after the clear of "
+                         "LOAD_DONE and WRITE_REFUSED (LOST %x, ROW_DROPPED %x), status word %04x, irq_n %u", value,
+                         field("IRQ_STATUS.LOST").get(value), field("IRQ_STATUS.ROW_DROPPED").get(value), status,
+                         irq_n_);
+            next();
+        });
+    });
+
+    // Set every sensor up through its I2C master, one command on all four cameras at a time
+    then([this](Next next) {
+        write("IRQ_ENABLE.ENABLE", -1, field("IRQ_STATUS.I2C_DONE").put(0xF) >> field("IRQ_ENABLE.ENABLE").lsb,
+              [next](uint16_t) { next(); });
+    });
+    for (size_t index = 0; index < sensor_steps_.size(); ++index)
+        sensor_step(index);
+
+    // Check what each sensor holds, and that no write was refused
+    then([this](Next next) {
+        for (int camera = 0; camera < CAMERAS; ++camera) {
+            int wrong = 0;
+            for (const SensorStep& step : sensor_steps_) {
+                if (step.read)
+                    continue;
+                uint16_t held = step.bytes == 2 ? uint16_t(target[camera]->registers[step.address] << 8 |
+                                                           target[camera]->registers[uint16_t(step.address + 1)])
+                                                : target[camera]->registers[step.address];
+                wrong += held != step.value;
+            }
+            report.check(wrong == 0 && target[camera]->recovered_before_first_start, true,
+                         "camera %d sensor holds every value written (%d differ), bus recovered before the first "
+                         "command", camera, wrong);
+        }
+        write("IRQ_ENABLE.ENABLE", -1, 0);
+        read("IRQ_STATUS.WRITE_REFUSED", -1, [next](uint16_t status, uint32_t refused) {
+            report.check(refused == 0 && !(status & 2), true, "no write refused during the sensor set-up (status "
+                         "word %04x)", status);
+            next();
+        });
+    });
+    then([resume](Next) {
+        report.progress("control: sensors set up, geometry, timing restart and enables follow");
+        resume();
+    });
+    run();
+}
+
+void ControlScript::wait_irq(uint64_t limit_ps, std::function<void(bool)> done) {
+    uint64_t deadline = report.now_ps + limit_ps;
+    auto again = std::make_shared<std::function<void()>>();
+    *again = [this, deadline, done, again] {
+        if (!irq_n_ || report.now_ps > deadline) {
+            done(!irq_n_);
+            return;
+        }
+        spi_.wait_ps(2 * US, [again] { (*again)(); });
+    };
+    (*again)();
+}
+
+void ControlScript::sensor_step(size_t index) {
+    const SensorStep step = sensor_steps_[index];
+    then([this, step](Next next) {
+        for (int camera = 0; camera < CAMERAS; ++camera)
+            i2c_command(camera, target[camera]->device, step.address, step.bytes == 2, step.read,
+                        step.read ? 0 : step.value);
+        next();
+    });
+
+    // Serve I2C_DONE until every camera's command has ended
+    then([this, step](Next next) {
+        auto remaining = std::make_shared<uint32_t>(0xF);
+        auto again = std::make_shared<std::function<void()>>();
+        *again = [this, step, next, remaining, again] {
+            wait_irq(I2C_IRQ_LIMIT_PS, [this, step, next, remaining, again](bool seen) {
+                if (!seen) {
+                    report.check(false, true, "no I2C_DONE interrupt within %.0f us, cameras %x still waiting",
+                                 double(I2C_IRQ_LIMIT_PS) * 1e-6, *remaining);
+                    next();
+                    return;
+                }
+                const Field& done_field = field("IRQ_STATUS.I2C_DONE");
+                spi_.read(uint16_t(done_field.address), [this, step, next, remaining, again,
+                                                         done_field](uint16_t status, uint32_t value) {
+                    uint32_t done = done_field.get(value);
+                    report.check((status & 4) && done, false, "irq_n low with I2C_DONE %x, status word %04x", done,
+                                 status);
+                    spi_.write(uint16_t(done_field.address), done_field.put(done));
+                    for (int camera = 0; camera < CAMERAS; ++camera) {
+                        if (!(done >> camera & 1))
+                            continue;
+                        *remaining &= ~(1u << camera);
+                        spi_.read(uint16_t(field("I2C_STATUS.BUSY", camera).address),
+                                  [this, step, camera](uint16_t, uint32_t i2c) {
+                                      uint32_t busy = field("I2C_STATUS.BUSY", camera).get(i2c);
+                                      uint32_t nack = field("I2C_STATUS.NACK", camera).get(i2c);
+                                      uint32_t timeout = field("I2C_STATUS.TIMEOUT", camera).get(i2c);
+                                      uint32_t data = field("I2C_STATUS.READ_DATA", camera).get(i2c);
+                                      bool ok = !busy && !nack && !timeout && (!step.read || data == step.value);
+                                      report.check(ok, true, "camera %d sensor %s of %04x (%d byte%s): BUSY %u, NACK "
+                                                   "%u, TIMEOUT %u%s%04x", camera, step.read ? "read" : "write",
+                                                   step.address, step.bytes, step.bytes == 2 ? "s" : "", busy, nack,
+                                                   timeout, step.read ? ", READ_DATA " : ", value ",
+                                                   step.read ? data : step.value);
+                                  });
+                    }
+                    spi_.wait_ps(0, [this, next, remaining, again] {
+                        if (*remaining) {
+                            (*again)();
+                            return;
+                        }
+                        report.check(irq_n_ == 1, true, "irq_n high again once every I2C_DONE is cleared");
+                        next();
+                    });
+                });
+            });
+        };
+        (*again)();
+    });
+}
+
+void ControlScript::serve_interrupt() {
+    isr_busy_ = true;
+    ++isr_calls_;
+    const Field& irq = field("IRQ_STATUS.STATS_DONE");
+    spi_.read(uint16_t(irq.address), [this, irq](uint16_t status, uint32_t value) {
+        uint32_t pending = value & isr_mask_;
+        if (!(status & 4) || !pending) {
+            ++isr_spurious_;
+            report.check(false, false, "irq_n low without an enabled event: IRQ_STATUS %08x, status word %04x", value,
+                         status);
+        }
+        if (pending)
+            spi_.write(uint16_t(irq.address), pending);
+
+        // Cable events: read the camera's status in the same service
+        uint32_t lost = field("IRQ_STATUS.LOST").get(pending);
+        uint32_t relocked = field("IRQ_STATUS.RELOCKED").get(pending);
+        for (int camera = 0; camera < CAMERAS; ++camera) {
+            if (!((lost | relocked) >> camera & 1))
+                continue;
+            bool is_lost = lost >> camera & 1;
+            CameraIrq& r = irq_[camera];
+            if (is_lost) {
+                ++r.lost;
+                r.lost_ps = double(report.now_ps);
+            } else {
+                ++r.relocked;
+                r.relocked_ps = double(report.now_ps);
+            }
+            report.progress("control: camera %d %s interrupt", camera, is_lost ? "LOST" : "RELOCKED");
+            spi_.read(uint16_t(field("CAM_STATUS.LIVE", camera).address), [this, camera, is_lost](uint16_t,
+                                                                                                 uint32_t cam) {
+                report.progress("control: camera %d CAM_STATUS %08x (LIVE %u, LOST %u)", camera, cam,
+                                field("CAM_STATUS.LIVE", camera).get(cam), field("CAM_STATUS.LOST", camera).get(cam));
+                (is_lost ? irq_[camera].status_at_lost : irq_[camera].status_at_relock) = int(cam & 0xFFFF);
+            });
+        }
+
+        // Statistics of each camera that swapped, for the case frame whose last row has started
+        uint32_t swapped = field("IRQ_STATUS.STATS_DONE").get(pending);
+        for (int camera = 0; camera < CAMERAS; ++camera) {
+            if (!(swapped >> camera & 1))
+                continue;
+            int frame = stats_frame_[camera];
+            if (frame < 0 || stats_outcome_.count({camera, frame})) {
+                report.progress("control: camera %d statistics swapped %s, not read", camera,
+                                frame < 0 ? "before the case" : "after the case");
+                continue;
+            }
+            read_stats(camera, frame);
+        }
+        spi_.wait_ps(0, [this] { isr_busy_ = false; });
+    });
+}
+
+void ControlScript::read_stats(int camera, int frame) {
+    stats_outcome_[{camera, frame}] = false;
+    auto values = std::make_shared<std::vector<uint32_t>>();
+    write("STATS_INDEX.INDEX", camera, 0);
+    for (int entry = 0; entry < STATS_ENTRIES; ++entry)
+        read("STATS_DATA.DATA", camera, [values](uint16_t, uint32_t value) { values->push_back(value); });
+
+    // Read entry 0 again, which differs if the buffers swapped during the reads
+    write("STATS_INDEX.INDEX", camera, 0);
+    read("STATS_DATA.DATA", camera, [this, camera, frame, values](uint16_t, uint32_t again) {
+        compare_stats(camera, frame, *values, again);
+    });
+}
+
+void ControlScript::compare_stats(int camera, int frame, const std::vector<uint32_t>& read, uint32_t again) {
+    bool whole = read.size() == size_t(STATS_ENTRIES) && read[0] == again;
+    int64_t offset = whole ? int64_t(read[0]) - int64_t(frame + 1) : -1;
+    bool sequence = whole && (stats_offset_known_[camera] ? offset == stats_offset_[camera] : offset >= 0);
+    if (whole && !stats_offset_known_[camera]) {
+        stats_offset_known_[camera] = true;
+        stats_offset_[camera] = offset;
+    }
+
+    // A frame that the drop turned gray shows its gray rows, and the model gives nothing else
+    if (stats_gray_.count({camera, frame})) {
+        uint32_t gray = whole ? read[size_t(STATS_ENTRIES - 1)] : 0;
+        bool ok = whole && sequence && gray > 0;
+        stats_outcome_[{camera, frame}] = ok;
+        report.check(ok, true, "camera %d frame %d statistics: %u gray rows in the window (entry 73), sequence %u, "
+                     "not compared with the model", camera, frame, gray, whole ? read[0] : 0);
+    } else {
+        auto found = stats_expected_.find({camera, frame});
+        int wrong = 0;
+        for (int entry = 1; whole && found != stats_expected_.end() && entry < STATS_ENTRIES; ++entry)
+            if (read[size_t(entry)] != found->second[size_t(entry)]) {
+                ++wrong;
+                report.detail("camera %d frame %d entry %d: read %u, expected %u", camera, frame, entry,
+                              read[size_t(entry)], found->second[size_t(entry)]);
+            }
+        bool ok = whole && sequence && found != stats_expected_.end() && wrong == 0;
+        stats_outcome_[{camera, frame}] = ok;
+        report.check(ok, true, "camera %d frame %d statistics: %d of 73 entries equal the model, sequence %u (%s)",
+                     camera, frame, whole ? STATS_ENTRIES - 1 - wrong : 0, whole ? read[0] : 0,
+                     !whole ? "buffers swapped during the reads" : sequence ? "one per frame" : "out of step");
+    }
+
+    // The script is done once every frame of every camera has been read
+    size_t wanted = stats_expected_.size() + stats_gray_.size();
+    if (stats_outcome_.size() == wanted && !done_) {
+        bool all_read = true;
+        for (const auto& entry : stats_outcome_)
+            all_read = all_read && (stats_expected_.count(entry.first) || stats_gray_.count(entry.first));
+        if (all_read) {
+            done_ = true;
+            report.progress("control: statistics of every case frame read");
+        }
+    }
+}
+
+bool ControlScript::bringup_close(Next finished) {
+    isr_on_ = false;
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        spi_.read(uint16_t(field("CAM_STATUS.LIVE", camera).address), [this, camera](uint16_t, uint32_t cam) {
+            uint32_t live = field("CAM_STATUS.LIVE", camera).get(cam);
+            uint32_t lost = field("CAM_STATUS.LOST", camera).get(cam);
+            report.check(live == 1 && lost == 0, true, "camera %d live and not lost at the end (CAM_STATUS %08x)",
+                         camera, cam);
+        });
+        read("DROPPED_ROWS.COUNT", camera, [this, camera](uint16_t, uint32_t count) { dropped_rows_[camera] = count; });
+    }
+    spi_.wait_ps(0, [finished] { finished(); });
+    return true;
+}
+
+void ControlScript::bringup_summary() {
+    const CableStep& drop = cable_steps_[0];
+    const CableStep& connect = cable_steps_[1];
+    double line_ps = line_ps_;
+    double frame_ps = double(test_.geometry.v_total) * line_ps;
+
+    // Interrupt log of the cable drop
+    std::printf("\n camera  LOST irqs  at (us)      RELOCKED irqs  at (us)      DROPPED_ROWS\n");
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        const CameraIrq& r = irq_[camera];
+        std::printf(" %6d  %9d  %11.3f  %13d  %11.3f  %12ld\n", camera, r.lost, r.lost_ps * 1e-6, r.relocked,
+                    r.relocked_ps * 1e-6, dropped_rows_[camera]);
+    }
+    std::printf(" cable drop at %.3f us, reconnection at %.3f us, %d interrupt services\n\n", drop.time_ps * 1e-6,
+                connect.time_ps * 1e-6, isr_calls_);
+
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        const CameraIrq& r = irq_[camera];
+        if (camera != drop.camera) {
+            report.check(r.lost == 0 && r.relocked == 0, true, "camera %d: no LOST or RELOCKED interrupt", camera);
+            report.check(dropped_rows_[camera] == 0, true, "camera %d DROPPED_ROWS %ld at the end", camera,
+                         dropped_rows_[camera]);
+            continue;
+        }
+        bool lost_in_frame = drop.time_ps >= 0.0 && r.lost_ps > drop.time_ps && r.lost_ps - drop.time_ps < frame_ps;
+        report.check(r.lost == 1 && lost_in_frame, true, "camera %d: %d LOST interrupt, served %.2f lines after "
+                     "the cable dropped", camera, r.lost, (r.lost_ps - drop.time_ps) / line_ps);
+        report.check(r.status_at_lost >= 0 && field("CAM_STATUS.LOST", camera).get(uint32_t(r.status_at_lost)) == 1 &&
+                     field("CAM_STATUS.LIVE", camera).get(uint32_t(r.status_at_lost)) == 0, true,
+                     "camera %d: CAM_STATUS %04x in the LOST service, LOST set and LIVE clear", camera,
+                     r.status_at_lost);
+        bool relocked = connect.time_ps >= 0.0 && r.relocked_ps > connect.time_ps &&
+                        r.relocked_ps - connect.time_ps < 2.0 * frame_ps;
+        report.check(r.relocked == 1 && relocked, true, "camera %d: %d RELOCKED interrupt, served %.1f us (%.3f "
+                     "frames) after the reconnection", camera, r.relocked, (r.relocked_ps - connect.time_ps) * 1e-6,
+                     (r.relocked_ps - connect.time_ps) / frame_ps);
+        report.check(r.status_at_relock >= 0 &&
+                     field("CAM_STATUS.LOST", camera).get(uint32_t(r.status_at_relock)) == 0, true,
+                     "camera %d: CAM_STATUS %04x in the RELOCKED service, LOST clear", camera, r.status_at_relock);
+        report.progress("camera %d DROPPED_ROWS %ld after the drop, not compared", camera, dropped_rows_[camera]);
+    }
+    report.check(isr_spurious_ == 0 && isr_calls_ > 0, true, "%d interrupt services, %d without an enabled event",
+                 isr_calls_, isr_spurious_);
+
+    // Statistics of every case frame
+    int passed = 0;
+    for (const auto& entry : stats_outcome_)
+        passed += entry.second;
+    size_t wanted = stats_expected_.size() + stats_gray_.size();
+    report.check(stats_outcome_.size() == wanted && passed == int(wanted), true,
+                 "statistics of %zu of %zu case frames read at STATS_DONE, %d as expected", stats_outcome_.size(),
+                 wanted, passed);
+}
+
 uint64_t ControlScript::silence_deadline() const {
     if (window_ps_ >= 1e300 || aborted_ || !done_)
         return UINT64_MAX;
@@ -895,6 +1301,8 @@ void ControlScript::observe(uint64_t time_ps, uint8_t irq_n, uint8_t control_res
         if (!irq_n)
             irq_fall_ps_ = time_ps;
     }
+    if (isr_on_ && !isr_busy_ && !irq_n_)
+        serve_interrupt();
     if (control_reset != control_reset_) {
         control_reset_ = control_reset;
         if (!control_reset)
@@ -1003,6 +1411,8 @@ bool ControlScript::gray_allowed(int camera, int frame, int row, double start_ps
 }
 
 bool ControlScript::close(Next finished) {
+    if (script_ == "bringup")
+        return bringup_close(finished);
     if (!affects_video())
         return false;
 
@@ -1030,6 +1440,8 @@ void ControlScript::summarize() {
         flash.summarize();
     if (!steps_.empty() || !done_)
         report.check(false, true, "control: script %s did not finish", script_.c_str());
+    if (script_ == "bringup")
+        bringup_summary();
     if (!affects_video())
         return;
 

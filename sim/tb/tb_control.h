@@ -6,7 +6,9 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "tb_case.h"
@@ -127,6 +129,47 @@ private:
     uint8_t control_reset_ = 0;
     uint64_t control_reset_end_ps_ = 0;
 
+    // Bring-up: sensor set-up, statistics at every STATS_DONE, interrupts around a cable drop
+    struct SensorStep {
+        bool read = false;
+        uint16_t address = 0;
+        int bytes = 1;
+        uint16_t value = 0;
+    };
+    struct CableStep {
+        int camera = 0;
+        int frame = 0;
+        int row = 0;
+        double phase = 0.0;
+        bool connect = false;
+        double row_ps = -1.0;
+        double time_ps = -1.0;
+    };
+    struct CameraIrq {
+        int lost = 0;
+        int relocked = 0;
+        double lost_ps = -1.0;
+        double relocked_ps = -1.0;
+        int status_at_lost = -1;
+        int status_at_relock = -1;
+    };
+    using FrameKey = std::pair<int, int>;
+    std::vector<SensorStep> sensor_steps_;
+    std::vector<CableStep> cable_steps_;
+    std::map<FrameKey, std::vector<uint32_t>> stats_expected_;
+    std::set<FrameKey> stats_gray_;
+    std::map<FrameKey, bool> stats_outcome_;
+    int stats_frame_[CAMERAS] = {-1, -1, -1, -1};
+    bool stats_offset_known_[CAMERAS] = {false, false, false, false};
+    int64_t stats_offset_[CAMERAS] = {0, 0, 0, 0};
+    bool isr_on_ = false;
+    bool isr_busy_ = false;
+    uint32_t isr_mask_ = 0;
+    int isr_calls_ = 0;
+    int isr_spurious_ = 0;
+    CameraIrq irq_[CAMERAS];
+    long dropped_rows_[CAMERAS] = {-1, -1, -1, -1};
+
     const Field& field(const std::string& name, int camera = -1) const;
     void then(std::function<void(Next)> step) { steps_.push_back(std::move(step)); }
     void run();
@@ -147,6 +190,16 @@ private:
     void reload_script();
     void timed_write();
     void failed_load_script();
+
+    void bringup_loading();
+    void bringup_setup(Next resume);
+    void sensor_step(size_t index);
+    void wait_irq(uint64_t limit_ps, std::function<void(bool)> done);
+    void serve_interrupt();
+    void read_stats(int camera, int frame);
+    void compare_stats(int camera, int frame, const std::vector<uint32_t>& read, uint32_t again);
+    bool bringup_close(Next finished);
+    void bringup_summary();
 };
 
 // Checks of the I2C target and flash models against procedural masters, clean and faulty

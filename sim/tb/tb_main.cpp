@@ -164,6 +164,10 @@ public:
         if (!control_->load(path, error))
             return false;
         control_->finish = [this] { finished_ = true; };
+
+        // Keep the gray windows of the timed events when the case has them
+        if (events_.active())
+            return true;
         score_.gray_allowed = [this](int camera, int frame, int row, double start_ps, bool gray, bool valid) {
             return control_->gray_allowed(camera, frame, row, start_ps, gray, valid);
         };
