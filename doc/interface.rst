@@ -56,7 +56,9 @@ LVCMOS33.
      - camera *i* I2C, open drain, pulled up on the board
    * - ``cam<i>_fsync``, ``cam<i>_reset_n``
      - out
-     - camera *i* frame sync and sensor reset (``CAM_CTRL.SENSOR_RESET``)
+     - camera *i* frame sync and sensor reset. ``cam<i>_reset_n`` is low while the
+       core is in reset and then follows the applied ``CAM_CTRL.SENSOR_RESET``, a
+       frame setting, so a write takes effect at the next apply.
 
 SPI frames
 ----------
@@ -471,9 +473,11 @@ from two ``clk_ctrl`` cycles after the event or the clear.
 
 An event and a clear of the same bit in the same cycle leave the bit set.
 ``DROPPED_ROWS`` counts the active rows that were missing at their read point
-since the last complete read of it, whether the camera was live or not. The rows
-sent gray next to a missing row (up to two on each side, see the specification's
-*RCCB reconstruction*) and the rows of a camera that is not live are not counted. ``FRAMES``
+since the last complete read of it, whether the camera was live or not, so a
+camera whose sensor sends nothing (in standby, or with its cable dropped) counts
+every active row. Rows that arrive and are sent gray, next to a missing row (up to
+two on each side, see the specification's *RCCB reconstruction*) or because the
+camera is not live, are not counted. ``FRAMES``
 counts output frames since the control reset and is not cleared by a read. Both
 wrap at 2\ :sup:`32`. A read can leave out the events of the last 0.18 µs (9 cycles
 of ``clk_ctrl``), because the counters are kept in block RAM and updated in turn.
@@ -912,6 +916,84 @@ Hold is met because the data changes only after the next falling edge has left
 the FPGA, reached the flash and passed its output hold time, all after the
 capture edge. The command and address have a half clock (20 ns) of setup at the
 flash, less the difference between the clock and IO0 paths (a few ns).
+
+Bring-up
+--------
+
+From power-on, you bring the image up in the order of the table below. Each step
+waits for the one before it. The waits are polls of a register or of the status
+word, except where ``irq_n`` is named.
+
+.. list-table:: Bring-up sequence
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Step
+     - Action
+     - Wait and check
+   * - 1
+     - read any register (``ID``)
+     - the status word's marker is 0xA5. The control block is held in reset while
+       ``rst_n`` is low and until the upper-left PLL locks, and until then every
+       status word reads 0x0000.
+   * - 2
+     - poll the status word
+     - bit 0 (``LOADER_BUSY``) is 0. The boot load writes the calibration, and
+       every write until its end is refused, ``IRQ_ENABLE`` included, so the boot
+       load cannot raise ``irq_n``.
+   * - 3
+     - read ``STATUS`` and ``IRQ_STATUS``
+     - ``LOADED`` 1, ``CRC_ERROR`` 0, ``TABLES_DIRTY`` 0 and ``LOAD_DONE`` 1.
+       Write 1 to ``LOAD_DONE`` and ``WRITE_REFUSED`` to clear them.
+   * - 4
+     - set up every sensor: ``IRQ_ENABLE.I2C_DONE``, then per command
+       ``I2C_TARGET`` and ``I2C_COMMAND`` (`Sensor I2C commands`_)
+     - ``irq_n`` low. Read ``IRQ_STATUS``, clear the ``I2C_DONE`` bits that you
+       read, and read each of those cameras' ``I2C_STATUS``: ``BUSY``, ``NACK``
+       and ``TIMEOUT`` 0, and ``READ_DATA`` for a read. The four masters run side
+       by side. Leave the sensors in standby.
+   * - 5
+     - write the frame registers, every ``ENABLE`` still 0
+     - none
+   * - 6
+     - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
+     - bit 1 of the next status word is 0
+   * - 7
+     - set ``CAM_CTRL.ENABLE`` of each camera, and read ``IRQ_STATUS``
+     - ``WRITE_REFUSED`` 0
+   * - 8
+     - start the sensors streaming
+     - the first frame-sync pulse comes ``FSYNC_LINE`` + 1 lines after the
+       restart
+   * - 9
+     - poll ``CAM_STATUS.LIVE`` of every camera
+     - 1 on all four. A camera goes live at the first frame start after its link
+       has trained and the apply has taken ``ENABLE``.
+   * - 10
+     - write all ones to ``IRQ_STATUS``, read ``DROPPED_ROWS`` of every camera,
+       then set ``IRQ_ENABLE`` (for example ``STATS_DONE``, ``LOST`` and
+       ``RELOCKED``)
+     - none
+
+A camera whose sensor has not yet streamed is lost and misses every active row,
+so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the
+restart can set ``TX_UNDERRUN``. Step 10 clears them, together with the count
+of missing rows, before you take interrupts.
+
+In operation, you serve ``irq_n`` by reading ``IRQ_STATUS``, writing back the
+bits that you read, and then handling each one. A clear before the handling
+keeps an event that arrives during it. For ``STATS_DONE[c]`` you write
+``STATS_INDEX`` 0, read ``STATS_DATA`` 74 times, and read entry 0 again
+(`Statistics`_). At 5 MHz this takes 77 frames of 9.9 µs (0.76 ms) per camera, so
+the four cameras together take 3.05 ms, well inside a frame. A cable drop shows
+as ``LOST[c]`` a few lines after the last row, with ``CAM_STATUS.LOST`` set and
+``LIVE`` clear, and the output of that camera turns to flagged gray rows with
+unchanged timing. After the cable is connected again, ``RELOCKED[c]`` comes at the
+frame start at which the camera is live again. Its ``DROPPED_ROWS`` counts every
+active row that was missing in between.
+
+``make tb-bringup`` runs this sequence in the top-level testbench
+(``runs/tb-15.md``).
 
 Control reset
 -------------

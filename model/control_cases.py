@@ -352,7 +352,8 @@ def build(name, out):
 # Bring-up from power-on as the interface guide gives it: calibration from the flash, sensor set-up over
 # I2C, geometry, timing restart, enables, statistics at every STATS_DONE, and a cable drop on camera 2.
 # Reading the 74 entries of four cameras takes 308 SPI frames of 9.9 us (3.05 ms), so the frame is
-# 900 lines of 4 us (3.6 ms).
+# 900 lines of 4 us (3.6 ms). Its vertical blanking is 40 lines, as at 1080p, because a link that
+# trains in a blanking longer than the monitor's 64-line retry keeps restarting until a row comes.
 BRINGUP = "bringup"
 BRINGUP_CAMERA = 2
 BRINGUP_CASE = {
@@ -360,11 +361,11 @@ BRINGUP_CASE = {
             "set-up over I2C, geometry, timing restart and enables, the statistics of every camera at each "
             "STATS_DONE interrupt, and a cable drop on camera 2 seen by its LOST and RELOCKED interrupts.",
     "generator": f"python3 -m model.control_cases --case {BRINGUP} --out DIR",
-    "active": (48, 12), "frame": (1920, 1080), "v_total": 900, "frames": 5,
+    "active": (48, 860), "frame": (1920, 1080), "v_total": 900, "frames": 5,
     "cameras": [dict(camera, window=window) for camera, window in
-                zip(EVENT_CAMERAS, (Window(), Window(4, 43, 1, 10), Window(0, 47, 0, 11), Window(10, 30, 2, 9)))],
-    "events": [contact(BRINGUP_CAMERA, 1, 4, 0.1, [], "camera 2 cable drops in frame 1 row 4"),
-               contact(BRINGUP_CAMERA, 2, 3, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 3")],
+                zip(EVENT_CAMERAS, (Window(), Window(4, 43, 1, 850), Window(0, 47, 0, 859), Window(10, 30, 200, 599)))],
+    "events": [contact(BRINGUP_CAMERA, 1, 400, 0.1, [], "camera 2 cable drops in frame 1 row 400"),
+               contact(BRINGUP_CAMERA, 2, 300, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 300")],
 }
 
 # Case frames of camera 2 that the drop turns gray, whose statistics the model does not give

@@ -1095,12 +1095,15 @@ void ControlScript::serve_interrupt() {
                 continue;
             bool is_lost = lost >> camera & 1;
             CameraIrq& r = irq_[camera];
+            // The event drove irq_n low at its last fall, since the service before it left the line high
             if (is_lost) {
                 ++r.lost;
                 r.lost_ps = double(report.now_ps);
+                r.lost_fall_ps = double(irq_fall_ps_);
             } else {
                 ++r.relocked;
                 r.relocked_ps = double(report.now_ps);
+                r.relocked_fall_ps = double(irq_fall_ps_);
             }
             report.progress("control: camera %d %s interrupt", camera, is_lost ? "LOST" : "RELOCKED");
             spi_.read(uint16_t(field("CAM_STATUS.LIVE", camera).address), [this, camera, is_lost](uint16_t,
@@ -1175,15 +1178,10 @@ void ControlScript::compare_stats(int camera, int frame, const std::vector<uint3
     }
 
     // The script is done once every frame of every camera has been read
-    size_t wanted = stats_expected_.size() + stats_gray_.size();
-    if (stats_outcome_.size() == wanted && !done_) {
-        bool all_read = true;
-        for (const auto& entry : stats_outcome_)
-            all_read = all_read && (stats_expected_.count(entry.first) || stats_gray_.count(entry.first));
-        if (all_read) {
-            done_ = true;
-            report.progress("control: statistics of every case frame read");
-        }
+    stats_compared_.insert({camera, frame});
+    if (stats_compared_.size() == stats_expected_.size() + stats_gray_.size() && !done_) {
+        done_ = true;
+        report.progress("control: statistics of every case frame read");
     }
 }
 
@@ -1209,11 +1207,12 @@ void ControlScript::bringup_summary() {
     double frame_ps = double(test_.geometry.v_total) * line_ps;
 
     // Interrupt log of the cable drop
-    std::printf("\n camera  LOST irqs  at (us)      RELOCKED irqs  at (us)      DROPPED_ROWS\n");
+    std::printf("\n camera  LOST  irq_n fell (us)  served (us)  RELOCKED  irq_n fell (us)  served (us)  DROPPED_ROWS\n");
     for (int camera = 0; camera < CAMERAS; ++camera) {
         const CameraIrq& r = irq_[camera];
-        std::printf(" %6d  %9d  %11.3f  %13d  %11.3f  %12ld\n", camera, r.lost, r.lost_ps * 1e-6, r.relocked,
-                    r.relocked_ps * 1e-6, dropped_rows_[camera]);
+        std::printf(" %6d  %4d  %15.3f  %11.3f  %8d  %15.3f  %11.3f  %12ld\n", camera, r.lost, r.lost_fall_ps * 1e-6,
+                    r.lost_ps * 1e-6, r.relocked, r.relocked_fall_ps * 1e-6, r.relocked_ps * 1e-6,
+                    dropped_rows_[camera]);
     }
     std::printf(" cable drop at %.3f us, reconnection at %.3f us, %d interrupt services\n\n", drop.time_ps * 1e-6,
                 connect.time_ps * 1e-6, isr_calls_);
@@ -1226,18 +1225,21 @@ void ControlScript::bringup_summary() {
                          dropped_rows_[camera]);
             continue;
         }
-        bool lost_in_frame = drop.time_ps >= 0.0 && r.lost_ps > drop.time_ps && r.lost_ps - drop.time_ps < frame_ps;
-        report.check(r.lost == 1 && lost_in_frame, true, "camera %d: %d LOST interrupt, served %.2f lines after "
-                     "the cable dropped", camera, r.lost, (r.lost_ps - drop.time_ps) / line_ps);
+        bool lost_in_frame = drop.time_ps >= 0.0 && r.lost_fall_ps > drop.time_ps &&
+                             r.lost_fall_ps - drop.time_ps < frame_ps;
+        report.check(r.lost == 1 && lost_in_frame, true, "camera %d: %d LOST interrupt, irq_n low %.2f lines after "
+                     "the cable dropped, served %.2f lines after it", camera, r.lost,
+                     (r.lost_fall_ps - drop.time_ps) / line_ps, (r.lost_ps - drop.time_ps) / line_ps);
         report.check(r.status_at_lost >= 0 && field("CAM_STATUS.LOST", camera).get(uint32_t(r.status_at_lost)) == 1 &&
                      field("CAM_STATUS.LIVE", camera).get(uint32_t(r.status_at_lost)) == 0, true,
                      "camera %d: CAM_STATUS %04x in the LOST service, LOST set and LIVE clear", camera,
                      r.status_at_lost);
-        bool relocked = connect.time_ps >= 0.0 && r.relocked_ps > connect.time_ps &&
-                        r.relocked_ps - connect.time_ps < 2.0 * frame_ps;
-        report.check(r.relocked == 1 && relocked, true, "camera %d: %d RELOCKED interrupt, served %.1f us (%.3f "
-                     "frames) after the reconnection", camera, r.relocked, (r.relocked_ps - connect.time_ps) * 1e-6,
-                     (r.relocked_ps - connect.time_ps) / frame_ps);
+        bool relocked = connect.time_ps >= 0.0 && r.relocked_fall_ps > connect.time_ps &&
+                        r.relocked_fall_ps - connect.time_ps < 2.0 * frame_ps;
+        report.check(r.relocked == 1 && relocked, true, "camera %d: %d RELOCKED interrupt, irq_n low %.1f us (%.3f "
+                     "frames) after the reconnection, served %.1f us after it", camera, r.relocked,
+                     (r.relocked_fall_ps - connect.time_ps) * 1e-6, (r.relocked_fall_ps - connect.time_ps) / frame_ps,
+                     (r.relocked_ps - connect.time_ps) * 1e-6);
         report.check(r.status_at_relock >= 0 &&
                      field("CAM_STATUS.LOST", camera).get(uint32_t(r.status_at_relock)) == 0, true,
                      "camera %d: CAM_STATUS %04x in the RELOCKED service, LOST clear", camera, r.status_at_relock);
@@ -1251,8 +1253,8 @@ void ControlScript::bringup_summary() {
     for (const auto& entry : stats_outcome_)
         passed += entry.second;
     size_t wanted = stats_expected_.size() + stats_gray_.size();
-    report.check(stats_outcome_.size() == wanted && passed == int(wanted), true,
-                 "statistics of %zu of %zu case frames read at STATS_DONE, %d as expected", stats_outcome_.size(),
+    report.check(stats_compared_.size() == wanted && passed == int(wanted), true,
+                 "statistics of %zu of %zu case frames read at STATS_DONE, %d as expected", stats_compared_.size(),
                  wanted, passed);
 }
 

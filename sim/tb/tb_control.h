@@ -150,6 +150,8 @@ private:
         int relocked = 0;
         double lost_ps = -1.0;
         double relocked_ps = -1.0;
+        double lost_fall_ps = -1.0;
+        double relocked_fall_ps = -1.0;
         int status_at_lost = -1;
         int status_at_relock = -1;
     };
@@ -159,6 +161,7 @@ private:
     std::map<FrameKey, std::vector<uint32_t>> stats_expected_;
     std::set<FrameKey> stats_gray_;
     std::map<FrameKey, bool> stats_outcome_;
+    std::set<FrameKey> stats_compared_;
     int stats_frame_[CAMERAS] = {-1, -1, -1, -1};
     bool stats_offset_known_[CAMERAS] = {false, false, false, false};
     int64_t stats_offset_[CAMERAS] = {0, 0, 0, 0};
