@@ -954,7 +954,8 @@ word, except where ``irq_n`` is named.
        by side. Leave the sensors in standby.
    * - 5
      - write the frame registers, every ``ENABLE`` still 0
-     - none
+     - none. Keep the vertical blanking (``V_TOTAL`` − ``V_ACTIVE``) under 64 lines,
+       as the defaults do (45 lines).
    * - 6
      - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
      - bit 1 of the next status word is 0
@@ -975,6 +976,16 @@ word, except where ``irq_n`` is named.
        ``RELOCKED``)
      - none
 
+The frame-sync and transmit settings of a geometry other than 1080p follow the
+specification's *Rates and line timing* and *Frame synchronization, ring and
+latency*. The blanking limit of step 5 comes from the link monitor, which restarts
+a training that has seen no start of row for 64 lines (the specification's *Cable
+loss and relock*). A link that trains in a longer blanking restarts until a
+training happens to end just before a row, so neither the first live frame nor a
+relock after a cable drop is bounded. With 888 lines of blanking, a camera in the
+top-level testbench was still not live two frames (7.2 ms) after its cable was
+connected again (``runs/tb-15.md``).
+
 A camera whose sensor has not yet streamed is lost and misses every active row,
 so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the
 restart can set ``TX_UNDERRUN``. Step 10 clears them, together with the count
@@ -984,13 +995,15 @@ In operation, you serve ``irq_n`` by reading ``IRQ_STATUS``, writing back the
 bits that you read, and then handling each one. A clear before the handling
 keeps an event that arrives during it. For ``STATS_DONE[c]`` you write
 ``STATS_INDEX`` 0, read ``STATS_DATA`` 74 times, and read entry 0 again
-(`Statistics`_). At 5 MHz this takes 77 frames of 9.9 µs (0.76 ms) per camera, so
-the four cameras together take 3.05 ms, well inside a frame. A cable drop shows
-as ``LOST[c]`` a few lines after the last row, with ``CAM_STATUS.LOST`` set and
-``LIVE`` clear, and the output of that camera turns to flagged gray rows with
-unchanged timing. After the cable is connected again, ``RELOCKED[c]`` comes at the
-frame start at which the camera is live again. Its ``DROPPED_ROWS`` counts every
-active row that was missing in between.
+(`Statistics`_). These are 77 SPI frames per camera, 0.76 ms at 5 MHz with 0.3 µs
+between frames, so the four cameras together take 3.05 ms, well inside a frame. A cable drop that
+takes the clock pair shows as ``LOST[c]`` 2 µs later, when the clock is declared
+absent, and a drop of data pairs alone after ``WATCHDOG`` missing rows. In either
+case ``CAM_STATUS.LOST`` is set and ``LIVE`` clear, and the output of that camera
+turns to flagged gray rows with unchanged timing. After the cable is connected
+again, ``RELOCKED[c]`` comes at the frame start at which the camera is live again.
+Its ``DROPPED_ROWS`` counts the active rows that were missing in between, but not
+the rows that arrived after the reconnection while the camera was not yet live.
 
 ``make tb-bringup`` runs this sequence in the top-level testbench
 (``runs/tb-15.md``).
