@@ -149,8 +149,8 @@ The harness changes (the control script keeps the gray windows of the timed
 events, and `run_control_case.sh` passes an events file when the case has cable
 events) leave the CI control cases as they were. `make -k -j3
 tb-ctrl-loader_spi_write tb-ctrl-loader_corrupt tb-ctrl-loader_boot` at 2c3fc53
-gave 37, 171 and 211 passed, 0 failed, the counts of `runs/tb-6.md`'s successors
-in the README. The other control cases were not rerun.
+gave 37, 171 and 211 passed, 0 failed, the counts that the README gives. The
+other control cases were not rerun.
 
 ## Gaps in the guide and their fixes
 
