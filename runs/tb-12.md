@@ -142,3 +142,41 @@ so 11 rows of case frame 2 per camera are left out inside the case's window
 instead of arriving gray, and the rows counted per camera fall from 96 to 85.
 Every row that came still matched the model. The negative run changed the same
 way (85 passed and 57 failed before).
+
+## Other top-level cases
+
+`make -k -j3 tb-cable_drop tb-staggered_reconnect tb-single_drop tb-events-negative
+tb-full-line tb-stats tb-ctrl-r10_control_reset tb-ctrl-loader_reload
+tb-ctrl-i2c_sensors` at dceacbc, 22 min 44 s:
+
+| Case | Result |
+|---|---|
+| `single_drop` | 198 passed, 0 failed |
+| `cable_drop` | 446 passed, 0 failed |
+| `staggered_reconnect` | 930 passed, 0 failed |
+| `tb-events-negative` | fails as required (camera 1: 11 unexpected gray rows) |
+| `full_line` | 98 passed, 0 failed |
+| `stats` | 153 passed, 0 failed |
+| `r10_control_reset` | 1,049 passed, 0 failed, 279 s |
+| `loader_reload` | 1,049 passed, 0 failed, 267 s |
+| `i2c_sensors` | 999 passed, 0 failed, 235 s |
+
+## Not run
+
+- `make ci` as a whole, `make full`, and a clean-clone CI time. `sim-4state`,
+  `ci-mutants`, synthesis of the whole design and packing were not run, so the
+  new flip-flops of `lvds_tx` and `video_timing` are not checked for unknowns
+  after reset in four-state.
+- `r2_blanking`, `loader_boot` outside `tb-ci`, the netlist smoke run, line
+  coverage and both full-length cases.
+- Place and route of the whole design. Only seed 1 of the three out-of-context
+  runs was made.
+- A restart with the sensors streaming, and a `RESET.PIPELINE` of a live camera
+  with its `TX_UNDERRUN` read afterwards. The unit test cuts rows with a core
+  reset in three places, and `reset_pipeline` ends with the flag cleared by the
+  harness, so the flag after a pipeline reset alone is not read at the top level.
+- The margin between `read_flush` and the first missing word of a cut row is
+  argued from the RTL above and has no assertion.
+- `frame_grow` changes `V_TOTAL` with the same `V_ACTIVE` and `H_TOTAL`. A change
+  that also grows `V_ACTIVE` is seen only in `r10_corrupt`, where every camera is
+  gray, and a smaller `V_TOTAL` only in the unit test.
