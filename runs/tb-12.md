@@ -161,16 +161,24 @@ tb-ctrl-i2c_sensors` at dceacbc, 22 min 44 s:
 | `loader_reload` | 1,049 passed, 0 failed, 267 s |
 | `i2c_sensors` | 999 passed, 0 failed, 235 s |
 
+## Synthesis and four-state
+
+`make synth` at b3f9c45 passes `check_synth`, in 5 min 25 s. The unit table of
+`scripts/unit_resources.py` gives the transmitter and video timing 596 LUTs and
+518 flip-flops per camera against 574 and 513 in `runs/pnr-8.md`, and the whole
+design 41,700 LUTs and 54,418 flip-flops against 41,604 and 54,397.
+
+`make sim-4state` passes: `absent` and `idle` 36 passed, 0 failed each, and the
+broken copy is caught. The `qspi_io` failure that `runs/tb-9.md` lists did not
+appear.
+
 ## Not run
 
-- `make ci` as a whole, `make full`, and a clean-clone CI time. `sim-4state`,
-  `ci-mutants`, synthesis of the whole design and packing were not run, so the
-  new flip-flops of `lvds_tx` and `video_timing` are not checked for unknowns
-  after reset in four-state.
+- `make ci` as a whole, `make full`, and a clean-clone CI time. `ci-mutants`,
+  packing and place and route of the whole design were not run.
 - `r2_blanking`, `loader_boot` outside `tb-ci`, the netlist smoke run, line
   coverage and both full-length cases.
-- Place and route of the whole design. Only seed 1 of the three out-of-context
-  runs was made.
+- Only seed 1 of the three out-of-context runs was made.
 - A restart with the sensors streaming, and a `RESET.PIPELINE` of a live camera
   with its `TX_UNDERRUN` read afterwards. The unit test cuts rows with a core
   reset in three places, and `reset_pipeline` ends with the flag cleared by the
