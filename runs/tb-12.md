@@ -97,8 +97,10 @@ and now:
 [    0.726828 ms] PASS camera 0 output rows: 48 on the line grid, 1 frames after the new blanking, widest gap 13.000 lines (51.997 us), 0 off the grid
 ```
 
-The wording of the row check changed after these runs to "48 from the case
-start, 0 off the line grid". `r10_corrupt` now expects the reset geometry right
+The wording of the row check changed after these runs. `make tb-frame_grow` at
+8416835 gave 256 passed, 0 failed again, with `PASS camera 0 output rows: 48 from
+the case start, 0 off the line grid, 1 frames after the new blanking, widest gap
+13.000 lines (51.997 us)`. `r10_corrupt` now expects the reset geometry right
 after the first apply that follows the failed load:
 
 ```
