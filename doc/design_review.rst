@@ -7,9 +7,11 @@ resources and pins. Each row below is a fault that was shown with a failing case
 and the plan was corrected. Rows R9 to R12 come from a second review of the
 corrected plan, rows R13 and R14 from working the arithmetic while writing the
 specification, rows R15 and R16 from working the timing restart and the resets
-through the RTL, and row R17 from the event cases of ``runs/tb-5.md``. The last
-column names the test or run that covers the row, or says that it does not exist
-yet.
+through the RTL, and row R17 from the event cases of ``runs/tb-5.md``. Rows R18
+to R24 come from closing release 1.0: place and route, the timing budgets of the
+external interfaces, the crossing checks and a bring-up case written from the
+interface guide alone. The last column names the test or run that covers the
+row, or says that it does not exist yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -105,6 +107,41 @@ yet.
      - major
      - ``rccb_recon`` and the model send every row whose window holds a gray row as gray, each with its own camera-valid bit. ``DROPPED_ROWS`` counts only the missing rows.
      - ``make unit-recon`` (gray cases, four planted faults in ``make mutants-recon``), ``make tb-dropped``, ``make tb-single_drop`` and the other event cases (``runs/tb-8.md``)
+   * - R18
+     - Seed 2 of the whole design misses camera 1's receive clock by 0.031 ns on the DELAYF training counter's eight-level compare, and the receiver's FIFO write enables, reset fan-out and training flags sit within 10% of the period on other seeds.
+     - major
+     - ``rx_train`` registers every count compare a cycle ahead and decodes its status flags from the registered state, and ``lvds_rx`` gives each of its parts its own registered reset. Each early compare is checked cycle for cycle against the expression it replaces in the unit testbench. The receive clocks are constrained at the fastest sensor clock, 300.03 MHz.
+     - ``make unit-rx unit-rx-broken``, ``make ooc-rx`` (``runs/ooc-rx-3.md``), ``make pnr-seeds`` (``runs/pnr-9.md``)
+   * - R19
+     - A timing restart or a pipeline reset flushes the tx FIFO, and the row that it cuts sets ``TX_UNDERRUN``, so firmware sees the flag on every camera at every boot.
+     - major
+     - A missing word counts as an underrun only when the tx FIFO has not been flushed since the row's header was written and no flush starts before the row ends.
+     - ``make unit-tx unit-tx-broken``, ``make tb-restart-status`` (CI) and ``tb-restart-status-broken``, a planted real underrun (``runs/tb-12.md``)
+   * - R20
+     - An apply that makes ``V_TOTAL`` larger lets the frame run on past the old end with no frame start, so no output row is sent for up to 2,044 lines (60.5 ms).
+     - major
+     - The line that holds the apply always ends its frame, so the new ``V_TOTAL`` takes effect from the next frame's line 0 and the longest gap is the normal vertical blanking.
+     - ``make unit-timing unit-timing-mutants``, ``make tb-frame_grow``, ``make tb-r10-corrupt`` (``runs/tb-12.md``)
+   * - R21
+     - ``H_ACTIVE`` into each transmitter, the control side's table writes and the statistics double buffer had only the specification's argument that the value is static when read.
+     - minor
+     - Testbench checks: ``H_ACTIVE`` unchanged for 3,000 ns before each row start and one tx cycle after it, no table write while the camera is live, no statistics buffer quarter read within 20 ns of a write. The crossing report fails on a crossing without evidence.
+     - ``make tb-hactive-broken`` and ``tb-table-broken`` (CI), ``tb-hactive-broken-hold``, ``unit-stats-broken-shown``, ``unit-loader-late``, ``make cdc-report-bad`` (``runs/tb-14.md``)
+   * - R22
+     - With run 8's routing the SPI MISO path from its flop to the pin is 4.070 ns on seed 2, over the 4.0 ns that the MISO budget allowed.
+     - minor
+     - The budget allows 3.0 ns in and 5.0 ns out, with the same total of 67.0 ns and margin of 18.0 ns. ``make io-timing`` checks every pin path of every seed against its budget.
+     - ``make io-timing`` and ``io-timing-bad`` in ``make sta-reports`` (``runs/sta-2.md``)
+   * - R23
+     - Firmware written from the interface guide alone finds no way to tell that the image is ready, cannot take ``LOAD_DONE`` as an interrupt during the boot load, sees ``LOST`` and ``ROW_DROPPED`` set from power-on, and has no order from power-on to live video. Ten such gaps were found.
+     - minor
+     - The guide has a bring-up section with the order, the waits and the interrupt service pattern, and each gap is fixed where it occurs. The rules for ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and ``TX_CYCLE`` at a geometry other than 1080p are only pointed to in the specification.
+     - ``make tb-bringup`` and ``tb-bringup-negative`` (``runs/tb-15.md``)
+   * - R24
+     - A frame with a vertical blanking longer than the link monitor's 64-line training retry (12 active rows in 900 lines) keeps restarting the receiver after a reconnection, so the camera is not live two frames later.
+     - major
+     - None in the RTL for release 1.0. The interface guide asks for a vertical blanking under 64 lines, which every 1080p geometry of the specification meets (45 lines). The case stays in as a listed miss.
+     - ``make tb-bringup-long-blanking``, fails (``runs/tb-16.md``)
 
 The parts built after the review have these top-level cases, each named in
 ``doc/verification.rst``: the sensor I2C masters ``make tb-i2c`` (write and read
