@@ -54,7 +54,7 @@ def expected_bank(port):
 def read_ports(path):
     """Top-level port bits of the first module in a Verilog file."""
     text = re.sub(r"//[^\n]*", "", open(path).read())
-    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+\w+\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         raise SystemExit("check_pinout: no module header in %s" % path)
     ports = {}
