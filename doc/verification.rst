@@ -178,6 +178,15 @@ run fails if any one fails. A run that ends without that line also fails.
                                   lost, ``DROPPED_ROWS`` equal to the number of rows left out
    Statistics, per camera and     entries 1 to 73 equal the model's, entry 0 rises by one per
    frame (``stats`` case only)    frame and is the same before and after the reads
+   ``H_ACTIVE``, per camera       ``H_ACTIVE`` at the transmitter's input has not changed for
+                                  3,000 ns before each row start and does not change in the
+                                  tx SCLK period (6.667 ns) after it
+   Table writes, per camera       every table write meets the camera while it is not live, and
+                                  no pixel that is not gray enters the transmitter within three
+                                  line strobes after the camera's last table write
+   ``TX_UNDERRUN`` (with          ``IRQ_STATUS.TX_UNDERRUN`` reads 0 on every camera after the
+   ``--underrun-expected``)       timing restart, and at the end of the case it equals the bits
+                                  given
    Time limit                     the case ends within 5 ms (40 ms without a restart, for the
                                   default frame), the configuration and the case's frames
                                   plus twelve
@@ -187,6 +196,26 @@ The frame count in the status word is compared for continuity only. The model
 starts it at 0 on the case's first frame, but the image counts every output frame
 since its transmitter's reset, including the default frame and the warm-up
 frames.
+
+The ``H_ACTIVE`` and table write checks are the simulation checks of two static
+crossings in the specification's *Clocks and crossings*. ``tb_top.v`` probes each
+camera's ``H_ACTIVE`` input of ``lvds_tx``, its row start, its live flag and its
+table writes under ``TB_PROBES``, and ``sim/tb/tb_quasi.cpp`` counts the misses.
+Every case of the RTL builds runs them, so each case has eight checks more than
+before them (``runs/tb-14.md``). The netlist build and the stand-in image have no
+such probes and do not run them. The 3,000 ns window equals the routed bound of
+the ``H_ACTIVE`` crossing, and the three line strobes cover the 2.1 lines from the
+first table reader to the transmitter. The run log prints each read that
+falls inside the window, for example ``tb_top: camera 0 H_ACTIVE read at a row
+start at 101.629 us, 26.67 ns after it changed``.
+
+The ``TX_UNDERRUN`` check is taken only when the plan asks for it
+(``case_plan.py --underrun-expected BITS``, which needs ``--restart-timing``).
+The first read is the ``IRQ_STATUS`` read that ends the configuration, before the
+harness clears it, so it shows that the restart's pipeline reset, which flushes
+the tx FIFO, sets no underrun (the specification's *Output link*). The full-length
+targets read the same bit at the end through ``--require-probes``
+(*Stream figures*).
 
 Cases
 -----
@@ -221,47 +250,83 @@ How to run
 
 .. list-table:: Make targets
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 60 16
 
    * - Target
      - Runs
+     - Where
    * - ``tb-selftest``
      - the harness's own checks and the stand-in image, clean and with each planted fault
+     - ``tb-ci``
    * - ``tb-cell-check``
      - the netlist cell models against the RTL they were mapped from
+     - ``tb-ci``
    * - ``tb-smoke``
      - the ``smoke`` case on the RTL
+     - ``tb-ci``
    * - ``tb-dropped``
      - the ``dropped_row`` case on the RTL
+     - ``tb-ci``
    * - ``tb-full-line``
      - the ``full_line`` case on the RTL
+     - ``make full``
    * - ``tb-r2``
      - the ``r2_blanking`` case on the RTL
+     - ``make full``
    * - ``tb-stats``
      - the ``stats`` case on the RTL
+     - ``make full``
    * - ``tb-stats-negative``
      - the ``stats`` case with one wrong expected entry, which must fail
+     - ``make full``
    * - ``tb-restart-status``
-     - the ``smoke`` case with ``IRQ_STATUS.TX_UNDERRUN`` read after the timing restart, where it must
-       be 0 on every camera, and at the end of the case, where it must be 0 again
+     - the ``smoke`` case with ``--underrun-expected 0``: ``IRQ_STATUS.TX_UNDERRUN`` must be 0 on
+       every camera after the timing restart and again at the end of the case (``runs/tb-12.md``)
+     - ``tb-ci``
    * - ``tb-restart-status-broken``
      - the same on a copy of ``rtl/`` whose camera 1 transmitter finds the last word of each row
        missing from output frame 6 on (case frame 0 with the committed clocks), a real underrun. The
        restart must still leave the flag at 0, the end must read camera 1's bit alone, and the run
-       fails on camera 1's rows. Part of ``make full``
+       fails on camera 1's rows
+     - ``make full``
+   * - ``tb-bit-order``
+     - ``smoke`` with both gearbox models reversed and both bit order parameters cleared, which must
+       pass (*Gearbox bit order*)
+     - ``tb-ci``
+   * - ``tb-bit-order-negative``
+     - ``smoke`` with each gearbox model reversed alone and the image's defaults, which must fail with
+       its own symptom
+     - ``make full``
+   * - ``tb-hactive-broken``
+     - ``smoke`` on a copy that flips bit 0 of ``H_ACTIVE`` in the core cycle before each line strobe,
+       which must fail the ``H_ACTIVE`` check of every camera and nothing else (*Static crossings*)
+     - ``tb-ci``
+   * - ``tb-hactive-broken-hold``
+     - the same with the bit flipped from the row start's own tx SCLK edge for the four cycles of the
+       start sync
+     - ``make full``
    * - ``tb-ci``
-     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``, the reset and
-       first-cycle event cases, ``tb-reset-negative`` and the three short loader cases (*Control-plane cases*)
+     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``,
+       ``tb-bit-order``, ``tb-hactive-broken``, the five reset and three first-cycle event cases,
+       ``tb-reset-negative``, ``tb-table-broken`` and the three short loader cases (*Control-plane
+       cases*), four jobs at a time unless a job server runs
+     - ``make ci``, stage ``tb-ci``
    * - ``tb-coverage``
-     - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of the RTL's lines
+     - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of
+       the RTL's lines
+     - ``make full``
    * - ``tb-netlist``
      - the ``smoke`` case on the synthesized netlist
+     - ``make full``
    * - ``tb-full-length-a``
      - ``full_length_a`` on the profiled simulator (*Full-length runs*)
+     - by hand
    * - ``tb-full-length-b``
      - ``full_length_b`` likewise
+     - by hand
    * - ``tb-full-length``
-     - both full-length cases side by side, part of ``make full``
+     - both full-length cases side by side
+     - ``make full``
 
 Each run writes ``build/tb/<case>/run.log``. It starts with the commit and the
 simulator's build time, and holds progress lines stamped in simulation time, a
@@ -324,6 +389,162 @@ synthesizes a small design with those RAM shapes, an initialized table and
 signed and unsigned products, and compares the netlist with its RTL over 20,000
 cycles; a copy of the DP16KD model with the halves of a 36-bit word swapped must
 fail it.
+
+Timing restart status
+---------------------
+
+A timing restart applies the new settings with a pipeline reset of 16 cycles,
+which flushes the tx FIFO. A row that the link was sending then finds no pixel
+words, and before the fix each first restart set ``TX_UNDERRUN`` on all four
+cameras. The specification's *Output link* now counts a missing word as an
+underrun only when the tx FIFO has not been flushed since the row's header was
+written. ``tb-restart-status`` runs ``smoke`` with ``--underrun-expected 0`` and
+checks the flag after the restart and at the end.
+
+``tb-restart-status-broken`` shows that the check still sees a real underrun
+after a restart. Its copy of ``lvds_tx`` holds back the last pixel word of every
+row of camera 1 from output frame 6 on, which is case frame 0 with the committed
+clocks, and the plan expects 2 (camera 1) at the end. The target passes only if
+the run fails and both ``PASS TX_UNDERRUN 0 after the timing restart`` and
+``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. The flush margin
+of the rule, two tx SCLK cycles against four, is read from the RTL and is not
+checked by an assertion. ``unit-tx`` checks that rows cut by a core reset carry
+no underrun pulse (*Unit testbench checks*).
+
+.. table:: Timing restart status runs (``runs/tb-12.md``)
+
+   ===================================== ============================= =================================
+   Command                               Before the fix                With the fix
+   ===================================== ============================= =================================
+   ``smoke`` with                        151 passed, 1 failed          152 passed, 0 failed
+   ``--underrun-expected 0``             (``TX_UNDERRUN f after the
+                                         timing restart``)
+   ``make tb-restart-status-broken``     not run                       passes, the run with 123 passed
+                                                                       and 25 failed, all on camera 1's
+                                                                       last pixel words
+   ===================================== ============================= =================================
+
+Gearbox bit order
+-----------------
+
+The order of Q0 to Q3 of IDDRX2F and D0 to D3 of ODDRX2F is not confirmed, so
+``rx_phy`` and ``tx_phy`` take it from ``RX_Q0_FIRST`` and ``TX_D0_FIRST``
+(``doc/clocks.rst``, *Gearbox ports and bit order*). The primitive models of
+``sim/ecp5`` take Q3 and D3 as the earliest bit when built with
+``IDDRX2F_Q3_FIRST`` and ``ODDRX2F_D3_FIRST``, and ``tb_top.v`` passes both
+parameters cleared under ``TB_GEARBOX_ORDER``. The sensor and output link models
+keep their order on the wire, because the reversal lies inside the device.
+
+.. table:: Bit order builds
+
+   ======================== ============================== ========================== ===============
+   Build                    Models                         Image                      Must
+   ======================== ============================== ========================== ===============
+   ``both_flipped``         both reversed                  both parameters cleared    pass ``smoke``
+   ``rx_reversed``          IDDRX2F reversed               defaults                   fail
+   ``tx_reversed``          ODDRX2F reversed               defaults                   fail
+   ======================== ============================== ========================== ===============
+
+``tb-bit-order`` runs ``smoke`` on ``both_flipped``. ``tb-bit-order-negative``
+runs ``smoke`` on each of the other two builds up to 1.5 ms, past the time at
+which the passing case has every camera live, and requires failed checks and the
+symptom of each direction. With the receive order reversed, DELAYF training still
+passes, because the idle pattern reads 0101, and the receivers stay in alignment:
+``CAM_STATUS`` must read 0x10a, 0x11a, 0x12a or 0x13a on every camera while the
+harness waits for live cameras, and every camera must receive none of its 24 case
+rows. With the transmit order
+reversed, every camera is live, every camera must show output framing errors, and
+the output link model must report ``camera 0 output: start of row with the bits
+of every nibble reversed``.
+
+.. table:: Bit order runs (``runs/tb-13.md``, RTL of 66d941e)
+
+   ================================== ========================= ================================
+   Target                             Result                    Wall time
+   ================================== ========================= ================================
+   ``tb-smoke``, defaults             146 passed, 0 failed      22 s run
+   ``tb-bit-order``                   146 passed, 0 failed,     78 s with its build
+                                      every camera live at
+                                      0.476 ms
+   ``tb-bit-order-negative``, receive 31 passed, 10 failed      88 s to the 1.5 ms limit
+   ``tb-bit-order-negative``,         31 passed, 10 failed      60 s to the 1.5 ms limit
+   transmit
+   ================================== ========================= ================================
+
+Only ``smoke`` ran with the orders reversed. The gearbox loopback of the I/O check
+design, the netlist and every other case ran with the defaults only, and no
+simulation shows which order the device has.
+
+Static crossings
+----------------
+
+The specification's *Clocks and crossings* lists four crossings whose data is
+held static while the other clock reads it, with the check that shows each. The
+two top-level checks are in *Checks*. The other two are unit tests (*Unit testbench
+checks*). ``make cdc-report`` names each check in its last column and fails on a
+crossing whose evidence is open (*Place and route reports*).
+
+.. table:: Checks of the static crossings
+
+   ============================ ================================= ==================================
+   Crossing                     Check, where it runs              Shown failing by
+   ============================ ================================= ==================================
+   ``H_ACTIVE`` to tx *i*       ``H_ACTIVE`` check, every         ``tb-hactive-broken`` (``tb-ci``),
+                                top-level case of the RTL         ``tb-hactive-broken-hold``
+                                                                  (``make full``)
+   control to table RAMs        table write check, every          ``tb-table-broken`` (``tb-ci``)
+                                top-level case of the RTL
+   core statistics to control   buffer collision check,           ``unit-stats-broken-shown``
+                                ``unit-stats``                    (``make test``)
+   flash data to control        flash data driven unknown         ``unit-loader-late``
+                                outside its valid time,           (``make full``)
+                                ``unit-loader``
+   ============================ ================================= ==================================
+
+``tb-hactive-broken`` runs ``smoke`` on a copy of ``rtl/`` whose
+``camera_channel`` hands the transmitter ``H_ACTIVE`` with bit 0 flipped in the
+core cycle before each line strobe. The transmitter reads the right value about
+27 ns later, so every row is still correct and only the new check sees the
+fault. ``tb-hactive-broken-hold`` flips the bit from the row start's own tx SCLK
+edge for the four cycles of the start sync, which only the part of the check
+after the read can see. Each target requires exactly four failures, one
+``H_ACTIVE`` check per camera, and a log line that places the change on its own
+side of the row start. ``tb-table-broken`` runs ``first_cycle_pipeline`` on a copy
+whose bank has ``table_guard`` tied low, so that the case's table write reaches
+a live camera, and requires the table write check to fail.
+
+.. table:: Static crossing runs (``runs/tb-14.md``)
+
+   ============================== ================================ =================================
+   Run                            Result                           Figure
+   ============================== ================================ =================================
+   ``tb-smoke``                   154 passed, 0 failed             71 row starts per camera,
+                                                                   ``H_ACTIVE`` held at least
+                                                                   15,605 ns before a read
+   ``tb-ctrl-loader_reload``      1,057 passed, 0 failed           1,059 table writes per camera,
+                                                                   0 misses
+   ``tb-hactive-broken``          150 passed, 4 failed, as it      least time held before a read
+                                  must                             26 ns
+   ``tb-hactive-broken-hold``     150 passed, 4 failed, as it      changed 0.00 ns after a row
+                                  must                             start, 1 min 46 s
+   ``tb-table-broken``            253 passed, 2 failed, as it      camera 2 written while live
+                                  must
+   ============================== ================================ =================================
+
+The other failure of ``tb-table-broken`` is the case's own check that the write
+is refused. The record also lists the reset, first-cycle and ``dropped_row``
+cases with these checks, all passing. Some of those ran on an earlier form of the
+table check that tested the applied ``ENABLE``, which ``loader_reload`` failed,
+because a reload writes the tables with ``ENABLE`` set while ``settings_ready``
+holds the camera not live. The check now tests the live flag, as the
+specification states.
+
+No case read ``H_ACTIVE`` less than 14,985 ns after it changed, so the shortest
+path of the argument, a row fetched before a timing restart and sent
+``TX_CYCLE`` cycles after it, was not exercised. The pixel half of the table
+check has never failed in a negative run, so only its write half has been seen
+failing. Neither check runs on the netlist, whose routing in ``runs/pnr-8.md``
+merged the four ``H_ACTIVE`` copies into one.
 
 Event cases
 -----------
@@ -530,11 +751,12 @@ change of the sensor clocks, the seed or the reset sequences moves them, and the
 placement check then fails until the phase is found again. The first runs, with
 the writes out of place, failed the placement checks (``runs/tb-9.md``).
 
-``tb-ci`` runs the five reset cases, the three first-cycle cases and
+``tb-ci`` runs the five reset cases, the three first-cycle cases,
 ``tb-reset-negative``, which sends the control reset of ``reset_control`` as a
-plain write with no windows and no configuration after it, and must fail.
-``cable_drop``, ``staggered_reconnect``, ``single_drop``, ``frame_grow`` and
-``tb-events-negative`` run in ``make full`` (``make tb-events``).
+plain write with no windows and no configuration after it, and must fail, and
+``tb-table-broken`` (*Static crossings*). ``cable_drop``,
+``staggered_reconnect``, ``single_drop`` and ``frame_grow`` run in ``make full``
+through ``make tb-events``, and ``tb-events-negative`` as a stage of its own.
 
 Results
 ~~~~~~~
