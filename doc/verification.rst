@@ -985,8 +985,13 @@ nominal offset. Camera 0 therefore drifted 150 ppm against the core instead of
 A, late) and 27 cycles (case B, early) instead of 96 and 91.
 
 These runs used the first form of the tx FIFO check (above zero) and did not
-read ``TX_UNDERRUN``. Every pixel word matched, and an underrun sends 0x8080
-words, so no underrun happened.
+read ``TX_UNDERRUN``. Both cases were run again with ``make tb-full-length`` on
+the RTL of 1d6d68c, which adds the control plane, the statistics, the timing
+restart and the gray reach of the reconstruction, and with the checks above
+(``runs/tb-full-3.md``). Both passed with 13,020 checks, ``TX_UNDERRUN`` 0 and the
+figures of the table above, in 7,132 s and 7,344 s. No RTL after 1d6d68c has run
+at full length, which leaves out the aligner change of 55f5eb2, the underrun
+rule and the apply line of 444b680 and the receiver registers of fb8dbb5.
 
 Statistics
 ----------
@@ -1390,7 +1395,14 @@ How to run
    * - ``tb-reload-broken``
      - ``loader_reload`` on a copy of ``rtl/`` whose ``ctrl_top`` keeps
        ``settings_ready`` high while the loader runs, which must fail on rows that
-       differ from the model
+       differ from the model. Part of ``make full``
+   * - ``tb-bringup``
+     - the ``bringup`` case (*Bring-up case*), part of ``make full``
+   * - ``tb-bringup-negative``
+     - ``bringup`` with ``I2C_DONE`` on the wrong bits up to 3 ms, which must fail on
+       the first command's interrupt. Part of ``make full``
+   * - ``tb-bringup-long-blanking``
+     - not yet defined (*Bring-up case*)
    * - ``calib-images``, ``calib-images-check``
      - write or check the committed calibration images
 
@@ -1420,6 +1432,78 @@ decc141:
        the first apply, the case passes with 246 checks in ``runs/tb-12.md``, row
        0 of the reset geometry 111.974 µs after the last case row.
 
+Bring-up case
+~~~~~~~~~~~~~
+
+The ``bringup`` case brings the image up from power-on in the order of the
+interface guide's *Bring-up*, and then serves ``irq_n`` as ECU firmware would.
+It was written from the guide and the register tables alone.
+``model/control_cases.py --case bringup`` writes the case and its calibration
+image, and the ``bringup`` script of ``sim/tb/tb_control.cpp`` plays it. The
+case has 48 × 860 active pixels in lines of 400 core cycles and frames of 900
+lines (3.6 ms), five case frames, and the sensors at −100, +30, +100 and −30 ppm.
+The frame is long enough for the statistics reads of four cameras (3.05 ms). The
+image holds the statistics windows of cameras 1 to 3 and the default tone curve
+of every camera (1,436 words). Camera 2 loses its cable in case frame 1 and
+regains it in frame 2, with the gray window of a cable event.
+
+.. table:: Bring-up checks
+
+   =========================== =============================================================
+   Step                        Passes when
+   =========================== =============================================================
+   Power-on                    the status word of the first ``ID`` read carries 0xA5, and a
+                               write of ``IRQ_ENABLE`` during the boot load is refused
+   Boot load                   ``LOADER_BUSY`` clears, ``LOADED`` and ``LOAD_DONE`` are 1,
+                               ``CRC_ERROR`` and ``TABLES_DIRTY`` are 0, and the loaded
+                               registers read back
+   Sensor commands             each command on all four cameras ends with ``I2C_DONE`` on
+                               ``irq_n``, no ``BUSY``, ``NACK`` or ``TIMEOUT``, the right
+                               ``READ_DATA``, and ``irq_n`` high after the last clear
+   Configuration               the frame registers, the timing restart and the enables are
+                               taken without a refusal, and every camera goes live
+   Interrupt service           every service finds an enabled event, the statistics of every
+                               case frame are read at ``STATS_DONE`` and equal the model
+                               (entry 73 and entry 0 only in a frame that the drop turns
+                               gray), and camera 2 raises one ``LOST`` and one ``RELOCKED``
+   End                         every camera live and not lost, and no missing row except on
+                               camera 2
+   =========================== =============================================================
+
+Every row of every camera is also compared with the model, as in every case.
+``tb-bringup-negative`` writes the case again, moves the ``I2C_DONE`` field of
+the control file onto the ``STATS_DONE`` bits (27:24), and runs it to 3 ms. The
+script then enables and waits for the wrong bits, and the target requires the
+failure ``no I2C_DONE interrupt within 1000 us``.
+
+The runs are in ``runs/tb-15.md``, made with ``make tb-bringup`` at c1a0a20.
+
+.. table:: Bring-up runs
+
+   ======================== ========================= ===========================================
+   Run                      Result                    Figures
+   ======================== ========================= ===========================================
+   ``tb-bringup``           17,346 passed, 0 failed,  4,300 rows per camera matched, 1,323 of
+                            1,340 s                   camera 2's gray, statistics of 20 of 20
+                                                      frames as expected, ``irq_n`` low 0.50
+                                                      lines after the drop, camera 2 live again
+                                                      0.668 frames after the reconnection
+   ``tb-bringup-negative``  48 passed, 27 failed,     fails on the missing ``I2C_DONE``
+                            37 s                      interrupt, as it must
+   ======================== ========================= ===========================================
+
+An earlier run with 12 active rows in the 900-line frame failed. The link
+monitor restarts a training that sees no start of row within ``RETRY_LINES``
+(64 lines), so in 888 lines of blanking camera 2 kept restarting and was not live
+again two frames after its reconnection. The guide now keeps the vertical
+blanking under 64 lines. ``tb-bringup-long-blanking`` is to keep that geometry
+as a listed miss in ``make full``, but the target is not yet defined in
+``flow/tbctrl.mk``.
+
+``tb-bringup`` takes about half an hour, so it runs in ``make full`` with
+``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
+read statistics entries 74 to 255, and tries one cable drop only.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1434,6 +1518,8 @@ Each check of these cases has been seen to fail once:
 * The case builder refuses ``loader_reload`` when both tone scales are 0.90,
   because rows of A's registers with B's tables then equal A's.
 * ``make calib-images-check`` fails with one hex digit of ``image_a.hex`` changed.
+* ``make tb-bringup-negative`` fails on the missing ``I2C_DONE`` interrupt when the
+  script takes the field from the wrong bits (``runs/tb-15.md``).
 * ``make tb-reload-broken`` runs ``loader_reload`` on a copy whose crossing stays
   ready while the loader runs. The cameras stay live through the reload, and 102
   to 154 rows per camera differ from the model.
