@@ -1551,20 +1551,35 @@ Open items
    Item                                      State
    ========================================= ===================================================
    Other cases on the netlist                only ``smoke`` has run on the netlist
-                                             (``runs/tb-4.md``)
+                                             (``runs/tb-4.md``), without the static crossing
+                                             checks, which need the RTL probes
+   Full-length cases on the current RTL      last run on the RTL of 1d6d68c
+                                             (``runs/tb-full-3.md``)
    First-cycle placement                     fixed for the committed sensor clocks and seed;
                                              a change of either needs the writes placed
                                              again (*Event cases*)
    Sensor reset pins                         the sensor models ignore ``cam<i>_reset_n``,
-                                             which a device reset drives low
+                                             which a device reset drives low, and no case
+                                             toggles ``CAM_CTRL.SENSOR_RESET``
    Cable drop and relock (R7)                ``cable_drop`` and ``staggered_reconnect`` pass
-                                             (*Event cases*), on short frames only
+                                             (*Event cases*), on short frames, and the
+                                             ``bringup`` case in frames of 900 lines
+   Relock in a long vertical blanking        fails with 888 lines of blanking
+                                             (``runs/tb-15.md``), and
+                                             ``tb-bringup-long-blanking`` is not defined yet
+   Gearbox bit order                         both orders run in simulation only, on ``smoke``;
+                                             the device's order is not known
+   ``H_ACTIVE`` read soon after a change     no case reads it less than 14,985 ns after a
+                                             change (``runs/tb-14.md``)
+   Pixel half of the table write check       never seen failing
    Corrupt calibration image and a control   ``loader_corrupt``, ``r10_control_reset`` and
    reset during traffic (R8, R10)            ``r10_corrupt`` (*Control-plane cases*)
    Sensor I2C                                ``i2c_sensors`` (*Control-plane cases*)
    Reload with a corrupt image               no case: ``COMMAND.RELOAD`` runs only with the
                                              good image
-   Statistics                                no top-level case
+   Statistics windows                        a window whose start is beyond its end is
+                                             covered by the model tests only, and a window
+                                             change under ``SETTINGS_HOLD`` by none
    ========================================= ===================================================
 
 Planted bugs
@@ -1836,9 +1851,32 @@ check needs at least 100 µs.
 
 The run covers only the power-on reset of a board at rest. It sends no
 frame-sync pulse (the first comes about 33 ms after reset), no receiver locks,
-and no sensor streams. Resets of one domain, the I2C masters, the QSPI loader
-and the synthesized netlist are not run in four-state. The results and the
-open misses are in ``runs/fourstate-1.md``.
+and no sensor streams. Resets of one domain, I2C commands, a flash that holds a
+calibration image and the synthesized netlist are not run in four-state. The
+loader runs, reads the blank flash through the pull-ups and fails the load, so
+the status word reads 0xA508 (``CRC_ERROR``).
+
+.. table:: Four-state runs
+
+   ========= ============================ ============================ ======================
+   Run       First run (``runs/           Second run (``runs/          Sample instants
+             fourstate-1.md``, d18d83c)   fourstate-2.md``, 30f9875)
+   ========= ============================ ============================ ======================
+   absent    32 passed, 4 failed          36 passed, 0 failed          137,885
+   idle      32 passed, 4 failed          36 passed, 0 failed          137,885
+   broken    30 passed, 6 failed, caught  34 passed, 2 failed, caught  137,885
+   ========= ============================ ============================ ======================
+
+The first run failed the start-of-row check on every link, because the
+transmitter's slot phase had no reset. With that reset added, every link starts
+its first row on the pins at 101.681 µs, and the target passes. The three runs
+of the second record took 124 s together.
+
+The run also bounds the tone RAM reads, together with ``unit-tone``'s address
+check (*Unit testbench checks*). Every valid pixel of the ``idle`` run read
+word 0, seen with a probe that is not part of the repository, and words 353 to
+511, which have no initial value in the RTL, are zeros in the netlist
+(``runs/fourstate-2.md``).
 
 Path report
 -----------
