@@ -2030,3 +2030,267 @@ opposite edges, so those parts of the model are first checked by the run that
 has them. Hold time is not analysed (the log lists nextpnr's hold violations),
 and clock skew is not modelled. nextpnr did not model it in these runs either,
 since every arrival agreed.
+
+Unit testbench checks
+---------------------
+
+The unit testbenches under ``sim/unit`` run in ``make test``, which is a stage of
+``make ci``. The checks below were added with the changes of the top-level
+cases above, and each has a broken copy that must fail it.
+
+.. list-table:: Unit checks and their broken copies
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Target
+     - Check
+     - Broken copy, which must fail
+     - Where, record
+   * - ``unit-tx``
+     - a row cut by a core reset carries no underrun pulse, and every late row
+       gives exactly one
+     - ``unit-tx-broken``: ``lvds_tx`` without the excuse of a flushed row, which
+       must fail on ``underrun pulses in a row cut by a core reset``
+     - ``make test``, ``runs/tb-12.md``
+   * - ``unit-timing``
+     - the frame that holds an apply ends at the apply line, whatever
+       ``V_TOTAL`` the apply brings in
+     - ``unit-timing-mutants``: four copies of the restart, the apply line
+       dropped among them
+     - ``make test``, ``runs/tb-12.md``
+   * - ``unit-tone``
+     - the tone RAM read address of every valid pixel is at most 351, and 351 is
+       reached
+     - ``unit-tone-broken``: the table index formed one octave high, which must
+       fail ``tone RAM reads of valid pixels reach word``
+     - ``make test``, ``runs/fourstate-2.md``
+   * - ``unit-stats``
+     - no quarter of the statistics double buffer is read within 20 ns of a
+       write to it
+     - ``unit-stats-broken-shown``: statistics written into the shown half, which
+       must fail ``no buffer quarter read while written``
+     - ``make test``, ``runs/tb-14.md``
+   * - ``unit-loader``
+     - the flash model drives unknown data from its output hold (2 ns) to its
+       output valid time (8 ns), and the loaded registers and tables equal the
+       image
+     - ``unit-loader-late``: output valid at 32 ns, after the loader's sampling
+       edge, which must fail
+     - ``make full``, ``runs/tb-14.md``
+   * - ``unit-rx``
+     - ``rx_tb`` compares every register that holds a compare, flag or reset a
+       cycle early with the expression it replaces, on every rx cycle after the
+       first 30, and ``fifo_tb`` does the same for ``write_blocked``
+     - ``unit-rx-broken``, third copy: ``count_low`` of ``rx_train`` lags the count
+       by a cycle, which must print ``CHECK FAIL`` with missed register
+       comparisons
+     - ``make test``, ``runs/ooc-rx-3.md``
+
+The receiver's comparison covers ``count_zero``, ``count_low``, ``count_end``,
+``lane_good``, ``last_point``, ``last_tap``, ``seek_at_end``, ``retry_end``,
+``head_present``, ``decode_clear``, ``reset_align`` and ``write_blocked``, each in
+the states that read it, so the multicycle use of these compares is checked in
+simulation. The other two broken copies of ``unit-rx-broken`` keep rows whose
+headers disagree and invert one pointer bit in the FIFO's full test.
+
+.. table:: Unit check runs
+
+   =============================== =========================================== ======================
+   Run                             Result                                      Record
+   =============================== =========================================== ======================
+   ``unit-tx``                     720 passed, 0 failed, 2 pulses for 2 late   ``runs/tb-12.md``
+                                   rows (716 passed, 4 failed before the fix)
+   ``unit-tx-broken``              716 passed, 4 failed, caught                ``runs/tb-12.md``
+   ``unit-timing-mutants``         4 of 4 caught                               ``runs/tb-12.md``
+   ``unit-tone``                   15,107 passed, 0 failed, highest word 351   ``runs/fourstate-2.md``
+   ``unit-tone-broken``            highest word 367, 3,492 reads beyond 351,   ``runs/fourstate-2.md``
+                                   caught
+   ``unit-stats``                  22,316 passed, 0 failed, 4,907 buffer       ``runs/tb-14.md``
+                                   writes and 22,251 reads, no collision
+   ``unit-stats-broken-shown``     19,721 passed, 2,595 failed, 3,352          ``runs/tb-14.md``
+                                   collisions
+   ``unit-loader-late``            ends at the 20 ms limit, 1 passed, 1        ``runs/tb-14.md``
+                                   failed, 3 min 53 s
+   ``unit-rx``, six cases          38,775 to 276,492 register comparisons per  ``runs/ooc-rx-3.md``
+                                   case, none missed
+   ``unit-rx-broken``              all three copies caught                     ``runs/ooc-rx-3.md``
+   =============================== =========================================== ======================
+
+The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
+``index4`` by name and prints the address check as skipped, and
+``unit-stats-netlist`` has no buffer addresses to probe and runs one check fewer.
+The loader passed with an output valid time of 28 ns in a run by hand, so the
+late copy's 32 ns lies just past the sampling edge.
+
+Place and route reports
+-----------------------
+
+Four reports read a routed run of the whole image in ``build/top/seed<n>``.
+``make sta-reports`` runs all four on every seed of ``SEEDS`` (1 to 4) and goes
+on after a failure. It is part of the ``place-and-route`` stage of ``make full``.
+
+.. table:: Reports of a routed run
+
+   ====================== ==================================================================
+   Report                 Fails when
+   ====================== ==================================================================
+   ``skew-report``        a gearbox misses its ECLK and SCLK skew or STOP window, a clock
+                          sink is unrouted, or the log holds an error (``doc/clocks.rst``)
+   ``cdc-report``         a crossing path exceeds the bound of its row of the
+                          specification's crossing table, matches no row, has a row without a
+                          bound, or the row's evidence is open
+   ``io-timing``          a routed pin path exceeds the allowance of its interface budget,
+                          a link net has no routing, or an input file is missing
+   ``placement-report``   a cell of a camera is unplaced or outside its region, a camera has
+                          no cells or no region, or a transmit STOP flip-flop is outside its
+                          STOP region (``doc/floorplan.rst``)
+   ====================== ==================================================================
+
+``make sta-reports-bad`` runs each report on bad copies of one seed's files
+(``SEED``, 1 by default), and each bad input must fail with its own message. It
+runs by hand only, after ``make pnr`` and the reports of that seed, and neither
+``make ci`` nor ``make full`` runs it.
+
+.. table:: Bad inputs of the reports
+
+   ========================== =============================================================
+   Target                     Bad inputs
+   ========================== =============================================================
+   ``skew-report-bad``        two gearboxes with a late ECLK or SCLK
+   ``cdc-report-bad``         every bound scaled by 0.2, a row without a bound, a crossing
+                              left out of the list (4 paths then match no row), and
+                              ``H_ACTIVE`` with its evidence taken away
+                              (``--open-crossing``)
+   ``io-timing-bad``          a link net without its routing, a run without its report, and
+                              a forwarded clock 300 ps late (0.300 ns against the 0.100 ns
+                              allowance)
+   ``placement-report-bad``   a missing design, a cell without placement, a camera with no
+                              cells and one with no region, and a block RAM and a STOP
+                              flip-flop moved out of their regions
+   ========================== =============================================================
+
+.. table:: Report runs
+
+   ================================== ================================================== =====================
+   Run                                Result                                             Record
+   ================================== ================================================== =====================
+   ``cdc-report``, seed 1 of run 8    2,652 crossing paths, 0 over their bound,          ``runs/tb-14.md``
+                                      0 unmatched, 0 open
+   ``cdc-report-bad``                 every bad input fails                              ``runs/tb-14.md``
+   ``io-timing``, seeds 1 to 4 of     pass after the MISO allowance was raised to 5.0 ns ``runs/sta-2.md``
+   run 8                              (seed 2 had 4.070 ns against 4.0 ns)
+   ``io-timing-bad``, seed 1          every bad input fails                              ``runs/sta-2.md``
+   ``placement-report``, seeds 1 to 4 pass, each camera's LUTs 92.5 to 100% on its own   ``runs/floorplan-1.md``
+   of run 8                           side
+   ``placement-report-bad``, seed 1   every bad input fails                              ``runs/floorplan-1.md``
+   ================================== ================================================== =====================
+
+The loop of ``make sta-reports`` ran twice on the files of run 8, each time with
+one report still outside it: with the skew, crossing and pin reports on seeds 1
+and 2 (``runs/sta-2.md``), and with the skew, crossing and placement reports on
+seeds 1 to 4 (``runs/floorplan-1.md``). Both times the skew report failed on
+seed 2, the receive clock miss of ``runs/pnr-8.md``, and the loop went on. The
+loop with all four reports has not run, and no report has yet read a release
+run. Every figure is nextpnr's delay model, which has no delay through the I/O
+buffers, the DELAYF, the gearboxes or the edge clocks.
+
+CI and full runs
+----------------
+
+``make ci`` runs its stages side by side, each into ``build/ci/<stage>.log``,
+with ``CI_JOBS`` (4) jobs for all of them together through make's job server.
+Packing waits for synthesis, and the planted bugs run one at a time
+(``CI_MUTANT_JOBS``). The run ends with ``ci stages: N passed, N failed`` and
+fails if any stage failed.
+
+.. table:: Stages of ``make ci``
+
+   ================ ================================================================
+   Stage            Runs
+   ================ ================================================================
+   ``synth``        synthesis of the whole image
+   ``pack``         packing for the device
+   ``tb-ci``        the top-level cases and negative runs of ``tb-ci`` (*How to run*)
+   ``test``         the unit, model and script tests, the pin plan checks, the
+                    four-state run and the broken copies listed in them
+   ``ci-mutants``   the planted bugs (*Planted bugs*)
+   ``lint``         Verilator lint of the whole image and of the units
+   ``docs-check``   every document parses without a warning
+   ================ ================================================================
+
+``make full`` gives the release figures. It writes the commit and start time
+into ``build/full/summary.md``, builds the simulators that several stages share
+and the synthesis result first (``shared.log``), and then runs every stage of
+``FULL_STAGES`` side by side within ``FULL_JOBS`` (12) jobs. Each stage writes
+``build/full/<stage>.log`` and adds a line with its result and wall time to
+``summary.md``, and the run goes on after a failed stage. It ends with ``full: N
+stages passed, N failed`` and fails if any stage failed.
+
+.. table:: Stages of ``make full``
+
+   ================================ ==================================================
+   Stage                            Contents
+   ================================ ==================================================
+   ``tb-full-length``               both full-length cases
+   ``place-and-route``              synthesis, seeds 1 to 4, ``sta-reports`` and the
+                                    bitstream of the committed seed, going on after a
+                                    miss
+   ``tb-netlist``                   ``smoke`` on the netlist
+   ``tb-bringup``,                  the bring-up case and its negative
+   ``tb-bringup-negative``
+   ``tb-coverage``                  line coverage
+   ``tb-stats``,                    the ``stats`` case and its negative
+   ``tb-stats-negative``
+   ``tb-ctrl``                      the seven control-plane cases
+   ``tb-events``,                   the event cases and the case without its gray
+   ``tb-events-negative``           window
+   ``tb-reload-broken``             ``loader_reload`` on the broken crossing
+   ``tb-restart-status-broken``     the planted underrun
+   ``tb-full-line``, ``tb-r2``      the ``full_line`` and ``r2_blanking`` cases
+   ``tb-bit-order-negative``        each gearbox order reversed alone
+   ``unit-loader-late``             flash data valid after the sampling edge
+   ``tb-hactive-broken-hold``       ``H_ACTIVE`` changed after the row start
+   ``sim-4state``                   the four-state run
+   ``model-report``,                the merge accuracy report and the model's case
+   ``model-vectors``                folders
+   ================================ ==================================================
+
+No record yet holds a ``make full`` run with these stages, so the document gives
+no wall time for it. With the full-length cases at about two hours and a
+quarter, they set its length.
+
+Checks seen to fail
+-------------------
+
+Each check that the project writes has a broken input that must fail it. The
+control-plane cases keep their own list (*Control-plane cases*). The targets
+below were added with the checks of this plan, and each passes only if the
+check fails on its input.
+
+.. table:: Targets that show a check failing
+
+   ================================ ================================================ ==================
+   Target                           Check that must fail                             Where
+   ================================ ================================================ ==================
+   ``tb-restart-status-broken``     ``TX_UNDERRUN`` at the end (camera 1 alone) and  ``make full``
+                                    the row check of camera 1
+   ``tb-bit-order-negative``        live cameras and case rows (receive), output     ``make full``
+                                    framing (transmit)
+   ``tb-hactive-broken``            ``H_ACTIVE`` before the read, every camera       ``tb-ci``
+   ``tb-hactive-broken-hold``       ``H_ACTIVE`` after the read, every camera        ``make full``
+   ``tb-table-broken``              table writes                                     ``tb-ci``
+   ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
+   ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
+   ``unit-tone-broken``             tone RAM address                                 ``make test``
+   ``unit-stats-broken-shown``      buffer collisions                                ``make test``
+   ``unit-loader-late``             registers and tables loaded from the flash       ``make full``
+   ``unit-rx-broken``               register comparisons (third copy)                ``make test``
+   ``cdc-report-bad``               crossing bound, table, and open evidence         by hand
+   ``io-timing-bad``                pin routing, report inputs and clock skew        by hand
+   ``placement-report-bad``         placement inputs and regions                     by hand
+   ================================ ================================================ ==================
+
+The older negative targets (``tb-stats-negative``, ``tb-events-negative``,
+``tb-reset-negative``, ``tb-reload-broken``, the self-test's planted faults, the
+cell check's swapped RAM and the four-state broken copy) are described with their
+cases.
