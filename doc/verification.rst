@@ -402,7 +402,7 @@ written. ``tb-restart-status`` runs ``smoke`` with ``--underrun-expected 0`` and
 checks the flag after the restart and at the end.
 
 ``tb-restart-status-broken`` shows that the check still sees a real underrun
-after a restart. Its copy of ``lvds_tx`` holds back the last pixel word of every
+after a restart. Its copy of ``lvds_tx`` never takes the last pixel word of a
 row of camera 1 from output frame 6 on, which is case frame 0 with the committed
 clocks, and the plan expects 2 (camera 1) at the end. The target passes only if
 the run fails and both ``PASS TX_UNDERRUN 0 after the timing restart`` and
@@ -1567,8 +1567,8 @@ Open items
    Relock in a long vertical blanking        fails with 888 lines of blanking
                                              (``runs/tb-15.md``), and
                                              ``tb-bringup-long-blanking`` is not defined yet
-   Gearbox bit order                         both orders run in simulation only, on ``smoke``;
-                                             the device's order is not known
+   Gearbox bit order                         both orders run in simulation only, on
+                                             ``smoke``, and the device's order is not known
    ``H_ACTIVE`` read soon after a change     no case reads it less than 14,985 ns after a
                                              change (``runs/tb-14.md``)
    Pixel half of the table write check       never seen failing
@@ -2035,8 +2035,8 @@ Unit testbench checks
 ---------------------
 
 The unit testbenches under ``sim/unit`` run in ``make test``, which is a stage of
-``make ci``. The checks below were added with the changes of the top-level
-cases above, and each has a broken copy that must fail it.
+``make ci``. The checks below came with the changes that their records describe,
+and each has a broken copy that must fail it.
 
 .. list-table:: Unit checks and their broken copies
    :header-rows: 1
