@@ -205,9 +205,9 @@ Every case of the RTL builds runs them, so each case has eight checks more than
 before them (``runs/tb-14.md``). The netlist build and the stand-in image have no
 such probes and do not run them. The 3,000 ns window equals the routed bound of
 the ``H_ACTIVE`` crossing, and the three line strobes cover the 2.1 lines from the
-first table reader to the transmitter. The run log prints each read that
-falls inside the window, for example ``tb_top: camera 0 H_ACTIVE read at a row
-start at 101.629 us, 26.67 ns after it changed``.
+first table reader to the transmitter. The run log prints the first five misses
+of each camera, for example ``tb_top: camera 0 H_ACTIVE read at a row start at
+101.629 us, 26.67 ns after it changed``.
 
 The ``TX_UNDERRUN`` check is taken only when the plan asks for it
 (``case_plan.py --underrun-expected BITS``, which needs ``--restart-timing``).
@@ -419,7 +419,7 @@ no underrun pulse (*Unit testbench checks*).
    ``smoke`` with                        151 passed, 1 failed          152 passed, 0 failed
    ``--underrun-expected 0``             (``TX_UNDERRUN f after the
                                          timing restart``)
-   ``make tb-restart-status-broken``     not run                       passes, the run with 123 passed
+   ``make tb-restart-status-broken``     not given                     passes, the run with 123 passed
                                                                        and 25 failed, all on camera 1's
                                                                        last pixel words
    ===================================== ============================= =================================
@@ -452,9 +452,8 @@ symptom of each direction. With the receive order reversed, DELAYF training stil
 passes, because the idle pattern reads 0101, and the receivers stay in alignment:
 ``CAM_STATUS`` must read 0x10a, 0x11a, 0x12a or 0x13a on every camera while the
 harness waits for live cameras, and every camera must receive none of its 24 case
-rows. With the transmit order
-reversed, every camera is live, every camera must show output framing errors, and
-the output link model must report ``camera 0 output: start of row with the bits
+rows. With the transmit order reversed, every camera is live, every camera must
+show output framing errors, and the output link model must report ``camera 0 output: start of row with the bits
 of every nibble reversed``.
 
 .. table:: Bit order runs (``runs/tb-13.md``, RTL of 66d941e)
