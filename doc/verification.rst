@@ -449,12 +449,12 @@ keep their order on the wire, because the reversal lies inside the device.
 runs ``smoke`` on each of the other two builds up to 1.5 ms, past the time at
 which the passing case has every camera live, and requires failed checks and the
 symptom of each direction. With the receive order reversed, DELAYF training still
-passes, because the idle pattern reads 0101, and the receivers stay in alignment:
-``CAM_STATUS`` must read 0x10a, 0x11a, 0x12a or 0x13a on every camera while the
-harness waits for live cameras, and every camera must receive none of its 24 case
-rows. With the transmit order reversed, every camera is live, every camera must
-show output framing errors, and the output link model must report ``camera 0 output: start of row with the bits
-of every nibble reversed``.
+passes, because the idle pattern reads 0101, and the receivers stay in alignment.
+``CAM_STATUS`` must then read 0x10a, 0x11a, 0x12a or 0x13a on every camera while
+the harness waits for live cameras, and every camera must receive none of its 24
+case rows. With the transmit order reversed, every camera is live, every camera
+must show output framing errors, and the output link model must report
+``camera 0 output: start of row with the bits of every nibble reversed``.
 
 .. table:: Bit order runs (``runs/tb-13.md``, RTL of 66d941e)
 
