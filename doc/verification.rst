@@ -2256,7 +2256,11 @@ stages passed, N failed`` and fails if any stage failed.
 
 No record yet holds a ``make full`` run with these stages, so the document gives
 no wall time for it. With the full-length cases at about two hours and a
-quarter, they set its length.
+quarter, they set its length. The restart status, bit order, static crossing and
+bring-up checks were each recorded on their own commit before they were merged
+(``runs/tb-12.md`` to ``runs/tb-15.md``), so no record yet holds a ``tb-ci`` or
+``make ci`` run with all of them together, and their check counts differ from
+record to record.
 
 Checks seen to fail
 -------------------
