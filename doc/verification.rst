@@ -2134,7 +2134,8 @@ on after a failure. It is part of the ``place-and-route`` stage of ``make full``
    Report                 Fails when
    ====================== ==================================================================
    ``skew-report``        a gearbox misses its ECLK and SCLK skew or STOP window, a clock
-                          sink is unrouted, or the log holds an error (``doc/clocks.rst``)
+                          sink is unrouted, a clock misses its frequency, or the log holds
+                          an error (``doc/clocks.rst``)
    ``cdc-report``         a crossing path exceeds the bound of its row of the
                           specification's crossing table, matches no row, has a row without a
                           bound, or the row's evidence is open
