@@ -178,6 +178,15 @@ run fails if any one fails. A run that ends without that line also fails.
                                   lost, ``DROPPED_ROWS`` equal to the number of rows left out
    Statistics, per camera and     entries 1 to 73 equal the model's, entry 0 rises by one per
    frame (``stats`` case only)    frame and is the same before and after the reads
+   ``H_ACTIVE``, per camera       ``H_ACTIVE`` at the transmitter's input has not changed for
+                                  3,000 ns before each row start and does not change in the
+                                  tx SCLK period (6.667 ns) after it
+   Table writes, per camera       every table write meets the camera while it is not live, and
+                                  no pixel that is not gray enters the transmitter within three
+                                  line strobes after the camera's last table write
+   ``TX_UNDERRUN`` (with          ``IRQ_STATUS.TX_UNDERRUN`` reads 0 on every camera after the
+   ``--underrun-expected``)       timing restart, and at the end of the case it equals the bits
+                                  given
    Time limit                     the case ends within 5 ms (40 ms without a restart, for the
                                   default frame), the configuration and the case's frames
                                   plus twelve
@@ -187,6 +196,26 @@ The frame count in the status word is compared for continuity only. The model
 starts it at 0 on the case's first frame, but the image counts every output frame
 since its transmitter's reset, including the default frame and the warm-up
 frames.
+
+The ``H_ACTIVE`` and table write checks are the simulation checks of two static
+crossings in the specification's *Clocks and crossings*. ``tb_top.v`` probes each
+camera's ``H_ACTIVE`` input of ``lvds_tx``, its row start, its live flag and its
+table writes under ``TB_PROBES``, and ``sim/tb/tb_quasi.cpp`` counts the misses.
+Every case of the RTL builds runs them, so each case has eight checks more than
+before them (``runs/tb-14.md``). The netlist build and the stand-in image have no
+such probes and do not run them. The 3,000 ns window equals the routed bound of
+the ``H_ACTIVE`` crossing, and the three line strobes cover the 2.1 lines from the
+first table reader to the transmitter. The run log prints the first five misses
+of each camera, for example ``tb_top: camera 0 H_ACTIVE read at a row start at
+101.629 us, 26.67 ns after it changed``.
+
+The ``TX_UNDERRUN`` check is taken only when the plan asks for it
+(``case_plan.py --underrun-expected BITS``, which needs ``--restart-timing``).
+The first read is the ``IRQ_STATUS`` read that ends the configuration, before the
+harness clears it, so it shows that the restart's pipeline reset, which flushes
+the tx FIFO, sets no underrun (the specification's *Output link*). The full-length
+targets read the same bit at the end through ``--require-probes``
+(*Stream figures*).
 
 Cases
 -----
@@ -221,47 +250,83 @@ How to run
 
 .. list-table:: Make targets
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 60 16
 
    * - Target
      - Runs
+     - Where
    * - ``tb-selftest``
      - the harness's own checks and the stand-in image, clean and with each planted fault
+     - ``tb-ci``
    * - ``tb-cell-check``
      - the netlist cell models against the RTL they were mapped from
+     - ``tb-ci``
    * - ``tb-smoke``
      - the ``smoke`` case on the RTL
+     - ``tb-ci``
    * - ``tb-dropped``
      - the ``dropped_row`` case on the RTL
+     - ``tb-ci``
    * - ``tb-full-line``
      - the ``full_line`` case on the RTL
+     - ``make full``
    * - ``tb-r2``
      - the ``r2_blanking`` case on the RTL
+     - ``make full``
    * - ``tb-stats``
      - the ``stats`` case on the RTL
+     - ``make full``
    * - ``tb-stats-negative``
      - the ``stats`` case with one wrong expected entry, which must fail
+     - ``make full``
    * - ``tb-restart-status``
-     - the ``smoke`` case with ``IRQ_STATUS.TX_UNDERRUN`` read after the timing restart, where it must
-       be 0 on every camera, and at the end of the case, where it must be 0 again
+     - the ``smoke`` case with ``--underrun-expected 0``: ``IRQ_STATUS.TX_UNDERRUN`` must be 0 on
+       every camera after the timing restart and again at the end of the case (``runs/tb-12.md``)
+     - ``tb-ci``
    * - ``tb-restart-status-broken``
      - the same on a copy of ``rtl/`` whose camera 1 transmitter finds the last word of each row
        missing from output frame 6 on (case frame 0 with the committed clocks), a real underrun. The
        restart must still leave the flag at 0, the end must read camera 1's bit alone, and the run
-       fails on camera 1's rows. Part of ``make full``
+       fails on camera 1's rows
+     - ``make full``
+   * - ``tb-bit-order``
+     - ``smoke`` with both gearbox models reversed and both bit order parameters cleared, which must
+       pass (*Gearbox bit order*)
+     - ``tb-ci``
+   * - ``tb-bit-order-negative``
+     - ``smoke`` with each gearbox model reversed alone and the image's defaults, which must fail with
+       its own symptom
+     - ``make full``
+   * - ``tb-hactive-broken``
+     - ``smoke`` on a copy that flips bit 0 of ``H_ACTIVE`` in the core cycle before each line strobe,
+       which must fail the ``H_ACTIVE`` check of every camera and nothing else (*Static crossings*)
+     - ``tb-ci``
+   * - ``tb-hactive-broken-hold``
+     - the same with the bit flipped from the row start's own tx SCLK edge for the four cycles of the
+       start sync
+     - ``make full``
    * - ``tb-ci``
-     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``, the reset and
-       first-cycle event cases, ``tb-reset-negative`` and the three short loader cases (*Control-plane cases*)
+     - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``,
+       ``tb-bit-order``, ``tb-hactive-broken``, the five reset and three first-cycle event cases,
+       ``tb-reset-negative``, ``tb-table-broken`` and the three short loader cases (*Control-plane
+       cases*), four jobs at a time unless a job server runs
+     - ``make ci``, stage ``tb-ci``
    * - ``tb-coverage``
-     - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of the RTL's lines
+     - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of
+       the RTL's lines
+     - ``make full``
    * - ``tb-netlist``
      - the ``smoke`` case on the synthesized netlist
+     - ``make full``
    * - ``tb-full-length-a``
      - ``full_length_a`` on the profiled simulator (*Full-length runs*)
+     - by hand
    * - ``tb-full-length-b``
      - ``full_length_b`` likewise
+     - by hand
    * - ``tb-full-length``
-     - both full-length cases side by side, part of ``make full``
+     - both full-length cases side by side
+     - ``make full``
 
 Each run writes ``build/tb/<case>/run.log``. It starts with the commit and the
 simulator's build time, and holds progress lines stamped in simulation time, a
@@ -324,6 +389,161 @@ synthesizes a small design with those RAM shapes, an initialized table and
 signed and unsigned products, and compares the netlist with its RTL over 20,000
 cycles; a copy of the DP16KD model with the halves of a 36-bit word swapped must
 fail it.
+
+Timing restart status
+---------------------
+
+A timing restart applies the new settings with a pipeline reset of 16 cycles,
+which flushes the tx FIFO. A row that the link was sending then finds no pixel
+words, and before the fix each first restart set ``TX_UNDERRUN`` on all four
+cameras. The specification's *Output link* now counts a missing word as an
+underrun only when the tx FIFO has not been flushed since the row's header was
+written. ``tb-restart-status`` runs ``smoke`` with ``--underrun-expected 0`` and
+checks the flag after the restart and at the end.
+
+``tb-restart-status-broken`` shows that the check still sees a real underrun
+after a restart. Its copy of ``lvds_tx`` never takes the last pixel word of a
+row of camera 1 from output frame 6 on, which is case frame 0 with the committed
+clocks, and the plan expects 2 (camera 1) at the end. The target passes only if
+the run fails and both ``PASS TX_UNDERRUN 0 after the timing restart`` and
+``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. The flush margin
+of the rule, two tx SCLK cycles against four, is read from the RTL and is not
+checked by an assertion. ``unit-tx`` checks that rows cut by a core reset carry
+no underrun pulse (*Unit testbench checks*).
+
+.. table:: Timing restart status runs (``runs/tb-12.md``)
+
+   ===================================== ============================= =================================
+   Command                               Before the fix                With the fix
+   ===================================== ============================= =================================
+   ``smoke`` with                        151 passed, 1 failed          152 passed, 0 failed
+   ``--underrun-expected 0``             (``TX_UNDERRUN f after the
+                                         timing restart``)
+   ``make tb-restart-status-broken``     not given                     passes, the run with 123 passed
+                                                                       and 25 failed, all on camera 1's
+                                                                       last pixel words
+   ===================================== ============================= =================================
+
+Gearbox bit order
+-----------------
+
+The order of Q0 to Q3 of IDDRX2F and D0 to D3 of ODDRX2F is not confirmed, so
+``rx_phy`` and ``tx_phy`` take it from ``RX_Q0_FIRST`` and ``TX_D0_FIRST``
+(``doc/clocks.rst``, *Gearbox ports and bit order*). The primitive models of
+``sim/ecp5`` take Q3 and D3 as the earliest bit when built with
+``IDDRX2F_Q3_FIRST`` and ``ODDRX2F_D3_FIRST``, and ``tb_top.v`` passes both
+parameters cleared under ``TB_GEARBOX_ORDER``. The sensor and output link models
+keep their order on the wire, because the reversal lies inside the device.
+
+.. table:: Bit order builds
+
+   ======================== ============================== ========================== ===============
+   Build                    Models                         Image                      Must
+   ======================== ============================== ========================== ===============
+   ``both_flipped``         both reversed                  both parameters cleared    pass ``smoke``
+   ``rx_reversed``          IDDRX2F reversed               defaults                   fail
+   ``tx_reversed``          ODDRX2F reversed               defaults                   fail
+   ======================== ============================== ========================== ===============
+
+``tb-bit-order`` runs ``smoke`` on ``both_flipped``. ``tb-bit-order-negative``
+runs ``smoke`` on each of the other two builds up to 1.5 ms, past the time at
+which the passing case has every camera live, and requires failed checks and the
+symptom of each direction. With the receive order reversed, DELAYF training still
+passes, because the idle pattern reads 0101, and the receivers stay in alignment.
+``CAM_STATUS`` must then read 0x10a, 0x11a, 0x12a or 0x13a on every camera while
+the harness waits for live cameras, and every camera must receive none of its 24
+case rows. With the transmit order reversed, every camera is live, every camera
+must show output framing errors, and the output link model must report
+``camera 0 output: start of row with the bits of every nibble reversed``.
+
+.. table:: Bit order runs (``runs/tb-13.md``, RTL of 66d941e)
+
+   ================================== ========================= ================================
+   Target                             Result                    Wall time
+   ================================== ========================= ================================
+   ``tb-smoke``, defaults             146 passed, 0 failed      22 s run
+   ``tb-bit-order``                   146 passed, 0 failed,     78 s with its build
+                                      every camera live at
+                                      0.476 ms
+   ``tb-bit-order-negative``, receive 31 passed, 10 failed      88 s to the 1.5 ms limit
+   ``tb-bit-order-negative``,         31 passed, 10 failed      60 s to the 1.5 ms limit
+   transmit
+   ================================== ========================= ================================
+
+Only ``smoke`` ran with the orders reversed. The gearbox loopback of the I/O check
+design, the netlist and every other case ran with the defaults only, and no
+simulation shows which order the device has.
+
+Static crossings
+----------------
+
+The specification's *Clocks and crossings* lists four crossings whose data is
+held static while the other clock reads it, with the check that shows each. The
+two top-level checks are in *Checks*. The other two are unit tests (*Unit testbench
+checks*). ``make cdc-report`` names each check in its last column and fails on a
+crossing whose evidence is open (*Place and route reports*).
+
+.. table:: Checks of the static crossings
+
+   ============================ ================================= ==================================
+   Crossing                     Check, where it runs              Shown failing by
+   ============================ ================================= ==================================
+   ``H_ACTIVE`` to tx *i*       ``H_ACTIVE`` check, every         ``tb-hactive-broken`` (``tb-ci``),
+                                top-level case of the RTL         ``tb-hactive-broken-hold``
+                                                                  (``make full``)
+   control to table RAMs        table write check, every          ``tb-table-broken`` (``tb-ci``)
+                                top-level case of the RTL
+   core statistics to control   buffer collision check,           ``unit-stats-broken-shown``
+                                ``unit-stats``                    (``make test``)
+   flash data to control        flash data driven unknown         ``unit-loader-late``
+                                outside its valid time,           (``make full``)
+                                ``unit-loader``
+   ============================ ================================= ==================================
+
+``tb-hactive-broken`` runs ``smoke`` on a copy of ``rtl/`` whose
+``camera_channel`` hands the transmitter ``H_ACTIVE`` with bit 0 flipped in the
+core cycle before each line strobe. The transmitter reads the right value about
+27 ns later, so every row is still correct and only the new check sees the
+fault. ``tb-hactive-broken-hold`` flips the bit from the row start's own tx SCLK
+edge for the four cycles of the start sync, which only the part of the check
+after the read can see. Each target requires exactly four failures, one
+``H_ACTIVE`` check per camera, and a log line that places the change on its own
+side of the row start. ``tb-table-broken`` runs ``first_cycle_pipeline`` on a copy
+whose bank has ``table_guard`` tied low, so that the case's table write reaches
+a live camera, and requires the table write check to fail.
+
+.. table:: Static crossing runs (``runs/tb-14.md``)
+
+   ============================== ================================ =================================
+   Run                            Result                           Figure
+   ============================== ================================ =================================
+   ``tb-smoke``                   154 passed, 0 failed             71 row starts per camera,
+                                                                   ``H_ACTIVE`` held at least
+                                                                   15,605 ns before a read
+   ``tb-ctrl-loader_reload``      1,057 passed, 0 failed           1,059 table writes per camera,
+                                                                   0 misses
+   ``tb-hactive-broken``          150 passed, 4 failed, as it      least time held before a read
+                                  must                             26 ns
+   ``tb-hactive-broken-hold``     150 passed, 4 failed, as it      changed 0.00 ns after a row
+                                  must                             start, 1 min 46 s
+   ``tb-table-broken``            253 passed, 2 failed, as it      camera 2 written while live
+                                  must
+   ============================== ================================ =================================
+
+The other failure of ``tb-table-broken`` is the case's own check that the write
+is refused. The record also lists the reset, first-cycle and ``dropped_row``
+cases with these checks, all passing. Some of those ran on an earlier form of the
+table check that tested the applied ``ENABLE``, which ``loader_reload`` failed,
+because a reload writes the tables with ``ENABLE`` set while ``settings_ready``
+holds the camera not live. The check now tests the live flag, as the
+specification states.
+
+No case read ``H_ACTIVE`` less than 14,985 ns after it changed, so the shortest
+path of the argument, a row fetched before a timing restart and sent
+``TX_CYCLE`` cycles after it, was not exercised. The pixel half of the table
+check has never failed in a negative run, so only its write half has been seen
+failing. Neither check runs on the netlist, whose routing in ``runs/pnr-8.md``
+merged the four ``H_ACTIVE`` copies into one.
 
 Event cases
 -----------
@@ -530,11 +750,12 @@ change of the sensor clocks, the seed or the reset sequences moves them, and the
 placement check then fails until the phase is found again. The first runs, with
 the writes out of place, failed the placement checks (``runs/tb-9.md``).
 
-``tb-ci`` runs the five reset cases, the three first-cycle cases and
+``tb-ci`` runs the five reset cases, the three first-cycle cases,
 ``tb-reset-negative``, which sends the control reset of ``reset_control`` as a
-plain write with no windows and no configuration after it, and must fail.
-``cable_drop``, ``staggered_reconnect``, ``single_drop``, ``frame_grow`` and
-``tb-events-negative`` run in ``make full`` (``make tb-events``).
+plain write with no windows and no configuration after it, and must fail, and
+``tb-table-broken`` (*Static crossings*). ``cable_drop``,
+``staggered_reconnect``, ``single_drop`` and ``frame_grow`` run in ``make full``
+through ``make tb-events``, and ``tb-events-negative`` as a stage of its own.
 
 Results
 ~~~~~~~
@@ -763,8 +984,13 @@ nominal offset. Camera 0 therefore drifted 150 ppm against the core instead of
 A, late) and 27 cycles (case B, early) instead of 96 and 91.
 
 These runs used the first form of the tx FIFO check (above zero) and did not
-read ``TX_UNDERRUN``. Every pixel word matched, and an underrun sends 0x8080
-words, so no underrun happened.
+read ``TX_UNDERRUN``. Both cases were run again with ``make tb-full-length`` on
+the RTL of 1d6d68c, which adds the control plane, the statistics, the timing
+restart and the gray reach of the reconstruction, and with the checks above
+(``runs/tb-full-3.md``). Both passed with 13,020 checks, ``TX_UNDERRUN`` 0 and the
+figures of the table above, in 7,132 s and 7,344 s. No RTL after 1d6d68c has run
+at full length, which leaves out the aligner change of 55f5eb2, the underrun
+rule and the apply line of 444b680 and the receiver registers of fb8dbb5.
 
 Statistics
 ----------
@@ -1168,7 +1394,14 @@ How to run
    * - ``tb-reload-broken``
      - ``loader_reload`` on a copy of ``rtl/`` whose ``ctrl_top`` keeps
        ``settings_ready`` high while the loader runs, which must fail on rows that
-       differ from the model
+       differ from the model. Part of ``make full``
+   * - ``tb-bringup``
+     - the ``bringup`` case (*Bring-up case*), part of ``make full``
+   * - ``tb-bringup-negative``
+     - ``bringup`` with ``I2C_DONE`` on the wrong bits up to 3 ms, which must fail on
+       the first command's interrupt. Part of ``make full``
+   * - ``tb-bringup-long-blanking``
+     - not yet defined (*Bring-up case*)
    * - ``calib-images``, ``calib-images-check``
      - write or check the committed calibration images
 
@@ -1198,6 +1431,78 @@ decc141:
        the first apply, the case passes with 246 checks in ``runs/tb-12.md``, row
        0 of the reset geometry 111.974 µs after the last case row.
 
+Bring-up case
+~~~~~~~~~~~~~
+
+The ``bringup`` case brings the image up from power-on in the order of the
+interface guide's *Bring-up*, and then serves ``irq_n`` as ECU firmware would.
+It was written from the guide and the register tables alone.
+``model/control_cases.py --case bringup`` writes the case and its calibration
+image, and the ``bringup`` script of ``sim/tb/tb_control.cpp`` plays it. The
+case has 48 × 860 active pixels in lines of 400 core cycles and frames of 900
+lines (3.6 ms), five case frames, and the sensors at −100, +30, +100 and −30 ppm.
+The frame is long enough for the statistics reads of four cameras (3.05 ms). The
+image holds the statistics windows of cameras 1 to 3 and the default tone curve
+of every camera (1,436 words). Camera 2 loses its cable in case frame 1 and
+regains it in frame 2, with the gray window of a cable event.
+
+.. table:: Bring-up checks
+
+   =========================== =============================================================
+   Step                        Passes when
+   =========================== =============================================================
+   Power-on                    the status word of the first ``ID`` read carries 0xA5, and a
+                               write of ``IRQ_ENABLE`` during the boot load is refused
+   Boot load                   ``LOADER_BUSY`` clears, ``LOADED`` and ``LOAD_DONE`` are 1,
+                               ``CRC_ERROR`` and ``TABLES_DIRTY`` are 0, and the loaded
+                               registers read back
+   Sensor commands             each command on all four cameras ends with ``I2C_DONE`` on
+                               ``irq_n``, no ``BUSY``, ``NACK`` or ``TIMEOUT``, the right
+                               ``READ_DATA``, and ``irq_n`` high after the last clear
+   Configuration               the frame registers, the timing restart and the enables are
+                               taken without a refusal, and every camera goes live
+   Interrupt service           every service finds an enabled event, the statistics of every
+                               case frame are read at ``STATS_DONE`` and equal the model
+                               (entry 73 and entry 0 only in a frame that the drop turns
+                               gray), and camera 2 raises one ``LOST`` and one ``RELOCKED``
+   End                         every camera live and not lost, and no missing row except on
+                               camera 2
+   =========================== =============================================================
+
+Every row of every camera is also compared with the model, as in every case.
+``tb-bringup-negative`` writes the case again, moves the ``I2C_DONE`` field of
+the control file onto the ``STATS_DONE`` bits (27:24), and runs it to 3 ms. The
+script then enables and waits for the wrong bits, and the target requires the
+failure ``no I2C_DONE interrupt within 1000 us``.
+
+The runs are in ``runs/tb-15.md``, made with ``make tb-bringup`` at c1a0a20.
+
+.. table:: Bring-up runs
+
+   ======================== ========================= ===========================================
+   Run                      Result                    Figures
+   ======================== ========================= ===========================================
+   ``tb-bringup``           17,346 passed, 0 failed,  4,300 rows per camera matched, 1,323 of
+                            1,340 s                   camera 2's gray, statistics of 20 of 20
+                                                      frames as expected, ``irq_n`` low 0.50
+                                                      lines after the drop, camera 2 live again
+                                                      0.668 frames after the reconnection
+   ``tb-bringup-negative``  48 passed, 27 failed,     fails on the missing ``I2C_DONE``
+                            37 s                      interrupt, as it must
+   ======================== ========================= ===========================================
+
+An earlier run with 12 active rows in the 900-line frame failed. The link
+monitor restarts a training that sees no start of row within ``RETRY_LINES``
+(64 lines), so in 888 lines of blanking camera 2 kept restarting and was not live
+again two frames after its reconnection. The guide now keeps the vertical
+blanking under 64 lines. ``tb-bringup-long-blanking`` is to keep that geometry
+as a listed miss in ``make full``, but the target is not yet defined in
+``flow/tbctrl.mk``.
+
+``tb-bringup`` takes about half an hour, so it runs in ``make full`` with
+``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
+read statistics entries 74 to 255, and tries one cable drop only.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1212,6 +1517,8 @@ Each check of these cases has been seen to fail once:
 * The case builder refuses ``loader_reload`` when both tone scales are 0.90,
   because rows of A's registers with B's tables then equal A's.
 * ``make calib-images-check`` fails with one hex digit of ``image_a.hex`` changed.
+* ``make tb-bringup-negative`` fails on the missing ``I2C_DONE`` interrupt when the
+  script takes the field from the wrong bits (``runs/tb-15.md``).
 * ``make tb-reload-broken`` runs ``loader_reload`` on a copy whose crossing stays
   ready while the loader runs. The cameras stay live through the reload, and 102
   to 154 rows per camera differ from the model.
@@ -1243,20 +1550,35 @@ Open items
    Item                                      State
    ========================================= ===================================================
    Other cases on the netlist                only ``smoke`` has run on the netlist
-                                             (``runs/tb-4.md``)
+                                             (``runs/tb-4.md``), without the static crossing
+                                             checks, which need the RTL probes
+   Full-length cases on the current RTL      last run on the RTL of 1d6d68c
+                                             (``runs/tb-full-3.md``)
    First-cycle placement                     fixed for the committed sensor clocks and seed;
                                              a change of either needs the writes placed
                                              again (*Event cases*)
    Sensor reset pins                         the sensor models ignore ``cam<i>_reset_n``,
-                                             which a device reset drives low
+                                             which a device reset drives low, and no case
+                                             toggles ``CAM_CTRL.SENSOR_RESET``
    Cable drop and relock (R7)                ``cable_drop`` and ``staggered_reconnect`` pass
-                                             (*Event cases*), on short frames only
+                                             (*Event cases*), on short frames, and the
+                                             ``bringup`` case in frames of 900 lines
+   Relock in a long vertical blanking        fails with 888 lines of blanking
+                                             (``runs/tb-15.md``), and
+                                             ``tb-bringup-long-blanking`` is not defined yet
+   Gearbox bit order                         both orders run in simulation only, on
+                                             ``smoke``, and the device's order is not known
+   ``H_ACTIVE`` read soon after a change     no case reads it less than 14,985 ns after a
+                                             change (``runs/tb-14.md``)
+   Pixel half of the table write check       never seen failing
    Corrupt calibration image and a control   ``loader_corrupt``, ``r10_control_reset`` and
    reset during traffic (R8, R10)            ``r10_corrupt`` (*Control-plane cases*)
    Sensor I2C                                ``i2c_sensors`` (*Control-plane cases*)
    Reload with a corrupt image               no case: ``COMMAND.RELOAD`` runs only with the
                                              good image
-   Statistics                                no top-level case
+   Statistics windows                        a window whose start is beyond its end is
+                                             covered by the model tests only, and a window
+                                             change under ``SETTINGS_HOLD`` by none
    ========================================= ===================================================
 
 Planted bugs
@@ -1528,9 +1850,32 @@ check needs at least 100 µs.
 
 The run covers only the power-on reset of a board at rest. It sends no
 frame-sync pulse (the first comes about 33 ms after reset), no receiver locks,
-and no sensor streams. Resets of one domain, the I2C masters, the QSPI loader
-and the synthesized netlist are not run in four-state. The results and the
-open misses are in ``runs/fourstate-1.md``.
+and no sensor streams. Resets of one domain, I2C commands, a flash that holds a
+calibration image and the synthesized netlist are not run in four-state. The
+loader runs, reads the blank flash through the pull-ups and fails the load, so
+the status word reads 0xA508 (``CRC_ERROR``).
+
+.. table:: Four-state runs
+
+   ========= ============================ ============================ ======================
+   Run       First run (``runs/           Second run (``runs/          Sample instants
+             fourstate-1.md``, d18d83c)   fourstate-2.md``, 30f9875)
+   ========= ============================ ============================ ======================
+   absent    32 passed, 4 failed          36 passed, 0 failed          137,885
+   idle      32 passed, 4 failed          36 passed, 0 failed          137,885
+   broken    30 passed, 6 failed, caught  34 passed, 2 failed, caught  137,885
+   ========= ============================ ============================ ======================
+
+The first run failed the start-of-row check on every link, because the
+transmitter's slot phase had no reset. With that reset added, every link starts
+its first row on the pins at 101.681 µs, and the target passes. The three runs
+of the second record took 124 s together.
+
+The run also bounds the tone RAM reads, together with ``unit-tone``'s address
+check (*Unit testbench checks*). Every valid pixel of the ``idle`` run read
+word 0, seen with a probe that is not part of the repository, and words 353 to
+511, which have no initial value in the RTL, are zeros in the netlist
+(``runs/fourstate-2.md``).
 
 Path report
 -----------
@@ -1684,3 +2029,272 @@ opposite edges, so those parts of the model are first checked by the run that
 has them. Hold time is not analysed (the log lists nextpnr's hold violations),
 and clock skew is not modelled. nextpnr did not model it in these runs either,
 since every arrival agreed.
+
+Unit testbench checks
+---------------------
+
+The unit testbenches under ``sim/unit`` run in ``make test``, which is a stage of
+``make ci``. The checks below came with the changes that their records describe,
+and each has a broken copy that must fail it.
+
+.. list-table:: Unit checks and their broken copies
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Target
+     - Check
+     - Broken copy, which must fail
+     - Where, record
+   * - ``unit-tx``
+     - a row cut by a core reset carries no underrun pulse, and every late row
+       gives exactly one
+     - ``unit-tx-broken``: ``lvds_tx`` without the excuse of a flushed row, which
+       must fail on ``underrun pulses in a row cut by a core reset``
+     - ``make test``, ``runs/tb-12.md``
+   * - ``unit-timing``
+     - the frame that holds an apply ends at the apply line, whatever
+       ``V_TOTAL`` the apply brings in
+     - ``unit-timing-mutants``: four copies of the restart, the apply line
+       dropped among them
+     - ``make test``, ``runs/tb-12.md``
+   * - ``unit-tone``
+     - the tone RAM read address of every valid pixel is at most 351, and 351 is
+       reached
+     - ``unit-tone-broken``: the table index formed one octave high, which must
+       fail ``tone RAM reads of valid pixels reach word``
+     - ``make test``, ``runs/fourstate-2.md``
+   * - ``unit-stats``
+     - no quarter of the statistics double buffer is read within 20 ns of a
+       write to it
+     - ``unit-stats-broken-shown``: statistics written into the shown half, which
+       must fail ``no buffer quarter read while written``
+     - ``make test``, ``runs/tb-14.md``
+   * - ``unit-loader``
+     - the flash model drives unknown data from its output hold (2 ns) to its
+       output valid time (8 ns), and the loaded registers and tables equal the
+       image
+     - ``unit-loader-late``: output valid at 32 ns, after the loader's sampling
+       edge, which must fail
+     - ``make full``, ``runs/tb-14.md``
+   * - ``unit-rx``
+     - ``rx_tb`` compares every register that holds a compare, flag or reset a
+       cycle early with the expression it replaces, on every rx cycle after the
+       first 30, and ``fifo_tb`` does the same for ``write_blocked``
+     - ``unit-rx-broken``, third copy: ``count_low`` of ``rx_train`` lags the count
+       by a cycle, which must print ``CHECK FAIL`` with missed register
+       comparisons
+     - ``make test``, ``runs/ooc-rx-3.md``
+
+The receiver's comparison covers ``count_zero``, ``count_low``, ``count_end``,
+``lane_good``, ``last_point``, ``last_tap``, ``seek_at_end``, ``retry_end``,
+``head_present``, ``decode_clear``, ``reset_align`` and ``write_blocked``, each in
+the states that read it, so the multicycle use of these compares is checked in
+simulation. The other two broken copies of ``unit-rx-broken`` keep rows whose
+headers disagree and invert one pointer bit in the FIFO's full test.
+
+.. table:: Unit check runs
+
+   =============================== =========================================== ======================
+   Run                             Result                                      Record
+   =============================== =========================================== ======================
+   ``unit-tx``                     720 passed, 0 failed, 2 pulses for 2 late   ``runs/tb-12.md``
+                                   rows (716 passed, 4 failed before the fix)
+   ``unit-tx-broken``              716 passed, 4 failed, caught                ``runs/tb-12.md``
+   ``unit-timing-mutants``         4 of 4 caught                               ``runs/tb-12.md``
+   ``unit-tone``                   15,107 passed, 0 failed, highest word 351   ``runs/fourstate-2.md``
+   ``unit-tone-broken``            highest word 367, 3,492 reads beyond 351,   ``runs/fourstate-2.md``
+                                   caught
+   ``unit-stats``                  22,316 passed, 0 failed, 4,907 buffer       ``runs/tb-14.md``
+                                   writes and 22,251 reads, no collision
+   ``unit-stats-broken-shown``     19,721 passed, 2,595 failed, 3,352          ``runs/tb-14.md``
+                                   collisions
+   ``unit-loader-late``            ends at the 20 ms limit, 1 passed, 1        ``runs/tb-14.md``
+                                   failed, 3 min 53 s
+   ``unit-rx``, six cases          38,775 to 276,492 register comparisons per  ``runs/ooc-rx-3.md``
+                                   case, none missed
+   ``unit-rx-broken``              all three copies caught                     ``runs/ooc-rx-3.md``
+   =============================== =========================================== ======================
+
+The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
+``index4`` by name and prints the address check as skipped, and
+``unit-stats-netlist`` has no buffer addresses to probe and runs one check fewer.
+The loader passed with an output valid time of 28 ns in a run by hand, so the
+late copy's 32 ns lies just past the sampling edge.
+
+Place and route reports
+-----------------------
+
+Four reports read a routed run of the whole image in ``build/top/seed<n>``.
+``make sta-reports`` runs all four on every seed of ``SEEDS`` (1 to 4) and goes
+on after a failure. It is part of the ``place-and-route`` stage of ``make full``.
+
+.. table:: Reports of a routed run
+
+   ====================== ==================================================================
+   Report                 Fails when
+   ====================== ==================================================================
+   ``skew-report``        a gearbox misses its ECLK and SCLK skew or STOP window, a clock
+                          sink is unrouted, a clock misses its frequency, or the log holds
+                          an error (``doc/clocks.rst``)
+   ``cdc-report``         a crossing path exceeds the bound of its row of the
+                          specification's crossing table, matches no row, has a row without a
+                          bound, or the row's evidence is open
+   ``io-timing``          a routed pin path exceeds the allowance of its interface budget,
+                          a link net has no routing, or an input file is missing
+   ``placement-report``   a cell of a camera is unplaced or outside its region, a camera has
+                          no cells or no region, or a transmit STOP flip-flop is outside its
+                          STOP region (``doc/floorplan.rst``)
+   ====================== ==================================================================
+
+``make sta-reports-bad`` runs each report on bad copies of one seed's files
+(``SEED``, 1 by default), and each bad input must fail with its own message. It
+runs by hand only, after ``make pnr`` and the reports of that seed, and neither
+``make ci`` nor ``make full`` runs it.
+
+.. table:: Bad inputs of the reports
+
+   ========================== =============================================================
+   Target                     Bad inputs
+   ========================== =============================================================
+   ``skew-report-bad``        two gearboxes with a late ECLK or SCLK
+   ``cdc-report-bad``         every bound scaled by 0.2, a row without a bound, a crossing
+                              left out of the list (4 paths then match no row), and
+                              ``H_ACTIVE`` with its evidence taken away
+                              (``--open-crossing``)
+   ``io-timing-bad``          a link net without its routing, a run without its report, and
+                              a forwarded clock 300 ps late (0.300 ns against the 0.100 ns
+                              allowance)
+   ``placement-report-bad``   a missing design, a cell without placement, a camera with no
+                              cells and one with no region, and a block RAM and a STOP
+                              flip-flop moved out of their regions
+   ========================== =============================================================
+
+.. table:: Report runs
+
+   ================================== ================================================== =====================
+   Run                                Result                                             Record
+   ================================== ================================================== =====================
+   ``cdc-report``, seed 1 of run 8    2,652 crossing paths, 0 over their bound,          ``runs/tb-14.md``
+                                      0 unmatched, 0 open
+   ``cdc-report-bad``                 every bad input fails                              ``runs/tb-14.md``
+   ``io-timing``, seeds 1 to 4 of     pass after the MISO allowance was raised to 5.0 ns ``runs/sta-2.md``
+   run 8                              (seed 2 had 4.070 ns against 4.0 ns)
+   ``io-timing-bad``, seed 1          every bad input fails                              ``runs/sta-2.md``
+   ``placement-report``, seeds 1 to 4 pass, each camera's LUTs 92.5 to 100% on its own   ``runs/floorplan-1.md``
+   of run 8                           side
+   ``placement-report-bad``, seed 1   every bad input fails                              ``runs/floorplan-1.md``
+   ================================== ================================================== =====================
+
+The loop of ``make sta-reports`` ran twice on the files of run 8, each time with
+one report still outside it: with the skew, crossing and pin reports on seeds 1
+and 2 (``runs/sta-2.md``), and with the skew, crossing and placement reports on
+seeds 1 to 4 (``runs/floorplan-1.md``). Both times the skew report failed on
+seed 2, the receive clock miss of ``runs/pnr-8.md``, and the loop went on. The
+loop with all four reports has not run, and no report has yet read a release
+run. Every figure is nextpnr's delay model, which has no delay through the I/O
+buffers, the DELAYF, the gearboxes or the edge clocks.
+
+CI and full runs
+----------------
+
+``make ci`` runs its stages side by side, each into ``build/ci/<stage>.log``,
+with ``CI_JOBS`` (4) jobs for all of them together through make's job server.
+Packing waits for synthesis, and the planted bugs run one at a time
+(``CI_MUTANT_JOBS``). The run ends with ``ci stages: N passed, N failed`` and
+fails if any stage failed.
+
+.. table:: Stages of ``make ci``
+
+   ================ ================================================================
+   Stage            Runs
+   ================ ================================================================
+   ``synth``        synthesis of the whole image
+   ``pack``         packing for the device
+   ``tb-ci``        the top-level cases and negative runs of ``tb-ci`` (*How to run*)
+   ``test``         the unit, model and script tests, the pin plan checks, the
+                    four-state run and the broken copies listed in them
+   ``ci-mutants``   the planted bugs (*Planted bugs*)
+   ``lint``         Verilator lint of the whole image and of the units
+   ``docs-check``   every document parses without a warning
+   ================ ================================================================
+
+``make full`` gives the release figures. It writes the commit and start time
+into ``build/full/summary.md``, builds the simulators that several stages share
+and the synthesis result first (``shared.log``), and then runs every stage of
+``FULL_STAGES`` side by side within ``FULL_JOBS`` (12) jobs. Each stage writes
+``build/full/<stage>.log`` and adds a line with its result and wall time to
+``summary.md``, and the run goes on after a failed stage. It ends with ``full: N
+stages passed, N failed`` and fails if any stage failed.
+
+.. table:: Stages of ``make full``
+
+   ================================ ==================================================
+   Stage                            Contents
+   ================================ ==================================================
+   ``tb-full-length``               both full-length cases
+   ``place-and-route``              synthesis, seeds 1 to 4, ``sta-reports`` and the
+                                    bitstream of the committed seed, going on after a
+                                    miss
+   ``tb-netlist``                   ``smoke`` on the netlist
+   ``tb-bringup``,                  the bring-up case and its negative
+   ``tb-bringup-negative``
+   ``tb-coverage``                  line coverage
+   ``tb-stats``,                    the ``stats`` case and its negative
+   ``tb-stats-negative``
+   ``tb-ctrl``                      the seven control-plane cases
+   ``tb-events``,                   the event cases and the case without its gray
+   ``tb-events-negative``           window
+   ``tb-reload-broken``             ``loader_reload`` on the broken crossing
+   ``tb-restart-status-broken``     the planted underrun
+   ``tb-full-line``, ``tb-r2``      the ``full_line`` and ``r2_blanking`` cases
+   ``tb-bit-order-negative``        each gearbox order reversed alone
+   ``unit-loader-late``             flash data valid after the sampling edge
+   ``tb-hactive-broken-hold``       ``H_ACTIVE`` changed after the row start
+   ``sim-4state``                   the four-state run
+   ``model-report``,                the merge accuracy report and the model's case
+   ``model-vectors``                folders
+   ================================ ==================================================
+
+No record yet holds a ``make full`` run with these stages, so the document gives
+no wall time for it. With the full-length cases at about two hours and a
+quarter, they set its length. The restart status, bit order, static crossing and
+bring-up checks were each recorded on their own commit before they were merged
+(``runs/tb-12.md`` to ``runs/tb-15.md``), so no record yet holds a ``tb-ci`` or
+``make ci`` run with all of them together, and their check counts differ from
+record to record.
+
+Checks seen to fail
+-------------------
+
+Each check that the project writes has a broken input that must fail it. The
+control-plane cases keep their own list (*Control-plane cases*). The targets
+below were added with the checks of this plan, and each passes only if the
+check fails on its input.
+
+.. table:: Targets that show a check failing
+
+   ================================ ================================================ ==================
+   Target                           Check that must fail                             Where
+   ================================ ================================================ ==================
+   ``tb-restart-status-broken``     ``TX_UNDERRUN`` at the end (camera 1 alone) and  ``make full``
+                                    the row check of camera 1
+   ``tb-bit-order-negative``        live cameras and case rows (receive), output     ``make full``
+                                    framing (transmit)
+   ``tb-hactive-broken``            ``H_ACTIVE`` before the read, every camera       ``tb-ci``
+   ``tb-hactive-broken-hold``       ``H_ACTIVE`` after the read, every camera        ``make full``
+   ``tb-table-broken``              table writes                                     ``tb-ci``
+   ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
+   ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
+   ``unit-tone-broken``             tone RAM address                                 ``make test``
+   ``unit-stats-broken-shown``      buffer collisions                                ``make test``
+   ``unit-loader-late``             registers and tables loaded from the flash       ``make full``
+   ``unit-rx-broken``               register comparisons (third copy)                ``make test``
+   ``cdc-report-bad``               crossing bound, table, and open evidence         by hand
+   ``io-timing-bad``                pin routing, report inputs and clock skew        by hand
+   ``placement-report-bad``         placement inputs and regions                     by hand
+   ================================ ================================================ ==================
+
+The older negative targets (``tb-stats-negative``, ``tb-events-negative``,
+``tb-reset-negative``, ``tb-reload-broken``, the self-test's planted faults, the
+cell check's swapped RAM and the four-state broken copy) are described with their
+cases.
