@@ -78,12 +78,14 @@ FULL_STAGES := tb-full-length place-and-route tb-netlist tb-bringup tb-coverage 
 
 .PHONY: place-and-route $(addprefix full-stage-,$(FULL_STAGES))
 
-# Seeds, their skew and crossing reports and the committed seed's bitstream, going on after a miss
+# Seeds, their reports, the reports' bad inputs and the committed seed's bitstream, going on after a
+# miss
 place-and-route: $(TOP_BUILD)/synth.json
 	$(MAKE) synth; synthesized=$$?; $(MAKE) pnr-seeds; routed=$$?; $(MAKE) sta-reports; reports=$$?; \
-		$(MAKE) bitstream; packed=$$?; \
-		echo "place-and-route: synth $$synthesized, seeds $$routed, reports $$reports, bitstream $$packed (0 passed)"; \
-		test $$synthesized -eq 0 -a $$routed -eq 0 -a $$reports -eq 0 -a $$packed -eq 0
+		$(MAKE) sta-reports-bad SEED=$(SEED); planted=$$?; $(MAKE) bitstream; packed=$$?; \
+		echo "place-and-route: synth $$synthesized, seeds $$routed, reports $$reports, bad inputs $$planted," \
+			"bitstream $$packed (0 passed)"; \
+		test $$synthesized -eq 0 -a $$routed -eq 0 -a $$reports -eq 0 -a $$planted -eq 0 -a $$packed -eq 0
 
 full:
 	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
