@@ -6,7 +6,8 @@ TBC_CASES := i2c_sensors loader_boot loader_corrupt loader_spi_write loader_relo
 TBC_RUN   := sim/tb/run_control_case.sh
 
 .PHONY: calib-images calib-images-check tb-ctrl $(addprefix tb-ctrl-,$(TBC_CASES)) tb-i2c tb-loader tb-r10 \
-	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative
+	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative tb-ctrl-bringup_long_blanking \
+	tb-bringup-long-blanking
 
 test: calib-images-check
 
@@ -36,10 +37,15 @@ define tbc_case
 tb-ctrl-$(1): $$(TBC_SIM)
 	$$(TBC_RUN) $$< $(1) $$(TBC_BUILD)/$(1)
 endef
-$(foreach name,$(TBC_CASES) bringup,$(eval $(call tbc_case,$(name))))
+$(foreach name,$(TBC_CASES) bringup bringup_long_blanking,$(eval $(call tbc_case,$(name))))
 
 # Bring-up from power-on as the interface guide gives it, with a cable drop on camera 2
 tb-bringup: tb-ctrl-bringup
+
+# The bring-up case with its first geometry, 12 active rows in 900 lines. It fails, because camera 2 is
+# not live two frames after its reconnection: the link monitor's 64-line retry restarts every training
+# that ends in the 888 lines of vertical blanking. The run is kept as a listed miss, not a negative test.
+tb-bringup-long-blanking: tb-ctrl-bringup_long_blanking
 
 tb-i2c: tb-ctrl-i2c_sensors
 

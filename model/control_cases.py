@@ -368,6 +368,24 @@ BRINGUP_CASE = {
                contact(BRINGUP_CAMERA, 2, 300, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 300")],
 }
 
+# The same case with the first geometry of the bring-up case, 12 active rows and 888 lines of vertical
+# blanking. It fails: camera 2 is not live two frames after its reconnection, because the monitor's
+# 64-line retry restarts every training that ends in the blanking. Keep it as a listed miss.
+BRINGUP_LONG_BLANKING = "bringup_long_blanking"
+BRINGUP_LONG_BLANKING_CASE = dict(
+    BRINGUP_CASE,
+    text="Bring-up from power-on as in the bring-up case, with 12 active rows in 900 lines, so that camera 2 "
+         "relocks after its cable drop across 888 lines of vertical blanking.",
+    generator=f"python3 -m model.control_cases --case {BRINGUP_LONG_BLANKING} --out DIR",
+    active=(48, 12),
+    cameras=[dict(camera, window=window) for camera, window in
+             zip(EVENT_CAMERAS, (Window(), Window(4, 43, 1, 10), Window(0, 47, 0, 11), Window(10, 30, 2, 9)))],
+    events=[contact(BRINGUP_CAMERA, 1, 4, 0.1, [], "camera 2 cable drops in frame 1 row 4"),
+            contact(BRINGUP_CAMERA, 2, 3, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 3")],
+)
+
+BRINGUP_CASES = {BRINGUP: BRINGUP_CASE, BRINGUP_LONG_BLANKING: BRINGUP_LONG_BLANKING_CASE}
+
 # Case frames of camera 2 that the drop turns gray, whose statistics the model does not give
 BRINGUP_GRAY_FRAMES = (1, 2)
 
@@ -385,7 +403,7 @@ SENSOR_SETUP = [
 BRINGUP_CAMERA_REGISTERS = ("STATS_INDEX", "STATS_DATA", "DROPPED_ROWS", "CAM_CTRL", "FRAMES")
 
 
-def bringup_image(registers):
+def bringup_image(case_name, registers):
     """Return the words and header of the bring-up calibration: the camera registers and every tone table."""
     description = {
         "text": "Bring-up calibration: each camera's registers of the case, disabled, and the default tone curve.",
@@ -393,17 +411,18 @@ def bringup_image(registers):
         "tables": [{"camera": camera, "name": "TONE", "first": 0, "entries": "default"}
                    for camera in range(regmap.CAMERAS)],
     }
-    return calib.generate(f"--case {BRINGUP}", description=description)
+    return calib.generate(f"--case {case_name}", description=description)
 
 
-def build_bringup(out):
-    build_case(BRINGUP, out, BRINGUP_CASE)
+def build_bringup(case_name, out):
+    bringup = BRINGUP_CASES[case_name]
+    build_case(case_name, out, bringup)
     case = json.loads((out / "case.json").read_text())
 
     # Camera registers come from the flash, the global ones over SPI
     camera_writes = [[a, v] for a, v, _ in case["register_writes"] if a >= regmap.camera_address(0, 0)]
     case["register_writes"] = [w for w in case["register_writes"] if w[0] < regmap.camera_address(0, 0)]
-    words, header = bringup_image(camera_writes)
+    words, header = bringup_image(case_name, camera_writes)
     image = out / "calibration.hex"
     image.write_text(calib.hex_text(words, header))
 
@@ -412,7 +431,7 @@ def build_bringup(out):
     (out / "case.json").write_text(compact_json(case) + "\n")
 
     resets = reset_values()
-    lines = [f"# {BRINGUP_CASE['text']}", f"script {BRINGUP}", "video yes", "configure spi",
+    lines = [f"# {bringup['text']}", f"script {BRINGUP}", "video yes", "configure spi",
              f"flash {image} 2 2", "load complete"]
     lines += [f"i2c {camera} {device:02x}" for camera, device in enumerate(I2C_DEVICES)]
     lines += [f"sensor {command} {register:04x} {count} {value:04x}" for command, register, count, value in SENSOR_SETUP]
@@ -425,7 +444,7 @@ def build_bringup(out):
             else:
                 lines.append(f"stats_expect {camera} {frame} {out / name}")
     lines += [f"cable {e['camera']} {e['frame']} {e['row']} {e['phase']} {'connect' if e['connected'] else 'drop'}"
-              for e in BRINGUP_CASE["events"]]
+              for e in bringup["events"]]
     lines += field_lines()
     for camera in range(regmap.CAMERAS):
         for reg in regmap.CAMERA:
@@ -433,7 +452,7 @@ def build_bringup(out):
                 address = regmap.camera_address(camera, reg.offset)
                 lines += [f"field {reg.name}.{f.name} {camera} {address:03x} {f.lsb} {f.width}" for f in reg.fields]
     (out / "control.txt").write_text("\n".join(lines) + "\n")
-    print(f"control_cases: {BRINGUP}: {case['frames']} frames, {len(words)}-word image, wrote {out}")
+    print(f"control_cases: {case_name}: {case['frames']} frames, {len(words)}-word image, wrote {out}")
 
 
 VIDEO_LESS = ("loader_spi_write",)
@@ -465,7 +484,7 @@ def expect_lines(name, case, good, resets, after_regs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a control-plane case folder, or the calibration images")
-    parser.add_argument("--case", choices=sorted(CASES) + [BRINGUP])
+    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES))
     parser.add_argument("--out", type=pathlib.Path, help="case folder to write")
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
@@ -488,8 +507,8 @@ def main():
             return 0
         if not args.case or not args.out:
             parser.error("give --case and --out, or --images")
-        if args.case == BRINGUP:
-            build_bringup(args.out)
+        if args.case in BRINGUP_CASES:
+            build_bringup(args.case, args.out)
         else:
             build(args.case, args.out)
     except (CaseError, calib.ImageError, ValueError) as error:
