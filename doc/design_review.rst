@@ -140,7 +140,7 @@ row, or says that it does not exist yet.
    * - R24
      - A frame with a vertical blanking longer than the link monitor's 64-line training retry (12 active rows in 900 lines) keeps restarting the receiver after a reconnection, so the camera is not live two frames later.
      - major
-     - None in the RTL for release 1.0. The interface guide asks for a vertical blanking under 64 lines, which every 1080p geometry of the specification meets (45 lines). The case stays in as a listed miss.
+     - None in the RTL for release 1.0. The interface guide asks for a vertical blanking of at most 51 lines at the 1080p line time, so that the blanking, one line and the training fit in the retry's 63 lines. The specification's 1080p frame has 45. The case stays in as a listed miss.
      - ``make tb-bringup-long-blanking``, fails (``runs/tb-16.md``)
 
 The parts built after the review have these top-level cases, each named in
