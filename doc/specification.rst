@@ -1377,6 +1377,15 @@ is in reset. A FIFO is flushed only when both of its sides have seen the reset.
                                                   until the first apply after the load ends.
    ================= ============================ ===============================================================
 
+The receiver registers ``rx_reset`` once for each of its parts, so the trainer,
+the sequencer, the FIFO write side and the decoder enter and leave reset one
+``rx_sclk`` cycle after ``rx_reset``, and the lane aligners leave it one cycle
+after the sequencer enters ``ALIGN``. In the first ``rx_sclk`` cycle of an rx
+reset the FIFO write side can still take one entry, and the flush that the reset
+starts removes it before the read side runs again. The trainer decodes its
+sweeping and centring flags from its registered state, so each changes one
+``rx_sclk`` cycle after the state that it reports.
+
 A reset of one camera's domain leaves the ports of the other cameras and of the
 control block untouched. The table below gives what each port does while the
 logic behind it is in reset and in the first cycle after the reset ends.
