@@ -19,6 +19,7 @@ this geometry.
 |---|---|---|---|
 | `make tb-bringup-long-blanking` at 19c6bdb | `build/tbctrl`, built with `verilator -j 3` | 369 passed, 25 failed | 1,767 s (29 min 28 s with make) |
 | the same case with the link monitor state probe | the `tbctrl` build plus `-DTB_LINK_STATE` | 372 passed, 25 failed | 1,796 s |
+| `make tb-bringup` at 19c6bdb, for comparison | `build/tbctrl` | 17,350 passed, 4 failed | 1,527 s |
 
 The second run used the RTL and harness of 19c6bdb, built by hand with the
 command of `$(TBC_SIM)` and `-DTB_LINK_STATE -CFLAGS -DTB_LINK_STATE` added, and
@@ -66,7 +67,11 @@ output link checks had no violation.
 
 The four `H_ACTIVE` failures are not from the blanking. The geometry write
 before the timing restart changes `H_ACTIVE` 2,986.52 ns before a row start reads
-it, 13 ns short of the 3,000 ns that the crossing check requires.
+it, 13 ns short of the 3,000 ns that the crossing check requires. `make
+tb-bringup` on the same build fails the same four checks and no other, with camera
+2 live again from case frame 3 row 0, so the bring-up case no longer passes as in
+`runs/tb-15.md`, whose run 2 was made on a tree without this check (it came with
+b5ac744 on another branch).
 
 ## Cause
 
@@ -199,4 +204,5 @@ bring-up case.
 - The training time at 1080p is the specification's bound, not a figure from
   this run, and no case with a blanking between 41 and 887 lines was run, so the
   limit of 51 lines rests on the arithmetic above.
-- The `H_ACTIVE` failures were not analysed beyond the log line.
+- The `H_ACTIVE` failures of both bring-up cases were not analysed beyond the log
+  line, and no fix was tried.
