@@ -9,10 +9,11 @@ YUV 4:2:2 over three LVDS lanes, at 1080p30 with a 100 MHz core.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | Units, link formats, clocks and crossings, frame timing, arithmetic, resets |
-| `doc/interface.rst` | SPI protocol, register map, tables, I2C and calibration image |
+| `doc/interface.rst` | Bring-up, SPI protocol, register map, tables, I2C, calibration image, pin timing budgets |
 | `doc/registers.rst` | Generated register tables |
 | `doc/pinout.rst` | Pin and bank plan |
-| `doc/clocks.rst` | Clock and reset plan |
+| `doc/clocks.rst` | Clock and reset plan, gearbox bit order parameters |
+| `doc/floorplan.rst` | Camera and STOP regions, hard-block sites, measured placement |
 | `doc/design_review.rst` | Review findings and what covers each one |
 | `doc/model.rst` | Bit-exact model, scenes and accuracy report |
 | `doc/verification.rst` | Test plan |
@@ -29,14 +30,14 @@ make ci
 ```
 
 It lints the RTL, checks the documents, the register map, the tables and the
-frozen pin plan, runs the model tests, every unit testbench, the four-state
-reset check, the planted bugs, the top-level testbench on the CI cases (smoke,
-dropped row, a reset of every domain with an access in the first cycle after it,
-and three calibration-loader cases), synthesizes the whole design and packs it
-for the device. The stages run side by side within `CI_JOBS` jobs (4 unless you
-set it), each into `build/ci/<stage>.log`. From a clean clone,
-`.ci/run` took 747 s (12 min 27 s) at commit b851f33 with every stage passed, on
-a machine shared with other runs.
+frozen pin plan, runs the model tests, every unit testbench with its planted
+faults, the four-state reset check, the planted bugs, the top-level testbench on
+the CI cases (smoke, dropped row, a reset of every domain with an access in the
+first cycle after it, the timing restart's status, the gearbox bit order flipped
+in the design and the primitives, copies that change `H_ACTIVE` or write a table
+at the wrong time, and three calibration-loader cases), synthesizes the whole
+design and packs it for the device. The stages run side by side within `CI_JOBS`
+jobs (4 unless you set it), each into `build/ci/<stage>.log`.
 
 Full-size results are one target, outside CI:
 
@@ -44,11 +45,16 @@ Full-size results are one target, outside CI:
 make full
 ```
 
-It runs the merge accuracy report at 1,920 × 1,080, the full-line, R2, event,
-statistics and control-plane cases, both full-length 1080p cases, line coverage,
-the netlist smoke case, place and route of the whole design on seeds 1 to 4 side
-by side with the skew and crossing reports of each seed, and the bitstream. The
-full-length cases take about 2 hours 15 minutes side by side. `build/` may be a
+It builds the simulators that several stages share and the netlist, then runs
+every stage side by side within `FULL_JOBS` jobs (12 unless you set it), each
+into `build/full/<stage>.log`, and writes each stage's result and wall time to
+`build/full/summary.md`. The stages are both full-length 1080p cases, place and
+route of the whole design on seeds 1 to 4 with the skew, crossing, pin timing and
+placement reports of each seed, the reports' bad inputs and the bitstream, the
+netlist smoke case, line coverage, the bring-up case written from the interface
+guide, the statistics, control-plane, event and R2 cases with their negatives, the
+four-state check and the model's accuracy report. The full-length cases take
+about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
 ### Building a calibration image
