@@ -125,7 +125,7 @@ row, or says that it does not exist yet.
    * - R21
      - ``H_ACTIVE`` into each transmitter, the control side's table writes and the statistics double buffer had only the specification's argument that the value is static when read.
      - minor
-     - Testbench checks: ``H_ACTIVE`` unchanged for 3,000 ns before each row start and one tx cycle after it, no table write while the camera is live, no statistics buffer quarter read within 20 ns of a write. The crossing report fails on a crossing without evidence.
+     - Testbench checks: ``H_ACTIVE`` unchanged for 2,946 ns before each row start and one tx cycle after it, no table write while the camera is live, no statistics buffer quarter read within 20 ns of a write. The crossing report fails on a crossing without evidence.
      - ``make tb-hactive-broken`` and ``tb-table-broken`` (CI), ``tb-hactive-broken-hold``, ``unit-stats-broken-shown``, ``unit-loader-late``, ``make cdc-report-bad`` (``runs/tb-14.md``)
    * - R22
      - With run 8's routing the SPI MISO path from its flop to the pin is 4.070 ns on seed 2, over the 4.0 ns that the MISO budget allowed.

@@ -422,9 +422,10 @@ start sequences.
        collision check of the statistics unit test
    * - ``H_ACTIVE`` to tx *i*
      - read by the link side only at a row start, at least two lines after the ``apply`` point, or
-       ``TX_CYCLE`` cycles after it for a row fetched before a timing restart
-     - under the least ``TX_CYCLE`` of 300 core cycles (3,000 ns), the time the value is static before it is
-       read, by the top-level ``H_ACTIVE`` row start check
+       (3 × ``TX_CYCLE`` − 22) / 2 tx SCLK periods, rounded down, after the settings copy changes it, for a
+       row fetched before a timing restart
+     - under the least time the value is static before it is read (2,946 ns), 442 tx SCLK periods at the
+       least ``TX_CYCLE`` of 302, by the top-level ``H_ACTIVE`` row start check
    * - reset requests
      - two-flop reset synchronizers and asynchronous-reset registers, asynchronous assert, synchronous release
      - each request reaches all its registers of one clock within one period of that clock
@@ -479,7 +480,7 @@ of the testbench, and ``make cdc-report`` names it in its last column.
      - Run in
      - Shown failing by
    * - ``H_ACTIVE`` to tx *i*
-     - ``H_ACTIVE`` at each transmitter has not changed for 3,000 ns before a row
+     - ``H_ACTIVE`` at each transmitter has not changed for 2,946 ns before a row
        start reads it, and does not change in the tx SCLK period after it
      - every top-level case of the RTL (``TB_PROBES``)
      - ``make tb-hactive-broken`` (before the read) and ``make tb-hactive-broken-hold``
@@ -500,14 +501,56 @@ of the testbench, and ``make cdc-report`` names it in its last column.
      - ``make unit-loader-late``
 
 ``H_ACTIVE`` has no synchronizer. The settings copy changes it at the apply point,
-at least two lines before the next row start, or ``TX_CYCLE`` cycles before it
-after a timing restart. The 3,000 ns window of the check equals the routed bound
-of the crossing, so every change has reached the transmitter's flops before a row
-start that the check passes. The tx SCLK period after the read covers a change
-launched at the instant of the reading edge, because both clocks are derived from
-the 25 MHz reference and keep a fixed phase. The table readers lie within 2.1 lines
-of the transmitter (`Frame synchronization, ring and latency`_), so three line
-strobes cover every pixel that was read from a table before the write. The loader
+at least two lines before the next row start. The exception is a timing restart,
+after which the transmitter can still hold a row fetched before the restart and
+begins it at the first line strobe. The table below follows that case from the
+core edge that takes the restart (edge 0). Core, control and tx SCLK edges
+coincide every 20 ns, because the three clocks are at zero phase to the 25 MHz
+reference, and edge 0 is one of those instants, because the restart toggle is
+launched on ``clk_ctrl`` and reaches ``video_timing`` four core edges later. A
+flop whose clock edge coincides with the launching edge takes the old value.
+
+.. table:: ``H_ACTIVE`` and the first row start after a timing restart
+
+   ============================================ ================================= ============================
+   Step                                         Register                          Edge
+   ============================================ ================================= ============================
+   position set to the apply point              ``timing.cycle``, ``line``        core 0
+   apply                                        ``timing.apply``                  core 1
+   copy requested                               ``settings_crossing.request``     core 2
+   request synchronized                         ``request_sync``                  control, at core 4 and 6
+   holding register loaded, acknowledge toggled ``holding``, ``acknowledge``      control, at core 8
+   acknowledge synchronized                     ``acknowledge_sync``              core 9 and 10
+   settings copied                              ``core_settings``                 core 11
+   ``H_ACTIVE`` changes at the transmitter      ``channel.h_active``              core 12
+   line strobe toggled                          ``timing.line_toggle``            core ``TX_CYCLE`` + 1
+   strobe at the camera                         ``channel.line_toggle``           core ``TX_CYCLE`` + 2
+   strobe synchronized                          ``line_sync``                     first two tx edges after it
+   row start flagged                            ``header_sink``                   third tx edge
+   row start reads ``H_ACTIVE``                 ``row_begin``, ``pixels_left``    fourth tx edge
+   ============================================ ================================= ============================
+
+The first tx edge comes *d* after the strobe's core edge, where *d* is 6.67 ns for
+an even ``TX_CYCLE`` (that core edge coincides with a tx edge, which takes the old
+value) and 3.33 ns for an odd one. The value is therefore static before the read
+for
+
+    (``TX_CYCLE`` + 2 − 12) × 10 ns + *d* + 20 ns = (``TX_CYCLE`` − 8) × 10 ns + *d*,
+
+which is (3 × ``TX_CYCLE`` − 22) / 2 tx SCLK periods, rounded down.
+
+The least ``TX_CYCLE`` is 302, from rule 2 of the test case geometry in
+``doc/model.rst`` (300 + ⌈``H_ACTIVE`` / 9⌉) with the least ``H_ACTIVE`` of 12
+(`Core stream`_). That gives 442 tx SCLK periods, or 2,946.67 ns. The check's
+window and the crossing's routed bound are both 2,946 ns, so every change has
+reached the transmitter's flops before a row start that the check passes. At the
+``TX_CYCLE`` of 306 of ``make tb-bringup`` the time is 448 periods (2,986.67 ns).
+The tx SCLK period after the read covers a change launched at the instant of the
+reading edge, because both clocks keep their fixed phase.
+
+The table readers lie within 2.1 lines of the transmitter (`Frame
+synchronization, ring and latency`_), so three line strobes cover every pixel
+that was read from a table before the write. The loader
 samples each nibble one flash clock period (40 ns) after the falling edge that
 launched it. The unit test passes with the flash's output valid time at 8 ns and at
 28 ns and fails at 32 ns, where the data becomes valid after the sampling edge.

@@ -179,7 +179,7 @@ run fails if any one fails. A run that ends without that line also fails.
    Statistics, per camera and     entries 1 to 73 equal the model's, entry 0 rises by one per
    frame (``stats`` case only)    frame and is the same before and after the reads
    ``H_ACTIVE``, per camera       ``H_ACTIVE`` at the transmitter's input has not changed for
-                                  3,000 ns before each row start and does not change in the
+                                  2,946 ns before each row start and does not change in the
                                   tx SCLK period (6.667 ns) after it
    Table writes, per camera       every table write meets the camera while it is not live, and
                                   no pixel that is not gray enters the transmitter within three
@@ -203,7 +203,7 @@ camera's ``H_ACTIVE`` input of ``lvds_tx``, its row start, its live flag and its
 table writes under ``TB_PROBES``, and ``sim/tb/tb_quasi.cpp`` counts the misses.
 Every case of the RTL builds runs them, so each case has eight checks more than
 before them (``runs/tb-14.md``). The netlist build and the stand-in image have no
-such probes and do not run them. The 3,000 ns window equals the routed bound of
+such probes and do not run them. The 2,946 ns window equals the routed bound of
 the ``H_ACTIVE`` crossing, and the three line strobes cover the 2.1 lines from the
 first table reader to the transmitter. The run log prints the first five misses
 of each camera, for example ``tb_top: camera 0 H_ACTIVE read at a row start at

@@ -45,7 +45,8 @@ skew-report-bad:
 	test $$(grep -cE '^cam(1_tx_data\[0\]|2_rx_data\[1\]).* MISS$$' $(SEED_DIR)/broken_skew.txt) -eq 2
 	@echo "skew-report-bad: the two edited gearboxes failed as they must"
 
-# A tightened bound, a row without a bound, a crossing left out of the list and one without evidence
+# A tightened bound, a row without a bound, a crossing left out of the list, one without evidence and an
+# H_ACTIVE check window that differs from the table
 cdc-report-bad:
 	! python3 scripts/cdc_report.py $(SEED_DIR) --bound-scale 0.2 --output $(SEED_DIR)/broken_bound.md
 	grep 'FAIL line strobe toggle (core line strobe to tx \*i\*): FAIL, [0-9]* over the bound' $(SEED_DIR)/broken_bound.md
@@ -58,8 +59,11 @@ cdc-report-bad:
 	grep -q 'FAIL 4 crossing paths match no crossing of the table' $(SEED_DIR)/broken_table.md
 	! python3 scripts/cdc_report.py $(SEED_DIR) --open-crossing H_ACTIVE --output $(SEED_DIR)/broken_open.md
 	grep -q 'FAIL H_ACTIVE (``H_ACTIVE`` to tx \*i\*): open' $(SEED_DIR)/broken_open.md
-	@echo "cdc-report-bad: the tightened bound, the row without a bound, the unlisted crossing and the crossing" \
-		"without evidence failed as they must"
+	sed -e 's/H_ACTIVE_STATIC_NS = [0-9]*;/H_ACTIVE_STATIC_NS = 3000;/' sim/tb/tb_top.v > $(SEED_DIR)/broken_tb_top.v
+	! python3 scripts/cdc_report.py $(SEED_DIR) --testbench $(SEED_DIR)/broken_tb_top.v --output $(SEED_DIR)/broken_window.md
+	grep -q 'FAIL H_ACTIVE (``H_ACTIVE`` to tx \*i\*): FAIL, the table states 2946.000 ns' $(SEED_DIR)/broken_window.md
+	@echo "cdc-report-bad: the tightened bound, the row without a bound, the unlisted crossing, the crossing" \
+		"without evidence and the H_ACTIVE window that differs from the table failed as they must"
 
 # A link net without its routing, a run without its report and a late forwarded clock
 IO_BAD_DIR = $(SEED_DIR)/broken_io

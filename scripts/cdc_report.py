@@ -12,10 +12,14 @@ import time
 import path_report as timing
 from path_report import ASYNC, need, ns, table
 
-# Least TX_CYCLE of the specification and one receive start step, in core cycles
-TX_CYCLE_LEAST = 300
+# One receive start step, in core cycles
 SEQUENCE_STEP_CORE_CYCLES = 16
 CORE = "$glbnet$clk_core"
+
+# The H_ACTIVE bound is the window of the top-level check, read from the testbench, so that the check
+# always proves the value static for at least the bound
+H_ACTIVE_WINDOW = re.compile(r"^\s*localparam integer H_ACTIVE_STATIC_NS = (\d+);", re.M)
+H_ACTIVE_STATIC_NS = None
 
 
 def log(message):
@@ -58,7 +62,7 @@ RULES = {
     "faster clock": lambda launch, capture: min(p for p in (launch, capture) if p),
     "capture clock": lambda launch, capture: capture,
     "two core periods": lambda launch, capture: 2 * PERIODS[CORE],
-    "least TX_CYCLE": lambda launch, capture: TX_CYCLE_LEAST * PERIODS[CORE],
+    "H_ACTIVE check window": lambda launch, capture: H_ACTIVE_STATIC_NS * 1000,
     "sequence step": lambda launch, capture: SEQUENCE_STEP_CORE_CYCLES * PERIODS[CORE],
     "edge clock period": lambda launch, capture: launch // 2,
 }
@@ -120,8 +124,8 @@ CROSSINGS = [
                       "pixel that is not gray reaches the transmitter' in every top-level "
                       "case of the RTL (fails on `make tb-table-broken`)", required=False),
     Crossing("H_ACTIVE", "``H_ACTIVE`` to tx *i*",
-             CAMERA + r"h_active", CAMERA + r"transmitter\.", "least TX_CYCLE",
-             evidence="top-level check 'H_ACTIVE held 3000 ns before and one tx SCLK after each row start' "
+             CAMERA + r"h_active", CAMERA + r"transmitter\.", "H_ACTIVE check window",
+             evidence="top-level check 'H_ACTIVE held {window} ns before and one tx SCLK after each row start' "
                       "in every top-level case of the RTL (fails on `make tb-hactive-broken` and "
                       "`make tb-hactive-broken-hold`)"),
 
@@ -155,6 +159,14 @@ CROSSINGS = [
 # Paths to output pins are interface timing, not crossings, and are listed apart
 PIN_SUFFIX = re.compile(r"\$tr_io.*$|\$TRELLIS_IO.*$")
 OUTPUT_PIN = re.compile(r"^(cam\d_(fsync|reset_n|scl|sda)|irq_n|spi_miso|i2c_\w+|qspi_\w+(\[\d\])?)(\$\w+)?\.(I|T)$")
+
+
+def read_h_active_window(path):
+    """The window of the top-level H_ACTIVE check in ns."""
+    need(path.is_file(), f"testbench {path} is missing")
+    found = H_ACTIVE_WINDOW.findall(path.read_text())
+    need(len(found) == 1, f"{path} has {len(found)} H_ACTIVE_STATIC_NS definitions, not 1")
+    return int(found[0])
 
 
 def read_crossing_table(path):
@@ -253,6 +265,7 @@ def main():
     parser.add_argument("folder", help="run folder holding report.json, routed.json and pnr.log")
     parser.add_argument("--spec", default="doc/specification.rst", help="specification with the crossing table")
     parser.add_argument("--output", help="write the tables here instead of to standard output")
+    parser.add_argument("--testbench", default="sim/tb/tb_top.v", help="top-level testbench with the H_ACTIVE check")
     # Options for showing that the report fails
     parser.add_argument("--bound-scale", type=float, default=1.0, help="multiply every bound (test only)")
     parser.add_argument("--drop-crossing", action="append", default=[], help="leave out a crossing by name (test only)")
@@ -261,7 +274,11 @@ def main():
     args = parser.parse_args()
     for name in args.drop_crossing + args.open_crossing:
         need(any(kind.name == name for kind in CROSSINGS), f"no crossing named '{name}'")
+    global H_ACTIVE_STATIC_NS
+    H_ACTIVE_STATIC_NS = read_h_active_window(pathlib.Path(args.testbench))
+    log(f"H_ACTIVE check window {H_ACTIVE_STATIC_NS} ns in {args.testbench}")
     for kind in CROSSINGS:
+        kind.evidence = kind.evidence.replace("{window}", str(H_ACTIVE_STATIC_NS))
         if kind.name in args.open_crossing:
             kind.evidence = "OPEN: evidence taken away for the test"
     crossings = [kind for kind in CROSSINGS if kind.name not in args.drop_crossing]

@@ -18,8 +18,9 @@ void check_h_active(const Vtb_top& top, bool rows_expected) {
         if (reads > 0)
             std::snprintf(static_for, sizeof static_for, "%u ns", least);
         report.check(misses == 0 && (reads > 0 || !rows_expected), true,
-                     "camera %d H_ACTIVE held 3000 ns before and one tx SCLK after each of %u row starts "
-                     "(%u misses, least time held before a read %s)", camera, reads, misses, static_for);
+                     "camera %d H_ACTIVE held %u ns before and one tx SCLK after each of %u row starts "
+                     "(%u misses, least time held before a read %s)", camera, top.probe_h_active_window, reads,
+                     misses, static_for);
     }
 }
 

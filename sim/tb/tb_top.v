@@ -80,6 +80,7 @@ module tb_top (
     output wire [127:0] probe_h_active_reads,
     output wire [127:0] probe_h_active_misses,
     output wire [127:0] probe_h_active_least,
+    output wire [31:0]  probe_h_active_window,
     output wire [127:0] probe_table_writes,
     output wire [127:0] probe_table_misses
 `endif
@@ -219,8 +220,12 @@ module tb_top (
 `endif
 
 `ifdef TB_PROBES
-    localparam real H_ACTIVE_STATIC_NS = 3000.0;
-    localparam real H_ACTIVE_HOLD_NS   = 6.667;
+    // Least static time of H_ACTIVE before a row start, after a timing restart at the least
+    // TX_CYCLE of 302 (442 tx SCLK periods, 2,946.67 ns). The crossing report takes its bound from here.
+    localparam integer H_ACTIVE_STATIC_NS = 2946;
+    localparam real    H_ACTIVE_HOLD_NS   = 6.667;
+
+    assign probe_h_active_window = H_ACTIVE_STATIC_NS;
 
     // Tap the FIFO pointers of every camera. Each next pointer leads its own
     // pointer by one, so their difference is the occupancy.
@@ -237,8 +242,8 @@ module tb_top (
             assign probe_tx_sending[camera] = dut.gen_camera[camera].channel.transmitter.pixels_remain;
 
             // Check H_ACTIVE at the transmitter around every row start. It crosses from clk_core with
-            // no synchronizer, so it must have held still for the routed bound of its crossing (the
-            // least TX_CYCLE, 3,000 ns) when a row start reads it, and must not change in the tx SCLK
+            // no synchronizer, so it must have held still for the routed bound of its crossing
+            // (H_ACTIVE_STATIC_NS) when a row start reads it, and must not change in the tx SCLK
             // period after, which covers a change launched on the same edge as the read.
             wire [10:0] tx_h_active = dut.gen_camera[camera].channel.transmitter.h_active;
             realtime    h_active_changed = 0.0;
