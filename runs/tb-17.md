@@ -71,6 +71,24 @@ and with the case's +30 ppm oscillator placed to 1 ps that period is 39.998 ns
 (computed from the harness's edge formula), so every PLL output runs 50 ppm fast
 and 2,986.67 × 0.99995 = 2,986.52 ns.
 
+Two variants of the bring-up case, made by hand and not committed, check both
+parities and the least `TX_CYCLE`. Each was written with `model.control_cases`
+from the bring-up case with one change, run on a testbench build whose window was
+raised to 3,000 ns so that the restart row start is printed, and stopped after
+6 ms of simulated time:
+
+| Variant | `TX_CYCLE` | Derived (ns) | Derived × 0.99995 (ns) | Simulated (ns) |
+|---|---|---|---|---|
+| `tx_cycle` 307 | 307 | 2,993.33 | 2,993.18 | 2,993.18 |
+| `active` (18, 860), every statistics window at its default | 302 | 2,946.67 | 2,946.52 | 2,946.52 |
+
+```
+tb_top: camera 0 H_ACTIVE read at a row start at 2467.638 us, 2993.18 ns after it changed
+tb_top: camera 0 H_ACTIVE read at a row start at 2408.094 us, 2946.52 ns after it changed
+```
+
+Every camera showed the same figure in both.
+
 ## Fix
 
 The window of the check, `H_ACTIVE_STATIC_NS` in `sim/tb/tb_top.v`, is now
@@ -164,8 +182,9 @@ far.
 (`tb-ci`, the reset and first-cycle cases, the other control cases,
 `tb-bringup-long-blanking`, `tb-full-length`) were not rerun with the new window.
 Their least times in `runs/tb-14.md` are 14,985 ns or more, and the window only
-got shorter, but that was not run. No case runs at the least `TX_CYCLE` of 302,
-so the least static time of 2,946.67 ns is derived, not simulated. Its margin over
-the window is 0.67 ns, which a simulated clock more than about 220 ppm fast would
-use up. The odd-`TX_CYCLE` half of the derivation (*d* of 3.33 ns) is not
-exercised by any case.
+got shorter, but that was not run. No committed case runs at the least
+`TX_CYCLE` of 302 or at an odd `TX_CYCLE`. The two variants above were run only up
+to the restart row start, on a build with the window at 3,000 ns, and their other
+checks were not judged. At 302 the simulated time, 2,946.52 ns, is 0.52 ns over
+the window, so a case whose PLL model runs more than about 220 ppm fast would miss
+it there.
