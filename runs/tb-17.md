@@ -13,7 +13,7 @@ The check's window was the specification's bound for the crossing, the least
 restart the value is static for `TX_CYCLE` cycles before the first row start.
 It is not: the settings copy lands some cycles after the restart, and the row
 start reads the value some tx cycles after the strobe. The routed crossing delay
-is under 10 ns, so the design was never at risk. The bound and the check were
+is under 11 ns on every seed (table below), so the design was never at risk. The bound and the check were
 not exact.
 
 ## Cause
@@ -73,7 +73,7 @@ and 2,986.67 × 0.99995 = 2,986.52 ns.
 
 Two variants of the bring-up case, made by hand and not committed, check both
 parities and the least `TX_CYCLE`. Each was written with `model.control_cases`
-from the bring-up case with one change, run on a testbench build whose window was
+from the bring-up case with the change in the table, run on a testbench build whose window was
 raised to 3,000 ns so that the restart row start is printed, and stopped after
 6 ms of simulated time:
 
