@@ -178,7 +178,7 @@ both paths are longer by amounts not known here. Their difference moves the eye
 within the sweep, which the training takes out. ``make io-timing`` fails when the data paths of one
 camera differ by more than 0.100 ns.
 
-.. list-table:: Routed input link paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+.. list-table:: Routed input link paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4
    :header-rows: 1
    :widths: 64 18 18
 
@@ -294,7 +294,7 @@ zero-tap output DELAYF on all four pins (``doc/clocks.rst``), on the clock as on
 the data, so it does not add skew. ``make io-timing`` fails when the
 clock-to-data or lane-to-lane skew of a camera exceeds the allowance of 0.100 ns.
 
-.. list-table:: Routed output link paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+.. list-table:: Routed output link paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4
    :header-rows: 1
    :widths: 64 18 18
 
@@ -571,7 +571,7 @@ of its nominal point, against the ring window's 21.4 µs early and 22.2 µs late
      - ns
      - Source
    * - leading edge, pin to pin, FPGA routing
-     - 0.665
+     - 0.719
      - routed, the most of the table below
    * - output buffers and board, pin to pin
      - 1.0
@@ -597,7 +597,7 @@ with the frame count and the I2C commands (``doc/interface.rst``). ``make
 io-timing`` fails when either output is more than one core period (10 ns) from
 its clock edge to the pad.
 
-.. list-table:: Routed frame-sync and reset paths, place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``), seeds 1 to 4
+.. list-table:: Routed frame-sync and reset paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4
    :header-rows: 1
    :widths: 64 18 18
 
@@ -605,14 +605,19 @@ its clock edge to the pad.
      - Least (ns)
      - Most (ns)
    * - ``clk_core`` edge to a ``cam<i>_fsync`` pad
-     - 3.783
-     - 5.135
+     - 4.054
+     - 5.784
    * - spread of the four ``cam<i>_fsync`` pads within one seed
-     - 0.384
-     - 0.665
+     - 0.280
+     - 0.719
    * - ``clk_core`` edge to a ``cam<i>_reset_n`` pad
-     - 1.598
-     - 4.911
+     - 1.619
+     - 3.986
+
+The latest frame-sync pad is 5.784 ns after its clock edge (``cam3_fsync``, seed
+1), against 5.135 ns in place and route 8, and the widest spread is 0.719 ns
+(seed 4) against 0.665 ns. The frame-sync budget above still sums to 43.4 ns,
+and the pads keep 4.2 ns of the 10 ns that ``make io-timing`` allows.
 
 FIFO levels
 ~~~~~~~~~~~
