@@ -229,17 +229,18 @@ first status bit, over frames at 20 phases of ``clk_ctrl``.
 
 ``make io-timing`` measures the routed terms in each whole-design run and fails
 when one is over its allowance. The table below gives the least and most over
-seeds 1 to 4 of place and route 8 (``runs/pnr-8.md``, ``runs/sta-2.md``). The
+seeds 1 to 4 of the release run (``runs/release-1.md``, commit dae29a3). The
 allowances were first 4.0 ns for each path, from the control block placed alone
 on the pins (``make pins-ctrl``, ``runs/ooc-ctrl-2.md``, 2.7 and 2.5 ns). In the
-whole design the MISO path reached 4.07 ns on seed 2, so the output allowance is
-now 5.0 ns and the input allowance 3.0 ns, which keeps the sum of the terms and
-the margin. nextpnr reports the fabric part of each pin path only, so the buffer
-delays are assumptions. The clock tree delay does not enter the budget, because
-the input is sampled at a random phase and the sampling and MISO flops share the
-same tree. With a 45% duty cycle (90 ns low) the margin is 8.0 ns.
+whole design of place and route 8 the MISO path reached 4.07 ns on seed 2
+(``runs/sta-2.md``), so the output allowance is now 5.0 ns and the input
+allowance 3.0 ns, which keeps the sum of the terms and the margin. nextpnr
+reports the fabric part of each pin path only, so the buffer delays are
+assumptions. The clock tree delay does not enter the budget, because the input
+is sampled at a random phase and the sampling and MISO flops share the same
+tree. With a 45% duty cycle (90 ns low) the margin is 8.0 ns.
 
-.. list-table:: Routed SPI pin paths, place and route 8, seeds 1 to 4
+.. list-table:: Routed SPI pin paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -248,29 +249,34 @@ same tree. With a 45% duty cycle (90 ns low) the margin is 8.0 ns.
      - Most (ns)
      - Allowance (ns)
    * - ``spi_sclk`` pad to its first synchronizer flop
-     - 1.109
-     - 1.535
+     - 1.328
+     - 2.237
      - 3.0
    * - ``spi_cs_n`` pad to its first synchronizer flop
-     - 1.121
-     - 1.829
+     - 1.540
+     - 2.534
      - 3.0
    * - ``spi_mosi`` pad to its first synchronizer flop
-     - 1.029
-     - 1.772
+     - 1.165
+     - 2.277
      - 3.0
    * - ``spi_miso``, falling ``clk_ctrl`` edge to the pad
-     - 3.209
-     - 4.070
+     - 3.195
+     - 4.118
      - 5.0
 
-Within one seed, ``spi_mosi`` reaches its flop at most 0.44 ns after
-``spi_sclk`` reaches its own (seed 1), which the 5 ns between the 20 ns clock
-period and the required MOSI hold of 25 ns covers together with the input
-buffers. Hold at the MCU is not at risk, because MISO changes at least 30 ns after
-the falling edge, which comes a full high time after the sampling edge. The same
-chain times the first status bit after ``spi_cs_n`` falls. That is why
-``spi_cs_n`` must fall at least 100 ns before the first rising edge.
+The input paths are closer to their allowance than in place and route 8, where
+the longest was 1.829 ns. ``spi_cs_n`` now takes 2.534 ns on seed 2, which
+leaves 0.47 ns of the 3.0 ns. ``spi_miso`` takes 4.118 ns of its 5.0 ns, also
+on seed 2.
+
+Within one seed, the ``spi_mosi`` and ``spi_sclk`` paths to their flops differ
+by at most 0.67 ns (seed 3, ``spi_mosi`` the shorter), which the 5 ns between
+the 20 ns clock period and the required MOSI hold of 25 ns covers together with
+the input buffers. Hold at the MCU is not at risk, because MISO changes at least
+30 ns after the falling edge, which comes a full high time after the sampling
+edge. The same chain times the first status bit after ``spi_cs_n`` falls. That
+is why ``spi_cs_n`` must fall at least 100 ns before the first rising edge.
 
 The read data of a frame must be ready before the falling edge after the 16th
 bit. The bank returns it two ``clk_ctrl`` cycles after the rising edge of the
@@ -686,11 +692,13 @@ the top-level cases (``runs/tb-6.md``).
 
 The routing inside the FPGA is small against the 100 ns tick. Every pin path must
 stay within one control period (20 ns) of its clock edge, which ``make io-timing``
-checks. In place and route 8 the SDA path of a camera lies between 0.27 ns
-shorter (seed 1, camera 0) and 2.37 ns longer (seed 4, camera 3) than its SCL
-path, so the data hold at the pins is at least 399.7 ns.
+checks. In the release run the SDA path of a camera lies between 2.54 ns
+shorter (seed 3, camera 2) and 1.67 ns longer (seed 4, camera 1) than its SCL
+path, so the data hold at the pins is at least 397.4 ns. Place and route 8 had
+SDA at most 0.27 ns shorter (399.7 ns). Either is well above the 300 ns that
+the I2C-bus specification asks for.
 
-.. list-table:: Routed I2C pin paths, place and route 8, seeds 1 to 4, all cameras
+.. list-table:: Routed I2C pin paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4, all cameras
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -699,16 +707,16 @@ path, so the data hold at the pins is at least 399.7 ns.
      - Most (ns)
      - Allowance (ns)
    * - ``cam<i>_scl`` pull-low enable, ``clk_ctrl`` edge to the pad
-     - 3.659
-     - 5.933
+     - 3.103
+     - 7.843
      - 20.0
    * - ``cam<i>_sda`` pull-low enable, ``clk_ctrl`` edge to the pad
-     - 4.877
-     - 6.378
+     - 4.730
+     - 6.695
      - 20.0
    * - ``cam<i>_scl`` and ``cam<i>_sda`` pads to their first synchronizer flop
-     - 0.778
-     - 2.673
+     - 0.923
+     - 2.878
      - 20.0
 
 A device that sends data must have it valid within 0.9 µs of the falling edge, as
@@ -983,11 +991,11 @@ path 40 ns:
 
 The two allowances hold in the whole design. ``make io-timing`` measures every
 flash pin path in each routed run and fails when one is over its allowance. The
-table gives the least and most over seeds 1 to 4 of place and route 8
-(``runs/pnr-8.md``, ``runs/sta-2.md``). The capture flops' setup time is 0 ns in
+table gives the least and most over seeds 1 to 4 of the release run
+(``runs/release-1.md``, commit dae29a3). The capture flops' setup time is 0 ns in
 the speed-grade database, so the input path is routing alone.
 
-.. list-table:: Routed flash pin paths, place and route 8, seeds 1 to 4
+.. list-table:: Routed flash pin paths, the release run (``runs/release-1.md``, commit dae29a3), seeds 1 to 4
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -996,38 +1004,39 @@ the speed-grade database, so the input path is routing alone.
      - Most (ns)
      - Allowance (ns)
    * - clock flop to ``USRMCLK``
-     - 1.404
-     - 1.758
+     - 1.346
+     - 2.052
      - 4.0
    * - ``qspi_io[3:0]`` pads to their capture flops, with setup
-     - 2.206
-     - 3.777
+     - 1.596
+     - 3.582
      - 4.5
    * - ``qspi_cs_n`` flop to its pad
      - 1.106
-     - 1.379
+     - 1.580
      - 4.0
    * - ``qspi_io[3:0]`` output flops to their pads
-     - 1.176
-     - 1.517
+     - 1.119
+     - 1.552
      - 4.0
    * - ``qspi_io[3:0]`` output enables to their pads
-     - 1.696
-     - 2.315
+     - 1.728
+     - 2.400
      - 20.0
    * - clock enable to ``USRMCLK`` (``USRMCLKTS``)
-     - 4.841
-     - 5.759
+     - 5.077
+     - 5.833
      - 20.0
 
 Hold is met because the data changes only after the next falling edge has left
 the FPGA, reached the flash and passed its output hold time, all after the
 capture edge. The command and address have a half clock (20 ns) of setup at the
 flash, less the difference between the clock and IO0 paths. Inside the FPGA the
-clock path is at most 0.31 ns longer than the IO0 path of the same seed (seed 4).
-The difference between the ``USRMCLK`` output buffer on the configuration clock
-pin and the IO0 output buffer is not known here and is **assumed** under 3 ns,
-which leaves more than 16 ns of setup and hold at the flash.
+clock path is at most 0.60 ns longer than the IO0 path of the same seed (seed 2),
+against 0.31 ns in place and route 8. The difference between the ``USRMCLK``
+output buffer on the configuration clock pin and the IO0 output buffer is not
+known here and is **assumed** under 3 ns, which leaves more than 16 ns of setup
+and hold at the flash.
 
 Bring-up
 --------
