@@ -154,13 +154,17 @@ before the next one:
     0 < *t*\ :sub:`SCLK at flop` + *t*\ :sub:`clock to out` + *t*\ :sub:`route` − *t*\ :sub:`ECLK at ECLKSYNCB` < 3.333 ns
 
 The routed I/O check design gives 1.50 to 2.09 ns over seeds 1 to 4, leaving at
-least 1.2 ns on each side (``runs/io-check-1.md``). The whole design misses the
-window on every camera and seed, 3.44 to 4.45 ns, because the placer puts the
-STOP flip-flop inside the fabric, up to 3.7 ns of routing away from the
-ECLKSYNCB (``runs/sta-1.md``). The floorplan must hold the four STOP flip-flops
-next to their ECLKSYNCB before the transmit start can be trusted. The figure
-uses nextpnr's timing model, which has no cell delay through DCCA, ECLKSYNCB or
-the PLL, and the ECLKSYNCB sampling edge is the one the simulation model uses.
+least 1.2 ns on each side (``runs/io-check-1.md``). Placed freely, the whole
+design missed the window on every camera and seed, 3.44 to 4.45 ns, because the
+placer put the STOP flip-flop inside the fabric, up to 3.7 ns of routing away
+from the ECLKSYNCB (``runs/sta-1.md``). The floorplan therefore holds the four
+STOP flip-flops next to their ECLKSYNCB (``doc/floorplan.rst``, STOP regions).
+In the release run (``runs/release-1.md``, commit dae29a3) the STOP release
+lands 1.772 to 2.365 ns after its ECLK edge on seeds 1 to 4, so at least
+0.968 ns is left before the next edge. The latest is camera 2 on seed 1, whose
+STOP flip-flop was placed one column outside its STOP region. The figures use
+nextpnr's timing model, which has no cell delay through DCCA, ECLKSYNCB or the
+PLL, and the ECLKSYNCB sampling edge is the one the simulation model uses.
 ``make skew-report`` checks the window on a routed whole-design run.
 
 The gearbox testbench checks this at every transmit ECLK edge: the four
@@ -189,7 +193,7 @@ skew-report SEED=n`` runs it on a routed whole-design run and fails on any
 gearbox outside the budget, any clock from the wrong source, any STOP release
 outside its window and any unrouted sink. ``make full`` runs it on every seed.
 
-.. table:: ECLK less SCLK arrival, whole design, place and route 5 and 8 (``runs/sta-1.md``, ``runs/pnr-8.md``)
+.. table:: ECLK less SCLK arrival, whole design, place and route 5 (``runs/sta-1.md``) and the release run (``runs/release-1.md``, commit dae29a3)
 
    ======================= ========= ========= ========== ============
    Gearboxes               ECLK (ns) SCLK (ns) Skew (ns)  Budget (ns)
