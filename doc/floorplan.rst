@@ -85,9 +85,10 @@ A side keeps 17 (left) or 11 (right) multiplier sites spare, and 24 or 16 block
 RAM sites before the control block takes its two. One camera alone would fit
 its own region too, because the smallest region has 50 sites of each kind
 against 42 and 32. The two block RAMs of the control block are free, and
-nextpnr placed them near the centre (X55 to X78 on Y46 or Y70 in run 8), in
-sites that the cameras left over. No camera places a multiplier on the other
-side, so the cameras never compete for multiplier columns.
+nextpnr placed them near the centre (X64 to X84 on Y46 or Y70 in the release
+run, seeds 1 to 4), in sites that the cameras left over. No camera places a
+multiplier on the other side, so the cameras never compete for multiplier
+columns.
 
 The figures come from nextpnr's BEL list, counted the way nextpnr assigns a site
 to a region. ``runs/pnr-1.md`` gave 84 multiplier sites on the left and 72 on the
@@ -112,9 +113,20 @@ start*). From the fabric's centre the release arrived 3.44 to 4.45 ns after the
 edge (``runs/sta-1.md``). The script finds each flip-flop as the driver of the
 STOP pin of an ECLKSYNCB named ``gen_tx_edge[i].edge_sync``, so it stops with an
 error unless it finds four. A region of two columns stalled nextpnr's legaliser on
-three of four seeds, so each region spans ten (``runs/pnr-6.md``). In run 8 the
-release arrived 1.49 to 2.32 ns after its edge on seeds 1 to 4
-(``runs/pnr-8.md``).
+three of four seeds, so each region spans ten (``runs/pnr-6.md``). In the
+release run (``runs/release-1.md``, commit dae29a3) the STOP release arrived
+1.772 to 2.365 ns after its edge on seeds 1 to 4, against 1.49 to 2.32 ns in
+place and route 8 (``runs/pnr-8.md``). The late side of the window is 0.968 ns
+away at the least, where run 8 kept 1.01 ns.
+
+On seed 1 of the release run, nextpnr placed camera 2's STOP flip-flop
+(``gen_camera[2].channel.tx_sequencer.eclk_stop_TRELLIS_FF_Q``) at X114/Y51, one
+column outside its STOP region (X115 to X124), without a warning, although the
+pre-place script reports it held there. The placement report therefore fails on
+that seed. The STOP release of camera 2 still lands inside the window, 2.365 ns
+of 3.333 ns after its edge (``skew.txt`` of seed 1), so the skew report passes.
+The other three STOP flip-flops of seed 1 and all four of seeds 2 to 4 lie
+inside their regions.
 
 The receive ECLKSYNCB synchronizes STOP to the sensor clock itself
 (``doc/clocks.rst``, *Receive gearbox start*), so its STOP flip-flop has no window
@@ -184,7 +196,7 @@ which nextpnr's packer names without a hierarchy, are counted with the unit that
 owns their carry chain. A camera's own side is X ≤ 62 for cameras 0 and 1 and
 X ≥ 63 for cameras 2 and 3.
 
-.. list-table:: Share of each camera's cells on its own side and in its region, run 8 seed 1 (``runs/pnr-8.md``)
+.. list-table:: Share of each camera's cells on its own side and in its region, the release run (``runs/release-1.md``, commit dae29a3), seed 1
    :header-rows: 1
 
    * - Camera
@@ -195,42 +207,49 @@ X ≥ 63 for cameras 2 and 3.
      - LUT in region
      - FF in region
    * - 0
-     - 98.6%
-     - 99.0%
-     - 100%
-     - 100%
-     - 95.5%
-     - 97.3%
-   * - 1
-     - 98.2%
-     - 99.0%
-     - 100%
-     - 100%
-     - 98.2%
-     - 99.0%
-   * - 2
-     - 97.4%
-     - 97.4%
-     - 100%
-     - 100%
-     - 96.8%
      - 96.1%
+     - 97.6%
+     - 100%
+     - 100%
+     - 93.6%
+     - 95.6%
+   * - 1
+     - 97.6%
+     - 98.1%
+     - 100%
+     - 100%
+     - 97.2%
+     - 97.8%
+   * - 2
+     - 99.1%
+     - 98.6%
+     - 100%
+     - 100%
+     - 96.2%
+     - 96.0%
    * - 3
-     - 92.5%
-     - 94.3%
+     - 90.8%
+     - 92.4%
      - 100%
      - 100%
-     - 92.5%
-     - 94.3%
+     - 90.8%
+     - 92.4%
+
+Seed 1 is the worst of the four seeds for cameras 0, 1 and 3. Over seeds 1 to
+4 the LUT share on the own side is 96.1% to 99.3% for camera 0, 97.6% to 99.6%
+for camera 1, 98.8% to 99.1% for camera 2 and 90.8% to 99.9% for camera 3.
+Camera 3's 90.8% on seed 1 is lower than the 92.5% of place and route 8.
 
 The block RAMs, the multipliers and the receiver are always in their region,
-because they are held. Of the free logic, the reconstruction strays most. On
-this seed 18.4% of camera 3's reconstruction logic cells sit on the left, in
-the lower left corner among camera 1's cells, while the merge and the tone
-stage keep at least 99.8% of their logic on their own side in every camera.
-The control block sits across the middle (63% to 79% of its cells right of X62
-on seeds 1 to 4), and the master timing in the centre columns X53 to X70.
-``runs/floorplan-1.md`` gives the figures of all four seeds.
+because they are held. Of the free logic, the reconstruction strays most in
+cells. On seed 1, 23.4% of camera 3's reconstruction logic cells sit on the
+left, at the bottom next to the centre line (X40 to X62, Y80 and below). The
+statistics keep the smallest share of one camera's logic on its side on seeds 1
+and 3 (69.1% and 62.7%, camera 0 on both). The merge keeps at least 92.9%
+(camera 0 on seed 1, 99.6% or more on the other seeds) and the tone stage 100%
+in every camera. The control block sits across the middle (62% to 71% of its
+cells right of X62 on seeds 1 to 4), and the master timing in the centre
+columns X57 to X67. ``placement.md`` of each seed gives the figures per unit.
 
 Checking a placement
 --------------------
