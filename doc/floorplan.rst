@@ -242,14 +242,14 @@ Camera 3's 90.8% on seed 1 is lower than the 92.5% of place and route 8.
 
 The block RAMs, the multipliers and the receiver are always in their region,
 because they are held. Of the free logic, the reconstruction strays most in
-cells. On seed 1, 23.4% of camera 3's reconstruction logic cells sit on the
-left, at the bottom next to the centre line (X40 to X62, Y80 and below). The
-statistics keep the smallest share of one camera's logic on its side on seeds 1
+cells. On seed 1, 23.4% of camera 3's reconstruction logic cells (1,805) sit
+on the left, at the bottom of the device next to the centre line (1,799 of them
+in X40 to X62, Y80 to Y93). The statistics keep the smallest share of one camera's logic on its side on seeds 1
 and 3 (69.1% and 62.7%, camera 0 on both). The merge keeps at least 92.9%
 (camera 0 on seed 1, 99.6% or more on the other seeds) and the tone stage 100%
 in every camera. The control block sits across the middle (62% to 71% of its
 cells right of X62 on seeds 1 to 4), and the master timing in the centre
-columns X57 to X67. ``placement.md`` of each seed gives the figures per unit.
+columns X57 to X67. The placement report of each seed gives the figures per unit.
 
 Checking a placement
 --------------------
