@@ -299,7 +299,9 @@ so every seed is placed again) and ``make sta-reports``. Check the following:
   or hold fewer cells.
 - Each side keeps at least 64 multiplier and 84 block RAM sites for its two
   cameras, and each region at least 32 and 42 for its own camera.
-- The placement report passes on every seed, and the shares do not fall.
+- The placement report passes on every seed, and the shares do not fall. The
+  release floorplan misses this on seed 1, where nextpnr places one STOP
+  flip-flop a column outside its region (see above).
 - The timing summary, the skew report and the crossing report pass on the
   committed seed and on at least one other.
 
