@@ -8,7 +8,7 @@ and the plan was corrected. Rows R9 to R12 come from a second review of the
 corrected plan, rows R13 and R14 from working the arithmetic while writing the
 specification, rows R15 and R16 from working the timing restart and the resets
 through the RTL, and row R17 from the event cases of ``runs/tb-5.md``. Rows R18
-to R24 come from closing release 1.0: place and route, the timing budgets of the
+to R26 come from closing release 1.0: place and route, the timing budgets of the
 external interfaces, the crossing checks and a bring-up case written from the
 interface guide alone. The last column names the test or run that covers the
 row, or says that it does not exist yet.
@@ -111,7 +111,7 @@ row, or says that it does not exist yet.
      - Seed 2 of the whole design misses camera 1's receive clock by 0.031 ns on the DELAYF training counter's eight-level compare, and the receiver's FIFO write enables, reset fan-out and training flags sit within 10% of the period on other seeds.
      - major
      - ``rx_train`` registers every count compare a cycle ahead and decodes its status flags from the registered state, and ``lvds_rx`` gives each of its parts its own registered reset. Each early compare is checked cycle for cycle against the expression it replaces in the unit testbench. The receive clocks are constrained at the fastest sensor clock, 300.03 MHz.
-     - ``make unit-rx unit-rx-broken``, ``make ooc-rx`` (``runs/ooc-rx-3.md``), ``make pnr-seeds`` (``runs/pnr-9.md``)
+     - ``make unit-rx unit-rx-broken``, ``make ooc-rx`` (``runs/ooc-rx-3.md``), ``make pnr-seeds``, every clock on seeds 1 to 4 (``runs/pnr-9.md``, ``runs/release-1.md``)
    * - R19
      - A timing restart or a pipeline reset flushes the tx FIFO, and the row that it cuts sets ``TX_UNDERRUN``, so firmware sees the flag on every camera at every boot.
      - major
@@ -142,6 +142,16 @@ row, or says that it does not exist yet.
      - major
      - None in the RTL for release 1.0. The interface guide asks for a vertical blanking of at most 51 lines at the 1080p line time, so that the blanking, one line and the training fit in the retry's 63 lines. The specification's 1080p frame has 45. The case stays in as a listed miss.
      - ``make tb-bringup-long-blanking``, fails (``runs/tb-16.md``)
+   * - R25
+     - After a timing restart with ``TX_CYCLE`` at 306, the first row start reads ``H_ACTIVE`` 2,986.52 ns after the settings copy changed it, while the specification said it is static for ``TX_CYCLE`` core cycles (3,060 ns), and the check required 3,000 ns.
+     - minor
+     - The value is static for (``TX_CYCLE`` − 8) core periods plus the wait for the first tx edge, at least 2,946 ns at the least ``TX_CYCLE`` of 302. The check's window and the crossing bound take that figure from one definition in the testbench. The routed delay is at most 10.98 ns.
+     - ``make tb-bringup``, ``tb-hactive-broken``, ``cdc-report-bad`` (``runs/tb-17.md``, ``runs/release-1.md``)
+   * - R26
+     - On seed 1 of the release netlist nextpnr 0.11 places camera 2's transmit STOP flip-flop one column outside the region that the floorplan holds it in, without a warning.
+     - minor
+     - None. The STOP release is still inside its window (2.365 of 3.333 ns), which the skew report checks on every seed.
+     - ``make placement-report``, fails on seed 1 (``runs/release-1.md``)
 
 The parts built after the review have these top-level cases, each named in
 ``doc/verification.rst``: the sensor I2C masters ``make tb-i2c`` (write and read
