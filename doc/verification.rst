@@ -988,9 +988,10 @@ read ``TX_UNDERRUN``. Both cases were run again with ``make tb-full-length`` on
 the RTL of 1d6d68c, which adds the control plane, the statistics, the timing
 restart and the gray reach of the reconstruction, and with the checks above
 (``runs/tb-full-3.md``). Both passed with 13,020 checks, ``TX_UNDERRUN`` 0 and the
-figures of the table above, in 7,132 s and 7,344 s. No RTL after 1d6d68c has run
-at full length, which leaves out the aligner change of 55f5eb2, the underrun
-rule and the apply line of 444b680 and the receiver registers of fb8dbb5.
+figures of the table above, in 7,132 s and 7,344 s. The release run ran both
+again on the RTL of dae29a3, which adds the aligner change, the underrun rule, the
+apply line and the receiver registers: 13,028 checks passed in each, with the same
+rows, latencies, skew and FIFO levels (``runs/release-1.md``).
 
 Statistics
 ----------
@@ -1552,8 +1553,6 @@ Open items
    Other cases on the netlist                only ``smoke`` has run on the netlist
                                              (``runs/tb-4.md``), without the static crossing
                                              checks, which need the RTL probes
-   Full-length cases on the current RTL      last run on the RTL of 1d6d68c
-                                             (``runs/tb-full-3.md``)
    First-cycle placement                     fixed for the committed sensor clocks and seed;
                                              a change of either needs the writes placed
                                              again (*Event cases*)

@@ -37,7 +37,9 @@ first cycle after it, the timing restart's status, the gearbox bit order flipped
 in the design and the primitives, copies that change `H_ACTIVE` or write a table
 at the wrong time, and three calibration-loader cases), synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
-jobs (4 unless you set it), each into `build/ci/<stage>.log`.
+jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
+clone with an empty HOME, `.ci/run` took 941 s (15 min 41 s) at commit dae29a3
+with all 7 stages passed, while the release run shared the machine.
 
 Full-size results are one target, outside CI:
 
@@ -71,117 +73,144 @@ record that would make the image invalid. `--check FILE` compares an image with
 a fresh generation, and `--flip WORD:BIT` writes a copy with one bit flipped.
 `tests/cases/calibration/image_a.json` is a complete example.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its release run, `make full` in a fresh
+clone of commit dae29a3 with `build/` empty, is `runs/release-1.md`. The commits
+after dae29a3 change only the `H_ACTIVE` check's window and the crossing bound
+that it shares (`runs/tb-17.md`), documents and run records, and the cases that
+the change affects were run again at 7bdb2cf (`runs/release-1.md`). The RTL,
+the constraints and the synthesis and place-and-route flow are those of dae29a3.
+
+The hand-off set is `doc/pinout.rst` with `doc/pinout.csv`, `doc/clocks.rst`,
+`doc/floorplan.rst` and `doc/interface.rst` with its bring-up section. Their
+routed figures, like those of the specification's budgets, are the release run's.
+
 ## Status
 
-Each figure names the run record that holds it. Records are in `runs/`.
+Each figure names the run record that holds it. Records are in `runs/`. Figures
+without another record are from the release run.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different moving scene per camera, three frames after every camera is live: 12,960 rows matched per case, no dropped, gray, repeated or late row, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024 | `runs/tb-full-3.md` (RTL 1d6d68c), first run in `runs/tb-full-1.md`, `runs/tb-full-2.md` |
-| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/tb-full-3.md` |
-| Skew between the four outputs | 0 ns (one transmit strobe) against one line | `runs/tb-full-3.md` |
-| Line coverage of the RTL by the top-level testbench | 92.4% (2,440 of 2,640 lines) against 90%, `smoke`, `dropped_row`, `full_line` | `runs/tb-11.md` (RTL 1d6d68c) |
-| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/tb-11.md` |
-| Bit-exact outputs in the CI cases | `smoke` and `dropped_row` 146 passed, 0 failed, on the merged tree | `runs/tb-10.md` (commit 1d6d68c) |
-| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 296, `reset_pipeline` 199, `reset_tx` 198, `reset_control` 449, `reset_device` 408, `first_cycle_rx` 299, `first_cycle_pipeline` 251, `first_cycle_tx` 201 passed, 0 failed | `runs/tb-9.md`, `runs/tb-10.md` |
-| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 446, `staggered_reconnect` 930 (one 64-line monitor retry in the state log), `single_drop` 198 passed, 0 failed; LIVE 54 to 98 µs after contact | `runs/tb-8.md` |
-| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 999, `loader_boot` 211, `loader_corrupt` 171, `loader_spi_write` 37, `loader_reload` 1,049, `r10_control_reset` 1,049, `r10_corrupt` 246 passed, 0 failed | `runs/tb-6.md` |
-| Statistics of every camera against the model after each frame | `tb-stats`: 222 entries per camera over three frames equal the model, entries 74 to 255 zero, 153 passed, 0 failed; a planted wrong value is found | `runs/tb-7.md` (commit 497f046) |
-| Timing restart for short cases | CI cases 38 to 137 s instead of 8 to 10 min | `runs/tb-9.md` |
-| Merge against the float reference, above 64 plane units | worst pixel 0.0315%, no scene or region over 0.1% | `runs/model-accuracy-2.md` (commit 1253d00) |
-| Every clock on the committed seed and on at least one of three others, hold too | seeds 1, 3 and 4: core 107.89 to 110.11 MHz, control 61.78 to 62.89, rx SCLK 156.81 to 172.65, tx SCLK 179.57 to 198.57, no hold violation on any seed; seed 2 misses one receive clock by 0.031 ns | `runs/pnr-8.md` (RTL b148ac7) |
-| Global clocks routed | `clk_core` and `clk_ctrl` on globals 15 and 14, every load routed | `runs/pnr-6.md`, `runs/pnr-8.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,652 crossing paths on each of seeds 1 to 4, each within the bound of its row of the specification's crossing table, none unmatched; `H_ACTIVE` open (known issue 7) | `runs/pnr-8.md` |
-| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.49 to 2.32 ns after its ECLK edge against 0 to 3.33 ns, seeds 1 to 4 | `runs/pnr-8.md` |
-| Bitstream | seed 1 packs for the LFE5U-85F CABGA756 | `runs/pnr-8.md` |
-| Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database; a port moved to another pin of its bank fails the check | `make io-pinout io-pinout-moved`, in CI |
-| Planted bugs | every active row caught, rows found by their text | `runs/tb-10.md` |
-| Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 216.0 (rx), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md` |
+| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different moving scene per camera, three frames after every camera is live: 12,960 rows matched per case, no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-1.md` |
+| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-1.md` |
+| Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-1.md` |
+| Every clock on every seed, hold too | seeds 1 to 4 (committed seed 1): core 104.91 to 108.98 MHz, control 61.68 to 62.87, receive SCLK 167.93 to 201.21, transmit SCLK 157.98 to 197.36, no hold violation | `runs/release-1.md`, `runs/pnr-9.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,652 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-1.md`, `runs/tb-14.md`, `runs/tb-17.md` |
+| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.772 to 2.365 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/release-1.md` |
+| Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance | `doc/specification.rst`, `doc/interface.rst`, `runs/release-1.md`, `runs/sta-2.md` |
+| Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,536,155 bytes, with the global clock routes | `runs/release-1.md` |
+| Line coverage of the RTL by the top-level testbench | 92.4% (2,449 of 2,649 lines) against 90%, `smoke`, `dropped_row`, `full_line` | `runs/release-1.md` |
+| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-1.md` |
+| No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-1.md`, `runs/fourstate-2.md` |
+| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 304, `reset_pipeline` 207, `reset_tx` 206, `reset_control` 413, `reset_device` 416, `first_cycle_rx` 307, `first_cycle_pipeline` 259, `first_cycle_tx` 209 passed, 0 failed | `runs/release-1.md` |
+| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 454, `staggered_reconnect` 938, `single_drop` 206 passed, 0 failed, at the specification's 1080p blanking | `runs/release-1.md` |
+| Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,354 passed, 0 failed | `runs/tb-15.md`, `runs/tb-17.md`, `runs/release-1.md` |
+| Status flags | a timing restart leaves `TX_UNDERRUN` 0, a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 264 passed) | `runs/tb-12.md`, `runs/release-1.md` |
+| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,007, `loader_boot` 219, `loader_corrupt` 179, `loader_spi_write` 45, `loader_reload` 1,057, `r10_control_reset` 1,057, `r10_corrupt` 254 passed, 0 failed | `runs/release-1.md` |
+| Statistics of every camera against the model after each frame | 161 passed, 0 failed; a planted wrong value is found | `runs/release-1.md` |
+| Merge against the float reference, above 64 plane units | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-1.md`, `runs/model-accuracy-2.md` |
+| Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-1.md` |
+| Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
+| Planted bugs | every active row caught, rows found by their text | `make ci-mutants`, in CI |
+| Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
+| CI from a clean clone | 7 of 7 stages passed in 941 s at dae29a3, against the aim of 20 minutes | this README |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
-| Seed 2 of the committed netlist | camera 1's receive clock at 149.32 MHz, 0.031 ns short | `runs/pnr-8.md` |
-| Full-length cases on the final RTL | run on RTL 1d6d68c; the aligner change after it is checked cycle for cycle in the unit testbench and the short cases only | `runs/tb-full-3.md` |
+| Relock within two frames at any vertical blanking | fails with 888 lines of blanking (`tb-bringup-long-blanking`, 21 failed checks); holds at 51 lines or less of 29.6 µs, which the specification's 1080p frame meets with 45 | `runs/tb-16.md`, `runs/release-1.md` |
+| Placement report on every seed | seed 1 fails: one STOP flip-flop placed a column outside its region, its STOP window still met | `runs/release-1.md`, `runs/pnr-9.md` |
+| Core clock margin | 4.9% on seeds 1 and 2, against the third that the units keep out of context | `runs/pnr-9.md` |
 
 ### Resources per unit
 
-`scripts/unit_resources.py` on the netlist of `runs/pnr-8.md` (RTL b148ac7), which
-`make synth` writes to `build/top/unit_resources.md`. LUTs count a LUT4 as one, a
-carry cell as two and a 16 × 4 distributed RAM as six; the estimates are the
-requirements'.
+`scripts/unit_resources.py` on the release netlist, which `make synth` writes to
+`build/top/unit_resources.md`. LUTs count a LUT4 as one, a carry cell as two and a
+16 × 4 distributed RAM as six; the estimates are the requirements'.
 
 | Unit | Instances | LUTs each | Estimate | RAMs each | Estimate | Multipliers each | Estimate | FFs each |
 |---|---|---|---|---|---|---|---|---|
-| LVDS receiver, lane align, sync decode | 4 | 1,416 | 1,200 | 1 | 1 | 0 | 0 | 932 |
-| Exposure alignment, black level, defects | 4 | 1,331 | 2,500 | 9 | 6 | 0 | 2 | 1,480 |
-| HDR merge with motion weight and divide | 4 | 1,166 | 4,000 | 11 | 10 | 9 | 8 | 1,798 |
-| RCCB reconstruction and color matrix | 4 | 3,159 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
-| Tone curve, YUV, statistics | 4 | 1,786 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
-| LVDS transmitter, video timing | 4 | 574 | 500 | 1 | 1 | 0 | 0 | 513 |
-| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,611 | 2,500 | 2 | 2 | 0 | 0 | 7,804 |
-| Camera channel glue (settings copies, live flags) | 4 | 314 | - | 0 | - | 0 | - | 526 |
+| LVDS receiver, lane align, sync decode | 4 | 1,374 | 1,200 | 1 | 1 | 0 | 0 | 934 |
+| Exposure alignment, black level, defects | 4 | 1,327 | 2,500 | 9 | 6 | 0 | 2 | 1,480 |
+| HDR merge with motion weight and divide | 4 | 1,165 | 4,000 | 11 | 10 | 9 | 8 | 1,798 |
+| RCCB reconstruction and color matrix | 4 | 3,158 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
+| Tone curve, YUV, statistics | 4 | 1,790 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
+| LVDS transmitter, video timing | 4 | 593 | 500 | 1 | 1 | 0 | 0 | 520 |
+| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,600 | 2,500 | 2 | 2 | 0 | 0 | 7,804 |
+| Camera channel glue (settings copies, live flags) | 4 | 318 | - | 0 | - | 0 | - | 526 |
 | Clocks and reset synchronizers | 1 | 6 | - | 0 | - | 0 | - | 27 |
-| Whole design | | 41,604 | 54,100 | 170 | 146 | 128 | 112 | 54,397 |
+| Whole design | | 41,505 | 54,100 | 170 | 146 | 128 | 112 | 54,430 |
 
 ## Known issues
 
 Each entry stays until a run shows it resolved.
 
-1. Seed 2 misses camera 1's receive clock by 0.031 ns on the DELAYF training
-   counter's compare (`runs/pnr-8.md`); seeds 1, 3 and 4 meet every clock. The
-   core clock keeps 7.9 to 10.1% and the receive clocks 4.5 to 8.4% on the seeds
-   that meet, less than the third that the units keep out of context.
-2. Only the receiver's logic can be held in the camera regions beside the block
-   RAMs and multipliers: with the aligner, transmitter and link monitor as well,
-   nextpnr 0.11's strict legaliser loops on every seed tried (`runs/pnr-6.md`).
-   The transmit STOP flip-flops are held in regions of ten columns, because
-   regions of two stalled it too.
-3. The full-length runs are of RTL 1d6d68c (`runs/tb-full-3.md`). The aligner
-   change of 55f5eb2 came after them; it is checked cycle for cycle against the
-   old logic in the unit testbench, and the short cases gave the same results.
+1. The relock within two frames fails when the vertical blanking is longer than
+   the link monitor's 64-line training retry allows: with 888 lines of blanking
+   the receiver restarts every 64 lines and camera 2 is not live two frames after
+   reconnection (`tb-bringup-long-blanking` fails, `runs/tb-16.md`). The interface
+   guide asks for 51 lines or less at the 1080p line time. The case stays in
+   `make full` as a listed miss, and the RTL fix (count the retry only while rows
+   can arrive) is not made.
+2. The core clock keeps 4.9 to 9.0% on the release netlist, less than run 8's
+   7.9 to 10.1% and than the third that the units keep out of context
+   (`runs/pnr-9.md`). The paths nearest the limit are multiplier stages whose
+   flip-flops the placer left outside the camera region (about 6 ns of routing),
+   and the aligner's 11-level `V_ACTIVE` compare, because Yosys merges the four
+   cameras' copies of `V_ACTIVE` and `H_ACTIVE` into one register each (the
+   `keep` attribute is on the wires, not on the flip-flops) so camera 2's copy
+   feeds camera 3 across the device. Neither is fixed.
+3. On seed 1 nextpnr 0.11 placed camera 2's transmit STOP flip-flop at X114, one
+   column outside the STOP region that `flow/floorplan.py` holds it in, without a
+   warning, so the placement report fails on that seed. The STOP release still
+   lands 2.365 ns after its ECLK edge, inside the 3.333 ns window. Only the
+   receiver's logic can be held in the camera regions beside the block RAMs and
+   multipliers: with more units, nextpnr 0.11's strict legaliser loops
+   (`runs/pnr-6.md`, `doc/floorplan.rst`).
 4. The IDDRX2F and ODDRX2F bit order (Q0 and D0 taken as the earliest bit) is not
    confirmed by Lattice documentation found here, and the simulation models share
-   the assumption, so only a board loopback can confirm it (`doc/clocks.rst`).
-5. The ECLK to SCLK skew at the gearboxes and the ECLKSYNCB STOP timing come from
-   nextpnr's delay model (50 ps per clock pip, no delay through DCCA, ECLKSYNCB or
-   CLKDIVF) and a behavioural model, not from silicon. The three PLLs other than
-   the upper-left one take their reference over general routing, because nextpnr
-   0.11 leaves a DCCA-driven PLL input unrouted; the added jitter is not
-   estimated.
+   the assumption. Each gearbox's order is one parameter, and bring-up needs only
+   that change (`doc/clocks.rst`, `runs/tb-13.md`).
+5. The ECLK to SCLK skew, the STOP timing and every routed pin figure come from
+   nextpnr's delay model (50 ps per clock pip, no delay through DCCA, ECLKSYNCB,
+   CLKDIVF, DELAYF or the I/O buffers) and behavioural models, not from silicon.
+   Every device figure in the interface budgets is assumed, because no data sheet
+   is among the project's documents. The three PLLs other than the upper-left one
+   take their reference over general routing, because nextpnr 0.11 leaves a
+   DCCA-driven PLL input unrouted; the added jitter is not estimated.
 6. nextpnr 0.11 skips every global clock beyond the eighth with a block RAM load,
-   without an error. `flow/route_clocks.py` routes the skipped clocks after routing;
-   the bitstreams of runs 1 to 5 had no core or control clock.
-7. The `H_ACTIVE` crossing to each transmitter has no proof or assertion that it
-   is stable when read; it is bounded by the least `TX_CYCLE` (3,000 ns) in the
-   crossing table.
-8. Units over the requirements' estimates (the table above): the receiver 1,416
-   LUTs against 1,200, tone with statistics 1,786 against 1,200 (the statistics
-   alone take 849 logic cells, `runs/ooc-stats-1.md`), the control block 2,611
-   against 2,500 after its counters moved into block RAM (`runs/ooc-ctrl-4.md`),
-   the transmitter 574 against 500, the aligner's 9 and the reconstruction's 15
-   block RAMs against 6 and 12, and multipliers 128 against 112 in all. The
-   whole design uses 41,604 LUTs against the estimate of 54,100 and 170 block
-   RAMs against 146, of the device's 208.
-9. `lvds_tx` misses its out-of-context target of 200 MHz at 194.10 MHz, because
-   Yosys maps the FIFO's block RAM without its output register
-   (`runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock.
-10. DELAYF training takes up to 0.3 ms while full-size rows arrive, because taps
+   without an error. `flow/route_clocks.py` routes the skipped clocks after routing.
+7. Units over the requirements' estimates (the table above): the receiver 1,374
+   LUTs against 1,200, tone with statistics 1,790 against 1,200, the control
+   block 2,600 against 2,500, the transmitter 593 against 500, the aligner's 9 and
+   the reconstruction's 15 block RAMs against 6 and 12, and multipliers 128
+   against 112 in all. The whole design uses 41,505 LUTs against the estimate of
+   54,100 and 170 block RAMs against 146, of the device's 208.
+8. `lvds_tx` misses its out-of-context target of 200 MHz at 194.74 MHz, because
+   Yosys maps the FIFO's block RAM without its output register (`runs/tb-12.md`,
+   `runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock.
+9. DELAYF training takes up to 0.3 ms while full-size rows arrive, because taps
    are scored only in the idle gaps. The relock budget in the specification
    allows for it.
-11. A timing restart resets every pipeline and can set `TX_UNDERRUN` on every
-   camera at the first restart (`runs/tb-9.md`). A normal apply that makes
-   `V_TOTAL` larger mid-frame lets the frame run on, with no output row for at
-   least 0.7 ms (seen in `r10_corrupt`, not analysed); change the geometry with
-   `COMMAND.RESTART_TIMING`.
-12. The I2C masters run at 323 to 357 kHz, below the 400 kHz of fast mode, to keep
-   every fast-mode setup and hold time with margin; the unit testbench checks a
-   data hold of 0 ns and only the top-level case checks 300 ns.
-13. The flash read assumes a quad-enable bit already set and no continuous-read
+10. The I2C masters run at 323 to 357 kHz, below the 400 kHz of fast mode, to keep
+   every fast-mode setup and hold time with margin.
+11. The flash read assumes a quad-enable bit already set and no continuous-read
    mode, and its timing budget rests on assumed buffer and board figures
    (`doc/interface.rst`).
-14. The LED-flicker mode of the merge weights, due after the first release, is
+12. Checks argued but not asserted: the underrun rule's flush margin (two tx
+   cycles against four, `runs/tb-12.md`), and the `H_ACTIVE` window at the least
+   `TX_CYCLE` of 302, which only a hand-made variant ran (`runs/tb-17.md`). The
+   statistics double-buffer, tone address and static crossing checks do not run
+   in the netlist build, which lacks their probes.
+13. The interface guide gives no rules for `FSYNC_LINE`, `FSYNC_CYCLE`,
+   `FSYNC_WIDTH` or `TX_CYCLE` at a geometry other than 1080p beyond pointing to
+   the specification (`runs/tb-15.md`).
+14. The statistics case (40 min) and the bring-up case (about 30 min) are too slow
+   for CI and run in `make full` only.
+15. The LED-flicker mode of the merge weights, due after the first release, is
    not started.
