@@ -38,8 +38,9 @@ in the design and the primitives, copies that change `H_ACTIVE` or write a table
 at the wrong time, and three calibration-loader cases), synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
-clone with an empty HOME, `.ci/run` took 941 s (15 min 41 s) at commit dae29a3
-with all 7 stages passed, while the release run shared the machine.
+clone with an empty HOME, `.ci/run` took 697 s (11 min 37 s) at commit c796141
+with all 7 stages passed, and 941 s at dae29a3 while the release run shared the
+machine.
 
 Full-size results are one target, outside CI:
 
@@ -117,7 +118,7 @@ without another record are from the release run.
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
 | Planted bugs | every active row caught, rows found by their text | `make ci-mutants`, in CI |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
-| CI from a clean clone | 7 of 7 stages passed in 941 s at dae29a3, against the aim of 20 minutes | this README |
+| CI from a clean clone | 7 of 7 stages passed in 697 s at c796141 and in 941 s at dae29a3, against the aim of 20 minutes | this README |
 
 ### Open
 
