@@ -34,6 +34,14 @@ module hdr_merge #(
     input  wire [11:0] spd_floor_b,
     input  wire        prefer_spd,
 
+    // LED-flicker mode
+    input  wire        flicker_enable,
+    input  wire [7:0]  flicker_margin,
+    input  wire [8:0]  flicker_count,
+    input  wire        flicker_clear,
+    output wire [10:0] flicker_active_tiles,
+    output wire        flicker_status_toggle,
+
     // Table write port
     input  wire        table_clk,
     input  wire        table_write,
@@ -611,6 +619,13 @@ module hdr_merge #(
     assign out_sof   = flags_s41[SOF];
     assign out_eof   = flags_s41[EOF];
     assign out_gray  = flags_s41[GRAY];
+
+    // Tie the flicker mode off until its detector is built
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire flicker_unused = &{flicker_enable, flicker_margin, flicker_count, flicker_clear};
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign flicker_active_tiles  = 11'd0;
+    assign flicker_status_toggle = 1'b0;
 
 endmodule
 

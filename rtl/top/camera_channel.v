@@ -388,6 +388,11 @@ module camera_channel #(
     wire [23:0] merge_plane;
     wire        merge_spd_alone, merge_lpd_alone;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] flicker_active_tiles;
+    wire        flicker_status_toggle;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     hdr_merge #(
         .LPD_WEIGHT_FILE("rtl/tables/lpd_weight.hex"),
         .SPD_WEIGHT_FILE("rtl/tables/spd_weight.hex"),
@@ -416,6 +421,12 @@ module camera_channel #(
         .spd_floor_c     (spd_floor_c),
         .spd_floor_b     (spd_floor_b),
         .prefer_spd      (prefer_spd),
+        .flicker_enable  (1'b0),
+        .flicker_margin  (8'd0),
+        .flicker_count   (9'd0),
+        .flicker_clear   (1'b0),
+        .flicker_active_tiles(flicker_active_tiles),
+        .flicker_status_toggle(flicker_status_toggle),
         .table_clk       (table_clk),
         .table_write     (table_write),
         .table_id        (table_id),

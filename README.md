@@ -76,7 +76,8 @@ a fresh generation, and `--flip WORD:BIT` writes a copy with one bit flipped.
 
 ## Release 1.0
 
-Release 1.0 is commit 5919701, tagged `v1.0`. Its release run, `make full` in a fresh
+Release 1.0 is commit 5919701. A release is named by its commit, because the
+repository carries no tags. Its release run, `make full` in a fresh
 clone of commit dae29a3 with `build/` empty, is `runs/release-1.md`. The commits
 after dae29a3 change only the `H_ACTIVE` check's window and the crossing bound
 that it shares (`runs/tb-17.md`), documents and run records, and the cases that
