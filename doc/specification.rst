@@ -987,7 +987,9 @@ are:
 5. Priority select. An LPD code at or above ``LPD_SAT_<c>`` selects *PS* alone.
    Otherwise an SPD code at or below ``SPD_FLOOR_<c>`` selects *PL* alone.
    Otherwise a zero weight sum selects *PL* alone, because the LPD is known to be
-   unsaturated there. Otherwise the weighted branch is used.
+   unsaturated there. Otherwise the weighted branch is used. With the
+   LED-flicker mode on, a site of an active tile selects *PS* alone right after
+   LPD saturation (`LED-flicker mode`_).
 6. Weight divide. α = ``divide``\ (*ws* << 17, *wl* + *ws*), clipped to
    2\ :sup:`17` − 1, and the plane value is *PL* + (((*PS* − *PL*) α + 2\ :sup:`16`) >> 17),
    which equals (*wl* *PL* + *ws* *PS*) / (*wl* + *ws*) to within the divide's error.
@@ -1005,6 +1007,298 @@ with *p* = ⌊log\ :sub:`2` *D*⌋, truncating the bits of a wider divisor. A 51
 2\ :sup:`17+p`) >> (18 + *p*). Over every 18-bit divisor the reciprocal is within
 1.51 × 10\ :sup:`-5` of exact (``model`` unit test). Every multiplier operand is at
 most 18 bits, so each product fits MULT18X18D.
+
+LED-flicker mode
+----------------
+
+The LED-flicker mode makes the merge prefer *PS* in the tiles of the frame where
+the two exposures disagree periodically, as a PWM-driven LED makes them.
+``FLICKER_CTRL`` turns it on per camera. ``model/flicker.py`` (``TileMap``,
+``dark_sites``) and ``model/arith.py`` (``merge`` with its ``flicker`` argument)
+are the exact definition.
+
+Flicker setting
+~~~~~~~~~~~~~~~
+
+In the flicker setting the sensor exposes the SPD for longer than the LPD. The
+SPD exposure is 20 ms, which holds a whole number of periods at 100, 150, 400 and
+2,000 Hz (2, 3, 8 and 40), or 11.1 ms, the shortest that holds one period at
+90 Hz. The SPD then sees close to an LED's mean, while the short LPD catches it
+in some frames and rows and misses it in others.
+
+The scenes of the mode use an LPD exposure of 0.25 ms, for three reasons. An
+exposure of a whole number of 0.5 ms periods shows a 2,000 Hz LED at its mean in
+every frame, so the LPD exposure is kept below one 2,000 Hz period, and at half
+that period the LPD's catch swings the most. A longer LPD exposure catches a
+low-duty LED in more frames, which a recurrence needs (see below). At 0.25 ms
+a 2,000 Hz LED stays within reach at every duty from 10 to 50%, which it no
+longer does at 0.4 ms.
+
+``RATIO`` must stay at one or above, so that the LPD saturates before the SPD, as
+the priority select assumes. With the SPD's sensitivity per unit time written
+*a* times the LPD's, ``RATIO`` is 0.25 ms / (*a* × the SPD exposure), so the
+sensor needs *a* ≤ 1/80 for the 20 ms SPD and *a* ≤ 1/44.4 for the 11.1 ms SPD.
+
+Site class
+~~~~~~~~~~
+
+The merge's motion index *i* = 16 (*d* − *nT*) / *T* (`HDR merge`_, step 3)
+classes each site. Its whole part ⌊*i*⌋ counts sixteenths of a threshold *T* by
+which the three-site difference *d* exceeds its noise allowance *nT*. A site is
+*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* > *PL*, on a row that is not gray. No
+compare against *T* is added.
+
+With ``MARGIN`` at 16, a site with three usable sites is dark when *d* exceeds
+4 *T*. *T* is 2σ of *PL* − *PS* in the noise table that ``model/tables.py``
+builds for the sensor, so noise alone needs three unit Gaussians whose
+magnitudes add up to 8 or more, and the sign test halves that share. Inside a
+4 × 4 LED, each site's three-site sum holds two LED sites, so the LED's sites are
+dark once *PS* − *PL* reaches 2\ *T*. The sites in the two columns on either side
+hold one LED site and need 4\ *T*, and their own sign is set by noise.
+
+.. table:: Dark sites from noise alone (``python3 -m model.flicker``)
+
+   ========== ========================= ===================================
+   ``MARGIN`` Per site                  Per tile of 4,096 sites and frame
+   ========== ========================= ===================================
+   8          1.06 × 10\ :sup:`-4`      0.43
+   16         7.73 × 10\ :sup:`-6`      0.032
+   24         4.08 × 10\ :sup:`-7`      0.0017
+   32         1.56 × 10\ :sup:`-8`      0.00006
+   ========== ========================= ===================================
+
+Tile map
+~~~~~~~~
+
+Site *x* counts pixels from ``sol`` (0 to ``H_ACTIVE`` − 1) and row *y* counts
+rows from ``sof`` (0 to ``V_ACTIVE`` − 1). Site (*x*, *y*) lies in tile
+(*tx*, *ty*) = (*x* >> 6, *y* >> 6), whose address is 32 *ty* + *tx*. ``H_ACTIVE`` and
+``V_ACTIVE`` are 11 bits, so a frame is at most 2,047 × 2,047 sites, which 32 × 32
+tiles of 64 × 64 sites cover, and the map is 1,024 words in one DP16KD (1,024 × 18)
+per camera. The ring holds rows of at most 1,920 pixels, so a frame uses at most
+30 tiles across. At 1080p the map uses 30 × 17 = 510 tiles, and the last tile
+row is 56 rows high.
+
+.. table:: Tile word
+
+   ============ ================== ===============================================================
+   Bits         Field              Contents
+   ============ ================== ===============================================================
+   ``[8:0]``    ``COUNT_OF_FRAME`` dark sites of the tile in this frame, saturating at 511
+   ``[16:9]``   ``HISTORY``        frame bits of the last eight walks, bit 9 the newest
+   ``[17]``     ``ACTIVE``         the tile's sites may select *PS* alone
+   ============ ================== ===============================================================
+
+A tile row ends with its last row (*y* mod 64 = 63) or with the frame's last row
+(``eof``). In the horizontal blanking that follows, every tile of the row is
+walked once:
+
+1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``.
+2. ``HISTORY`` becomes {``HISTORY``\ [6:0], frame bit}.
+3. ``ACTIVE`` is set when the new history holds two set bits with a clear bit
+   between them (a recurrence), cleared when the history is zero, and kept
+   otherwise.
+4. ``COUNT_OF_FRAME`` is cleared.
+
+The hysteresis of step 3 keeps a tile active through the frames of a beat in
+which the LED happens to be caught, and through a run of dark frames. A tile
+stops being active eight walks after its last set frame bit. A passing edge gives
+one unbroken run of set bits and never a recurrence. With ``COUNT`` at 0 every
+frame bit is set, so no tile becomes active. The walk of a tile row reads and
+writes at most 32 words, which must fit in a horizontal blanking of 200 core
+cycles, the least that the test case geometry of ``doc/model.rst`` allows.
+
+Selection
+~~~~~~~~~
+
+With ``ENABLE`` set, a site whose tile has ``ACTIVE`` set, as the walks of the
+earlier frames left it, and whose ⌊*i*⌋ reaches ``MARGIN``, with either sign of
+*PS* − *PL*, selects *PS* alone. The entry is placed in the priority select right
+after LPD saturation and ahead of the SPD floor (`HDR merge`_, step 5), and the
+model gives it select code 4. ``out_spd_alone`` is asserted for it, so the
+statistics count it with SPD alone. Sites below the margin merge as without the
+mode, because their two exposures agree to within the noise. With ``ENABLE``
+clear, or outside the active tiles, every output equals that of release 1.0 bit
+for bit.
+
+The merge's float reference (``arith.merge_float``) takes the bit-exact model's
+selection of these sites (its ``flicker`` argument is the mask of select code 4)
+and does not run a detector of its own. Both the tile map, a state over frames,
+and the margin compare are discrete decisions, and a float index that lands on
+the other side of an integer would turn a blend into *PS* alone, which the 0.1%
+bar would then count as an arithmetic miss.
+
+Registers and defaults
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Registers of the mode
+
+   ================== ====== ====== ======= =============================================================
+   Register           Offset Access Applied Fields
+   ================== ====== ====== ======= =============================================================
+   ``FLICKER_CTRL``   0x2C   RW     frame   ``ENABLE`` [0], reset 0; ``MARGIN`` [15:8], reset 16;
+                                            ``COUNT`` [24:16], reset 8
+   ``FLICKER_STATUS`` 0x2D   RO     \-      ``ACTIVE_TILES`` [10:0]: active tiles after the walks of the
+                                            last complete frame
+   ================== ====== ====== ======= =============================================================
+
+``MARGIN`` defaults to 16, one threshold of excess, where noise alone gives 0.032
+dark sites per tile and frame (table above). The chance of eight of them in one
+tile is then below 10\ :sup:`-16` per frame, so a static scene without LEDs sets
+no frame bit. ``COUNT`` defaults to 8, two rows of a 4 × 4 LED, so that an LED
+of that size sets the frame bit when at least half of its rows are dark, and also
+when it straddles a vertical tile edge with two of its columns on each side. A
+4 × 4 LED at a tile corner leaves at most four of its sites in each tile and is
+not detected. A larger ``MARGIN`` needs more contrast from the LED, and a larger
+``COUNT`` misses the smallest LEDs.
+
+``ACTIVE_TILES`` counts the tiles whose ``ACTIVE`` is set after their walk in the
+last complete frame. It takes its new value after the walk at ``eof`` and is 0
+after a clear and while ``ENABLE`` is clear.
+
+``FLICKER_CTRL`` is applied at the apply point with the other frame settings. A
+new ``MARGIN`` or ``COUNT`` takes effect from the next frame's first site and
+walk, without a clear. With ``ENABLE`` clear the detector neither counts nor
+walks, and the tile words keep their values until the next clear.
+
+Clears and interruptions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear writes zero to every tile word in a walk of 1,024 core cycles, so no tile
+is active until it ends. A frame whose ``sof`` reaches the merge while a clear
+runs, or during which a clear is requested, adds nothing to the tile words: none
+of its sites is counted and none of its tile rows is walked. Its decisions use
+the cleared map, so it equals release 1.0.
+
+A clear requested at the apply point ends within 1,200 core cycles of it, and
+the next frame's ``sof`` reaches the merge at least ``H_TOTAL`` cycles after it.
+That frame therefore counts when ``H_TOTAL`` is at least 1,200 (the 1080p line
+is 2,960), and it adds nothing when ``H_TOTAL`` is below 900, as in the short
+test frames. Test cases with the mode on keep ``H_TOTAL`` outside 900 to 1,199,
+where the outcome depends on the RTL's latencies.
+
+.. list-table:: Events and the tile words
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Effect
+   * - ``ENABLE`` set at an apply
+     - a clear at the apply point
+   * - Pipeline reset (``RESET.PIPELINE``)
+     - taken at the apply point, and the reset clears the tile words
+   * - Timing restart
+     - every camera takes a pipeline reset at the apply point, as above, and
+       ``flicker_clear`` requests a clear too
+   * - Relock
+     - ``flicker_clear`` is pulsed as the link monitor enters ``LIVE``, one cycle
+       before the aligner samples row 0, so the first live frame adds nothing
+   * - Gray or missing row, camera not live
+     - the row counts nothing, and its tile row is still walked, so a lost
+       camera's tiles shift in clear frame bits and fall inactive after eight
+       frames
+   * - ``ENABLE`` cleared at an apply
+     - no counts and no walks from the next frame, words kept, ``ACTIVE_TILES``
+       reads 0
+   * - Control reset
+     - the core keeps its applied settings until the first apply after the load.
+       That apply takes the loaded ``FLICKER_CTRL``, and the map is cleared only
+       if ``ENABLE`` rises there
+   * - ``H_ACTIVE`` or ``V_ACTIVE`` changed with a timing restart
+     - cleared by the restart
+   * - ``H_ACTIVE`` or ``V_ACTIVE`` changed at an ordinary apply
+     - words kept. A tile keeps its sensor coordinates, and the tiles outside
+       the new frame are not walked, so they keep their words and are not
+       counted in ``ACTIVE_TILES``
+
+``H_ACTIVE`` and ``V_ACTIVE`` are frame settings, and an ordinary apply can
+change them (`Settings apply and frame length`_). You change the geometry with
+the timing restart of ``doc/interface.rst`` (Timing restart), which clears the
+map. If you change it at an ordinary apply instead, clear ``ENABLE`` for one
+frame and set it again, so that no decision rests on tiles of the old geometry.
+
+Beat of a PWM against the frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The master frame is 1,125 lines of 29.6 µs, 33.300 ms. From one frame to the next
+an LED's PWM phase moves by the fractional part of 33.3 ms × *f*. For a row of
+an LED, the LPD is dark in frame *n* when its exposure, starting at phase
+φ\ :sub:`0` + *n* δ, catches less than 90% of the on-time that the LED's mean
+gives over 0.25 ms. That fits an LED bright enough that a tenth of its *PS*
+exceeds 2\ *T*. Row *r* of the LED starts one line, 29.6 µs, after row *r* − 1.
+
+.. table:: Phase step per frame
+
+   ========= ============================= ==============================================================
+   PWM       Phase step δ (periods)        Pattern
+   ========= ============================= ==============================================================
+   90 Hz     2.997, so −0.003              nearly locked, one beat every 333 frames (11.1 s)
+   100 Hz    3.330, so 0.330               three-frame cycle, drifting 0.01 period per cycle
+   150 Hz    4.995, so −0.005              nearly locked, one beat every 200 frames (6.7 s)
+   400 Hz    13.320, so 0.320              three-frame cycle, drifting 0.04 period per cycle
+   2,000 Hz  66.600, so 0.600              five-frame cycle, exact
+   ========= ============================= ==============================================================
+
+A frame at exactly 30 frames per second (33.333 ms) would give 2,000 Hz a
+three-frame cycle and lock 90 and 150 Hz exactly. The figures here are for the
+master frame that the registers set by default.
+
+A 4 × 4 LED sets the frame bit when at least two of its four rows are dark
+(``COUNT`` = 8), and an LED that fills a tile's 64 rows when any of its rows is
+dark. The table below runs both over 100 start phases φ\ :sub:`0` for 30 frames
+and gives the share of start phases whose tile is active by frame 8. In
+parentheses it gives the latest activation frame, where every start phase
+activates within the 30 frames. Frame 1 is the LED's first frame, and the tile's
+sites select *PS* from the frame after activation.
+
+.. table:: Activation by frame 8, LPD 0.25 ms (``python3 -m model.flicker``)
+
+   ========= ============= ============= ============= ============= ============= =============
+   PWM       4 rows, 10%   4 rows, 25%   4 rows, 50%   64 rows, 10%  64 rows, 25%  64 rows, 50%
+   ========= ============= ============= ============= ============= ============= =============
+   90 Hz     0             0             0             0             0             0
+   100 Hz    39%           81% (27)      100% (6)      0             24%           99% (9)
+   150 Hz    0             0             0             0             0             0
+   400 Hz    63% (18)      97% (9)       100% (6)      0             0             0
+   2,000 Hz  100% (5)      100% (5)      100% (5)      0             0             0
+   ========= ============= ============= ============= ============= ============= =============
+
+At 30%, 35% and 40% duty (``python3 -m model.flicker --duties 0.3 0.35 0.4``) a
+4 × 4 LED at 100 Hz reaches 96% (12), 100% (6) and 100% (6), and at 400 Hz 100%
+(6) at each. An unlocked PWM leaves the LPD of a small LED dark in one or two
+frames of each three-frame cycle at 50% duty, and in at least one frame of each
+five-frame cycle at 2,000 Hz, and lit in the others. A low-duty LED is dark in most frames, and a
+recurrence needs a frame between two dark ones in which the LED is caught. The
+three-frame cycle gives one only when one of its three phases falls in the
+window in which the LPD catches the LED, about *D* + 0.25 ms × *f* (1 − 2\ *D*)
+of a period, which is 0.12 of a period at 100 Hz and 10% duty.
+
+Reach
+~~~~~
+
+The mode is specified for the following, with the LPD at 0.25 ms:
+
+* an LED of up to 4 × 4 sites within one tile or across a vertical tile edge, at
+  2,000 Hz with any duty from 10 to 50%, and at 100 and 400 Hz with a duty of 35%
+  or more, active by frame 6 from every start phase,
+* a 100 or 400 Hz LED of lower duty from the start phases in the table above
+  only, and otherwise when the drift of its phase brings a caught frame, which
+  at 100 Hz and 10% duty takes up to 69 frames (2.3 s) over 200 start phases and
+  150 frames (``python3 -m model.flicker --frames 150 --phases 200``), and at
+  400 Hz and 10% up to 18 frames.
+
+Outside the mode's reach, stated with their figures and not claimed:
+
+* A PWM locked or nearly locked to the frame rate, 90 and 150 Hz. The phase moves
+  0.003 and 0.005 of a period per frame, so the LPD stays dark, or caught, for
+  runs of up to 333 and 200 frames. An unbroken run of frame bits is never a
+  recurrence, so the tile stays inactive, exactly as for a passing edge.
+* An LED whose rolling-shutter bands fill a tile. A tile's 64 rows span
+  1.894 ms, which is 0.19 of a period at 100 Hz, 0.76 at 400 Hz and 3.8 at
+  2,000 Hz, so some row of a tile-filling LED is dark in nearly every frame. Only
+  100 Hz at 50% duty still activates (99% of start phases).
+* A 4 × 4 LED at a tile corner, and an LED that moves into a new tile, which
+  starts that tile's history afresh.
 
 RCCB reconstruction
 -------------------
@@ -1413,6 +1707,8 @@ is in reset. A FIFO is flushed only when both of its sides have seen the reset.
                                                   the ring and its marks are kept (``expo_align`` has a separate
                                                   ``ring_reset`` on the power-on reset), because sensor row 0 is
                                                   already arriving, so the next frame is sent normally.
+                                                  The LED-flicker tile words are cleared
+                                                  (`Clears and interruptions`_).
    tx *i*            ``RESET.TX``                 transmitter *i*, its FIFO read side and its gearboxes. The core
                                                   side discards rows until it has seen the reset end, and then
                                                   writes from the next row start. The link sends idle, and rows
@@ -1668,4 +1964,15 @@ Changes from the plan
    primary clock network                           without an error, so three PLLs would have no reference.
    Settings and master timing registered again     A copy in each camera's region keeps the fan-out from the centre
    inside each camera                              to one route per camera (``runs/pnr-1.md``).
+   LED-flicker reach narrowed to the derived beat  The plan expected dark frames to recur within three to five frames
+                                                   at 100, 400 and 2,000 Hz. That holds for the phase pattern, but a
+                                                   low-duty LED is dark in most frames and recurs only from some
+                                                   start phases, so the reach is stated per duty (`Reach`_).
+   A geometry change at an ordinary apply keeps    The plan clears the map so that no decision rests on another
+   the LED-flicker tile words                      geometry. The restart that changes the geometry clears it, and a
+                                                   compare of the applied geometry would cost 22 flip-flops in the
+                                                   merge's budget for a case that ``ENABLE`` covers.
+   The float reference takes the bit-exact         The plan has the float reference carry the detector. A decision
+   flicker selection                               made twice, once on a float index, would differ at integer edges
+                                                   and be counted as an arithmetic miss.
    =============================================== ================================================================
