@@ -1054,7 +1054,9 @@ builds for the sensor, so noise alone needs three unit Gaussians whose
 magnitudes add up to 8 or more, and the sign test halves that share. Inside a
 4 × 4 LED, each site's three-site sum holds two LED sites, so the LED's sites are
 dark once *PS* − *PL* reaches 2\ *T*. The sites in the two columns on either side
-hold one LED site and need 4\ *T*, and their own sign is set by noise.
+hold one LED site and need 4\ *T*. Their own *PS* − *PL* is the background's, so
+about half of these 16 sites pass the sign test, in the frames in which the LPD
+misses the LED and in those in which it catches it alike.
 
 .. table:: Dark sites from noise alone (``python3 -m model.flicker``)
 
@@ -1137,7 +1139,7 @@ Registers and defaults
    Register           Offset Access Applied Fields
    ================== ====== ====== ======= =============================================================
    ``FLICKER_CTRL``   0x2C   RW     frame   ``ENABLE`` [0], reset 0; ``MARGIN`` [15:8], reset 16;
-                                            ``COUNT`` [24:16], reset 8
+                                            ``COUNT`` [24:16], reset 16
    ``FLICKER_STATUS`` 0x2D   RO     \-      ``ACTIVE_TILES`` [10:0]: active tiles after the walks of the
                                             last complete frame
    ================== ====== ====== ======= =============================================================
@@ -1145,12 +1147,16 @@ Registers and defaults
 ``MARGIN`` defaults to 16, one threshold of excess, where noise alone gives 0.032
 dark sites per tile and frame (table above). The chance of eight of them in one
 tile is then below 10\ :sup:`-16` per frame, so a static scene without LEDs sets
-no frame bit. ``COUNT`` defaults to 8, two rows of a 4 × 4 LED, so that an LED
-of that size sets the frame bit when at least half of its rows are dark, and also
-when it straddles a vertical tile edge with two of its columns on each side. A
-4 × 4 LED at a tile corner leaves at most four of its sites in each tile and is
-not detected. A larger ``MARGIN`` needs more contrast from the LED, and a larger
-``COUNT`` misses the smallest LEDs.
+no frame bit. ``COUNT`` defaults to 16, the sites of a 4 × 4 LED. With *k* of its
+four rows dark, such an LED gives 4\ *k* dark sites and a binomial share (16,
+one half) of the 16 sites beside it. The frame bit is then set with a chance of
+one at *k* = 4, 0.989 at *k* = 3 and 0.60 at *k* = 2, and of
+1.5 × 10\ :sup:`-5` in a frame in which the LPD catches the LED in every row.
+``COUNT`` = 8 would set the bit in 60% of those caught frames, which breaks the
+recurrence of a beat with one caught frame in three. An LED split by a tile edge
+leaves fewer sites in each tile and sets the bit only where 16 of its dark sites
+fall in one tile. A larger ``MARGIN`` needs more contrast from the LED, and a
+larger ``COUNT`` misses the smallest LEDs.
 
 ``ACTIVE_TILES`` counts the tiles whose ``ACTIVE`` is set after their walk in the
 last complete frame. It takes its new value after the walk at ``eof`` and is 0
@@ -1243,8 +1249,8 @@ A frame at exactly 30 frames per second (33.333 ms) would give 2,000 Hz a
 three-frame cycle and lock 90 and 150 Hz exactly. The figures here are for the
 master frame that the registers set by default.
 
-A 4 × 4 LED sets the frame bit when at least two of its four rows are dark
-(``COUNT`` = 8), and an LED that fills a tile's 64 rows when any of its rows is
+A 4 × 4 LED sets the frame bit when at least three of its four rows are dark
+(``COUNT`` = 16), and an LED that fills a tile's 64 rows when any of its rows is
 dark. The table below runs both over 100 start phases φ\ :sub:`0` for 30 frames
 and gives the share of start phases whose tile is active by frame 8. In
 parentheses it gives the latest activation frame, where every start phase
@@ -1257,15 +1263,15 @@ sites select *PS* from the frame after activation.
    PWM       4 rows, 10%   4 rows, 25%   4 rows, 50%   64 rows, 10%  64 rows, 25%  64 rows, 50%
    ========= ============= ============= ============= ============= ============= =============
    90 Hz     0             0             0             0             0             0
-   100 Hz    39%           81% (27)      100% (6)      0             24%           99% (9)
+   100 Hz    39%           84% (24)      100% (6)      0             24%           99% (9)
    150 Hz    0             0             0             0             0             0
-   400 Hz    63% (18)      97% (9)       100% (6)      0             0             0
-   2,000 Hz  100% (5)      100% (5)      100% (5)      0             0             0
+   400 Hz    69% (18)      100% (6)      100% (6)      0             0             0
+   2,000 Hz  100% (5)      100% (5)      98% (10)      0             0             0
    ========= ============= ============= ============= ============= ============= =============
 
 At 30%, 35% and 40% duty (``python3 -m model.flicker --duties 0.3 0.35 0.4``) a
-4 × 4 LED at 100 Hz reaches 96% (12), 100% (6) and 100% (6), and at 400 Hz 100%
-(6) at each. An unlocked PWM leaves the LPD of a small LED dark in one or two
+4 × 4 LED at 100 Hz reaches 99% (9), 100% (6) and 100% (6), and at 400 and
+2,000 Hz 100% at each, by frame 6 and 5. An unlocked PWM leaves the LPD of a small LED dark in one or two
 frames of each three-frame cycle at 50% duty, and in at least one frame of each
 five-frame cycle at 2,000 Hz, and lit in the others. A low-duty LED is dark in most frames, and a
 recurrence needs a frame between two dark ones in which the LED is caught. The
@@ -1278,9 +1284,11 @@ Reach
 
 The mode is specified for the following, with the LPD at 0.25 ms:
 
-* an LED of up to 4 × 4 sites within one tile or across a vertical tile edge, at
-  2,000 Hz with any duty from 10 to 50%, and at 100 and 400 Hz with a duty of 35%
-  or more, active by frame 6 from every start phase,
+* an LED of 4 × 4 sites within one tile at 2,000 Hz with a duty from 10 to 40%,
+  at 400 Hz from 25% and at 100 Hz from 35%, active by frame 6 from every start
+  phase,
+* the same LED at 2,000 Hz and 50% duty, active by frame 8 from 98% of the start
+  phases and by frame 10 from all,
 * a 100 or 400 Hz LED of lower duty from the start phases in the table above
   only, and otherwise when the drift of its phase brings a caught frame, which
   at 100 Hz and 10% duty takes up to 69 frames (2.3 s) over 200 start phases and
@@ -1297,7 +1305,7 @@ Outside the mode's reach, stated with their figures and not claimed:
   1.894 ms, which is 0.19 of a period at 100 Hz, 0.76 at 400 Hz and 3.8 at
   2,000 Hz, so some row of a tile-filling LED is dark in nearly every frame. Only
   100 Hz at 50% duty still activates (99% of start phases).
-* A 4 × 4 LED at a tile corner, and an LED that moves into a new tile, which
+* A small LED split by a tile edge, and an LED that moves into a new tile, which
   starts that tile's history afresh.
 
 RCCB reconstruction

@@ -100,19 +100,22 @@ def neighbours(row, offset):
 
 def merge(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables,
           weight_bits=WEIGHT_BITS + 8, alpha_bits=ALPHA_BITS, seed_bits=SEED_BITS,
-          motion_bits=MOTION_ONE.bit_length() - 1, detail=None):
+          motion_bits=MOTION_ONE.bit_length() - 1, detail=None, flicker=None):
     """Merge one frame of defect-corrected codes into the 24-bit plane.
 
     lpd_code, spd_code: codes after defect correction (H x W).
     lpd_black, spd_black: the same after black level (H x W).
     rows: row index of each line (H), for the CFA phase.
-    Returns (plane, select) with select 0 weighted, 1 SPD alone, 2 LPD alone, 3 zero-weight rule.
+    Returns (plane, select) with select 0 weighted, 1 SPD alone, 2 LPD alone, 3 zero-weight rule,
+    4 flicker PS.
 
     The word lengths default to the RTL's: scaled weights of weight_bits (the
     9-bit table entry and its fraction), the blend factor in U0.alpha_bits, the
     divider seed index of seed_bits and the motion factor in U1.motion_bits. A
     narrower weight drops fraction bits. A dict passed as detail receives the
-    motion factor and both scaled weights.
+    motion factor, both scaled weights, the whole motion index and PS > PL.
+    flicker is None with the LED-flicker mode off, or {"active": H x W bool of
+    sites in active tiles, "margin": MARGIN}.
     """
     lc = np.asarray(lpd_code, dtype=np.int64)
     sc = np.asarray(spd_code, dtype=np.int64)
@@ -182,19 +185,32 @@ def merge(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables,
     alpha = np.minimum(divide(ws2 << alpha_bits, safe, seed_bits), (1 << alpha_bits) - 1)
     blend = pl + (((ps - pl) * alpha + (1 << (alpha_bits - 1))) >> alpha_bits)
 
+    # LED-flicker sites of active tiles
+    flicker_ps = np.zeros(lc.shape, dtype=bool)
+    if flicker is not None:
+        flicker_ps = np.asarray(flicker["active"], dtype=bool) & (whole >= int(flicker["margin"]))
+
     # priority select
     plane = np.where(lc >= sat, ps,
-             np.where(sc <= floor, pl,
-              np.where(total_weight == 0, pl, blend)))
-    select = np.where(lc >= sat, 1, np.where(sc <= floor, 2, np.where(total_weight == 0, 3, 0)))
+             np.where(flicker_ps, ps,
+              np.where(sc <= floor, pl,
+               np.where(total_weight == 0, pl, blend))))
+    select = np.where(lc >= sat, 1,
+              np.where(flicker_ps, 4,
+               np.where(sc <= floor, 2, np.where(total_weight == 0, 3, 0))))
     if detail is not None:
-        detail.update(motion=k, motion_one=one, lpd_weight=wl2, spd_weight=ws2, alpha=alpha)
+        detail.update(motion=k, motion_one=one, lpd_weight=wl2, spd_weight=ws2, alpha=alpha,
+                      whole=whole, dark_sign=ps > pl)
     plane = np.clip(plane, 0, PLANE_MAX)
     return plane, select
 
 
-def merge_float(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables):
-    """Float64 reference of merge with the same tables and discrete decisions."""
+def merge_float(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables, flicker=None):
+    """Float64 reference of merge with the same tables and discrete decisions.
+
+    flicker is None, or the H x W bool mask of the sites that the bit-exact
+    merge sent to flicker PS (select code 4), which take PS here too.
+    """
     lc = np.asarray(lpd_code, dtype=np.int64)
     sc = np.asarray(spd_code, dtype=np.int64)
     height, width = lc.shape
@@ -235,7 +251,8 @@ def merge_float(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables):
         ws = ws * k
     total_weight = wl + ws
     blend = np.where(total_weight > 0, (wl * pl + ws * ps) / np.where(total_weight > 0, total_weight, 1.0), pl)
-    plane = np.where(lc >= sat, ps, np.where(sc <= floor, pl, blend))
+    flicker_ps = np.zeros(lc.shape, dtype=bool) if flicker is None else np.asarray(flicker, dtype=bool)
+    plane = np.where(lc >= sat, ps, np.where(flicker_ps, ps, np.where(sc <= floor, pl, blend)))
     return plane
 
 

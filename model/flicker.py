@@ -126,7 +126,7 @@ def activation(dark):
 
 
 def beat_rows(lpd_time, frequencies=(90, 100, 150, 400, 2000), duties=(0.1, 0.25, 0.5),
-              sizes=((4, 2), (64, 1)), phases=100, frames=30):
+              sizes=((4, 3), (64, 1)), phases=100, frames=30):
     """Return per PWM and LED size the phase step, dark share and activation figures."""
     rows = []
     for frequency in frequencies:
@@ -167,7 +167,7 @@ def main():
     parser.add_argument("--frames", type=int, default=30)
     args = parser.parse_args()
     duties = tuple(args.duties)
-    sizes = ((4, 2), (64, 1))
+    sizes = ((4, 3), (64, 1))
     print(f"flicker: frame {FRAME_TIME:.3f} ms, line {LINE_TIME * 1e3:.1f} us, LPD {args.lpd_time} ms, "
           f"{args.phases} start phases, {args.frames} frames")
     print("Each cell: start phases whose tile is active by frame 8, in %, and the latest activation frame "

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import arith, link, regmap
+from . import arith, flicker, link, regmap
 from .align import AlignSettings, align
 
 REGISTERS = {reg.name: reg for reg in regmap.GLOBAL + regmap.CAMERA}
@@ -75,6 +75,59 @@ def recon_config(registers):
     }
 
 
+# H_TOTAL bounds of a clear at the apply point: the next frame counts from the upper one and adds
+# nothing below the lower one
+CLEAR_COUNTED_H_TOTAL = 1200
+CLEAR_DROPPED_H_TOTAL = 900
+
+
+@dataclass(frozen=True)
+class FlickerSettings:
+    enable: bool = False
+    margin: int = 0
+    count: int = 0
+
+
+def flicker_settings(registers):
+    """Return the applied FLICKER_CTRL, or the mode off where the register map has no such register."""
+    if "FLICKER_CTRL" not in REGISTERS:
+        return FlickerSettings()
+    return FlickerSettings(bool(field_value(registers, "FLICKER_CTRL", "ENABLE")),
+                           field_value(registers, "FLICKER_CTRL", "MARGIN"),
+                           field_value(registers, "FLICKER_CTRL", "COUNT"))
+
+
+def apply_clear(registers):
+    """Return the outcome of a clear requested at the apply point before a frame: counted or dropped."""
+    h_total = field_value(registers, "H_TOTAL", "VALUE")
+    if h_total >= CLEAR_COUNTED_H_TOTAL:
+        return "counted"
+    if h_total < CLEAR_DROPPED_H_TOTAL:
+        return "dropped"
+    raise ValueError(f"H_TOTAL {h_total} leaves the frame after a clear at the apply point unspecified "
+                     f"({CLEAR_DROPPED_H_TOTAL} to {CLEAR_COUNTED_H_TOTAL - 1})")
+
+
+class FlickerDetector:
+    """Tile map of one camera across frames, with the ENABLE applied to the frame before."""
+
+    def __init__(self):
+        self.tiles = flicker.TileMap()
+        self.enabled = False
+
+    def frame(self, settings, clear, registers):
+        """Take one frame's settings and clear, and return whether the frame counts."""
+        if clear not in (None, "counted", "dropped"):
+            raise ValueError(f"clear {clear!r} is not None, 'counted' or 'dropped'")
+        rising = settings.enable and not self.enabled
+        self.enabled = settings.enable
+        if rising and clear != "dropped":
+            clear = apply_clear(registers)
+        if clear:
+            self.tiles.clear()
+        return settings.enable and clear != "dropped"
+
+
 @dataclass
 class FrameResult:
     words: np.ndarray
@@ -86,6 +139,7 @@ class FrameResult:
     plane: np.ndarray
     select: np.ndarray
     aligned: tuple
+    active_tiles: int = 0
 
     def rows(self):
         """Return each row as its pixel words followed by header, status and CRC."""
@@ -106,11 +160,16 @@ def window_gray(gray, reach=2):
     return out
 
 
-def run_frame(lpd, spd, registers, tables, camera=0, frame_count=0, dropped_rows=(), live=True):
+def run_frame(lpd, spd, registers, tables, camera=0, frame_count=0, dropped_rows=(), live=True,
+              detector=None, clear=None):
     """Return the expected output of one frame from one camera's raw codes.
 
     A dropped row leaves the ring as a row of zeros, and every row within two
     rows of it is sent gray, because its reconstruction window reads those zeros.
+    detector carries the camera's LED-flicker tile map from frame to frame. clear
+    is a clear before this frame other than the one a rising ENABLE brings:
+    "counted" when it ended before the frame's sof, "dropped" when the frame adds
+    nothing to the tile words.
     """
     lpd = np.asarray(lpd, dtype=np.int64)
     spd = np.asarray(spd, dtype=np.int64)
@@ -128,8 +187,24 @@ def run_frame(lpd, spd, registers, tables, camera=0, frame_count=0, dropped_rows
     aligned = align(lpd, spd, rows, align_settings(registers), tables["defect"])
     aligned = tuple(np.where(missing[:, None], 0, a) for a in aligned)
 
-    # merge and reconstruct
-    plane, select = arith.merge(*aligned, rows, merge_config(registers), tables)
+    # merge, with the tile map of earlier frames
+    settings = flicker_settings(registers)
+    mode, counts = None, False
+    if detector is not None:
+        counts = detector.frame(settings, clear, registers)
+        if settings.enable:
+            mode = {"active": detector.tiles.active_sites(height, width), "margin": settings.margin}
+    elif settings.enable or clear:
+        raise ValueError("the LED-flicker mode needs a detector that keeps the tile map across frames")
+    detail = {}
+    plane, select = arith.merge(*aligned, rows, merge_config(registers), tables, detail=detail, flicker=mode)
+
+    # count and walk the tiles
+    active_tiles = 0
+    if counts:
+        dark = flicker.dark_sites(detail, settings.margin)
+        active_tiles = detector.tiles.update(dark, missing, settings.count)
+
     red, green, blue, exponent = arith.reconstruct(plane, recon_config(registers))
 
     # tone and YUV, gray over the reach of every missing row
@@ -141,4 +216,4 @@ def run_frame(lpd, spd, registers, tables, camera=0, frame_count=0, dropped_rows
     header = np.array([link.output_header(r, camera, r == 0) for r in rows], dtype=np.int64)
     status = np.array([link.output_status(valid, g, frame_count) for g in gray], dtype=np.int64)
     crc = np.array([link.crc16(w) for w in words], dtype=np.int64)
-    return FrameResult(words, header, status, crc, gray, missing, plane, select, aligned)
+    return FrameResult(words, header, status, crc, gray, missing, plane, select, aligned, active_tiles)

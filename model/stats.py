@@ -15,8 +15,9 @@ GRAY_ROWS = 73
 WORD_MASK = 0xFFFFFFFF
 
 # Merge selections (model.arith.merge) that take one exposure alone. The zero-weight rule
-# selects the LPD plane value, so it counts with the SPD floor as LPD alone.
-SELECT_SPD = (1,)
+# selects the LPD plane value, so it counts with the SPD floor as LPD alone, and the
+# LED-flicker selection asserts out_spd_alone.
+SELECT_SPD = (1, 4)
 SELECT_LPD = (2, 3)
 
 

@@ -12,7 +12,7 @@ import tempfile
 import numpy as np
 
 from . import regmap, tables
-from .pipeline import REGISTERS, camera_registers, run_frame, with_fields
+from .pipeline import REGISTERS, FlickerDetector, camera_registers, run_frame, with_fields
 from .scenes import SCENES, place_defects, render
 from .stats import DEFINED as STATS_DEFINED, Window, frame_statistics
 
@@ -448,10 +448,11 @@ def camera_case(name, case, index, geometry, out):
         for reg, value in setup["window_next"].registers().items():
             result["stats_writes"].append([after, address_of(reg, index), value, f"CAM{index}_{reg}"])
 
+    detector = FlickerDetector()
     for frame, image in enumerate(renders):
         spd = image.spd
         frame_result = run_frame(image.lpd, spd, regs, table_set, camera=index, frame_count=frame,
-                                 dropped_rows=drops.get(frame, ()))
+                                 dropped_rows=drops.get(frame, ()), detector=detector)
         stem = f"cam{index}_f{frame}"
         (out / f"{stem}_lpd.hex").write_text(hex_rows(image.lpd, 3))
         (out / f"{stem}_spd.hex").write_text(hex_rows(spd, 3))
