@@ -1097,20 +1097,19 @@ word, except where ``irq_n`` is named.
        ``RELOCKED``)
      - none
 
-The frame-sync and transmit settings of a geometry other than 1080p follow the
-specification's *Rates and line timing* and *Frame synchronization, ring and
-latency*. The blanking limit of step 5 comes from the link monitor, which restarts
-a training that has not locked on a row within 64 lines of its start (the
-specification's *Cable loss and relock*). A training can end just after the last
-active row has started, and it then locks only on row 0 of the next frame, so the
-training time and the blanking plus one line must fit in the 63 lines that a
-retry lasts at least. With the training's 0.3 ms while full-size rows arrive
-(10.1 lines of 29.6 µs), that leaves 51 lines. A link that trains in a longer
-blanking restarts until a training happens to end just before a row, so neither
-the first live frame nor a relock after a cable drop is bounded. With 888 lines of
-blanking, a camera in the top-level testbench was still not live two frames
-(7.2 ms) after its cable was connected again (``make tb-bringup-long-blanking``,
-``runs/tb-16.md``).
+For a geometry other than 1080p30 you set the frame-sync and transmit registers as
+`Timing for another geometry`_ gives them. The blanking limit of step 5 comes from
+the link monitor, which restarts a training that has not locked on a row within 64
+lines of its start (the specification's *Cable loss and relock*). A training can
+end just after the last active row has started, and it then locks only on row 0 of
+the next frame, so the training time and the blanking plus one line must fit in
+the 63 lines that a retry lasts at least. With the training's 0.3 ms while
+full-size rows arrive (10.1 lines of 29.6 µs), that leaves 51 lines. A link that
+trains in a longer blanking restarts until a training happens to end just before a
+row, so neither the first live frame nor a relock after a cable drop is bounded.
+With 888 lines of blanking, a camera in the top-level testbench was still not live
+two frames (7.2 ms) after its cable was connected again
+(``make tb-bringup-long-blanking``, ``runs/tb-16.md``).
 
 A camera whose sensor has not yet streamed is lost and misses every active row,
 so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the
@@ -1133,6 +1132,219 @@ the rows that arrived after the reconnection while the camera was not yet live.
 
 ``make tb-bringup`` runs this sequence in the top-level testbench
 (``runs/tb-15.md``).
+
+Timing for another geometry
+---------------------------
+
+The reset values give 1,920 × 1,080 pixels at 30 frames per second. For another
+frame you choose ``H_ACTIVE``, ``V_ACTIVE``, ``H_TOTAL`` and ``V_TOTAL``, and
+derive ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and ``TX_CYCLE`` from
+them with the tables below. You write all eight in step 5 of the bring-up, or
+later between ``SETTINGS_HOLD`` set and cleared. Over I2C you set each sensor to
+slave mode with a window of ``H_ACTIVE`` × ``V_ACTIVE`` pixels, a line of
+``H_TOTAL`` × 10 ns and a frame of ``V_TOTAL`` − 2 lines. The rules assume that
+the sensor starts row 0 one line after the leading edge of the frame-sync pulse
+and takes a pulse of 1,000 ns or more. The specification's *Timing registers at
+other geometries* derives every rule.
+
+Two figures of the row width enter the rules, both in core cycles of 10 ns:
+
+* *S* = 4 × (9 + ``H_ACTIVE`` / 3), the sensor's LPD and SPD rows (2,596 at
+  1,920 pixels)
+* *R* = ⌈8/3 × (11 + ``H_ACTIVE`` / 3)⌉, one output row (1,736 at 1,920 pixels)
+
+.. list-table:: Geometry registers
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Register
+     - Allowed values
+     - 1080p30
+   * - ``H_ACTIVE``
+     - a multiple of 6 from 12 to 1,920
+     - 1,920
+   * - ``V_ACTIVE``
+     - 4 to ``V_TOTAL`` − 4
+     - 1,080
+   * - ``H_TOTAL``
+     - even, at most 4,094, and at least each of ``H_ACTIVE`` + 200, *S* + 16 and
+       ``TX_CYCLE`` + *R* + 16
+     - 2,960
+   * - ``V_TOTAL``
+     - ``V_ACTIVE`` + 4 to 2,047
+     - 1,125
+
+The relock within two frames of a reconnection, and the wait for the first live
+frame, are bounded for a frame that also keeps these limits:
+
+* ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51 lines
+* ``H_TOTAL`` ≥ *S* + 364
+* ``V_TOTAL`` ≥ 75
+
+.. list-table:: Frame-sync and transmit registers
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - Register
+     - Allowed values
+     - Value to write
+     - 1080p30
+   * - ``FSYNC_LINE``
+     - ``V_TOTAL`` − 3
+     - ``V_TOTAL`` − 3
+     - 1,122
+   * - ``FSYNC_CYCLE``
+     - 0 to ``H_TOTAL`` − 1, at most 2 × ``H_TOTAL`` − *S* − *δ* − 6 and at least
+       ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + 6, with *δ* = 0.00013 × (``V_ACTIVE`` +
+       3) × ``H_TOTAL``
+     - 0.4 × ``H_TOTAL``, rounded
+     - 1,184, of 0 to 2,901
+   * - ``FSYNC_WIDTH``
+     - 100 to ``H_TOTAL`` − 1
+     - 1,000, or less than ``H_TOTAL`` on a shorter line
+     - 1,000
+   * - ``TX_CYCLE``
+     - 300 + ⌈``H_ACTIVE`` / 9⌉ to 1,024, and at most ``H_TOTAL`` − *R* − 16
+     - the highest allowed value
+     - 1,024, of 514 to 1,024
+
+``FSYNC_CYCLE`` at 0.4 × ``H_TOTAL`` reads each sensor row 1.6 lines after it
+starts, in the middle of the ring window, and it is always in the allowed range
+when the geometry registers are. The *δ* in the range is the drift of a sensor at
+±100 ppm against the oscillator at ±30 ppm over a frame. A ``TX_CYCLE`` at the
+top of its range gives the most margin against a transmit underrun and adds
+under a line of latency. With ``TX_CYCLE`` at 1,024, ``H_TOTAL`` must be at least
+*R* + 1,040 (2,776 at 1,920 pixels).
+
+The frame lasts ``H_TOTAL`` × ``V_TOTAL`` × 10 ns. The longest line is 4,094
+cycles (40.94 µs), so with at most 51 lines of blanking a frame of 1,080 rows
+runs at 21.6 frames per second or more, and one of 720 rows at 31.7 or more. A
+slower frame needs more blanking, and then neither the first live frame nor a
+relock is bounded (``make tb-bringup-long-blanking``, ``runs/tb-16.md``). The output link sends idle words
+for ``H_TOTAL`` − *R* core cycles between rows, 3/8 × (``H_TOTAL`` − *R*) words per
+lane, and ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines pass from the start of the last row
+of a frame to the next row 0.
+
+.. list-table:: Values that cannot be used
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Values
+     - Outcome
+   * - ``H_ACTIVE`` not a multiple of 6 (1,280, for example) or above 1,920
+     - not supported by the pipeline or the ring. Set the sensor's window to a
+       multiple of 6.
+   * - ``FSYNC_LINE`` ≥ ``V_TOTAL``, ``FSYNC_CYCLE`` ≥ ``H_TOTAL`` or
+       ``FSYNC_WIDTH`` 0
+     - no frame-sync pulse, so a sensor in slave mode starts no frame
+   * - ``TX_CYCLE`` ≥ ``H_TOTAL``
+     - no line strobe, so no row is sent
+   * - ``TX_CYCLE`` below 300 + ⌈``H_ACTIVE`` / 9⌉ or above 1,024
+     - not run. An underrun (``TX_UNDERRUN``) comes below 329 at 1,920 pixels, and
+       a FIFO overflow above 1,137 at rows of 1,024 pixels or more.
+   * - ``V_TOTAL`` above 2,047
+     - does not fit the 11-bit field. 15 frames per second at 1,080 rows need a
+       line of 3,257 cycles or more.
+
+1,280 × 720 at 30 frames per second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,280 is not a multiple of 6, so you set the sensor's window two columns
+narrower, to 1,278. *S* is 4 × (9 + 426) = 1,740 and *R* is ⌈8/3 × 437⌉ = 1,166.
+A frame of 33.33 ms with at most 51 lines of blanking would need a line of
+33.33 ms / 771 = 43.2 µs, which ``H_TOTAL`` cannot reach, so this frame cannot
+keep the relock limit. The longest round line, 4,000 cycles, gives the shortest
+blanking: ``V_TOTAL`` of 833 is 33.32 ms, 30.01 frames per second, with 113
+lines of blanking. (4,094 × 814 gives 94 lines.)
+
+.. list-table:: 1,278 × 720 at 30.01 frames per second
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Register
+     - Value
+     - Check
+   * - ``H_ACTIVE``
+     - 1,278 (0x4FE)
+     - 213 × 6
+   * - ``V_ACTIVE``
+     - 720 (0x2D0)
+     -
+   * - ``H_TOTAL``
+     - 4,000 (0xFA0)
+     - even, at least 1,478, 1,756 and 1,024 + 1,166 + 16 = 2,206. *S* + 364 =
+       2,104 is met.
+   * - ``V_TOTAL``
+     - 833 (0x341)
+     - at least 724. The blanking of 113 lines exceeds 51.
+   * - ``FSYNC_LINE``
+     - 830 (0x33E)
+     - 833 − 3
+   * - ``FSYNC_CYCLE``
+     - 1,600 (0x640)
+     - 0.4 × 4,000. *δ* = 0.00013 × 723 × 4,000 = 376, so the range is 0 to
+       3,999 (the upper formula gives 5,878).
+   * - ``FSYNC_WIDTH``
+     - 1,000 (0x3E8)
+     - below 4,000
+   * - ``TX_CYCLE``
+     - 1,024 (0x400)
+     - 300 + 142 = 442 to 1,024, and at most 4,000 − 1,166 − 16 = 2,818
+
+The sensor's line is 40.0 µs and its frame 831 lines. The output link idles for
+2,834 cycles (1,062 words per lane) between rows, and 114 lines pass from the
+last row of a frame to the next row 0.
+
+1,920 × 1,080 at 15 frames per second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the default line of 29.6 µs, a frame of 66.67 ms needs ``V_TOTAL`` = 2,252,
+which the register cannot hold (2,047 at most). You lengthen the line instead:
+``H_TOTAL`` of 4,000 with ``V_TOTAL`` of 1,667 gives 66.68 ms, 14.997 frames per
+second. The blanking of 587 lines is far beyond the relock limit, which no
+geometry at this rate can keep.
+
+.. list-table:: 1,920 × 1,080 at 14.997 frames per second
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Register
+     - Value
+     - Check
+   * - ``H_ACTIVE``
+     - 1,920 (0x780)
+     - 320 × 6
+   * - ``V_ACTIVE``
+     - 1,080 (0x438)
+     -
+   * - ``H_TOTAL``
+     - 4,000 (0xFA0)
+     - even, at least 2,120, 2,612 and 1,024 + 1,736 + 16 = 2,776. *S* + 364 =
+       2,960 is met.
+   * - ``V_TOTAL``
+     - 1,667 (0x683)
+     - at least 1,084. The blanking of 587 lines exceeds 51.
+   * - ``FSYNC_LINE``
+     - 1,664 (0x680)
+     - 1,667 − 3
+   * - ``FSYNC_CYCLE``
+     - 1,600 (0x640)
+     - 0.4 × 4,000. *δ* = 0.00013 × 1,083 × 4,000 = 563, so the range is 0 to
+       3,999 (the upper formula gives 4,835).
+   * - ``FSYNC_WIDTH``
+     - 1,000 (0x3E8)
+     - below 4,000
+   * - ``TX_CYCLE``
+     - 1,024 (0x400)
+     - 300 + 214 = 514 to 1,024, and at most 4,000 − 1,736 − 16 = 2,248
+
+The sensor's line is 40.0 µs and its frame 1,665 lines. The output link idles for
+2,264 cycles (849 words per lane) between rows, and 588 lines pass from the last
+row of a frame to the next row 0.
+
+The test case writer's geometry check (``check_geometry`` in ``model/vectors.py``)
+accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm.
+Neither has been run in a testbench.
 
 Control reset
 -------------

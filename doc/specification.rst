@@ -569,7 +569,7 @@ every frame restarts on the pulse.
 ``expo_align`` keeps three rows of each exposure, three pixels per 36-bit word,
 640 words per row, in four 512 × 36 EBRs per exposure. Row *r* goes to slot
 *r* mod 3. Both of its rows are complete 25.96 µs after its line starts (two rows
-of 649 words at 50 ns per word), and its LPD slot is rewritten by row *r* + 3,
+of 649 words at 20 ns per word), and its LPD slot is rewritten by row *r* + 3,
 three line times (88.8 µs) after its line starts. Reading a row takes 19.2 µs, so
 the read may start anywhere between 25.96 µs and 69.6 µs after the row's line
 start, a window of 43.6 µs. The master timing reads row *r* at the start of master
@@ -830,6 +830,222 @@ about 42 lines at the defaults), or before the first pulse after the sensors
 leave standby. With ``FSYNC_LINE`` at ``V_TOTAL`` − 3, as in the defaults, the
 next pulse comes at least ``V_TOTAL`` − 2 lines after the previous one, so every
 sensor has ended its frame when it arrives.
+
+Timing registers at other geometries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sections above give ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and
+``TX_CYCLE`` for the 1080p30 frame. Here they are derived for any ``H_ACTIVE``,
+``V_ACTIVE``, ``H_TOTAL`` and ``V_TOTAL``, together with the limits that the
+geometry itself must keep. Lengths are in core cycles (10 ns) and master lines of
+``H_TOTAL`` cycles. The derivation uses the following figures.
+
+.. list-table:: Figures of a geometry
+   :header-rows: 1
+   :widths: 8 52 26 14
+
+   * - Figure
+     - Meaning
+     - Value
+     - 1080p30
+   * - *S*
+     - the sensor's LPD and SPD rows, 9 + ``H_ACTIVE`` / 3 words each per lane at
+       20 ns a word
+     - 4 × (9 + ``H_ACTIVE`` / 3)
+     - 2,596
+   * - *R*
+     - one output row, 11 + ``H_ACTIVE`` / 3 words of 16 bits per lane at 4 bits
+       per tx SCLK cycle, which is 2/3 of a core cycle
+     - ⌈8/3 × (11 + ``H_ACTIVE`` / 3)⌉
+     - 1,736
+   * - *P*
+     - cycle of the line in which the first pixel reaches ``lvds_tx``
+       (`FIFO levels`_)
+     - 121
+     - 121
+   * - *δ*
+     - drift of a sensor row against its read by the end of the frame, with a
+       sensor at ±100 ppm against the oscillator at ±30 ppm
+     - 130 ppm × (``V_ACTIVE`` + 3) × ``H_TOTAL``
+     - 417
+   * - *j*
+     - the frame-sync output register and the sensor's sampling of the edge
+       (43.4 ns, `Frame-sync and sensor reset outputs`_)
+     - 6
+     - 6
+
+.. list-table:: Limits on the geometry
+   :header-rows: 1
+   :widths: 6 34 46 14
+
+   * - Rule
+     - Condition
+     - Reason
+     - 1080p30
+   * - G1
+     - ``H_ACTIVE`` a multiple of 6 from 12 to 1,920, ``V_ACTIVE`` at least 4
+     - the lane striping, the rx FIFO's two pixels per entry, the CFA phase and the
+       border reflection (`Core stream`_), and the ring's 640 words per row
+     - 1,920 and 1,080
+   * - G2
+     - ``H_TOTAL`` ≥ ``H_ACTIVE`` + 200
+     - a row leaves the pipeline within its own line. Its last pixel reaches
+       ``lvds_tx`` at cycle *P* + ``H_ACTIVE`` − 1.
+     - 2,120
+   * - G3
+     - ``H_TOTAL`` ≥ *S* + 16, and even
+     - the sensor's line holds both rows and 8 idle words, and is a whole number
+       of 12-bit words (6 × ``H_TOTAL`` bits at 600 Mb/s)
+     - 2,612
+   * - G4
+     - ``H_TOTAL`` ≥ ``TX_CYCLE`` + *R* + 16
+     - the output row ends within its own line (below)
+     - 2,776
+   * - G5
+     - ``V_TOTAL`` ≥ ``V_ACTIVE`` + 4
+     - the last output row is sent in line ``V_ACTIVE`` + 1, a whole line before
+       the apply line ``V_TOTAL`` − 1, and the sensor's frame of ``V_TOTAL`` − 2
+       lines keeps two lines of blanking
+     - 1,084
+   * - G6
+     - ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51, ``H_TOTAL`` ≥ *S* + 364 and
+       ``V_TOTAL`` ≥ 75
+     - relock within two frames (below)
+     - 45, 2,960 and 1,125
+
+G2 to G5 are rules 1, 3 and 4 of the test case geometry in ``doc/model.rst`` and
+its ``V_TOTAL`` check, and the testbench's sensor needs the even ``H_TOTAL``
+(``doc/verification.rst``). The least ``H_TOTAL`` of a width is the largest of
+G2, G3 and G4 with ``TX_CYCLE`` at its lowest value below, rounded up to an even
+number.
+
+**Frame sync.** The master reads row *r* at cycle 0 of its line *r*. The sensor
+starts row 0 one line after the leading edge of the pulse (λ = 1) and row *r*
+*r* lines later, so every row starts
+
+    *D* = (``V_TOTAL`` − ``FSYNC_LINE`` − λ) × ``H_TOTAL`` − ``FSYNC_CYCLE``
+
+cycles before its read. The read lasts ``H_ACTIVE`` cycles. It can start once
+both rows are complete, *S* cycles after the row start, and it must end before
+row *r* + 3 starts to rewrite the LPD slot, 3 × ``H_TOTAL`` cycles after it. With
+the drift and the sampling on both sides, the ring window is
+
+    *S* + *δ* + *j* ≤ *D* ≤ 3 × ``H_TOTAL`` − ``H_ACTIVE`` − *δ* − *j*.
+
+With ``FSYNC_LINE`` at ``V_TOTAL`` − 3, *D* is 2 × ``H_TOTAL`` − ``FSYNC_CYCLE``,
+so
+
+    ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + *j* ≤ ``FSYNC_CYCLE`` ≤ 2 × ``H_TOTAL`` − *S* − *δ* − *j*,
+
+and ``FSYNC_CYCLE`` must also be below ``H_TOTAL``, or ``video_timing`` never
+meets it and sends no pulse. At 1080p30 the range is 0 to 2,901. The default of
+1,184 is 0.4 × ``H_TOTAL``, which reads every row 1.6 lines (*D* = 4,736) after
+it starts, inside the window of 3,019 to 6,537 with 1,717 and 1,801 cycles to
+spare. A ``FSYNC_CYCLE`` of 0.4 × ``H_TOTAL``, rounded, lies in the range at
+every geometry that meets G1 to G5. The upper bound needs *S* + *δ* + *j* ≤
+1.6 × ``H_TOTAL``, which holds because G3 gives *S* ≤ ``H_TOTAL`` − 16 and
+``V_ACTIVE`` + 3 ≤ 2,047 gives *δ* < 0.27 × ``H_TOTAL``. The lower bound needs
+``H_ACTIVE`` + *δ* + *j* ≤ 1.4 × ``H_TOTAL``, which G2 gives.
+
+``FSYNC_LINE`` at ``V_TOTAL`` − 3 keeps the pulse at a fixed distance from the
+frame end when ``V_TOTAL`` changes (`Settings apply and frame length`_), leaves
+at least one line for a restart between line ``V_ACTIVE`` and the pulse by G5
+(`Timing restart`_), and lets the sensor's frame of ``V_TOTAL`` − 2 lines end one
+line before the next pulse. Another ``FSYNC_LINE`` also meets the ring window if
+``FSYNC_CYCLE`` moves with it, but the outcomes of those two sections were
+derived for ``V_TOTAL`` − 3 only. A sensor whose row 0 starts λ lines after the
+edge, with λ up to 1.4, keeps *D* at 1.6 lines with ``FSYNC_CYCLE`` =
+(1.4 − λ) × ``H_TOTAL``.
+
+The sensor takes a pulse of at least 1,000 ns (assumed in the frame-sync
+budget), so ``FSYNC_WIDTH`` must be at least 100, and a width of 0 sends no
+pulse. A width below ``H_TOTAL`` ends the pulse before the sensor starts row 0,
+and, with ``FSYNC_LINE`` at ``V_TOTAL`` − 3, before the apply line. The default
+of 1,000 (10 µs) meets both wherever ``H_TOTAL`` exceeds 1,000. The test cases
+scale it to 1,000 × ``H_TOTAL`` / 2,960, rounded.
+
+**Transmit strobe.** ``video_timing`` toggles the line strobe at cycle
+``TX_CYCLE`` of every line, so strobes come ``H_TOTAL`` cycles apart, and
+``TX_CYCLE`` must be below ``H_TOTAL`` for any strobe at all. ``lvds_tx`` begins a
+row only at a strobe that finds it idle, so a row must end before the next strobe.
+``H_TOTAL`` ≥ *R* plus the four tx SCLK cycles from the strobe to the row start
+would be enough for that. G4 keeps the row within its own line with 16 cycles to
+spare, as every test case does, and a ``TX_CYCLE`` beyond G4 has not been run.
+
+Three bounds limit ``TX_CYCLE`` from the FIFO and the crossings:
+
+1. No underrun. From `FIFO levels`_, the lowest level
+   ``H_ACTIVE`` − 5 − 9/8 × (*P* + ``H_ACTIVE`` − ``TX_CYCLE`` − 13.3) stays at 3
+   or more while ``TX_CYCLE`` ≥ *P* + ``H_ACTIVE`` − 13.3 − 8/9 × (``H_ACTIVE``
+   − 8) = *P* − 6.2 + ``H_ACTIVE`` / 9. That is 329 at 1,920 pixels and 257 at
+   1,278. A strobe after cycle *P* + ``H_ACTIVE`` finds the whole row in the FIFO,
+   and no underrun can occur.
+2. No overflow. The level peaks at the lesser of ``TX_CYCLE`` − *P* + 8 and
+   ``H_ACTIVE`` + 1, which stays within 1,024 entries while ``TX_CYCLE`` ≤
+   *P* + 1,016 = 1,137. The bound matters only for rows of 1,024 pixels or more.
+3. ``H_ACTIVE`` static before the first row start after a restart. The value is
+   static for (``TX_CYCLE`` − 8) × 10 ns plus up to 6.67 ns (`Clocks and
+   crossings`_), which reaches the crossing bound of 2,946 ns for ``TX_CYCLE`` ≥
+   302.
+
+The register range 300 + ⌈``H_ACTIVE`` / 9⌉ to 1,024 (rule 2 of ``doc/model.rst``)
+meets all three. It keeps 185 cycles above the underrun bound, which allows for a
+longer pipeline than the *P* of 121 read from one trace, and 113 below the
+overflow bound. Its lowest value is 302, at 12 pixels. Within it, a higher
+``TX_CYCLE`` leaves more margin against an underrun and costs only latency: a row
+starts *D* / ``H_TOTAL`` + 2 + ``TX_CYCLE`` / ``H_TOTAL`` lines, plus under 0.1
+line of pipes, after its sensor row. That is 4.7 lines or less with the
+recommended *D* of 1.6 lines, and under 6.1 anywhere in the ranges, against the
+limit of 16. The default of 1,024 is the top of the range, and it meets G4
+wherever ``H_TOTAL`` ≥ *R* + 1,040.
+
+Between rows the output link sends idle words for ``H_TOTAL`` − *R* cycles, 3/8 ×
+(``H_TOTAL`` − *R*) words per lane (459 at 1080p30), and ``V_TOTAL`` −
+``V_ACTIVE`` + 1 lines pass from the start of the last row of a frame to row 0 of
+the next.
+
+**Relock.** A training and alignment must lock on a row within the 63 lines that
+a retry lasts at least (`Cable loss and relock`_). The training takes up to
+0.3 ms at 1080p30, 10.1 lines, with a gap of ``H_TOTAL`` − *S* = 364 cycles after
+the SPD row. ``rx_train`` scores a tap only in a window of idle words, so a line
+with a longer gap scores at least as many taps, and the training takes at most
+10.1 lines wherever ``H_TOTAL`` ≥ *S* + 364. This follows from the RTL and has not
+been run at another geometry. A training that ends just after the last active
+row has started waits ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines for row 0, so the
+blanking must keep 10.1 + ``V_TOTAL`` − ``V_ACTIVE`` + 1 ≤ 63, which is
+``V_TOTAL`` − ``V_ACTIVE`` ≤ 51. The relock then takes at most 64 + 10.1 + 1 +
+(``V_TOTAL`` − 2) + 1.6 lines, within two frames for ``V_TOTAL`` ≥ 75.
+
+**Frame rate.** A frame lasts ``V_TOTAL`` × ``H_TOTAL`` × 10 ns. ``H_TOTAL`` is at
+most 4,094 (12 bits, even) and ``V_TOTAL`` at most 2,047 (11 bits), so the slowest
+frame is 83.8 ms (11.9 frames per second). With G6, a frame of ``V_ACTIVE`` rows
+lasts at most (``V_ACTIVE`` + 51) × 40.94 µs, which is 46.30 ms (21.6 frames per
+second) at 1,080 rows and 31.56 ms (31.7 frames per second) at 720 rows. A lower
+rate needs a longer blanking, and then neither the first live frame nor a relock
+after a cable drop is bounded (R24, ``runs/tb-16.md``). At the default line of
+2,960 cycles, 15 frames per second at 1,080 rows need 2,252 lines, beyond the
+2,047 that ``V_TOTAL`` holds, so ``H_TOTAL`` must be at least 3,257 for that rate.
+
+.. list-table:: The register rules at the defaults
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Register
+     - Rule
+     - 1080p30 default
+   * - ``FSYNC_LINE``
+     - ``V_TOTAL`` − 3, as the test cases set it
+     - 1,125 − 3 = 1,122
+   * - ``FSYNC_CYCLE``
+     - 0.4 × ``H_TOTAL``, rounded, as the test cases set it
+     - 0.4 × 2,960 = 1,184, in 0 to 2,901
+   * - ``FSYNC_WIDTH``
+     - 1,000, from 100 to ``H_TOTAL`` − 1
+     - 1,000
+   * - ``TX_CYCLE``
+     - 300 + ⌈``H_ACTIVE`` / 9⌉ to 1,024, and G4 (rules 2 and 3 of the test
+       geometry)
+     - 1,024, in 514 to 1,024, G4 2,776 ≤ 2,960
 
 Core stream
 -----------

@@ -209,10 +209,27 @@ Each entry stays until a run shows it resolved.
    `TX_CYCLE` of 302, which only a hand-made variant ran (`runs/tb-17.md`). The
    statistics double-buffer, tone address and static crossing checks do not run
    in the netlist build, which lacks their probes.
-13. The interface guide gives no rules for `FSYNC_LINE`, `FSYNC_CYCLE`,
-   `FSYNC_WIDTH` or `TX_CYCLE` at a geometry other than 1080p beyond pointing to
-   the specification (`runs/tb-15.md`).
+13. The rules for `FSYNC_LINE`, `FSYNC_CYCLE`, `FSYNC_WIDTH` and `TX_CYCLE` at
+   any geometry are derived in the specification (*Timing registers at other
+   geometries*) and given with two worked examples in the interface guide
+   (*Timing for another geometry*), but no testbench has run a geometry from
+   them beyond the test case geometries. Neither worked example has run, no case
+   has a line longer than 2,960 cycles, and two steps of the derivation are
+   argued from the RTL alone: that the DELAYF training takes at most 10.1 lines
+   when the idle gap after the SPD row is at least 364 core cycles, and that a
+   `TX_CYCLE` beyond the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 would also
+   work.
 14. The statistics case (40 min) and the bring-up case (about 30 min) are too slow
    for CI and run in `make full` only.
 15. The LED-flicker mode of the merge weights, due after the first release, is
    not started.
+16. Some geometries cannot be set. `H_ACTIVE` must be a multiple of 6 up to
+   1,920, so a 1,280-pixel row is not possible and the guide's 720-row example
+   uses 1,278. `V_TOTAL` holds at most 2,047 lines, so 15 frames per second at
+   1,080 rows need a line of 3,257 cycles or more instead of the 2,252 lines that
+   the default line would take. `H_TOTAL` caps the line at 40.94 µs, so with the
+   51 lines of blanking of known issue 1 the slowest frame with a bounded relock
+   runs at 21.6 frames per second at 1,080 rows and 31.7 at 720 rows. 30 frames
+   per second at 720 rows and every rate below 21.6 at 1,080 rows (15 at 1,080
+   rows among them) need more blanking, so they depend on the RTL fix of known
+   issue 1.
