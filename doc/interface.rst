@@ -1138,11 +1138,11 @@ Timing for another geometry
 
 The reset values give 1,920 × 1,080 pixels at 30 frames per second. For another
 frame you choose ``H_ACTIVE``, ``V_ACTIVE``, ``H_TOTAL`` and ``V_TOTAL``, and
-derive ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and ``TX_CYCLE`` from
-them with the tables below. You write all eight in step 5 of the bring-up, or
-later between ``SETTINGS_HOLD`` set and cleared. Over I2C you set each sensor to
-slave mode with a window of ``H_ACTIVE`` × ``V_ACTIVE`` pixels, a line of
-``H_TOTAL`` × 10 ns and a frame of ``V_TOTAL`` − 2 lines. The rules assume that
+derive ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and ``TX_CYCLE`` from them
+with the tables below. You write all eight in step 5 of the bring-up, or later
+with every camera disabled as `Timing restart`_ describes. Over I2C you set each
+sensor to slave mode with a window of ``H_ACTIVE`` × ``V_ACTIVE`` pixels, a line
+of ``H_TOTAL`` × 10 ns and a frame of ``V_TOTAL`` − 2 lines. The rules assume that
 the sensor starts row 0 one line after the leading edge of the frame-sync pulse
 and takes a pulse of 1,000 ns or more. The specification's *Timing registers at
 other geometries* derives every rule.
@@ -1344,7 +1344,9 @@ row of a frame to the next row 0.
 
 The test case writer's geometry check (``check_geometry`` in ``model/vectors.py``)
 accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm.
-Neither has been run in a testbench.
+Neither has been run at its full height. Cases of 6 rows with the line and timing
+registers of each example, and one at the least line and ``TX_CYCLE`` of 1,278
+pixels, passed in the top-level testbench (``runs/geometry-1.md``).
 
 Control reset
 -------------

@@ -968,9 +968,13 @@ scale it to 1,000 × ``H_TOTAL`` / 2,960, rounded.
 ``TX_CYCLE`` of every line, so strobes come ``H_TOTAL`` cycles apart, and
 ``TX_CYCLE`` must be below ``H_TOTAL`` for any strobe at all. ``lvds_tx`` begins a
 row only at a strobe that finds it idle, so a row must end before the next strobe.
-``H_TOTAL`` ≥ *R* plus the four tx SCLK cycles from the strobe to the row start
-would be enough for that. G4 keeps the row within its own line with 16 cycles to
-spare, as every test case does, and a ``TX_CYCLE`` beyond G4 has not been run.
+G3 already gives that, because *S* exceeds *R* by about 4/9 × ``H_ACTIVE`` + 6
+cycles. G4 asks more, that the row ends within its own line with 16 cycles to
+spare, as every test case does. Two short cases past G4 sent every row whole and
+in time (``runs/geometry-1.md``), but there the testbench's tx level probe mixes
+the end of one row with the start of the next, so its check of more than 3 entries
+no longer measures a row's margin and could fail with no underrun. The guide
+therefore keeps G4.
 
 Three bounds limit ``TX_CYCLE`` from the FIFO and the crossings:
 
@@ -979,7 +983,9 @@ Three bounds limit ``TX_CYCLE`` from the FIFO and the crossings:
    or more while ``TX_CYCLE`` ≥ *P* + ``H_ACTIVE`` − 13.3 − 8/9 × (``H_ACTIVE``
    − 8) = *P* − 6.2 + ``H_ACTIVE`` / 9. That is 329 at 1,920 pixels and 257 at
    1,278. A strobe after cycle *P* + ``H_ACTIVE`` finds the whole row in the FIFO,
-   and no underrun can occur.
+   and no underrun can occur. The testbench shows the formula's lowest level at
+   1,278 pixels too: 866 with ``TX_CYCLE`` at 1,024 and 211 at 442
+   (``runs/geometry-1.md``).
 2. No overflow. The level peaks at the lesser of ``TX_CYCLE`` − *P* + 8 and
    ``H_ACTIVE`` + 1, which stays within 1,024 entries while ``TX_CYCLE`` ≤
    *P* + 1,016 = 1,137. The bound matters only for rows of 1,024 pixels or more.

@@ -212,13 +212,14 @@ Each entry stays until a run shows it resolved.
 13. The rules for `FSYNC_LINE`, `FSYNC_CYCLE`, `FSYNC_WIDTH` and `TX_CYCLE` at
    any geometry are derived in the specification (*Timing registers at other
    geometries*) and given with two worked examples in the interface guide
-   (*Timing for another geometry*), but no testbench has run a geometry from
-   them beyond the test case geometries. Neither worked example has run, no case
-   has a line longer than 2,960 cycles, and two steps of the derivation are
-   argued from the RTL alone: that the DELAYF training takes at most 10.1 lines
-   when the idle gap after the SPD row is at least 364 core cycles, and that a
-   `TX_CYCLE` beyond the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 would also
-   work.
+   (*Timing for another geometry*). Short cases of 6 rows at the examples' line
+   of 4,000 cycles and at the least line of 1,278 pixels pass
+   (`runs/geometry-1.md`), but neither example has run at its full height, and
+   the claim that the DELAYF training takes at most 10.1 lines wherever the idle
+   gap after the SPD row is at least 364 core cycles is argued from the RTL alone.
+   Past the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 every row is still sent,
+   but the testbench's tx FIFO level probe then mixes two rows, so the guide
+   keeps the rule.
 14. The statistics case (40 min) and the bring-up case (about 30 min) are too slow
    for CI and run in `make full` only.
 15. The LED-flicker mode of the merge weights, due after the first release, is
