@@ -1194,11 +1194,11 @@ frame, are bounded for a frame that also keeps these limits:
      - ``V_TOTAL`` − 3
      - 1,122
    * - ``FSYNC_CYCLE``
-     - 0 to ``H_TOTAL`` − 1, at most 2 × ``H_TOTAL`` − *S* − *δ* − 6 and at least
+     - 0 to ``H_TOTAL`` − 1, at most 2 × ``H_TOTAL`` − *S* − *δ* − 36 and at least
        ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + 6, with *δ* = 0.00013 × (``V_ACTIVE`` +
        3) × ``H_TOTAL``
      - 0.4 × ``H_TOTAL``, rounded
-     - 1,184, of 0 to 2,901
+     - 1,184, of 0 to 2,871
    * - ``FSYNC_WIDTH``
      - 100 to ``H_TOTAL`` − 1
      - 1,000, or less than ``H_TOTAL`` on a shorter line
@@ -1283,7 +1283,7 @@ lines of blanking. (4,094 × 814 gives 94 lines.)
    * - ``FSYNC_CYCLE``
      - 1,600 (0x640)
      - 0.4 × 4,000. *δ* = 0.00013 × 723 × 4,000 = 376, so the range is 0 to
-       3,999 (the upper formula gives 5,878).
+       3,999 (the upper formula gives 5,848).
    * - ``FSYNC_WIDTH``
      - 1,000 (0x3E8)
      - below 4,000
@@ -1330,7 +1330,7 @@ geometry at this rate can keep.
    * - ``FSYNC_CYCLE``
      - 1,600 (0x640)
      - 0.4 × 4,000. *δ* = 0.00013 × 1,083 × 4,000 = 563, so the range is 0 to
-       3,999 (the upper formula gives 4,835).
+       3,999 (the upper formula gives 4,805).
    * - ``FSYNC_WIDTH``
      - 1,000 (0x3E8)
      - below 4,000

@@ -873,6 +873,11 @@ geometry itself must keep. Lengths are in core cycles (10 ns) and master lines o
        (43.4 ns, `Frame-sync and sensor reset outputs`_)
      - 6
      - 6
+   * - *w*
+     - from a pixel's last bit on the sensor link to its word in the ring, 26 to
+       29 cycles in ``runs/geometry-1.md``
+     - 30
+     - 30
 
 .. list-table:: Limits on the geometry
    :header-rows: 1
@@ -930,22 +935,31 @@ both rows are complete, *S* cycles after the row start, and it must end before
 row *r* + 3 starts to rewrite the LPD slot, 3 × ``H_TOTAL`` cycles after it. With
 the drift and the sampling on both sides, the ring window is
 
-    *S* + *δ* + *j* ≤ *D* ≤ 3 × ``H_TOTAL`` − ``H_ACTIVE`` − *δ* − *j*.
+    *S* + *w* + *δ* + *j* ≤ *D* ≤ 3 × ``H_TOTAL`` − ``H_ACTIVE`` − *δ* − *j*.
 
 With ``FSYNC_LINE`` at ``V_TOTAL`` − 3, *D* is 2 × ``H_TOTAL`` − ``FSYNC_CYCLE``,
 so
 
-    ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + *j* ≤ ``FSYNC_CYCLE`` ≤ 2 × ``H_TOTAL`` − *S* − *δ* − *j*,
+    ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + *j* ≤ ``FSYNC_CYCLE`` ≤ 2 × ``H_TOTAL`` − *S* − *w* − *δ* − *j*,
 
 and ``FSYNC_CYCLE`` must also be below ``H_TOTAL``, or ``video_timing`` never
-meets it and sends no pulse. At 1080p30 the range is 0 to 2,901. The default of
-1,184 is 0.4 × ``H_TOTAL``, which reads every row 1.6 lines (*D* = 4,736) after
-it starts, inside the window of 3,019 to 6,537 with 1,717 and 1,801 cycles to
-spare. A ``FSYNC_CYCLE`` of 0.4 × ``H_TOTAL``, rounded, lies in the range at
-every geometry that meets G1 to G5. The upper bound needs *S* + *δ* + *j* ≤
-1.6 × ``H_TOTAL``, which holds because G3 gives *S* ≤ ``H_TOTAL`` − 16 and
-``V_ACTIVE`` + 3 ≤ 2,047 gives *δ* < 0.27 × ``H_TOTAL``. The lower bound needs
-``H_ACTIVE`` + *δ* + *j* ≤ 1.4 × ``H_TOTAL``, which G2 gives.
+meets it and sends no pulse. At 1080p30 the range is 0 to 2,871. The default of
+1,184 is 0.4 × ``H_TOTAL``, which reads every row 1.6 lines (*D* = 4,736) after it
+starts, inside the window of 3,049 to 6,537 with 1,687 and 1,801 cycles to spare.
+A ``FSYNC_CYCLE`` of 0.4 × ``H_TOTAL``, rounded, lies in the range at every
+geometry that meets G1 to G5. The upper bound needs *S* + *w* + *δ* + *j* ≤ 1.6 ×
+``H_TOTAL``, which holds because G3 gives *S* ≤ ``H_TOTAL`` − 16, ``V_ACTIVE`` + 3
+≤ 2,047 gives *δ* < 0.27 × ``H_TOTAL``, and G2 gives ``H_TOTAL`` ≥ 212. The lower
+bound needs ``H_ACTIVE`` + *δ* + *j* ≤ 1.4 × ``H_TOTAL``, which G2 gives.
+
+The upper end of the window is conservative. Row *r* + 3 fills the LPD slot at 1.5
+pixels a core cycle against the read's one, so it overtakes the read only if it
+starts less than ``H_ACTIVE`` / 3 cycles, plus *w*, after the read. At 1,278
+pixels a case whose row *r* + 3 started 500 cycles after the read passed, and one
+at 300 cycles sent rows with about 300 wrong pixel words each, as the overtaking
+predicts with *w* of 26 to 29. The late end agrees: a *D* of *S* − 42 left every
+camera without a complete row, and *S* + 57 passed (``runs/geometry-1.md``). The
+rules keep the conservative window.
 
 ``FSYNC_LINE`` at ``V_TOTAL`` − 3 keeps the pulse at a fixed distance from the
 frame end when ``V_TOTAL`` changes (`Settings apply and frame length`_), leaves
@@ -1044,7 +1058,7 @@ after a cable drop is bounded (R24, ``runs/tb-16.md``). At the default line of
      - 1,125 − 3 = 1,122
    * - ``FSYNC_CYCLE``
      - 0.4 × ``H_TOTAL``, rounded, as the test cases set it
-     - 0.4 × 2,960 = 1,184, in 0 to 2,901
+     - 0.4 × 2,960 = 1,184, in 0 to 2,871
    * - ``FSYNC_WIDTH``
      - 1,000, from 100 to ``H_TOTAL`` − 1
      - 1,000
