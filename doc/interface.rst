@@ -1209,7 +1209,7 @@ frame, are bounded for a frame that also keeps these limits:
      - 1,024, of 514 to 1,024
 
 ``FSYNC_CYCLE`` at 0.4 × ``H_TOTAL`` reads each sensor row 1.6 lines after it
-starts, in the middle of the ring window, and it is always in the allowed range
+starts, near the middle of the ring window, and it is always in the allowed range
 when the geometry registers are. The *δ* in the range is the drift of a sensor at
 ±100 ppm against the oscillator at ±30 ppm over a frame. A ``TX_CYCLE`` at the
 top of its range gives the most margin against a transmit underrun and adds
@@ -1217,13 +1217,13 @@ under a line of latency. With ``TX_CYCLE`` at 1,024, ``H_TOTAL`` must be at leas
 *R* + 1,040 (2,776 at 1,920 pixels).
 
 The frame lasts ``H_TOTAL`` × ``V_TOTAL`` × 10 ns. The longest line is 4,094
-cycles (40.94 µs), so with at most 51 lines of blanking a frame of 1,080 rows
-runs at 21.6 frames per second or more, and one of 720 rows at 31.7 or more. A
-slower frame needs more blanking, and then neither the first live frame nor a
-relock is bounded (``make tb-bringup-long-blanking``, ``runs/tb-16.md``). The output link sends idle words
-for ``H_TOTAL`` − *R* core cycles between rows, 3/8 × (``H_TOTAL`` − *R*) words per
-lane, and ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines pass from the start of the last row
-of a frame to the next row 0.
+cycles (40.94 µs), so with at most 51 lines of blanking a frame of 1,080 rows runs
+at 21.6 frames per second or more, and one of 720 rows at 31.7 or more. A slower
+frame needs more blanking, and then neither the first live frame nor a relock is
+bounded (``make tb-bringup-long-blanking``, ``runs/tb-16.md``). The output link
+sends idle words for ``H_TOTAL`` − *R* core cycles between rows, 3/8 ×
+(``H_TOTAL`` − *R*) words per lane, and ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines pass
+from the start of the last row of a frame to the next row 0.
 
 .. list-table:: Values that cannot be used
    :header-rows: 1
@@ -1240,8 +1240,9 @@ of a frame to the next row 0.
    * - ``TX_CYCLE`` ≥ ``H_TOTAL``
      - no line strobe, so no row is sent
    * - ``TX_CYCLE`` below 300 + ⌈``H_ACTIVE`` / 9⌉ or above 1,024
-     - not run. An underrun (``TX_UNDERRUN``) comes below 329 at 1,920 pixels, and
-       a FIFO overflow above 1,137 at rows of 1,024 pixels or more.
+     - not supported. At 1,920 pixels an underrun (``TX_UNDERRUN``) comes below
+       329, and at rows of 1,024 pixels or more a FIFO overflow above 1,137 (the
+       specification's *FIFO levels*).
    * - ``V_TOTAL`` above 2,047
      - does not fit the 11-bit field. 15 frames per second at 1,080 rows need a
        line of 3,257 cycles or more.

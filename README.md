@@ -214,8 +214,8 @@ Each entry stays until a run shows it resolved.
    geometries*) and given with two worked examples in the interface guide
    (*Timing for another geometry*). Short cases of 6 rows at the examples' line
    of 4,000 cycles and at the least line of 1,278 pixels pass, and cases on
-   both sides of the ring window fail and pass where derived
-   (`runs/geometry-1.md`), but neither example has run at its full height, and
+   both sides of each end of the ring window bound it (`runs/geometry-1.md`),
+   but neither example has run at its full height, and
    the claim that the DELAYF training takes at most 10.1 lines wherever the idle
    gap after the SPD row is at least 364 core cycles is argued from the RTL alone.
    Past the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 every row is still sent,

@@ -13,8 +13,9 @@ Each case was written with `model.vectors.build_case` from the `full_line` case
 frames of 6 rows in 12 lines) with the geometry below, `FSYNC_LINE` at
 `V_TOTAL` − 3, `FSYNC_CYCLE` at 0.4 × `H_TOTAL` unless the ring table below
 sets both, and `FSYNC_WIDTH` at 1,000. It
-ran on the RTL testbench build (`build/tb/rtl/tb_sim`, with the probes) at
-commit 2afc43c, whose RTL, testbench and model are those of 5ed98cc, with
+ran on the RTL testbench build (`build/tb/rtl/tb_sim`, with the probes) of the
+RTL, testbench and model of 5ed98cc (commits 2afc43c to 9eb5198 change documents
+only), with
 `case_plan.py --restart-timing --underrun-expected 0`. The script that wrote
 the cases is not kept. For the cases past G4 or outside the ring window the case
 writer's checks were bypassed, and the failing ring cases ran with `--limit-ms 4`.
