@@ -7,7 +7,7 @@ TBC_RUN   := sim/tb/run_control_case.sh
 
 .PHONY: calib-images calib-images-check tb-ctrl $(addprefix tb-ctrl-,$(TBC_CASES)) tb-i2c tb-loader tb-r10 \
 	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative tb-ctrl-bringup_long_blanking \
-	tb-bringup-long-blanking
+	tb-bringup-long-blanking tb-geometry tb-geometry-negative tb-geometry-fsync-broken
 
 test: calib-images-check
 
@@ -102,3 +102,72 @@ tb-bringup-negative: $(TBC_SIM)
 		{ echo "tbctrl: FAIL the run with the wrong bit did not fail on the missing I2C_DONE interrupt"; exit 1; }
 	@echo "tbctrl: PASS the bring-up case fails with I2C_DONE on a wrong bit ($$(tail -1 \
 		$(TBC_BRINGUP_NEGATIVE)/run.log))"
+
+# A 1,278 x 30 frame in 75 lines of 2,200 cycles, every timing register derived from the interface guide's
+# rules for another geometry, on the RTL testbench build. The harness checks the frame-sync pulses against
+# the timing restart and requires every camera live at the frame start 2 x V_TOTAL + 1 lines after it.
+TBC_GEOMETRY      := $(TBC_BUILD)/geometry
+TBC_GEOMETRY_PLAN := --sensor-start standby --restart-timing --underrun-expected 0
+
+tb-geometry: $(TB_BUILD)/rtl/tb_sim
+	@mkdir -p $(TBC_GEOMETRY)
+	$(PYTHON) -m model.control_cases --case geometry --out $(TBC_GEOMETRY)/case > $(TBC_GEOMETRY)/case.log
+	@head -2 $(TBC_GEOMETRY)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TBC_GEOMETRY)/case --out $(TBC_GEOMETRY)/plan.txt $(TBC_GEOMETRY_PLAN)
+	$< --plan $(TBC_GEOMETRY)/plan.txt --check-bringup > $(TBC_GEOMETRY)/run.log 2>&1; \
+		status=$$?; grep -E "PASS|FAIL" $(TBC_GEOMETRY)/run.log | grep -v "output row"; tail -1 $(TBC_GEOMETRY)/run.log; \
+		tail -1 $(TBC_GEOMETRY)/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' && test $$status -eq 0
+
+# The same case with FSYNC_LINE at V_TOTAL - 2, one line later than the guide allows. Each sensor row then
+# starts 0.6 lines before its read, less than the 1,740 cycles of its two rows, so no camera may go live
+# and the check of the first live frame must fail. The run stops at 4 ms, past that frame start.
+TBC_GEOMETRY_NEGATIVE := $(TBC_BUILD)/geometry_negative
+TBC_LATE_FSYNC        := s/^write 014 00000048 /write 014 00000049 /
+
+tb-geometry-negative: $(TB_BUILD)/rtl/tb_sim
+	@mkdir -p $(TBC_GEOMETRY_NEGATIVE)
+	$(PYTHON) -m model.control_cases --case geometry --out $(TBC_GEOMETRY_NEGATIVE)/case > $(TBC_GEOMETRY_NEGATIVE)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TBC_GEOMETRY_NEGATIVE)/case --out $(TBC_GEOMETRY_NEGATIVE)/plan_guide.txt \
+		$(TBC_GEOMETRY_PLAN)
+	sed "$(TBC_LATE_FSYNC)" $(TBC_GEOMETRY_NEGATIVE)/plan_guide.txt > $(TBC_GEOMETRY_NEGATIVE)/plan.txt
+	@! cmp -s $(TBC_GEOMETRY_NEGATIVE)/plan_guide.txt $(TBC_GEOMETRY_NEGATIVE)/plan.txt || \
+		{ echo "tbctrl: FAIL FSYNC_LINE was not moved"; exit 1; }
+	! $< --plan $(TBC_GEOMETRY_NEGATIVE)/plan.txt --check-bringup --limit-ms 4 > $(TBC_GEOMETRY_NEGATIVE)/run.log 2>&1
+	@tail -1 $(TBC_GEOMETRY_NEGATIVE)/run.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+		{ echo "tbctrl: FAIL the run with the late frame sync ended without failures"; exit 1; }
+	@grep "PASS camera 0 first frame-sync pulse 74.3" $(TBC_GEOMETRY_NEGATIVE)/run.log || \
+		{ echo "tbctrl: FAIL the frame-sync pulse did not follow the written FSYNC_LINE"; exit 1; }
+	@grep "FAIL every camera live .* not yet" $(TBC_GEOMETRY_NEGATIVE)/run.log || \
+		{ echo "tbctrl: FAIL the run with the late frame sync did not fail the first live frame check"; exit 1; }
+	@echo "tbctrl: PASS the geometry case fails with FSYNC_LINE at V_TOTAL - 2 ($$(tail -1 \
+		$(TBC_GEOMETRY_NEGATIVE)/run.log))"
+
+# The geometry case on a copy of the RTL whose frame-sync pulse starts 200 cycles after FSYNC_CYCLE and
+# lasts 10 cycles longer than FSYNC_WIDTH. The ring window still holds it, so the run must fail the first
+# pulse and the pulse width of every camera. It stops at 4 ms, after the first live frame.
+TBC_FSYNC_BROKEN := $(TBC_BUILD)/geometry_fsync_broken
+TBC_FSYNC_FILE   := rtl/top/video_timing.v
+TBC_FSYNC_BREAK  := s/cycle == fsync_cycle;/cycle == fsync_cycle + 12'd200;/; s/fsync_width - 12'd1;/fsync_width + 12'd9;/
+
+tb-geometry-fsync-broken: | tb-top-check
+	rm -rf $(TBC_FSYNC_BROKEN)/rtl && mkdir -p $(TBC_FSYNC_BROKEN) && cp -r rtl $(TBC_FSYNC_BROKEN)/rtl
+	sed -i "$(TBC_FSYNC_BREAK)" $(TBC_FSYNC_BROKEN)/$(TBC_FSYNC_FILE)
+	@test $$(diff $(TBC_FSYNC_FILE) $(TBC_FSYNC_BROKEN)/$(TBC_FSYNC_FILE) | grep -c '^>') -eq 2 || \
+		{ echo "tbctrl: FAIL the two frame-sync faults were not planted in $(TBC_FSYNC_FILE)"; exit 1; }
+	@echo "tbctrl: building the testbench around the copy with the frame-sync pulse moved and widened"
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TBC_FSYNC_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TBC_FSYNC_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TBC_FSYNC_BROKEN)/build.log 2>&1 \
+		|| { tail -40 $(TBC_FSYNC_BROKEN)/build.log; exit 1; }
+	$(PYTHON) -m model.control_cases --case geometry --out $(TBC_FSYNC_BROKEN)/case > $(TBC_FSYNC_BROKEN)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TBC_FSYNC_BROKEN)/case --out $(TBC_FSYNC_BROKEN)/plan.txt $(TBC_GEOMETRY_PLAN)
+	! $(TBC_FSYNC_BROKEN)/obj/tb_sim --plan $(TBC_FSYNC_BROKEN)/plan.txt --check-bringup --limit-ms 4 \
+		> $(TBC_FSYNC_BROKEN)/run.log 2>&1
+	@test $$(grep -c "FAIL camera [0-3] first frame-sync pulse" $(TBC_FSYNC_BROKEN)/run.log) -eq 4 || \
+		{ echo "tbctrl: FAIL the moved pulse did not fail the first pulse check of every camera"; exit 1; }
+	@test $$(grep -c "FAIL camera [0-3] frame-sync pulses after the restart: [0-9]*, 0 not .*, [1-9][0-9]* not FSYNC_WIDTH" \
+		$(TBC_FSYNC_BROKEN)/run.log) -eq 4 || \
+		{ echo "tbctrl: FAIL the widened pulse did not fail the pulse width check of every camera"; exit 1; }
+	@grep "PASS every camera live" $(TBC_FSYNC_BROKEN)/run.log || \
+		{ echo "tbctrl: FAIL the moved pulse also failed the first live frame"; exit 1; }
+	@grep "FAIL camera 0 f" $(TBC_FSYNC_BROKEN)/run.log
+	@echo "tbctrl: PASS the geometry case fails on the moved and widened frame-sync pulse of every camera"

@@ -455,6 +455,87 @@ def build_bringup(case_name, out):
     print(f"control_cases: {case_name}: {case['frames']} frames, {len(words)}-word image, wrote {out}")
 
 
+# A frame other than 1080p set from the interface guide's rules alone: 1,278 pixels, the width of its
+# 1,280 x 720 example, cropped to 30 rows in a frame of 75 lines of 2,200 cycles, which keeps the
+# relock limits. The timing registers are derived here and replace the case writer's own.
+GEOMETRY = "geometry"
+GEOMETRY_FRAME = {"H_ACTIVE": 1278, "V_ACTIVE": 30, "H_TOTAL": 2200, "V_TOTAL": 75}
+GEOMETRY_CASE = {
+    "text": "A 1,278 x 30 frame in 75 lines of 2,200 cycles with FSYNC_LINE, FSYNC_CYCLE, FSYNC_WIDTH and TX_CYCLE "
+            "derived from the interface guide's rules for another geometry: every row bit-exact, the frame-sync "
+            "pulse where the guide places it after the timing restart, and every camera live at the first frame "
+            "start after its training.",
+    "generator": f"python3 -m model.control_cases --case {GEOMETRY} --out DIR",
+    "active": (GEOMETRY_FRAME["H_ACTIVE"], GEOMETRY_FRAME["V_ACTIVE"]), "frame": (1920, 1080),
+    "v_total": GEOMETRY_FRAME["V_TOTAL"], "h_total": GEOMETRY_FRAME["H_TOTAL"], "frames": 2,
+    "cameras": EVENT_CAMERAS,
+}
+TX_CYCLE_MOST = 1024
+FSYNC_WIDTH_CYCLES = 1000
+RELOCK_BLANKING = 51
+RELOCK_GAP = 364
+RELOCK_V_TOTAL = 75
+
+
+def guide_timing(h_active, v_active, h_total, v_total):
+    """Return the eight timing registers and the figures of the guide's rules, or raise CaseError."""
+    sensor_rows = 4 * (9 + h_active // 3)
+    output_row = -(-8 * (11 + h_active // 3) // 3)
+    tx_least = 300 + -(-h_active // 9)
+    tx_cycle = min(TX_CYCLE_MOST, h_total - output_row - 16)
+    drift = 0.00013 * (v_active + 3) * h_total
+    fsync_most = min(h_total - 1, math.floor(2 * h_total - sensor_rows - drift - 36))
+    fsync_least = max(0, math.ceil(h_active - h_total + drift + 6))
+    registers = dict(GEOMETRY_FRAME, H_ACTIVE=h_active, V_ACTIVE=v_active, H_TOTAL=h_total, V_TOTAL=v_total,
+                     FSYNC_LINE=v_total - 3, FSYNC_CYCLE=round(0.4 * h_total),
+                     FSYNC_WIDTH=min(FSYNC_WIDTH_CYCLES, h_total - 1),
+                     TX_CYCLE=tx_cycle)
+
+    # Check every allowed range and the relock limits
+    rules = [
+        (h_active % 6 == 0 and 12 <= h_active <= 1920, "H_ACTIVE a multiple of 6 from 12 to 1,920"),
+        (4 <= v_active <= v_total - 4, "V_ACTIVE from 4 to V_TOTAL - 4"),
+        (h_total % 2 == 0 and h_total <= 4094, "H_TOTAL even and at most 4,094"),
+        (h_total >= max(h_active + 200, sensor_rows + 16, tx_cycle + output_row + 16),
+         "H_TOTAL at least H_ACTIVE + 200, S + 16 and TX_CYCLE + R + 16"),
+        (v_total <= 2047, "V_TOTAL at most 2,047"),
+        (v_total - v_active <= RELOCK_BLANKING, f"vertical blanking at most {RELOCK_BLANKING} lines"),
+        (h_total >= sensor_rows + RELOCK_GAP, f"H_TOTAL at least S + {RELOCK_GAP}"),
+        (v_total >= RELOCK_V_TOTAL, f"V_TOTAL at least {RELOCK_V_TOTAL}"),
+        (fsync_least <= registers["FSYNC_CYCLE"] <= fsync_most, f"FSYNC_CYCLE from {fsync_least} to {fsync_most}"),
+        (100 <= registers["FSYNC_WIDTH"] <= h_total - 1, "FSYNC_WIDTH from 100 to H_TOTAL - 1"),
+        (tx_least <= tx_cycle, f"TX_CYCLE from {tx_least} to {TX_CYCLE_MOST}"),
+    ]
+    broken = [text for ok, text in rules if not ok]
+    if broken:
+        raise CaseError("the geometry breaks the guide's rules: " + "; ".join(broken))
+    figures = {"S": sensor_rows, "R": output_row, "delta": round(drift, 1), "fsync_cycle_range": [fsync_least,
+               fsync_most], "tx_cycle_range": [tx_least, min(TX_CYCLE_MOST, h_total - output_row - 16)]}
+    return registers, figures
+
+
+def build_geometry(out):
+    frame = GEOMETRY_FRAME
+    registers, figures = guide_timing(frame["H_ACTIVE"], frame["V_ACTIVE"], frame["H_TOTAL"], frame["V_TOTAL"])
+    print("control_cases: geometry registers from the guide's rules: " +
+          ", ".join(f"{name} {value}" for name, value in registers.items()), flush=True)
+    print(f"control_cases: S {figures['S']}, R {figures['R']}, delta {figures['delta']}, FSYNC_CYCLE range "
+          f"{figures['fsync_cycle_range']}, TX_CYCLE range {figures['tx_cycle_range']}", flush=True)
+    build_case(GEOMETRY, out, dict(GEOMETRY_CASE, tx_cycle=registers["TX_CYCLE"]))
+
+    # Replace the case writer's timing registers by the guide's and check the ring window with them
+    case = json.loads((out / "case.json").read_text())
+    case["register_writes"] = [[address, registers.get(name, value), name]
+                               for address, value, name in case["register_writes"]]
+    case["geometry"] = {name.lower(): value for name, value in registers.items()}
+    cameras = [{"camera": i, "ppm": ppm, "fsync_latency_lines": latency} for i, (ppm, latency) in
+               enumerate(zip(case["clock_ppm"]["sensors"], case["fsync_latency_lines"]))]
+    case["timing"] = check_geometry(registers, cameras)
+    case["timing"]["guide"] = figures
+    (out / "case.json").write_text(compact_json(case) + "\n")
+    print(f"control_cases: {GEOMETRY}: {case['frames']} frames, wrote {out}")
+
+
 VIDEO_LESS = ("loader_spi_write",)
 
 
@@ -484,7 +565,7 @@ def expect_lines(name, case, good, resets, after_regs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a control-plane case folder, or the calibration images")
-    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES))
+    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES) + [GEOMETRY])
     parser.add_argument("--out", type=pathlib.Path, help="case folder to write")
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
@@ -507,7 +588,9 @@ def main():
             return 0
         if not args.case or not args.out:
             parser.error("give --case and --out, or --images")
-        if args.case in BRINGUP_CASES:
+        if args.case == GEOMETRY:
+            build_geometry(args.out)
+        elif args.case in BRINGUP_CASES:
             build_bringup(args.case, args.out)
         else:
             build(args.case, args.out)

@@ -125,6 +125,9 @@ public:
     // Make the FIFO figures checks, for the full-length cases
     bool require_probes = false;
 
+    // Check the frame-sync pulses and the first live frame against the timing restart
+    bool check_bringup = false;
+
     bool load_events(const std::string& path, std::string& error) {
         if (!events_.load(path, error))
             return false;
@@ -215,6 +218,24 @@ private:
     std::vector<double> fsync_rise_ps_[CAMERAS];
     std::vector<std::pair<double, int>> output_rows_ps_[CAMERAS];
     void check_frame_change();
+
+    // Frame-sync pulses and the first live frame after the first timing restart
+    struct Pulses {
+        int count = 0;
+        double first_ps = -1.0;
+        double last_rise_ps = -1.0;
+        int off_period = 0;
+        int off_width = 0;
+        double widest_error_ps = 0.0;
+        double widest_period_error_ps = 0.0;
+    };
+    Pulses pulses_[CAMERAS];
+    double restart_ps_ = -1.0;
+    bool live_judged_ = false;
+    uint32_t written(const std::string& name);
+    void watch_pulse(int camera, double now, bool level);
+    void judge_live(bool all_live);
+    void summarize_pulses();
 
     // Reset of the register bank during the case
     bool reconfiguring_ = false;
@@ -409,6 +430,8 @@ void Harness::configure() {
         spi_.write(uint16_t(restart.address), 1u << restart.lsb, [this](uint16_t status, uint32_t) {
             report.progress("master timing restarted (status word %04x), output rows of the next 150 us follow",
                             status);
+            if (restart_ps_ < 0.0)
+                restart_ps_ = double(report.now_ps);
             score_.show_from_ps = double(report.now_ps) - 40e6;
             score_.show_until_ps = double(report.now_ps) + 150e6;
         });
@@ -483,8 +506,10 @@ void Harness::poll_live() {
             if (*count == CAMERAS) {
                 live_ = true;
                 report.progress("every camera reports live after %d status polls", live_polls_);
+                judge_live(true);
                 return;
             }
+            judge_live(false);
 
             // Show the link states now and then while waiting
             if (live_polls_ % 50 == 0)
@@ -624,6 +649,95 @@ void Harness::check_frame_change() {
                      "camera %d output rows: %zu from the case start, %d off the line grid, %d frames after the "
                      "new blanking, widest gap %.3f lines (%.3f us)", camera, rows.size(), off_grid, new_frames,
                      widest, widest * line_ps * 1e-6);
+    }
+}
+
+uint32_t Harness::written(const std::string& name) {
+    for (const RegisterWrite& write : test_.writes)
+        if (write.name == name)
+            return write.data;
+    std::fprintf(stderr, "harness: the plan writes no %s, which the bring-up checks need\n", name.c_str());
+    std::exit(2);
+}
+
+// The first pulse after the restart starts FSYNC_LINE + 1 lines and FSYNC_CYCLE cycles after it, later
+// ones a frame apart, and each lasts FSYNC_WIDTH cycles. The restart is timed at the end of its SPI frame,
+// which the 60 ns synchronizer and the output registers follow, so the first pulse is allowed 1 us. The
+// simulated clocks are rounded to whole picoseconds, 20 ppm at most, so a frame is allowed 100 ns.
+void Harness::watch_pulse(int camera, double now, bool level) {
+    Pulses& p = pulses_[camera];
+    double cycle_ps = frame_ps_ / double(test_.geometry.v_total) / double(test_.geometry.h_total);
+    const double tolerance_ps = 20000.0;
+    const double frame_tolerance_ps = 100000.0;
+    if (!level) {
+        if (p.last_rise_ps < 0.0)
+            return;
+        double error = now - p.last_rise_ps - double(written("FSYNC_WIDTH")) * cycle_ps;
+        p.widest_error_ps = std::max(p.widest_error_ps, std::fabs(error));
+        if (std::fabs(error) > tolerance_ps) {
+            ++p.off_width;
+            report.detail("camera %d frame-sync pulse at %.3f us lasts %+.0f ns off FSYNC_WIDTH", camera,
+                          p.last_rise_ps * 1e-6, error * 1e-3);
+        }
+        return;
+    }
+    ++p.count;
+    if (p.last_rise_ps >= 0.0) {
+        double error = now - p.last_rise_ps - frame_ps_;
+        p.widest_period_error_ps = std::max(p.widest_period_error_ps, std::fabs(error));
+        if (std::fabs(error) > frame_tolerance_ps) {
+            ++p.off_period;
+            report.detail("camera %d frame-sync pulse at %.3f us comes %+.0f ns off a frame after the one before",
+                          camera, now * 1e-6, error * 1e-3);
+        }
+    }
+    p.last_rise_ps = now;
+    if (p.first_ps >= 0.0)
+        return;
+    p.first_ps = now;
+    double expected = double((written("FSYNC_LINE") + 1) * uint32_t(test_.geometry.h_total) +
+                             written("FSYNC_CYCLE")) * cycle_ps;
+    double error = now - restart_ps_ - expected;
+    report.check(std::fabs(error) <= 1e6, true,
+                 "camera %d first frame-sync pulse %.4f lines after the timing restart, FSYNC_LINE + 1 lines and "
+                 "FSYNC_CYCLE cycles are %.4f (%+.0f ns)", camera, (now - restart_ps_) / (cycle_ps *
+                 test_.geometry.h_total), expected / (cycle_ps * test_.geometry.h_total), error * 1e-3);
+}
+
+// A camera goes live at the first frame start after its link has trained. The sensors leave standby at
+// the first pulse, V_TOTAL - 2 lines after the restart, and within the relock limits the training locks
+// before the second row 0 after it, so every camera is live by the frame start 2 x V_TOTAL + 1 lines after
+// the restart. A round of the live poll takes about 50 us, and a camera that turns live during one is seen
+// at the end of the next, so 200 us are allowed.
+void Harness::judge_live(bool all_live) {
+    if (!check_bringup || live_judged_ || restart_ps_ < 0.0)
+        return;
+    double line_ps = frame_ps_ / double(test_.geometry.v_total);
+    double frame_start = restart_ps_ + double(2 * test_.geometry.v_total + 1) * line_ps;
+    const double poll_ps = 200e6;
+    double now = double(report.now_ps);
+    if (!all_live && now <= frame_start + poll_ps)
+        return;
+    live_judged_ = true;
+    report.check(all_live && now <= frame_start + poll_ps, true,
+                 "every camera live %.3f lines after the timing restart, %s, by the frame start 2 x V_TOTAL + 1 "
+                 "= %d lines after it (%+.1f us)", (now - restart_ps_) / line_ps,
+                 all_live ? "seen by the status poll" : "not yet", 2 * test_.geometry.v_total + 1,
+                 (now - frame_start) * 1e-6);
+}
+
+void Harness::summarize_pulses() {
+    if (!live_judged_)
+        report.check(false, true, "the first live frame was not judged, no timing restart or live poll came");
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        const Pulses& p = pulses_[camera];
+        report.check(p.count > 1 && p.off_period == 0 && p.off_width == 0, true,
+                     "camera %d frame-sync pulses after the restart: %d, %d not a frame after the one before "
+                     "(widest error %.0f ns), %d not FSYNC_WIDTH %u cycles long (widest error %.0f ns)", camera,
+                     p.count, p.off_period, p.widest_period_error_ps * 1e-3, p.off_width, written("FSYNC_WIDTH"),
+                     p.widest_error_ps * 1e-3);
+        if (p.first_ps < 0.0)
+            report.check(false, true, "camera %d: no frame-sync pulse after the timing restart", camera);
     }
 }
 
@@ -818,6 +932,8 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
                 fsync_level_[camera] = *fsync_[camera];
                 if (fsync_level_[camera] && cleared_)
                     fsync_rise_ps_[camera].push_back(double(now));
+                if (check_bringup && restart_ps_ >= 0.0)
+                    watch_pulse(camera, double(now), fsync_level_[camera]);
             }
         }
         spi_.observe(now, t->spi_miso);
@@ -880,6 +996,8 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
     if (video)
         score_.summarize();
     check_link_states();
+    if (check_bringup)
+        summarize_pulses();
 #ifdef TB_PROBES
     check_h_active(*t, video);
     check_table_writes(*t);
@@ -1201,6 +1319,7 @@ int main(int argc, char** argv) {
     double trace_from_ms = 0.0;
     bool random_init = false;
     bool require_probes = false;
+    bool check_bringup = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--plan") && i + 1 < argc)
             plan = argv[++i];
@@ -1220,10 +1339,12 @@ int main(int argc, char** argv) {
             random_init = true;
         else if (!std::strcmp(argv[i], "--require-probes"))
             require_probes = true;
+        else if (!std::strcmp(argv[i], "--check-bringup"))
+            check_bringup = true;
         else if (argv[i][0] != '+') {
             std::fprintf(stderr,
                          "usage: %s --plan FILE [--events FILE] [--control FILE] [--limit-ms N] [--random-init] "
-                         "[--require-probes] [--coverage FILE] [--trace FILE] [+args]\n",
+                         "[--require-probes] [--check-bringup] [--coverage FILE] [--trace FILE] [+args]\n",
                          argv[0]);
             return 2;
         }
@@ -1268,6 +1389,7 @@ int main(int argc, char** argv) {
     context.randReset(random_init ? 2 : 0);
     Harness harness(test, fields, context);
     harness.require_probes = require_probes;
+    harness.check_bringup = check_bringup;
     if (events && !harness.load_events(events, error)) {
         std::printf("FAIL events not loaded: %s\n0 passed, 1 failed\n", error.c_str());
         return 1;
