@@ -1075,8 +1075,8 @@ word, except where ``irq_n`` is named.
        by side. Leave the sensors in standby.
    * - 5
      - write the frame registers, every ``ENABLE`` still 0
-     - none. Keep the vertical blanking (``V_TOTAL`` − ``V_ACTIVE``) at 51 lines
-       or less, as the defaults do (45 lines).
+     - none. Keep the relock limits of `Timing for another geometry`_, which the
+       defaults meet (45 lines of vertical blanking).
    * - 6
      - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
      - bit 1 of the next status word is 0
@@ -1085,12 +1085,14 @@ word, except where ``irq_n`` is named.
      - ``WRITE_REFUSED`` 0
    * - 8
      - start the sensors streaming
-     - the first frame-sync pulse comes ``FSYNC_LINE`` + 1 lines after the
-       restart
+     - the first frame-sync pulse comes ``FSYNC_LINE`` + 1 lines and
+       ``FSYNC_CYCLE`` cycles after the restart
    * - 9
      - poll ``CAM_STATUS.LIVE`` of every camera
      - 1 on all four. A camera goes live at the first frame start after its link
-       has trained and the apply has taken ``ENABLE``.
+       has trained and the apply has taken ``ENABLE``. With the sensors started at
+       the first pulse, every camera is live by the frame start 2 × ``V_TOTAL`` + 1
+       lines after the restart.
    * - 10
      - write all ones to ``IRQ_STATUS``, read ``DROPPED_ROWS`` of every camera,
        then set ``IRQ_ENABLE`` (for example ``STATS_DONE``, ``LOST`` and
@@ -1098,7 +1100,7 @@ word, except where ``irq_n`` is named.
      - none
 
 For a geometry other than 1080p30 you set the frame-sync and transmit registers as
-`Timing for another geometry`_ gives them. The blanking limit of step 5 comes from
+`Timing for another geometry`_ gives them. The blanking limit of 51 lines comes from
 the link monitor, which restarts a training that has not locked on a row within 64
 lines of its start (the specification's *Cable loss and relock*). A training can
 end just after the last active row has started, and it then locks only on row 0 of
@@ -1144,8 +1146,8 @@ with every camera disabled as `Timing restart`_ describes. Over I2C you set each
 sensor to slave mode with a window of ``H_ACTIVE`` × ``V_ACTIVE`` pixels, a line
 of ``H_TOTAL`` × 10 ns and a frame of ``V_TOTAL`` − 2 lines. The rules assume that
 the sensor starts row 0 one line after the leading edge of the frame-sync pulse
-and takes a pulse of 1,000 ns or more. The specification's *Timing registers at
-other geometries* derives every rule.
+and takes a pulse of 1,000 ns (``FSYNC_WIDTH`` of 100) or more. The
+specification's *Timing registers at other geometries* derives every rule.
 
 Two figures of the row width enter the rules, both in core cycles of 10 ns:
 
@@ -1201,7 +1203,7 @@ frame, are bounded for a frame that also keeps these limits:
      - 1,184, of 0 to 2,871
    * - ``FSYNC_WIDTH``
      - 100 to ``H_TOTAL`` − 1
-     - 1,000, or less than ``H_TOTAL`` on a shorter line
+     - 1,000, or ``H_TOTAL`` − 1 on a line of 1,000 cycles or less
      - 1,000
    * - ``TX_CYCLE``
      - 300 + ⌈``H_ACTIVE`` / 9⌉ to 1,024, and at most ``H_TOTAL`` − *R* − 16
@@ -1347,7 +1349,10 @@ The test case writer's geometry check (``check_geometry`` in ``model/vectors.py`
 accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm.
 Neither has been run at its full height. Cases of 6 rows with the line and timing
 registers of each example, and one at the least line and ``TX_CYCLE`` of 1,278
-pixels, passed in the top-level testbench (``runs/geometry-1.md``).
+pixels, passed in the top-level testbench (``runs/geometry-1.md``). A frame of
+1,278 × 30 pixels in 75 lines of 2,200 cycles, set up from this section alone,
+passed with its frame-sync pulses and its first live frame checked
+(``make tb-geometry``, ``runs/tb-20.md``).
 
 Control reset
 -------------
