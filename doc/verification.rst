@@ -1403,6 +1403,12 @@ How to run
        the first command's interrupt. Part of ``make full``
    * - ``tb-bringup-long-blanking``
      - not yet defined (*Bring-up case*)
+   * - ``tb-geometry``
+     - the ``geometry`` case (*Geometry case*), part of ``make full``
+   * - ``tb-geometry-negative``, ``tb-geometry-fsync-broken``
+     - ``geometry`` with ``FSYNC_LINE`` at ``V_TOTAL`` − 2, and on the copy with
+       the frame-sync pulse moved and widened, each of which must fail. Part of
+       ``make full``
    * - ``calib-images``, ``calib-images-check``
      - write or check the committed calibration images
 
@@ -1504,6 +1510,92 @@ as a listed miss in ``make full``, but the target is not yet defined in
 ``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
 read statistics entries 74 to 255, and tries one cable drop only.
 
+Geometry case
+~~~~~~~~~~~~~
+
+The ``geometry`` case sets up a frame other than 1080p from the interface guide's
+*Timing for another geometry* alone. ``model/control_cases.py --case geometry``
+derives the eight timing registers with the guide's rules, refuses a frame that
+breaks an allowed range or a relock limit, and writes the case through
+``model/vectors.py`` with the guide's values in place of the case writer's own.
+The frame has 1,278 pixels, the width of the guide's 1,280 × 720 example, cropped
+to 30 rows in 75 lines of 2,200 cycles, so it keeps the relock limits. The four
+sensors run at −100, +30, +100 and −30 ppm against an oscillator at +30 ppm, for
+two case frames. The RTL testbench build plays it with ``--sensor-start standby
+--restart-timing --underrun-expected 0``, so the harness writes the registers,
+restarts the timing and sets the enables in the order of the guide's *Timing
+restart*, and the sensors leave standby at the first frame-sync pulse.
+
+.. table:: Timing registers of the geometry case
+
+   ================= ======= =================================================================
+   Register          Value   Rule of the guide
+   ================= ======= =================================================================
+   ``H_ACTIVE``      1,278   a multiple of 6 (213 × 6)
+   ``V_ACTIVE``      30      4 to ``V_TOTAL`` − 4
+   ``H_TOTAL``       2,200   even, at least 1,478, 1,756 and 1,018 + 1,166 + 16 = 2,200, and
+                             at least *S* + 364 = 2,104 for the relock limits
+   ``V_TOTAL``       75      at least 75, with 45 lines of blanking (51 at most)
+   ``FSYNC_LINE``    72      ``V_TOTAL`` − 3
+   ``FSYNC_CYCLE``   880     0.4 × 2,200, in 0 to 2,199 (*δ* = 9.4)
+   ``FSYNC_WIDTH``   1,000   1,000 on a line longer than 1,000 cycles
+   ``TX_CYCLE``      1,018   the highest allowed, 2,200 − *R* − 16 with *R* = 1,166, in 442 to
+                             1,024
+   ================= ======= =================================================================
+
+The harness option ``--check-bringup`` times three checks from the end of the
+SPI frame that writes ``RESTART_TIMING``. Every row of every camera is compared
+with the model, as in every case.
+
+.. table:: Checks of ``--check-bringup``
+
+   ======================= ==============================================================
+   Check                   Passes when
+   ======================= ==============================================================
+   First frame-sync pulse  it starts on every camera within 1 µs of ``FSYNC_LINE`` + 1
+                           lines and ``FSYNC_CYCLE`` cycles after the restart
+   Frame-sync pulses       each later pulse starts a frame after the one before within
+                           100 ns, and every pulse lasts ``FSYNC_WIDTH`` cycles within 20 ns
+   First live frame        every camera reads live by the frame start 2 × ``V_TOTAL`` + 1
+                           lines after the restart, with 200 µs for the status poll
+   ======================= ==============================================================
+
+The simulated clocks are rounded to whole picoseconds, which makes the core
+clock up to 20 ppm fast against its nominal offset, so a frame of 1.65 ms may
+differ by 33 ns. That is why the pulse interval is allowed 100 ns.
+
+``tb-geometry-negative`` writes ``FSYNC_LINE`` as ``V_TOTAL`` − 2, one line later
+than the guide allows, and runs to 4 ms. Each sensor row then starts 0.6 lines
+before its read, less than the 1,740 cycles of its two rows, so the target
+requires the first live frame check to fail. ``tb-geometry-fsync-broken`` runs
+the case on a copy of ``rtl/`` whose frame-sync pulse starts 200 cycles after
+``FSYNC_CYCLE`` and lasts ten cycles more than ``FSYNC_WIDTH``, which the ring
+window still holds. It must fail the first pulse and the pulse width of every
+camera, and pass the first live frame.
+
+The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine.
+
+.. table:: Geometry runs
+
+   ============================== ========================= ====================================
+   Run                            Result                    Figures
+   ============================== ========================= ====================================
+   ``tb-geometry``                309 passed, 0 failed,     60 rows per camera matched, first
+                                  356 s                     pulse 291 ns early, every camera
+                                                            live 154.8 lines after the restart
+                                                            (limit 151 lines and 200 µs), tx
+                                                            FIFO low 859
+   ``tb-geometry-negative``       48 passed, 11 failed,     fails the first live frame, as it
+                                  175 s                     must
+   ``tb-geometry-fsync-broken``   41 passed, 18 failed,     fails the first pulse (+1,709 ns)
+                                  288 s with the build      and the width of every camera
+   ============================== ========================= ====================================
+
+``tb-geometry`` takes about 6 minutes on the shared machine, over what ``tb-ci``
+allows a case, so it runs in ``make full`` with both negative targets. The case
+does not run the guide's examples at full height, a line of 1,000 cycles or less,
+or a frame that breaks a relock limit.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1520,6 +1612,9 @@ Each check of these cases has been seen to fail once:
 * ``make calib-images-check`` fails with one hex digit of ``image_a.hex`` changed.
 * ``make tb-bringup-negative`` fails on the missing ``I2C_DONE`` interrupt when the
   script takes the field from the wrong bits (``runs/tb-15.md``).
+* ``make tb-geometry-negative`` fails the first live frame check with ``FSYNC_LINE``
+  one line late, and ``make tb-geometry-fsync-broken`` fails the first pulse and
+  pulse width checks of every camera (``runs/tb-20.md``).
 * ``make tb-reload-broken`` runs ``loader_reload`` on a copy whose crossing stays
   ready while the loader runs. The cameras stay live through the reload, and 102
   to 154 rows per camera differ from the model.
@@ -2237,6 +2332,9 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-netlist``                   ``smoke`` on the netlist
    ``tb-bringup``,                  the bring-up case and its negative
    ``tb-bringup-negative``
+   ``tb-geometry``,                 the geometry case, its negative and the moved
+   ``tb-geometry-negative``,        frame-sync pulse
+   ``tb-geometry-fsync-broken``
    ``tb-coverage``                  line coverage
    ``tb-stats``,                    the ``stats`` case and its negative
    ``tb-stats-negative``
@@ -2283,6 +2381,8 @@ check fails on its input.
    ``tb-hactive-broken-hold``       ``H_ACTIVE`` after the read, every camera        ``make full``
    ``tb-table-broken``              table writes                                     ``tb-ci``
    ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
+   ``tb-geometry-negative``         the first live frame                             ``make full``
+   ``tb-geometry-fsync-broken``     the first frame-sync pulse and its width         ``make full``
    ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
    ``unit-tone-broken``             tone RAM address                                 ``make test``
    ``unit-stats-broken-shown``      buffer collisions                                ``make test``
