@@ -1405,6 +1405,9 @@ How to run
      - not yet defined (*Bring-up case*)
    * - ``tb-geometry``
      - the ``geometry`` case (*Geometry case*), part of ``make full``
+   * - ``geometry-rules-check``
+     - the geometry case's rules against the guide's examples and six broken
+       frames, part of ``make test``
    * - ``tb-geometry-negative``, ``tb-geometry-fsync-broken``
      - ``geometry`` with ``FSYNC_LINE`` at ``V_TOTAL`` − 2, and on the copy with
        the frame-sync pulse moved and widened, each of which must fail. Part of
@@ -1563,6 +1566,11 @@ with the model, as in every case.
 The simulated clocks are rounded to whole picoseconds, which makes the core
 clock up to 20 ppm fast against its nominal offset, so a frame of 1.65 ms may
 differ by 33 ns. That is why the pulse interval is allowed 100 ns.
+
+``make geometry-rules-check``, part of ``make test``, compares the registers that
+the case's rules derive with the guide's 1080p30 column and its two worked
+examples (without the relock limits, which both examples break), and requires
+six frames that each break one rule to be refused.
 
 ``tb-geometry-negative`` writes ``FSYNC_LINE`` as ``V_TOTAL`` − 2, one line later
 than the guide allows, and runs to 4 ms. Each sensor row then starts 0.6 lines

@@ -7,9 +7,9 @@ TBC_RUN   := sim/tb/run_control_case.sh
 
 .PHONY: calib-images calib-images-check tb-ctrl $(addprefix tb-ctrl-,$(TBC_CASES)) tb-i2c tb-loader tb-r10 \
 	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative tb-ctrl-bringup_long_blanking \
-	tb-bringup-long-blanking tb-geometry tb-geometry-negative tb-geometry-fsync-broken
+	tb-bringup-long-blanking tb-geometry tb-geometry-negative tb-geometry-fsync-broken geometry-rules-check
 
-test: calib-images-check
+test: calib-images-check geometry-rules-check
 
 # The short loader cases run in tb-ci, under two minutes each with the timing restart
 TB_CI_CONTROL := tb-ctrl-loader_spi_write tb-ctrl-loader_corrupt tb-ctrl-loader_boot
@@ -102,6 +102,11 @@ tb-bringup-negative: $(TBC_SIM)
 		{ echo "tbctrl: FAIL the run with the wrong bit did not fail on the missing I2C_DONE interrupt"; exit 1; }
 	@echo "tbctrl: PASS the bring-up case fails with I2C_DONE on a wrong bit ($$(tail -1 \
 		$(TBC_BRINGUP_NEGATIVE)/run.log))"
+
+# The geometry case's rules against the interface guide's 1080p30 column and worked examples, and six
+# frames that break one rule each, all of which must be refused
+geometry-rules-check:
+	$(PYTHON) -m model.control_cases --check-rules
 
 # A 1,278 x 30 frame in 75 lines of 2,200 cycles, every timing register derived from the interface guide's
 # rules for another geometry, on the RTL testbench build. The harness checks the frame-sync pulses against

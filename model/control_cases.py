@@ -477,7 +477,7 @@ RELOCK_GAP = 364
 RELOCK_V_TOTAL = 75
 
 
-def guide_timing(h_active, v_active, h_total, v_total):
+def guide_timing(h_active, v_active, h_total, v_total, relock=True):
     """Return the eight timing registers and the figures of the guide's rules, or raise CaseError."""
     sensor_rows = 4 * (9 + h_active // 3)
     output_row = -(-8 * (11 + h_active // 3) // 3)
@@ -506,12 +506,57 @@ def guide_timing(h_active, v_active, h_total, v_total):
         (100 <= registers["FSYNC_WIDTH"] <= h_total - 1, "FSYNC_WIDTH from 100 to H_TOTAL - 1"),
         (tx_least <= tx_cycle, f"TX_CYCLE from {tx_least} to {TX_CYCLE_MOST}"),
     ]
+    if not relock:
+        relock_rules = ("vertical blanking", "H_TOTAL at least S", "V_TOTAL at least")
+        rules = [rule for rule in rules if not rule[1].startswith(relock_rules)]
     broken = [text for ok, text in rules if not ok]
     if broken:
         raise CaseError("the geometry breaks the guide's rules: " + "; ".join(broken))
     figures = {"S": sensor_rows, "R": output_row, "delta": round(drift, 1), "fsync_cycle_range": [fsync_least,
                fsync_most], "tx_cycle_range": [tx_least, min(TX_CYCLE_MOST, h_total - output_row - 16)]}
     return registers, figures
+
+
+# The guide's 1080p30 column and worked examples, which keep or break the relock limits, and frames that
+# break one rule each
+GUIDE_EXAMPLES = [
+    ((1920, 1080, 2960, 1125), True, (1122, 1184, 1000, 1024), [0, 2871]),
+    ((1278, 720, 4000, 833), False, (830, 1600, 1000, 1024), [0, 3999]),
+    ((1920, 1080, 4000, 1667), False, (1664, 1600, 1000, 1024), [0, 3999]),
+]
+GUIDE_BREAKS = [
+    ((1280, 30, 2200, 75), "H_ACTIVE a multiple of 6"),
+    ((1278, 30, 2202, 82), "vertical blanking"),
+    ((1278, 30, 2100, 75), "H_TOTAL at least S + 364"),
+    ((1278, 30, 2201, 75), "H_TOTAL even"),
+    ((1278, 20, 2200, 70), "V_TOTAL at least 75"),
+    ((1278, 30, 1620, 75), "TX_CYCLE from 442"),
+]
+
+
+def check_rules():
+    """Compare the derived registers with the guide's tables and require every broken frame refused."""
+    misses = 0
+    for frame, relock, expected, fsync_range in GUIDE_EXAMPLES:
+        registers, figures = guide_timing(*frame, relock=relock)
+        got = tuple(registers[name] for name in ("FSYNC_LINE", "FSYNC_CYCLE", "FSYNC_WIDTH", "TX_CYCLE"))
+        ok = got == expected and figures["fsync_cycle_range"] == fsync_range
+        misses += not ok
+        print(f"control_cases: {'PASS' if ok else 'FAIL'} {frame} gives FSYNC_LINE, FSYNC_CYCLE, FSYNC_WIDTH and "
+              f"TX_CYCLE {got} and FSYNC_CYCLE {figures['fsync_cycle_range']}, the guide {expected} and {fsync_range}")
+    for frame, rule in GUIDE_BREAKS:
+        try:
+            guide_timing(*frame)
+            refusal = ""
+        except CaseError as error:
+            refusal = str(error)
+        ok = rule in refusal
+        misses += not ok
+        print(f"control_cases: {'PASS' if ok else 'FAIL'} {frame} refused for {rule}: {refusal or 'accepted'}")
+    if misses:
+        raise CaseError(f"{misses} of {len(GUIDE_EXAMPLES) + len(GUIDE_BREAKS)} guide rule checks missed")
+    print(f"control_cases: PASS the geometry rules give the guide's {len(GUIDE_EXAMPLES)} examples and refuse "
+          f"{len(GUIDE_BREAKS)} broken frames")
 
 
 def build_geometry(out):
@@ -570,6 +615,8 @@ def main():
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
                         "generation")
+    parser.add_argument("--check-rules", action="store_true", help="check the geometry rules against the interface "
+                        "guide's examples and broken frames")
     args = parser.parse_args()
     try:
         if args.images or args.check_images:
@@ -585,6 +632,9 @@ def main():
                 raise CaseError(f"{', '.join(stale)} differ from a fresh generation (make calib-images)")
             if args.check_images:
                 print("control_cases: PASS the calibration images equal a fresh generation")
+            return 0
+        if args.check_rules:
+            check_rules()
             return 0
         if not args.case or not args.out:
             parser.error("give --case and --out, or --images")

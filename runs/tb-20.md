@@ -27,6 +27,16 @@ frame that breaks an allowed range or a relock limit, and writes the case throug
 | `FSYNC_WIDTH` | 1,000 on a line longer than 1,000 cycles, within 100 to 2,199 | 1,000 |
 | `TX_CYCLE` | the highest allowed: 442 to 1,024 and at most 2,200 − 1,166 − 16 = 1,018 | 1,018 |
 
+`make geometry-rules-check` (in `make test`) runs the same rules on the guide's
+1080p30 column and its two worked examples, which give the guide's values, and on
+six frames that break one rule each, which are refused:
+
+```
+control_cases: PASS (1920, 1080, 2960, 1125) gives FSYNC_LINE, FSYNC_CYCLE, FSYNC_WIDTH and TX_CYCLE (1122, 1184, 1000, 1024) and FSYNC_CYCLE [0, 2871], the guide (1122, 1184, 1000, 1024) and [0, 2871]
+control_cases: PASS (1278, 30, 2100, 75) refused for H_TOTAL at least S + 364: the geometry breaks the guide's rules: H_TOTAL at least S + 364
+control_cases: PASS the geometry rules give the guide's 3 examples and refuse 6 broken frames
+```
+
 `TX_CYCLE` is set by the line, not by the 1,024 cap, so the case also runs the
 `H_TOTAL` − *R* − 16 bound. The specification's tx FIFO formula gives a low level
 of 1,273 − 9/8 × (121 + 1,278 − 1,018 − 13.3) = 859.3, and every camera showed 859.
