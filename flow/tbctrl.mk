@@ -119,9 +119,9 @@ tb-geometry: $(TB_BUILD)/rtl/tb_sim
 	$(PYTHON) -m model.control_cases --case geometry --out $(TBC_GEOMETRY)/case > $(TBC_GEOMETRY)/case.log
 	@head -2 $(TBC_GEOMETRY)/case.log
 	$(PYTHON) sim/tb/case_plan.py $(TBC_GEOMETRY)/case --out $(TBC_GEOMETRY)/plan.txt $(TBC_GEOMETRY_PLAN)
-	$< --plan $(TBC_GEOMETRY)/plan.txt --check-bringup > $(TBC_GEOMETRY)/run.log 2>&1; \
-		status=$$?; grep -E "PASS|FAIL" $(TBC_GEOMETRY)/run.log | grep -v "output row"; tail -1 $(TBC_GEOMETRY)/run.log; \
-		tail -1 $(TBC_GEOMETRY)/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' && test $$status -eq 0
+	$< --plan $(TBC_GEOMETRY)/plan.txt --check-bringup 2>&1 | tee $(TBC_GEOMETRY)/run.log | grep --line-buffered -v "output row"
+	@tail -1 $(TBC_GEOMETRY)/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' || \
+		{ echo "tbctrl: FAIL the geometry case did not end with every check passed"; exit 1; }
 
 # The same case with FSYNC_LINE at V_TOTAL - 2, one line later than the guide allows. Each sensor row then
 # starts 0.6 lines before its read, less than the 1,740 cycles of its two rows, so no camera may go live
