@@ -1581,7 +1581,8 @@ the case on a copy of ``rtl/`` whose frame-sync pulse starts 200 cycles after
 window still holds. It must fail the first pulse and the pulse width of every
 camera, and pass the first live frame.
 
-The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine.
+The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine, and
+``tb-geometry`` again at 551d0c5 with the same figures in 393 s.
 
 .. table:: Geometry runs
 

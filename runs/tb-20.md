@@ -57,6 +57,7 @@ status poll. Every row is compared with the model as in every case.
 |---|---|---|---|---|
 | 1, with the pulse interval allowed 20 ns | uncommitted, before d039d2c | 305 passed, 4 failed | 368 s | fails the pulse interval on every camera |
 | `make tb-geometry` | d039d2c | 309 passed, 0 failed | 356 s (348 s simulating 7.554 ms) | passes |
+| `make tb-geometry` | 551d0c5 | 309 passed, 0 failed | 393 s (386 s simulating 7.554 ms) | passes, the same figures |
 | `make tb-geometry-negative` | d039d2c | 48 passed, 11 failed | 175 s | passes: fails the first live frame |
 | `make tb-geometry-fsync-broken` | d039d2c | 41 passed, 18 failed | 288 s with the build | passes: fails the first pulse and the width of every camera |
 
@@ -64,8 +65,11 @@ Run 1 flagged every interval between pulses, although the log showed each one
 1.0000 frames after the one before. The simulated clocks are whole picoseconds,
 so the core clock runs about 20 ppm faster than the oscillator's +30 ppm gives,
 and a frame of 1.65 ms came 33 ns short. The interval is now allowed 100 ns, far
-below a line of 22 µs. The runs were made side by side on the shared machine
-(load average 30 to 40 on 15 cores).
+below a line of 22 µs. Commits 3e9ac26 and 551d0c5 add the rules check and change
+how the target prints its progress, and the second run of `tb-geometry` confirms
+them. The negative targets were not rerun after d039d2c, because the harness, the
+RTL and the case they run are unchanged since. The runs were made side by side on
+the shared machine (load average 30 to 40 on 15 cores).
 
 ```
 [    1.753761 ms] PASS camera 0 first frame-sync pulse 73.3868 lines after the timing restart, FSYNC_LINE + 1 lines and FSYNC_CYCLE cycles are 73.4000 (-291 ns)
