@@ -4,7 +4,7 @@ MERGE_BUILD := $(BUILD)/merge
 MERGE_FREQ  ?= 133
 MERGE_SEEDS ?= 1 2 3
 DIVIDE_RTL  := rtl/common/recip.v rtl/common/scale.v
-MERGE_RTL   := $(DIVIDE_RTL) rtl/common/delay_line.v rtl/merge/hdr_merge.v
+MERGE_RTL   := $(DIVIDE_RTL) rtl/common/delay_line.v rtl/merge/flicker_tiles.v rtl/merge/hdr_merge.v
 MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4
 
 # Run a testbench, show its progress and require a clean exit and a summary with no failures
@@ -81,15 +81,25 @@ unit-merge:
 	$(call merge_check,$(MERGE_UNIT)/port/tb +vectors=$(MERGE_UNIT)/port.hex,$(MERGE_UNIT)/port.log)
 	$(call merge_check,$(MERGE_UNIT)/init/tb +vectors=$(MERGE_UNIT)/init.hex,$(MERGE_UNIT)/init.log)
 
-# Block RAM and multiplier counts that the merge must synthesize to
-MERGE_DP16KD     := 11
+# Block RAM and multiplier counts that the merge must synthesize to, and its LUTs and flip-flops
+# counted as the resource script counts them (a carry cell as two LUTs, a distributed RAM as six).
+# Out of context, release 1.0 synthesizes to 1,251 LUTs against the 1,165 that the resource script
+# finds in the whole design, so the LUT limit is that count plus the growth limit of 116.
+MERGE_DP16KD     := 12
 MERGE_MULT18X18D := 9
+MERGE_LUTS       ?= 1367
+MERGE_FFS        ?= 1977
 
 ooc-merge:
 	mkdir -p $(MERGE_BUILD)/ooc-merge
-	yosys -q -l $(MERGE_BUILD)/ooc-merge/synth.log -p "read_verilog $(MERGE_RTL); \
-		synth_ecp5 -top hdr_merge -json $(MERGE_BUILD)/ooc-merge/hdr_merge.json; tee -o $(MERGE_BUILD)/ooc-merge/stat.txt stat"
-	grep -E "DP16KD|MULT18X18D|LUT4|TRELLIS_FF" $(MERGE_BUILD)/ooc-merge/stat.txt
+	yosys -q -l $(MERGE_BUILD)/ooc-merge/synth.log -p "read_verilog -DSYNTHESIS $(MERGE_RTL); \
+		synth_ecp5 -nowidelut -top hdr_merge -json $(MERGE_BUILD)/ooc-merge/hdr_merge.json; \
+		tee -o $(MERGE_BUILD)/ooc-merge/stat.txt stat"
+	grep -E "DP16KD|MULT18X18D|LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF" $(MERGE_BUILD)/ooc-merge/stat.txt
 	grep -qE '^ +$(MERGE_DP16KD) +DP16KD$$' $(MERGE_BUILD)/ooc-merge/stat.txt
 	grep -qE '^ +$(MERGE_MULT18X18D) +MULT18X18D$$' $(MERGE_BUILD)/ooc-merge/stat.txt
+	awk '$$2 == "LUT4" { luts += $$1; seen++ } $$2 == "CCU2C" { luts += 2 * $$1; seen++ } \
+		$$2 == "TRELLIS_DPR16X4" { luts += 6 * $$1 } $$2 == "TRELLIS_FF" { ffs = $$1; seen++ } \
+		END { printf "ooc-merge: %d LUTs (limit %d), %d flip-flops (limit %d)\n", luts, $(MERGE_LUTS), ffs, $(MERGE_FFS); \
+		exit !(seen == 3 && luts <= $(MERGE_LUTS) && ffs <= $(MERGE_FFS)) }' $(MERGE_BUILD)/ooc-merge/stat.txt
 	$(call merge_pnr,$(MERGE_BUILD)/ooc-merge/hdr_merge)

@@ -211,8 +211,10 @@ module hdr_merge #(
 
     reg [23:0] magnitude_s5;
     reg        usable_s5;
+    reg        spd_above_s5;
     always @(posedge clk) begin
-        usable_s5 <= usable_s4;
+        usable_s5    <= usable_s4;
+        spd_above_s5 <= ~ps_minus_pl[24] & (ps_minus_pl[23:0] != 24'd0);
         if (!usable_s4)
             magnitude_s5 <= 24'd0;
         else if (ps_minus_pl[24])
@@ -246,11 +248,14 @@ module hdr_merge #(
     // Only valid stays in registers with reset all the way. The other flags (marks below) ride the
     // block RAM delays from stage 3, and the output clears them wherever valid is low.
     wire [5:0] flags_s3;
+    wire       valid_s22;
     wire       valid_s40;
     delay_line #(.WIDTH(6), .DEPTH(2)) flags_to_s3 (
         .clk(clk), .reset(reset), .in(flags_s1), .out(flags_s3));
-    delay_line #(.WIDTH(1), .DEPTH(37)) valid_to_s40 (
-        .clk(clk), .reset(reset), .in(flags_s3[VALID]), .out(valid_s40));
+    delay_line #(.WIDTH(1), .DEPTH(19)) valid_to_s22 (
+        .clk(clk), .reset(reset), .in(flags_s3[VALID]), .out(valid_s22));
+    delay_line #(.WIDTH(1), .DEPTH(18)) valid_to_s40 (
+        .clk(clk), .reset(reset), .in(valid_s22), .out(valid_s40));
 
     // Carry the row ends past the five sites, as {eol, sol}
     wire [1:0] ends_s5;
@@ -344,10 +349,12 @@ module hdr_merge #(
     wire [25:0] excess_shifted = excess_s11 >> shift_s11;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Clear the mantissa of a quiet site, so that its index is zero as the flicker margin
+    // compare expects. The quiet flag still overrides the motion factor there.
     reg [17:0] mantissa_s12;
     reg [3:0]  back_shift_s12;
     always @(posedge clk) begin
-        mantissa_s12   <= excess_shifted[17:0];
+        mantissa_s12   <= quiet_s11 ? 18'd0 : excess_shifted[17:0];
         back_shift_s12 <= 4'd8 - shift_s11;
     end
 
@@ -426,28 +433,70 @@ module hdr_merge #(
     always @(posedge clk)
         motion_s20 <= interpolated[17:4];
 
+    // Compare the whole motion index with the flicker margin
+    reg at_margin_s16;
+    always @(posedge clk)
+        at_margin_s16 <= index_s15[15:8] >= flicker_margin;
+
+    wire at_margin_s22;
+    delay_line #(.WIDTH(1), .DEPTH(6)) at_margin_to_s22 (
+        .clk(clk), .reset(1'b0), .in(at_margin_s16), .out(at_margin_s22));
+
     // Override the factor where no motion was seen
     wire quiet_s20;
     delay_line #(.WIDTH(1), .DEPTH(9)) quiet_to_s20 (
         .clk(clk), .reset(1'b0), .in(quiet_s11), .out(quiet_s20));
 
     // Hold both weights, the limits and the marks in block RAM
+    // The sign of PS - PL enters two stages behind the rest, so it leaves at stage 22.
     wire [8:0] lpd_weight_s20;
     wire [8:0] spd_weight_s20;
     wire       saturated_s20;
     wire       floored_s20;
     wire [4:0] marks_s20;
-    delay_line #(.WIDTH(25), .DEPTH(17), .BLOCK_RAM(1)) weights_to_s20 (
+    wire       spd_above_s22;
+    delay_line #(.WIDTH(26), .DEPTH(17), .BLOCK_RAM(1)) weights_to_s20 (
         .clk(clk), .reset(reset),
-        .in({lpd_weight_s3, spd_weight_s3, saturated_s3, floored_s3, flags_s3[GRAY:SOL]}),
-        .out({lpd_weight_s20, spd_weight_s20, saturated_s20, floored_s20, marks_s20}));
+        .in({lpd_weight_s3, spd_weight_s3, saturated_s3, floored_s3, flags_s3[GRAY:SOL], spd_above_s5}),
+        .out({lpd_weight_s20, spd_weight_s20, saturated_s20, floored_s20, marks_s20, spd_above_s22}));
 
+    wire       saturated_s22;
+    wire       floored_s22;
+    wire [4:0] marks_s22;
     wire       saturated_s24;
     wire       floored_s24;
     wire [4:0] marks_s24;
-    delay_line #(.WIDTH(7), .DEPTH(4)) marks_to_s24 (
+    delay_line #(.WIDTH(7), .DEPTH(2)) marks_to_s22 (
         .clk(clk), .reset(1'b0), .in({saturated_s20, floored_s20, marks_s20}),
+        .out({saturated_s22, floored_s22, marks_s22}));
+    delay_line #(.WIDTH(7), .DEPTH(2)) marks_to_s24 (
+        .clk(clk), .reset(1'b0), .in({saturated_s22, floored_s22, marks_s22}),
         .out({saturated_s24, floored_s24, marks_s24}));
+
+    // Find the flicker tiles
+    // marks is {gray, eof, sof, eol, sol}.
+    wire flicker_s25;
+    flicker_tiles tiles (
+        .clk            (clk),
+        .reset          (reset),
+        .enable         (flicker_enable),
+        .count          (flicker_count),
+        .clear          (flicker_clear),
+        .site_valid     (valid_s22),
+        .site_sol       (marks_s22[0]),
+        .site_eol       (marks_s22[1]),
+        .site_sof       (marks_s22[2]),
+        .site_eof       (marks_s22[3]),
+        .site_gray      (marks_s22[4]),
+        .site_at_margin (at_margin_s22),
+        .site_spd_above (spd_above_s22),
+        .site_flicker   (flicker_s25)
+    );
+
+    // Leave the active-tile count out
+    // The count does not fit the merge unit's growth limit, so the status reads zero.
+    assign flicker_active_tiles  = 11'd0;
+    assign flicker_status_toggle = 1'b0;
 
     reg [12:0] motion_s21;
     reg [8:0]  scaled_weight_s21;
@@ -509,15 +558,17 @@ module hdr_merge #(
     );
 
     // Hold the SPD term in block RAM through the reciprocal, with the select inputs and marks
+    // The flicker select enters a stage behind the rest, so it leaves at stage 34.
     wire [17:0] spd_term_s33;
     wire        weight_zero_s33;
     wire        saturated_s33;
+    wire        flicker_s34;
     wire        floored_s33;
     wire [4:0]  marks_s33;
-    delay_line #(.WIDTH(26), .DEPTH(9), .BLOCK_RAM(1)) spd_term_to_s33 (
+    delay_line #(.WIDTH(27), .DEPTH(9), .BLOCK_RAM(1)) spd_term_to_s33 (
         .clk(clk), .reset(reset),
-        .in({spd_term_s24, weight_zero_s24, saturated_s24, floored_s24, marks_s24}),
-        .out({spd_term_s33, weight_zero_s33, saturated_s33, floored_s33, marks_s33}));
+        .in({spd_term_s24, weight_zero_s24, saturated_s24, flicker_s25, floored_s24, marks_s24}),
+        .out({spd_term_s33, weight_zero_s33, saturated_s33, flicker_s34, floored_s33, marks_s33}));
 
     wire [16:0] alpha_s37;
     scale #(.NUMERATOR_WIDTH(18), .NUMERATOR_SHIFT(17), .QUOTIENT_WIDTH(17)) weight_scale (
@@ -530,11 +581,17 @@ module hdr_merge #(
 
     // Bring the select inputs and both exposures to the blend
     wire saturated_s37;
+    wire flicker_s37;
     wire floored_s37;
     wire weight_zero_s37;
     delay_line #(.WIDTH(3), .DEPTH(4)) limits_to_s37 (
         .clk(clk), .reset(1'b0), .in({saturated_s33, floored_s33, weight_zero_s33}),
         .out({saturated_s37, floored_s37, weight_zero_s37}));
+    delay_line #(.WIDTH(1), .DEPTH(3)) flicker_to_s37 (
+        .clk(clk), .reset(1'b0), .in(flicker_s34), .out(flicker_s37));
+
+    // LPD saturation and then flicker select PS alone
+    wire spd_alone_s37 = saturated_s37 | flicker_s37;
 
     // Hold PS and the LPD value in block RAM
     // The difference is formed again at the blend, because with the LPD value it needs 37 bits
@@ -560,7 +617,7 @@ module hdr_merge #(
     reg [16:0] low_s38;
     reg [15:0] pl_s38;
     always @(posedge clk) begin
-        if (saturated_s37)
+        if (spd_alone_s37)
             factor_s38 <= 18'h20000;
         else if (floored_s37 || weight_zero_s37)
             factor_s38 <= 18'd0;
@@ -598,7 +655,7 @@ module hdr_merge #(
 
     // Bring the select to the plane
     delay_line #(.WIDTH(2), .DEPTH(4)) select_to_s41 (
-        .clk(clk), .reset(1'b0), .in({saturated_s37, (floored_s37 | weight_zero_s37) & ~saturated_s37}),
+        .clk(clk), .reset(1'b0), .in({spd_alone_s37, (floored_s37 | weight_zero_s37) & ~spd_alone_s37}),
         .out({out_spd_alone, out_lpd_alone}));
 
     // Clear the marks wherever valid is low
@@ -619,13 +676,6 @@ module hdr_merge #(
     assign out_sof   = flags_s41[SOF];
     assign out_eof   = flags_s41[EOF];
     assign out_gray  = flags_s41[GRAY];
-
-    // Tie the flicker mode off until its detector is built
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire flicker_unused = &{flicker_enable, flicker_margin, flicker_count, flicker_clear};
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign flicker_active_tiles  = 11'd0;
-    assign flicker_status_toggle = 1'b0;
 
 endmodule
 
