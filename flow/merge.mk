@@ -11,10 +11,10 @@ MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4
 merge_check = { $(1); echo "exit status $$?"; } 2>&1 | tee $(2); \
 	grep -q '^exit status 0$$' $(2) && grep -q '^[1-9][0-9]* passed, 0 failed$$' $(2)
 
-.PHONY: lint-merge unit-recip unit-merge ooc-recip ooc-merge
+.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short ooc-recip ooc-merge
 
 lint: lint-merge
-test: unit-recip unit-merge
+test: unit-recip unit-merge unit-flicker unit-flicker-short
 
 lint-merge:
 	verilator --lint-only -Wall rtl/common/recip.v
@@ -80,6 +80,33 @@ unit-merge:
 		sim/unit/merge/tb_merge.v $(MERGE_RTL)
 	$(call merge_check,$(MERGE_UNIT)/port/tb +vectors=$(MERGE_UNIT)/port.hex,$(MERGE_UNIT)/port.log)
 	$(call merge_check,$(MERGE_UNIT)/init/tb +vectors=$(MERGE_UNIT)/init.hex,$(MERGE_UNIT)/init.log)
+
+# Run the flicker tile map's directed test at the least row blanking, 2 x ceil(H_ACTIVE / 64) + 2
+# idle cycles, for one, three and 32 tiles a row, then the flicker select through the whole merge
+FLICKER_UNIT := $(MERGE_BUILD)/unit-flicker
+FLICKER_TB   := sim/unit/merge/tb_flicker_tiles.v rtl/merge/flicker_tiles.v
+flicker_build = verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_tiles -GWIDTH=$(1) -GGAP=$(2) \
+	-Mdir $(FLICKER_UNIT)/$(3) -o tb $(FLICKER_TB)
+
+unit-flicker:
+	mkdir -p $(FLICKER_UNIT)
+	$(call flicker_build,60,4,one)
+	$(call flicker_build,132,8,three)
+	$(call flicker_build,2046,66,full)
+	$(call merge_check,$(FLICKER_UNIT)/one/tb,$(FLICKER_UNIT)/one.log)
+	$(call merge_check,$(FLICKER_UNIT)/three/tb,$(FLICKER_UNIT)/three.log)
+	$(call merge_check,$(FLICKER_UNIT)/full/tb,$(FLICKER_UNIT)/full.log)
+	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -Mdir $(FLICKER_UNIT)/merge -o tb \
+		sim/unit/merge/tb_flicker_merge.v $(MERGE_RTL)
+	$(call merge_check,$(FLICKER_UNIT)/merge/tb,$(FLICKER_UNIT)/merge.log)
+
+# Require the same test to fail with one idle cycle less than the walk needs
+unit-flicker-short:
+	mkdir -p $(FLICKER_UNIT)
+	$(call flicker_build,132,7,short)
+	{ $(FLICKER_UNIT)/short/tb; echo "exit status $$?"; } 2>&1 | tee $(FLICKER_UNIT)/short.log; \
+		grep -q '^exit status [1-9]' $(FLICKER_UNIT)/short.log && \
+		grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(FLICKER_UNIT)/short.log
 
 # Block RAM and multiplier counts that the merge must synthesize to, and its LUTs and flip-flops
 # counted as the resource script counts them (a carry cell as two LUTs, a distributed RAM as six).
