@@ -69,7 +69,55 @@ are kept. `flow/synth.tcl` and the resource script on that netlist, beside the s
 The glue grows by the scratch registers' own logic. The whole design grew by 474 LUTs, 119 per
 camera with that logic included.
 
+## Timing
+
+The same run placed and routed the merge out of context at the 133 MHz target on seeds 1 to 3
+side by side. No seed's worst path touches the tile map: seed 1 ends in the `recip` seed
+multiplier and seeds 2 and 3 in the LPD weight table read, as in release 1.0.
+
+```
+Info: Max frequency for clock 'clk': 165.37 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 170.97 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 165.92 MHz (PASS at 133.00 MHz)
+```
+
+A first placement, with the test PS > PL formed at stage 4 and written straight into the weights
+ring, had that path as the worst on all three seeds (ps_s4 through the 25-bit subtraction and
+the zero test to the ring's DIA0). The test now ends in a register at stage 5 and enters the
+ring two stages behind the rest, so the tile map sees its sites at stage 22.
+
+| Fmax, seeds 1 / 2 / 3 | MHz |
+|---|---|
+| Release 1.0, `runs/ooc-merge-2.md` | 170.97 / 165.54 / 165.73 |
+| Test PS > PL into the ring at stage 4 | 163.93 / 164.39 / 169.87 |
+| This run (9df8d01) | 165.37 / 170.97 / 165.92 |
+
+## Tests
+
+`make unit-merge unit-flicker unit-flicker-short` at commit 8e6cd2a passed. The release 1.0
+merge cases, unchanged and with the mode off, gave 17,168 and 1,536 pixels passed, 0 failed.
+The directed test of `flicker_tiles` drives 23 frames through a reference tile map in the
+testbench, compares every tile word after each frame and each decision three cycles after its
+site, and counts reads of an address in the cycle in which it is written.
+
+| Case | H_ACTIVE | Idle cycles after each row | Result |
+|---|---|---|---|
+| one | 60 | 4 | 17,471 passed, 0 failed, 0 collisions |
+| three | 132 | 8 | 30,754 passed, 0 failed, 0 collisions |
+| full | 2,046 | 66 | 696,873 passed, 0 failed, 0 collisions |
+| short | 132 | 7 | 13,396 passed, 17,283 failed (must fail) |
+| one short | 60 | 3 | 76 passed, 17,512 failed |
+| full short | 2,046 | 65 | 661,524 passed, 35,019 failed |
+
+The walk therefore needs 2 x ceil(H_ACTIVE / 64) + 2 idle cycles after every row, 66 at most.
+With fewer, the next row moves the tile address before the walk's last capture. The merge-level
+test (`tb_flicker_merge.v`) makes tile (1, 0) active in frame 3 and found PS alone at exactly its
+4,096 sites, with the plane equal to PS, in 38,016 pixels checked.
+
 ## Not covered
 
 The resource script's figure must be taken again on the real connection of the ports. The
-active-tile count (`FLICKER_STATUS`) is not built.
+active-tile count (`FLICKER_STATUS`) is not built. The directed tests check the RTL against a
+reference written in the testbench, not against the bit-exact model, which has no flicker
+support yet. The last two "short" rows were run by hand with `-GWIDTH` and `-GGAP`; only the
+three-tile short case is a make target.
