@@ -89,7 +89,7 @@ ring two stages behind the rest, so the tile map sees its sites at stage 22.
 | Fmax, seeds 1 / 2 / 3 | MHz |
 |---|---|
 | Release 1.0, `runs/ooc-merge-2.md` | 170.97 / 165.54 / 165.73 |
-| Test PS > PL into the ring at stage 4 | 163.93 / 164.39 / 169.87 |
+| Test PS > PL into the ring at stage 4 (not committed) | 163.93 / 164.39 / 169.87 |
 | This run (9df8d01) | 165.37 / 170.97 / 165.92 |
 
 ## Tests
