@@ -4,17 +4,17 @@ MERGE_BUILD := $(BUILD)/merge
 MERGE_FREQ  ?= 133
 MERGE_SEEDS ?= 1 2 3
 DIVIDE_RTL  := rtl/common/recip.v rtl/common/scale.v
-MERGE_RTL   := $(DIVIDE_RTL) rtl/common/delay_line.v rtl/merge/hdr_merge.v
+MERGE_RTL   := $(DIVIDE_RTL) rtl/common/delay_line.v rtl/merge/flicker_tiles.v rtl/merge/hdr_merge.v
 MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4
 
 # Run a testbench, show its progress and require a clean exit and a summary with no failures
 merge_check = { $(1); echo "exit status $$?"; } 2>&1 | tee $(2); \
 	grep -q '^exit status 0$$' $(2) && grep -q '^[1-9][0-9]* passed, 0 failed$$' $(2)
 
-.PHONY: lint-merge unit-recip unit-merge ooc-recip ooc-merge
+.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short ooc-recip ooc-merge
 
 lint: lint-merge
-test: unit-recip unit-merge
+test: unit-recip unit-merge unit-flicker unit-flicker-short
 
 lint-merge:
 	verilator --lint-only -Wall rtl/common/recip.v
@@ -81,15 +81,52 @@ unit-merge:
 	$(call merge_check,$(MERGE_UNIT)/port/tb +vectors=$(MERGE_UNIT)/port.hex,$(MERGE_UNIT)/port.log)
 	$(call merge_check,$(MERGE_UNIT)/init/tb +vectors=$(MERGE_UNIT)/init.hex,$(MERGE_UNIT)/init.log)
 
-# Block RAM and multiplier counts that the merge must synthesize to
-MERGE_DP16KD     := 11
+# Run the flicker tile map's directed test at the least row blanking, 2 x ceil(H_ACTIVE / 64) + 2
+# idle cycles, for one, three and 32 tiles a row, then the flicker select through the whole merge
+FLICKER_UNIT := $(MERGE_BUILD)/unit-flicker
+FLICKER_TB   := sim/unit/merge/tb_flicker_tiles.v rtl/merge/flicker_tiles.v
+flicker_build = verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_tiles -GWIDTH=$(1) -GGAP=$(2) \
+	-Mdir $(FLICKER_UNIT)/$(3) -o tb $(FLICKER_TB)
+
+unit-flicker:
+	mkdir -p $(FLICKER_UNIT)
+	$(call flicker_build,60,4,one)
+	$(call flicker_build,132,8,three)
+	$(call flicker_build,2046,66,full)
+	$(call merge_check,$(FLICKER_UNIT)/one/tb,$(FLICKER_UNIT)/one.log)
+	$(call merge_check,$(FLICKER_UNIT)/three/tb,$(FLICKER_UNIT)/three.log)
+	$(call merge_check,$(FLICKER_UNIT)/full/tb,$(FLICKER_UNIT)/full.log)
+	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -Mdir $(FLICKER_UNIT)/merge -o tb \
+		sim/unit/merge/tb_flicker_merge.v $(MERGE_RTL)
+	$(call merge_check,$(FLICKER_UNIT)/merge/tb,$(FLICKER_UNIT)/merge.log)
+
+# Require the same test to fail with one idle cycle less than the walk needs
+unit-flicker-short:
+	mkdir -p $(FLICKER_UNIT)
+	$(call flicker_build,132,7,short)
+	{ $(FLICKER_UNIT)/short/tb; echo "exit status $$?"; } 2>&1 | tee $(FLICKER_UNIT)/short.log; \
+		grep -q '^exit status [1-9]' $(FLICKER_UNIT)/short.log && \
+		grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(FLICKER_UNIT)/short.log
+
+# Block RAM and multiplier counts that the merge must synthesize to, and its LUTs and flip-flops
+# counted as the resource script counts them (a carry cell as two LUTs, a distributed RAM as six).
+# Out of context, release 1.0 synthesizes to 1,251 LUTs against the 1,165 that the resource script
+# finds in the whole design, so the LUT limit is that count plus the growth limit of 116.
+MERGE_DP16KD     := 12
 MERGE_MULT18X18D := 9
+MERGE_LUTS       ?= 1367
+MERGE_FFS        ?= 1977
 
 ooc-merge:
 	mkdir -p $(MERGE_BUILD)/ooc-merge
-	yosys -q -l $(MERGE_BUILD)/ooc-merge/synth.log -p "read_verilog $(MERGE_RTL); \
-		synth_ecp5 -top hdr_merge -json $(MERGE_BUILD)/ooc-merge/hdr_merge.json; tee -o $(MERGE_BUILD)/ooc-merge/stat.txt stat"
-	grep -E "DP16KD|MULT18X18D|LUT4|TRELLIS_FF" $(MERGE_BUILD)/ooc-merge/stat.txt
+	yosys -q -l $(MERGE_BUILD)/ooc-merge/synth.log -p "read_verilog -DSYNTHESIS $(MERGE_RTL); \
+		synth_ecp5 -nowidelut -top hdr_merge -json $(MERGE_BUILD)/ooc-merge/hdr_merge.json; \
+		tee -o $(MERGE_BUILD)/ooc-merge/stat.txt stat"
+	grep -E "DP16KD|MULT18X18D|LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF" $(MERGE_BUILD)/ooc-merge/stat.txt
 	grep -qE '^ +$(MERGE_DP16KD) +DP16KD$$' $(MERGE_BUILD)/ooc-merge/stat.txt
 	grep -qE '^ +$(MERGE_MULT18X18D) +MULT18X18D$$' $(MERGE_BUILD)/ooc-merge/stat.txt
+	awk '$$2 == "LUT4" { luts += $$1; seen++ } $$2 == "CCU2C" { luts += 2 * $$1; seen++ } \
+		$$2 == "TRELLIS_DPR16X4" { luts += 6 * $$1 } $$2 == "TRELLIS_FF" { ffs = $$1; seen++ } \
+		END { printf "ooc-merge: %d LUTs (limit %d), %d flip-flops (limit %d)\n", luts, $(MERGE_LUTS), ffs, $(MERGE_FFS); \
+		exit !(seen == 3 && luts <= $(MERGE_LUTS) && ffs <= $(MERGE_FFS)) }' $(MERGE_BUILD)/ooc-merge/stat.txt
 	$(call merge_pnr,$(MERGE_BUILD)/ooc-merge/hdr_merge)
