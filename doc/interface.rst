@@ -832,7 +832,7 @@ All words are 32 bits, most significant byte first.
      - magic 0x5043414C (ASCII PCAL)
    * - 1
      - ``[31:16]`` format version 1, ``[15:0]`` register map major version
-       (``VERSION.MAJOR``, 1)
+       (``VERSION.MAJOR``, 2)
    * - 1
      - length of the records in words, at most 262,144
    * - as given

@@ -34,7 +34,7 @@ def _reg(name, offset, access, applied, fields, text):
 # Global registers
 GLOBAL = [
     _reg("ID", 0x000, "RO", "-", [("ID", 0, 32, 0x50495350)], "Image identifier, ASCII PISP"),
-    _reg("VERSION", 0x001, "RO", "-", [("MINOR", 0, 16, 1), ("MAJOR", 16, 16, 1)], "Register map version"),
+    _reg("VERSION", 0x001, "RO", "-", [("MINOR", 0, 16, 1), ("MAJOR", 16, 16, 2)], "Register map version"),
     _reg("STATUS", 0x002, "RO", "-",
          [("LOADER_BUSY", 0, 1), ("CRC_ERROR", 1, 1), ("PLL_LOCKED", 2, 1), ("TABLES_DIRTY", 3, 1),
           ("RX_LOCKED", 4, 4), ("CAMERA_LOST", 8, 4), ("CAMERA_LIVE", 12, 4), ("LOADED", 16, 1)],
@@ -117,6 +117,11 @@ CAMERA = [
          "Statistics window, columns START to END inclusive"),
     _reg("STATS_WINDOW_Y", 0x2B, "RW", "frame", [("START", 0, 11, 0), ("END", 16, 11, 1079)],
          "Statistics window, rows START to END inclusive"),
+    _reg("FLICKER_CTRL", 0x2C, "RW", "frame", [("ENABLE", 0, 1, 0), ("MARGIN", 8, 8, 16), ("COUNT", 16, 9, 32)],
+         "LED-flicker mode. MARGIN: least whole motion index of a dark or flicker site. COUNT: dark sites "
+         "that set a tile's frame bit"),
+    _reg("FLICKER_STATUS", 0x2D, "RO", "-", [("ACTIVE_TILES", 0, 11)],
+         "Tiles active after the walks of the last complete frame"),
 ]
 
 # Tables reached through TABLE_ADDR and TABLE_DATA

@@ -57,6 +57,10 @@ def check_map():
     cameras_end = regmap.CAMERA_BASE + regmap.CAMERA_STRIDE * regmap.CAMERAS
     if regmap.CAMERA_BASE < GLOBAL_WORDS or regmap.CAMERA_STRIDE < CAMERA_WORDS or cameras_end > 1 << 15:
         raise MapError("camera windows overlap the global registers or leave the 15-bit address space")
+    ports = [item[3] for item in settings_fields()]
+    repeated = sorted({port for port in ports if ports.count(port) > 1})
+    if repeated:
+        raise MapError(f"settings ports named twice: {', '.join(repeated)}")
     stride = regmap.CAMERA_STRIDE
     if stride & (stride - 1) or regmap.CAMERA_BASE % stride:
         raise MapError("the camera stride must be a power of two and the camera base a multiple of it")
@@ -88,8 +92,10 @@ def port_name(reg, f):
     """Name of one applied field on the settings ports."""
     if f.name == "VALUE":
         return reg.name.lower()
-    if reg.name.endswith("_CTRL"):
+    if reg.name == "CAM_CTRL":
         return f.name.lower()
+    if reg.name.endswith("_CTRL"):
+        return f"{reg.name[:-len('_CTRL')]}_{f.name}".lower()
     return f"{reg.name}_{f.name}".lower()
 
 

@@ -53,6 +53,9 @@ module settings_unpack (
     output wire [10:0] cam0_stats_window_x_end,
     output wire [10:0] cam0_stats_window_y_start,
     output wire [10:0] cam0_stats_window_y_end,
+    output wire cam0_flicker_enable,
+    output wire [7:0] cam0_flicker_margin,
+    output wire [8:0] cam0_flicker_count,
     output wire cam1_enable,
     output wire cam1_prefer_spd,
     output wire cam1_static_defect,
@@ -92,6 +95,9 @@ module settings_unpack (
     output wire [10:0] cam1_stats_window_x_end,
     output wire [10:0] cam1_stats_window_y_start,
     output wire [10:0] cam1_stats_window_y_end,
+    output wire cam1_flicker_enable,
+    output wire [7:0] cam1_flicker_margin,
+    output wire [8:0] cam1_flicker_count,
     output wire cam2_enable,
     output wire cam2_prefer_spd,
     output wire cam2_static_defect,
@@ -131,6 +137,9 @@ module settings_unpack (
     output wire [10:0] cam2_stats_window_x_end,
     output wire [10:0] cam2_stats_window_y_start,
     output wire [10:0] cam2_stats_window_y_end,
+    output wire cam2_flicker_enable,
+    output wire [7:0] cam2_flicker_margin,
+    output wire [8:0] cam2_flicker_count,
     output wire cam3_enable,
     output wire cam3_prefer_spd,
     output wire cam3_static_defect,
@@ -169,7 +178,10 @@ module settings_unpack (
     output wire [10:0] cam3_stats_window_x_start,
     output wire [10:0] cam3_stats_window_x_end,
     output wire [10:0] cam3_stats_window_y_start,
-    output wire [10:0] cam3_stats_window_y_end
+    output wire [10:0] cam3_stats_window_y_end,
+    output wire cam3_flicker_enable,
+    output wire [7:0] cam3_flicker_margin,
+    output wire [8:0] cam3_flicker_count
 );
     assign h_active = settings[10:0];
     assign v_active = settings[21:11];
@@ -219,123 +231,135 @@ module settings_unpack (
     assign cam0_stats_window_x_end = settings[558:548];
     assign cam0_stats_window_y_start = settings[569:559];
     assign cam0_stats_window_y_end = settings[580:570];
-    assign cam1_enable = settings[581];
-    assign cam1_prefer_spd = settings[582];
-    assign cam1_static_defect = settings[583];
-    assign cam1_dynamic_defect = settings[584];
-    assign cam1_spd_offset = settings[588:585];
-    assign cam1_sensor_reset = settings[589];
-    assign cam1_black_lpd_r = settings[601:590];
-    assign cam1_black_lpd_c = settings[613:602];
-    assign cam1_black_lpd_b = settings[625:614];
-    assign cam1_black_spd_r = settings[637:626];
-    assign cam1_black_spd_c = settings[649:638];
-    assign cam1_black_spd_b = settings[661:650];
-    assign cam1_ratio_r = settings[677:662];
-    assign cam1_ratio_c = settings[693:678];
-    assign cam1_ratio_b = settings[709:694];
-    assign cam1_lpd_sat_r = settings[721:710];
-    assign cam1_lpd_sat_c = settings[733:722];
-    assign cam1_lpd_sat_b = settings[745:734];
-    assign cam1_spd_floor_r = settings[757:746];
-    assign cam1_spd_floor_c = settings[769:758];
-    assign cam1_spd_floor_b = settings[781:770];
-    assign cam1_defect_threshold_lpd = settings[793:782];
-    assign cam1_defect_threshold_spd = settings[805:794];
-    assign cam1_green_c = settings[823:806];
-    assign cam1_green_r = settings[841:824];
-    assign cam1_green_b = settings[859:842];
-    assign cam1_matrix_00 = settings[877:860];
-    assign cam1_matrix_01 = settings[895:878];
-    assign cam1_matrix_02 = settings[913:896];
-    assign cam1_matrix_10 = settings[931:914];
-    assign cam1_matrix_11 = settings[949:932];
-    assign cam1_matrix_12 = settings[967:950];
-    assign cam1_matrix_20 = settings[985:968];
-    assign cam1_matrix_21 = settings[1003:986];
-    assign cam1_matrix_22 = settings[1021:1004];
-    assign cam1_stats_window_x_start = settings[1032:1022];
-    assign cam1_stats_window_x_end = settings[1043:1033];
-    assign cam1_stats_window_y_start = settings[1054:1044];
-    assign cam1_stats_window_y_end = settings[1065:1055];
-    assign cam2_enable = settings[1066];
-    assign cam2_prefer_spd = settings[1067];
-    assign cam2_static_defect = settings[1068];
-    assign cam2_dynamic_defect = settings[1069];
-    assign cam2_spd_offset = settings[1073:1070];
-    assign cam2_sensor_reset = settings[1074];
-    assign cam2_black_lpd_r = settings[1086:1075];
-    assign cam2_black_lpd_c = settings[1098:1087];
-    assign cam2_black_lpd_b = settings[1110:1099];
-    assign cam2_black_spd_r = settings[1122:1111];
-    assign cam2_black_spd_c = settings[1134:1123];
-    assign cam2_black_spd_b = settings[1146:1135];
-    assign cam2_ratio_r = settings[1162:1147];
-    assign cam2_ratio_c = settings[1178:1163];
-    assign cam2_ratio_b = settings[1194:1179];
-    assign cam2_lpd_sat_r = settings[1206:1195];
-    assign cam2_lpd_sat_c = settings[1218:1207];
-    assign cam2_lpd_sat_b = settings[1230:1219];
-    assign cam2_spd_floor_r = settings[1242:1231];
-    assign cam2_spd_floor_c = settings[1254:1243];
-    assign cam2_spd_floor_b = settings[1266:1255];
-    assign cam2_defect_threshold_lpd = settings[1278:1267];
-    assign cam2_defect_threshold_spd = settings[1290:1279];
-    assign cam2_green_c = settings[1308:1291];
-    assign cam2_green_r = settings[1326:1309];
-    assign cam2_green_b = settings[1344:1327];
-    assign cam2_matrix_00 = settings[1362:1345];
-    assign cam2_matrix_01 = settings[1380:1363];
-    assign cam2_matrix_02 = settings[1398:1381];
-    assign cam2_matrix_10 = settings[1416:1399];
-    assign cam2_matrix_11 = settings[1434:1417];
-    assign cam2_matrix_12 = settings[1452:1435];
-    assign cam2_matrix_20 = settings[1470:1453];
-    assign cam2_matrix_21 = settings[1488:1471];
-    assign cam2_matrix_22 = settings[1506:1489];
-    assign cam2_stats_window_x_start = settings[1517:1507];
-    assign cam2_stats_window_x_end = settings[1528:1518];
-    assign cam2_stats_window_y_start = settings[1539:1529];
-    assign cam2_stats_window_y_end = settings[1550:1540];
-    assign cam3_enable = settings[1551];
-    assign cam3_prefer_spd = settings[1552];
-    assign cam3_static_defect = settings[1553];
-    assign cam3_dynamic_defect = settings[1554];
-    assign cam3_spd_offset = settings[1558:1555];
-    assign cam3_sensor_reset = settings[1559];
-    assign cam3_black_lpd_r = settings[1571:1560];
-    assign cam3_black_lpd_c = settings[1583:1572];
-    assign cam3_black_lpd_b = settings[1595:1584];
-    assign cam3_black_spd_r = settings[1607:1596];
-    assign cam3_black_spd_c = settings[1619:1608];
-    assign cam3_black_spd_b = settings[1631:1620];
-    assign cam3_ratio_r = settings[1647:1632];
-    assign cam3_ratio_c = settings[1663:1648];
-    assign cam3_ratio_b = settings[1679:1664];
-    assign cam3_lpd_sat_r = settings[1691:1680];
-    assign cam3_lpd_sat_c = settings[1703:1692];
-    assign cam3_lpd_sat_b = settings[1715:1704];
-    assign cam3_spd_floor_r = settings[1727:1716];
-    assign cam3_spd_floor_c = settings[1739:1728];
-    assign cam3_spd_floor_b = settings[1751:1740];
-    assign cam3_defect_threshold_lpd = settings[1763:1752];
-    assign cam3_defect_threshold_spd = settings[1775:1764];
-    assign cam3_green_c = settings[1793:1776];
-    assign cam3_green_r = settings[1811:1794];
-    assign cam3_green_b = settings[1829:1812];
-    assign cam3_matrix_00 = settings[1847:1830];
-    assign cam3_matrix_01 = settings[1865:1848];
-    assign cam3_matrix_02 = settings[1883:1866];
-    assign cam3_matrix_10 = settings[1901:1884];
-    assign cam3_matrix_11 = settings[1919:1902];
-    assign cam3_matrix_12 = settings[1937:1920];
-    assign cam3_matrix_20 = settings[1955:1938];
-    assign cam3_matrix_21 = settings[1973:1956];
-    assign cam3_matrix_22 = settings[1991:1974];
-    assign cam3_stats_window_x_start = settings[2002:1992];
-    assign cam3_stats_window_x_end = settings[2013:2003];
-    assign cam3_stats_window_y_start = settings[2024:2014];
-    assign cam3_stats_window_y_end = settings[2035:2025];
+    assign cam0_flicker_enable = settings[581];
+    assign cam0_flicker_margin = settings[589:582];
+    assign cam0_flicker_count = settings[598:590];
+    assign cam1_enable = settings[599];
+    assign cam1_prefer_spd = settings[600];
+    assign cam1_static_defect = settings[601];
+    assign cam1_dynamic_defect = settings[602];
+    assign cam1_spd_offset = settings[606:603];
+    assign cam1_sensor_reset = settings[607];
+    assign cam1_black_lpd_r = settings[619:608];
+    assign cam1_black_lpd_c = settings[631:620];
+    assign cam1_black_lpd_b = settings[643:632];
+    assign cam1_black_spd_r = settings[655:644];
+    assign cam1_black_spd_c = settings[667:656];
+    assign cam1_black_spd_b = settings[679:668];
+    assign cam1_ratio_r = settings[695:680];
+    assign cam1_ratio_c = settings[711:696];
+    assign cam1_ratio_b = settings[727:712];
+    assign cam1_lpd_sat_r = settings[739:728];
+    assign cam1_lpd_sat_c = settings[751:740];
+    assign cam1_lpd_sat_b = settings[763:752];
+    assign cam1_spd_floor_r = settings[775:764];
+    assign cam1_spd_floor_c = settings[787:776];
+    assign cam1_spd_floor_b = settings[799:788];
+    assign cam1_defect_threshold_lpd = settings[811:800];
+    assign cam1_defect_threshold_spd = settings[823:812];
+    assign cam1_green_c = settings[841:824];
+    assign cam1_green_r = settings[859:842];
+    assign cam1_green_b = settings[877:860];
+    assign cam1_matrix_00 = settings[895:878];
+    assign cam1_matrix_01 = settings[913:896];
+    assign cam1_matrix_02 = settings[931:914];
+    assign cam1_matrix_10 = settings[949:932];
+    assign cam1_matrix_11 = settings[967:950];
+    assign cam1_matrix_12 = settings[985:968];
+    assign cam1_matrix_20 = settings[1003:986];
+    assign cam1_matrix_21 = settings[1021:1004];
+    assign cam1_matrix_22 = settings[1039:1022];
+    assign cam1_stats_window_x_start = settings[1050:1040];
+    assign cam1_stats_window_x_end = settings[1061:1051];
+    assign cam1_stats_window_y_start = settings[1072:1062];
+    assign cam1_stats_window_y_end = settings[1083:1073];
+    assign cam1_flicker_enable = settings[1084];
+    assign cam1_flicker_margin = settings[1092:1085];
+    assign cam1_flicker_count = settings[1101:1093];
+    assign cam2_enable = settings[1102];
+    assign cam2_prefer_spd = settings[1103];
+    assign cam2_static_defect = settings[1104];
+    assign cam2_dynamic_defect = settings[1105];
+    assign cam2_spd_offset = settings[1109:1106];
+    assign cam2_sensor_reset = settings[1110];
+    assign cam2_black_lpd_r = settings[1122:1111];
+    assign cam2_black_lpd_c = settings[1134:1123];
+    assign cam2_black_lpd_b = settings[1146:1135];
+    assign cam2_black_spd_r = settings[1158:1147];
+    assign cam2_black_spd_c = settings[1170:1159];
+    assign cam2_black_spd_b = settings[1182:1171];
+    assign cam2_ratio_r = settings[1198:1183];
+    assign cam2_ratio_c = settings[1214:1199];
+    assign cam2_ratio_b = settings[1230:1215];
+    assign cam2_lpd_sat_r = settings[1242:1231];
+    assign cam2_lpd_sat_c = settings[1254:1243];
+    assign cam2_lpd_sat_b = settings[1266:1255];
+    assign cam2_spd_floor_r = settings[1278:1267];
+    assign cam2_spd_floor_c = settings[1290:1279];
+    assign cam2_spd_floor_b = settings[1302:1291];
+    assign cam2_defect_threshold_lpd = settings[1314:1303];
+    assign cam2_defect_threshold_spd = settings[1326:1315];
+    assign cam2_green_c = settings[1344:1327];
+    assign cam2_green_r = settings[1362:1345];
+    assign cam2_green_b = settings[1380:1363];
+    assign cam2_matrix_00 = settings[1398:1381];
+    assign cam2_matrix_01 = settings[1416:1399];
+    assign cam2_matrix_02 = settings[1434:1417];
+    assign cam2_matrix_10 = settings[1452:1435];
+    assign cam2_matrix_11 = settings[1470:1453];
+    assign cam2_matrix_12 = settings[1488:1471];
+    assign cam2_matrix_20 = settings[1506:1489];
+    assign cam2_matrix_21 = settings[1524:1507];
+    assign cam2_matrix_22 = settings[1542:1525];
+    assign cam2_stats_window_x_start = settings[1553:1543];
+    assign cam2_stats_window_x_end = settings[1564:1554];
+    assign cam2_stats_window_y_start = settings[1575:1565];
+    assign cam2_stats_window_y_end = settings[1586:1576];
+    assign cam2_flicker_enable = settings[1587];
+    assign cam2_flicker_margin = settings[1595:1588];
+    assign cam2_flicker_count = settings[1604:1596];
+    assign cam3_enable = settings[1605];
+    assign cam3_prefer_spd = settings[1606];
+    assign cam3_static_defect = settings[1607];
+    assign cam3_dynamic_defect = settings[1608];
+    assign cam3_spd_offset = settings[1612:1609];
+    assign cam3_sensor_reset = settings[1613];
+    assign cam3_black_lpd_r = settings[1625:1614];
+    assign cam3_black_lpd_c = settings[1637:1626];
+    assign cam3_black_lpd_b = settings[1649:1638];
+    assign cam3_black_spd_r = settings[1661:1650];
+    assign cam3_black_spd_c = settings[1673:1662];
+    assign cam3_black_spd_b = settings[1685:1674];
+    assign cam3_ratio_r = settings[1701:1686];
+    assign cam3_ratio_c = settings[1717:1702];
+    assign cam3_ratio_b = settings[1733:1718];
+    assign cam3_lpd_sat_r = settings[1745:1734];
+    assign cam3_lpd_sat_c = settings[1757:1746];
+    assign cam3_lpd_sat_b = settings[1769:1758];
+    assign cam3_spd_floor_r = settings[1781:1770];
+    assign cam3_spd_floor_c = settings[1793:1782];
+    assign cam3_spd_floor_b = settings[1805:1794];
+    assign cam3_defect_threshold_lpd = settings[1817:1806];
+    assign cam3_defect_threshold_spd = settings[1829:1818];
+    assign cam3_green_c = settings[1847:1830];
+    assign cam3_green_r = settings[1865:1848];
+    assign cam3_green_b = settings[1883:1866];
+    assign cam3_matrix_00 = settings[1901:1884];
+    assign cam3_matrix_01 = settings[1919:1902];
+    assign cam3_matrix_02 = settings[1937:1920];
+    assign cam3_matrix_10 = settings[1955:1938];
+    assign cam3_matrix_11 = settings[1973:1956];
+    assign cam3_matrix_12 = settings[1991:1974];
+    assign cam3_matrix_20 = settings[2009:1992];
+    assign cam3_matrix_21 = settings[2027:2010];
+    assign cam3_matrix_22 = settings[2045:2028];
+    assign cam3_stats_window_x_start = settings[2056:2046];
+    assign cam3_stats_window_x_end = settings[2067:2057];
+    assign cam3_stats_window_y_start = settings[2078:2068];
+    assign cam3_stats_window_y_end = settings[2089:2079];
+    assign cam3_flicker_enable = settings[2090];
+    assign cam3_flicker_margin = settings[2098:2091];
+    assign cam3_flicker_count = settings[2107:2099];
 endmodule
 
 `default_nettype wire

@@ -619,7 +619,7 @@ module tb_ctrl;
         section("status word and identity");
         expect_read(`REGMAP_ADDR_ID, 32'h50495350, "ID");
         check(frame_status == 16'hA500, "status word after reset");
-        expect_read(`REGMAP_ADDR_VERSION, 32'h00010001, "VERSION");
+        expect_read(`REGMAP_ADDR_VERSION, 32'h00020001, "VERSION");
 
         section("reset values of every register");
         for (r = 0; r < REGISTER_COUNT; r = r + 1) begin
