@@ -39,6 +39,10 @@ module ctrl_top (
     input  wire [3:0]                        tx_underrun_toggle,
     input  wire [3:0]                        frame_toggle,
     input  wire [3:0]                        stats_done_toggle,
+    input  wire [3:0]                        flicker_status_toggle,
+
+    // LED-flicker active-tile counts, camera c in [11c +: 11], steady between their toggles
+    input  wire [43:0]                       flicker_active_tiles,
 
     // sensor I2C, open drain, camera c on [c]
     input  wire [3:0]                        i2c_scl_in,
@@ -86,17 +90,66 @@ module ctrl_top (
     wire [3:0]  applied_enable_sync = level_sync[3:0];
 
     // synchronize event toggles and turn each edge into a pulse
-    (* async_reg = "true" *) reg [15:0] toggle_meta;
-    (* async_reg = "true" *) reg [15:0] toggle_sync;
-    reg [15:0] toggle_last;
+    (* async_reg = "true" *) reg [19:0] toggle_meta;
+    (* async_reg = "true" *) reg [19:0] toggle_sync;
+    reg [19:0] toggle_last;
 
     always @(posedge clk_ctrl) begin
-        toggle_meta <= {stats_done_toggle, row_dropped_toggle, tx_underrun_toggle, frame_toggle};
+        toggle_meta <= {flicker_status_toggle, stats_done_toggle, row_dropped_toggle, tx_underrun_toggle, frame_toggle};
         toggle_sync <= toggle_meta;
         toggle_last <= toggle_sync;
     end
 
-    wire [15:0] toggle_event = reset ? 16'd0 : toggle_sync ^ toggle_last;
+    wire [15:0] toggle_event = reset ? 16'd0 : toggle_sync[15:0] ^ toggle_last[15:0];
+
+    // Sample each camera's active-tile count on the synchronized edge of its toggle, when the count
+    // has been steady for two control periods. The samples run through a control reset, because
+    // the count changes only at a toggle and would otherwise read zero until the next frame.
+    wire [3:0] flicker_update = toggle_sync[19:16] ^ toggle_last[19:16];
+    reg [43:0] flicker_tiles;
+
+    initial flicker_tiles = 44'd0;
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : flicker_sample
+            always @(posedge clk_ctrl)
+                if (flicker_update[c])
+                    flicker_tiles[11*c +: 11] <= flicker_active_tiles[11*c +: 11];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // check that each count was steady over the two control edges before its sample
+    reg [43:0] flicker_seen [0:1];
+    wire [3:0] flicker_unsteady;
+    integer flicker_samples;
+    integer flicker_capture_errors;
+
+    initial begin
+        flicker_samples = 0;
+        flicker_capture_errors = 0;
+    end
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : flicker_steady
+            assign flicker_unsteady[c] = flicker_active_tiles[11*c +: 11] !== flicker_seen[0][11*c +: 11]
+                                      || flicker_active_tiles[11*c +: 11] !== flicker_seen[1][11*c +: 11];
+        end
+    endgenerate
+
+    always @(posedge clk_ctrl) begin
+        flicker_seen[0] <= flicker_active_tiles;
+        flicker_seen[1] <= flicker_seen[0];
+        if (|flicker_update)
+            flicker_samples <= flicker_samples + 1;
+        if (|(flicker_update & flicker_unsteady)) begin
+            flicker_capture_errors <= flicker_capture_errors + 1;
+            $display("ctrl_top: active-tile count of cameras %b changed within two control cycles of its sample at %0t",
+                     flicker_update & flicker_unsteady, $time);
+        end
+    end
+`endif
 
     // SPI host port
     wire [7:0]  spi_status;
@@ -190,7 +243,6 @@ module ctrl_top (
                 slow_count <= slow_count == 4'd9 ? 4'd0 : slow_count + 4'd1;
         end
 
-    genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : sensor
             i2c_master i2c (
@@ -242,6 +294,7 @@ module ctrl_top (
         .clock_present(clock_present_sync),
         .rx_state(rx_state_sync),
         .applied_enable(applied_enable_sync),
+        .flicker_active_tiles(flicker_tiles),
         .row_dropped(toggle_event[11:8]),
         .tx_underrun(toggle_event[7:4]),
         .frame_sent(toggle_event[3:0]),

@@ -35,6 +35,7 @@ module reg_bank (
     input  wire [3:0]   clock_present,
     input  wire [15:0]  rx_state,
     input  wire [3:0]   applied_enable,
+    input  wire [43:0]  flicker_active_tiles,
 
     // event pulses
     input  wire [3:0]   row_dropped,
@@ -271,6 +272,8 @@ module reg_bank (
                 view[32*`REGMAP_OFFSET_I2C_STATUS + `REGMAP_I2C_STATUS_TIMEOUT] = i2c_timeout[c];
                 view[32*`REGMAP_OFFSET_I2C_STATUS + `REGMAP_I2C_STATUS_READ_DATA +: 16] = i2c_read_data[16*c +: 16];
                 view[32*`REGMAP_OFFSET_STATS_DATA +: 32] = stats_data[32*c +: 32];
+                view[32*`REGMAP_OFFSET_FLICKER_STATUS + `REGMAP_FLICKER_STATUS_ACTIVE_TILES +: 11] =
+                    flicker_active_tiles[11*c +: 11];
                 camera_read[32*c +: 32] = view[32*camera_word +: 32];
             end
         end

@@ -70,6 +70,10 @@ module camera_channel #(
     input  wire [10:0] stats_window_x_end_in,
     input  wire [10:0] stats_window_y_start_in,
     input  wire [10:0] stats_window_y_end_in,
+    input  wire        flicker_enable_in,
+    input  wire [7:0]  flicker_margin_in,
+    input  wire [8:0]  flicker_count_in,
+    input  wire        timing_restart_in,
 
     // table write port
     input  wire        table_clk,
@@ -98,6 +102,8 @@ module camera_channel #(
     output reg         row_missing_toggle,
     output reg         frame_toggle,
     output reg         stats_done_toggle,
+    output wire [10:0] flicker_active_tiles,
+    output wire        flicker_status_toggle,
 
     // status, tx domain
     output reg         tx_underrun_toggle
@@ -211,10 +217,10 @@ module camera_channel #(
     wire row_missing;
     wire row_zero_ready;
     wire link_live;
+    wire relock_event;
     /* verilator lint_off UNUSEDSIGNAL */
     wire row_dropped;
     wire lost_event;
-    wire relock_event;
     /* verilator lint_on UNUSEDSIGNAL */
 
     rx_clock_seq rx_sequencer (
@@ -383,15 +389,30 @@ module camera_channel #(
         .row0_ready    (row_zero_ready)
     );
 
+    // Register the LED-flicker settings and the timing restart inside the camera's region
+    (* keep = "true" *) reg flicker_enable;
+    (* keep = "true" *) reg [7:0] flicker_margin;
+    (* keep = "true" *) reg [8:0] flicker_count;
+    (* keep = "true" *) reg timing_restart;
+
+    always @(posedge clk) begin
+        flicker_enable <= flicker_enable_in;
+        flicker_margin <= flicker_margin_in;
+        flicker_count <= flicker_count_in;
+        timing_restart <= timing_restart_in;
+    end
+
+    // Clear the tile map after a timing restart and when the camera goes live again, so that no
+    // tile keeps history from rows of another geometry or cable session
+    reg flicker_clear;
+
+    always @(posedge clk)
+        flicker_clear <= !reset && (timing_restart || relock_event);
+
     // HDR merge
     wire        merge_valid, merge_sol, merge_eol, merge_sof, merge_eof, merge_gray;
     wire [23:0] merge_plane;
     wire        merge_spd_alone, merge_lpd_alone;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] flicker_active_tiles;
-    wire        flicker_status_toggle;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     hdr_merge #(
         .LPD_WEIGHT_FILE("rtl/tables/lpd_weight.hex"),
@@ -421,10 +442,10 @@ module camera_channel #(
         .spd_floor_c     (spd_floor_c),
         .spd_floor_b     (spd_floor_b),
         .prefer_spd      (prefer_spd),
-        .flicker_enable  (1'b0),
-        .flicker_margin  (8'd0),
-        .flicker_count   (9'd0),
-        .flicker_clear   (1'b0),
+        .flicker_enable  (flicker_enable),
+        .flicker_margin  (flicker_margin),
+        .flicker_count   (flicker_count),
+        .flicker_clear   (flicker_clear),
         .flicker_active_tiles(flicker_active_tiles),
         .flicker_status_toggle(flicker_status_toggle),
         .table_clk       (table_clk),

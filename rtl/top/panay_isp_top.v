@@ -126,6 +126,8 @@ module panay_isp_top #(
     wire [31:0]  stats_address;
     wire [127:0] stats_data;
     wire [3:0]   stats_done_toggle;
+    wire [3:0]   flicker_status_toggle;
+    wire [43:0]  flicker_active_tiles;
     wire         timing_restart;
 
     ctrl_top control (
@@ -154,6 +156,8 @@ module panay_isp_top #(
         .tx_underrun_toggle(tx_underrun_toggle),
         .frame_toggle      (frame_toggle),
         .stats_done_toggle (stats_done_toggle),
+        .flicker_status_toggle(flicker_status_toggle),
+        .flicker_active_tiles(flicker_active_tiles),
         .i2c_scl_in        ({cam3_scl, cam2_scl, cam1_scl, cam0_scl}),
         .i2c_sda_in        ({cam3_sda, cam2_sda, cam1_sda, cam0_sda}),
         .i2c_scl_low       (i2c_scl_low),
@@ -239,6 +243,9 @@ module panay_isp_top #(
     wire [10:0] stats_window_x_end [0:3];
     wire [10:0] stats_window_y_start [0:3];
     wire [10:0] stats_window_y_end [0:3];
+    wire flicker_enable [0:3];
+    wire [7:0] flicker_margin [0:3];
+    wire [8:0] flicker_count [0:3];
 
     settings_unpack unpack (
         .settings(settings),
@@ -290,6 +297,9 @@ module panay_isp_top #(
         .cam0_stats_window_x_end(stats_window_x_end[0]),
         .cam0_stats_window_y_start(stats_window_y_start[0]),
         .cam0_stats_window_y_end(stats_window_y_end[0]),
+        .cam0_flicker_enable(flicker_enable[0]),
+        .cam0_flicker_margin(flicker_margin[0]),
+        .cam0_flicker_count(flicker_count[0]),
         .cam1_enable(enable[1]),
         .cam1_prefer_spd(prefer_spd[1]),
         .cam1_static_defect(static_defect[1]),
@@ -329,6 +339,9 @@ module panay_isp_top #(
         .cam1_stats_window_x_end(stats_window_x_end[1]),
         .cam1_stats_window_y_start(stats_window_y_start[1]),
         .cam1_stats_window_y_end(stats_window_y_end[1]),
+        .cam1_flicker_enable(flicker_enable[1]),
+        .cam1_flicker_margin(flicker_margin[1]),
+        .cam1_flicker_count(flicker_count[1]),
         .cam2_enable(enable[2]),
         .cam2_prefer_spd(prefer_spd[2]),
         .cam2_static_defect(static_defect[2]),
@@ -368,6 +381,9 @@ module panay_isp_top #(
         .cam2_stats_window_x_end(stats_window_x_end[2]),
         .cam2_stats_window_y_start(stats_window_y_start[2]),
         .cam2_stats_window_y_end(stats_window_y_end[2]),
+        .cam2_flicker_enable(flicker_enable[2]),
+        .cam2_flicker_margin(flicker_margin[2]),
+        .cam2_flicker_count(flicker_count[2]),
         .cam3_enable(enable[3]),
         .cam3_prefer_spd(prefer_spd[3]),
         .cam3_static_defect(static_defect[3]),
@@ -406,7 +422,10 @@ module panay_isp_top #(
         .cam3_stats_window_x_start(stats_window_x_start[3]),
         .cam3_stats_window_x_end(stats_window_x_end[3]),
         .cam3_stats_window_y_start(stats_window_y_start[3]),
-        .cam3_stats_window_y_end(stats_window_y_end[3])
+        .cam3_stats_window_y_end(stats_window_y_end[3]),
+        .cam3_flicker_enable(flicker_enable[3]),
+        .cam3_flicker_margin(flicker_margin[3]),
+        .cam3_flicker_count(flicker_count[3])
     );
 
     // Master timing, restarted on request from the control block. A restart also
@@ -590,6 +609,10 @@ module panay_isp_top #(
                 .stats_window_x_end_in (stats_window_x_end[camera]),
                 .stats_window_y_start_in(stats_window_y_start[camera]),
                 .stats_window_y_end_in (stats_window_y_end[camera]),
+                .flicker_enable_in     (flicker_enable[camera]),
+                .flicker_margin_in     (flicker_margin[camera]),
+                .flicker_count_in      (flicker_count[camera]),
+                .timing_restart_in     (restart),
                 .table_clk             (clk_ctrl),
                 .table_write           (table_write[camera]),
                 .table_id              (table_id[4*camera +: 4]),
@@ -610,6 +633,8 @@ module panay_isp_top #(
                 .row_missing_toggle    (row_missing_toggle[camera]),
                 .frame_toggle          (frame_toggle[camera]),
                 .stats_done_toggle     (stats_done_toggle[camera]),
+                .flicker_active_tiles  (flicker_active_tiles[11*camera +: 11]),
+                .flicker_status_toggle (flicker_status_toggle[camera]),
                 .tx_underrun_toggle    (tx_underrun_toggle[camera])
             );
         end

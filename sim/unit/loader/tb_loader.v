@@ -68,6 +68,8 @@ module tb_loader;
         .tx_underrun_toggle(4'd0),
         .frame_toggle(4'd0),
         .stats_done_toggle(4'd0),
+        .flicker_status_toggle(4'd0),
+        .flicker_active_tiles(44'd0),
         .i2c_scl_in(~scl_low),
         .i2c_sda_in(~sda_low),
         .i2c_scl_low(scl_low),
