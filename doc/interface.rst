@@ -334,7 +334,7 @@ see a refusal from it in practice.
 Frame settings
 --------------
 
-Registers marked *frame* form one settings vector (2,036 bits with this map).
+Registers marked *frame* form one settings vector (2,108 bits with this map).
 The core copies the whole vector at the ``apply`` point, cycle 0 of master line
 ``V_TOTAL`` − 1, when no pixel is in the pipeline, so every frame is processed
 with one consistent set. A write that lands after the copy takes effect one frame
@@ -808,6 +808,100 @@ has completed. A read taken within 60 ns of the reset's start can still return
 the previous frame's word. A frame cut short by a power-on reset is not shown and
 sets no ``STATS_DONE``. A control reset leaves the statistics as they are and
 returns ``STATS_INDEX`` to 0.
+
+LED-flicker mode
+----------------
+
+A PWM-driven LED can be lit during the SPD's long exposure and dark during the
+LPD's short one, so the LPD shows it dark in some frames and lit in others. With
+the mode on, each camera's merge watches tiles of 64 × 64 sites (at most 32 × 32
+tiles, counted from the frame's first pixel). A tile becomes active when the LPD
+was dark against the SPD in two frames with a clear frame between them, and stays
+active until eight frames in a row show no dark frame. In an active tile, a site
+where the two exposures disagree by ``MARGIN`` or more takes the SPD alone. Sites
+outside active tiles, and every site with the mode off, merge exactly as in
+release 1.0. The specification's *LED-flicker mode* gives the detector, its reach
+and the scenes behind the defaults.
+
+Sensor exposures
+~~~~~~~~~~~~~~~~
+
+The image does not set the exposures. You set them in each sensor over I2C
+(`Sensor I2C commands`_), through the sensor's own registers, in standby or in the
+vertical blanking. The mode needs:
+
+.. list-table:: Exposures for the LED-flicker mode
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Exposure
+     - Setting
+   * - SPD
+     - 20 ms, a whole number of periods at 100, 150, 400 and 2,000 Hz, so that the
+       SPD sees each LED's mean in every frame. 11.1 ms also works, as the shortest
+       exposure that covers a 90 Hz period, but the SPD itself then varies from
+       frame to frame with the LED's phase.
+   * - LPD
+     - short, as for normal HDR operation
+
+``RATIO_<c>`` scales the SPD codes to the LPD's, so you write it again for the new
+pair of exposures, as for any change of exposure.
+
+Turning the mode on
+~~~~~~~~~~~~~~~~~~~
+
+You write ``FLICKER_CTRL`` with ``ENABLE`` set and the ``MARGIN`` and ``COUNT``
+that you want. It is a frame setting (`Frame settings`_), so the core takes it at
+the next apply. To change the ratios and turn the mode on in the same frame, you
+write them all while ``SETTINGS_HOLD`` is set. The apply that takes ``ENABLE``
+from 0 to 1 clears every tile, and a tile needs at least three frames before it
+can become active. While ``ENABLE`` is clear, the detector neither counts nor
+updates its tiles.
+
+Every tile is also cleared by a pipeline reset (``RESET.PIPELINE`` or
+power-on), by a timing restart, and when the camera goes live again
+(``IRQ_STATUS.RELOCKED``), so that no tile keeps history from another geometry or
+cable session. A clear takes 1,024 core cycles (10.24 µs). A frame during which a
+clear is requested, or whose start arrives while one runs, adds nothing to the
+tiles. A change of ``MARGIN`` or ``COUNT`` alone keeps the tiles. To start afresh,
+you clear ``ENABLE`` for one frame and set it again.
+
+Choosing MARGIN and COUNT
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``MARGIN`` is compared with the whole part of the merge's motion index (the
+excess of the exposures' difference over the noise threshold, in sixteenths of
+the threshold, specification *HDR merge*). A site at or above it with the SPD
+above the LPD is dark, and in an active tile a site at or above it, of either
+sign, takes the SPD alone. ``COUNT`` is the number of dark sites, of the 4,096 in
+a tile, that mark the tile's frame as dark. You start from the reset values,
+which are the specification's defaults, and move them as follows.
+
+.. list-table:: Effect of MARGIN and COUNT
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Field
+     - Lower
+     - Higher
+   * - ``MARGIN``
+     - fainter LEDs are found, and more sites of an active tile take the SPD
+       alone, with its higher noise
+     - noise and small exposure mismatches count less, and faint LEDs are missed
+   * - ``COUNT``
+     - smaller LEDs are found, and moving edges and noise activate more tiles
+     - an LED must cover more of a tile to be found
+
+Active tiles
+~~~~~~~~~~~~
+
+``FLICKER_STATUS.ACTIVE_TILES`` gives the number of tiles that are active after
+the last complete frame, up to 510 at 1080p (30 × 17 tiles). It takes a new value
+once a frame, after the frame's last row, and reads 0 after a clear and while
+``ENABLE`` is clear. The count crosses to the control domain as a whole, within
+80 ns of its update, so every read returns one frame's count. A control
+reset keeps it. A count that stays above 0 on a static scene without LEDs
+suggests that ``MARGIN`` or ``COUNT`` is too low for the sensor's noise.
 
 Calibration image
 -----------------
@@ -1413,6 +1507,12 @@ Where requests meet
    * - write to a frame register at the moment of a copy
      - each register is copied entirely old or entirely new. Use ``SETTINGS_HOLD``
        to group registers.
+   * - write to ``FLICKER_CTRL`` at the moment of a copy
+     - taken entirely old or entirely new like every frame register. If the
+       copy is old, the new fields and a rising ``ENABLE`` with its clear take
+       effect at the next apply, one frame later.
+   * - read of ``FLICKER_STATUS`` as the count is updated
+     - the old or the new count, never a mix of the two
    * - apply while a copy is still pending (control side in reset)
      - the apply is skipped and the core keeps its settings with ``core_ready`` low
    * - apply while the loader runs (after a control reset or a reload)
@@ -1490,6 +1590,12 @@ Parts built in this release
    * - statistics (``camera_stats``)
      - built
      - as specified, one per camera
+   * - LED-flicker registers
+     - built
+     - ``FLICKER_CTRL`` reaches each camera's merge as a frame setting, the clears
+       of a timing restart and a relock reach it, and ``FLICKER_STATUS`` shows its
+       active-tile count. The detector in the merge is not built yet, so
+       ``ACTIVE_TILES`` reads 0 and the output is that of release 1.0.
 
 With the loader and the I2C masters, ``ctrl_top`` meets 67 MHz out of context
 (78.3 MHz at worst) and uses both of the block RAMs that the requirements give the
@@ -1529,7 +1635,7 @@ flop.
      - SPI data out (from a falling-edge flop) and interrupt
    * - ``settings``
      - out
-     - 2,036
+     - 2,108
      - frame settings of the bank, to ``settings_cdc``
    * - ``settings_ready``
      - out
@@ -1565,6 +1671,17 @@ flop.
      - 4
      - toggles from the core domain at each swap of camera *c*'s statistics buffers,
        synchronized inside
+   * - ``flicker_status_toggle``
+     - in
+     - 4
+     - toggles from the core domain when camera *c*'s active-tile count takes a new
+       value, synchronized inside
+   * - ``flicker_active_tiles``
+     - in
+     - 4×11
+     - camera *c* in [11\ *c* +: 11], the active-tile count from the core domain,
+       steady for at least 80 ns after each change. It is sampled at the
+       synchronized edge of its toggle and read as ``FLICKER_STATUS``.
    * - ``i2c_scl_in``, ``i2c_sda_in``
      - in
      - 4 each
@@ -1626,7 +1743,7 @@ flop.
      - control clock and reset
    * - ``ctrl_settings``, ``ctrl_ready``, ``ctrl_hold``
      - in
-     - 2,036, 1, 1
+     - 2,108, 1, 1
      - from ``ctrl_top``
    * - ``clk_core``, ``core_reset``
      - in
@@ -1638,7 +1755,7 @@ flop.
      - one-cycle pulse from ``video_timing``
    * - ``core_settings``
      - out
-     - 2,036
+     - 2,108
      - applied settings, to ``settings_unpack``, which splits them into one port per
        field and camera (``h_total``, ``cam0_ratio_r`` and so on, listed in the
        settings vector table above)
@@ -1656,8 +1773,10 @@ map model. An SPI master written from this guide drives the pins at 5 MHz (50%
 and 45/55 duty) and 1 MHz, at 20 phases against ``clk_ctrl``, and checks MISO
 setup (32 ns, every term of the budget outside the logic plus the MCU's setup
 time) and hold at every bit. The test covers the reset value, read back and access
-type of all 185 registers, the settings vector at the core against the model's
-packing, held settings, status inputs, every interrupt event, W1C with an event
+type of all 193 registers, the settings vector at the core against the model's
+packing, held settings, ``FLICKER_CTRL`` at the apply (held, and with the apply
+moved over 400 ns around the write, where every copy must be entirely old or
+entirely new and both outcomes must occur), status inputs, every interrupt event, W1C with an event
 in the same cycle, reset requests, both commands and the refused restart, the
 table window with refusals and index wrap, I2C command fields, status and a
 refused command, ``DROPPED_ROWS`` with rows dropped during and around reads, 120
@@ -1667,20 +1786,25 @@ read must meet a write of the same counter), the statistics window, loader refus
 loader port and the restore after a failed second pass, frames cut short after
 each of the first 47 bits, a 56-bit frame, a write cut by a control reset, a read
 in the first cycle after a reset, the crossing under stress, and ``ctrl_top``
-with its synchronizers, the statistics port, the timing restart, an I2C command
+with its synchronizers, the statistics port, the timing restart, ``FLICKER_STATUS``
+from a core-side stand-in that changes each count with its toggle on one core edge
+(300 random updates of several cameras at once, a count changed without its toggle,
+and an update during a control reset, with ``ctrl_top``'s check that every count
+was steady over the two control edges before its sample), an I2C command
 that ends with NACK on a bus without a device, and a load from a flash without an
 image. Reads of ``ID``, ``FSYNC_CYCLE`` and ``FRAMES`` meet a loader write in the
 cycle after the read strobe, and the bank's crossing gets a control reset during a
 load, after which two applies must keep the applied geometry. It ends with
-``ctrl: 669 passed, 0 failed``. ``make unit-ctrl-icarus``
+``ctrl: 796 passed, 0 failed``. ``make unit-ctrl-icarus``
 runs the same test in Icarus, where it also shows that no control output is
-unknown after reset. ``make unit-ctrl-mutants`` runs it on nine broken copies
+unknown after reset. ``make unit-ctrl-mutants`` runs it on ten broken copies
 (MOSI sampled on the falling edge, no loader guard, a copy from the first
 synchronizer flop, a holding register loaded at every cycle, MISO from a
 rising-edge flop, a counter read without the bypass of a write in the same cycle,
 a ``DROPPED_ROWS`` read that loses the events still pending, a read whose source
-is decoded from the address of its second step, and a holding register loaded
-while not ready) and requires each to fail.
+is decoded from the address of its second step, a holding register loaded
+while not ready, and an active-tile count sampled one synchronizer flop early)
+and requires each to fail.
 
 ``make ctrl-power-up-check`` reads the netlists of ``ctrl_top`` and
 ``settings_cdc`` after ``synth_ecp5`` and requires the flip-flops of

@@ -411,6 +411,12 @@ start sequences.
    * - core to control status
      - two-flop synchronizers on single-bit levels, counters by toggle handshake
      - each level or toggle to its first flop under one core period (10 ns)
+   * - core LED-flicker status to control
+     - each camera's 11-bit active-tile count, steady between updates, sampled on ``clk_ctrl`` at the
+       synchronized edge of its update toggle (a status toggle of the row above), updates at least four control
+       periods (80 ns) apart, one a frame in normal operation
+     - each count bit to its sample flop under two control periods (40 ns), stable when sampled by the check
+       in the control testbench
    * - tx *i* to control status
      - underrun event toggle, two-flop synchronizer
      - toggle to its first flop under one tx SCLK period (6.67 ns)
@@ -462,7 +468,11 @@ simulate, and the handshake bits of a FIFO cannot overtake the pointer they
 qualify by more than one write cycle. The settings holding register changes only
 with the ack toggle, and the core copies it on the second core edge after the
 toggle reaches the first synchronizer flop, so the copy has two core periods more
-than the toggle's own route. A reset request is asserted asynchronously and its
+than the toggle's own route. An active-tile count changes in the core edge that
+flips its toggle, and the control block samples it on the second control edge
+after the toggle reaches the first synchronizer flop, so the count has two control
+periods more than the toggle's own route. The sample is taken at most three
+control periods after the change, before the next update can come. A reset request is asserted asynchronously and its
 release is held by a two-stage synchronizer, so the registers of one clock must
 see the release within one period of that clock of each other. The report checks
 each arrival against the earliest arrival of the same request in the same clock. Each receive start step lasts 16
@@ -805,7 +815,9 @@ follows.
    * - Pipelines
      - Every camera takes a pipeline reset at the apply point, as for
        ``RESET.PIPELINE``. It discards the rows of the cut frame that are still in
-       the pipeline and flushes the core side of the tx FIFO.
+       the pipeline and flushes the core side of the tx FIFO. Before that, two
+       core cycles after the restart cycle, every camera pulses ``flicker_clear``
+       of its merge for one cycle, which clears the LED-flicker tile map.
    * - Transmitters
      - The row that the transmitter is sending, and a row whose header it has
        already fetched, are sent to their end at their strobes, with gray words in
@@ -1601,7 +1613,11 @@ vertical blanking, where a healthy sensor sends no row for about 45 lines.
 aligner samples ``camera_live`` when it reads a row, and the transmitter sends
 that same sample as the row's camera-valid bit, so a row is never sent with
 camera valid clear and real pixels. The move to ``LIVE`` is taken a cycle before
-the aligner samples row 0 of the new frame, so that row is sent. The last two rows
+the aligner samples row 0 of the new frame, so that row is sent. In the cycle after
+every move to ``LIVE``, the move that sets ``IRQ_STATUS.RELOCKED`` (also the first
+one after power-on or ``RESET.RX``), the camera pulses ``flicker_clear`` of its
+merge for one core cycle, which clears the LED-flicker tile map. A row loss or
+clock loss does not clear it, and the gray rows that follow add nothing to it. The last two rows
 read while the camera was live are sent gray with camera valid set, because their
 windows reach the first row read after the loss. A relock adds no such row,
 because row 0 of the first live frame reads no row above it.

@@ -57,7 +57,7 @@ unit-ctrl-icarus: $(CTRL_BUILD)/vectors/registers.hex
 
 # Each deliberately broken copy must fail the unit test
 CTRL_MUTANTS := sample-on-fall no-loader-guard copy-on-first-flop holding-every-cycle miso-late \
-	no-counter-bypass dropped-pending-lost read-source-late serve-while-loading
+	no-counter-bypass dropped-pending-lost read-source-late serve-while-loading flicker-sample-early
 unit-ctrl-mutants: $(CTRL_BUILD)/vectors/registers.hex
 	$(PYTHON) sim/unit/ctrl/run_broken.py --build $(CTRL_BUILD)/mutants --vectors $(CTRL_BUILD)/vectors $(CTRL_MUTANTS)
 

@@ -84,6 +84,7 @@ module tb_ctrl;
     reg  [3:0]  stats_done = 4'd0;
     reg         stats_on = 1'b0;
     reg  [127:0] stats_data = 128'd0;
+    reg  [43:0] flicker_tiles = 44'd0;
 
     // SPI port and register bank
     wire [7:0]  spi_status;
@@ -163,6 +164,7 @@ module tb_ctrl;
         .clock_present(clock_present),
         .rx_state(rx_state),
         .applied_enable(applied_enable),
+        .flicker_active_tiles(flicker_tiles),
         .row_dropped(row_dropped),
         .tx_underrun(tx_underrun),
         .frame_sent(frame_sent),
@@ -244,10 +246,22 @@ module tb_ctrl;
     wire [15:0] core_cam2_ratio_c;
     wire [11:0] core_cam3_defect_threshold_spd;
     wire [17:0] core_cam3_matrix_22;
+    wire        core_cam1_flicker_enable;
+    wire [7:0]  core_cam1_flicker_margin;
+    wire [8:0]  core_cam1_flicker_count;
+    wire        core_cam2_flicker_enable;
+    wire [7:0]  core_cam2_flicker_margin;
+    wire [8:0]  core_cam2_flicker_count;
     settings_unpack unpack (
         .settings(core_settings),
         .h_total(core_h_total),
         .cam1_enable(core_cam1_enable),
+        .cam1_flicker_enable(core_cam1_flicker_enable),
+        .cam1_flicker_margin(core_cam1_flicker_margin),
+        .cam1_flicker_count(core_cam1_flicker_count),
+        .cam2_flicker_enable(core_cam2_flicker_enable),
+        .cam2_flicker_margin(core_cam2_flicker_margin),
+        .cam2_flicker_count(core_cam2_flicker_count),
         .cam0_spd_offset(core_cam0_spd_offset),
         .cam2_ratio_c(core_cam2_ratio_c),
         .cam3_defect_threshold_spd(core_cam3_defect_threshold_spd),
@@ -317,6 +331,42 @@ module tb_ctrl;
     wire        top_timing_restart;
     reg  [127:0] top_stats_data;
 
+    // LED-flicker status stand-in on the core side: each count and its toggle change on one core edge
+    reg  [43:0] top_flicker_tiles = 44'd0;
+    reg  [3:0]  top_flicker_toggle = 4'd0;
+    reg  [43:0] flicker_expected;
+    reg  [3:0]  flicker_cameras;
+    reg  [10:0] flicker_count_value;
+    integer flicker_camera;
+    integer flicker_new;
+    integer flicker_old;
+    reg        flicker_request = 1'b0;
+    reg        flicker_quiet = 1'b0;
+    reg [3:0]  flicker_request_cameras = 4'd0;
+    reg [43:0] flicker_request_counts = 44'd0;
+
+    always @(posedge clk_core)
+        if (flicker_request)
+            for (flicker_camera = 0; flicker_camera < 4; flicker_camera = flicker_camera + 1)
+                if (flicker_request_cameras[flicker_camera]) begin
+                    top_flicker_tiles[11*flicker_camera +: 11] <= flicker_request_counts[11*flicker_camera +: 11];
+                    if (!flicker_quiet)
+                        top_flicker_toggle[flicker_camera] <= ~top_flicker_toggle[flicker_camera];
+                end
+
+    // change the counts of the cameras given, with their toggles unless quiet, on one core edge
+    task flicker_update(input [3:0] cameras, input [43:0] counts, input quiet);
+        begin
+            @(posedge clk_core);
+            #1 flicker_request = 1'b1;
+            flicker_request_cameras = cameras;
+            flicker_request_counts = counts;
+            flicker_quiet = quiet;
+            @(posedge clk_core);
+            #1 flicker_request = 1'b0;
+        end
+    endtask
+
     // statistics stand-in behind ctrl_top, two cycles of read latency
     reg  [31:0] top_stats_address_last;
     always @(posedge clk_ctrl) begin
@@ -351,6 +401,8 @@ module tb_ctrl;
         .tx_underrun_toggle(top_tx_underrun_toggle),
         .frame_toggle(top_frame_toggle),
         .stats_done_toggle(top_stats_done_toggle),
+        .flicker_status_toggle(top_flicker_toggle),
+        .flicker_active_tiles(top_flicker_tiles),
         .i2c_scl_in(~top_scl_low),
         .i2c_sda_in(~top_sda_low),
         .i2c_scl_low(top_scl_low),
@@ -676,6 +728,63 @@ module tb_ctrl;
         pulse_apply;
         check(core_settings === settings_expected[2], "the held group applies at once");
 
+        section("FLICKER_CTRL applied at the frame boundary");
+        spi_write(camera_register(1, `REGMAP_OFFSET_FLICKER_CTRL), 32'd0);
+        spi_write(camera_register(2, `REGMAP_OFFSET_FLICKER_CTRL), 32'd0);
+        pulse_apply;
+        spi_write(camera_register(1, `REGMAP_OFFSET_FLICKER_CTRL), {7'd0, 9'd300, 8'd40, 7'd0, 1'b1});
+        expect_read(camera_register(1, `REGMAP_OFFSET_FLICKER_CTRL), {7'd0, 9'd300, 8'd40, 7'd0, 1'b1},
+                    "FLICKER_CTRL read back");
+        check(!core_cam1_flicker_enable && core_cam1_flicker_margin == 8'd0 && core_cam1_flicker_count == 9'd0,
+              "FLICKER_CTRL not taken before the apply");
+        pulse_apply;
+        check(core_cam1_flicker_enable && core_cam1_flicker_margin == 8'd40 && core_cam1_flicker_count == 9'd300,
+              "FLICKER_CTRL fields at the core after the apply");
+        check(!core_cam2_flicker_enable && core_cam2_flicker_margin == 8'd0 && core_cam2_flicker_count == 9'd0,
+              "another camera's FLICKER_CTRL unchanged");
+        spi_write(`REGMAP_ADDR_SETTINGS_HOLD, 32'd1);
+        spi_write(camera_register(1, `REGMAP_OFFSET_FLICKER_CTRL), {7'd0, 9'd5, 8'd3, 7'd0, 1'b0});
+        pulse_apply;
+        check(core_cam1_flicker_enable && core_cam1_flicker_margin == 8'd40 && core_cam1_flicker_count == 9'd300,
+              "SETTINGS_HOLD keeps the applied FLICKER_CTRL");
+        spi_write(`REGMAP_ADDR_SETTINGS_HOLD, 32'd0);
+        pulse_apply;
+        check(!core_cam1_flicker_enable && core_cam1_flicker_margin == 8'd3 && core_cam1_flicker_count == 9'd5,
+              "held FLICKER_CTRL applied after the hold");
+
+        // Move the apply across the bank's write in 10 ns steps. The core must take the
+        // register entirely old or entirely new, and the next apply must take the new value.
+        flicker_new = 0;
+        flicker_old = 0;
+        for (r = 0; r < 40; r = r + 1) begin
+            previous = {7'd0, core_cam2_flicker_count, core_cam2_flicker_margin, 7'd0, core_cam2_flicker_enable};
+            value = r[0] ? {7'd0, 9'h1FF, 8'hFF, 7'd0, 1'b1} : {7'd0, 9'h0AA, 8'h55, 7'd0, 1'b0};
+            fork
+                spi_write(camera_register(2, `REGMAP_OFFSET_FLICKER_CTRL), value);
+                begin
+                    repeat (47) @(posedge spi_sclk);
+                    #(10 * r);
+                    @(posedge clk_core);
+                    #1 apply = 1'b1;
+                    @(posedge clk_core);
+                    #1 apply = 1'b0;
+                end
+            join
+            repeat (20) @(posedge clk_core);
+            expected = {7'd0, core_cam2_flicker_count, core_cam2_flicker_margin, 7'd0, core_cam2_flicker_enable};
+            check(expected == previous || expected == value, "FLICKER_CTRL taken entirely old or entirely new");
+            if (expected == value)
+                flicker_new = flicker_new + 1;
+            else
+                flicker_old = flicker_old + 1;
+            pulse_apply;
+            check({7'd0, core_cam2_flicker_count, core_cam2_flicker_margin, 7'd0, core_cam2_flicker_enable} == value,
+                  "FLICKER_CTRL taken at the next apply");
+        end
+        $display("    apply moved over 400 ns around the write: %0d took the new value, %0d the old", flicker_new,
+                 flicker_old);
+        check(flicker_new > 0 && flicker_old > 0, "both outcomes seen");
+
         section("status inputs");
         pll_locked = 1'b1;
         rx_locked = 4'b1010;
@@ -694,6 +803,14 @@ module tb_ctrl;
         camera_lost = 4'b0000;
         camera_live = 4'b0000;
         applied_enable = 4'b0000;
+        flicker_tiles = {11'd1024, 11'd0, 11'd513, 11'd7};
+        wait_ctrl(2);
+        for (c = 0; c < 4; c = c + 1)
+            expect_read(camera_register(c, `REGMAP_OFFSET_FLICKER_STATUS), {21'd0, flicker_tiles[11*c +: 11]},
+                        "FLICKER_STATUS");
+        spi_write(camera_register(0, `REGMAP_OFFSET_FLICKER_STATUS), 32'd0);
+        expect_read(camera_register(0, `REGMAP_OFFSET_FLICKER_STATUS), 32'd7, "FLICKER_STATUS not written");
+        flicker_tiles = 44'd0;
         wait_ctrl(2);
 
         section("interrupt status (W1C) and irq_n");
@@ -1199,6 +1316,51 @@ module tb_ctrl;
             end
         join
         check(n == 1, "timing_restart pulse from ctrl_top");
+
+        section("FLICKER_STATUS from the core through ctrl_top");
+        flicker_expected = {11'd1024, 11'd300, 11'd2, 11'd77};
+        flicker_update(4'b1111, flicker_expected, 1'b0);
+        wait_ctrl(6);
+        for (c = 0; c < 4; c = c + 1)
+            expect_read(camera_register(c, `REGMAP_OFFSET_FLICKER_STATUS), {21'd0, flicker_expected[11*c +: 11]},
+                        "count sampled at its toggle");
+        flicker_update(4'b0001, {33'd0, 11'd500}, 1'b1);
+        wait_ctrl(6);
+        expect_read(camera_register(0, `REGMAP_OFFSET_FLICKER_STATUS), 32'd77, "count taken only at its toggle");
+        flicker_update(4'b0001, {33'd0, 11'd500}, 1'b0);
+        flicker_expected[10:0] = 11'd500;
+        // update random cameras together, at least 80 ns apart
+        for (n = 0; n < 300; n = n + 1) begin
+            flicker_cameras = $random;
+            for (c = 0; c < 4; c = c + 1)
+                if (flicker_cameras[c]) begin
+                    flicker_count_value = $unsigned($random) % 1025;
+                    flicker_expected[11*c +: 11] = flicker_count_value;
+                end
+            flicker_update(flicker_cameras, flicker_expected, 1'b0);
+            repeat (7 + $unsigned($random) % 32) @(posedge clk_core);
+        end
+        wait_ctrl(6);
+        for (c = 0; c < 4; c = c + 1)
+            expect_read(camera_register(c, `REGMAP_OFFSET_FLICKER_STATUS), {21'd0, flicker_expected[11*c +: 11]},
+                        "last count after 300 random updates");
+        $display("    %0d sampling cycles, %0d with a count that was not steady", top.flicker_samples,
+                 top.flicker_capture_errors);
+        check(top.flicker_samples > 200, "counts sampled");
+        check(top.flicker_capture_errors == 0, "each count steady for two control cycles at its sample");
+        // a control reset keeps the sampled counts and takes an update that arrives during it
+        fork
+            reset_control_domain;
+            begin
+                @(posedge clk_ctrl);
+                flicker_expected[21:11] = 11'd999;
+                flicker_update(4'b0010, flicker_expected, 1'b0);
+            end
+        join
+        wait_ctrl(400);
+        for (c = 0; c < 4; c = c + 1)
+            expect_read(camera_register(c, `REGMAP_OFFSET_FLICKER_STATUS), {21'd0, flicker_expected[11*c +: 11]},
+                        "count kept through a control reset");
         use_top = 1'b0;
 
         section("MISO timing at the pins");
