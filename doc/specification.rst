@@ -472,7 +472,8 @@ than the toggle's own route. An active-tile count changes in the core edge that
 flips its toggle, and the control block samples it on the second control edge
 after the toggle reaches the first synchronizer flop, so the count has two control
 periods more than the toggle's own route. The sample is taken at most three
-control periods after the change, before the next update can come. A reset request is asserted asynchronously and its
+control periods after the change, before the next update can come. A reset
+request is asserted asynchronously and its
 release is held by a two-stage synchronizer, so the registers of one clock must
 see the release within one period of that clock of each other. The report checks
 each arrival against the earliest arrival of the same request in the same clock. Each receive start step lasts 16
@@ -1613,10 +1614,10 @@ vertical blanking, where a healthy sensor sends no row for about 45 lines.
 aligner samples ``camera_live`` when it reads a row, and the transmitter sends
 that same sample as the row's camera-valid bit, so a row is never sent with
 camera valid clear and real pixels. The move to ``LIVE`` is taken a cycle before
-the aligner samples row 0 of the new frame, so that row is sent. In the cycle after
+the aligner samples row 0 of the new frame, so that row is sent. One core cycle after
 every move to ``LIVE``, the move that sets ``IRQ_STATUS.RELOCKED`` (also the first
 one after power-on or ``RESET.RX``), the camera pulses ``flicker_clear`` of its
-merge for one core cycle, which clears the LED-flicker tile map. A row loss or
+merge for one cycle, which clears the LED-flicker tile map. A row loss or
 clock loss does not clear it, and the gray rows that follow add nothing to it. The last two rows
 read while the camera was live are sent gray with camera valid set, because their
 windows reach the first row read after the loss. A relock adds no such row,

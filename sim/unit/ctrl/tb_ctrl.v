@@ -1329,8 +1329,9 @@ module tb_ctrl;
         expect_read(camera_register(0, `REGMAP_OFFSET_FLICKER_STATUS), 32'd77, "count taken only at its toggle");
         flicker_update(4'b0001, {33'd0, 11'd500}, 1'b0);
         flicker_expected[10:0] = 11'd500;
-        // update random cameras together, at least 80 ns apart
+        // update random cameras together, at least 80 ns after the last update
         for (n = 0; n < 300; n = n + 1) begin
+            repeat (7 + $unsigned($random) % 32) @(posedge clk_core);
             flicker_cameras = $random;
             for (c = 0; c < 4; c = c + 1)
                 if (flicker_cameras[c]) begin
@@ -1338,7 +1339,6 @@ module tb_ctrl;
                     flicker_expected[11*c +: 11] = flicker_count_value;
                 end
             flicker_update(flicker_cameras, flicker_expected, 1'b0);
-            repeat (7 + $unsigned($random) % 32) @(posedge clk_core);
         end
         wait_ctrl(6);
         for (c = 0; c < 4; c = c + 1)
