@@ -21,7 +21,10 @@ module flicker_tiles (
     input  wire        site_spd_above,
 
     // PS alone for the site, three cycles after it
-    output reg         site_flicker
+    output reg         site_flicker,
+
+    // One pulse for each tile that a walk leaves active
+    output wire        tile_active
 );
 
     // Tile words: {ACTIVE, HISTORY[7:0], COUNT[8:0]}
@@ -205,6 +208,8 @@ module flicker_tiles (
     end
 
     wire active = (frame_bit & gap_below_set) | (was_active & (history != 8'd0));
+
+    assign tile_active = write_walk & active;
 
     // Write the span count, the walked word or zero
     // The count is zero in a walk or clear write, because the compare and the request clear it.

@@ -39,8 +39,7 @@ module hdr_merge #(
     input  wire [7:0]  flicker_margin,
     input  wire [8:0]  flicker_count,
     input  wire        flicker_clear,
-    output wire [10:0] flicker_active_tiles,
-    output wire        flicker_status_toggle,
+    output wire        flicker_tile_active,
 
     // Table write port
     input  wire        table_clk,
@@ -490,13 +489,10 @@ module hdr_merge #(
         .site_gray      (marks_s22[4]),
         .site_at_margin (at_margin_s22),
         .site_spd_above (spd_above_s22),
-        .site_flicker   (flicker_s25)
+        .site_flicker   (flicker_s25),
+        .tile_active    (flicker_tile_active)
     );
 
-    // Leave the active-tile count out
-    // The count does not fit the merge unit's growth limit, so the status reads zero.
-    assign flicker_active_tiles  = 11'd0;
-    assign flicker_status_toggle = 1'b0;
 
     reg [12:0] motion_s21;
     reg [8:0]  scaled_weight_s21;

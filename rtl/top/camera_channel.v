@@ -409,6 +409,39 @@ module camera_channel #(
     always @(posedge clk)
         flicker_clear <= !reset && (timing_restart || relock_event);
 
+    // Count the tiles that each frame's walks leave active
+    // The count sits outside the merge, whose growth limit it would break. A frame's last walk
+    // ends within 70 cycles of its last site, long before the next frame's first site, so the
+    // count is taken there. The toggle and the count have no reset, so that a count that falls
+    // to zero after a reset still reaches the control block with a toggle edge.
+    wire flicker_tile_active;
+    reg  flicker_tile_seen;
+    reg  flicker_frame_start;
+    reg  [10:0] flicker_tiles;
+    reg  [10:0] flicker_active_count;
+    reg  flicker_toggle;
+
+    initial begin
+        flicker_toggle       = 1'b0;
+        flicker_active_count = 11'd0;
+    end
+
+    always @(posedge clk) begin
+        flicker_tile_seen   <= flicker_tile_active;
+        flicker_frame_start <= align_valid & align_sof;
+        if (pipeline_reset || flicker_clear || !flicker_enable || flicker_frame_start)
+            flicker_tiles <= 11'd0;
+        else if (flicker_tile_seen)
+            flicker_tiles <= flicker_tiles + 11'd1;
+        if (flicker_frame_start)
+            flicker_active_count <= flicker_tiles;
+        if (flicker_frame_start)
+            flicker_toggle <= ~flicker_toggle;
+    end
+
+    assign flicker_active_tiles  = flicker_active_count;
+    assign flicker_status_toggle = flicker_toggle;
+
     // HDR merge
     wire        merge_valid, merge_sol, merge_eol, merge_sof, merge_eof, merge_gray;
     wire [23:0] merge_plane;
@@ -446,8 +479,7 @@ module camera_channel #(
         .flicker_margin  (flicker_margin),
         .flicker_count   (flicker_count),
         .flicker_clear   (flicker_clear),
-        .flicker_active_tiles(flicker_active_tiles),
-        .flicker_status_toggle(flicker_status_toggle),
+        .flicker_tile_active(flicker_tile_active),
         .table_clk       (table_clk),
         .table_write     (table_write),
         .table_id        (table_id),

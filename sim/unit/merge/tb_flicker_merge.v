@@ -27,8 +27,7 @@ module tb_flicker_merge;
     wire [23:0] out_plane;
     /* verilator lint_off UNUSEDSIGNAL */
     wire       out_sol, out_eol, out_sof, out_eof, out_gray, out_lpd_alone;
-    wire [10:0] active_tiles;
-    wire        status_toggle;
+    wire        tile_active;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Codes sit between the SPD floor and the LPD saturation, so that only the flicker select
@@ -60,8 +59,7 @@ module tb_flicker_merge;
         .flicker_margin   (8'd0),
         .flicker_count    (9'd100),
         .flicker_clear    (1'b0),
-        .flicker_active_tiles (active_tiles),
-        .flicker_status_toggle(status_toggle),
+        .flicker_tile_active  (tile_active),
         .table_clk        (1'b0),
         .table_write      (1'b0),
         .table_id         (4'd0),
