@@ -177,6 +177,12 @@ def generate(folder, seed):
     scene.line(2960, 1024, row(1920, 150, expect="cut"), core_reset=(1400, 16))
     scene.line(260, 72, row(48, 12))
 
+    # Core reset while the link reads close behind the writer, so that the last word written ahead of
+    # the reset is read before the flush shows. The link overtakes the writer at pixel 326 of this row.
+    for cut in range(320, 350):
+        scene.line(1600, 50, row(960, 20, expect="cut"), core_reset=(cut, 16))
+    scene.line(260, 72, row(48, 12))
+
     # A row that starts in the first cycle after a core reset ends is refused,
     # because the FIFO flush that the reset started is still running. A row
     # that starts 24 cycles after the reset ends is sent.
@@ -308,6 +314,26 @@ def check_idle(bits_by_lane, rows, reset, result):
     result.check(bad == 0, f"{bad} gaps between rows are not the idle pattern")
 
 
+def read_flush_margin(path):
+    """Return the testbench's flush margin counts as a dict."""
+    fields = path.read_text().split()
+    if len(fields) != 14 or fields[0::2] != ["flushes", "cuts", "measured", "unread", "least", "misses", "need"]:
+        raise ValueError(f"unparsed flush margin line: {' '.join(fields)!r}")
+    return {key: int(value) for key, value in zip(fields[0::2], fields[1::2])}
+
+
+def check_flush_margin(folder, result):
+    """Every flush shows within the tx SCLK cycles that the last word before the reset needs."""
+    margin = read_flush_margin(folder / "flush_margin.txt")
+    print(f"link: {margin['flushes']} flushes, {margin['cuts']} core resets cut the writer, the last word written "
+          f"ahead of the reset read before {margin['measured']} of them and flushed unread in {margin['unread']}")
+    result.check(margin["measured"] > 0, "no flush came after the last word written ahead of its reset was read")
+    if margin["measured"]:
+        print(f"link: least flush margin {margin['least']} of {margin['need']} tx SCLK cycles")
+    result.check(margin["misses"] == 0, f"{margin['misses']} flushes showed more than {margin['need']} tx SCLK "
+                 f"cycles after the last word written ahead of the reset was read")
+
+
 def check(folder):
     result = Checker()
     expected = json.load(open(folder / "rows.json"))
@@ -388,6 +414,7 @@ def check(folder):
     late = sum(want["expect"] == "prefix" for want in expected)
     print(f"link: {len(pulses)} underrun pulses in all")
     result.check(len(pulses) == late, f"{len(pulses)} underrun pulses, want one for each of the {late} late rows")
+    check_flush_margin(folder, result)
     print(f"{result.passed} passed, {result.failed} failed")
     return 0 if result.failed == 0 and result.passed > 0 else 1
 

@@ -1,6 +1,7 @@
 // Output link transmitter testbench
 `timescale 1ns / 1ps
 `default_nettype none
+`include "sim/unit/tx/flush_margin.v"
 
 module tb_lvds_tx;
 
@@ -46,6 +47,18 @@ module tb_lvds_tx;
         .tx_reset    (tx_reset),
         .tx_bits     (tx_bits),
         .underrun    (underrun)
+    );
+
+    // Measure the flush margin of every core reset that cuts the writer
+    tx_flush_margin #(.CAMERA(CAMERA)) margin (
+        .write_clk    (clk),
+        .write_reset  (reset),
+        .write_accept (dut.fifo.write_accept),
+        .write_pointer(dut.fifo.write_binary_next),
+        .read_clk     (tx_sclk),
+        .read_accept  (dut.fifo.read_accept),
+        .read_pointer (dut.fifo.read_binary_next),
+        .read_flush   (dut.fifo.read_flush)
     );
 
     // Take the transmit reset request into the transmit domain
@@ -125,6 +138,11 @@ module tb_lvds_tx;
         end
         repeat (100) @(negedge clk);
         recording = 1'b0;
+        $fclose(capture);
+        $sformat(path, "%0s/flush_margin.txt", folder);
+        capture = $fopen(path, "w");
+        $fwrite(capture, "flushes %0d cuts %0d measured %0d unread %0d least %0d misses %0d need %0d\n",
+                margin.flushes, margin.cuts, margin.measured, margin.unread, margin.least, margin.misses, margin.NEED);
         $fclose(capture);
         $display("lvds_tx: %0d core cycles, %0d transmit cycles recorded, %0d underrun pulses",
                  lines, tx_cycles, underruns);
