@@ -4,7 +4,7 @@ TB_BUILD    := $(BUILD)/tb
 TB_TOP_FILE := rtl/top/panay_isp_top.v
 TB_HARNESS  := $(addprefix sim/tb/,tb_main.cpp tb_case.cpp tb_sensor.cpp tb_link.cpp tb_spi.cpp tb_score.cpp \
 	tb_events.cpp tb_stats.cpp tb_i2c.cpp tb_flash.cpp tb_control.cpp tb_quasi.cpp)
-TB_DEPENDS  := $(TB_HARNESS) $(wildcard sim/tb/*.h) sim/tb/tb_top.v
+TB_DEPENDS  := $(TB_HARNESS) $(wildcard sim/tb/*.h) sim/tb/tb_top.v sim/unit/tx/flush_margin.v
 TB_MODELS   := $(sort $(filter-out %_tb.v,$(wildcard sim/ecp5/*.v)))
 TB_RTL      := $(sort $(filter-out rtl/top/io_check_top.v,$(wildcard rtl/*/*.v)))
 TB_RUN      := sim/tb/run_case.sh
@@ -22,7 +22,7 @@ TB_VERILATE := verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps --
 .PHONY: tb-selftest tb-smoke tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
 	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length \
 	tb-bit-order tb-bit-order-negative tb-hactive-broken tb-restart-status \
-	tb-restart-status-broken
+	tb-restart-status-broken unit-tx-flush-late
 
 # Stand-in image for the self-test
 $(TB_BUILD)/stub/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(wildcard sim/tb/stub/*.v)
@@ -183,6 +183,41 @@ tb-restart-status-broken: | tb-top-check
 		grep "PASS TX_UNDERRUN 2 at the end of the case" $(TB_UNDERRUN_BROKEN)/smoke/run.log || \
 		{ echo "tb: FAIL the planted underrun of camera 1 was not the only one seen"; exit 1; }
 	@echo "tb: PASS the planted underrun sets TX_UNDERRUN of camera 1 alone, and the restart sets none"
+
+# The tx unit test on copies of the FIFO whose read_flush lags the flush by 3 and by 4 tx SCLK cycles.
+# The unit test reads the last word written ahead of a core reset at most one cycle before the flush
+# shows, and the word needs four, so the least margin seen is 3. The copy that lags by 3 must pass with a
+# margin of 0, and the copy that lags by 4 must fail the margin check.
+TX_FLUSH_LATE  := $(TB_BUILD)/unit-tx-flush-late
+TX_FLUSH_DELAY = s/assign read_flush = read_state != READ_RUN;/reg [$(1)-1:0] flush_delay = {$(1){1'b1}};\n \
+	always @(posedge read_clk) flush_delay <= {flush_delay, read_state != READ_RUN};\n \
+	assign read_flush = flush_delay[$(1)-1];/
+
+unit-tx-flush-late: unit-tx-flush-late-3 unit-tx-flush-late-4
+	@echo "tb: PASS a flush that lags by 3 tx SCLK cycles meets the margin and one that lags by 4 fails it"
+
+unit-tx-flush-late-%: rtl/common/async_fifo.v sim/unit/tx/tb_lvds_tx.v sim/unit/tx/link.py sim/unit/tx/flush_margin.v
+	rm -rf $(TX_FLUSH_LATE)/$* && mkdir -p $(TX_FLUSH_LATE)/$*
+	sed "$(call TX_FLUSH_DELAY,$*)" rtl/common/async_fifo.v > $(TX_FLUSH_LATE)/$*/async_fifo.v
+	@! cmp -s rtl/common/async_fifo.v $(TX_FLUSH_LATE)/$*/async_fifo.v || \
+		{ echo "tb: FAIL the flush lag was not planted"; exit 1; }
+	$(PYTHON) sim/unit/tx/link.py generate $(TX_FLUSH_LATE)/$*
+	$(VERILATOR_TB) --top-module tb_lvds_tx --Mdir $(TX_FLUSH_LATE)/$*/obj -o tb_lvds_tx sim/unit/tx/tb_lvds_tx.v \
+		$(TX_FLUSH_LATE)/$*/async_fifo.v $(filter-out rtl/common/async_fifo.v,$(TX_SOURCES)) \
+		> $(TX_FLUSH_LATE)/$*/verilate.log 2>&1 || { cat $(TX_FLUSH_LATE)/$*/verilate.log; exit 1; }
+	$(TX_FLUSH_LATE)/$*/obj/tb_lvds_tx +vectors=$(TX_FLUSH_LATE)/$* > $(TX_FLUSH_LATE)/$*/run.log
+	$(PYTHON) sim/unit/tx/link.py check $(TX_FLUSH_LATE)/$* > $(TX_FLUSH_LATE)/$*/check.log; \
+		echo $$? > $(TX_FLUSH_LATE)/$*/check.status
+	@grep "least flush margin" $(TX_FLUSH_LATE)/$*/check.log
+	@if [ $* -lt 4 ]; then \
+		grep -q "^[1-9][0-9]* passed, 0 failed" $(TX_FLUSH_LATE)/$*/check.log && \
+		grep -q "least flush margin $$((3 - $*)) of 4" $(TX_FLUSH_LATE)/$*/check.log || \
+		{ tail -5 $(TX_FLUSH_LATE)/$*/check.log; echo "tb: FAIL the flush that lags by $* did not pass at its margin"; exit 1; }; \
+	else \
+		test $$(cat $(TX_FLUSH_LATE)/$*/check.status) -ne 0 && \
+		grep "FAIL [1-9][0-9]* flushes showed more than 4 tx SCLK cycles" $(TX_FLUSH_LATE)/$*/check.log || \
+		{ tail -5 $(TX_FLUSH_LATE)/$*/check.log; echo "tb: FAIL the flush that lags by $* was not caught"; exit 1; }; \
+	fi
 
 # R2 keeps the case's slowest clock on every sensor, streams from power-on and adds the longest
 # synchronizer delay

@@ -882,6 +882,7 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
     check_link_states();
 #ifdef TB_PROBES
     check_h_active(*t, video);
+    check_flush_margin(*t);
     check_table_writes(*t);
     for (int camera = 0; camera < CAMERAS; ++camera) {
         FirstCycle& first = first_[camera];

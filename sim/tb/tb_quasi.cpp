@@ -24,6 +24,19 @@ void check_h_active(const Vtb_top& top, bool rows_expected) {
     }
 }
 
+void check_flush_margin(const Vtb_top& top) {
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        uint32_t measured = top.probe_flush_measured[camera];
+        char least[32] = "none measured";
+        if (measured > 0)
+            std::snprintf(least, sizeof least, "%d tx SCLK cycles", int32_t(top.probe_flush_least[camera]));
+        report.check(top.probe_flush_misses[camera] == 0, true,
+                     "camera %d tx FIFO flush seen within 4 tx SCLK cycles of reading the last word written ahead of "
+                     "each reset that cut the writer (%u cuts, %u with that word read, %u misses, least margin %s)",
+                     camera, top.probe_flush_cuts[camera], measured, top.probe_flush_misses[camera], least);
+    }
+}
+
 void check_table_writes(const Vtb_top& top) {
     for (int camera = 0; camera < CAMERAS; ++camera)
         report.check(top.probe_table_misses[camera] == 0, true,

@@ -1,6 +1,9 @@
 // Board around the image
 `timescale 1ns / 1ps
 `default_nettype none
+`ifdef TB_PROBES
+`include "sim/unit/tx/flush_margin.v"
+`endif
 
 module tb_top (
     input  wire       osc_clk,
@@ -81,6 +84,10 @@ module tb_top (
     output wire [127:0] probe_h_active_misses,
     output wire [127:0] probe_h_active_least,
     output wire [31:0]  probe_h_active_window,
+    output wire [127:0] probe_flush_cuts,
+    output wire [127:0] probe_flush_measured,
+    output wire [127:0] probe_flush_least,
+    output wire [127:0] probe_flush_misses,
     output wire [127:0] probe_table_writes,
     output wire [127:0] probe_table_misses
 `endif
@@ -270,6 +277,9 @@ module tb_top (
                     h_active_static = $realtime - h_active_changed;
                     if (h_active_static < 4.0e9 && h_active_static < h_active_least)
                         h_active_least = $rtoi(h_active_static);
+                    if (h_active_static >= H_ACTIVE_STATIC_NS && h_active_static < H_ACTIVE_STATIC_NS + H_ACTIVE_HOLD_NS)
+                        $display("tb_top: camera %0d H_ACTIVE read at a row start at %0.3f us, %0.2f ns after it changed, %0.2f ns above the window",
+                                 camera, $realtime * 1.0e-3, h_active_static, h_active_static - H_ACTIVE_STATIC_NS);
                     if (h_active_static < H_ACTIVE_STATIC_NS) begin
                         h_active_misses = h_active_misses + 1;
                         if (h_active_misses <= 5)
@@ -313,6 +323,23 @@ module tb_top (
 
             assign probe_table_writes[32*camera +: 32] = table_writes;
             assign probe_table_misses[32*camera +: 32] = table_misses;
+
+            // Measure the tx FIFO flush margin of every core reset that cuts the writer
+            tx_flush_margin #(.CAMERA(camera)) flush_margin (
+                .write_clk    (dut.gen_camera[camera].channel.transmitter.clk),
+                .write_reset  (dut.gen_camera[camera].channel.transmitter.reset),
+                .write_accept (dut.gen_camera[camera].channel.transmitter.fifo.write_accept),
+                .write_pointer(dut.gen_camera[camera].channel.transmitter.fifo.write_binary_next),
+                .read_clk     (dut.gen_camera[camera].channel.tx_sclk),
+                .read_accept  (dut.gen_camera[camera].channel.transmitter.fifo.read_accept),
+                .read_pointer (dut.gen_camera[camera].channel.transmitter.fifo.read_binary_next),
+                .read_flush   (dut.gen_camera[camera].channel.transmitter.fifo.read_flush)
+            );
+
+            assign probe_flush_cuts[32*camera +: 32]     = flush_margin.cuts;
+            assign probe_flush_measured[32*camera +: 32] = flush_margin.measured;
+            assign probe_flush_least[32*camera +: 32]    = flush_margin.least;
+            assign probe_flush_misses[32*camera +: 32]   = flush_margin.misses;
 
             assign probe_h_active_reads[32*camera +: 32]  = h_active_reads;
             assign probe_h_active_misses[32*camera +: 32] = h_active_misses;
