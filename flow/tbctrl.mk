@@ -7,7 +7,7 @@ TBC_RUN   := sim/tb/run_control_case.sh
 
 .PHONY: calib-images calib-images-check tb-ctrl $(addprefix tb-ctrl-,$(TBC_CASES)) tb-i2c tb-loader tb-r10 \
 	tb-r10-corrupt tb-reload-broken tb-ctrl-bringup tb-bringup tb-bringup-negative tb-ctrl-bringup_long_blanking \
-	tb-bringup-long-blanking
+	tb-bringup-long-blanking tb-ctrl-bringup_least_tx_cycle tb-least-tx-cycle tb-least-tx-cycle-negative
 
 test: calib-images-check
 
@@ -37,7 +37,7 @@ define tbc_case
 tb-ctrl-$(1): $$(TBC_SIM)
 	$$(TBC_RUN) $$< $(1) $$(TBC_BUILD)/$(1)
 endef
-$(foreach name,$(TBC_CASES) bringup bringup_long_blanking,$(eval $(call tbc_case,$(name))))
+$(foreach name,$(TBC_CASES) bringup bringup_long_blanking bringup_least_tx_cycle,$(eval $(call tbc_case,$(name))))
 
 # Bring-up from power-on as the interface guide gives it, with a cable drop on camera 2
 tb-bringup: tb-ctrl-bringup
@@ -102,3 +102,44 @@ tb-bringup-negative: $(TBC_SIM)
 		{ echo "tbctrl: FAIL the run with the wrong bit did not fail on the missing I2C_DONE interrupt"; exit 1; }
 	@echo "tbctrl: PASS the bring-up case fails with I2C_DONE on a wrong bit ($$(tail -1 \
 		$(TBC_BRINGUP_NEGATIVE)/run.log))"
+
+# The bring-up case at the least TX_CYCLE of 302. Its row start after the timing restart must read
+# H_ACTIVE within one tx SCLK period above the check's window on every camera, so that the check is seen
+# to bite at its bound, and the case must pass.
+TBC_LEAST := $(TBC_BUILD)/bringup_least_tx_cycle
+
+tb-least-tx-cycle: tb-ctrl-bringup_least_tx_cycle
+	@for camera in 0 1 2 3; do grep -E "tb_top: camera $$camera H_ACTIVE read at a row start .* above the window" \
+		$(TBC_LEAST)/run.log || { echo "tbctrl: FAIL camera $$camera read H_ACTIVE nowhere near the window"; exit 1; }; done
+	@echo "tbctrl: PASS every camera's restart row start read H_ACTIVE within one tx SCLK above the window"
+
+# The same case on a testbench build whose window is 2,950 ns, 3.33 ns above the static time derived at
+# TX_CYCLE 302. It must fail the H_ACTIVE check of every camera on the restart row start alone. The run
+# stops at 2.6 ms, after that row start, so its other failures come from the limit and are not judged.
+TBC_LEAST_NEGATIVE := $(TBC_BUILD)/least_tx_cycle_negative
+TBC_WIDE_WINDOW    := s/H_ACTIVE_STATIC_NS = 2946;/H_ACTIVE_STATIC_NS = 2950;/
+
+tb-least-tx-cycle-negative: | tb-top-check
+	rm -rf $(TBC_LEAST_NEGATIVE) && mkdir -p $(TBC_LEAST_NEGATIVE)
+	sed "$(TBC_WIDE_WINDOW)" sim/tb/tb_top.v > $(TBC_LEAST_NEGATIVE)/tb_top.v
+	@! cmp -s sim/tb/tb_top.v $(TBC_LEAST_NEGATIVE)/tb_top.v || \
+		{ echo "tbctrl: FAIL the wider window was not planted"; exit 1; }
+	@echo "tbctrl: building the testbench with the H_ACTIVE window at 2,950 ns"
+	$(TB_VERILATE) $(TB_PROBES) -DTB_FLASH_PROBES -DTB_USRMCLK=flash_clock -Mdir $(TBC_LEAST_NEGATIVE)/obj -o tb_sim \
+		$(TBC_LEAST_NEGATIVE)/tb_top.v $(TB_MODELS) $(TB_RTL) $(TB_HARNESS) > $(TBC_LEAST_NEGATIVE)/build.log 2>&1 \
+		|| { tail -40 $(TBC_LEAST_NEGATIVE)/build.log; exit 1; }
+	$(PYTHON) -m model.control_cases --case bringup_least_tx_cycle --out $(TBC_LEAST_NEGATIVE)/case \
+		> $(TBC_LEAST_NEGATIVE)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TBC_LEAST_NEGATIVE)/case --out $(TBC_LEAST_NEGATIVE)/plan.txt \
+		--sensor-start standby --restart-timing --events $(TBC_LEAST_NEGATIVE)/events.txt
+	! $(TBC_LEAST_NEGATIVE)/obj/tb_sim --plan $(TBC_LEAST_NEGATIVE)/plan.txt --control \
+		$(TBC_LEAST_NEGATIVE)/case/control.txt --events $(TBC_LEAST_NEGATIVE)/events.txt --limit-ms 2.6 \
+		> $(TBC_LEAST_NEGATIVE)/run.log 2>&1
+	@test $$(grep -Ec "FAIL camera [0-3] H_ACTIVE held 2950 ns .* \(1 misses, least time held before a read 2946 ns\)" \
+		$(TBC_LEAST_NEGATIVE)/run.log) -eq 4 || \
+		{ echo "tbctrl: FAIL the wider window did not fail each camera's H_ACTIVE check on one row start"; exit 1; }
+	@test $$(grep -Ec "tb_top: camera [0-3] H_ACTIVE read at a row start at .*, 2946\.[0-9]+ ns after it changed$$" \
+		$(TBC_LEAST_NEGATIVE)/run.log) -eq 4 || \
+		{ echo "tbctrl: FAIL the misses were not the restart row starts at the derived static time"; exit 1; }
+	@grep "FAIL camera 0 H_ACTIVE" $(TBC_LEAST_NEGATIVE)/run.log
+	@echo "tbctrl: PASS the window 3.33 ns above the derived static time fails on each restart row start"

@@ -384,7 +384,22 @@ BRINGUP_LONG_BLANKING_CASE = dict(
             contact(BRINGUP_CAMERA, 2, 3, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 2 row 3")],
 )
 
-BRINGUP_CASES = {BRINGUP: BRINGUP_CASE, BRINGUP_LONG_BLANKING: BRINGUP_LONG_BLANKING_CASE}
+# The bring-up case at the least TX_CYCLE of 302, with 18 active columns. Its timing restart finds a row
+# fetched before it, whose start reads H_ACTIVE 442 tx SCLK periods (2,946.67 ns) after the settings copy
+# changed it, the least static time that the top-level H_ACTIVE check allows.
+BRINGUP_LEAST_TX_CYCLE = "bringup_least_tx_cycle"
+BRINGUP_LEAST_TX_CYCLE_CASE = dict(
+    BRINGUP_CASE,
+    text="Bring-up from power-on as in the bring-up case, with 18 x 860 active at the least TX_CYCLE of 302, so "
+         "that the row start after the timing restart reads H_ACTIVE at its least static time.",
+    generator=f"python3 -m model.control_cases --case {BRINGUP_LEAST_TX_CYCLE} --out DIR",
+    active=(18, 860),
+    cameras=[dict(camera, window=window) for camera, window in
+             zip(EVENT_CAMERAS, (Window(), Window(2, 15, 1, 850), Window(0, 17, 0, 859), Window(4, 12, 200, 599)))],
+)
+
+BRINGUP_CASES = {BRINGUP: BRINGUP_CASE, BRINGUP_LONG_BLANKING: BRINGUP_LONG_BLANKING_CASE,
+                 BRINGUP_LEAST_TX_CYCLE: BRINGUP_LEAST_TX_CYCLE_CASE}
 
 # Case frames of camera 2 that the drop turns gray, whose statistics the model does not give
 BRINGUP_GRAY_FRAMES = (1, 2)
