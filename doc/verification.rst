@@ -305,9 +305,23 @@ How to run
      - the same with the bit flipped from the row start's own tx SCLK edge for the four cycles of the
        start sync
      - ``make full``
+   * - ``tb-least-tx-cycle``
+     - the bring-up case at the least ``TX_CYCLE`` of 302, whose restart row start must read
+       ``H_ACTIVE`` within one tx SCLK period above the window on every camera (*Flush margin and least
+       TX_CYCLE*)
+     - ``make full``
+   * - ``tb-least-tx-cycle-negative``
+     - the same case up to 2.6 ms with the window at 2,950 ns, which must fail the ``H_ACTIVE`` check
+       of every camera on the restart row start alone
+     - ``tb-ci``
+   * - ``unit-tx-flush-late``
+     - the tx unit test on FIFO copies whose ``read_flush`` lags by 3 and by 4 tx SCLK cycles, the
+       first of which must pass and the second fail the flush margin check
+     - ``tb-ci``
    * - ``tb-ci``
      - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``,
-       ``tb-bit-order``, ``tb-hactive-broken``, the five reset and three first-cycle event cases,
+       ``tb-bit-order``, ``tb-hactive-broken``, ``tb-least-tx-cycle-negative``,
+       ``unit-tx-flush-late``, the five reset and three first-cycle event cases,
        ``tb-reset-negative``, ``tb-table-broken`` and the three short loader cases (*Control-plane
        cases*), four jobs at a time unless a job server runs
      - ``make ci``, stage ``tb-ci``
@@ -406,10 +420,10 @@ after a restart. Its copy of ``lvds_tx`` never takes the last pixel word of a
 row of camera 1 from output frame 6 on, which is case frame 0 with the committed
 clocks, and the plan expects 2 (camera 1) at the end. The target passes only if
 the run fails and both ``PASS TX_UNDERRUN 0 after the timing restart`` and
-``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. The flush margin
-of the rule, two tx SCLK cycles against four, is read from the RTL and is not
-checked by an assertion. ``unit-tx`` checks that rows cut by a core reset carry
-no underrun pulse (*Unit testbench checks*).
+``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. ``unit-tx`` checks
+that rows cut by a core reset carry no underrun pulse (*Unit testbench checks*),
+and the flush margin of the rule is measured on every flush (*Flush margin and
+least TX_CYCLE*).
 
 .. table:: Timing restart status runs (``runs/tb-12.md``)
 
@@ -538,12 +552,85 @@ because a reload writes the tables with ``ENABLE`` set while ``settings_ready``
 holds the camera not live. The check now tests the live flag, as the
 specification states.
 
-No case read ``H_ACTIVE`` less than 14,985 ns after it changed, so the shortest
-path of the argument, a row fetched before a timing restart and sent
-``TX_CYCLE`` cycles after it, was not exercised. The pixel half of the table
+The shortest path of the argument, a row fetched before a timing restart and
+sent ``TX_CYCLE`` cycles after it, is exercised by the bring-up cases. At the
+least ``TX_CYCLE`` it is the committed case of *Flush margin and least
+TX_CYCLE*. The pixel half of the table
 check has never failed in a negative run, so only its write half has been seen
 failing. Neither check runs on the netlist, whose routing in ``runs/pnr-8.md``
 merged the four ``H_ACTIVE`` copies into one.
+
+Flush margin and least TX_CYCLE
+-------------------------------
+
+Two figures of the specification were argued from the RTL and are now checked in
+simulation: the margin between a tx FIFO flush and the first missing word of a
+row that it cuts (*Output link*), and the least static time of ``H_ACTIVE``
+before the row start that follows a timing restart (*Clocks and crossings*).
+
+``sim/unit/tx/flush_margin.v`` holds the flush margin check. It watches one
+``async_fifo`` of ``lvds_tx``. When a core reset begins while the writer wrote in
+the cycle before, it keeps the write pointer just past that last word. On the
+read side it notes the tx SCLK edge that reads the word and, at the next rise of
+``read_flush``, the number of edges *d* between the two. The word needs four edges
+(``fetched``, ``landed``, the buffer and the head flags) before the link can
+find the next one missing, so the margin 4 − *d* must not be negative. A flush
+that rises before the word is read discards it, and is counted as unread.
+
+The tx unit test and every top-level case of the RTL (``TB_PROBES``) run the
+check, one check per camera at the top level. A top-level row reaches the link
+only at its strobe, at least 300 core cycles after the writer began it, so a
+reset that cuts the writer leaves its last word in the FIFO for the flush to
+discard, and the top-level check has measured no margin yet. The unit test reads
+that word first. Its scenario has 30 rows of 960 pixels whose line strobe comes 30
+cycles after the row start, each cut by a core reset at cycle 320 to 349, where
+the link reads close behind the writer. The link would overtake the writer at
+pixel 326 of such a row.
+
+``unit-tx-flush-late`` runs the unit test on two copies of ``async_fifo`` whose
+``read_flush`` lags the flush state. With a lag of 3 tx SCLK cycles the margin
+falls to 0 and the test must still pass. With a lag of 4 the check must fail.
+The second copy also sends an underrun pulse in a cut row, so the four edges
+that the check allows are the true need of ``lvds_tx``.
+
+The ``H_ACTIVE`` check of *Checks* has a committed case at its bound.
+``bringup_least_tx_cycle`` is the bring-up case with 18 × 860 active pixels,
+``H_TOTAL`` 380 and ``TX_CYCLE`` 302, the least that rule 2 of ``doc/model.rst``
+allows. Its statistics windows are scaled to the narrower rows. Its timing
+restart finds a row fetched before it, whose start reads ``H_ACTIVE`` 442 tx
+SCLK periods (2,946.67 ns) after the settings copy changed it. ``tb_top.v``
+prints every row start that reads ``H_ACTIVE`` within one tx SCLK period above
+the window, and ``tb-least-tx-cycle`` requires one such line per camera and a
+passing case. ``tb-least-tx-cycle-negative`` builds the testbench with the window
+at 2,950 ns and runs the case up to 2.6 ms, past the restart row start. Each
+camera's ``H_ACTIVE`` check must then fail on one row start held 2,946 ns, and
+each miss must be printed at 2,946.x ns. The other failures of that run come from
+the time limit and are not judged.
+
+.. table:: Flush margin and least ``TX_CYCLE`` runs (``runs/tb-19.md``)
+
+   ================================ ============================ ==========================================
+   Run                              Result                       Figure
+   ================================ ============================ ==========================================
+   ``unit-tx``                      976 passed, 0 failed         11 of 32 cutting resets measured, *d* of
+                                                                 0 or 1, least margin 3
+   ``unit-tx-flush-late``, lag 3    976 passed, 0 failed, as     least margin 0
+                                    required
+   ``unit-tx-flush-late``, lag 4    973 passed, 3 failed, as     least margin −1 on 5 flushes, one
+                                    required                     underrun pulse in a cut row
+   ``tb-restart-status``            160 passed, 0 failed         one cutting reset per camera, no margin
+                                                                 measured
+   ``tb-least-tx-cycle``            17,358 passed, 0 failed,     restart row start 2,946.52 ns after the
+                                    1,908 s                      change on every camera, 0.52 ns above
+                                                                 the window
+   ``tb-least-tx-cycle-negative``   101 passed, 30 failed, as    one miss per camera, at 2,946.52 ns
+                                    required
+   ================================ ============================ ==========================================
+
+The derived time is 0.67 ns above the window. The simulated PLL outputs run
+50 ppm fast (``runs/tb-17.md``), which takes 0.15 ns of it, so a case whose PLL
+outputs ran more than about 220 ppm fast would miss the window at ``TX_CYCLE``
+302.
 
 Event cases
 -----------
@@ -2050,6 +2137,12 @@ and each has a broken copy that must fail it.
      - ``unit-tx-broken``: ``lvds_tx`` without the excuse of a flushed row, which
        must fail on ``underrun pulses in a row cut by a core reset``
      - ``make test``, ``runs/tb-12.md``
+   * - ``unit-tx``
+     - ``read_flush`` rises at most four tx SCLK cycles after the read of the last
+       word written ahead of each core reset that cuts the writer
+     - ``unit-tx-flush-late``: ``read_flush`` 4 cycles late, which must fail
+       ``flushes showed more than 4 tx SCLK cycles``
+     - ``make test``, the broken copy in ``tb-ci``, ``runs/tb-19.md``
    * - ``unit-timing``
      - the frame that holds an apply ends at the apply line, whatever
        ``V_TOTAL`` the apply brings in
@@ -2237,6 +2330,7 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-netlist``                   ``smoke`` on the netlist
    ``tb-bringup``,                  the bring-up case and its negative
    ``tb-bringup-negative``
+   ``tb-least-tx-cycle``            the bring-up case at ``TX_CYCLE`` 302
    ``tb-coverage``                  line coverage
    ``tb-stats``,                    the ``stats`` case and its negative
    ``tb-stats-negative``
@@ -2282,6 +2376,8 @@ check fails on its input.
    ``tb-hactive-broken``            ``H_ACTIVE`` before the read, every camera       ``tb-ci``
    ``tb-hactive-broken-hold``       ``H_ACTIVE`` after the read, every camera        ``make full``
    ``tb-table-broken``              table writes                                     ``tb-ci``
+   ``tb-least-tx-cycle-negative``   ``H_ACTIVE`` at its bound, every camera          ``tb-ci``
+   ``unit-tx-flush-late``           flush margin of the tx FIFO                      ``tb-ci``
    ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
    ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
    ``unit-tone-broken``             tone RAM address                                 ``make test``

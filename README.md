@@ -35,7 +35,9 @@ faults, the four-state reset check, the planted bugs, the top-level testbench on
 the CI cases (smoke, dropped row, a reset of every domain with an access in the
 first cycle after it, the timing restart's status, the gearbox bit order flipped
 in the design and the primitives, copies that change `H_ACTIVE` or write a table
-at the wrong time, and three calibration-loader cases), synthesizes the whole
+at the wrong time, the `H_ACTIVE` check at the least `TX_CYCLE` with a window
+3.33 ns too wide, tx FIFO copies whose flush lags by 3 and 4 cycles, and three
+calibration-loader cases), synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
 clone with an empty HOME, `.ci/run` took 697 s (11 min 37 s) at commit c796141
@@ -55,8 +57,9 @@ into `build/full/<stage>.log`, and writes each stage's result and wall time to
 route of the whole design on seeds 1 to 4 with the skew, crossing, pin timing and
 placement reports of each seed, the reports' bad inputs and the bitstream, the
 netlist smoke case, line coverage, the bring-up case written from the interface
-guide, the statistics, control-plane, event and R2 cases with their negatives, the
-four-state check and the model's accuracy report. The full-length cases take
+guide and its copy at the least `TX_CYCLE` of 302, the statistics, control-plane,
+event and R2 cases with their negatives, the four-state check and the model's
+accuracy report. The full-length cases take
 about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
@@ -204,11 +207,11 @@ Each entry stays until a run shows it resolved.
 11. The flash read assumes a quad-enable bit already set and no continuous-read
    mode, and its timing budget rests on assumed buffer and board figures
    (`doc/interface.rst`).
-12. Checks argued but not asserted: the underrun rule's flush margin (two tx
-   cycles against four, `runs/tb-12.md`), and the `H_ACTIVE` window at the least
-   `TX_CYCLE` of 302, which only a hand-made variant ran (`runs/tb-17.md`). The
-   statistics double-buffer, tone address and static crossing checks do not run
-   in the netlist build, which lacks their probes.
+12. The statistics double-buffer, tone address, static crossing and flush margin
+   checks do not run in the netlist build, which lacks their probes. The flush
+   margin has been measured only in the tx unit test, because no top-level case
+   reads the last word written ahead of a reset before the flush discards it
+   (`runs/tb-19.md`).
 13. The rules for `FSYNC_LINE`, `FSYNC_CYCLE`, `FSYNC_WIDTH` and `TX_CYCLE` at
    any geometry are derived in the specification (*Timing registers at other
    geometries*) and given with two worked examples in the interface guide
@@ -221,8 +224,8 @@ Each entry stays until a run shows it resolved.
    Past the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 every row is still sent,
    but the testbench's tx FIFO level probe then mixes two rows, so the guide
    keeps the rule.
-14. The statistics case (40 min) and the bring-up case (about 30 min) are too slow
-   for CI and run in `make full` only.
+14. The statistics case (40 min), the bring-up case (about 30 min) and its copy at
+   the least `TX_CYCLE` (32 min) are too slow for CI and run in `make full` only.
 15. The LED-flicker mode of the merge weights, due after the first release, is
    not started.
 16. Some geometries cannot be set. `H_ACTIVE` must be a multiple of 6 up to
