@@ -578,11 +578,11 @@ find the next one missing, so the margin 4 − *d* must not be negative. A flush
 that rises before the word is read discards it, and is counted as unread.
 
 The tx unit test and every top-level case of the RTL (``TB_PROBES``) run the
-check, one check per camera at the top level. A top-level row reaches the link
-only at its strobe, at least 300 core cycles after the writer began it, so a
-reset that cuts the writer leaves its last word in the FIFO for the flush to
-discard, and the top-level check has measured no margin yet. The unit test reads
-that word first. Its scenario has 30 rows of 960 pixels whose line strobe comes 30
+check, one check per camera at the top level. In every top-level case run so
+far, each reset that cut the writer came before the link had started the row
+being written, so its last word was still in the FIFO for the flush to discard,
+and the top-level check has measured no margin. The unit test reads that word
+first. Its scenario has 30 rows of 960 pixels whose line strobe comes 30
 cycles after the row start, each cut by a core reset at cycle 320 to 349, where
 the link reads close behind the writer. The link would overtake the writer at
 pixel 326 of such a row.
