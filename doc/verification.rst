@@ -2352,9 +2352,10 @@ No record yet holds a ``make full`` run with these stages, so the document gives
 no wall time for it. With the full-length cases at about two hours and a
 quarter, they set its length. The restart status, bit order, static crossing and
 bring-up checks were each recorded on their own commit before they were merged
-(``runs/tb-12.md`` to ``runs/tb-15.md``), so no record yet holds a ``tb-ci`` or
-``make ci`` run with all of them together, and their check counts differ from
-record to record.
+(``runs/tb-12.md`` to ``runs/tb-15.md``), and their check counts differ from
+record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
+the flush margin targets, 973 s at three jobs against 840 s without the two new
+targets. No record yet holds a ``make ci`` run with all of them.
 
 Checks seen to fail
 -------------------
