@@ -334,7 +334,7 @@ see a refusal from it in practice.
 Frame settings
 --------------
 
-Registers marked *frame* form one settings vector (2,036 bits with this map).
+Registers marked *frame* form one settings vector (2,108 bits with this map).
 The core copies the whole vector at the ``apply`` point, cycle 0 of master line
 ``V_TOTAL`` − 1, when no pixel is in the pipeline, so every frame is processed
 with one consistent set. A write that lands after the copy takes effect one frame
@@ -809,6 +809,100 @@ the previous frame's word. A frame cut short by a power-on reset is not shown an
 sets no ``STATS_DONE``. A control reset leaves the statistics as they are and
 returns ``STATS_INDEX`` to 0.
 
+LED-flicker mode
+----------------
+
+A PWM-driven LED can be lit during the SPD's long exposure and dark during the
+LPD's short one, so the LPD shows it dark in some frames and lit in others. With
+the mode on, each camera's merge watches tiles of 64 × 64 sites (at most 32 × 32
+tiles, counted from the frame's first pixel). A tile becomes active when the LPD
+was dark against the SPD in two frames with a clear frame between them, and stays
+active until eight frames in a row show no dark frame. In an active tile, a site
+where the two exposures disagree by ``MARGIN`` or more takes the SPD alone. Sites
+outside active tiles, and every site with the mode off, merge exactly as in
+release 1.0. The specification's *LED-flicker mode* gives the detector, its reach
+and the scenes behind the defaults.
+
+Sensor exposures
+~~~~~~~~~~~~~~~~
+
+The image does not set the exposures. You set them in each sensor over I2C
+(`Sensor I2C commands`_), through the sensor's own registers, in standby or in the
+vertical blanking. The mode needs:
+
+.. list-table:: Exposures for the LED-flicker mode
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Exposure
+     - Setting
+   * - SPD
+     - 20 ms, a whole number of periods at 100, 150, 400 and 2,000 Hz, so that the
+       SPD sees each LED's mean in every frame. 11.1 ms also works, as the shortest
+       exposure that covers a 90 Hz period, but the SPD itself then varies from
+       frame to frame with the LED's phase.
+   * - LPD
+     - short, as for normal HDR operation
+
+``RATIO_<c>`` scales the SPD codes to the LPD's, so you write it again for the new
+pair of exposures, as for any change of exposure.
+
+Turning the mode on
+~~~~~~~~~~~~~~~~~~~
+
+You write ``FLICKER_CTRL`` with ``ENABLE`` set and the ``MARGIN`` and ``COUNT``
+that you want. It is a frame setting (`Frame settings`_), so the core takes it at
+the next apply. To change the ratios and turn the mode on in the same frame, you
+write them all while ``SETTINGS_HOLD`` is set. The apply that takes ``ENABLE``
+from 0 to 1 clears every tile, and a tile needs at least three frames before it
+can become active. While ``ENABLE`` is clear, the detector neither counts nor
+updates its tiles.
+
+Every tile is also cleared by a pipeline reset (``RESET.PIPELINE`` or
+power-on), by a timing restart, and when the camera goes live again
+(``IRQ_STATUS.RELOCKED``), so that no tile keeps history from another geometry or
+cable session. A clear takes 1,024 core cycles (10.24 µs). A frame during which a
+clear is requested, or whose start arrives while one runs, adds nothing to the
+tiles. A change of ``MARGIN`` or ``COUNT`` alone keeps the tiles. To start afresh,
+you clear ``ENABLE`` for one frame and set it again.
+
+Choosing MARGIN and COUNT
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``MARGIN`` is compared with the whole part of the merge's motion index (the
+excess of the exposures' difference over the noise threshold, in sixteenths of
+the threshold, specification *HDR merge*). A site at or above it with the SPD
+above the LPD is dark, and in an active tile a site at or above it, of either
+sign, takes the SPD alone. ``COUNT`` is the number of dark sites, of the 4,096 in
+a tile, that mark the tile's frame as dark. You start from the reset values,
+which are the specification's defaults, and move them as follows.
+
+.. list-table:: Effect of MARGIN and COUNT
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Field
+     - Lower
+     - Higher
+   * - ``MARGIN``
+     - fainter LEDs are found, and more sites of an active tile take the SPD
+       alone, with its higher noise
+     - noise and small exposure mismatches count less, and faint LEDs are missed
+   * - ``COUNT``
+     - smaller LEDs are found, and moving edges and noise activate more tiles
+     - an LED must cover more of a tile to be found
+
+Active tiles
+~~~~~~~~~~~~
+
+``FLICKER_STATUS.ACTIVE_TILES`` gives the number of tiles that are active after
+the last complete frame, up to 510 at 1080p (30 × 17 tiles). It takes a new value
+once a frame, after the frame's last row, and reads 0 after a clear and while
+``ENABLE`` is clear. The count crosses to the control domain as a whole, within
+80 ns of its update, so every read returns one frame's count. A control
+reset keeps it. A count that stays above 0 on a static scene without LEDs
+suggests that ``MARGIN`` or ``COUNT`` is too low for the sensor's noise.
+
 Calibration image
 -----------------
 
@@ -832,7 +926,7 @@ All words are 32 bits, most significant byte first.
      - magic 0x5043414C (ASCII PCAL)
    * - 1
      - ``[31:16]`` format version 1, ``[15:0]`` register map major version
-       (``VERSION.MAJOR``, 1)
+       (``VERSION.MAJOR``, 2)
    * - 1
      - length of the records in words, at most 262,144
    * - as given
@@ -1075,8 +1169,8 @@ word, except where ``irq_n`` is named.
        by side. Leave the sensors in standby.
    * - 5
      - write the frame registers, every ``ENABLE`` still 0
-     - none. Keep the vertical blanking (``V_TOTAL`` − ``V_ACTIVE``) at 51 lines
-       or less, as the defaults do (45 lines).
+     - none. Keep the relock limits of `Timing for another geometry`_, which the
+       defaults meet (45 lines of vertical blanking).
    * - 6
      - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
      - bit 1 of the next status word is 0
@@ -1085,32 +1179,33 @@ word, except where ``irq_n`` is named.
      - ``WRITE_REFUSED`` 0
    * - 8
      - start the sensors streaming
-     - the first frame-sync pulse comes ``FSYNC_LINE`` + 1 lines after the
-       restart
+     - the first frame-sync pulse comes ``FSYNC_LINE`` + 1 lines and
+       ``FSYNC_CYCLE`` cycles after the restart
    * - 9
      - poll ``CAM_STATUS.LIVE`` of every camera
      - 1 on all four. A camera goes live at the first frame start after its link
-       has trained and the apply has taken ``ENABLE``.
+       has trained and the apply has taken ``ENABLE``. With the sensors started at
+       the first pulse, every camera is live by the frame start 2 × ``V_TOTAL`` + 1
+       lines after the restart.
    * - 10
      - write all ones to ``IRQ_STATUS``, read ``DROPPED_ROWS`` of every camera,
        then set ``IRQ_ENABLE`` (for example ``STATS_DONE``, ``LOST`` and
        ``RELOCKED``)
      - none
 
-The frame-sync and transmit settings of a geometry other than 1080p follow the
-specification's *Rates and line timing* and *Frame synchronization, ring and
-latency*. The blanking limit of step 5 comes from the link monitor, which restarts
-a training that has not locked on a row within 64 lines of its start (the
-specification's *Cable loss and relock*). A training can end just after the last
-active row has started, and it then locks only on row 0 of the next frame, so the
-training time and the blanking plus one line must fit in the 63 lines that a
-retry lasts at least. With the training's 0.3 ms while full-size rows arrive
-(10.1 lines of 29.6 µs), that leaves 51 lines. A link that trains in a longer
-blanking restarts until a training happens to end just before a row, so neither
-the first live frame nor a relock after a cable drop is bounded. With 888 lines of
-blanking, a camera in the top-level testbench was still not live two frames
-(7.2 ms) after its cable was connected again (``make tb-bringup-long-blanking``,
-``runs/tb-16.md``).
+For a geometry other than 1080p30 you set the frame-sync and transmit registers as
+`Timing for another geometry`_ gives them. The blanking limit of 51 lines comes from
+the link monitor, which restarts a training that has not locked on a row within 64
+lines of its start (the specification's *Cable loss and relock*). A training can
+end just after the last active row has started, and it then locks only on row 0 of
+the next frame, so the training time and the blanking plus one line must fit in
+the 63 lines that a retry lasts at least. With the training's 0.3 ms while
+full-size rows arrive (10.1 lines of 29.6 µs), that leaves 51 lines. A link that
+trains in a longer blanking restarts until a training happens to end just before a
+row, so neither the first live frame nor a relock after a cable drop is bounded.
+With 888 lines of blanking, a camera in the top-level testbench was still not live
+two frames (7.2 ms) after its cable was connected again
+(``make tb-bringup-long-blanking``, ``runs/tb-16.md``).
 
 A camera whose sensor has not yet streamed is lost and misses every active row,
 so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the
@@ -1133,6 +1228,225 @@ the rows that arrived after the reconnection while the camera was not yet live.
 
 ``make tb-bringup`` runs this sequence in the top-level testbench
 (``runs/tb-15.md``).
+
+Timing for another geometry
+---------------------------
+
+The reset values give 1,920 × 1,080 pixels at 30 frames per second. For another
+frame you choose ``H_ACTIVE``, ``V_ACTIVE``, ``H_TOTAL`` and ``V_TOTAL``, and
+derive ``FSYNC_LINE``, ``FSYNC_CYCLE``, ``FSYNC_WIDTH`` and ``TX_CYCLE`` from them
+with the tables below. You write all eight in step 5 of the bring-up, or later
+with every camera disabled as `Timing restart`_ describes. Over I2C you set each
+sensor to slave mode with a window of ``H_ACTIVE`` × ``V_ACTIVE`` pixels, a line
+of ``H_TOTAL`` × 10 ns and a frame of ``V_TOTAL`` − 2 lines. The rules assume that
+the sensor starts row 0 one line after the leading edge of the frame-sync pulse
+and takes a pulse of 1,000 ns (``FSYNC_WIDTH`` of 100) or more. The
+specification's *Timing registers at other geometries* derives every rule.
+
+Two figures of the row width enter the rules, both in core cycles of 10 ns:
+
+* *S* = 4 × (9 + ``H_ACTIVE`` / 3), the sensor's LPD and SPD rows (2,596 at
+  1,920 pixels)
+* *R* = ⌈8/3 × (11 + ``H_ACTIVE`` / 3)⌉, one output row (1,736 at 1,920 pixels)
+
+.. list-table:: Geometry registers
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Register
+     - Allowed values
+     - 1080p30
+   * - ``H_ACTIVE``
+     - a multiple of 6 from 12 to 1,920
+     - 1,920
+   * - ``V_ACTIVE``
+     - 4 to ``V_TOTAL`` − 4
+     - 1,080
+   * - ``H_TOTAL``
+     - even, at most 4,094, and at least each of ``H_ACTIVE`` + 200, *S* + 16 and
+       ``TX_CYCLE`` + *R* + 16
+     - 2,960
+   * - ``V_TOTAL``
+     - ``V_ACTIVE`` + 4 to 2,047
+     - 1,125
+
+The relock within two frames of a reconnection, and the wait for the first live
+frame, are bounded for a frame that also keeps these limits:
+
+* ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51 lines
+* ``H_TOTAL`` ≥ *S* + 364
+* ``V_TOTAL`` ≥ 75
+
+.. list-table:: Frame-sync and transmit registers
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - Register
+     - Allowed values
+     - Value to write
+     - 1080p30
+   * - ``FSYNC_LINE``
+     - ``V_TOTAL`` − 3
+     - ``V_TOTAL`` − 3
+     - 1,122
+   * - ``FSYNC_CYCLE``
+     - 0 to ``H_TOTAL`` − 1, at most 2 × ``H_TOTAL`` − *S* − *δ* − 36 and at least
+       ``H_ACTIVE`` − ``H_TOTAL`` + *δ* + 6, with *δ* = 0.00013 × (``V_ACTIVE`` +
+       3) × ``H_TOTAL``
+     - 0.4 × ``H_TOTAL``, rounded
+     - 1,184, of 0 to 2,871
+   * - ``FSYNC_WIDTH``
+     - 100 to ``H_TOTAL`` − 1
+     - 1,000, or ``H_TOTAL`` − 1 on a line of 1,000 cycles or less
+     - 1,000
+   * - ``TX_CYCLE``
+     - 300 + ⌈``H_ACTIVE`` / 9⌉ to 1,024, and at most ``H_TOTAL`` − *R* − 16
+     - the highest allowed value
+     - 1,024, of 514 to 1,024
+
+``FSYNC_CYCLE`` at 0.4 × ``H_TOTAL`` reads each sensor row 1.6 lines after it
+starts, near the middle of the ring window, and it is always in the allowed range
+when the geometry registers are. The *δ* in the range is the drift of a sensor at
+±100 ppm against the oscillator at ±30 ppm over a frame. A ``TX_CYCLE`` at the
+top of its range gives the most margin against a transmit underrun and adds
+under a line of latency. With ``TX_CYCLE`` at 1,024, ``H_TOTAL`` must be at least
+*R* + 1,040 (2,776 at 1,920 pixels).
+
+The frame lasts ``H_TOTAL`` × ``V_TOTAL`` × 10 ns. The longest line is 4,094
+cycles (40.94 µs), so with at most 51 lines of blanking a frame of 1,080 rows runs
+at 21.6 frames per second or more, and one of 720 rows at 31.7 or more. A slower
+frame needs more blanking, and then neither the first live frame nor a relock is
+bounded (``make tb-bringup-long-blanking``, ``runs/tb-16.md``). The output link
+sends idle words for ``H_TOTAL`` − *R* core cycles between rows, 3/8 ×
+(``H_TOTAL`` − *R*) words per lane, and ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines pass
+from the start of the last row of a frame to the next row 0.
+
+.. list-table:: Values that cannot be used
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Values
+     - Outcome
+   * - ``H_ACTIVE`` not a multiple of 6 (1,280, for example) or above 1,920
+     - not supported by the pipeline or the ring. Set the sensor's window to a
+       multiple of 6.
+   * - ``FSYNC_LINE`` ≥ ``V_TOTAL``, ``FSYNC_CYCLE`` ≥ ``H_TOTAL`` or
+       ``FSYNC_WIDTH`` 0
+     - no frame-sync pulse, so a sensor in slave mode starts no frame
+   * - ``TX_CYCLE`` ≥ ``H_TOTAL``
+     - no line strobe, so no row is sent
+   * - ``TX_CYCLE`` below 300 + ⌈``H_ACTIVE`` / 9⌉ or above 1,024
+     - not supported. At 1,920 pixels an underrun (``TX_UNDERRUN``) comes below
+       329, and at rows of 1,024 pixels or more a FIFO overflow above 1,137 (the
+       specification's *FIFO levels*).
+   * - ``V_TOTAL`` above 2,047
+     - does not fit the 11-bit field. 15 frames per second at 1,080 rows need a
+       line of 3,257 cycles or more.
+
+1,280 × 720 at 30 frames per second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,280 is not a multiple of 6, so you set the sensor's window two columns
+narrower, to 1,278. *S* is 4 × (9 + 426) = 1,740 and *R* is ⌈8/3 × 437⌉ = 1,166.
+A frame of 33.33 ms with at most 51 lines of blanking would need a line of
+33.33 ms / 771 = 43.2 µs, which ``H_TOTAL`` cannot reach, so this frame cannot
+keep the relock limit. The longest round line, 4,000 cycles, gives the shortest
+blanking: ``V_TOTAL`` of 833 is 33.32 ms, 30.01 frames per second, with 113
+lines of blanking. (4,094 × 814 gives 94 lines.)
+
+.. list-table:: 1,278 × 720 at 30.01 frames per second
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Register
+     - Value
+     - Check
+   * - ``H_ACTIVE``
+     - 1,278 (0x4FE)
+     - 213 × 6
+   * - ``V_ACTIVE``
+     - 720 (0x2D0)
+     -
+   * - ``H_TOTAL``
+     - 4,000 (0xFA0)
+     - even, at least 1,478, 1,756 and 1,024 + 1,166 + 16 = 2,206. *S* + 364 =
+       2,104 is met.
+   * - ``V_TOTAL``
+     - 833 (0x341)
+     - at least 724. The blanking of 113 lines exceeds 51.
+   * - ``FSYNC_LINE``
+     - 830 (0x33E)
+     - 833 − 3
+   * - ``FSYNC_CYCLE``
+     - 1,600 (0x640)
+     - 0.4 × 4,000. *δ* = 0.00013 × 723 × 4,000 = 376, so the range is 0 to
+       3,999 (the upper formula gives 5,848).
+   * - ``FSYNC_WIDTH``
+     - 1,000 (0x3E8)
+     - below 4,000
+   * - ``TX_CYCLE``
+     - 1,024 (0x400)
+     - 300 + 142 = 442 to 1,024, and at most 4,000 − 1,166 − 16 = 2,818
+
+The sensor's line is 40.0 µs and its frame 831 lines. The output link idles for
+2,834 cycles (1,062 words per lane) between rows, and 114 lines pass from the
+last row of a frame to the next row 0.
+
+1,920 × 1,080 at 15 frames per second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the default line of 29.6 µs, a frame of 66.67 ms needs ``V_TOTAL`` = 2,252,
+which the register cannot hold (2,047 at most). You lengthen the line instead:
+``H_TOTAL`` of 4,000 with ``V_TOTAL`` of 1,667 gives 66.68 ms, 14.997 frames per
+second. The blanking of 587 lines is far beyond the relock limit, which no
+geometry at this rate can keep.
+
+.. list-table:: 1,920 × 1,080 at 14.997 frames per second
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Register
+     - Value
+     - Check
+   * - ``H_ACTIVE``
+     - 1,920 (0x780)
+     - 320 × 6
+   * - ``V_ACTIVE``
+     - 1,080 (0x438)
+     -
+   * - ``H_TOTAL``
+     - 4,000 (0xFA0)
+     - even, at least 2,120, 2,612 and 1,024 + 1,736 + 16 = 2,776. *S* + 364 =
+       2,960 is met.
+   * - ``V_TOTAL``
+     - 1,667 (0x683)
+     - at least 1,084. The blanking of 587 lines exceeds 51.
+   * - ``FSYNC_LINE``
+     - 1,664 (0x680)
+     - 1,667 − 3
+   * - ``FSYNC_CYCLE``
+     - 1,600 (0x640)
+     - 0.4 × 4,000. *δ* = 0.00013 × 1,083 × 4,000 = 563, so the range is 0 to
+       3,999 (the upper formula gives 4,805).
+   * - ``FSYNC_WIDTH``
+     - 1,000 (0x3E8)
+     - below 4,000
+   * - ``TX_CYCLE``
+     - 1,024 (0x400)
+     - 300 + 214 = 514 to 1,024, and at most 4,000 − 1,736 − 16 = 2,248
+
+The sensor's line is 40.0 µs and its frame 1,665 lines. The output link idles for
+2,264 cycles (849 words per lane) between rows, and 588 lines pass from the last
+row of a frame to the next row 0.
+
+The test case writer's geometry check (``check_geometry`` in ``model/vectors.py``)
+accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm.
+Neither has been run at its full height. Cases of 6 rows with the line and timing
+registers of each example, and one at the least line and ``TX_CYCLE`` of 1,278
+pixels, passed in the top-level testbench (``runs/geometry-1.md``). A frame of
+1,278 × 30 pixels in 75 lines of 2,200 cycles, set up from this section alone,
+passed with its frame-sync pulses and its first live frame checked
+(``make tb-geometry``, ``runs/tb-20.md``).
 
 Control reset
 -------------
@@ -1198,6 +1512,12 @@ Where requests meet
    * - write to a frame register at the moment of a copy
      - each register is copied entirely old or entirely new. Use ``SETTINGS_HOLD``
        to group registers.
+   * - write to ``FLICKER_CTRL`` at the moment of a copy
+     - taken entirely old or entirely new like every frame register. If the
+       copy is old, the new fields and a rising ``ENABLE`` with its clear take
+       effect at the next apply, one frame later.
+   * - read of ``FLICKER_STATUS`` as the count is updated
+     - the old or the new count, never a mix of the two
    * - apply while a copy is still pending (control side in reset)
      - the apply is skipped and the core keeps its settings with ``core_ready`` low
    * - apply while the loader runs (after a control reset or a reload)
@@ -1275,6 +1595,12 @@ Parts built in this release
    * - statistics (``camera_stats``)
      - built
      - as specified, one per camera
+   * - LED-flicker registers
+     - built
+     - ``FLICKER_CTRL`` reaches each camera's merge as a frame setting, the clears
+       of a timing restart and a relock reach it, and ``FLICKER_STATUS`` shows its
+       active-tile count. The detector in the merge is not built yet, so
+       ``ACTIVE_TILES`` reads 0 and the output is that of release 1.0.
 
 With the loader and the I2C masters, ``ctrl_top`` meets 67 MHz out of context
 (78.3 MHz at worst) and uses both of the block RAMs that the requirements give the
@@ -1314,7 +1640,7 @@ flop.
      - SPI data out (from a falling-edge flop) and interrupt
    * - ``settings``
      - out
-     - 2,036
+     - 2,108
      - frame settings of the bank, to ``settings_cdc``
    * - ``settings_ready``
      - out
@@ -1350,6 +1676,17 @@ flop.
      - 4
      - toggles from the core domain at each swap of camera *c*'s statistics buffers,
        synchronized inside
+   * - ``flicker_status_toggle``
+     - in
+     - 4
+     - toggles from the core domain when camera *c*'s active-tile count takes a new
+       value, synchronized inside
+   * - ``flicker_active_tiles``
+     - in
+     - 4×11
+     - camera *c* in [11\ *c* +: 11], the active-tile count from the core domain,
+       steady for at least 80 ns after each change. It is sampled at the
+       synchronized edge of its toggle and read as ``FLICKER_STATUS``.
    * - ``i2c_scl_in``, ``i2c_sda_in``
      - in
      - 4 each
@@ -1411,7 +1748,7 @@ flop.
      - control clock and reset
    * - ``ctrl_settings``, ``ctrl_ready``, ``ctrl_hold``
      - in
-     - 2,036, 1, 1
+     - 2,108, 1, 1
      - from ``ctrl_top``
    * - ``clk_core``, ``core_reset``
      - in
@@ -1423,7 +1760,7 @@ flop.
      - one-cycle pulse from ``video_timing``
    * - ``core_settings``
      - out
-     - 2,036
+     - 2,108
      - applied settings, to ``settings_unpack``, which splits them into one port per
        field and camera (``h_total``, ``cam0_ratio_r`` and so on, listed in the
        settings vector table above)
@@ -1441,8 +1778,10 @@ map model. An SPI master written from this guide drives the pins at 5 MHz (50%
 and 45/55 duty) and 1 MHz, at 20 phases against ``clk_ctrl``, and checks MISO
 setup (32 ns, every term of the budget outside the logic plus the MCU's setup
 time) and hold at every bit. The test covers the reset value, read back and access
-type of all 185 registers, the settings vector at the core against the model's
-packing, held settings, status inputs, every interrupt event, W1C with an event
+type of all 193 registers, the settings vector at the core against the model's
+packing, held settings, ``FLICKER_CTRL`` at the apply (held, and with the apply
+moved over 400 ns around the write, where every copy must be entirely old or
+entirely new and both outcomes must occur), status inputs, every interrupt event, W1C with an event
 in the same cycle, reset requests, both commands and the refused restart, the
 table window with refusals and index wrap, I2C command fields, status and a
 refused command, ``DROPPED_ROWS`` with rows dropped during and around reads, 120
@@ -1452,20 +1791,25 @@ read must meet a write of the same counter), the statistics window, loader refus
 loader port and the restore after a failed second pass, frames cut short after
 each of the first 47 bits, a 56-bit frame, a write cut by a control reset, a read
 in the first cycle after a reset, the crossing under stress, and ``ctrl_top``
-with its synchronizers, the statistics port, the timing restart, an I2C command
+with its synchronizers, the statistics port, the timing restart, ``FLICKER_STATUS``
+from a core-side stand-in that changes each count with its toggle on one core edge
+(300 random updates of several cameras at once, a count changed without its toggle,
+and an update during a control reset, with ``ctrl_top``'s check that every count
+was steady over the two control edges before its sample), an I2C command
 that ends with NACK on a bus without a device, and a load from a flash without an
 image. Reads of ``ID``, ``FSYNC_CYCLE`` and ``FRAMES`` meet a loader write in the
 cycle after the read strobe, and the bank's crossing gets a control reset during a
 load, after which two applies must keep the applied geometry. It ends with
-``ctrl: 669 passed, 0 failed``. ``make unit-ctrl-icarus``
+``ctrl: 796 passed, 0 failed``. ``make unit-ctrl-icarus``
 runs the same test in Icarus, where it also shows that no control output is
-unknown after reset. ``make unit-ctrl-mutants`` runs it on nine broken copies
+unknown after reset. ``make unit-ctrl-mutants`` runs it on ten broken copies
 (MOSI sampled on the falling edge, no loader guard, a copy from the first
 synchronizer flop, a holding register loaded at every cycle, MISO from a
 rising-edge flop, a counter read without the bypass of a write in the same cycle,
 a ``DROPPED_ROWS`` read that loses the events still pending, a read whose source
-is decoded from the address of its second step, and a holding register loaded
-while not ready) and requires each to fail.
+is decoded from the address of its second step, a holding register loaded
+while not ready, and an active-tile count sampled one synchronizer flop early)
+and requires each to fail.
 
 ``make ctrl-power-up-check`` reads the netlists of ``ctrl_top`` and
 ``settings_cdc`` after ``synth_ecp5`` and requires the flip-flops of
