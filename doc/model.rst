@@ -18,6 +18,7 @@ Python 3.11 and numpy only.
    ``link``          sensor and output link words, serial bits, decoders, CRC-16/CCITT-FALSE
    ``align``         static and dynamic defects, SPD offset and black level of ``expo_align``
    ``pipeline``      ``run_frame``: registers and tables to the output words of one frame
+   ``flicker``       LED-flicker tile map, dark sites, and the beat and noise figures of the specification
    ``tables``        default tables and their ``$readmemh`` files
    ``sensor``        split-pixel sensor parameters and noise variances
    ``scenes``        scene renderer
@@ -84,6 +85,50 @@ and decodes them back from serial bits with any bit offset and lane skew. The
 decoders check equal headers and trailers on all three lanes, the pixel count
 and the CRC. Rows of ``H_ACTIVE`` pixels that are not a multiple of three are
 refused, because the specification stripes three pixels per word.
+
+LED-flicker detector
+--------------------
+
+``flicker.TileMap`` holds the 1,024 tile words of one camera. ``update(dark,
+gray_rows, count)`` counts the dark sites of one frame in their tiles, skipping
+gray rows, walks every tile row of the frame and returns ``ACTIVE_TILES``.
+``active_sites(height, width)`` gives the sites whose tile is active, and
+``words`` the packed 18-bit words, for comparison with the RTL's block RAM.
+``clear()`` zeroes the map. ``flicker.dark_sites(detail, margin)`` takes the
+``detail`` of a merge, which holds the whole motion index (``whole``) and
+*PS* > *PL* (``dark_sign``) of every site.
+
+``arith.merge(..., flicker=None)`` runs release 1.0. With ``flicker={"active":
+sites, "margin": MARGIN}`` it selects *PS* alone, select code 4, at the active
+sites whose whole index reaches the margin. The float reference takes the
+bit-exact decision instead of making its own, so you pass it the mask of select
+code 4:
+
+.. code-block:: python
+
+   detail = {}
+   plane, select = arith.merge(*aligned, rows, cfg, table_set, detail=detail,
+                               flicker={"active": tiles.active_sites(h, w), "margin": 16})
+   reference = arith.merge_float(*aligned, rows, cfg, table_set, flicker=select == 4)
+   active_tiles = tiles.update(flicker.dark_sites(detail, 16), gray_rows, 16)
+
+``run_frame`` applies ``FLICKER_CTRL`` when you pass it a
+``pipeline.FlickerDetector``, which keeps the tile map and the ``ENABLE`` of the
+frame before. Pass the same detector for every frame of a camera. A rising
+``ENABLE`` clears the map, and so does ``clear``, which you set for a clear that
+the frame's own registers do not show: ``"counted"`` when it ended before the
+frame's ``sof`` and ``"dropped"`` when the frame adds nothing.
+``pipeline.apply_clear(registers)`` gives the outcome of a clear at the apply
+point from ``H_TOTAL`` (counted from 1,200, dropped below 900) and refuses the
+values between. ``FrameResult.active_tiles`` is ``FLICKER_STATUS`` after the
+frame. Without a detector, ``run_frame`` refuses a set ``ENABLE``, so the mode
+is never dropped silently. ``stats`` counts select code 4 as SPD alone, as
+``out_spd_alone`` does.
+
+``python3 -m model.flicker`` prints the beat of 90 to 2,000 Hz PWM LEDs against
+the master frame and the share of sites that noise alone makes dark, the two
+tables of the specification's LED-flicker section. ``--lpd-time``,
+``--duties``, ``--phases`` and ``--frames`` change the run. It takes about 20 s.
 
 Default tables
 --------------
@@ -314,7 +359,9 @@ What the model does not cover
 -----------------------------
 
 The model gives the words of every row and not their timing. Link monitor states,
-relock, resets and I2C are not modelled. The statistics are (``model/stats.py``),
+relock, resets and I2C are not modelled. The case writer carries an LED-flicker
+detector for every camera, but no case sets ``FLICKER_CTRL``, and it does not
+turn the reset, restart and relock events of a case into clears. The statistics are (``model/stats.py``),
 and the calibration image is generated and checked by ``model/calib.py``, but the
 loader's timing is not. The merge
 report measures the merge only. The accuracy of the reconstruction's ratio

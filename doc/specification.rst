@@ -1307,7 +1307,7 @@ hold one LED site and need 4\ *T*. Their own *PS* − *PL* is the background's, 
 about half of these 16 sites pass the sign test, in the frames in which the LPD
 misses the LED and in those in which it catches it alike.
 
-.. table:: Dark sites from noise alone (``python3 -m model.flicker``)
+.. table:: Dark sites from noise alone (``python3 -m model.flicker``, commit 7317de2)
 
    ========== ========================= ===================================
    ``MARGIN`` Per site                  Per tile of 4,096 sites and frame
@@ -1443,11 +1443,13 @@ where the outcome depends on the RTL's latencies.
    * - Pipeline reset (``RESET.PIPELINE``)
      - taken at the apply point, and the reset clears the tile words
    * - Timing restart
-     - every camera takes a pipeline reset at the apply point, as above, and
-       ``flicker_clear`` requests a clear too
+     - ``flicker_clear`` is pulsed two core cycles after the restart cycle, and
+       every camera takes a pipeline reset at the apply point that follows, so
+       the clear counts as one at the apply point
    * - Relock
-     - ``flicker_clear`` is pulsed as the link monitor enters ``LIVE``, one cycle
-       before the aligner samples row 0, so the first live frame adds nothing
+     - ``flicker_clear`` is pulsed one core cycle after the move to ``LIVE``
+       (`Cable loss and relock`_), as the aligner samples row 0, so the first
+       live frame adds nothing
    * - Gray or missing row, camera not live
      - the row counts nothing, and its tile row is still walked, so a lost
        camera's tiles shift in clear frame bits and fall inactive after eight
@@ -1506,7 +1508,7 @@ parentheses it gives the latest activation frame, where every start phase
 activates within the 30 frames. Frame 1 is the LED's first frame, and the tile's
 sites select *PS* from the frame after activation.
 
-.. table:: Activation by frame 8, LPD 0.25 ms (``python3 -m model.flicker``)
+.. table:: Activation by frame 8, LPD 0.25 ms (``python3 -m model.flicker``, commit 7317de2)
 
    ========= ============= ============= ============= ============= ============= =============
    PWM       4 rows, 10%   4 rows, 25%   4 rows, 50%   64 rows, 10%  64 rows, 25%  64 rows, 50%
