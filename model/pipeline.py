@@ -83,15 +83,12 @@ CLEAR_DROPPED_H_TOTAL = 900
 
 @dataclass(frozen=True)
 class FlickerSettings:
-    enable: bool = False
-    margin: int = 0
-    count: int = 0
+    enable: bool
+    margin: int
+    count: int
 
 
 def flicker_settings(registers):
-    """Return the applied FLICKER_CTRL, or the mode off where the register map has no such register."""
-    if "FLICKER_CTRL" not in REGISTERS:
-        return FlickerSettings()
     return FlickerSettings(bool(field_value(registers, "FLICKER_CTRL", "ENABLE")),
                            field_value(registers, "FLICKER_CTRL", "MARGIN"),
                            field_value(registers, "FLICKER_CTRL", "COUNT"))
