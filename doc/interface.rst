@@ -897,8 +897,8 @@ Active tiles
 
 ``FLICKER_STATUS.ACTIVE_TILES`` gives the number of tiles that are active after
 the last complete frame, up to 510 at 1080p (30 × 17 tiles). It takes a new value
-once a frame, after the frame's last row, and reads 0 after a clear and while
-``ENABLE`` is clear. The count crosses to the control domain as a whole, within
+once a frame, when the next frame's first row enters the merge, and reads 0 from
+the first frame start after a clear or after ``ENABLE`` is cleared. The count crosses to the control domain as a whole, within
 80 ns of its update, so every read returns one frame's count. A control
 reset keeps it. A count that stays above 0 on a static scene without LEDs
 suggests that ``MARGIN`` or ``COUNT`` is too low for the sensor's noise.

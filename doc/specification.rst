@@ -1408,8 +1408,14 @@ fall in one tile. A larger ``MARGIN`` needs more contrast from the LED, and a
 larger ``COUNT`` misses the smallest LEDs.
 
 ``ACTIVE_TILES`` counts the tiles whose ``ACTIVE`` is set after their walk in the
-last complete frame. It takes its new value after the walk at ``eof`` and is 0
-after a clear and while ``ENABLE`` is clear.
+last complete frame. The detector gives one pulse for each tile that a walk
+leaves active, and a counter in the camera, outside the merge unit so that the
+unit keeps its growth limit, takes the total at the next frame's first site at
+the merge input. The frame's last walk ends within 70 core cycles of its last
+site, so the total is complete by then. The counter restarts at a clear and is
+held at 0 while ``ENABLE`` is clear, so ``ACTIVE_TILES`` reads 0 from the first
+frame start after a clear or after ``ENABLE`` is cleared. Until that frame start
+it keeps the count of the frame before.
 
 ``FLICKER_CTRL`` is applied at the apply point with the other frame settings. A
 new ``MARGIN`` or ``COUNT`` takes effect from the next frame's first site and
