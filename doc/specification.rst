@@ -1344,12 +1344,23 @@ A tile row ends with its last row (*y* mod 64 = 63) or with the frame's last row
 (``eof``). In the horizontal blanking that follows, every tile of the row is
 walked once:
 
-1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``.
+1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``, or when the last
+   frame bit (``HISTORY``\ [0]) is set and ``COUNT_OF_FRAME`` ≥ ⌊``COUNT`` / 2⌋.
+   Otherwise it is clear.
 2. ``HISTORY`` becomes {``HISTORY``\ [6:0], frame bit}.
 3. ``ACTIVE`` is set when the new history holds two set bits with a clear bit
    between them (a recurrence), cleared when the history is zero, and kept
    otherwise.
 4. ``COUNT_OF_FRAME`` is cleared.
+
+The dead band of step 1 keeps a steady disagreement from flickering the frame
+bit. A static tile whose count sits near ``COUNT`` (14 to 22 dark sites from
+frame to frame at the edges of the ``sky`` and ``tunnel`` scenes, read in
+``runs/flicker-1.md``) would otherwise set and clear its bit by noise alone and
+make a recurrence, where an LED's count falls far below half of ``COUNT`` in
+its caught frames. With the threshold alone two of the sky's tiles and four of
+the tunnel's were active within twelve frames at 960 × 540, and none with the
+dead band. It costs one more compare in the walk.
 
 The hysteresis of step 3 keeps a tile active through the frames of a beat in
 which the LED happens to be caught, and through a run of dark frames. A tile

@@ -81,7 +81,9 @@ class TileMap:
 
         # walk the tiles of every tile row
         walked = np.unique(self.addresses(height, width))
-        bit = (self.count[walked] >= int(count)).astype(np.int64)
+        frame_count = self.count[walked]
+        last = (self.history[walked] & 1) == 1
+        bit = ((frame_count >= int(count)) | (last & (frame_count >= int(count) // 2))).astype(np.int64)
         history = ((self.history[walked] << 1) | bit) & HISTORY_MASK
         self.active[walked] = np.where(recurrence(history), True,
                                        np.where(history == 0, False, self.active[walked]))

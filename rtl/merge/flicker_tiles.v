@@ -185,7 +185,7 @@ module flicker_tiles (
                 kept_history <= read_word[15:9];
             end
             if (walk_compare)
-                frame_bit <= running >= count;
+                frame_bit <= running >= count || (kept_history[0] && running >= {1'b0, count[8:1]});
         end
 
     wire [7:0] history = {kept_history, frame_bit};

@@ -94,7 +94,9 @@ module tb_flicker_tiles;
         reg       active;
         begin
             for (column = 0; column < COLUMNS; column = column + 1) begin
-                history = {model[tile_row * 32 + column][15:9], model[tile_row * 32 + column][8:0] >= count};
+                history = {model[tile_row * 32 + column][15:9],
+                           model[tile_row * 32 + column][8:0] >= count
+                           || (model[tile_row * 32 + column][9] && model[tile_row * 32 + column][8:0] >= count / 2)};
                 active  = recurrence(history) ? 1'b1 : (history == 8'd0 ? 1'b0 : model[tile_row * 32 + column][17]);
                 model[tile_row * 32 + column] = {active, history, 9'd0};
             end
