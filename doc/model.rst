@@ -96,7 +96,7 @@ gray rows, walks every tile row of the frame and returns ``ACTIVE_TILES``.
 ``words`` the packed 18-bit words, for comparison with the RTL's block RAM.
 ``clear()`` zeroes the map. ``flicker.dark_sites(detail, margin)`` takes the
 ``detail`` of a merge, which holds the whole motion index (``whole``) and
-*PS* > *PL* (``dark_sign``) of every site.
+*PS* ≥ *PL* (``dark_sign``) of every site.
 
 ``arith.merge(..., flicker=None)`` runs release 1.0. With ``flicker={"active":
 sites, "margin": MARGIN}`` it selects *PS* alone, select code 4, at the active

@@ -1294,8 +1294,11 @@ Site class
 The merge's motion index *i* = 16 (*d* − *nT*) / *T* (`HDR merge`_, step 3)
 classes each site. Its whole part ⌊*i*⌋ counts sixteenths of a threshold *T* by
 which the three-site difference *d* exceeds its noise allowance *nT*. A site is
-*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* > *PL*, on a row that is not gray. No
-compare against *T* is added.
+*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* ≥ *PL*, on a row that is not gray. No
+compare against *T* is added. The sign is the sign bit of the difference that
+the merge already forms. A strict *PS* > *PL* would add a 24-bit zero test, eight
+LUTs that the merge's growth limit does not leave, and a site whose index
+reaches ``MARGIN`` with *PS* = *PL* exactly is rare enough to count either way.
 
 With ``MARGIN`` at 16, a site with three usable sites is dark when *d* exceeds
 4 *T*. *T* is 2σ of *PL* − *PS* in the noise table that ``model/tables.py``

@@ -200,7 +200,7 @@ def merge(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables,
                np.where(sc <= floor, 2, np.where(total_weight == 0, 3, 0))))
     if detail is not None:
         detail.update(motion=k, motion_one=one, lpd_weight=wl2, spd_weight=ws2, alpha=alpha,
-                      whole=whole, dark_sign=ps > pl)
+                      whole=whole, dark_sign=ps >= pl)
     plane = np.clip(plane, 0, PLANE_MAX)
     return plane, select
 

@@ -213,7 +213,7 @@ module hdr_merge #(
     reg        spd_above_s5;
     always @(posedge clk) begin
         usable_s5    <= usable_s4;
-        spd_above_s5 <= ~ps_minus_pl[24] & (ps_minus_pl[23:0] != 24'd0);
+        spd_above_s5 <= ~ps_minus_pl[24];
         if (!usable_s4)
             magnitude_s5 <= 24'd0;
         else if (ps_minus_pl[24])

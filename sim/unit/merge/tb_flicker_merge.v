@@ -107,7 +107,8 @@ module tb_flicker_merge;
         end
     end
 
-    // Frames 0 and 2 have PS above PL in tile (1, 0) only, so the tile is active in frame 3
+    // Frames 0 and 2 have PS above PL in tile (1, 0) only, and PS sits one code below PL
+    // everywhere else, so the tile is active in frame 3
     task send_frame(input integer frame);
         integer x, y;
         reg     lit;
@@ -122,7 +123,7 @@ module tb_flicker_merge;
                     in_sof       = x == 0 && y == 0;
                     in_eof       = x == WIDTH - 1 && y == HEIGHT - 1;
                     in_lpd_black = 12'd500 + x[11:0] % 12'd7;
-                    in_spd_black = in_lpd_black + ((frame == 0 || frame == 2) && lit ? 12'd10 : 12'd0);
+                    in_spd_black = in_lpd_black + ((frame == 0 || frame == 2) && lit ? 12'd10 : 12'hfff);
                     want_alone[tail % DEPTH] = frame == 3 && lit;
                     want_ps[tail % DEPTH]    = {8'd0, in_spd_black, 4'd0};
                     tail = tail + 1;
