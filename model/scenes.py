@@ -48,14 +48,24 @@ def box_distance(x, y, cx, cy, half_w, half_h, corner=0.0):
     return outside + np.minimum(np.maximum(dx, dy), 0) - corner
 
 
+# Textures of the grid that render() is working on, by the identity of its x and y arrays
+_textures = None
+
+
 def texture(x, y, seed, amount, scale=20.0, waves=6):
     """Return a smooth multiplicative texture around one."""
+    key = (id(x), id(y), seed, amount, scale, waves)
+    if _textures is not None and key in _textures and _textures[key][0] is x and _textures[key][1] is y:
+        return _textures[key][2]
     rng = np.random.default_rng(seed)
     out = np.zeros(np.broadcast(x, y).shape)
     for _ in range(waves):
         fx, fy = rng.normal(0, scale, 2)
         out += np.sin(2 * np.pi * (fx * x + fy * y) + rng.uniform(0, 2 * np.pi))
-    return 1.0 + amount * out / np.sqrt(waves)
+    out = 1.0 + amount * out / np.sqrt(waves)
+    if _textures is not None:
+        _textures[key] = (x, y, out)
+    return out
 
 
 def paint(shape, colour):
@@ -370,6 +380,22 @@ def quantize(electrons, read_noise, sensor, rng, noise):
     return np.clip(codes, sensor.code_min, sensor.code_max).astype(np.int64)
 
 
+def defect_sites(name, width, height, window=None):
+    """Return the (row, column, exposure, kind, extra) defects of a sensor, inside the window."""
+    top, left, rows, cols = window or (0, 0, height, width)
+    fixed = np.random.default_rng(seed_of(name, width, height, "defects"))
+    count = max(1, int(round(DEFECT_DENSITY * width * height)))
+    sites = []
+    for exposure in (0, 1):
+        for kind in ("hot", "dead"):
+            at_row = fixed.integers(0, height, count) - top
+            at_col = fixed.integers(0, width, count) - left
+            extra = fixed.integers(*HOT_RANGE, count)
+            sites += [(int(r), int(c), exposure, kind, int(e)) for r, c, e in zip(at_row, at_col, extra)
+                      if 0 <= r < rows and 0 <= c < cols]
+    return sites
+
+
 def place_defects(lpd, spd, sites, sensor):
     """Apply (row, column, exposure, kind, extra) defects in place and list them.
 
@@ -386,13 +412,17 @@ def place_defects(lpd, spd, sites, sensor):
     return marked
 
 
-def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None, window=None, spd_offset=0):
+def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None, window=None, spd_offset=0,
+           line_time=0.0, regions=True):
     """Render one frame of a scene to raw LPD and SPD codes.
 
     window (first row, first column, rows, columns) crops a frame of width x
     height. It must start on an even row and column to keep the CFA phase.
     Defects are placed over the whole frame and kept from frame to frame.
     spd_offset shifts the SPD image by the columns that SPD_OFFSET takes back.
+    A line_time in ms starts each row's exposures that much after the row above
+    (rolling shutter). It moves only the scenes that move. With regions false
+    the region masks are left empty.
     """
     scene = SCENES[scene] if isinstance(scene, str) else scene
     sensor = sensor or scene.sensor
@@ -410,14 +440,22 @@ def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None,
     start = frame * FRAME_TIME
     cache = {}
 
+    row_delay = (np.arange(top, top + rows) * line_time)[:, None] if scene.moving and line_time else 0.0
+
     def rate(t):
         if t not in cache:
-            cache[t] = (scene.radiance(x, y, start + t, view) * factors).sum(axis=-1)
+            cache[t] = (scene.radiance(x, y, start + t + row_delay, view) * factors).sum(axis=-1)
         return cache[t]
 
-    lpd_times, spd_times = exposure_times(sensor, scene.moving)
-    lpd_rate = sum(rate(t) for t in lpd_times) / len(lpd_times)
-    spd_rate = sum(rate(t) for t in spd_times) / len(spd_times)
+    # keep each texture for the sub-steps of both exposures
+    global _textures
+    _textures = {}
+    try:
+        lpd_times, spd_times = exposure_times(sensor, scene.moving)
+        lpd_rate = sum(rate(t) for t in lpd_times) / len(lpd_times)
+        spd_rate = sum(rate(t) for t in spd_times) / len(spd_times)
+    finally:
+        _textures = None
 
     # charge, shot noise and full well
     lpd_charge = lpd_rate * sensor.lpd_time
@@ -433,17 +471,7 @@ def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None,
     # hot and dead sites, fixed for the sensor over every frame
     marked = []
     if defects:
-        fixed = np.random.default_rng(seed_of(scene.name, width, height, "defects"))
-        count = max(1, int(round(DEFECT_DENSITY * width * height)))
-        sites = []
-        for exposure in (0, 1):
-            for kind in ("hot", "dead"):
-                at_row = fixed.integers(0, height, count) - top
-                at_col = fixed.integers(0, width, count) - left
-                extra = fixed.integers(*HOT_RANGE, count)
-                sites += [(int(r), int(c), exposure, kind, int(e)) for r, c, e in zip(at_row, at_col, extra)
-                          if 0 <= r < rows and 0 <= c < cols]
-        marked = place_defects(lpd, spd, sites, sensor)
+        marked = place_defects(lpd, spd, defect_sites(scene.name, width, height, window), sensor)
 
-    regions = scene.region_masks(x, y, view, sensor, start)
-    return Render(scene.name, sensor, lpd, spd, regions, marked)
+    masks = scene.region_masks(x, y, view, sensor, start) if regions else {}
+    return Render(scene.name, sensor, lpd, spd, masks, marked)
