@@ -310,6 +310,218 @@ The testbench must apply ``register_writes``, then the table writes of
 ``tables.hex``, then ``enable_writes``, because table writes are refused while a
 camera is enabled.
 
+LED-flicker scenes
+------------------
+
+``model/flicker_scenes.py`` renders sequences of 30 frames in the flicker
+setting, in which the SPD is exposed for longer than the LPD. Each row of the
+sensor has its own exposure windows (rolling shutter), and a PWM-driven light is
+integrated exactly over its waveform inside each window.
+
+.. table:: Flicker setting
+
+   ============================== ==================================================================
+   Parameter                      Value
+   ============================== ==================================================================
+   Frame period *T*\ :sub:`F`     33.333 ms (30 frames per second)
+   Line time *T*\ :sub:`L`        *T*\ :sub:`F` / 1,125 = 29.63 µs
+   LPD exposure                   1 ms
+   SPD exposure                   20 ms, and 11.1 ms for the LED scenes, ending with the LPD
+   Sensitivity ratio *R*          64, so the release 1.0 registers and tables apply unchanged
+   Other sensor parameters        as in the sensor defaults above
+   ============================== ==================================================================
+
+The LPD exposure of 1 ms is the one of the design review's flicker case (row L1).
+At *R* = 64 the SPD collects *T*\ :sub:`LPD` / *R* electrons per LPD electron per
+millisecond of the LPD exposure, whatever its own exposure, so *PS* and *PL*
+stay on one scale. The LPD then saturates at ``LPD_SAT`` = 4,000, that is
+15,744 electrons or 15,744 electrons per ms at a clear site, and the SPD rises
+above its floor of 8 codes (32 electrons) at a mean of 2,048 electrons per ms. A
+light whose mean stays below that floor gives no usable site, so the detector
+cannot see it.
+
+Windows and row times
+~~~~~~~~~~~~~~~~~~~~~
+
+Row *r* of frame *k* ends both exposures at
+
+   *t*\ :sub:`end` = *k* *T*\ :sub:`F` + *r* *T*\ :sub:`L` + *T*\ :sub:`LPD`
+
+in ms, so its LPD window is [*t*\ :sub:`end` − 1, *t*\ :sub:`end`] and its SPD
+window [*t*\ :sub:`end` − *T*\ :sub:`SPD`, *t*\ :sub:`end`]. Row 0 of frame 0
+therefore starts its 20 ms SPD 19 ms before time 0. A frame smaller than
+1,920 × 1,080 is read out as the first rows of a 1080p frame, at the same line
+time and frame period.
+
+PWM and light integral
+~~~~~~~~~~~~~~~~~~~~~~
+
+A light is a rectangle of *w* × *h* sites with its left edge at
+*x*\ (*t*) = *x*\ :sub:`0` + *v* *t* / *T*\ :sub:`F` (*v* in sites per frame, to
+the right) and its top at *y*\ :sub:`0`. A PWM light of frequency *f*, duty *d*
+and phase φ is on while frac((*t* − φ) *f*) < *d*, so it rises at φ + *n* / *f*
+and stays on for *d* / *f*. A steady light is on throughout.
+
+Site (*r*, *c*) covers [*c*, *c* + 1] × [*r*, *r* + 1]. The light covers the
+share *Y*\ (*r*) *X*\ (*c*, *t*) of it, with
+
+   *Y*\ (*r*) = clip(min(*r* + 1, *y*\ :sub:`0` + *h*) − max(*r*, *y*\ :sub:`0`), 0, 1)
+
+   *X*\ (*c*, *t*) = clip(*x*\ (*t*) + *w* − *c*, 0, 1) − clip(*x*\ (*t*) − *c*, 0, 1).
+
+Because *x*\ (*t*) is linear, the time integral of each clip term over an
+interval [*t*\ :sub:`1`, *t*\ :sub:`2`] is
+(*F*\ (*u*\ (*t*\ :sub:`2`)) − *F*\ (*u*\ (*t*\ :sub:`1`))) / (*v* / *T*\ :sub:`F`),
+with *u* the clipped argument and *F*\ (*u*) = 0 below 0, *u*\ :sup:`2` / 2 from
+0 to 1, and *u* − 1/2 above 1. The renderer cuts each window into the light's
+on-intervals and sums these integrals, which gives, per site and window, the
+covered time *C* and the covered on-time *P*. A site with spectral factor
+*s* (``SPECTRAL`` times the colour) then collects
+
+   *q* = *s*\ :sub:`bg` *B* (*T* − *C*) + *s*\ :sub:`light` (*b* *C* + *p* *P*)
+
+LPD electrons, with *B* the background (a textured 1,500 electrons per ms), *b*
+the light's rate while off (200 for an LED housing), *p* its rate while on and
+*T* the window. The SPD's charge is the same integral over its own window times
+``spd_area``. Shot noise, full well, read noise, codes and the sensor's fixed
+hot and dead sites follow the release 1.0 renderer.
+
+Beats
+~~~~~
+
+Each row sees the PWM at a phase that advances by frac(*f* *T*\ :sub:`F`)
+periods per frame.
+
+.. table:: PWM against the frame and the windows
+
+   ========= ========== =============== =============== ================== =====================
+   *f* (Hz)  Period     Phase step per  Rows per period Periods in 20 ms   Periods in 11.1 ms
+                        frame
+   ========= ========== =============== =============== ================== =====================
+   90        11.11 ms   0 (locked)      375             1.8                0.999
+   100       10 ms      1/3             337.5           2                  1.11
+   150       6.67 ms    0 (locked)      225             3                  1.665
+   400       2.5 ms     1/3             84.4            8                  4.44
+   2,000     0.5 ms     2/3             16.9            40                 22.2
+   ========= ========== =============== =============== ================== =====================
+
+At 100, 400 and 2,000 Hz each row therefore repeats every three frames. The
+20 ms SPD holds whole periods at 100, 150, 400 and 2,000 Hz and sees the mean,
+while the 11.1 ms SPD does not, as review row L3 says. The 1 ms LPD holds exactly
+two periods at 2,000 Hz, so a 2,000 Hz light is steady in both exposures and
+needs no detector. A 400 Hz band repeats every 84 rows, so a light filling a
+64-row tile has a dark band somewhere in the tile in every frame. At 100 Hz and
+10% duty the LPD is lit only when its window starts within 1 ms of a rising
+edge, 2 ms of every 10. The three phases of a row then catch the light in one
+frame of three or, for 40% of the phases, in none.
+
+Scenes
+~~~~~~
+
+The LED scenes are 640 × 384 sites (10 × 6 tiles), which holds every LED with
+tiles to spare, and each LED sits in its own tile unless it is meant to cross a
+tile edge. The edge scenes are 1,920 × 1,080, because their bar is a share of
+the frame's tiles. The release 1.0 scenes run in the flicker setting at
+1,920 × 1,080 too. At 960 × 540 the windows of ``sky`` are two or three sites
+wide, the dynamic defect correction takes single lit windows out of the LPD and
+not of the SPD, so a trial at that size activated tiles on a static scene
+(``runs/flicker-1.md``). Rates are in electrons per ms at a clear site for white.
+
+.. table:: LED-flicker scenes (``flicker_scenes.SCENES``)
+
+   ============== ======================== =========== ======= ========= ========================================
+   Scene          Light (w × h sites)      *f* (Hz)    Duty    Peak      Notes
+   ============== ======================== =========== ======= ========= ========================================
+   ``led_100``    third (16 × 16)          100         50%     40,000    dark in one frame of three (L2)
+                  unsaturated (16 × 16)    100         50%     12,000    unsaturated in the LPD (L1)
+                  small (4 × 4)            100         30%     200,000
+                  duty 10% (24 × 24)       100         10%     100,000   caught in one frame of three
+                  duty 10%, missed         100         10%     100,000   a phase the LPD never catches, outside
+                  (24 × 24)                                              the mode's reach
+                  corner (16 × 16)         100         30%     40,000    across the corner of four tiles
+                  switched on (16 × 16)    100         40%     40,000    dark until frame 10
+   ``led_400``    16 × 16, 8 × 8, 32 × 8,  400         25, 50, 40,000 to
+                  4 × 4                                10, 40% 150,000
+   ``led_2000``   16 × 16, 8 × 8           2,000       10, 50% 100,000,  steady in the LPD
+                                                               40,000
+   ``led_locked`` 16 × 16, 16 × 16         90, 150     50, 30% 40,000    locked, outside the mode's reach
+   ``led_band``   64 × 64 on one tile      400         50%     40,000    bands fill the tile, outside the reach
+   ``led_moving`` 16 × 16 at 2 sites per   100, 400    50, 25% 40,000
+                  frame, 8 × 8 at 5
+   ``edge_2`` to  a 320-site object over   steady              12,000    no LED, object moving 2, 5, 10 or 20
+   ``edge_20``    the full height                                        sites per frame over 1,500
+   ============== ======================== =========== ======= ========= ========================================
+
+``flicker_scenes.render(scene, frame, spd_time, width, height)`` returns the raw
+codes of one frame. A larger frame keeps the LEDs where they are, so the merge
+testbench can take 12 frames of ``led_100`` at 1,920 × 1,080 with
+
+.. code-block:: sh
+
+   python3 -m model.flicker_scenes --scene led_100 --frames 12 --width 1920 --height 1080 --out DIR
+
+which writes ``lpd_NN.npy`` and ``spd_NN.npy`` per frame.
+``flicker_scenes.render_release(name, frame, spd_time, width, height)`` renders
+a release 1.0 scene in the flicker setting, with each row of a moving scene
+delayed by its line time (``scenes.render(..., line_time=...)``).
+
+LED-flicker report
+------------------
+
+``make flicker-report`` runs every LED scene at both SPD exposures and every
+other scene at 20 ms through alignment, the detector and the merge, and writes
+``build/model/flicker/report.md`` and ``figures.json``. It runs MARGIN and COUNT
+at the reset values of ``FLICKER_CTRL`` (``--margin`` and ``--count`` override
+them) and takes 6 processes (``FLICKER_JOBS``). ``--sweep`` adds the activation
+frames and false tiles of other MARGIN and COUNT values from the same runs.
+
+Each frame is merged with the active map that the walks of the earlier frames
+left (mode on) and without it (mode off), and the mode-off merge is compared bit
+for bit with the merge of release 1.0, which the report loads from the release
+commit with ``git show``. The float reference is run with the same map. The
+report exits with status 1 and prints each scene and LED that misses a bar,
+and with status 3 if it could not complete.
+
+.. table:: Bars of the flicker report
+
+   ==================== ==========================================================================
+   Bar                  Rule
+   ==================== ==========================================================================
+   Activation           every tile that holds a site of the LED is active in the decisions of
+                        every frame from the eighth after the LED reached that tile
+   Merged value         from the first frame with all its tiles active, the LED's mean merged
+                        value is within 5% of the mean float *PS* of the same frame and sites
+   Variation            with the 20 ms SPD, the largest change of that mean between consecutive
+                        frames is at most 5%, and larger with the mode off
+   False tiles          no active tile on a static scene without LEDs, at most 2% of the tiles
+                        with moving edges, counted after each frame's walks
+   Merge accuracy       no pixel above 64 plane units more than 0.1% from the float reference,
+                        mode on and off
+   Release 1.0          mode off equal to release 1.0 in plane and select, every frame
+   ==================== ==========================================================================
+
+An LED's sites are those it covers for at least half of the LPD window. A tile
+holds no LED when no LED reaches any of its sites in either window, widened by
+two columns on each side for the motion sum. LEDs outside the mode's reach
+(locked, bands that fill a tile, a phase the LPD never catches) are reported
+and not judged against the activation bar, and the merged-value bars apply to
+them only from an activation. A light steady in the LPD is judged on its merged
+value in every frame, and its mode off is not required to vary more. Below 500
+plane units half a unit of rounding is more than 0.1%, so the report counts
+those accuracy misses apart without excusing them.
+
+.. table:: Make targets of the flicker report
+
+   ======================= ========================================================================= ===========
+   Target                  Action                                                                    Time
+   ======================= ========================================================================= ===========
+   ``flicker-report``      every scene, report in ``build/model/flicker``                            15 to 30 min
+   ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        1 min
+   ======================= ========================================================================= ===========
+
+The runs that decided the scenes and the reset values are recorded in
+``runs/flicker-1.md``.
+
 What the model does not cover
 -----------------------------
 

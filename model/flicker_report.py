@@ -160,6 +160,7 @@ def run_task(task):
     false_share = []
     status = []
     selects = np.zeros(5, dtype=np.int64)
+    rates = {}
     for frame in range(frames):
         if kind == "flicker":
             raw = flicker_scenes.render(scene, frame, spd_time, background=background)
@@ -167,7 +168,7 @@ def run_task(task):
         elif folder is not None:
             lpd, spd = (np.load(path).astype(np.int64) for path in raw_paths(folder, name, frame))
         else:
-            raw = flicker_scenes.render_release(name, frame, spd_time, width, height)
+            raw = flicker_scenes.render_release(name, frame, spd_time, width, height, rates=rates)
             lpd, spd = raw.lpd, raw.spd
         aligned = align(lpd, spd, rows, align_settings(regs), tables.defect_table())
 

@@ -200,12 +200,12 @@ def render(scene, frame, spd_time, width=None, height=None, noise=True, defects=
     return FlickerFrame(scene.name, frame, sensor, lpd, spd, marked)
 
 
-def render_release(name, frame, spd_time, width, height, noise=True, defects=True):
+def render_release(name, frame, spd_time, width, height, noise=True, defects=True, rates=None):
     """Render a release 1.0 scene in the flicker setting, each row at its own line time."""
     scene = scenes.SCENES[name]
     sensor = flicker_sensor(spd_time).with_ratio(scene.sensor.ratio)
     out = scenes.render(name, width, height, frame=frame, noise=noise, defects=defects, sensor=sensor,
-                        line_time=LINE_TIME, regions=False)
+                        line_time=LINE_TIME, regions=False, rates=rates)
     return FlickerFrame(name, frame, sensor, out.lpd, out.spd, out.defects)
 
 

@@ -413,7 +413,7 @@ def place_defects(lpd, spd, sites, sensor):
 
 
 def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None, window=None, spd_offset=0,
-           line_time=0.0, regions=True):
+           line_time=0.0, regions=True, rates=None):
     """Render one frame of a scene to raw LPD and SPD codes.
 
     window (first row, first column, rows, columns) crops a frame of width x
@@ -422,7 +422,8 @@ def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None,
     spd_offset shifts the SPD image by the columns that SPD_OFFSET takes back.
     A line_time in ms starts each row's exposures that much after the row above
     (rolling shutter). It moves only the scenes that move. With regions false
-    the region masks are left empty.
+    the region masks are left empty. A dict passed as rates keeps the exposure
+    rates of a static scene for the next frame of the same size.
     """
     scene = SCENES[scene] if isinstance(scene, str) else scene
     sensor = sensor or scene.sensor
@@ -449,13 +450,19 @@ def render(scene, width, height, frame=0, noise=True, defects=True, sensor=None,
 
     # keep each texture for the sub-steps of both exposures
     global _textures
-    _textures = {}
-    try:
-        lpd_times, spd_times = exposure_times(sensor, scene.moving)
-        lpd_rate = sum(rate(t) for t in lpd_times) / len(lpd_times)
-        spd_rate = sum(rate(t) for t in spd_times) / len(spd_times)
-    finally:
-        _textures = None
+    key = (scene.name, width, height, window)
+    if rates is not None and not scene.moving and key in rates:
+        lpd_rate, spd_rate = rates[key]
+    else:
+        _textures = {}
+        try:
+            lpd_times, spd_times = exposure_times(sensor, scene.moving)
+            lpd_rate = sum(rate(t) for t in lpd_times) / len(lpd_times)
+            spd_rate = sum(rate(t) for t in spd_times) / len(spd_times)
+        finally:
+            _textures = None
+        if rates is not None and not scene.moving:
+            rates[key] = (lpd_rate, spd_rate)
 
     # charge, shot noise and full well
     lpd_charge = lpd_rate * sensor.lpd_time
