@@ -314,31 +314,38 @@ LED-flicker scenes
 ------------------
 
 ``model/flicker_scenes.py`` renders sequences of 30 frames in the flicker
-setting, in which the SPD is exposed for longer than the LPD. Each row of the
-sensor has its own exposure windows (rolling shutter), and a PWM-driven light is
-integrated exactly over its waveform inside each window.
+setting of the specification (LED-flicker mode, Flicker setting), in which the
+SPD is exposed for longer than the LPD. Each row of the sensor has its own
+exposure windows (rolling shutter), and a PWM-driven light is integrated exactly
+over its waveform inside each window.
 
 .. table:: Flicker setting
 
    ============================== ==================================================================
    Parameter                      Value
    ============================== ==================================================================
-   Frame period *T*\ :sub:`F`     33.333 ms (30 frames per second)
-   Line time *T*\ :sub:`L`        *T*\ :sub:`F` / 1,125 = 29.63 µs
-   LPD exposure                   1 ms
+   Line time *T*\ :sub:`L`        29.6 µs, ``H_TOTAL`` = 2,960 core cycles (``flicker.LINE_TIME``)
+   Frame period *T*\ :sub:`F`     1,125 lines, 33.300 ms (``flicker.FRAME_TIME``)
+   LPD exposure                   0.25 ms, the specification's
    SPD exposure                   20 ms, and 11.1 ms for the LED scenes, ending with the LPD
    Sensitivity ratio *R*          64, so the release 1.0 registers and tables apply unchanged
    Other sensor parameters        as in the sensor defaults above
    ============================== ==================================================================
 
-The LPD exposure of 1 ms is the one of the design review's flicker case (row L1).
-At *R* = 64 the SPD collects *T*\ :sub:`LPD` / *R* electrons per LPD electron per
-millisecond of the LPD exposure, whatever its own exposure, so *PS* and *PL*
-stay on one scale. The LPD then saturates at ``LPD_SAT`` = 4,000, that is
-15,744 electrons or 15,744 electrons per ms at a clear site, and the SPD rises
-above its floor of 8 codes (32 electrons) at a mean of 2,048 electrons per ms. A
+The master timing sets the frame, so the renderer uses its 29.6 µs line and not
+the 29.63 µs of exactly 30 frames per second. The difference is what makes 90
+and 150 Hz nearly locked rather than locked, and gives 2,000 Hz a five-frame
+cycle (specification, Beat of a PWM against the frame).
+
+At *R* = 64 the SPD collects *T*\ :sub:`LPD` / *R* electrons per LPD electron
+per millisecond of the LPD exposure, whatever its own exposure, so *PS* and
+*PL* stay on one scale. The LPD saturates at ``LPD_SAT`` = 4,000, that is
+15,744 electrons or 63,000 electrons per ms at a clear site, and the SPD rises
+above its floor of 8 codes (32 electrons) at a mean of 8,192 electrons per ms. A
 light whose mean stays below that floor gives no usable site, so the detector
-cannot see it.
+cannot see it. The LED peaks below are set so that a 4 × 4 LED's own SPD shot
+noise stays well under the 5% variation bar, which then measures the merge and
+not the light.
 
 Windows and row times
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,9 +354,9 @@ Row *r* of frame *k* ends both exposures at
 
    *t*\ :sub:`end` = *k* *T*\ :sub:`F` + *r* *T*\ :sub:`L` + *T*\ :sub:`LPD`
 
-in ms, so its LPD window is [*t*\ :sub:`end` − 1, *t*\ :sub:`end`] and its SPD
-window [*t*\ :sub:`end` − *T*\ :sub:`SPD`, *t*\ :sub:`end`]. Row 0 of frame 0
-therefore starts its 20 ms SPD 19 ms before time 0. A frame smaller than
+in ms, so its LPD window is [*t*\ :sub:`end` − 0.25, *t*\ :sub:`end`] and its
+SPD window [*t*\ :sub:`end` − *T*\ :sub:`SPD`, *t*\ :sub:`end`]. Row 0 of frame 0
+therefore starts its 20 ms SPD 19.75 ms before time 0. A frame smaller than
 1,920 × 1,080 is read out as the first rows of a 1080p frame, at the same line
 time and frame period.
 
@@ -380,40 +387,26 @@ covered time *C* and the covered on-time *P*. A site with spectral factor
 
    *q* = *s*\ :sub:`bg` *B* (*T* − *C*) + *s*\ :sub:`light` (*b* *C* + *p* *P*)
 
-LPD electrons, with *B* the background (a textured 1,500 electrons per ms), *b*
-the light's rate while off (200 for an LED housing), *p* its rate while on and
+LPD electrons, with *B* the background (a textured 6,000 electrons per ms), *b*
+the light's rate while off (800 for an LED housing), *p* its rate while on and
 *T* the window. The SPD's charge is the same integral over its own window times
 ``spd_area``. Shot noise, full well, read noise, codes and the sensor's fixed
-hot and dead sites follow the release 1.0 renderer.
+hot and dead sites follow the release 1.0 renderer. ``tests/model/test_flicker.py``
+checks the integral of a moving PWM light against 20,000 samples per window.
 
 Beats
 ~~~~~
 
 Each row sees the PWM at a phase that advances by frac(*f* *T*\ :sub:`F`)
-periods per frame.
-
-.. table:: PWM against the frame and the windows
-
-   ========= ========== =============== =============== ================== =====================
-   *f* (Hz)  Period     Phase step per  Rows per period Periods in 20 ms   Periods in 11.1 ms
-                        frame
-   ========= ========== =============== =============== ================== =====================
-   90        11.11 ms   0 (locked)      375             1.8                0.999
-   100       10 ms      1/3             337.5           2                  1.11
-   150       6.67 ms    0 (locked)      225             3                  1.665
-   400       2.5 ms     1/3             84.4            8                  4.44
-   2,000     0.5 ms     2/3             16.9            40                 22.2
-   ========= ========== =============== =============== ================== =====================
-
-At 100, 400 and 2,000 Hz each row therefore repeats every three frames. The
-20 ms SPD holds whole periods at 100, 150, 400 and 2,000 Hz and sees the mean,
-while the 11.1 ms SPD does not, as review row L3 says. The 1 ms LPD holds exactly
-two periods at 2,000 Hz, so a 2,000 Hz light is steady in both exposures and
-needs no detector. A 400 Hz band repeats every 84 rows, so a light filling a
-64-row tile has a dark band somewhere in the tile in every frame. At 100 Hz and
-10% duty the LPD is lit only when its window starts within 1 ms of a rising
-edge, 2 ms of every 10. The three phases of a row then catch the light in one
-frame of three or, for 40% of the phases, in none.
+periods per frame, which the specification tabulates. The renderer adds two
+consequences of the windows. The 20 ms SPD holds 2, 3, 8 and 40 whole periods
+at 100, 150, 400 and 2,000 Hz and sees the mean, while the 11.1 ms SPD holds
+1.11 periods at 100 Hz and does not (review row L3). A PWM period spans
+337.8 rows at 100 Hz, 84.5 at 400 Hz and 16.9 at 2,000 Hz, so a 16-row LED at
+2,000 Hz and a 64-row LED at 400 Hz hold a dark band in every frame. The
+report's pattern column shows, per frame, whether every row of an LED is dark in
+the LPD (less than 90% of the on-time of its mean, the specification's rule),
+none is, or some are.
 
 Scenes
 ~~~~~~
@@ -425,32 +418,40 @@ the frame's tiles. The release 1.0 scenes run in the flicker setting at
 1,920 × 1,080 too. At 960 × 540 the windows of ``sky`` are two or three sites
 wide, the dynamic defect correction takes single lit windows out of the LPD and
 not of the SPD, so a trial at that size activated tiles on a static scene
-(``runs/flicker-1.md``). Rates are in electrons per ms at a clear site for white.
+(``runs/flicker-1.md``). Rates are in electrons per ms at a clear site for
+white, and phases in ms.
 
 .. table:: LED-flicker scenes (``flicker_scenes.SCENES``)
 
-   ============== ======================== =========== ======= ========= ========================================
-   Scene          Light (w × h sites)      *f* (Hz)    Duty    Peak      Notes
-   ============== ======================== =========== ======= ========= ========================================
-   ``led_100``    third (16 × 16)          100         50%     40,000    dark in one frame of three (L2)
-                  unsaturated (16 × 16)    100         50%     12,000    unsaturated in the LPD (L1)
-                  small (4 × 4)            100         30%     200,000
-                  duty 10% (24 × 24)       100         10%     100,000   caught in one frame of three
-                  duty 10%, missed         100         10%     100,000   a phase the LPD never catches, outside
-                  (24 × 24)                                              the mode's reach
-                  corner (16 × 16)         100         30%     40,000    across the corner of four tiles
-                  switched on (16 × 16)    100         40%     40,000    dark until frame 10
-   ``led_400``    16 × 16, 8 × 8, 32 × 8,  400         25, 50, 40,000 to
-                  4 × 4                                10, 40% 150,000
-   ``led_2000``   16 × 16, 8 × 8           2,000       10, 50% 100,000,  steady in the LPD
-                                                               40,000
-   ``led_locked`` 16 × 16, 16 × 16         90, 150     50, 30% 40,000    locked, outside the mode's reach
-   ``led_band``   64 × 64 on one tile      400         50%     40,000    bands fill the tile, outside the reach
-   ``led_moving`` 16 × 16 at 2 sites per   100, 400    50, 25% 40,000
-                  frame, 8 × 8 at 5
-   ``edge_2`` to  a 320-site object over   steady              12,000    no LED, object moving 2, 5, 10 or 20
-   ``edge_20``    the full height                                        sites per frame over 1,500
-   ============== ======================== =========== ======= ========= ========================================
+   ============== ========================== ======= ===== ========= ===== ==========================================
+   Scene          Light (w × h sites)        *f* Hz  Duty  Peak      Phase Notes
+   ============== ========================== ======= ===== ========= ===== ==========================================
+   ``led_100``    third (16 × 16)            100     50%   160,000   1.875 dark in one frame of three (L2)
+                  unsaturated (16 × 16)      100     50%   48,000    1.875 unsaturated in the LPD (L1)
+                  small (4 × 4)              100     40%   1,000,000 2.5
+                  duty 10% (24 × 24)         100     10%   400,000   5.625 caught in one frame of three
+                  duty 10%, missed (24 × 24) 100     10%   400,000   0     never caught, outside the reach
+                  edge (4 × 4)               100     50%   800,000   1     two columns on each side of a tile edge
+                  corner (16 × 16)           100     40%   160,000   1     across the corner of four tiles
+                  small corner (4 × 4)       100     50%   800,000   1     at a tile corner, outside the reach
+                  switched on (16 × 16)      100     40%   160,000   3     dark until frame 10
+   ``led_400``    16 × 16                    400     50%   160,000   0
+                  8 × 8                      400     35%   320,000   0
+                  32 × 8                     400     10%   1,000,000 0.312
+                  4 × 4                      400     25%   1,600,000 0
+                  16 × 16, 25%               400     25%   400,000   0     bands in every frame, outside the reach
+   ``led_2000``   10% (4 × 4)                2,000   10%   4,000,000 0
+                  25% (4 × 4)                2,000   25%   1,600,000 0
+                  50% (4 × 4)                2,000   50%   800,000   0
+                  16 × 16                    2,000   10%   400,000   0     bands in every frame, outside the reach
+   ``led_locked`` 90 Hz (16 × 16)            90      50%   160,000   2     nearly locked, outside the reach
+                  150 Hz (16 × 16)           150     30%   160,000   1     nearly locked, outside the reach
+   ``led_band``   tile (64 × 64 on one tile) 400     50%   160,000   0     bands fill the tile, outside the reach
+   ``led_moving`` 16 × 16, 2 sites per frame 100     50%   160,000   2     moves into new tiles, outside the reach
+                  8 × 8, 5 sites per frame   400     40%   160,000   0.3   moves into new tiles, outside the reach
+   ``edge_2`` to  object (320 sites wide,    steady        48,000          no LED, moving 2, 5, 10 or 20 sites per
+   ``edge_20``    full height)                                             frame over the background
+   ============== ========================== ======= ===== ========= ===== ==========================================
 
 ``flicker_scenes.render(scene, frame, spd_time, width, height)`` returns the raw
 codes of one frame. A larger frame keeps the LEDs where they are, so the merge
@@ -463,7 +464,8 @@ testbench can take 12 frames of ``led_100`` at 1,920 × 1,080 with
 which writes ``lpd_NN.npy`` and ``spd_NN.npy`` per frame.
 ``flicker_scenes.render_release(name, frame, spd_time, width, height)`` renders
 a release 1.0 scene in the flicker setting, with each row of a moving scene
-delayed by its line time (``scenes.render(..., line_time=...)``).
+delayed by its line time (``scenes.render(..., line_time=...)``). Its motion
+keeps the release 1.0 time base of 1/30 s per frame.
 
 LED-flicker report
 ------------------
@@ -502,13 +504,14 @@ and with status 3 if it could not complete.
 
 An LED's sites are those it covers for at least half of the LPD window. A tile
 holds no LED when no LED reaches any of its sites in either window, widened by
-two columns on each side for the motion sum. LEDs outside the mode's reach
-(locked, bands that fill a tile, a phase the LPD never catches) are reported
-and not judged against the activation bar, and the merged-value bars apply to
-them only from an activation. A light steady in the LPD is judged on its merged
-value in every frame, and its mode off is not required to vary more. Below 500
-plane units half a unit of rounding is more than 0.1%, so the report counts
-those accuracy misses apart without excusing them.
+two columns on each side for the motion sum. LEDs outside the mode's reach as
+the specification states it (nearly locked, bands over the LED in every frame, a
+start phase the LPD never catches, a 4 × 4 LED at a tile corner, an LED moving
+into new tiles) are reported with their figures and not judged. A within-reach
+LED whose pattern shows no frame with every row caught, or none with a dark row,
+is reported as a fault of the scene. Below 500 plane units half a unit of
+rounding is more than 0.1%, so the report counts those accuracy misses apart
+without excusing them.
 
 .. table:: Make targets of the flicker report
 
@@ -517,6 +520,8 @@ those accuracy misses apart without excusing them.
    ======================= ========================================================================= ===========
    ``flicker-report``      every scene, report in ``build/model/flicker``                            15 to 30 min
    ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        1 min
+   ``flicker-test-bad``    ten broken copies of ``model/flicker.py``, each must fail a test of       1 min
+                           ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 
 The runs that decided the scenes and the reset values are recorded in

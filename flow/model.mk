@@ -5,7 +5,7 @@ MODEL_CASES := smoke dropped_row
 MODEL_BUILD_CASES := smoke full_line r2_blanking dropped_row
 
 .PHONY: tables tables-check model-smoke model-cases model-cases-check model-vectors model-report \
-	flicker-report flicker-report-bad
+	flicker-report flicker-report-bad flicker-test-bad
 
 tables:
 	$(PYTHON) -m model.tables --out rtl/tables
@@ -35,14 +35,18 @@ FLICKER_JOBS ?= 6
 flicker-report:
 	$(PYTHON) -m model.flicker_report --jobs $(FLICKER_JOBS) --out $(MODEL_BUILD)/flicker
 
-# Expect exit status 1 and the LEDs named, because no tile can reach a COUNT of 511 with 4 x 4 to 24 x 24 LEDs
+# Expect exit status 1 and the LED named, because the 16 x 16 LED "third" cannot reach a COUNT of 511
 flicker-report-bad:
 	mkdir -p $(MODEL_BUILD)
-	$(PYTHON) -m model.flicker_report --jobs $(FLICKER_JOBS) --scenes led_100 --spd 20 --frames 12 --count 511 \
-		--out $(MODEL_BUILD)/flicker-bad > $(MODEL_BUILD)/flicker-bad.log 2>&1; \
+	$(PYTHON) -m model.flicker_report --jobs $(FLICKER_JOBS) --scenes led_100 --spd 20 --frames 12 --margin 16 \
+		--count 511 --out $(MODEL_BUILD)/flicker-bad > $(MODEL_BUILD)/flicker-bad.log 2>&1; \
 		status=$$?; cat $(MODEL_BUILD)/flicker-bad.log; \
 		if [ $$status -ne 1 ] || ! grep -q "MISS led_100 (20.0 ms), LED third: tile" $(MODEL_BUILD)/flicker-bad.log; then \
 			echo "flicker-report-bad: FAIL, exit status $$status without the expected miss"; exit 1; fi; \
 		echo "flicker-report-bad: PASS, COUNT 511 caught"
+
+# Every broken copy of the model listed in tests/model/test_flicker.py must fail one of its tests
+flicker-test-bad:
+	PYTHONPATH=. $(PYTHON) tests/model/test_flicker.py $(MODEL_BUILD)/flicker-mutants
 
 test: tables-check model-smoke model-cases-check

@@ -44,7 +44,8 @@ def flicker_fields(margin, count):
     """Return MARGIN and COUNT, the reset values of FLICKER_CTRL unless given."""
     reg = next((r for r in regmap.CAMERA if r.name == "FLICKER_CTRL"), None)
     if reg is None and (margin is None or count is None):
-        raise SystemExit("flicker-report: FLICKER_CTRL is not in the register map, give --margin and --count")
+        print("flicker-report: FAIL, FLICKER_CTRL is not in the register map, give --margin and --count")
+        sys.exit(2)
     resets = {f.name: f.reset for f in reg.fields} if reg else {}
     return (resets["MARGIN"] if margin is None else margin), (resets["COUNT"] if count is None else count)
 
@@ -77,14 +78,15 @@ def float_ps(aligned, rows, cfg):
 
 
 def light_pattern(scene, light, spd_time, frames, height):
-    """Return one letter per frame: D when every row of the light misses the LPD, L when every row catches it.
+    """Return one letter per frame: D when every row of the light is dark in the LPD, L when none is.
 
-    A row misses the LPD below half of the SPD's share of on-time and catches it from 90%.
+    A row is dark when its LPD catches less than 90% of the on-time of the light's mean.
     """
     letters = []
     for frame in range(frames):
         share = flicker_scenes.lpd_share(scene, light, frame, spd_time, height)
-        letters.append("D" if (share < 0.5).all() else "L" if (share >= 0.9).all() else "P")
+        dark = share < 0.9
+        letters.append("D" if dark.all() else "L" if not dark.any() else "P")
     return "".join(letters)
 
 
@@ -184,7 +186,7 @@ def run_task(task):
         if grid.any():
             option = {"active": tile_map.active_sites(height, width), "margin": margin}
             plane_on, select_on = arith.merge(*aligned, rows, cfg, table_set, flicker=option)
-            ref_on = arith.merge_float(*aligned, rows, cfg, table_set, flicker=option)
+            ref_on = arith.merge_float(*aligned, rows, cfg, table_set, flicker=select_on == 4)
         selects += np.bincount(select_on.ravel(), minlength=5)[:5]
 
         # accuracy against the float reference, mode on and off
@@ -270,14 +272,14 @@ def judge_led(result, name, record):
         if activation is None and all(record["active"][k]):
             activation = frame
     judged = record["reach"] == ""
-    if judged and not ("L" in record["pattern"] and "D" in record["pattern"]):
+    if judged and not ("L" in record["pattern"] and ("D" in record["pattern"] or "P" in record["pattern"])):
         misses.append(f"{where}: within reach, but the LPD does not both miss and catch it ({record['pattern']})")
     if judged and late:
         frame, tile = late[0]
         misses.append(f"{where}: tile {tile} inactive at frame {frame}, {len(late)} late tile-frames in all")
 
     # merged value against PS, from activation (every frame for an LED steady in the LPD)
-    start = frames[0] if record["reach"] == flicker_scenes.STEADY else activation
+    start = activation if judged else None
     on = np.asarray(record["on"])
     off = np.asarray(record["off"])
     ps = np.asarray(record["ps"])
@@ -297,8 +299,7 @@ def judge_led(result, name, record):
     if span and result["spd_time"] == flicker_scenes.SPD_TIMES[0]:
         if figures["var_on"] is not None and figures["var_on"] > VARIATION_BAR:
             misses.append(f"{where}: frame-to-frame variation {figures['var_on'] * 100:.1f}% with the mode on")
-        flickers = record["reach"] != flicker_scenes.STEADY
-        if flickers and figures["var_on"] is not None and not figures["var_off"] > figures["var_on"]:
+        if figures["var_on"] is not None and not figures["var_off"] > figures["var_on"]:
             misses.append(f"{where}: the mode off varies {figures['var_off'] * 100:.1f}%, not more than "
                           f"the mode on's {figures['var_on'] * 100:.1f}%")
     return figures, misses
@@ -340,18 +341,18 @@ def write_markdown(path, results, judged, args, margin, count, seconds):
         f"{seconds:.0f} s. MARGIN {margin}, COUNT {count}.",
         "",
         f"Every scene runs {args.frames} frames in the flicker setting: LPD {flicker_scenes.LPD_TIME:g} ms, "
-        f"SPD 20 ms or 11.1 ms ending with it, each row {flicker_scenes.LINE_TIME * 1000:.2f} us after the one above. "
+        f"SPD 20 ms or 11.1 ms ending with it, each row {flicker_scenes.LINE_TIME * 1000:.1f} us after the one above. "
         f"The LED scenes are {flicker_scenes.SCENE_LIST[0].width} x {flicker_scenes.SCENE_LIST[0].height} sites, "
         f"the edge scenes 1920 x 1080 and the release 1.0 scenes {RELEASE_SIZE[0]} x {RELEASE_SIZE[1]}.",
         "",
         "## LEDs",
         "",
-        "The pattern has one letter per frame: D when every row of the LED misses the LPD (LPD on-time below half "
-        "of the SPD's share), L when every row catches it, P for both. Activation is the first frame whose "
+        "The pattern has one letter per frame: D when every row of the LED is dark in the LPD (it catches less "
+        "than 90% of the on-time of the LED's mean), L when no row is, P for both. Activation is the first frame whose "
         "decisions see every tile of the LED active. Errors compare the LED's mean merged value with the mean "
         "float PS of the same frame and sites, from activation on. Variation is the largest change between "
-        "consecutive frames over the same frames. LEDs outside the mode's reach are reported and not judged "
-        "against the activation bar.",
+        "consecutive frames over the same frames. LEDs outside the mode's reach, as the specification states it, "
+        "are reported and not judged.",
         "",
         "| Scene | SPD ms | LED | Reach | Pattern | Appears | Active from | Error on % | Error off % | "
         "Variation on % | Variation off % | SPD variation % |",

@@ -6,13 +6,13 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import scenes
+from . import flicker, scenes
 from .arith import channel_of
 from .sensor import Sensor
 
-LINES = 1125
-LINE_TIME = scenes.FRAME_TIME / LINES
-LPD_TIME = 1.0
+LINE_TIME = flicker.LINE_TIME
+FRAME_TIME = flicker.FRAME_TIME
+LPD_TIME = 0.25
 SPD_TIMES = (20.0, 11.1)
 FRAMES = 30
 TILE = 64
@@ -43,7 +43,7 @@ class Light:
     led: bool = True
 
     def left_at(self, t):
-        return self.left + self.speed * t / scenes.FRAME_TIME
+        return self.left + self.speed * t / FRAME_TIME
 
 
 @dataclass(frozen=True)
@@ -51,7 +51,7 @@ class FlickerScene:
     name: str
     text: str
     lights: tuple
-    background: float = 1500.0
+    background: float = 6000.0
     width: int = 640
     height: int = 384
     frames: int = FRAMES
@@ -94,7 +94,7 @@ def covered_time(light, columns, lo, hi):
         return ((hi - lo)[..., None] * share).sum(axis=1)
 
     # integrate the moving rectangle's edges exactly
-    rate = light.speed / scenes.FRAME_TIME
+    rate = light.speed / FRAME_TIME
     left_lo = light.left_at(lo)[..., None] - c
     left_hi = light.left_at(hi)[..., None] - c
     right = (ramp_integral(left_hi + light.width) - ramp_integral(left_lo + light.width))
@@ -118,7 +118,7 @@ def light_box(light, width, height, earliest, latest):
 
 def windows(frame, rows, exposure):
     """Return the start and end of each row's exposure (ms), both exposures ending together."""
-    end = frame * scenes.FRAME_TIME + rows * LINE_TIME + LPD_TIME
+    end = frame * FRAME_TIME + rows * LINE_TIME + LPD_TIME
     return end - exposure, end
 
 
@@ -232,7 +232,7 @@ def lpd_share(scene, light, frame, spd_time, height):
 
 
 def edge_object(speed, top=0, height=1080):
-    return Light(f"object at {speed} sites per frame", 400.0, top, 320.0, height, 12000.0, speed=float(speed),
+    return Light(f"object at {speed} sites per frame", 400.0, top, 320.0, height, 48000.0, speed=float(speed),
                  led=False)
 
 
@@ -244,45 +244,50 @@ def tile_centre(tx, ty, size_x, size_y=None):
 def led(name, tx, ty, size, peak, frequency, duty, phase=0.0, **extra):
     sx, sy = size
     left, top = tile_centre(tx, ty, sx, sy)
-    return Light(name, left, top, sx, sy, peak, frequency, duty, phase, base=200.0, **extra)
+    return Light(name, left, top, sx, sy, peak, frequency, duty, phase, base=800.0, **extra)
 
 
-LOCKED = "locked to the frame rate"
-BANDS = "its rolling-shutter bands fill the tile in every frame"
-STEADY = "steady in the LPD"
-MISSED = "missed by the LPD in every frame"
+LOCKED = "nearly locked to the frame"
+BANDS = "its rolling-shutter bands cover it in every frame"
+MISSED = "a start phase that the LPD never catches"
+CORNER = "4 x 4 at a tile corner"
+MOVING = "moves into new tiles"
 
 SCENE_LIST = (
-    FlickerScene("led_100", "100 Hz LEDs, 4 x 4 to 24 x 24 sites, one unsaturated, one across a tile corner, "
-                 "one switched on at frame 10, one at a phase the LPD never catches", (
-        led("third", 1, 1, (16, 16), 40000.0, 100.0, 0.5, phase=2.0),
-        led("unsaturated", 3, 1, (16, 16), 12000.0, 100.0, 0.5, phase=2.0),
-        led("small", 5, 1, (4, 4), 200000.0, 100.0, 0.3, phase=1.0),
-        led("duty 10%", 7, 1, (24, 24), 100000.0, 100.0, 0.1, phase=2.5),
-        led("duty 10%, missed", 5, 3, (24, 24), 100000.0, 100.0, 0.1, phase=1.5, reach=MISSED),
-        Light("corner", 120.0, 184.0, 16.0, 16.0, 40000.0, 100.0, 0.3, 1.0, base=200.0),
-        led("switched on", 7, 4, (16, 16), 40000.0, 100.0, 0.4, phase=3.0, first=10),
+    FlickerScene("led_100", "100 Hz LEDs of 4 x 4 to 24 x 24 sites", (
+        led("third", 1, 1, (16, 16), 160000.0, 100.0, 0.5, phase=1.875),
+        led("unsaturated", 3, 1, (16, 16), 48000.0, 100.0, 0.5, phase=1.875),
+        led("small", 5, 1, (4, 4), 1000000.0, 100.0, 0.4, phase=2.5),
+        led("duty 10%", 7, 1, (24, 24), 400000.0, 100.0, 0.1, phase=5.625),
+        led("duty 10%, missed", 5, 3, (24, 24), 400000.0, 100.0, 0.1, phase=0.0, reach=MISSED),
+        Light("edge", 254.0, 222.0, 4.0, 4.0, 800000.0, 100.0, 0.5, 1.0, base=800.0),
+        Light("corner", 120.0, 184.0, 16.0, 16.0, 160000.0, 100.0, 0.4, 1.0, base=800.0),
+        Light("small corner", 446.0, 318.0, 4.0, 4.0, 800000.0, 100.0, 0.5, 1.0, base=800.0, reach=CORNER),
+        led("switched on", 7, 4, (16, 16), 160000.0, 100.0, 0.4, phase=3.0, first=10),
     )),
-    FlickerScene("led_400", "400 Hz LEDs, 4 x 4 to 32 x 8 sites", (
-        led("16 x 16", 1, 1, (16, 16), 40000.0, 400.0, 0.25, phase=0.3),
-        led("8 x 8", 3, 1, (8, 8), 80000.0, 400.0, 0.5, phase=0.7),
-        led("32 x 8", 5, 1, (32, 8), 100000.0, 400.0, 0.1, phase=1.1),
-        led("4 x 4", 7, 1, (4, 4), 150000.0, 400.0, 0.4, phase=0.2),
+    FlickerScene("led_400", "400 Hz LEDs of 4 x 4 to 32 x 8 sites", (
+        led("16 x 16", 1, 1, (16, 16), 160000.0, 400.0, 0.5),
+        led("8 x 8", 3, 1, (8, 8), 320000.0, 400.0, 0.35),
+        led("32 x 8", 5, 1, (32, 8), 1000000.0, 400.0, 0.1, phase=0.312),
+        led("4 x 4", 7, 1, (4, 4), 1600000.0, 400.0, 0.25),
+        led("16 x 16, 25%", 1, 3, (16, 16), 400000.0, 400.0, 0.25, reach=BANDS),
     )),
-    FlickerScene("led_2000", "2,000 Hz LEDs at 10% and 50%", (
-        led("10%", 1, 1, (16, 16), 100000.0, 2000.0, 0.1, reach=STEADY),
-        led("50%", 3, 1, (8, 8), 40000.0, 2000.0, 0.5, reach=STEADY),
+    FlickerScene("led_2000", "2,000 Hz LEDs at 10 to 50%", (
+        led("10%", 1, 1, (4, 4), 4000000.0, 2000.0, 0.1),
+        led("25%", 3, 1, (4, 4), 1600000.0, 2000.0, 0.25),
+        led("50%", 5, 1, (4, 4), 800000.0, 2000.0, 0.5),
+        led("16 x 16", 7, 1, (16, 16), 400000.0, 2000.0, 0.1, reach=BANDS),
     )),
-    FlickerScene("led_locked", "locked PWM at 90 and 150 Hz", (
-        led("90 Hz", 1, 1, (16, 16), 40000.0, 90.0, 0.5, phase=2.0, reach=LOCKED),
-        led("150 Hz", 3, 1, (16, 16), 40000.0, 150.0, 0.3, phase=1.0, reach=LOCKED),
+    FlickerScene("led_locked", "nearly locked PWM at 90 and 150 Hz", (
+        led("90 Hz", 1, 1, (16, 16), 160000.0, 90.0, 0.5, phase=2.0, reach=LOCKED),
+        led("150 Hz", 3, 1, (16, 16), 160000.0, 150.0, 0.3, phase=1.0, reach=LOCKED),
     )),
     FlickerScene("led_band", "a 400 Hz LED filling a tile", (
-        Light("tile", 128.0, 128.0, 64.0, 64.0, 40000.0, 400.0, 0.5, base=200.0, reach=BANDS),
+        Light("tile", 128.0, 128.0, 64.0, 64.0, 160000.0, 400.0, 0.5, base=800.0, reach=BANDS),
     )),
     FlickerScene("led_moving", "moving LEDs at 100 and 400 Hz", (
-        led("2 sites per frame", 1, 1, (16, 16), 40000.0, 100.0, 0.5, phase=2.0, speed=2.0),
-        led("5 sites per frame", 1, 3, (8, 8), 40000.0, 400.0, 0.25, phase=0.3, speed=5.0),
+        led("2 sites per frame", 1, 1, (16, 16), 160000.0, 100.0, 0.5, phase=2.0, speed=2.0, reach=MOVING),
+        led("5 sites per frame", 1, 3, (8, 8), 160000.0, 400.0, 0.4, phase=0.3, speed=5.0, reach=MOVING),
     ), moving=True),
 ) + tuple(
     FlickerScene(f"edge_{speed}", f"a bright object moving {speed} sites per frame over the whole frame height",
