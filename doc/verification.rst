@@ -305,9 +305,23 @@ How to run
      - the same with the bit flipped from the row start's own tx SCLK edge for the four cycles of the
        start sync
      - ``make full``
+   * - ``tb-least-tx-cycle``
+     - the bring-up case at the least ``TX_CYCLE`` of 302, whose restart row start must read
+       ``H_ACTIVE`` within one tx SCLK period above the window on every camera (*Flush margin and least
+       TX_CYCLE*)
+     - ``make full``
+   * - ``tb-least-tx-cycle-negative``
+     - the same case up to 2.6 ms with the window at 2,950 ns, which must fail the ``H_ACTIVE`` check
+       of every camera on the restart row start alone
+     - ``tb-ci``
+   * - ``unit-tx-flush-late``
+     - the tx unit test on FIFO copies whose ``read_flush`` lags by 3 and by 4 tx SCLK cycles, the
+       first of which must pass and the second fail the flush margin check
+     - ``tb-ci``
    * - ``tb-ci``
      - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``,
-       ``tb-bit-order``, ``tb-hactive-broken``, the five reset and three first-cycle event cases,
+       ``tb-bit-order``, ``tb-hactive-broken``, ``tb-least-tx-cycle-negative``,
+       ``unit-tx-flush-late``, the five reset and three first-cycle event cases,
        ``tb-reset-negative``, ``tb-table-broken`` and the three short loader cases (*Control-plane
        cases*), four jobs at a time unless a job server runs
      - ``make ci``, stage ``tb-ci``
@@ -406,10 +420,10 @@ after a restart. Its copy of ``lvds_tx`` never takes the last pixel word of a
 row of camera 1 from output frame 6 on, which is case frame 0 with the committed
 clocks, and the plan expects 2 (camera 1) at the end. The target passes only if
 the run fails and both ``PASS TX_UNDERRUN 0 after the timing restart`` and
-``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. The flush margin
-of the rule, two tx SCLK cycles against four, is read from the RTL and is not
-checked by an assertion. ``unit-tx`` checks that rows cut by a core reset carry
-no underrun pulse (*Unit testbench checks*).
+``PASS TX_UNDERRUN 2 at the end of the case`` are in its log. ``unit-tx`` checks
+that rows cut by a core reset carry no underrun pulse (*Unit testbench checks*),
+and the flush margin of the rule is measured on every flush (*Flush margin and
+least TX_CYCLE*).
 
 .. table:: Timing restart status runs (``runs/tb-12.md``)
 
@@ -538,12 +552,85 @@ because a reload writes the tables with ``ENABLE`` set while ``settings_ready``
 holds the camera not live. The check now tests the live flag, as the
 specification states.
 
-No case read ``H_ACTIVE`` less than 14,985 ns after it changed, so the shortest
-path of the argument, a row fetched before a timing restart and sent
-``TX_CYCLE`` cycles after it, was not exercised. The pixel half of the table
+The shortest path of the argument, a row fetched before a timing restart and
+sent ``TX_CYCLE`` cycles after it, is exercised by the bring-up cases. At the
+least ``TX_CYCLE`` it is the committed case of *Flush margin and least
+TX_CYCLE*. The pixel half of the table
 check has never failed in a negative run, so only its write half has been seen
 failing. Neither check runs on the netlist, whose routing in ``runs/pnr-8.md``
 merged the four ``H_ACTIVE`` copies into one.
+
+Flush margin and least TX_CYCLE
+-------------------------------
+
+Two figures of the specification were argued from the RTL and are now checked in
+simulation: the margin between a tx FIFO flush and the first missing word of a
+row that it cuts (*Output link*), and the least static time of ``H_ACTIVE``
+before the row start that follows a timing restart (*Clocks and crossings*).
+
+``sim/unit/tx/flush_margin.v`` holds the flush margin check. It watches one
+``async_fifo`` of ``lvds_tx``. When a core reset begins while the writer wrote in
+the cycle before, it keeps the write pointer just past that last word. On the
+read side it notes the tx SCLK edge that reads the word and, at the next rise of
+``read_flush``, the number of edges *d* between the two. The word needs four edges
+(``fetched``, ``landed``, the buffer and the head flags) before the link can
+find the next one missing, so the margin 4 − *d* must not be negative. A flush
+that rises before the word is read discards it, and is counted as unread.
+
+The tx unit test and every top-level case of the RTL (``TB_PROBES``) run the
+check, one check per camera at the top level. In every top-level case run so
+far, each reset that cut the writer came before the link had started the row
+being written, so its last word was still in the FIFO for the flush to discard,
+and the top-level check has measured no margin. The unit test reads that word
+first. Its scenario has 30 rows of 960 pixels whose line strobe comes 30
+cycles after the row start, each cut by a core reset at cycle 320 to 349, where
+the link reads close behind the writer. The link would overtake the writer at
+pixel 326 of such a row.
+
+``unit-tx-flush-late`` runs the unit test on two copies of ``async_fifo`` whose
+``read_flush`` lags the flush state. With a lag of 3 tx SCLK cycles the margin
+falls to 0 and the test must still pass. With a lag of 4 the check must fail.
+The second copy also sends an underrun pulse in a cut row, so the four edges
+that the check allows are the true need of ``lvds_tx``.
+
+The ``H_ACTIVE`` check of *Checks* has a committed case at its bound.
+``bringup_least_tx_cycle`` is the bring-up case with 18 × 860 active pixels,
+``H_TOTAL`` 380 and ``TX_CYCLE`` 302, the least that rule 2 of ``doc/model.rst``
+allows. Its statistics windows are scaled to the narrower rows. Its timing
+restart finds a row fetched before it, whose start reads ``H_ACTIVE`` 442 tx
+SCLK periods (2,946.67 ns) after the settings copy changed it. ``tb_top.v``
+prints every row start that reads ``H_ACTIVE`` within one tx SCLK period above
+the window, and ``tb-least-tx-cycle`` requires one such line per camera and a
+passing case. ``tb-least-tx-cycle-negative`` builds the testbench with the window
+at 2,950 ns and runs the case up to 2.6 ms, past the restart row start. Each
+camera's ``H_ACTIVE`` check must then fail on one row start held 2,946 ns, and
+each miss must be printed at 2,946.x ns. The other failures of that run come from
+the time limit and are not judged.
+
+.. table:: Flush margin and least ``TX_CYCLE`` runs (``runs/tb-19.md``)
+
+   ================================ ============================ ==========================================
+   Run                              Result                       Figure
+   ================================ ============================ ==========================================
+   ``unit-tx``                      976 passed, 0 failed         11 of 32 cutting resets measured, *d* of
+                                                                 0 or 1, least margin 3
+   ``unit-tx-flush-late``, lag 3    976 passed, 0 failed, as     least margin 0
+                                    required
+   ``unit-tx-flush-late``, lag 4    973 passed, 3 failed, as     least margin −1 on 5 flushes, one
+                                    required                     underrun pulse in a cut row
+   ``tb-restart-status``            160 passed, 0 failed         one cutting reset per camera, no margin
+                                                                 measured
+   ``tb-least-tx-cycle``            17,358 passed, 0 failed,     restart row start 2,946.52 ns after the
+                                    1,908 s                      change on every camera, 0.52 ns above
+                                                                 the window
+   ``tb-least-tx-cycle-negative``   101 passed, 30 failed, as    one miss per camera, at 2,946.52 ns
+                                    required
+   ================================ ============================ ==========================================
+
+The derived time is 0.67 ns above the window. The simulated PLL outputs run
+50 ppm fast (``runs/tb-17.md``), which takes 0.15 ns of it, so a case whose PLL
+outputs ran more than about 220 ppm fast would miss the window at ``TX_CYCLE``
+302.
 
 Event cases
 -----------
@@ -1403,6 +1490,15 @@ How to run
        the first command's interrupt. Part of ``make full``
    * - ``tb-bringup-long-blanking``
      - not yet defined (*Bring-up case*)
+   * - ``tb-geometry``
+     - the ``geometry`` case (*Geometry case*), part of ``make full``
+   * - ``geometry-rules-check``
+     - the geometry case's rules against the guide's examples and six broken
+       frames, part of ``make test``
+   * - ``tb-geometry-negative``, ``tb-geometry-fsync-broken``
+     - ``geometry`` with ``FSYNC_LINE`` at ``V_TOTAL`` − 2, and on the copy with
+       the frame-sync pulse moved and widened, each of which must fail. Part of
+       ``make full``
    * - ``calib-images``, ``calib-images-check``
      - write or check the committed calibration images
 
@@ -1504,6 +1600,98 @@ as a listed miss in ``make full``, but the target is not yet defined in
 ``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
 read statistics entries 74 to 255, and tries one cable drop only.
 
+Geometry case
+~~~~~~~~~~~~~
+
+The ``geometry`` case sets up a frame other than 1080p from the interface guide's
+*Timing for another geometry* alone. ``model/control_cases.py --case geometry``
+derives the eight timing registers with the guide's rules, refuses a frame that
+breaks an allowed range or a relock limit, and writes the case through
+``model/vectors.py`` with the guide's values in place of the case writer's own.
+The frame has 1,278 pixels, the width of the guide's 1,280 × 720 example, cropped
+to 30 rows in 75 lines of 2,200 cycles, so it keeps the relock limits. The four
+sensors run at −100, +30, +100 and −30 ppm against an oscillator at +30 ppm, for
+two case frames. The RTL testbench build plays it with ``--sensor-start standby
+--restart-timing --underrun-expected 0``, so the harness writes the registers,
+restarts the timing and sets the enables in the order of the guide's *Timing
+restart*, and the sensors leave standby at the first frame-sync pulse.
+
+.. table:: Timing registers of the geometry case
+
+   ================= ======= =================================================================
+   Register          Value   Rule of the guide
+   ================= ======= =================================================================
+   ``H_ACTIVE``      1,278   a multiple of 6 (213 × 6)
+   ``V_ACTIVE``      30      4 to ``V_TOTAL`` − 4
+   ``H_TOTAL``       2,200   even, at least 1,478, 1,756 and 1,018 + 1,166 + 16 = 2,200, and
+                             at least *S* + 364 = 2,104 for the relock limits
+   ``V_TOTAL``       75      at least 75, with 45 lines of blanking (51 at most)
+   ``FSYNC_LINE``    72      ``V_TOTAL`` − 3
+   ``FSYNC_CYCLE``   880     0.4 × 2,200, in 0 to 2,199 (*δ* = 9.4)
+   ``FSYNC_WIDTH``   1,000   1,000 on a line longer than 1,000 cycles
+   ``TX_CYCLE``      1,018   the highest allowed, 2,200 − *R* − 16 with *R* = 1,166, in 442 to
+                             1,024
+   ================= ======= =================================================================
+
+The harness option ``--check-bringup`` times three checks from the end of the
+SPI frame that writes ``RESTART_TIMING``. Every row of every camera is compared
+with the model, as in every case.
+
+.. table:: Checks of ``--check-bringup``
+
+   ======================= ==============================================================
+   Check                   Passes when
+   ======================= ==============================================================
+   First frame-sync pulse  it starts on every camera within 1 µs of ``FSYNC_LINE`` + 1
+                           lines and ``FSYNC_CYCLE`` cycles after the restart
+   Frame-sync pulses       each later pulse starts a frame after the one before within
+                           100 ns, and every pulse lasts ``FSYNC_WIDTH`` cycles within 20 ns
+   First live frame        every camera reads live by the frame start 2 × ``V_TOTAL`` + 1
+                           lines after the restart, with 200 µs for the status poll
+   ======================= ==============================================================
+
+The simulated clocks are rounded to whole picoseconds, which makes the core
+clock up to 20 ppm fast against its nominal offset, so a frame of 1.65 ms may
+differ by 33 ns. That is why the pulse interval is allowed 100 ns.
+
+``make geometry-rules-check``, part of ``make test``, compares the registers that
+the case's rules derive with the guide's 1080p30 column and its two worked
+examples (without the relock limits, which both examples break), and requires
+six frames that each break one rule to be refused.
+
+``tb-geometry-negative`` writes ``FSYNC_LINE`` as ``V_TOTAL`` − 2, one line later
+than the guide allows, and runs to 4 ms. Each sensor row then starts 0.6 lines
+before its read, less than the 1,740 cycles of its two rows, so the target
+requires the first live frame check to fail. ``tb-geometry-fsync-broken`` runs
+the case on a copy of ``rtl/`` whose frame-sync pulse starts 200 cycles after
+``FSYNC_CYCLE`` and lasts ten cycles more than ``FSYNC_WIDTH``, which the ring
+window still holds. It must fail the first pulse and the pulse width of every
+camera, and pass the first live frame.
+
+The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine, and
+``tb-geometry`` again at 551d0c5 with the same figures in 393 s.
+
+.. table:: Geometry runs
+
+   ============================== ========================= ====================================
+   Run                            Result                    Figures
+   ============================== ========================= ====================================
+   ``tb-geometry``                309 passed, 0 failed,     60 rows per camera matched, first
+                                  356 s                     pulse 291 ns early, every camera
+                                                            live 154.8 lines after the restart
+                                                            (limit 151 lines and 200 µs), tx
+                                                            FIFO low 859
+   ``tb-geometry-negative``       48 passed, 11 failed,     fails the first live frame, as it
+                                  175 s                     must
+   ``tb-geometry-fsync-broken``   41 passed, 18 failed,     fails the first pulse (+1,709 ns)
+                                  288 s with the build      and the width of every camera
+   ============================== ========================= ====================================
+
+``tb-geometry`` takes about 6 minutes on the shared machine, over what ``tb-ci``
+allows a case, so it runs in ``make full`` with both negative targets. The case
+does not run the guide's examples at full height, a line of 1,000 cycles or less,
+or a frame that breaks a relock limit.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1520,6 +1708,9 @@ Each check of these cases has been seen to fail once:
 * ``make calib-images-check`` fails with one hex digit of ``image_a.hex`` changed.
 * ``make tb-bringup-negative`` fails on the missing ``I2C_DONE`` interrupt when the
   script takes the field from the wrong bits (``runs/tb-15.md``).
+* ``make tb-geometry-negative`` fails the first live frame check with ``FSYNC_LINE``
+  one line late, and ``make tb-geometry-fsync-broken`` fails the first pulse and
+  pulse width checks of every camera (``runs/tb-20.md``).
 * ``make tb-reload-broken`` runs ``loader_reload`` on a copy whose crossing stays
   ready while the loader runs. The cameras stay live through the reload, and 102
   to 154 rows per camera differ from the model.
@@ -2050,6 +2241,12 @@ and each has a broken copy that must fail it.
      - ``unit-tx-broken``: ``lvds_tx`` without the excuse of a flushed row, which
        must fail on ``underrun pulses in a row cut by a core reset``
      - ``make test``, ``runs/tb-12.md``
+   * - ``unit-tx``
+     - ``read_flush`` rises at most four tx SCLK cycles after the read of the last
+       word written ahead of each core reset that cuts the writer
+     - ``unit-tx-flush-late``: ``read_flush`` 4 cycles late, which must fail
+       ``flushes showed more than 4 tx SCLK cycles``
+     - ``make test``, the broken copy in ``tb-ci``, ``runs/tb-19.md``
    * - ``unit-timing``
      - the frame that holds an apply ends at the apply line, whatever
        ``V_TOTAL`` the apply brings in
@@ -2237,6 +2434,10 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-netlist``                   ``smoke`` on the netlist
    ``tb-bringup``,                  the bring-up case and its negative
    ``tb-bringup-negative``
+   ``tb-geometry``,                 the geometry case, its negative and the moved
+   ``tb-geometry-negative``,        frame-sync pulse
+   ``tb-geometry-fsync-broken``
+   ``tb-least-tx-cycle``            the bring-up case at ``TX_CYCLE`` 302
    ``tb-coverage``                  line coverage
    ``tb-stats``,                    the ``stats`` case and its negative
    ``tb-stats-negative``
@@ -2258,9 +2459,10 @@ No record yet holds a ``make full`` run with these stages, so the document gives
 no wall time for it. With the full-length cases at about two hours and a
 quarter, they set its length. The restart status, bit order, static crossing and
 bring-up checks were each recorded on their own commit before they were merged
-(``runs/tb-12.md`` to ``runs/tb-15.md``), so no record yet holds a ``tb-ci`` or
-``make ci`` run with all of them together, and their check counts differ from
-record to record.
+(``runs/tb-12.md`` to ``runs/tb-15.md``), and their check counts differ from
+record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
+the flush margin targets, 973 s at three jobs against 840 s without the two new
+targets. No record yet holds a ``make ci`` run with all of them.
 
 Checks seen to fail
 -------------------
@@ -2282,7 +2484,11 @@ check fails on its input.
    ``tb-hactive-broken``            ``H_ACTIVE`` before the read, every camera       ``tb-ci``
    ``tb-hactive-broken-hold``       ``H_ACTIVE`` after the read, every camera        ``make full``
    ``tb-table-broken``              table writes                                     ``tb-ci``
+   ``tb-least-tx-cycle-negative``   ``H_ACTIVE`` at its bound, every camera          ``tb-ci``
+   ``unit-tx-flush-late``           flush margin of the tx FIFO                      ``tb-ci``
    ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
+   ``tb-geometry-negative``         the first live frame                             ``make full``
+   ``tb-geometry-fsync-broken``     the first frame-sync pulse and its width         ``make full``
    ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
    ``unit-tone-broken``             tone RAM address                                 ``make test``
    ``unit-stats-broken-shown``      buffer collisions                                ``make test``
