@@ -359,6 +359,16 @@ MUTANTS = [
      "return int(recurrence(history).sum())", "status"),
     ("dark above MARGIN", "model/flicker.py", '>= int(margin)) & np.asarray(detail["dark_sign"]',
      '> int(margin)) & np.asarray(detail["dark_sign"]', "dark_sites"),
+    ("flicker PS after the SPD floor", "model/arith.py", '(whole >= int(flicker["margin"]))',
+     '(whole >= int(flicker["margin"])) & (sc > floor)', "selects_ps"),
+    ("flicker PS above MARGIN", "model/arith.py", '(whole >= int(flicker["margin"]))', '(whole > int(flicker["margin"]))',
+     "selects_ps"),
+    ("dark sign at PS = PL", "model/arith.py", "dark_sign=ps > pl)", "dark_sign=ps >= pl)", "selects_ps"),
+    ("blend without rounding", "model/arith.py", "blend = pl + (((ps - pl) * alpha + (1 << (alpha_bits - 1))) >> alpha_bits)",
+     "blend = pl + (((ps - pl) * alpha) >> alpha_bits)", "release_1"),
+    ("float reference without the mask", "model/arith.py",
+     "plane = np.where(lc >= sat, ps, np.where(flicker_ps, ps, np.where(sc <= floor, pl, blend)))",
+     "plane = np.where(lc >= sat, ps, np.where(sc <= floor, pl, blend))", "float_reference"),
 ]
 
 
