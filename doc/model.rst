@@ -355,6 +355,223 @@ The testbench must apply ``register_writes``, then the table writes of
 ``tables.hex``, then ``enable_writes``, because table writes are refused while a
 camera is enabled.
 
+LED-flicker scenes
+------------------
+
+``model/flicker_scenes.py`` renders sequences of 30 frames in the flicker
+setting of the specification (LED-flicker mode, Flicker setting), in which the
+SPD is exposed for longer than the LPD. Each row of the sensor has its own
+exposure windows (rolling shutter), and a PWM-driven light is integrated exactly
+over its waveform inside each window.
+
+.. table:: Flicker setting
+
+   ============================== ==================================================================
+   Parameter                      Value
+   ============================== ==================================================================
+   Line time *T*\ :sub:`L`        29.6 µs, ``H_TOTAL`` = 2,960 core cycles (``flicker.LINE_TIME``)
+   Frame period *T*\ :sub:`F`     1,125 lines, 33.300 ms (``flicker.FRAME_TIME``)
+   LPD exposure                   0.25 ms, the specification's
+   SPD exposure                   20 ms, and 11.1 ms for the LED scenes, ending with the LPD
+   Sensitivity ratio *R*          64, so the release 1.0 registers and tables apply unchanged
+   Other sensor parameters        as in the sensor defaults above
+   ============================== ==================================================================
+
+The master timing sets the frame, so the renderer uses its 29.6 µs line and not
+the 29.63 µs of exactly 30 frames per second. The difference is what makes 90
+and 150 Hz nearly locked rather than locked, and gives 2,000 Hz a five-frame
+cycle (specification, Beat of a PWM against the frame).
+
+At *R* = 64 the SPD collects *T*\ :sub:`LPD` / *R* electrons per LPD electron
+per millisecond of the LPD exposure, whatever its own exposure, so *PS* and
+*PL* stay on one scale. The LPD saturates at ``LPD_SAT`` = 4,000, that is
+15,744 electrons or 63,000 electrons per ms at a clear site, and the SPD rises
+above its floor of 8 codes (32 electrons) at a mean of 8,192 electrons per ms. A
+light whose mean stays below that floor gives no usable site, so the detector
+cannot see it. The LED peaks below are set so that a 4 × 4 LED's own SPD shot
+noise stays well under the 5% variation bar, which then measures the merge and
+not the light.
+
+Windows and row times
+~~~~~~~~~~~~~~~~~~~~~
+
+Row *r* of frame *k* ends both exposures at
+
+   *t*\ :sub:`end` = *k* *T*\ :sub:`F` + *r* *T*\ :sub:`L` + *T*\ :sub:`LPD`
+
+in ms, so its LPD window is [*t*\ :sub:`end` − 0.25, *t*\ :sub:`end`] and its
+SPD window [*t*\ :sub:`end` − *T*\ :sub:`SPD`, *t*\ :sub:`end`]. Row 0 of frame 0
+therefore starts its 20 ms SPD 19.75 ms before time 0. A frame smaller than
+1,920 × 1,080 is read out as the first rows of a 1080p frame, at the same line
+time and frame period.
+
+PWM and light integral
+~~~~~~~~~~~~~~~~~~~~~~
+
+A light is a rectangle of *w* × *h* sites with its left edge at
+*x*\ (*t*) = *x*\ :sub:`0` + *v* *t* / *T*\ :sub:`F` (*v* in sites per frame, to
+the right) and its top at *y*\ :sub:`0`. A PWM light of frequency *f*, duty *d*
+and phase φ is on while frac((*t* − φ) *f*) < *d*, so it rises at φ + *n* / *f*
+and stays on for *d* / *f*. A steady light is on throughout.
+
+Site (*r*, *c*) covers [*c*, *c* + 1] × [*r*, *r* + 1]. The light covers the
+share *Y*\ (*r*) *X*\ (*c*, *t*) of it, with
+
+   *Y*\ (*r*) = clip(min(*r* + 1, *y*\ :sub:`0` + *h*) − max(*r*, *y*\ :sub:`0`), 0, 1)
+
+   *X*\ (*c*, *t*) = clip(*x*\ (*t*) + *w* − *c*, 0, 1) − clip(*x*\ (*t*) − *c*, 0, 1).
+
+Because *x*\ (*t*) is linear, the time integral of each clip term over an
+interval [*t*\ :sub:`1`, *t*\ :sub:`2`] is
+(*F*\ (*u*\ (*t*\ :sub:`2`)) − *F*\ (*u*\ (*t*\ :sub:`1`))) / (*v* / *T*\ :sub:`F`),
+with *u* the clipped argument and *F*\ (*u*) = 0 below 0, *u*\ :sup:`2` / 2 from
+0 to 1, and *u* − 1/2 above 1. The renderer cuts each window into the light's
+on-intervals and sums these integrals, which gives, per site and window, the
+covered time *C* and the covered on-time *P*. A site with spectral factor
+*s* (``SPECTRAL`` times the colour) then collects
+
+   *q* = *s*\ :sub:`bg` *B* (*T* − *C*) + *s*\ :sub:`light` (*b* *C* + *p* *P*)
+
+LPD electrons, with *B* the background (a textured 6,000 electrons per ms), *b*
+the light's rate while off (800 for an LED housing), *p* its rate while on and
+*T* the window. The SPD's charge is the same integral over its own window times
+``spd_area``. Shot noise, full well, read noise, codes and the sensor's fixed
+hot and dead sites follow the release 1.0 renderer. ``tests/model/test_flicker.py``
+checks the integral of a moving PWM light against 20,000 samples per window.
+
+Beats
+~~~~~
+
+Each row sees the PWM at a phase that advances by frac(*f* *T*\ :sub:`F`)
+periods per frame, which the specification tabulates. The renderer adds two
+consequences of the windows. The 20 ms SPD holds 2, 3, 8 and 40 whole periods
+at 100, 150, 400 and 2,000 Hz and sees the mean, while the 11.1 ms SPD holds
+1.11 periods at 100 Hz and does not (review row L3). A PWM period spans
+337.8 rows at 100 Hz, 84.5 at 400 Hz and 16.9 at 2,000 Hz, so a 16-row LED at
+2,000 Hz and a 64-row LED at 400 Hz hold a dark band in every frame. The
+report's pattern column shows, per frame, whether every row of an LED is dark in
+the LPD (less than 90% of the on-time of its mean, the specification's rule),
+none is, or some are.
+
+Scenes
+~~~~~~
+
+The LED scenes are 640 × 384 sites (10 × 6 tiles), which holds every LED with
+tiles to spare, and each LED sits in its own tile unless it is meant to cross a
+tile edge. The edge scenes are 1,920 × 1,080, because their bar is a share of
+the frame's tiles. The release 1.0 scenes run in the flicker setting at
+1,920 × 1,080 too. At 960 × 540 the windows of ``sky`` are two or three sites
+wide, the dynamic defect correction takes single lit windows out of the LPD and
+not of the SPD, so a trial at that size activated tiles on a static scene
+(``runs/flicker-1.md``). Rates are in electrons per ms at a clear site for
+white, and phases in ms.
+
+.. table:: LED-flicker scenes (``flicker_scenes.SCENES``)
+
+   ============== ========================== ======= ===== ========= ===== ==========================================
+   Scene          Light (w × h sites)        *f* Hz  Duty  Peak      Phase Notes
+   ============== ========================== ======= ===== ========= ===== ==========================================
+   ``led_100``    third (16 × 16)            100     50%   160,000   1.875 dark in one frame of three (L2)
+                  unsaturated (16 × 16)      100     50%   48,000    1.875 unsaturated in the LPD (L1)
+                  small (4 × 4)              100     40%   1,000,000 2.5
+                  duty 10% (24 × 24)         100     10%   400,000   5.625 caught in one frame of three
+                  duty 10%, missed (24 × 24) 100     10%   400,000   0     never caught, outside the reach
+                  edge (4 × 4)               100     50%   800,000   1     two columns on each side of a tile edge
+                  corner (16 × 16)           100     40%   160,000   1     across the corner of four tiles
+                  small corner (4 × 4)       100     50%   800,000   1     at a tile corner, outside the reach
+                  switched on (16 × 16)      100     40%   160,000   3     dark until frame 10
+   ``led_400``    16 × 16                    400     50%   160,000   0
+                  8 × 8                      400     35%   320,000   0
+                  32 × 8                     400     10%   1,000,000 0.312
+                  4 × 4                      400     25%   1,600,000 0
+                  16 × 16, 25%               400     25%   400,000   0     bands in every frame, outside the reach
+   ``led_2000``   10% (4 × 4)                2,000   10%   4,000,000 0
+                  25% (4 × 4)                2,000   25%   1,600,000 0
+                  50% (4 × 4)                2,000   50%   800,000   0
+                  16 × 16                    2,000   10%   400,000   0     bands in every frame, outside the reach
+   ``led_locked`` 90 Hz (16 × 16)            90      50%   160,000   2     nearly locked, outside the reach
+                  150 Hz (16 × 16)           150     30%   160,000   1     nearly locked, outside the reach
+   ``led_band``   tile (64 × 64 on one tile) 400     50%   160,000   0     bands fill the tile, outside the reach
+   ``led_moving`` 16 × 16, 2 sites per frame 100     50%   160,000   2     moves into new tiles, outside the reach
+                  8 × 8, 5 sites per frame   400     40%   160,000   0.3   moves into new tiles, outside the reach
+   ``edge_2`` to  object (320 sites wide,    steady        48,000          no LED, moving 2, 5, 10 or 20 sites per
+   ``edge_20``    full height)                                             frame over the background
+   ============== ========================== ======= ===== ========= ===== ==========================================
+
+``flicker_scenes.render(scene, frame, spd_time, width, height)`` returns the raw
+codes of one frame. A larger frame keeps the LEDs where they are, so the merge
+testbench can take 12 frames of ``led_100`` at 1,920 × 1,080 with
+
+.. code-block:: sh
+
+   python3 -m model.flicker_scenes --scene led_100 --frames 12 --width 1920 --height 1080 --out DIR
+
+which writes ``lpd_NN.npy`` and ``spd_NN.npy`` per frame.
+``flicker_scenes.render_release(name, frame, spd_time, width, height)`` renders
+a release 1.0 scene in the flicker setting, with each row of a moving scene
+delayed by its line time (``scenes.render(..., line_time=...)``). Its motion
+keeps the release 1.0 time base of 1/30 s per frame.
+
+LED-flicker report
+------------------
+
+``make flicker-report`` runs every LED scene at both SPD exposures and every
+other scene at 20 ms through alignment, the detector and the merge, and writes
+``build/model/flicker/report.md`` and ``figures.json``. It runs MARGIN and COUNT
+at the reset values of ``FLICKER_CTRL`` (``--margin`` and ``--count`` override
+them) and takes 6 processes (``FLICKER_JOBS``). ``--sweep`` adds the activation
+frames and false tiles of other MARGIN and COUNT values from the same runs.
+
+Each frame is merged with the active map that the walks of the earlier frames
+left (mode on) and without it (mode off), and the mode-off merge is compared bit
+for bit with the merge of release 1.0, which the report loads from the release
+commit with ``git show``. The float reference is run with the same map. The
+report exits with status 1 and prints each scene and LED that misses a bar,
+and with status 3 if it could not complete.
+
+.. table:: Bars of the flicker report
+
+   ==================== ==========================================================================
+   Bar                  Rule
+   ==================== ==========================================================================
+   Activation           every tile that holds a site of the LED is active in the decisions of
+                        every frame from the eighth after the LED reached that tile
+   Merged value         from the first frame with all its tiles active, the LED's mean merged
+                        value is within 5% of the mean float *PS* of the same frame and sites
+   Variation            with the 20 ms SPD, the largest change of that mean between consecutive
+                        frames is at most 5%, and larger with the mode off
+   False tiles          no active tile on a static scene without LEDs, at most 2% of the tiles
+                        with moving edges, counted after each frame's walks
+   Merge accuracy       no pixel above 64 plane units more than 0.1% from the float reference,
+                        mode on and off
+   Release 1.0          mode off equal to release 1.0 in plane and select, every frame
+   ==================== ==========================================================================
+
+An LED's sites are those it covers for at least half of the LPD window. A tile
+holds no LED when no LED reaches any of its sites in either window, widened by
+two columns on each side for the motion sum. LEDs outside the mode's reach as
+the specification states it (nearly locked, bands over the LED in every frame, a
+start phase the LPD never catches, a 4 × 4 LED at a tile corner, an LED moving
+into new tiles) are reported with their figures and not judged. A within-reach
+LED whose pattern shows no frame with every row caught, or none with a dark row,
+is reported as a fault of the scene. Below 500 plane units half a unit of
+rounding is more than 0.1%, so the report counts those accuracy misses apart
+without excusing them.
+
+.. table:: Make targets of the flicker report
+
+   ======================= ========================================================================= ===========
+   Target                  Action                                                                    Time
+   ======================= ========================================================================= ===========
+   ``flicker-report``      every scene, report in ``build/model/flicker``                            15 to 30 min
+   ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        1 min
+   ``flicker-test-bad``    ten broken copies of ``model/flicker.py``, each must fail a test of       1 min
+                           ``tests/model/test_flicker.py``
+   ======================= ========================================================================= ===========
+
+The runs that decided the scenes and the reset values are recorded in
+``runs/flicker-1.md``.
+
 What the model does not cover
 -----------------------------
 
