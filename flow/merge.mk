@@ -5,16 +5,16 @@ MERGE_FREQ  ?= 133
 MERGE_SEEDS ?= 1 2 3
 DIVIDE_RTL  := rtl/common/recip.v rtl/common/scale.v
 MERGE_RTL   := $(DIVIDE_RTL) rtl/common/delay_line.v rtl/merge/flicker_tiles.v rtl/merge/hdr_merge.v
-MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4
+MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4 -Isim/unit/merge
 
 # Run a testbench, show its progress and require a clean exit and a summary with no failures
 merge_check = { $(1); echo "exit status $$?"; } 2>&1 | tee $(2); \
 	grep -q '^exit status 0$$' $(2) && grep -q '^[1-9][0-9]* passed, 0 failed$$' $(2)
 
-.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short ooc-recip ooc-merge
+.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short unit-merge-flicker ooc-recip ooc-merge
 
 lint: lint-merge
-test: unit-recip unit-merge unit-flicker unit-flicker-short
+test: unit-recip unit-merge unit-flicker unit-flicker-short unit-merge-flicker unit-merge-flicker-bad
 
 lint-merge:
 	verilator --lint-only -Wall rtl/common/recip.v
@@ -130,3 +130,40 @@ ooc-merge:
 		END { printf "ooc-merge: %d LUTs (limit %d), %d flip-flops (limit %d)\n", luts, $(MERGE_LUTS), ffs, $(MERGE_FFS); \
 		exit !(seen == 3 && luts <= $(MERGE_LUTS) && ffs <= $(MERGE_FFS)) }' $(MERGE_BUILD)/ooc-merge/stat.txt
 	$(call merge_pnr,$(MERGE_BUILD)/ooc-merge/hdr_merge)
+
+# Stream the flicker scenes through the merge and check every plane value, select, active tile
+# count and tile word against the model, frame by frame
+MERGE_FLICKER    := $(MERGE_BUILD)/unit-merge-flicker
+MERGE_FLICKER_TB := sim/unit/merge/tb_merge_flicker.v
+
+$(MERGE_FLICKER)/tb/tb: $(MERGE_FLICKER_TB) sim/unit/merge/merge_harness.vh $(MERGE_RTL)
+	verilator $(MERGE_TB_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/tb -o tb $(MERGE_FLICKER_TB) $(MERGE_RTL)
+
+$(MERGE_FLICKER)/%.bin: sim/unit/merge/flicker_vectors.py $(wildcard model/*.py)
+	$(PYTHON) sim/unit/merge/flicker_vectors.py $* $@.part
+	mv $@.part $@
+
+unit-merge-flicker: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/short.bin
+	$(call merge_check,$< +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/short.log)
+
+# Require the testbench to fail on every broken copy of the tile map, the collision copy by the
+# assertion on the tile words, and on vectors one idle cycle short of the least row blanking by the
+# assertion on the walk
+MERGE_FLICKER_MUTANTS := recurrence saturation clear dead_band gray collision
+MERGE_FLICKER_OTHER   := $(filter-out rtl/merge/flicker_tiles.v,$(MERGE_RTL))
+merge_flicker_fails = { $(1); echo "exit status $$?"; } > $(2) 2>&1; tail -3 $(2); \
+	grep -q '^exit status [1-9]' $(2) && grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(2) && \
+	grep -q '$(3)' $(2) && echo "$(2): failed as required"
+
+.PHONY: unit-merge-flicker-bad unit-merge-flicker-blanking
+
+unit-merge-flicker-bad: $(addprefix unit-merge-flicker-mutant-,$(MERGE_FLICKER_MUTANTS)) unit-merge-flicker-blanking
+
+unit-merge-flicker-mutant-%: $(MERGE_FLICKER_TB) sim/unit/merge/merge_harness.vh $(MERGE_RTL) $(MERGE_FLICKER)/short.bin
+	$(PYTHON) sim/unit/merge/flicker_mutants.py $* $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v
+	verilator $(MERGE_TB_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/mutant-$* -o tb \
+		$(MERGE_FLICKER_TB) $(MERGE_FLICKER_OTHER) $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v > $(MERGE_FLICKER)/mutant-$*/build.log 2>&1
+	$(call merge_flicker_fails,$(MERGE_FLICKER)/mutant-$*/tb +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/mutant-$*.log,$(if $(filter collision,$*),read and written in one cycle,failed))
+
+unit-merge-flicker-blanking: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/blanking.bin
+	$(call merge_flicker_fails,$< +vectors=$(MERGE_FLICKER)/blanking.bin,$(MERGE_FLICKER)/blanking.log,walk still running)

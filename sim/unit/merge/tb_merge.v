@@ -11,104 +11,12 @@ module tb_merge;
     localparam LATENCY = 41;
     localparam DEPTH   = 256;
 
-    // Clocks: core at 100 MHz, table port at 50 MHz with its own phase
-    reg clk;
-    reg table_clk;
-    initial begin
-        clk = 1'b0;
-        table_clk = 1'b0;
-    end
-    always #5 clk = ~clk;
-    always begin
-        #3;
-        forever #10 table_clk = ~table_clk;
-    end
-
-    reg        reset;
-    reg        in_valid;
-    reg        in_sol;
-    reg        in_eol;
-    reg        in_sof;
-    reg        in_eof;
-    reg        in_gray;
-    reg [11:0] in_lpd_code;
-    reg [11:0] in_spd_code;
-    reg [11:0] in_lpd_black;
-    reg [11:0] in_spd_black;
-    reg [15:0] ratio_r;
-    reg [15:0] ratio_c;
-    reg [15:0] ratio_b;
-    reg [11:0] lpd_saturation_r;
-    reg [11:0] lpd_saturation_c;
-    reg [11:0] lpd_saturation_b;
-    reg [11:0] spd_floor_r;
-    reg [11:0] spd_floor_c;
-    reg [11:0] spd_floor_b;
-    reg        prefer_spd;
-    reg        table_write;
-    reg [3:0]  table_id;
-    reg [11:0] table_address;
-    reg [35:0] table_data;
-    wire       out_valid;
-    wire       out_sol;
-    wire       out_eol;
-    wire       out_sof;
-    wire       out_eof;
-    wire       out_gray;
-    wire       out_spd_alone;
-    wire       out_lpd_alone;
-    wire [23:0] out_plane;
-
-    hdr_merge #(
-        .LPD_WEIGHT_FILE (LPD_WEIGHT_FILE),
-        .SPD_WEIGHT_FILE (SPD_WEIGHT_FILE),
-        .NOISE_FILE      (NOISE_FILE),
-        .MOTION_FILE     (MOTION_FILE)
-    ) dut (
-        .clk              (clk),
-        .reset            (reset),
-        .in_valid         (in_valid),
-        .in_sol           (in_sol),
-        .in_eol           (in_eol),
-        .in_sof           (in_sof),
-        .in_eof           (in_eof),
-        .in_gray          (in_gray),
-        .in_lpd_code      (in_lpd_code),
-        .in_spd_code      (in_spd_code),
-        .in_lpd_black     (in_lpd_black),
-        .in_spd_black     (in_spd_black),
-        .ratio_r          (ratio_r),
-        .ratio_c          (ratio_c),
-        .ratio_b          (ratio_b),
-        .lpd_saturation_r (lpd_saturation_r),
-        .lpd_saturation_c (lpd_saturation_c),
-        .lpd_saturation_b (lpd_saturation_b),
-        .spd_floor_r      (spd_floor_r),
-        .spd_floor_c      (spd_floor_c),
-        .spd_floor_b      (spd_floor_b),
-        .prefer_spd       (prefer_spd),
-        .table_clk        (table_clk),
-        .table_write      (table_write),
-        .table_id         (table_id),
-        .table_address    (table_address),
-        .table_data       (table_data),
-        .out_valid        (out_valid),
-        .out_sol          (out_sol),
-        .out_eol          (out_eol),
-        .out_sof          (out_sof),
-        .out_eof          (out_eof),
-        .out_gray         (out_gray),
-        .out_plane        (out_plane),
-        .out_spd_alone    (out_spd_alone),
-        .out_lpd_alone    (out_lpd_alone)
-    );
+    `include "merge_harness.vh"
 
     // Expected pixels in flight
     reg [25:0] want_plane [0:DEPTH-1];
     reg [4:0]  want_flags [0:DEPTH-1];
     integer    sent_cycle [0:DEPTH-1];
-    integer    head;
-    integer    tail;
     integer    cycle;
     integer    passed;
     integer    failed;
@@ -146,49 +54,12 @@ module tb_merge;
     end
 
     // Stimulus
-    reg [1023:0] path;
     reg [511:0]  case_name;
-    integer      file;
     integer      fields;
     integer      command;
     integer      count;
     integer      index;
     reg [35:0]   value [0:10];
-
-    task idle_inputs;
-        begin
-            in_valid     = 1'b0;
-            in_sol       = $random;
-            in_eol       = $random;
-            in_sof       = $random;
-            in_eof       = $random;
-            in_gray      = $random;
-            in_lpd_code  = $random;
-            in_spd_code  = $random;
-            in_lpd_black = $random;
-            in_spd_black = $random;
-        end
-    endtask
-
-    // Advance one cycle, ending a pending reset so that the next pixel meets the first free cycle
-    reg release_pending;
-    task step;
-        begin
-            @(negedge clk);
-            if (release_pending) begin
-                reset = 1'b0;
-                release_pending = 1'b0;
-            end
-        end
-    endtask
-
-    task drain;
-        begin
-            while (head != tail)
-                step;
-            repeat (4) step;
-        end
-    endtask
 
     task expect_fields;
         input integer got;
@@ -220,27 +91,9 @@ module tb_merge;
         case_passed = 0;
         case_failed = 0;
         case_name   = 0;
-        release_pending = 1'b0;
-        table_write = 1'b0;
-        table_id    = 4'd0;
-        table_address = 12'd0;
-        table_data  = 36'd0;
-        {ratio_r, ratio_c, ratio_b} = {3{16'h4000}};
-        {lpd_saturation_r, lpd_saturation_c, lpd_saturation_b} = {3{12'd4000}};
-        {spd_floor_r, spd_floor_c, spd_floor_b} = {3{12'd72}};
-        prefer_spd = 1'b0;
-        idle_inputs;
+        set_defaults;
 
-        if (!$value$plusargs("vectors=%s", path)) begin
-            $display("merge: no +vectors file given");
-            $fatal(1);
-        end
-        file = $fopen(path, "r");
-        if (file == 0) begin
-            $display("merge: cannot open %0s", path);
-            $fatal(1);
-        end
-        $display("merge: vectors from %0s", path);
+        open_vectors("merge");
 
         // Hold reset, and offer pixels that must not be taken
         reset = 1'b1;
@@ -289,20 +142,7 @@ module tb_merge;
                 2: begin
                     fields = $fscanf(file, "%h %h %h\n", value[0], value[1], value[2]);
                     expect_fields(fields, 3);
-                    if (head != tail || in_valid || release_pending) begin
-                        step;
-                        idle_inputs;
-                        drain;
-                    end
-                    @(negedge table_clk);
-                    table_write   = 1'b1;
-                    table_id      = value[0][3:0];
-                    table_address = value[1][11:0];
-                    table_data    = value[2];
-                    @(posedge table_clk);
-                    #1;
-                    table_write   = 1'b0;
-                    table_data    = {$random, $random};
+                    write_table(value[0][3:0], value[1][11:0], value[2]);
                 end
                 3: begin
                     fields = $fscanf(file, "%h\n", count);
