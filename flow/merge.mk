@@ -151,19 +151,25 @@ unit-merge-flicker: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/short.bin
 # assertion on the walk
 MERGE_FLICKER_MUTANTS := recurrence saturation clear dead_band gray collision
 MERGE_FLICKER_OTHER   := $(filter-out rtl/merge/flicker_tiles.v,$(MERGE_RTL))
+MERGE_FLICKER_FLAGS   := $(filter-out -j 4,$(MERGE_TB_FLAGS)) -j 1
 merge_flicker_fails = { $(1); echo "exit status $$?"; } > $(2) 2>&1; tail -3 $(2); \
 	grep -q '^exit status [1-9]' $(2) && grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(2) && \
 	grep -q '$(3)' $(2) && echo "$(2): failed as required"
 
-.PHONY: unit-merge-flicker-bad unit-merge-flicker-blanking
+.PHONY: unit-merge-flicker-bad unit-merge-flicker-blanking unit-merge-flicker-full
 
 unit-merge-flicker-bad: $(addprefix unit-merge-flicker-mutant-,$(MERGE_FLICKER_MUTANTS)) unit-merge-flicker-blanking
 
 unit-merge-flicker-mutant-%: $(MERGE_FLICKER_TB) sim/unit/merge/merge_harness.vh $(MERGE_RTL) $(MERGE_FLICKER)/short.bin
 	$(PYTHON) sim/unit/merge/flicker_mutants.py $* $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v
-	verilator $(MERGE_TB_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/mutant-$* -o tb \
+	verilator $(MERGE_FLICKER_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/mutant-$* -o tb \
 		$(MERGE_FLICKER_TB) $(MERGE_FLICKER_OTHER) $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v > $(MERGE_FLICKER)/mutant-$*/build.log 2>&1
 	$(call merge_flicker_fails,$(MERGE_FLICKER)/mutant-$*/tb +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/mutant-$*.log,$(if $(filter collision,$*),read and written in one cycle,failed))
 
 unit-merge-flicker-blanking: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/blanking.bin
 	$(call merge_flicker_fails,$< +vectors=$(MERGE_FLICKER)/blanking.bin,$(MERGE_FLICKER)/blanking.log,walk still running)
+
+# Run twelve frames of the 100 Hz LEDs at 1,920 x 1,080 with the master line and frame blanking,
+# outside CI
+unit-merge-flicker-full: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/full.bin
+	$(call merge_check,$< +vectors=$(MERGE_FLICKER)/full.bin,$(MERGE_FLICKER)/full.log)

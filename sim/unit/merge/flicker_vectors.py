@@ -61,6 +61,7 @@ class Case:
     vertical: int
     frames: list = field(default_factory=list)
     release_check: bool = True
+    prefer_spd: bool = False
 
 
 class Writer:
@@ -152,14 +153,14 @@ def frame_codes(case, index, background, regs):
     return align(raw.lpd, raw.spd, rows, align_settings(regs), tables.defect_table())
 
 
-def run_case(writer, case, release, words_every_frame=True):
+def run_case(writer, case, release):
     """Send one case and its model outputs, and return its figures."""
     started = time.time()
     scene = flicker_scenes.SCENES[case.scene]
     background = flicker_scenes.background_rate(scene, case.width, case.height)
     sensor = flicker_scenes.flicker_sensor(case.spd_time)
     regs = scene_registers(sensor)
-    cfg = merge_config(regs)
+    cfg = dict(merge_config(regs), prefer_spd=int(case.prefer_spd))
     table_set = tables.default_tables(sensor)
     height, width = case.height, case.width
     rows = np.arange(height)
@@ -264,14 +265,13 @@ def run_case(writer, case, release, words_every_frame=True):
             tile_map.clear()
             writer.idle(CLEAR_CYCLES + 100)
         writer.put(record(TILES, 0, pulses))
-        if words_every_frame or index == len(case.frames) - 1:
-            words = tile_map.words.astype(np.uint64)
-            high = np.uint64(WORD << 56) | np.arange(words.size, dtype=np.uint64)
-            writer.put(np.stack([high, words], axis=1))
+        words = tile_map.words.astype(np.uint64)
+        high = np.uint64(WORD << 56) | np.arange(words.size, dtype=np.uint64)
+        writer.put(np.stack([high, words], axis=1))
         figures["pulses"].append(pulses)
         if dropped:
             figures["dropped"].append(index)
-        print(f"flicker-vectors: {case.name} frame {index}: {pulses} active tiles"
+        print(f"flicker-vectors: {case.name} frame {index}: {int((select == 4).sum())} flicker PS, {pulses} active tiles"
               f"{', adds nothing' if dropped else ''}{'' if plan.enable else ', mode off'}", flush=True)
 
     selects = figures["selects"]
@@ -311,6 +311,12 @@ def led_2000(frames=30):
     return Case("led_2000", "led_2000", 11.1, 516, 140, 200, 5000, plans)
 
 
+def led_400(frames=16):
+    """The 400 Hz LEDs at 516 x 240 with the SPD preferred, a higher MARGIN and a lower COUNT."""
+    plans = [Frame(margin=24, count=8) for _ in range(frames)]
+    return Case("led_400", "led_400", 20.0, 516, 240, 200, 3000, plans, prefer_spd=True)
+
+
 def led_100_saturated(frames=14):
     """The 100 Hz LEDs with COUNT above a wrapped 24 x 24 count and below the saturated one."""
     plans = [Frame(margin=8, count=300) for _ in range(frames)]
@@ -330,7 +336,7 @@ def full_size(frames=12):
 
 
 SETS = {
-    "short": lambda: [led_100(), led_2000(), led_100_saturated(), edge_10()],
+    "short": lambda: [led_100(), led_2000(), led_400(), led_100_saturated(), edge_10()],
     "blanking": lambda: [led_100(frames=3, blanking=2 * 9 + 1)],
     "full": lambda: [full_size()],
 }
@@ -345,7 +351,7 @@ def main():
     release = release_merge()
     writer = Writer(args.path)
     for case in SETS[args.set]():
-        figures = run_case(writer, case, release, words_every_frame=args.set != "full")
+        figures = run_case(writer, case, release)
         if case.name == "edge_10" and any(figures["pulses"]):
             raise SystemExit("flicker-vectors: FAIL, the moving edge made an active tile")
     writer.close()
