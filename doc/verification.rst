@@ -2317,6 +2317,135 @@ The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
 The loader passed with an output valid time of 28 ns in a run by hand, so the
 late copy's 32 ns lies just past the sampling edge.
 
+Merge unit on the flicker scenes
+--------------------------------
+
+``tb_merge_flicker`` streams frames of the LED-flicker scenes through
+``hdr_merge`` and compares the unit with the bit-exact model frame by frame.
+``sim/unit/merge/flicker_vectors.py`` renders each frame with
+``model/flicker_scenes.py``, aligns it with the default registers of the flicker
+setting and merges it with ``arith.merge``, passing the model's tile map
+(``flicker.TileMap``) of the earlier frames. It then counts and walks the frame in
+the tile map and writes one binary record per pixel, idle cycle run, setting,
+clear, reset, table write and check. The testbench plays the records into the unit
+with the same harness as ``tb_merge`` (``merge_harness.vh``) and checks the
+following:
+
+* every plane value, ``out_spd_alone``, ``out_lpd_alone`` and the stream flags,
+  41 cycles after the pixel, on every site and both flush rows of every frame,
+* after the walks of each frame, the number of ``flicker_tile_active`` pulses
+  against the ``ACTIVE_TILES`` that ``TileMap.update`` returns (0 for a frame that
+  adds nothing),
+* after each frame, all 1,024 tile words in the unit's block RAM against
+  ``TileMap.words``,
+* on every cycle, that no tile word is read in the cycle in which it is written,
+* on every cycle, that a tile row's walk has ended when the next row's first site
+  reaches the tile map. The walk may take its last tile in that very cycle,
+  because the site reads its word one cycle later.
+
+Rows are ``H_ACTIVE`` consecutive pixels followed by the row blanking of the case,
+and every frame ends with the two flush rows of zeros. ``FLICKER_CTRL`` changes in
+the vertical blanking, 1,500 cycles ahead of the ``sof`` unless a case says
+otherwise. A clear, a reset or a rising ``ENABLE`` placed 400 cycles ahead of the
+``sof`` makes the frame add nothing, and one placed 1,500 or more cycles ahead
+lets it count from the cleared map. The generator refuses any lead in between,
+where the outcome depends on the RTL's latencies. Each case starts with
+``ENABLE`` clear, a pipeline reset and the tables of its sensor written through
+the table port.
+
+.. table:: Cases of ``make unit-merge-flicker``
+
+   ================ ============= ======== ======= ==============================================
+   Case             Size          Row      Frames  Settings and events
+                                  blanking
+   ================ ============= ======== ======= ==============================================
+   ``led_100``      516 × 300,    20       30      defaults (``MARGIN`` 16, ``COUNT`` 16).
+                    20 ms SPD     (least)          Tile row 1 (rows 64 to 127) and rows 0, 63,
+                                                   150 and 299 gray in frames 12 and 13.
+                                                   ``flicker_clear`` between rows 150 and 151 of
+                                                   frame 16, 400 cycles ahead of frame 25 and
+                                                   1,500 ahead of frame 28
+   ``led_2000``     516 × 140,    200      30      mode off in frames 0 to 3, ``ENABLE`` set
+                    11.1 ms SPD                    between rows 70 and 71 of frame 4,
+                                                   ``MARGIN`` 8 and ``COUNT`` 24 in frames 10 and
+                                                   11, a reset after site 41,480 of frame 12,
+                                                   resets 400 cycles ahead of frame 13 and 2,000
+                                                   ahead of frame 21, mode off in frames 25 and
+                                                   26, ``ENABLE`` set 400 cycles ahead of frame 27
+   ``led_400``      516 × 240,    200      16      ``PREFER_SPD`` set, ``MARGIN`` 24, ``COUNT`` 8
+                    20 ms SPD
+   ``led_100 c300`` 516 × 300     40       14      ``MARGIN`` 8, ``COUNT`` 300, which the 24 × 24
+                                                   LED's count reaches only when it saturates
+   ``edge_10``      552 × 200     60       8       defaults, a moving edge and no LED, which must
+                                                   leave every tile inactive
+   ================ ============= ======== ======= ==============================================
+
+The least row blanking is 2 × ⌈``H_ACTIVE`` / 64⌉ + 2 idle cycles. None of the
+sizes is a multiple of 64 in either direction, so every frame ends on a partial
+tile row and column. Where no tile of the map is active, the generator also
+merges the frame with release 1.0's merge (commit 5919701) and stops if the two
+differ, so the mode-off frames and the frames after a clear are compared with
+release 1.0 as well.
+
+``make unit-merge-flicker-full`` runs the 100 Hz scene at 1,920 × 1,080 for 12
+frames, 30 × 17 tiles with a last tile row of 56 rows, with the master line of
+2,960 cycles (1,040 of row blanking) and 45 lines of vertical blanking. It is a
+stage of ``make full``. Its 400 MB of records take about a minute to write and
+two to play.
+
+A frame with a clear or reset in mid-frame adds nothing to the tile words, as the
+specification requires. The sites that reach the tile map before the request
+still take the map of the earlier frames, and only the later ones equal
+release 1.0, so the testbench expects exactly that. In ``led_100`` frame 16, 448
+sites above row 151 select *PS* alone before the clear.
+
+Broken copies
+~~~~~~~~~~~~~
+
+``make unit-merge-flicker-bad`` builds six copies of ``flicker_tiles`` with one
+fault each (``sim/unit/merge/flicker_mutants.py``) and plays the short cases on
+each. Every copy must fail. The collision copy must fail on the tile word
+assertion, and the short cases of ``led_100`` with 19 idle cycles after each row,
+one below the least, must fail on the walk assertion. The testbench stops after
+200 failures.
+
+.. table:: Broken copies of the tile map
+
+   ================ =========================================================== ==========================
+   Copy             Fault                                                       First failure
+   ================ =========================================================== ==========================
+   ``recurrence``   a set bit above a set bit counts as the gap                 ``led_100`` frame 2
+   ``saturation``   the dark count wraps at 512                                 ``led_100 c300`` frame 0
+   ``clear``        a clear leaves ``HISTORY`` and ``ACTIVE``                   ``led_100`` frame 16
+   ``dead_band``    the frame bit needs ``COUNT`` after a set bit too           ``led_2000`` frame 24
+   ``gray``         gray rows count their dark sites                            ``led_100`` frame 12
+   ``collision``    the span's tile word is read again as it is written         ``led_100`` frame 0, by
+                                                                                the tile word assertion
+   row blanking 19  vectors one cycle short of the least blanking               ``led_100`` frame 0, by
+                                                                                the walk assertion
+   ================ =========================================================== ==========================
+
+With one cycle too few, the walk's last read meets the next row's first site, but
+every plane value and tile word still matched, so only the assertion shows it.
+The ``dead_band`` copy shows first in one tile word of ``led_2000`` in frames 24
+to 26, and in plane values only from frame 3 of ``led_100 c300``.
+
+.. table:: Merge unit flicker runs (``runs/tb-21.md``)
+
+   ================================= ========================================= ==============
+   Run                               Result                                    Wall time
+   ================================= ========================================= ==============
+   ``unit-merge-flicker``            12,013,370 passed, 0 failed               93 s
+   ``unit-merge-flicker-bad``        6 of 6 copies and the short blanking      71 s, 4 jobs
+                                     caught
+   ``unit-merge-flicker-full``       24,941,580 passed, 0 failed               194 s
+   ================================= ========================================= ==============
+
+The testbench does not cover a clear in the middle of a row, a change of
+``MARGIN`` or ``COUNT`` inside a frame, or a change of ``H_ACTIVE`` or
+``V_ACTIVE`` at an ordinary apply. It reads the tile words through the hierarchy
+(``dut.tiles.words``), so a renamed memory breaks the build rather than passing.
+
 Place and route reports
 -----------------------
 

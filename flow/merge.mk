@@ -137,6 +137,7 @@ MERGE_FLICKER    := $(MERGE_BUILD)/unit-merge-flicker
 MERGE_FLICKER_TB := sim/unit/merge/tb_merge_flicker.v
 
 $(MERGE_FLICKER)/tb/tb: $(MERGE_FLICKER_TB) sim/unit/merge/merge_harness.vh $(MERGE_RTL)
+	mkdir -p $(MERGE_FLICKER)
 	verilator $(MERGE_TB_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/tb -o tb $(MERGE_FLICKER_TB) $(MERGE_RTL)
 
 $(MERGE_FLICKER)/%.bin: sim/unit/merge/flicker_vectors.py $(wildcard model/*.py)
