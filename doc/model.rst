@@ -563,14 +563,14 @@ without excusing them.
    ======================= ========================================================================= ===========
    Target                  Action                                                                    Time
    ======================= ========================================================================= ===========
-   ``flicker-report``      every scene, report in ``build/model/flicker``                            15 to 30 min
+   ``flicker-report``      every scene, report in ``build/model/flicker``                            15 min
    ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        1 min
    ``flicker-test-bad``    ten broken copies of ``model/flicker.py``, each must fail a test of       1 min
                            ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 
-The runs that decided the scenes and the reset values are recorded in
-``runs/flicker-1.md``.
+The first run of the report, with its misses and a sweep of MARGIN and COUNT,
+is recorded in ``runs/flicker-1.md``, which also gives its time of 15 min.
 
 What the model does not cover
 -----------------------------
