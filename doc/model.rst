@@ -564,9 +564,9 @@ without excusing them.
    Target                  Action                                                                    Time
    ======================= ========================================================================= ===========
    ``flicker-report``      every scene, report in ``build/model/flicker``                            15 min
-   ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        1 min
-   ``flicker-test-bad``    ten broken copies of ``model/flicker.py``, each must fail a test of       1 min
-                           ``tests/model/test_flicker.py``
+   ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        15 s
+   ``flicker-test-bad``    16 broken copies of the detector, merge and renderer, each must fail a    30 s
+                           test of ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 
 The first run of the report, with its misses and a sweep of MARGIN and COUNT,

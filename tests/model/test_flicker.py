@@ -369,6 +369,8 @@ MUTANTS = [
     ("float reference without the mask", "model/arith.py",
      "plane = np.where(lc >= sat, ps, np.where(flicker_ps, ps, np.where(sc <= floor, pl, blend)))",
      "plane = np.where(lc >= sat, ps, np.where(sc <= floor, pl, blend))", "float_reference"),
+    ("PWM at half duty", "model/flicker_scenes.py", "fall = rise + light.duty * period", "fall = rise + 0.5 * period",
+     "light_integral"),
 ]
 
 
@@ -392,12 +394,14 @@ def run_mutants(folder):
             continue
         target.write_text(text.replace(old, new))
         env = {**__import__("os").environ, "PYTHONPATH": str(copy)}
-        result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-k", selection,
+        result = subprocess.run([sys.executable, "-m", "pytest", "-q", "-rf", "-p", "no:cacheprovider", "-k", selection,
                                  str(pathlib.Path(__file__).resolve())], cwd=copy, env=env, capture_output=True,
                                 text=True)
-        summary = (result.stdout.strip().splitlines() or ["no output"])[-1]
-        caught = result.returncode == 1 and "failed" in summary
-        print(f"flicker-mutants: {name}: {'caught' if caught else 'NOT CAUGHT'} ({summary})", flush=True)
+        lines = result.stdout.strip().splitlines() or ["no output"]
+        failed = sorted({line.split("::")[1].split(" ")[0].split("[")[0] for line in lines if line.startswith("FAILED")})
+        caught = result.returncode == 1 and bool(failed)
+        print(f"flicker-mutants: {name}: {'caught' if caught else 'NOT CAUGHT'} ({lines[-1]}), failing "
+              f"{', '.join(failed) or 'none'}", flush=True)
         if not caught:
             survived.append(name)
     return survived
