@@ -1294,8 +1294,11 @@ Site class
 The merge's motion index *i* = 16 (*d* − *nT*) / *T* (`HDR merge`_, step 3)
 classes each site. Its whole part ⌊*i*⌋ counts sixteenths of a threshold *T* by
 which the three-site difference *d* exceeds its noise allowance *nT*. A site is
-*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* > *PL*, on a row that is not gray. No
-compare against *T* is added.
+*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* ≥ *PL*, on a row that is not gray. No
+compare against *T* is added. The sign is the sign bit of the difference that
+the merge already forms. A strict *PS* > *PL* would add a 24-bit zero test, eight
+LUTs that the merge's growth limit does not leave, and a site whose index
+reaches ``MARGIN`` with *PS* = *PL* exactly is rare enough to count either way.
 
 With ``MARGIN`` at 16, a site with three usable sites is dark when *d* exceeds
 4 *T*. *T* is 2σ of *PL* − *PS* in the noise table that ``model/tables.py``
@@ -1344,12 +1347,23 @@ A tile row ends with its last row (*y* mod 64 = 63) or with the frame's last row
 (``eof``). In the horizontal blanking that follows, every tile of the row is
 walked once:
 
-1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``.
+1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``, or when the last
+   frame bit (``HISTORY``\ [0]) is set and ``COUNT_OF_FRAME`` ≥ ⌊``COUNT`` / 2⌋.
+   Otherwise it is clear.
 2. ``HISTORY`` becomes {``HISTORY``\ [6:0], frame bit}.
 3. ``ACTIVE`` is set when the new history holds two set bits with a clear bit
    between them (a recurrence), cleared when the history is zero, and kept
    otherwise.
 4. ``COUNT_OF_FRAME`` is cleared.
+
+The dead band of step 1 keeps a steady disagreement from flickering the frame
+bit. A static tile whose count sits near ``COUNT`` (14 to 22 dark sites from
+frame to frame at the edges of the ``sky`` and ``tunnel`` scenes, read in
+``runs/flicker-1.md``) would otherwise set and clear its bit by noise alone and
+make a recurrence, where an LED's count falls far below half of ``COUNT`` in
+its caught frames. With the threshold alone two of the sky's tiles and four of
+the tunnel's were active within twelve frames at 960 × 540, and none with the
+dead band. It costs one more compare in the walk.
 
 The hysteresis of step 3 keeps a tile active through the frames of a beat in
 which the LED happens to be caught, and through a run of dark frames. A tile
@@ -1408,8 +1422,14 @@ fall in one tile. A larger ``MARGIN`` needs more contrast from the LED, and a
 larger ``COUNT`` misses the smallest LEDs.
 
 ``ACTIVE_TILES`` counts the tiles whose ``ACTIVE`` is set after their walk in the
-last complete frame. It takes its new value after the walk at ``eof`` and is 0
-after a clear and while ``ENABLE`` is clear.
+last complete frame. The detector gives one pulse for each tile that a walk
+leaves active, and a counter in the camera, outside the merge unit so that the
+unit keeps its growth limit, takes the total at the next frame's first site at
+the merge input. The frame's last walk ends within 70 core cycles of its last
+site, so the total is complete by then. The counter restarts at a clear and is
+held at 0 while ``ENABLE`` is clear, so ``ACTIVE_TILES`` reads 0 from the first
+frame start after a clear or after ``ENABLE`` is cleared. Until that frame start
+it keeps the count of the frame before.
 
 ``FLICKER_CTRL`` is applied at the apply point with the other frame settings. A
 new ``MARGIN`` or ``COUNT`` takes effect from the next frame's first site and
