@@ -565,7 +565,7 @@ without excusing them.
    ======================= ========================================================================= ===========
    ``flicker-report``      every scene, report in ``build/model/flicker``                            15 min
    ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        15 s
-   ``flicker-test-bad``    16 broken copies of the detector, merge and renderer, each must fail a    30 s
+   ``flicker-test-bad``    18 broken copies of the detector, merge and renderer, each must fail a    30 s
                            test of ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 

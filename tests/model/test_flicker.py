@@ -112,13 +112,27 @@ def test_count_saturates_at_511(dark):
 
 
 def test_count_restarts_every_frame():
+    # 20 dark sites a frame reach COUNT 32 in the second frame only if the count carries over
     tile_map = flicker.TileMap()
-    words = walk(tile_map, "11", count=20)
-    assert all(w & 0x1FF == 0 for w in words)
     gray = np.zeros(TILE, dtype=bool)
     for _ in range(3):
         tile_map.update(dark_frame(TILE, TILE, {(0, 0): 20}), gray, 32)
-    assert history(tile_map.words[0]) == 0b11000
+        assert int(tile_map.words[0]) & 0x1FF == 0
+    assert history(tile_map.words[0]) == 0
+
+
+@pytest.mark.parametrize("count, counts, bits", [
+    (32, (32, 16, 15, 16, 31, 32), "110001"),
+    (17, (17, 8, 7, 9), "1100"),
+    (16, (15, 8, 16, 8, 7), "00110"),
+])
+def test_frame_bit_dead_band(count, counts, bits):
+    # after a set frame bit, half of COUNT (rounded down) keeps the next one set
+    tile_map = flicker.TileMap()
+    gray = np.zeros(TILE, dtype=bool)
+    for number in counts:
+        tile_map.update(dark_frame(TILE, TILE, {(0, 0): number}), gray, count)
+    assert format(history(tile_map.words[0]), f"0{len(bits)}b") == bits
 
 
 # Tile edges
@@ -299,7 +313,7 @@ def test_active_tile_selects_ps_from_margin(margin):
     assert (chosen & (ps > pl)).any() and (chosen & (ps < pl)).any()
     assert (chosen & (sc <= 72)).any(), "no site below the SPD floor reached the flicker select"
     assert (active_sites & (whole < margin) & (lc < 4000)).any()
-    assert np.array_equal(detail["dark_sign"], ps > pl)
+    assert np.array_equal(detail["dark_sign"], ps >= pl)
 
 
 def test_float_reference_takes_the_flicker_selection():
@@ -348,8 +362,11 @@ MUTANTS = [
     ("count wraps", "model/flicker.py", "np.minimum(self.count + sums, COUNT_MAX)", "(self.count + sums) & COUNT_MAX",
      "saturates"),
     ("count kept after the walk", "model/flicker.py", "        self.count[walked] = 0\n", "", "restarts"),
-    ("frame bit above COUNT", "model/flicker.py", "self.count[walked] >= int(count)", "self.count[walked] > int(count)",
+    ("frame bit above COUNT", "model/flicker.py", "(frame_count >= int(count)) |", "(frame_count > int(count)) |",
      "frame_bit_at_count"),
+    ("no dead band", "model/flicker.py", " | (last & (frame_count >= int(count) // 2))", "", "dead_band"),
+    ("dead band rounded up", "model/flicker.py", "frame_count >= int(count) // 2", "frame_count >= (int(count) + 1) // 2",
+     "dead_band"),
     ("30 tiles per row", "model/flicker.py", "ys[:, None] * TILES_PER_SIDE", "ys[:, None] * 30",
      "not_a_multiple or boundaries"),
     ("gray rows counted", "model/flicker.py", "counted = dark & ~gray_rows[:, None]", "counted = dark", "gray"),
@@ -363,7 +380,7 @@ MUTANTS = [
      '(whole >= int(flicker["margin"])) & (sc > floor)', "selects_ps"),
     ("flicker PS above MARGIN", "model/arith.py", '(whole >= int(flicker["margin"]))', '(whole > int(flicker["margin"]))',
      "selects_ps"),
-    ("dark sign at PS = PL", "model/arith.py", "dark_sign=ps > pl)", "dark_sign=ps >= pl)", "selects_ps"),
+    ("dark sign without PS = PL", "model/arith.py", "dark_sign=ps >= pl)", "dark_sign=ps > pl)", "selects_ps"),
     ("blend without rounding", "model/arith.py", "blend = pl + (((ps - pl) * alpha + (1 << (alpha_bits - 1))) >> alpha_bits)",
      "blend = pl + (((ps - pl) * alpha) >> alpha_bits)", "release_1"),
     ("float reference without the mask", "model/arith.py",
