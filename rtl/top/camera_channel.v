@@ -104,6 +104,8 @@ module camera_channel #(
 );
     // Register the master timing and settings inside the camera's region. The
     // copies are kept apart, because merged copies would route across regions.
+    // Yosys merges flip-flops with equal inputs unless the process itself
+    // carries keep, so the attribute sits on the always block as well.
     (* keep = "true" *) reg [3:0] watchdog_rows;
     (* keep = "true" *) reg enable;
     (* keep = "true" *) reg prefer_spd;
@@ -151,6 +153,7 @@ module camera_channel #(
     (* keep = "true" *) reg [10:0] stats_window_y_start;
     (* keep = "true" *) reg [10:0] stats_window_y_end;
 
+    (* keep = "true" *)
     always @(posedge clk) begin
         watchdog_rows <= watchdog_rows_in;
         enable <= enable_in;

@@ -459,14 +459,26 @@ module panay_isp_top #(
     reg [3:0] sensor_reset_n;
 
     always @(posedge clk_core) begin
-        if (core_reset) begin
-            fsync_out <= 4'd0;
+        if (core_reset)
             sensor_reset_n <= 4'd0;
-        end else begin
-            fsync_out <= {4{fsync}};
+        else
             sensor_reset_n <= ~{sensor_reset[3], sensor_reset[2], sensor_reset[1], sensor_reset[0]};
-        end
     end
+
+    // Give each sensor its own frame-sync flip-flop, placed near its pad. Yosys
+    // merges flip-flops with equal inputs unless each process carries keep.
+    genvar sensor;
+    generate
+        for (sensor = 0; sensor < 4; sensor = sensor + 1) begin : gen_fsync
+            (* keep = "true" *)
+            always @(posedge clk_core) begin
+                if (core_reset)
+                    fsync_out[sensor] <= 1'b0;
+                else
+                    fsync_out[sensor] <= fsync;
+            end
+        end
+    endgenerate
 
     assign {cam3_fsync, cam2_fsync, cam1_fsync, cam0_fsync} = fsync_out;
     assign {cam3_reset_n, cam2_reset_n, cam1_reset_n, cam0_reset_n} = sensor_reset_n;
