@@ -348,6 +348,7 @@ def cell_timing(name, cell, ports, grade):
 
 # Routed delays
 
+TILE = re.compile(r"X(\d+)/Y(\d+)/")
 LC_INPUT = re.compile(r"(J?[ABCDM]|CLK|LSR|CE)\d")
 LC_OUTPUT = re.compile(r"J?[FQ]|CLK\d")
 
@@ -537,6 +538,11 @@ def build_graph(design, grade):
     log(f"classifying {len(cells)} cells")
     graph = Graph()
     graph.untimed_cells = {name for name, cell in cells.items() if cell["type"] == "USRMCLK"}
+    graph.tiles = {}
+    for name, cell in cells.items():
+        match = TILE.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if match:
+            graph.tiles[name] = (int(match.group(1)), int(match.group(2)))
     models = {}
     drivers = {}
     users = collections.defaultdict(list)
@@ -886,6 +892,21 @@ def check_nextpnr(report, log_fmax, graph, models, arrival, ends):
     need(not failures, f"{len(failures)} checks against nextpnr failed")
 
 
+def longest_route(graph, steps):
+    """Delay and tiles of the slowest routed connection on a path."""
+    hops = []
+    for (before, _, _), (after, delay, routed) in zip(steps, steps[1:]):
+        if routed:
+            source, sink = graph.tiles.get(graph.pins[before][0]), graph.tiles.get(graph.pins[after][0])
+            hops.append((delay, source, sink))
+    if not hops:
+        return "-"
+    delay, source, sink = max(hops, key=lambda hop: hop[0])
+    if source is None or sink is None:
+        return f"{ns(delay)} ns"
+    return f"{ns(delay)} ns, X{source[0]}/Y{source[1]} to X{sink[0]}/Y{sink[1]}"
+
+
 def clock_report(report, graph, arrival, ends, clock_name, period_ns, top):
     fmax = report["fmax"]
     if clock_name:
@@ -957,8 +978,9 @@ def clock_report(report, graph, arrival, ends, clock_name, period_ns, top):
         carries = entered.count("FCI")
         start, end = graph.pins[steps[0][0]], graph.pins[node]
         rows.append((rank, ns(slack), f"{start[0]}.{start[1]}", f"{end[0]}.{end[1]}",
-                     len(entered) - carries, carries, ns(logic), ns(routing)))
-    table(["#", "Slack (ns)", "Start point", "End point", "Levels", "Carry steps", "Logic (ns)", "Routing (ns)"], rows)
+                     len(entered) - carries, carries, ns(logic), ns(routing), longest_route(graph, steps)))
+    table(["#", "Slack (ns)", "Start point", "End point", "Levels", "Carry steps", "Logic (ns)", "Routing (ns)",
+           "Longest route"], rows)
 
     # Count the crossings, which are not timed
     print(f"## Paths between {name} and other clocks (not timed)\n")
