@@ -1,8 +1,9 @@
 # Camera regions by device side
 #
-# nextpnr pre-place script. Cameras 0 and 1 take the left half and cameras 2
-# and 3 the right half, each pair splitting DSP row 34 and EBR row 46 between
-# its upper and lower camera. The control block and master timing are free.
+# nextpnr script, run before placement and again before routing. Cameras 0 and
+# 1 take the left half and cameras 2 and 3 the right half, each pair splitting
+# DSP row 34 and EBR row 46 between its upper and lower camera. The control
+# block and master timing are free.
 #
 # The block RAMs, the multipliers and the receiver's logic are held in the
 # regions. With the aligner, transmitter and link monitor cells as well, nextpnr
@@ -22,17 +23,27 @@ REGIONS = {
 HARD_BLOCKS = {"DP16KD", "MULT18X18D"}
 CAMERA_CELL = re.compile(r"gen_camera\[(\d)\]\.channel\.")
 
-for camera, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(f"camera{camera}", x0, y0, x1, y1)
-
-counts = {camera: 0 for camera in REGIONS}
-for name, cell in ctx.cells:
-    match = CAMERA_CELL.search(name)
-    receiver = ".receiver." in name
-    if match and (cell.type in HARD_BLOCKS or receiver):
-        camera = int(match.group(1))
-        ctx.constrainCellToRegion(name, f"camera{camera}")
-        counts[camera] += 1
+# Each unit's multipliers take one DSP row, and the flip-flops that feed them
+# or take their products are held in a band around that row. With the camera
+# region alone, a multiplier could land two DSP rows away from its registers,
+# which cost up to 6 ns of routing on the core clock. A side's two merge units
+# share row 34, and reconstruction and tone take the outer row of their camera.
+MULTIPLIER_BANDS = {
+    "left_upper": (0, 2, 62, 18),
+    "left_middle": (0, 30, 62, 42),
+    "left_lower": (0, 50, 62, 66),
+    "right_upper": (63, 2, 125, 18),
+    "right_middle": (63, 30, 125, 42),
+    "right_lower": (63, 50, 125, 66),
+}
+MULTIPLIER_ROWS = {
+    0: {"merge": "left_middle", "recon": "left_upper", "tone_stage": "left_upper"},
+    1: {"merge": "left_middle", "recon": "left_lower", "tone_stage": "left_lower"},
+    2: {"merge": "right_middle", "recon": "right_upper", "tone_stage": "right_upper"},
+    3: {"merge": "right_middle", "recon": "right_lower", "tone_stage": "right_lower"},
+}
+MULTIPLIER_OPERAND = re.compile(r"[AB]\d+$")
+MULTIPLIER_PRODUCT = re.compile(r"P\d+$")
 
 # Hold each transmit STOP flip-flop next to its ECLKSYNCB, which sits at the
 # middle of its side (X0 or X126, Y46 to Y47). The STOP release must reach the
@@ -44,22 +55,137 @@ for name, cell in ctx.cells:
 STOP_REGIONS = {"left": (2, 40, 11, 53), "right": (115, 40, 124, 53)}
 TX_EDGE = re.compile(r"gen_tx_edge\[(\d)\]\.edge_sync$")
 
-for side, (x0, y0, x1, y1) in STOP_REGIONS.items():
-    ctx.createRectangularRegion(f"tx_stop_{side}", x0, y0, x1, y1)
 
-stops = 0
-for name, cell in ctx.cells:
-    match = TX_EDGE.search(name)
-    if cell.type == "ECLKSYNCB" and match:
-        driver = cell.ports["STOP"].net.driver.cell
-        side = "left" if int(match.group(1)) < 2 else "right"
-        ctx.constrainCellToRegion(driver.name, f"tx_stop_{side}")
-        print(f"floorplan: {driver.name} held in the {side} STOP region {STOP_REGIONS[side]}")
-        stops += 1
-if stops != 4:
-    raise RuntimeError(f"floorplan: found {stops} transmit STOP flip-flops, expected 4")
+def multiplier_flip_flops(cell):
+    """Flip-flops that drive an operand of a multiplier or take its product."""
+    found = set()
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        if MULTIPLIER_OPERAND.match(port_name) and net.driver.cell is not None:
+            found.add(net.driver.cell)
+        elif MULTIPLIER_PRODUCT.match(port_name):
+            # Iterate with a plain loop, because nextpnr's net iterators fail inside a generator
+            for user in net.users:
+                found.add(user.cell)
+    return {flip_flop.name for flip_flop in found if flip_flop.type == "TRELLIS_FF"}
 
-for camera, count in counts.items():
-    print(f"floorplan: camera {camera} region {REGIONS[camera]} holds {count} cells")
-if not all(counts.values()):
-    raise RuntimeError("floorplan: a camera region received no cells")
+
+def held_cells():
+    """Map each held cell to the name of its region."""
+    held = {}
+
+    # Collect the multipliers' registers first, so that their band wins
+    bands = {}
+    for name, cell in ctx.cells:
+        match = CAMERA_CELL.search(name)
+        if match and cell.type == "MULT18X18D":
+            camera = int(match.group(1))
+            unit = name[match.end():].split(".")[0]
+            band = MULTIPLIER_ROWS[camera].get(unit)
+            if band is None:
+                raise RuntimeError(f"floorplan: multiplier {name} is in unit {unit}, which has no DSP row")
+            held[name] = band
+            for flip_flop in multiplier_flip_flops(cell):
+                bands.setdefault(flip_flop, set()).add(band)
+    for flip_flop, names in bands.items():
+        if len(names) == 1:
+            held[flip_flop] = names.pop()
+
+    for name, cell in ctx.cells:
+        match = CAMERA_CELL.search(name)
+        receiver = ".receiver." in name
+        if match and name not in held and (cell.type in HARD_BLOCKS or receiver):
+            held[name] = f"camera{match.group(1)}"
+
+    stops = 0
+    for name, cell in ctx.cells:
+        match = TX_EDGE.search(name)
+        if cell.type == "ECLKSYNCB" and match:
+            driver = cell.ports["STOP"].net.driver.cell
+            side = "left" if int(match.group(1)) < 2 else "right"
+            held[driver.name] = f"tx_stop_{side}"
+            stops += 1
+    if stops != 4:
+        raise RuntimeError(f"floorplan: found {stops} transmit STOP flip-flops, expected 4")
+    return held
+
+
+def boxes():
+    found = {f"camera{camera}": box for camera, box in REGIONS.items()}
+    found.update(MULTIPLIER_BANDS)
+    found.update({f"tx_stop_{side}": box for side, box in STOP_REGIONS.items()})
+    return found
+
+
+def inside(box, location):
+    x0, y0, x1, y1 = box
+    return x0 <= location.x <= x1 and y0 <= location.y <= y1
+
+
+def create_regions(held):
+    for region, (x0, y0, x1, y1) in boxes().items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    for name, region in held.items():
+        ctx.constrainCellToRegion(name, region)
+
+    counts = {}
+    for region in held.values():
+        counts[region] = counts.get(region, 0) + 1
+    for region, box in boxes().items():
+        print(f"floorplan: region {region} {box} holds {counts.get(region, 0)} cells")
+    missing = [region for region in boxes() if not counts.get(region)]
+    if missing:
+        raise RuntimeError(f"floorplan: regions {', '.join(missing)} received no cells")
+
+
+def return_strays(held):
+    """Move every held cell that placement left outside its region back in.
+
+    nextpnr 0.11's annealing refinement swaps a cell into an occupied site and
+    moves the occupant to the cell's old site without testing the occupant's
+    region, so a held cell near a region edge can end a few columns outside.
+    """
+    regions = boxes()
+    strays = []
+    for name, region in sorted(held.items()):
+        cell = ctx.cells[name]
+        if not inside(regions[region], ctx.getBelLocation(cell.bel)):
+            strays.append((name, region))
+    print(f"floorplan: {len(strays)} of {len(held)} held cells placed outside their region")
+    if not strays:
+        return
+
+    kinds = {ctx.cells[name].type for name, _ in strays}
+    sites = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in kinds:
+            sites.setdefault(kind, []).append((bel, ctx.getBelLocation(bel)))
+
+    for name, region in strays:
+        cell = ctx.cells[name]
+        old = cell.bel
+        here = ctx.getBelLocation(old)
+        candidates = sorted((abs(location.x - here.x) + abs(location.y - here.y), bel)
+                            for bel, location in sites[cell.type]
+                            if inside(regions[region], location) and ctx.checkBelAvail(bel))
+        for _, bel in candidates:
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, cell, STRENGTH_STRONG)
+            if ctx.isBelLocationValid(bel, False):
+                break
+            ctx.unbindBel(bel)
+            ctx.bindBel(old, cell, STRENGTH_WEAK)
+        else:
+            raise RuntimeError(f"floorplan: no free legal site for {name} in region {region}")
+        print(f"floorplan: moved {name} from {old} into region {region} at {cell.bel}")
+
+
+# Create the regions before placement, and return strays before routing
+held = held_cells()
+if any(ctx.cells[name].bel is None for name in held):
+    create_regions(held)
+else:
+    return_strays(held)

@@ -43,7 +43,7 @@ $(TOP_BUILD)/seed%/routed.config: $(TOP_BUILD)/synth.json $(TOP_BUILD)/pnr.stamp
 	mkdir -p $(TOP_BUILD)/seed$*
 	CLOCK_ROUTES=$(TOP_BUILD)/seed$*/clock_routes.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-		--pre-place flow/floorplan.py --post-route flow/route_clocks.py \
+		--pre-place flow/floorplan.py --pre-route flow/floorplan.py --post-route flow/route_clocks.py \
 		--textcfg $@.tmp --write $(TOP_BUILD)/seed$*/routed.json \
 		--report $(TOP_BUILD)/seed$*/report.json --detailed-timing-report \
 		-l $(TOP_BUILD)/seed$*/pnr.log > $(TOP_BUILD)/seed$*/stdout.txt 2>&1; routed=$$?; \

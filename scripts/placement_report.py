@@ -11,7 +11,8 @@ import re
 import sys
 
 FLOORPLAN = "flow/floorplan.py"
-FLOORPLAN_NAMES = ("REGIONS", "STOP_REGIONS", "HARD_BLOCKS", "CAMERA_CELL", "TX_EDGE", "receiver")
+FLOORPLAN_NAMES = ("REGIONS", "STOP_REGIONS", "HARD_BLOCKS", "CAMERA_CELL", "TX_EDGE", "receiver",
+                   "MULTIPLIER_BANDS", "MULTIPLIER_ROWS", "MULTIPLIER_OPERAND", "MULTIPLIER_PRODUCT")
 SITE_TYPES = ("DP16KD", "MULT18X18D", "TRELLIS_COMB", "TRELLIS_FF")
 CLASSES = {"TRELLIS_COMB": "LUT", "TRELLIS_RAMW": "LUT", "TRELLIS_FF": "FF",
            "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
@@ -21,6 +22,7 @@ BEL_LOCATION = re.compile(r"X(\d+)/Y(\d+)/")
 # which carry no hierarchy, so each takes the owner of its chain.
 FEED_THROUGH = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
 CARRY_PORTS = ("FCI", "FCO")
+CONSOLE_FAILURES = 20
 
 
 class CheckFailed(Exception):
@@ -72,9 +74,9 @@ class Floorplan:
                 self.read_value(target.id, node.value, values, compiled, markers)
             except ValueError as error:
                 raise CheckFailed(f"{path}: {target.id} is not a literal: {error}")
-        for name in ("REGIONS", "STOP_REGIONS", "HARD_BLOCKS"):
+        for name in ("REGIONS", "STOP_REGIONS", "HARD_BLOCKS", "MULTIPLIER_BANDS", "MULTIPLIER_ROWS"):
             need(name in values, f"{path} defines no literal {name}")
-        for name in ("CAMERA_CELL", "TX_EDGE"):
+        for name in ("CAMERA_CELL", "TX_EDGE", "MULTIPLIER_OPERAND", "MULTIPLIER_PRODUCT"):
             need(name in compiled, f"{path} compiles no pattern {name}")
         need("receiver" in markers, f"{path} has no receiver name test")
         self.regions = values["REGIONS"]
@@ -83,6 +85,11 @@ class Floorplan:
         self.camera_cell = re.compile(compiled["CAMERA_CELL"])
         self.tx_edge = re.compile(compiled["TX_EDGE"])
         self.receiver = markers["receiver"]
+        self.bands = values["MULTIPLIER_BANDS"]
+        self.multiplier_rows = values["MULTIPLIER_ROWS"]
+        self.operand = re.compile(compiled["MULTIPLIER_OPERAND"])
+        self.product = re.compile(compiled["MULTIPLIER_PRODUCT"])
+        self.banded = {}
         need(self.regions and all(len(box) == 4 for box in self.regions.values()),
              f"{path}: REGIONS is not a map of camera to (x0, y0, x1, y1)")
 
@@ -94,6 +101,57 @@ class Floorplan:
             markers[name] = value.left.value
         elif isinstance(value, (ast.Dict, ast.Set)):
             values[name] = ast.literal_eval(value)
+
+    def assign_bands(self, cells):
+        """Give each multiplier and each flip-flop on its operands or product the band of its unit."""
+        drivers, users = {}, collections.defaultdict(list)
+        for name, cell in cells.items():
+            for port, bits in cell.get("connections", {}).items():
+                output = cell.get("port_directions", {}).get(port) == "output"
+                for bit in bits:
+                    if isinstance(bit, int):
+                        if output:
+                            drivers[bit] = name
+                        else:
+                            users[bit].append(name)
+        bands = collections.defaultdict(set)
+        for name, cell in cells.items():
+            match = self.camera_cell.search(name)
+            if not match or cell["type"] != "MULT18X18D":
+                continue
+            # Leave a camera without a region to the camera check of the report
+            rows = self.multiplier_rows.get(int(match.group(1)))
+            if rows is None:
+                continue
+            unit = name[match.end():].split(".")[0]
+            band = rows.get(unit)
+            need(band in self.bands, f"multiplier {name} is in unit {unit}, which has no DSP row")
+            self.banded[name] = band
+            for port, bits in cell.get("connections", {}).items():
+                if self.operand.match(port):
+                    neighbours = [drivers[bit] for bit in bits if bit in drivers]
+                elif self.product.match(port):
+                    neighbours = [user for bit in bits for user in users.get(bit, [])]
+                else:
+                    continue
+                for neighbour in neighbours:
+                    if cells[neighbour]["type"] == "TRELLIS_FF":
+                        bands[neighbour].add(band)
+        for name, found in bands.items():
+            if len(found) == 1:
+                self.banded[name] = found.pop()
+        log(f"{sum(cells[name]['type'] == 'MULT18X18D' for name in self.banded)} multipliers and "
+            f"{sum(cells[name]['type'] == 'TRELLIS_FF' for name in self.banded)} of their flip-flops "
+            f"held in {len(self.bands)} DSP row bands")
+
+    def held_region(self, record):
+        """(name, box) of the region that holds the cell, or None for a free cell."""
+        if record.name in self.banded:
+            band = self.banded[record.name]
+            return band, self.bands[band]
+        if record.kind in self.hard_blocks or self.receiver in record.name:
+            return f"camera{record.camera}", self.regions[record.camera]
+        return None
 
     def sides(self):
         """Each half once, left first."""
@@ -254,7 +312,7 @@ def side_name(side):
 
 
 def is_held(record, floorplan):
-    return record.kind in floorplan.hard_blocks or floorplan.receiver in record.name
+    return floorplan.held_region(record) is not None
 
 
 def in_region(record, floorplan):
@@ -323,7 +381,7 @@ def unit_table(lines, floorplan, by_camera):
     lines.append("## Units of the cameras")
     lines.append("")
     lines.append("LUT cells are TRELLIS_COMB and TRELLIS_RAMW, FF cells TRELLIS_FF, and logic cells both. "
-                 "Held cells are those that the floorplan places in the camera's region by name or type.")
+                 "Held cells are those that the floorplan places in a region by name, type or connection to a multiplier.")
     units = collections.defaultdict(list)
     for records in by_camera.values():
         for record in records:
@@ -394,13 +452,14 @@ def report(records, cells, floorplan, sites):
 
     # Check the cells that the floorplan holds
     for camera in cameras:
-        outside = [record for record in by_camera[camera]
-                   if is_held(record, floorplan) and not in_region(record, floorplan)]
-        for record in outside[:5]:
+        outside = []
+        for record in by_camera[camera]:
+            held = floorplan.held_region(record)
+            if held and not inside(held[1], record.x, record.y):
+                outside.append((record, held[0]))
+        for record, region in outside:
             failures.append(f"camera {camera} {record.kind} {record.name} at X{record.x}/Y{record.y} "
-                            f"is outside its region")
-        if len(outside) > 5:
-            failures.append(f"camera {camera}: {len(outside) - 5} more held cells outside its region")
+                            f"is outside its region {region}")
     stop_rows, stop_failures = stop_flip_flops(records, cells, floorplan, len(cameras))
     failures += stop_failures
     lines.append("## Transmit STOP flip-flops")
@@ -460,6 +519,7 @@ def main():
         sites = read_sites(pathlib.Path(args.sites))
         cells = read_design(pathlib.Path(args.design))
         log(f"{len(cells)} cells")
+        floorplan.assign_bands(cells)
         records = place(cells, floorplan)
         lines, failures = report(records, cells, floorplan, sites)
     except CheckFailed as error:
@@ -476,8 +536,10 @@ def main():
     for line in lines:
         if line.startswith("- camera"):
             log(line[2:])
-    for line in failures:
+    for line in failures[:CONSOLE_FAILURES]:
         log(f"FAIL {line}")
+    if len(failures) > CONSOLE_FAILURES:
+        log(f"FAIL {len(failures) - CONSOLE_FAILURES} more failures, listed in {args.output or 'the report'}")
     log("FAIL" if failures else "PASS")
     return 1 if failures else 0
 
