@@ -97,22 +97,29 @@ io-timing-bad:
 	@echo "io-timing-bad: the unrouted net, the missing report and the late clock failed as they must"
 
 # Placement of each camera against the floorplan regions, with the device's sites from nextpnr
-.PHONY: placement-report placement-report-bad
+.PHONY: placement-sites placement-report placement-report-bad
 
-placement-report:
+placement-sites:
 	PLACEMENT_SITES=$(SEED_DIR)/sites.json nextpnr-ecp5 $(DEVICE) --run scripts/placement_report.py \
 		-l $(SEED_DIR)/sites_nextpnr.log > /dev/null
+
+placement-report: placement-sites
 	python3 scripts/placement_report.py $(SEED_DIR)/routed.json --sites $(SEED_DIR)/sites.json \
 		--output $(SEED_DIR)/placement.md
 
-# A missing design, an unplaced cell, a camera with no cells, and a block RAM and a STOP flip-flop
-# moved out of their regions must each fail
+# A missing design, an unplaced cell, a camera with no cells, and a block RAM, a multiplier's
+# flip-flop and a STOP flip-flop moved out of their regions must each fail. The seed's own failures,
+# if any, are taken out first, so the planted faults run and count whatever the seed's result.
 PLACEMENT_BAD = $(SEED_DIR)/broken_placement
 PLACEMENT_EDIT = import json, sys; d = json.load(open(sys.argv[1])); \
 	cells = next(m for m in d['modules'].values() if m['attributes'].get('top'))['cells']; \
 	first = lambda prefix, kind: min(n for n, c in cells.items() if n.startswith(prefix) and c['type'] == kind)
 
-placement-report-bad: placement-report
+placement-report-bad: placement-sites
+	python3 scripts/placement_report.py $(SEED_DIR)/routed.json --sites $(SEED_DIR)/sites.json \
+		--output $(PLACEMENT_BAD)_seed.md > $(PLACEMENT_BAD)_seed.txt || true
+	grep '^- FAIL ' $(PLACEMENT_BAD)_seed.md > $(PLACEMENT_BAD)_own.txt || true
+	@echo "placement-report-bad: the seed itself has $$(grep -c . $(PLACEMENT_BAD)_own.txt) failure lines"
 	! python3 scripts/placement_report.py $(SEED_DIR)/missing.json --sites $(SEED_DIR)/sites.json \
 		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
 	grep 'FAIL placed design .*missing.json not found' $(PLACEMENT_BAD).txt
@@ -131,11 +138,21 @@ placement-report-bad: placement-report
 	python3 -c "$(PLACEMENT_EDIT); \
 		cells[first('gen_camera[0].', 'DP16KD')]['attributes']['NEXTPNR_BEL'] = 'X116/Y70/EBR0'; \
 		cells[first('gen_camera[1].channel.tx_sequencer.eclk_stop', 'TRELLIS_FF')]['attributes']['NEXTPNR_BEL'] \
-		= 'X30/Y47/SLICEA.FF0'; json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(PLACEMENT_BAD).json
+		= 'X30/Y47/SLICEA.FF0'; \
+		operands = {bit for port, bits in cells[first('gen_camera[3].channel.recon.', 'MULT18X18D')]['connections'].items() \
+		            if port[0] in 'AB' and port[1:].isdigit() for bit in bits}; \
+		cells[min(n for n, c in cells.items() if c['type'] == 'TRELLIS_FF' and c['connections']['Q'][0] in operands)] \
+		['attributes']['NEXTPNR_BEL'] = 'X100/Y80/SLICEA.FF0'; \
+		json.dump(d, open(sys.argv[2], 'w'))" $(SEED_DIR)/routed.json $(PLACEMENT_BAD).json
 	! python3 scripts/placement_report.py $(PLACEMENT_BAD).json --sites $(SEED_DIR)/sites.json \
 		--output $(PLACEMENT_BAD).md > $(PLACEMENT_BAD).txt
-	grep 'FAIL camera 0 DP16KD gen_camera\[0\].* at X116/Y70 is outside its region' $(PLACEMENT_BAD).txt
-	grep 'FAIL STOP flip-flop gen_camera\[1\].* at X30/Y47 is outside the left STOP region' $(PLACEMENT_BAD).txt
-	test $$(grep -c ' FAIL ' $(PLACEMENT_BAD).txt) -eq 2
+	grep '^- FAIL ' $(PLACEMENT_BAD).md | grep -v -x -F -f $(PLACEMENT_BAD)_own.txt > $(PLACEMENT_BAD)_planted.txt || true
+	cat $(PLACEMENT_BAD)_planted.txt
+	grep -q 'FAIL camera 0 DP16KD gen_camera\[0\].* at X116/Y70 is outside its region camera0' $(PLACEMENT_BAD)_planted.txt
+	grep -q 'FAIL camera 3 TRELLIS_FF gen_camera\[3\].* at X100/Y80 is outside its region right_lower' \
+		$(PLACEMENT_BAD)_planted.txt
+	grep -q 'FAIL STOP flip-flop gen_camera\[1\].* at X30/Y47 is outside the left STOP region' $(PLACEMENT_BAD)_planted.txt
+	test $$(grep -c . $(PLACEMENT_BAD)_planted.txt) -eq 3
 	rm -f $(PLACEMENT_BAD).json
-	@echo "placement-report-bad: the missing design, the unplaced cell, the empty camera and the two moved cells failed as they must"
+	@echo "placement-report-bad: the missing design, the unplaced cell, the empty camera and the three moved cells" \
+		"failed as they must"
