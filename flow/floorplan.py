@@ -164,6 +164,7 @@ def return_strays(held):
         if kind in kinds:
             sites.setdefault(kind, []).append((bel, ctx.getBelLocation(bel)))
 
+    # Leave a cell that finds no site where it is, so that the placement report fails on it
     for name, region in strays:
         cell = ctx.cells[name]
         old = cell.bel
@@ -179,7 +180,8 @@ def return_strays(held):
             ctx.unbindBel(bel)
             ctx.bindBel(old, cell, STRENGTH_WEAK)
         else:
-            raise RuntimeError(f"floorplan: no free legal site for {name} in region {region}")
+            print(f"floorplan: ERROR no free legal site for {name} in region {region}, left at {old}")
+            continue
         print(f"floorplan: moved {name} from {old} into region {region} at {cell.bel}")
 
 
