@@ -150,8 +150,8 @@ row, or says that it does not exist yet.
    * - R26
      - On seed 1 of the release netlist nextpnr 0.11 places camera 2's transmit STOP flip-flop one column outside the region that the floorplan holds it in, without a warning.
      - minor
-     - None. The STOP release is still inside its window (2.365 of 3.333 ns), which the skew report checks on every seed.
-     - ``make placement-report``, fails on seed 1 (``runs/release-1.md``)
+     - nextpnr's annealing refinement pushes held cells out of their region when it swaps. ``flow/floorplan.py`` runs again before routing and returns every held cell to its region (60 to 88 per seed in place and route 10).
+     - ``make placement-report``, fails on seed 1 of the release (``runs/release-1.md``), passes on seeds 1 to 4 (``runs/pnr-10.md``); ``make placement-report-bad``
 
 The parts built after the review have these top-level cases, each named in
 ``doc/verification.rst``: the sensor I2C masters ``make tb-i2c`` (write and read

@@ -2140,9 +2140,9 @@ on after a failure. It is part of the ``place-and-route`` stage of ``make full``
                           bound, or the row's evidence is open
    ``io-timing``          a routed pin path exceeds the allowance of its interface budget,
                           a link net has no routing, or an input file is missing
-   ``placement-report``   a cell of a camera is unplaced or outside its region, a camera has
-                          no cells or no region, or a transmit STOP flip-flop is outside its
-                          STOP region (``doc/floorplan.rst``)
+   ``placement-report``   a cell of a camera is unplaced or outside its region or DSP row
+                          band, a camera has no cells or no region, or a transmit STOP
+                          flip-flop is outside its STOP region (``doc/floorplan.rst``)
    ====================== ==================================================================
 
 ``make sta-reports-bad`` runs each report on bad copies of one seed's files
@@ -2164,8 +2164,9 @@ runs by hand only, after ``make pnr`` and the reports of that seed, and neither
                               a forwarded clock 300 ps late (0.300 ns against the 0.100 ns
                               allowance)
    ``placement-report-bad``   a missing design, a cell without placement, a camera with no
-                              cells and one with no region, and a block RAM and a STOP
-                              flip-flop moved out of their regions
+                              cells and one with no region, and a block RAM, a multiplier's
+                              operand flip-flop and a STOP flip-flop moved out of their
+                              regions, counted apart from the seed's own failures
    ========================== =============================================================
 
 .. table:: Report runs
