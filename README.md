@@ -100,10 +100,11 @@ without another record are from the release run.
 | Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different moving scene per camera, three frames after every camera is live: 12,960 rows matched per case, no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-1.md` |
 | Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-1.md` |
 | Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-1.md` |
-| Every clock on every seed, hold too | seeds 1 to 4 (committed seed 1): core 104.91 to 108.98 MHz, control 61.68 to 62.87, receive SCLK 167.93 to 201.21, transmit SCLK 157.98 to 197.36, no hold violation | `runs/release-1.md`, `runs/pnr-9.md` |
+| Every clock on every seed, hold too | seeds 1 to 4 (committed seed 1): core 111.86 to 119.08 MHz (release 104.91 to 108.98), control 63.88 to 67.34, receive SCLK 185.46 to 201.73, transmit SCLK 174.46 to 197.78, no hold violation | `runs/pnr-10.md`, `runs/release-1.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,652 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-1.md`, `runs/tb-14.md`, `runs/tb-17.md` |
 | ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.772 to 2.365 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/release-1.md` |
 | Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance | `doc/specification.rst`, `doc/interface.rst`, `runs/release-1.md`, `runs/sta-2.md` |
+| Placement report on every seed | seeds 1 to 4 pass, every held cell and STOP flip-flop in its region after the pre-route pass; STOP release 1.553 to 2.262 ns | `runs/pnr-10.md` |
 | Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,536,155 bytes, with the global clock routes | `runs/release-1.md` |
 | Line coverage of the RTL by the top-level testbench | 92.4% (2,449 of 2,649 lines) against 90%, `smoke`, `dropped_row`, `full_line` | `runs/release-1.md` |
 | Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-1.md` |
@@ -126,8 +127,7 @@ without another record are from the release run.
 | Item | State | Record |
 |---|---|---|
 | Relock within two frames at any vertical blanking | fails with 888 lines of blanking (`tb-bringup-long-blanking`, 21 failed checks); holds at 51 lines or less of 29.6 µs, which the specification's 1080p frame meets with 45 | `runs/tb-16.md`, `runs/release-1.md` |
-| Placement report on every seed | seed 1 fails: one STOP flip-flop placed a column outside its region, its STOP window still met | `runs/release-1.md`, `runs/pnr-9.md` |
-| Core clock margin | 4.9% on seeds 1 and 2, against the third that the units keep out of context | `runs/pnr-9.md` |
+| Core clock margin | 11.8% on seed 4 (15.5 to 19.1% on the others), against the third that the units keep out of context; the release kept 4.9% | `runs/pnr-10.md` |
 
 ### Resources per unit
 
@@ -159,21 +159,24 @@ Each entry stays until a run shows it resolved.
    guide asks for 51 lines or less at the 1080p line time. The case stays in
    `make full` as a listed miss, and the RTL fix (count the retry only while rows
    can arrive) is not made.
-2. The core clock keeps 4.9 to 9.0% on the release netlist, less than run 8's
-   7.9 to 10.1% and than the third that the units keep out of context
-   (`runs/pnr-9.md`). The paths nearest the limit are multiplier stages whose
-   flip-flops the placer left outside the camera region (about 6 ns of routing),
-   and the aligner's 11-level `V_ACTIVE` compare, because Yosys merges the four
-   cameras' copies of `V_ACTIVE` and `H_ACTIVE` into one register each (the
-   `keep` attribute is on the wires, not on the flip-flops) so camera 2's copy
-   feeds camera 3 across the device. Neither is fixed.
-3. On seed 1 nextpnr 0.11 placed camera 2's transmit STOP flip-flop at X114, one
-   column outside the STOP region that `flow/floorplan.py` holds it in, without a
-   warning, so the placement report fails on that seed. The STOP release still
-   lands 2.365 ns after its ECLK edge, inside the 3.333 ns window. Only the
-   receiver's logic can be held in the camera regions beside the block RAMs and
-   multipliers: with more units, nextpnr 0.11's strict legaliser loops
-   (`runs/pnr-6.md`, `doc/floorplan.rst`).
+2. The core clock keeps 11.8 to 19.1% (111.86 to 119.08 MHz on seeds 1 to 4,
+   `runs/pnr-10.md`), less than the third that the units keep out of context.
+   The release kept 4.9 to 9.0%, because the four cameras' copies of `V_ACTIVE`
+   and `H_ACTIVE` were merged into one register each and the multipliers' registers
+   sat a DSP row away from them. Both are fixed (`keep` on the copies' always
+   block, and DSP row bands in `doc/floorplan.rst`). The paths nearest the limit
+   are now the aligner's own compares within one camera, the 11-level `V_ACTIVE`
+   row-flush compare (seeds 1 and 4) and the 8-level read-index compare (seeds 2
+   and 4), which only a change to the aligner would shorten.
+3. nextpnr 0.11's annealing refinement swaps cells without testing the region of
+   the cell it pushes out, so held cells can end outside their region without a
+   warning. It placed camera 2's transmit STOP flip-flop at X114 on release seed
+   1, one column outside its STOP region, and pushed out 60 to 88 held cells per
+   seed in run 10. `flow/floorplan.py` runs again before routing and returns each
+   one to the nearest free legal site in its region, and the placement report
+   passes on seeds 1 to 4 (`runs/pnr-10.md`). Of the free logic only the
+   receiver and the multipliers' registers are held: with more units, nextpnr
+   0.11's strict legaliser loops (`runs/pnr-6.md`, `doc/floorplan.rst`).
 4. The IDDRX2F and ODDRX2F bit order (Q0 and D0 taken as the earliest bit) is not
    confirmed by Lattice documentation found here, and the simulation models share
    the assumption. Each gearbox's order is one parameter, and bring-up needs only
