@@ -122,7 +122,13 @@ status 156, flipped bit order 154, `reset_rx` 304, `reset_pipeline` 207,
 219, 179 and 45 passed with 0 failed, the same counts as the release run. The
 `H_ACTIVE` copy and the events negatives failed as they must.
 
+`make tb-netlist` (the smoke case on a netlist synthesized from the same RTL
+with `flow/synth.tcl`) passed 146 checks with 0 failed, as at the release.
+
+`make bitstream SEED=1` packs seed 1 (`ecppack --compress`, 1,528,233 bytes).
+
 ## Not run
 
-The bitstream of this run was not packed. No seed beyond 4. The aligner's
-compare paths above were left, because the aligner is not part of this change.
+No seed beyond 4. The full-length cases, coverage and the other `make full`
+stages were not run on this RTL. The aligner's compare paths above were left,
+because the aligner is not part of this change.
