@@ -77,8 +77,9 @@ Every multiplier of the design is registered on both sides in the fabric, so
 each one sits between two rows of flip-flops. With the multipliers held only in
 the camera region, the placer put some of them a DSP row away from both their
 operand and their product registers. In the release run, camera 3's tone
-multiplier sat at X97/Y34 with its operand flip-flops at Y76, which gave 3.15 ns
-on each of the two routes and the worst core path of seed 1 (``runs/pnr-10.md``).
+multiplier sat at X97/Y34 with its operand and product flip-flops around Y76,
+which gave 6.07 ns of routing on a one-level path (3.15 ns on the route to the
+multiplier alone) and the worst core path of seed 1 (``runs/pnr-10.md``).
 Each unit therefore takes one DSP row, and its multipliers and every flip-flop
 that drives a multiplier operand or takes a product bit are held in a band of
 rows around it. The band lies inside the camera region, so these cells still
