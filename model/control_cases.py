@@ -386,6 +386,25 @@ BRINGUP_LONG_BLANKING_CASE = dict(
 
 BRINGUP_CASES = {BRINGUP: BRINGUP_CASE, BRINGUP_LONG_BLANKING: BRINGUP_LONG_BLANKING_CASE}
 
+# Relock across the largest vertical blanking that V_TOTAL allows: 6 active rows in 2,047 lines of 4 us.
+# Camera 2 reconnects in mid-blanking, so its training ends over 1,000 lines before the next row 0 and
+# must wait for it without a restart. The reconnection line also puts a retry every 64 lines from it
+# 3.2 lines ahead of row 0 in each later frame, where a restarted training cannot end before the last row.
+RELOCK_LONG_FRAME = "relock_long_frame"
+RELOCK_LONG_FRAME_CASE = {
+    "text": "Camera 2 loses every pair in row 2 and reconnects 1,028 lines before the next row 0, in a frame "
+            "of 6 active rows and 2,047 lines: gray rows with unchanged timing, live within two frames of "
+            "contact, the other cameras stay bit-exact.",
+    "generator": f"python3 -m model.control_cases --case {RELOCK_LONG_FRAME} --out DIR",
+    "active": (48, 6), "frame": (1920, 1080), "v_total": 2047, "frames": 4, "cameras": EVENT_CAMERAS,
+    "events": [contact(2, 0, 2, 0.1, [], "camera 2 cable drops in frame 0 row 2"),
+               contact(2, 0, 1019, 0.1, ALL_PAIRS, "camera 2 cable reconnects in frame 0 line 1019 (vertical "
+                       "blanking)")],
+}
+
+# Event cases with no control script, run by the event testbench
+PLAIN_CASES = {RELOCK_LONG_FRAME: RELOCK_LONG_FRAME_CASE}
+
 # Case frames of camera 2 that the drop turns gray, whose statistics the model does not give
 BRINGUP_GRAY_FRAMES = (1, 2)
 
@@ -484,7 +503,7 @@ def expect_lines(name, case, good, resets, after_regs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a control-plane case folder, or the calibration images")
-    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES))
+    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES) + sorted(PLAIN_CASES))
     parser.add_argument("--out", type=pathlib.Path, help="case folder to write")
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
@@ -509,6 +528,8 @@ def main():
             parser.error("give --case and --out, or --images")
         if args.case in BRINGUP_CASES:
             build_bringup(args.case, args.out)
+        elif args.case in PLAIN_CASES:
+            build_case(args.case, args.out, PLAIN_CASES[args.case])
         else:
             build(args.case, args.out)
     except (CaseError, calib.ImageError, ValueError) as error:

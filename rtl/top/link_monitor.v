@@ -106,6 +106,14 @@ module link_monitor #(
     reg [6:0] lines;
     wire      retry_expired = lines == RETRY_LINES;
 
+    // Take an expired retry only inside the master active window. A receiver that
+    // has trained in the vertical blanking then waits for row 0 of the next frame,
+    // which completes before the master reads it, instead of training again.
+    reg active_line;
+
+    always @(posedge clk)
+        active_line <= active_row;
+
     // Sequence restart, training, wait and live video
     always @(posedge clk) begin
         seq_restart <= 1'b0;
@@ -139,7 +147,7 @@ module link_monitor #(
                 TRAIN:
                     if (rx_locked) begin
                         state <= WAIT;
-                    end else if (retry_expired) begin
+                    end else if (retry_expired && active_line) begin
                         state <= RESTART;
                         rx_hold <= 1'b1;
                         seq_restart <= 1'b1;
