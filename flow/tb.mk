@@ -321,3 +321,119 @@ tb-full-length-b: $(TB_FULL)/tb_sim
 
 tb-full-length: $(TB_FULL)/tb_sim
 	$(MAKE) -j2 -k tb-full-length-a tb-full-length-b
+
+# Relock across the largest vertical blanking that V_TOTAL allows: relock_long_frame, 6 active rows in
+# 2,047 lines, on the event testbench, whose state log must show camera 2 training once after its
+# reconnection in mid-blanking and locking with no restart. The negative target runs the same case on
+# a copy of the RTL that takes the retry in the blanking too, as before, which must miss the two frames.
+# Each run takes about half an hour, so both belong to make full.
+TB_RELOCK_CASE     := relock_long_frame
+TB_RELOCK          = $(TBE_BUILD)/$(TB_RELOCK_CASE)
+TB_RELOCK_BROKEN   = $(TBE_BUILD)/relock_broken
+TB_RELOCK_FILE     := rtl/top/link_monitor.v
+TB_RELOCK_BREAK    := s/end else if (retry_expired \&\& active_line) begin/end else if (retry_expired) begin/
+TB_RELOCK_CAMERA   := 2
+
+# Write the case and its plan into $(2), run it on simulator $(1), and count camera 2's restarts and
+# locks after its reconnection into $(2)/states.txt
+define tb_relock_run
+	rm -rf $(2)/case && mkdir -p $(2)
+	$(PYTHON) -m model.control_cases --case $(TB_RELOCK_CASE) --out $(2)/case > $(2)/case.log
+	$(PYTHON) sim/tb/case_plan.py $(2)/case --out $(2)/plan.txt $(TB_SHORT) --events $(2)/events.txt
+	@echo "tb: running $(TB_RELOCK_CASE) on $(1)"
+	start=$$(date +%s); $(1) --plan $(2)/plan.txt --events $(2)/events.txt > $(2)/run.log 2>&1; \
+		echo $$? > $(2)/status; echo "tb: $(TB_RELOCK_CASE) took $$(( $$(date +%s) - start )) s of wall time"
+	@tail -1 $(2)/run.log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' || \
+		{ tail -20 $(2)/run.log; echo "tb: FAIL the run ended without its closing line"; exit 1; }
+	@grep -q "camera $(TB_RELOCK_CAMERA) cable reconnects" $(2)/run.log || \
+		{ echo "tb: FAIL the run has no reconnection of camera $(TB_RELOCK_CAMERA)"; exit 1; }
+	awk '/camera $(TB_RELOCK_CAMERA) cable reconnects/ { after = 1 } \
+		after && /link monitor camera $(TB_RELOCK_CAMERA): TRAIN -> RESTART/ { restarts++ } \
+		after && /link monitor camera $(TB_RELOCK_CAMERA): TRAIN -> WAIT/ { locks++ } \
+		END { print restarts + 0, locks + 0 }' $(2)/run.log > $(2)/states.txt
+	@echo "tb: camera $(TB_RELOCK_CAMERA) after its reconnection: $$(cut -d' ' -f1 $(2)/states.txt) restarts," \
+		"$$(cut -d' ' -f2 $(2)/states.txt) locks; $$(tail -1 $(2)/run.log)"
+endef
+
+.PHONY: tb-relock-long-frame tb-relock-long-frame-broken
+
+tb-relock-long-frame: | tb-top-check
+	$(MAKE) $(TBE_SIM)
+	$(call tb_relock_run,$(TBE_SIM),$(TB_RELOCK))
+	@test "$$(cat $(TB_RELOCK)/status)" = 0 || { grep FAIL $(TB_RELOCK)/run.log | head -20; \
+		echo "tb: FAIL $(TB_RELOCK_CASE) failed its checks"; exit 1; }
+	@test "$$(cat $(TB_RELOCK)/states.txt)" = "0 1" || \
+		{ echo "tb: FAIL camera $(TB_RELOCK_CAMERA) did not lock in one training without a restart"; exit 1; }
+	@echo "tb: PASS camera $(TB_RELOCK_CAMERA) relocks across 2,041 lines of blanking in one training"
+
+tb-relock-long-frame-broken: | tb-top-check
+	rm -rf $(TB_RELOCK_BROKEN) && mkdir -p $(TB_RELOCK_BROKEN) && cp -r rtl $(TB_RELOCK_BROKEN)/rtl
+	sed -i "$(TB_RELOCK_BREAK)" $(TB_RELOCK_BROKEN)/$(TB_RELOCK_FILE)
+	@! cmp -s $(TB_RELOCK_FILE) $(TB_RELOCK_BROKEN)/$(TB_RELOCK_FILE) || \
+		{ echo "tb: FAIL the retry in the blanking was not restored in $(TB_RELOCK_FILE)"; exit 1; }
+	@echo "tb: building the event testbench around the copy that retries in the blanking"
+	$(TB_VERILATE) $(TB_PROBES) -DTB_LINK_STATE -CFLAGS -DTB_LINK_STATE -Mdir $(TB_RELOCK_BROKEN)/obj -o tb_sim \
+		sim/tb/tb_top.v $(TB_MODELS) $(addprefix $(TB_RELOCK_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) \
+		> $(TB_RELOCK_BROKEN)/build.log 2>&1 || { tail -40 $(TB_RELOCK_BROKEN)/build.log; exit 1; }
+	$(call tb_relock_run,$(TB_RELOCK_BROKEN)/obj/tb_sim,$(TB_RELOCK_BROKEN)/run)
+	@test "$$(cat $(TB_RELOCK_BROKEN)/run/status)" != 0 || \
+		{ echo "tb: FAIL the copy that retries in the blanking passed $(TB_RELOCK_CASE)"; exit 1; }
+	@grep -E "FAIL camera $(TB_RELOCK_CAMERA) frame 3 row [0-5]: .*unexpected gray row" $(TB_RELOCK_BROKEN)/run/run.log || \
+		{ echo "tb: FAIL the copy did not fail on gray rows of camera $(TB_RELOCK_CAMERA) after the deadline"; exit 1; }
+	@test "$$(cut -d' ' -f1 $(TB_RELOCK_BROKEN)/run/states.txt)" -gt 0 || \
+		{ echo "tb: FAIL the copy did not restart the training of camera $(TB_RELOCK_CAMERA)"; exit 1; }
+	@echo "tb: PASS the copy that retries in the blanking misses the two frames of $(TB_RELOCK_CASE)"
+
+# Link monitor alone, against a model of the receiver that trains for a fixed time and locks on the
+# first row half that starts after it. Each geometry is V_TOTAL:V_ACTIVE:training cycles in lines of
+# 100 cycles, the training at 0.3 ms of 29.6 us lines or 11.4 lines of the 48-pixel cases. Every
+# reconnection must go live within two frames and the specification's bound with no restart, and with
+# its first training broken, within the bound after a retry. The copy that retries in the blanking must
+# miss on the long frames.
+LINK_BUILD      := $(BUILD)/link
+LINK_SOURCES    := rtl/top/link_monitor.v rtl/common/sync_bit.v
+LINK_VERILATOR  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module link_monitor_tb
+LINK_GEOMETRIES := 1125:1080:1014 2047:1080:1014 2047:6:1140 900:12:1140 18:12:1140
+LINK_LONG       := 2047:6:1140 900:12:1140
+
+.PHONY: unit-link unit-link-broken
+
+test: unit-link unit-link-broken
+
+$(LINK_BUILD)/Vlink_monitor_tb: sim/unit/link/link_monitor_tb.v $(LINK_SOURCES)
+	mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) -Mdir $(LINK_BUILD)/obj -o ../Vlink_monitor_tb $^ > $(LINK_BUILD)/build.log 2>&1 \
+		|| { tail -20 $(LINK_BUILD)/build.log; exit 1; }
+
+# Run every geometry, keeping each log, and fail on a missed check or a missing closing line
+define link_runs
+	status=0; for geometry in $(2); do \
+		IFS=: read v_total v_active training <<< "$$geometry"; \
+		log=$(3)/$$v_total-$$v_active.log; \
+		$(1) +v_total=$$v_total +v_active=$$v_active +training=$$training > $$log; \
+		grep '^link_monitor_tb' $$log | grep -v MISS; grep -m 3 MISS $$log; \
+		result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log); echo "$$result"; \
+		if [ -z "$$result" ]; then echo "unit-link: FAIL no closing line in $$log"; status=2; \
+		elif [ "$${result#* passed, }" != "0 failed" ] && [ $$status -eq 0 ]; then status=1; fi; \
+	done
+endef
+
+unit-link: SHELL := /bin/bash
+unit-link: $(LINK_BUILD)/Vlink_monitor_tb
+	$(call link_runs,$<,$(LINK_GEOMETRIES),$(LINK_BUILD)); exit $$status
+
+unit-link-broken: SHELL := /bin/bash
+unit-link-broken: sim/unit/link/link_monitor_tb.v $(LINK_SOURCES)
+	mkdir -p $(LINK_BUILD)/broken
+	sed "$(TB_RELOCK_BREAK)" $(TB_RELOCK_FILE) > $(LINK_BUILD)/broken/link_monitor.v
+	@! cmp -s $(TB_RELOCK_FILE) $(LINK_BUILD)/broken/link_monitor.v || \
+		{ echo "unit-link: FAIL the retry in the blanking was not restored"; exit 1; }
+	$(LINK_VERILATOR) -Mdir $(LINK_BUILD)/broken/obj -o ../Vlink_monitor_tb sim/unit/link/link_monitor_tb.v \
+		$(LINK_BUILD)/broken/link_monitor.v rtl/common/sync_bit.v > $(LINK_BUILD)/broken/build.log 2>&1 \
+		|| { tail -20 $(LINK_BUILD)/broken/build.log; exit 1; }
+	$(call link_runs,$(LINK_BUILD)/broken/Vlink_monitor_tb,$(LINK_LONG),$(LINK_BUILD)/broken); \
+		test $$status -eq 1 || { echo "unit-link: FAIL the copy that retries in the blanking was not caught"; exit 1; }
+	@for geometry in $(LINK_LONG); do IFS=: read v_total v_active training <<< "$$geometry"; \
+		grep -q "MISS every pair" $(LINK_BUILD)/broken/$$v_total-$$v_active.log || \
+		{ echo "unit-link: FAIL the copy kept every reconnection at $$v_total lines"; exit 1; }; done
+	@echo "unit-link: PASS the copy that retries in the blanking restarts trained links on both long frames"

@@ -71,7 +71,8 @@ bitstream: $(TOP_BUILD)/seed$(SEED)/routed.config
 FULL_JOBS   ?= 12
 FULL_LOGS   := $(BUILD)/full
 FULL_SHARED := $(TB_BUILD)/rtl/tb_sim $(TBE_SIM) $(TBC_SIM) $(TOP_BUILD)/synth.json
-FULL_STAGES := tb-full-length place-and-route tb-netlist tb-bringup tb-bringup-long-blanking tb-coverage tb-stats tb-stats-negative tb-ctrl \
+FULL_STAGES := tb-full-length place-and-route tb-netlist tb-bringup tb-bringup-long-blanking tb-relock-long-frame \
+	tb-relock-long-frame-broken tb-coverage tb-stats tb-stats-negative tb-ctrl \
 	tb-events tb-events-negative tb-reload-broken tb-restart-status-broken tb-full-line tb-r2 \
 	tb-bringup-negative tb-bit-order-negative unit-loader-late tb-hactive-broken-hold sim-4state model-report \
 	model-vectors
