@@ -140,8 +140,8 @@ row, or says that it does not exist yet.
    * - R24
      - A frame with a vertical blanking longer than the link monitor's 64-line training retry (12 active rows in 900 lines) keeps restarting the receiver after a reconnection, so the camera is not live two frames later.
      - major
-     - None in the RTL for release 1.0. The interface guide asks for a vertical blanking of at most 51 lines at the 1080p line time, so that the blanking, one line and the training fit in the retry's 63 lines. The specification's 1080p frame has 45. The case stays in as a listed miss.
-     - ``make tb-bringup-long-blanking``, fails (``runs/tb-16.md``)
+     - After release 1.0 the monitor takes an expired retry only while the master timing reads active rows, so a receiver trained in the blanking waits for row 0. The specification's *Relock budget* bounds the relock at any ``V_TOTAL``. A relock that needs a retry stays within two frames only with 76 active rows or more at the 1080p line time.
+     - ``make tb-bringup-long-blanking``, ``tb-relock-long-frame`` and its broken copy, ``unit-link`` and ``unit-link-broken`` (``runs/tb-18.md``)
    * - R25
      - After a timing restart with ``TX_CYCLE`` at 306, the first row start reads ``H_ACTIVE`` 2,986.52 ns after the settings copy changed it, while the specification said it is static for ``TX_CYCLE`` core cycles (3,060 ns), and the check required 3,000 ns.
      - minor

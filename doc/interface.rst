@@ -1075,8 +1075,9 @@ word, except where ``irq_n`` is named.
        by side. Leave the sensors in standby.
    * - 5
      - write the frame registers, every ``ENABLE`` still 0
-     - none. Keep the vertical blanking (``V_TOTAL`` − ``V_ACTIVE``) at 51 lines
-       or less, as the defaults do (45 lines).
+     - none. Any ``V_TOTAL`` that the register takes is allowed. Keep
+       ``V_ACTIVE`` at 76 rows or more at the 1080p line time if a relock that
+       needs a training retry must also end within two frames.
    * - 6
      - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
      - bit 1 of the next status word is 0
@@ -1099,18 +1100,19 @@ word, except where ``irq_n`` is named.
 
 The frame-sync and transmit settings of a geometry other than 1080p follow the
 specification's *Rates and line timing* and *Frame synchronization, ring and
-latency*. The blanking limit of step 5 comes from the link monitor, which restarts
-a training that has not locked on a row within 64 lines of its start (the
-specification's *Cable loss and relock*). A training can end just after the last
-active row has started, and it then locks only on row 0 of the next frame, so the
-training time and the blanking plus one line must fit in the 63 lines that a
-retry lasts at least. With the training's 0.3 ms while full-size rows arrive
-(10.1 lines of 29.6 µs), that leaves 51 lines. A link that trains in a longer
-blanking restarts until a training happens to end just before a row, so neither
-the first live frame nor a relock after a cable drop is bounded. With 888 lines of
-blanking, a camera in the top-level testbench was still not live two frames
-(7.2 ms) after its cable was connected again (``make tb-bringup-long-blanking``,
-``runs/tb-16.md``).
+latency*. The rule of step 5 comes from the link monitor, which restarts a
+training that has not locked on a row within 64 lines of its start, but only
+while the master timing reads active rows (the specification's *Cable loss and
+relock*). A link that trains in the vertical blanking therefore waits for row 0
+of the next frame, and a camera whose pairs all connect at once is live within
+one frame and 1.6 lines of the contact plus the training (0.3 ms at most), at any
+``V_TOTAL``. A retry that expires in the blanking waits for the next active row,
+so a relock that needs one (a clock pair connected before a data pair) takes up
+to 64 lines plus the blanking longer. It stays within two frames only when
+``V_ACTIVE`` is 76 rows or more at 29.6 µs lines. The top-level testbench runs
+a relock without a retry across 888 lines of blanking (``make
+tb-bringup-long-blanking``) and across 2,041 lines (``make tb-relock-long-frame``,
+``runs/tb-18.md``).
 
 A camera whose sensor has not yet streamed is lost and misses every active row,
 so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the

@@ -1345,9 +1345,11 @@ drives its rx reset, its gearbox sequencer and its ``camera_live`` flag.
                 receiver, release in order, restart ``rx_eclk``
    ``TRAIN``    the receiver trains every lane's DELAYF on the idle     ``ALIGN`` when every lane shows the idle
                 pattern                                                 pattern in a valid eye, ``RESTART`` after
-                                                                        ``RETRY_LINES`` without that
+                                                                        ``RETRY_LINES`` without that, taken in
+                                                                        the master active window
    ``ALIGN``    word and lane alignment on the next SOR                 ``WAIT`` on lock, ``RESTART`` after
-                                                                        ``RETRY_LINES``
+                                                                        ``RETRY_LINES``, taken in the master
+                                                                        active window
    ``WAIT``     rows are written to the ring, output still gray         ``LIVE`` at the first master frame start
                                                                         after a complete sensor row 0
    ``LIVE``     rows are sent                                           ``ALIGN`` on a row loss, ``RESTART`` on a
@@ -1360,7 +1362,9 @@ A clock loss is declared when the clock-present toggle (rx SCLK / 16, a period o
 ``WATCHDOG`` consecutive rows are missing at their read points inside the master
 active window (rows 0 to ``V_ACTIVE`` − 1). The watchdog is never armed in
 vertical blanking, where a healthy sensor sends no row for about 45 lines.
-``RETRY_LINES`` is 64 lines (1.9 ms). Any state other than ``LIVE`` holds
+``RETRY_LINES`` is 64 lines (1.9 ms). A retry that expires in the vertical
+blanking is held until the master timing reads row 0, so a receiver that has
+trained in the blanking waits for the next row instead of training again. Any state other than ``LIVE`` holds
 ``camera_live`` low, so the camera's rows are gray with camera valid clear. The
 aligner samples ``camera_live`` when it reads a row, and the transmitter sends
 that same sample as the row's camera-valid bit, so a row is never sent with
@@ -1372,19 +1376,74 @@ because row 0 of the first live frame reads no row above it.
 
 The RTL monitor has no separate ``ALIGN`` state. Its ``TRAIN`` state covers
 training and alignment, leaves for ``WAIT`` when the receiver reports lock, and
-restarts after ``RETRY_LINES`` from its own entry. A row loss in ``LIVE`` goes
+restarts in the first active master line (read row below ``V_ACTIVE``) once
+``RETRY_LINES`` line starts have passed since its own entry. The active-row
+compare is registered, so the restart comes one core cycle after the line starts.
+A row loss in ``LIVE`` goes
 back to ``TRAIN`` with a relock request, which realigns the receiver without new
 training. The receiver's ``RX_STATE`` tells the two steps apart.
 
-Because training is accepted only on a valid eye on all three lanes, and a failed
-training or alignment restarts from the edge clock, a clock pair that reconnects
-before a data pair, or a contact bounce shorter than the 2 µs clock-loss
-detection, ends in a fresh ``RESTART`` within 64 lines of the data pair's contact.
-The relock time after the last pair connects is at most one retry (1.9 ms), one
-training (up to 0.3 ms while full-size rows arrive, because a tap is scored only in
-the idle gaps between rows), one line for alignment and one sensor frame to the next
-row 0, which then goes live at the master frame start 1.6 lines later. That is
-under 35.5 ms, within the specification's limit of two frames (66.7 ms).
+Relock budget
+~~~~~~~~~~~~~
+
+The budget below holds at any ``V_TOTAL`` that the register takes (up to 2,047
+lines). It uses the line time *L* (29.6 µs at 1080p), the training time *T* (up
+to 0.3 ms, 10.1 lines, while full-size rows arrive, because a tap is scored only in
+the idle gaps between rows), the vertical blanking *B* = ``V_TOTAL`` −
+``V_ACTIVE``, and the lead of each sensor row over its read, 1.6 lines (`Frame
+synchronization, ring and latency`_). The clock-present detection and the restart
+sequence take 2.4 µs after the clock pair connects.
+
+When every pair connects at once, the first training locks, whatever the
+blanking. A training that ends while rows of its frame remain locks on the next
+row half, at most *T* / *L* + 1 lines after its entry. A training that ends after
+the last row of a frame has started waits for sensor row 0 of the next frame.
+Until then the master timing stays in its active window for at most the 1.6
+lines by which it trails the sensor, so at most *T* / *L* + 3 line starts (14 at
+1080p) pass there, far below ``RETRY_LINES``, and in the blanking no retry is
+taken. The LPD half of sensor row 0 is complete 1.2 lines before the master
+reads row 0, so the lock comes before the active window opens. The camera goes
+live at the first master frame start after a complete sensor row 0. In the worst
+case the training ends just after row 0 has started and waits a frame for the
+next one, so the relock takes at most
+
+   2.4 µs + *T* + (``V_TOTAL`` + 1.6) × *L*,
+
+which is within two frames for any ``V_TOTAL`` of 12 lines or more at the 1080p
+line time.
+
+A link can also need a retry: a clock pair that reconnects before a data pair,
+or a contact bounce shorter than the 2 µs clock-loss detection, can leave a
+training or a gearbox that never locks. The retry then comes at most 64 lines
+after the last contact, or, if that point falls in the blanking, when the master
+reads the next row 0, at most 64 + *B* lines after the contact. The fresh
+training then follows the bound above, so the relock takes at most
+
+   2.4 µs + *T* + (64 + *B* + ``V_TOTAL`` + 1.6) × *L*,
+
+which is within two frames when ``V_ACTIVE`` is 76 rows or more at the 1080p line
+time (64 + 1.6 + 10.1 lines and the 2.4 µs). With fewer active rows, a relock
+that needs a retry can take longer than two frames (up to 2.04 frames with 6
+active rows in 2,047 lines of 4 µs), as it could before in any frame of fewer than
+77 lines. A relock without a retry stays within the first bound.
+
+.. table:: Relock bounds at the 1080p line time, 1,080 active rows
+
+   =========== ====== ===================== ===================== ==========
+   ``V_TOTAL`` *B*    Every pair at once    After a retry         Two frames
+   =========== ====== ===================== ===================== ==========
+   1,125       45     33.7 ms               36.9 ms               66.6 ms
+   2,047       967    61.0 ms               91.5 ms               121.2 ms
+   =========== ====== ===================== ===================== ==========
+
+``make unit-link`` runs the link monitor against a model of the receiver that
+trains for *T* and locks on the first row half that starts after that. It
+reconnects at 32 phases of the frame for each of five geometries, among them
+2,047 lines with 1,080 and with 6 active rows, and requires each relock within
+these bounds, with no retry when every pair connects at once. Before this rule the
+monitor restarted every 64 lines in the blanking too, which bounded the relock
+only for a blanking of 51 lines or less at 1080p. The copy that keeps that rule
+fails the same test on the long frames (``runs/tb-18.md``).
 
 Resets
 ------

@@ -596,7 +596,9 @@ fails. Once the camera has sent a model row after its gray rows, a further gray
 row fails. Every row that starts later than two frames after
 the contact (``V_TOTAL`` lines) must be the model's row, plus a retry's 64 lines
 where a pair connects late, because a failed training waits ``RETRY_LINES`` before
-it restarts.
+it restarts. A retry that expires in the vertical blanking also waits for the next
+active row, which the 64 lines do not cover. The cases with a late pair have 6
+lines of blanking.
 
 A ``RESET.TX`` write opens a pause window instead, from the write to three
 lines later. In it that camera's link may leave rows out and cut the row in
@@ -697,6 +699,9 @@ the other three, against the rows their sensors leave out.
    ``frame_grow``           4      ``FSYNC_LINE`` 21 in frame 1, line 3.1, and ``V_TOTAL`` 24
                                    in line 7.1, so the apply at the end of that frame takes
                                    a frame of 24 lines in place of 18
+   ``relock_long_frame``    4      6 active rows in 2,047 lines: camera 2 loses every pair in
+                                   frame 0 line 2.1 and regains them in line 1,019.1, 1,028
+                                   lines before the next row 0
    ======================== ====== ============================================================
 
 In ``frame_grow`` the harness also keeps the leading edge of every frame-sync
@@ -711,6 +716,22 @@ no sensor row missed its read point across the change.
 
 ``reset_pipeline`` cannot tell a reset that was taken from one that was ignored,
 since both give model rows. It shows that the reset does not disturb the output.
+
+``relock_long_frame`` has the largest blanking that the registers allow (2,041
+lines) with the 48-pixel rows of the other cases, and 6 active rows, which keep
+the model and the frames short. Camera 2's training after the contact ends more
+than 1,000 lines before the next row, so it must wait through 16 retry periods for
+row 0 without a restart. ``make tb-relock-long-frame`` runs it on the event
+testbench and requires, beyond the case's checks, one ``TRAIN`` to ``WAIT`` and no
+``TRAIN`` to ``RESTART`` of camera 2 in the state log after the contact. The
+contact line also sets where a retry every 64 lines from it would fall. With a
+frame of 2,047 lines (32 retries less one line), such retries start 3.3, 2.3 and
+1.3 lines before row 0 in the three frames after the contact, so a training
+restarted there cannot end before the last of the 6 rows has started (11.4 lines
+with these rows). ``make tb-relock-long-frame-broken`` runs the case on a copy of
+the RTL that takes the retry in the blanking too, as before, and must fail on gray
+rows of camera 2 in case frame 3, after its deadline. Each run takes about an hour
+on a loaded machine, so both are stages of ``make full``.
 
 Run a case with ``make tb-<case>``, all of them side by side with ``make tb-events``
 (``TBE_JOBS`` at a time, 5 unless you set it). Each writes
@@ -756,6 +777,8 @@ plain write with no windows and no configuration after it, and must fail, and
 ``tb-table-broken`` (*Static crossings*). ``cable_drop``,
 ``staggered_reconnect``, ``single_drop`` and ``frame_grow`` run in ``make full``
 through ``make tb-events``, and ``tb-events-negative`` as a stage of its own.
+``relock_long_frame`` and its broken copy run in ``make full`` through their own
+targets.
 
 Results
 ~~~~~~~
@@ -778,6 +801,10 @@ equal to the model or, inside a window, to an allowed gray row:
    ``cable_drop``          passes   46 gray rows, live again 54 and 92 µs after the contacts
    ``staggered_reconnect`` passes   107 gray rows, one retry while lane 2 was open, live again
                                     50 and 98 µs after lane 2's contacts
+   ``relock_long_frame``   passes   6 gray rows, one training of 1,027.5 lines without a
+                                    restart, live again 4.12 ms (0.50 frame) after the
+                                    contact (``runs/tb-18.md``). The copy with the old rule
+                                    restarts 80 times and fails 10 checks
    ======================= ======== ===========================================================
 
 ``reset_control``, ``reset_device`` and the three first-cycle cases passed in the
@@ -1402,7 +1429,8 @@ How to run
      - ``bringup`` with ``I2C_DONE`` on the wrong bits up to 3 ms, which must fail on
        the first command's interrupt. Part of ``make full``
    * - ``tb-bringup-long-blanking``
-     - not yet defined (*Bring-up case*)
+     - ``bringup_long_blanking``, the bring-up case with 12 active rows in its
+       900-line frame (*Bring-up case*), part of ``make full``
    * - ``calib-images``, ``calib-images-check``
      - write or check the committed calibration images
 
@@ -1492,13 +1520,13 @@ The runs are in ``runs/tb-15.md``, made with ``make tb-bringup`` at c1a0a20.
                             37 s                      interrupt, as it must
    ======================== ========================= ===========================================
 
-An earlier run with 12 active rows in the 900-line frame failed. The link
-monitor restarts a training that sees no start of row within ``RETRY_LINES``
-(64 lines), so in 888 lines of blanking camera 2 kept restarting and was not live
-again two frames after its reconnection. The guide now keeps the vertical
-blanking under 64 lines. ``tb-bringup-long-blanking`` is to keep that geometry
-as a listed miss in ``make full``, but the target is not yet defined in
-``flow/tbctrl.mk``.
+``tb-bringup-long-blanking`` runs the same case with 12 active rows in the
+900-line frame, 888 lines of vertical blanking. It failed while the link monitor
+took its 64-line retry in the blanking, because camera 2 kept restarting and was
+not live again two frames after its reconnection (``runs/tb-16.md``). With the
+retry held to the active window it passes with 394 checks in 2,824 s, and camera
+2 is live again from case frame 3 row 0, 1.0 frame after the contact
+(``runs/tb-18.md``).
 
 ``tb-bringup`` takes about half an hour, so it runs in ``make full`` with
 ``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
@@ -1562,9 +1590,12 @@ Open items
    Cable drop and relock (R7)                ``cable_drop`` and ``staggered_reconnect`` pass
                                              (*Event cases*), on short frames, and the
                                              ``bringup`` case in frames of 900 lines
-   Relock in a long vertical blanking        fails with 888 lines of blanking
-                                             (``runs/tb-15.md``), and
-                                             ``tb-bringup-long-blanking`` is not defined yet
+   Relock after a retry, few active rows     a relock that needs a training retry can take
+                                             more than two frames with fewer than 76 active
+                                             rows at the 1080p line time (specification's
+                                             *Relock budget*). ``unit-link`` shows it, and
+                                             no top-level case runs a retry in a long
+                                             blanking
    Gearbox bit order                         both orders run in simulation only, on
                                              ``smoke``, and the device's order is not known
    ``H_ACTIVE`` read soon after a change     no case reads it less than 14,985 ns after a
@@ -2083,6 +2114,22 @@ and each has a broken copy that must fail it.
        by a cycle, which must print ``CHECK FAIL`` with missed register
        comparisons
      - ``make test``, ``runs/ooc-rx-3.md``
+   * - ``unit-link``
+     - every reconnection at 32 phases of five frames (1,125 and 2,047 lines
+       with 1,080 active rows, 2,047 with 6, 900 with 12 and 18 with 12) goes
+       live within the specification's *Relock budget*, and within two frames
+       with no restart when every pair connects at once
+     - ``unit-link-broken``: the retry taken in the vertical blanking too, which
+       must print ``MISS every pair`` on the 2,047-line and 900-line frames with
+       few active rows
+     - ``make test``, ``runs/tb-18.md``
+
+``unit-link`` drives ``link_monitor`` alone, in lines of 100 core cycles, with a
+model of the receiver that trains for a fixed time after the monitor releases it
+(0.3 ms of 29.6 µs lines, or 11.4 lines for the 48-pixel cases) and locks at the
+end of the first row half that starts after that. A second pass breaks the first
+training after each contact, which stands for a gearbox left wrong by a contact
+bounce, and requires a retry and the bound after a retry.
 
 The receiver's comparison covers ``count_zero``, ``count_low``, ``count_end``,
 ``lane_good``, ``last_point``, ``last_tap``, ``seek_at_end``, ``retry_end``,
@@ -2112,6 +2159,12 @@ headers disagree and invert one pointer bit in the FIFO's full test.
    ``unit-rx``, six cases          38,775 to 276,492 register comparisons per  ``runs/ooc-rx-3.md``
                                    case, none missed
    ``unit-rx-broken``              all three copies caught                     ``runs/ooc-rx-3.md``
+   ``unit-link``                   320 passed, 0 failed, worst relock 1.004    ``runs/tb-18.md``
+                                   frames with every pair, 2.060 after a
+                                   retry at 900 lines and 5.284 at 18 lines,
+                                   whose retry alone is 3.6 frames
+   ``unit-link-broken``            28 passed, 36 failed (2,047 lines) and 34   ``runs/tb-18.md``
+                                   passed, 30 failed (900 lines), caught
    =============================== =========================================== ======================
 
 The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
@@ -2237,6 +2290,9 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-netlist``                   ``smoke`` on the netlist
    ``tb-bringup``,                  the bring-up case and its negative
    ``tb-bringup-negative``
+   ``tb-bringup-long-blanking``     the bring-up case with 888 lines of blanking
+   ``tb-relock-long-frame``,        ``relock_long_frame`` and its run on the copy
+   ``tb-relock-long-frame-broken``  that retries in the blanking
    ``tb-coverage``                  line coverage
    ``tb-stats``,                    the ``stats`` case and its negative
    ``tb-stats-negative``
@@ -2288,6 +2344,9 @@ check fails on its input.
    ``unit-stats-broken-shown``      buffer collisions                                ``make test``
    ``unit-loader-late``             registers and tables loaded from the flash       ``make full``
    ``unit-rx-broken``               register comparisons (third copy)                ``make test``
+   ``unit-link-broken``             relock with every pair, long frames              ``make test``
+   ``tb-relock-long-frame-broken``  camera 2 live two frames after the contact,      ``make full``
+                                    and no restart after it
    ``cdc-report-bad``               crossing bound, table, and open evidence         by hand
    ``io-timing-bad``                pin routing, report inputs and clock skew        by hand
    ``placement-report-bad``         placement inputs and regions                     by hand

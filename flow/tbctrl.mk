@@ -42,9 +42,8 @@ $(foreach name,$(TBC_CASES) bringup bringup_long_blanking,$(eval $(call tbc_case
 # Bring-up from power-on as the interface guide gives it, with a cable drop on camera 2
 tb-bringup: tb-ctrl-bringup
 
-# The bring-up case with its first geometry, 12 active rows in 900 lines. It fails, because camera 2 is
-# not live two frames after its reconnection: the link monitor's 64-line retry restarts every training
-# that ends in the 888 lines of vertical blanking. The run is kept as a listed miss, not a negative test.
+# The bring-up case with its first geometry, 12 active rows in 900 lines, so that camera 2 relocks across
+# 888 lines of vertical blanking. It failed while the link monitor took its 64-line retry in the blanking.
 tb-bringup-long-blanking: tb-ctrl-bringup_long_blanking
 
 tb-i2c: tb-ctrl-i2c_sensors

@@ -352,8 +352,7 @@ def build(name, out):
 # Bring-up from power-on as the interface guide gives it: calibration from the flash, sensor set-up over
 # I2C, geometry, timing restart, enables, statistics at every STATS_DONE, and a cable drop on camera 2.
 # Reading the 74 entries of four cameras takes 308 SPI frames of 9.9 us (3.05 ms), so the frame is
-# 900 lines of 4 us (3.6 ms). Its vertical blanking is 40 lines, as at 1080p, because a link that
-# trains in a blanking longer than the monitor's 64-line retry keeps restarting until a row comes.
+# 900 lines of 4 us (3.6 ms). Its vertical blanking is 40 lines, as at 1080p.
 BRINGUP = "bringup"
 BRINGUP_CAMERA = 2
 BRINGUP_CASE = {
@@ -369,8 +368,7 @@ BRINGUP_CASE = {
 }
 
 # The same case with the first geometry of the bring-up case, 12 active rows and 888 lines of vertical
-# blanking. It fails: camera 2 is not live two frames after its reconnection, because the monitor's
-# 64-line retry restarts every training that ends in the blanking. Keep it as a listed miss.
+# blanking, across which camera 2 must relock within two frames.
 BRINGUP_LONG_BLANKING = "bringup_long_blanking"
 BRINGUP_LONG_BLANKING_CASE = dict(
     BRINGUP_CASE,
@@ -389,7 +387,8 @@ BRINGUP_CASES = {BRINGUP: BRINGUP_CASE, BRINGUP_LONG_BLANKING: BRINGUP_LONG_BLAN
 # Relock across the largest vertical blanking that V_TOTAL allows: 6 active rows in 2,047 lines of 4 us.
 # Camera 2 reconnects in mid-blanking, so its training ends over 1,000 lines before the next row 0 and
 # must wait for it without a restart. The reconnection line also puts a retry every 64 lines from it
-# 3.2 lines ahead of row 0 in each later frame, where a restarted training cannot end before the last row.
+# 3.3 lines ahead of row 0 in the next frame and a line later in each frame after, where a restarted
+# training cannot end before the last row.
 RELOCK_LONG_FRAME = "relock_long_frame"
 RELOCK_LONG_FRAME_CASE = {
     "text": "Camera 2 loses every pair in row 2 and reconnects 1,028 lines before the next row 0, in a frame "

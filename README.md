@@ -109,7 +109,8 @@ without another record are from the release run.
 | Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-1.md` |
 | No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-1.md`, `runs/fourstate-2.md` |
 | Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 304, `reset_pipeline` 207, `reset_tx` 206, `reset_control` 413, `reset_device` 416, `first_cycle_rx` 307, `first_cycle_pipeline` 259, `first_cycle_tx` 209 passed, 0 failed | `runs/release-1.md` |
-| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 454, `staggered_reconnect` 938, `single_drop` 206 passed, 0 failed, at the specification's 1080p blanking | `runs/release-1.md` |
+| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 454, `staggered_reconnect` 938, `single_drop` 206 passed, 0 failed, at the specification's 1080p blanking | `runs/release-1.md`, `runs/tb-18.md` |
+| Relock within two frames at any vertical blanking | the retry is taken in the active window only: `tb-bringup-long-blanking` 394 passed, 0 failed (888 lines of blanking, live again 1.0 frame after the contact), `relock_long_frame` 161 passed, 0 failed (2,041 lines, 0.50 frame, one training); bound with every pair at once 61.0 ms against 121.2 ms at `V_TOTAL` 2,047; the old rule caught by `tb-relock-long-frame-broken` and `unit-link-broken` | `runs/tb-18.md` |
 | Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,354 passed, 0 failed | `runs/tb-15.md`, `runs/tb-17.md`, `runs/release-1.md` |
 | Status flags | a timing restart leaves `TX_UNDERRUN` 0, a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 264 passed) | `runs/tb-12.md`, `runs/release-1.md` |
 | Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,007, `loader_boot` 219, `loader_corrupt` 179, `loader_spi_write` 45, `loader_reload` 1,057, `r10_control_reset` 1,057, `r10_corrupt` 254 passed, 0 failed | `runs/release-1.md` |
@@ -125,7 +126,7 @@ without another record are from the release run.
 
 | Item | State | Record |
 |---|---|---|
-| Relock within two frames at any vertical blanking | fails with 888 lines of blanking (`tb-bringup-long-blanking`, 21 failed checks); holds at 51 lines or less of 29.6 µs, which the specification's 1080p frame meets with 45 | `runs/tb-16.md`, `runs/release-1.md` |
+| Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
 | Placement report on every seed | seed 1 fails: one STOP flip-flop placed a column outside its region, its STOP window still met | `runs/release-1.md`, `runs/pnr-9.md` |
 | Core clock margin | 4.9% on seeds 1 and 2, against the third that the units keep out of context | `runs/pnr-9.md` |
 
@@ -152,13 +153,14 @@ without another record are from the release run.
 
 Each entry stays until a run shows it resolved.
 
-1. The relock within two frames fails when the vertical blanking is longer than
-   the link monitor's 64-line training retry allows: with 888 lines of blanking
-   the receiver restarts every 64 lines and camera 2 is not live two frames after
-   reconnection (`tb-bringup-long-blanking` fails, `runs/tb-16.md`). The interface
-   guide asks for 51 lines or less at the 1080p line time. The case stays in
-   `make full` as a listed miss, and the RTL fix (count the retry only while rows
-   can arrive) is not made.
+1. A relock that needs a training retry (a clock pair connected before a data
+   pair, or a contact bounce) can take longer than two frames when fewer than 76
+   rows are active at the 1080p line time: the retry lasts 64 lines, and one that
+   expires in the vertical blanking also waits for the next active row. `unit-link`
+   shows 2.06 frames with 12 active rows in 900 lines, and 5.28 with 12 in 18 as
+   before the change. Every other relock is within two frames at any `V_TOTAL`
+   (specification's *Relock budget*, `runs/tb-18.md`). No top-level case runs a
+   retry in a long blanking, and the change was not placed and routed.
 2. The core clock keeps 4.9 to 9.0% on the release netlist, less than run 8's
    7.9 to 10.1% and than the third that the units keep out of context
    (`runs/pnr-9.md`). The paths nearest the limit are multiplier stages whose
