@@ -1364,8 +1364,9 @@ active window (rows 0 to ``V_ACTIVE`` − 1). The watchdog is never armed in
 vertical blanking, where a healthy sensor sends no row for about 45 lines.
 ``RETRY_LINES`` is 64 lines (1.9 ms). A retry that expires in the vertical
 blanking is held until the master timing reads row 0, so a receiver that has
-trained in the blanking waits for the next row instead of training again. Any state other than ``LIVE`` holds
-``camera_live`` low, so the camera's rows are gray with camera valid clear. The
+trained in the blanking waits for the next row instead of training again. Any
+state other than ``LIVE`` holds ``camera_live`` low, so the camera's rows are
+gray with camera valid clear. The
 aligner samples ``camera_live`` when it reads a row, and the transmitter sends
 that same sample as the row's camera-valid bit, so a row is never sent with
 camera valid clear and real pixels. The move to ``LIVE`` is taken a cycle before
@@ -1376,12 +1377,12 @@ because row 0 of the first live frame reads no row above it.
 
 The RTL monitor has no separate ``ALIGN`` state. Its ``TRAIN`` state covers
 training and alignment, leaves for ``WAIT`` when the receiver reports lock, and
-restarts in the first active master line (read row below ``V_ACTIVE``) once
-``RETRY_LINES`` line starts have passed since its own entry. The active-row
-compare is registered, so the restart comes one core cycle after the line starts.
-A row loss in ``LIVE`` goes
-back to ``TRAIN`` with a relock request, which realigns the receiver without new
-training. The receiver's ``RX_STATE`` tells the two steps apart.
+restarts once ``RETRY_LINES`` line starts have passed since its own entry and
+the master timing reads an active row (read row below ``V_ACTIVE``). That compare
+is registered, so the restart comes a core cycle after the line start. A row
+loss in ``LIVE`` goes back to ``TRAIN`` with a relock request, which realigns the
+receiver without new training. The receiver's ``RX_STATE`` tells the two steps
+apart.
 
 Relock budget
 ~~~~~~~~~~~~~
@@ -1401,8 +1402,8 @@ the last row of a frame has started waits for sensor row 0 of the next frame.
 Until then the master timing stays in its active window for at most the 1.6
 lines by which it trails the sensor, so at most *T* / *L* + 3 line starts (14 at
 1080p) pass there, far below ``RETRY_LINES``, and in the blanking no retry is
-taken. The LPD half of sensor row 0 is complete 1.2 lines before the master
-reads row 0, so the lock comes before the active window opens. The camera goes
+taken. Sensor row 0 is complete 0.7 line (21.4 µs) before the master reads it,
+so the lock comes before the active window opens. The camera goes
 live at the first master frame start after a complete sensor row 0. In the worst
 case the training ends just after row 0 has started and waits a frame for the
 next one, so the relock takes at most
@@ -1425,7 +1426,7 @@ which is within two frames when ``V_ACTIVE`` is 76 rows or more at the 1080p lin
 time (64 + 1.6 + 10.1 lines and the 2.4 µs). With fewer active rows, a relock
 that needs a retry can take longer than two frames (up to 2.04 frames with 6
 active rows in 2,047 lines of 4 µs), as it could before in any frame of fewer than
-77 lines. A relock without a retry stays within the first bound.
+76 lines. A relock without a retry stays within the first bound.
 
 .. table:: Relock bounds at the 1080p line time, 1,080 active rows
 

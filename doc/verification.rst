@@ -727,8 +727,8 @@ testbench and requires, beyond the case's checks, one ``TRAIN`` to ``WAIT`` and 
 contact line also sets where a retry every 64 lines from it would fall. With a
 frame of 2,047 lines (32 retries less one line), such retries start 3.3, 2.3 and
 1.3 lines before row 0 in the three frames after the contact, so a training
-restarted there cannot end before the last of the 6 rows has started (11.4 lines
-with these rows). ``make tb-relock-long-frame-broken`` runs the case on a copy of
+restarted there, which takes 11.4 lines with these rows, cannot end before the
+last of the 6 rows has started. ``make tb-relock-long-frame-broken`` runs the case on a copy of
 the RTL that takes the retry in the blanking too, as before, and must fail on gray
 rows of camera 2 in case frame 3, after its deadline. Each run takes about an hour
 on a loaded machine, so both are stages of ``make full``.
@@ -777,8 +777,6 @@ plain write with no windows and no configuration after it, and must fail, and
 ``tb-table-broken`` (*Static crossings*). ``cable_drop``,
 ``staggered_reconnect``, ``single_drop`` and ``frame_grow`` run in ``make full``
 through ``make tb-events``, and ``tb-events-negative`` as a stage of its own.
-``relock_long_frame`` and its broken copy run in ``make full`` through their own
-targets.
 
 Results
 ~~~~~~~

@@ -39,9 +39,9 @@ design was not placed and routed with the change.
 
 The top-level runs are at 708fcc1, which holds the RTL change and the case, with
 the make targets of c7bd509 not yet committed. The unit runs are at c7bd509. The
-event and control builds used `verilator -j 4`. The machine was shared, at a load of about
-36, so the simulators ran at 0.35 to 0.76 ms per wall minute, against about 1.2
-in `runs/tb-16.md`.
+event and control builds used `verilator -j 4`. The machine was shared, at a
+load of about 36, so the simulators ran at 0.35 to 0.76 ms per wall minute,
+against about 1.2 in `runs/tb-16.md`.
 
 | Target | Result | Wall time |
 |---|---|---|
@@ -54,10 +54,11 @@ in `runs/tb-16.md`.
 | `make unit-rx` | every case passed, `rx_check` 81 passed, 0 failed on the last | 1 min 18 s |
 | `make unit-link` | 320 passed, 0 failed (64 per geometry) | 1 min 39 s |
 | `make unit-link-broken` | 28 passed, 36 failed (2,047 lines, 6 active), 34 passed, 30 failed (900 lines, 12 active), caught | 53 s |
+| `make sim-4state` | `absent` and `idle` 36 passed, 0 failed each, the broken copy caught | 2 min 23 s |
+| `make lint` | passes | 11 s |
 
-The three event cases were run at their own 6 lines of blanking, as the
-specification's 1080p frame has 45, and give the check counts of
-`runs/release-1.md`. In `staggered_reconnect` the retry that lane 2's late
+The three event cases keep their 6 lines of blanking, within the 45 of the
+specification's 1080p frame, and give the check counts of `runs/release-1.md`. In `staggered_reconnect` the retry that lane 2's late
 contact needs expired at master line 14 of case frame 9, in the blanking, and was
 taken at master row 0 of frame 10, 4 lines later and 45.8 µs before the `retry`
 check:
