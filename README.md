@@ -160,7 +160,7 @@ Each entry stays until a run shows it resolved.
    shows 2.06 frames with 12 active rows in 900 lines, and 5.28 with 12 in 18 as
    before the change. Every other relock is within two frames at any `V_TOTAL`
    (specification's *Relock budget*, `runs/tb-18.md`). No top-level case runs a
-   retry in a long blanking, and the change was not placed and routed.
+   retry in a long blanking, and only seeds 1 and 2 were routed with the change.
 2. The core clock keeps 4.9 to 9.0% on the release netlist, less than run 8's
    7.9 to 10.1% and than the third that the units keep out of context
    (`runs/pnr-9.md`). The paths nearest the limit are multiplier stages whose

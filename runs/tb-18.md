@@ -33,7 +33,19 @@ over several short frames (64 lines are 5.3 frames of 12 active rows), which
 Out of context, `link_monitor` grows from 76 to 80 LUT4 and 37 to 38
 flip-flops, and nextpnr gives 262.05 and 252.97 MHz on seed 1 (both with the
 critical path from `present` through the state logic, not the compare). The whole
-design was not placed and routed with the change.
+design at c7bd509 (`make build/top/seed1/routed.config build/top/seed2/routed.config`,
+37 min 49 s) meets every clock with no hold violation on the two seeds with the
+least core margin in `runs/pnr-9.md`:
+
+| Clock | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after |
+|---|---|---|---|---|
+| `clk_core` (100.01 MHz) | 104.91 | 113.47 | 105.05 | 109.23 |
+| `clk_ctrl` (50.00 MHz) | 61.68 | 61.56 | 62.87 | 60.74 |
+| worst receive SCLK (150.01 MHz) | 178.22 | 169.66 | 179.47 | 178.44 |
+| worst transmit SCLK (150.01 MHz) | 194.48 | 190.22 | 167.31 | 196.97 |
+
+The core gain is the placer's, since a change of one flip-flop moves the whole
+placement. `timing_summary.py` passes on both seeds.
 
 ## Runs
 
@@ -133,9 +145,8 @@ case shows the rule through its chosen phase and through the count of restarts.
 
 ## Not run or not checked
 
-- The whole design was not synthesized, placed or routed with the change, so
-  the core clock margin on seeds 1 to 4 is not known. The change adds one
-  flip-flop and one input to the `TRAIN` exit, behind the existing compare.
+- Seeds 3 and 4, the skew, crossing, pin timing and placement reports and the
+  bitstream were not run with the change.
 - No top-level case runs a relock that needs a retry in a long blanking. Only
   `unit-link` covers it, against a model of the receiver.
 - The training time at 1080p is the specification's bound (0.3 ms), not a
