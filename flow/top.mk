@@ -43,7 +43,7 @@ $(TOP_BUILD)/seed%/routed.config: $(TOP_BUILD)/synth.json $(TOP_BUILD)/pnr.stamp
 	mkdir -p $(TOP_BUILD)/seed$*
 	CLOCK_ROUTES=$(TOP_BUILD)/seed$*/clock_routes.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-		--pre-place flow/floorplan.py --post-route flow/route_clocks.py \
+		--pre-place flow/floorplan.py --pre-route flow/floorplan.py --post-route flow/route_clocks.py \
 		--textcfg $@.tmp --write $(TOP_BUILD)/seed$*/routed.json \
 		--report $(TOP_BUILD)/seed$*/report.json --detailed-timing-report \
 		-l $(TOP_BUILD)/seed$*/pnr.log > $(TOP_BUILD)/seed$*/stdout.txt 2>&1; routed=$$?; \
@@ -71,8 +71,9 @@ bitstream: $(TOP_BUILD)/seed$(SEED)/routed.config
 FULL_JOBS   ?= 12
 FULL_LOGS   := $(BUILD)/full
 FULL_SHARED := $(TB_BUILD)/rtl/tb_sim $(TBE_SIM) $(TBC_SIM) $(TOP_BUILD)/synth.json
-FULL_STAGES := tb-full-length place-and-route tb-netlist unit-merge-flicker-full tb-bringup tb-bringup-long-blanking tb-least-tx-cycle tb-coverage \
-	tb-stats tb-stats-negative tb-ctrl tb-geometry tb-geometry-negative tb-geometry-fsync-broken \
+FULL_STAGES := tb-full-length place-and-route tb-netlist unit-merge-flicker-full tb-bringup tb-bringup-long-blanking \
+	tb-relock-long-frame tb-relock-long-frame-broken tb-least-tx-cycle tb-coverage tb-stats tb-stats-negative tb-ctrl \
+	tb-geometry tb-geometry-negative tb-geometry-fsync-broken \
 	tb-events tb-events-negative tb-reload-broken tb-restart-status-broken tb-full-line tb-r2 \
 	tb-bringup-negative tb-bit-order-negative unit-loader-late tb-hactive-broken-hold sim-4state model-report \
 	model-vectors
