@@ -2394,7 +2394,8 @@ following:
   reaches the tile map. The walk may take its last tile in that very cycle,
   because the site reads its word one cycle later.
 
-Rows are ``H_ACTIVE`` consecutive pixels followed by the row blanking of the case,
+Rows are ``H_ACTIVE`` consecutive pixels followed by the row blanking of the case
+(idle cycles),
 and every frame ends with the two flush rows of zeros. ``FLICKER_CTRL`` changes in
 the vertical blanking, 1,500 cycles ahead of the ``sof`` unless a case says
 otherwise. A clear, a reset or a rising ``ENABLE`` placed 400 cycles ahead of the
@@ -2407,8 +2408,7 @@ the table port.
 .. table:: Cases of ``make unit-merge-flicker``
 
    ================ ============= ======== ======= ==============================================
-   Case             Size          Row      Frames  Settings and events
-                                  blanking
+   Case             Size          Blanking Frames  Settings and events
    ================ ============= ======== ======= ==============================================
    ``led_100``      516 × 300,    20       30      defaults (``MARGIN`` 16, ``COUNT`` 16).
                     20 ms SPD     (least)          Tile row 1 (rows 64 to 127) and rows 0, 63,
@@ -2425,8 +2425,9 @@ the table port.
                                                    26, ``ENABLE`` set 400 cycles ahead of frame 27
    ``led_400``      516 × 240,    200      16      ``PREFER_SPD`` set, ``MARGIN`` 24, ``COUNT`` 8
                     20 ms SPD
-   ``led_100 c300`` 516 × 300     40       14      ``MARGIN`` 8, ``COUNT`` 300, which the 24 × 24
-                                                   LED's count reaches only when it saturates
+   ``led_100 c300`` 516 × 300     40       14      ``MARGIN`` 8, ``COUNT`` 300, so that a count of
+                                                   the 24 × 24 LED that wraps at 512 instead of
+                                                   saturating falls below ``COUNT``
    ``edge_10``      552 × 200     60       8       defaults, a moving edge and no LED, which must
                                                    leave every tile inactive
    ================ ============= ======== ======= ==============================================
@@ -2491,6 +2492,9 @@ to 26, and in plane values only from frame 3 of ``led_100 c300``.
                                      caught
    ``unit-merge-flicker-full``       24,941,580 passed, 0 failed               194 s
    ================================= ========================================= ==============
+
+Both short targets are part of ``make test``. In ``make ci`` at 95a6881 they
+passed, and the whole run took 1,191 s.
 
 The testbench does not cover a clear in the middle of a row, a change of
 ``MARGIN`` or ``COUNT`` inside a frame, or a change of ``H_ACTIVE`` or

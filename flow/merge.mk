@@ -147,9 +147,9 @@ $(MERGE_FLICKER)/%.bin: sim/unit/merge/flicker_vectors.py $(wildcard model/*.py)
 unit-merge-flicker: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/short.bin
 	$(call merge_check,$< +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/short.log)
 
-# Require the testbench to fail on every broken copy of the tile map, the collision copy by the
-# assertion on the tile words, and on vectors one idle cycle short of the least row blanking by the
-# assertion on the walk
+# Require the testbench to fail on every broken copy of the tile map, by a comparison with the model
+# or, for the collision copy, by the assertion on the tile words, and on vectors one idle cycle short
+# of the least row blanking by the assertion on the walk
 MERGE_FLICKER_MUTANTS := recurrence saturation clear dead_band gray collision
 MERGE_FLICKER_OTHER   := $(filter-out rtl/merge/flicker_tiles.v,$(MERGE_RTL))
 MERGE_FLICKER_FLAGS   := $(filter-out -j 4,$(MERGE_TB_FLAGS)) -j 1
@@ -164,8 +164,9 @@ unit-merge-flicker-bad: $(addprefix unit-merge-flicker-mutant-,$(MERGE_FLICKER_M
 unit-merge-flicker-mutant-%: $(MERGE_FLICKER_TB) sim/unit/merge/merge_harness.vh $(MERGE_RTL) $(MERGE_FLICKER)/short.bin
 	$(PYTHON) sim/unit/merge/flicker_mutants.py $* $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v
 	verilator $(MERGE_FLICKER_FLAGS) --top-module tb_merge_flicker -Mdir $(MERGE_FLICKER)/mutant-$* -o tb \
-		$(MERGE_FLICKER_TB) $(MERGE_FLICKER_OTHER) $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v > $(MERGE_FLICKER)/mutant-$*/build.log 2>&1
-	$(call merge_flicker_fails,$(MERGE_FLICKER)/mutant-$*/tb +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/mutant-$*.log,$(if $(filter collision,$*),read and written in one cycle,failed))
+		$(MERGE_FLICKER_TB) $(MERGE_FLICKER_OTHER) $(MERGE_FLICKER)/mutant-$*/flicker_tiles.v \
+		> $(MERGE_FLICKER)/mutant-$*/build.log 2>&1 || { tail -20 $(MERGE_FLICKER)/mutant-$*/build.log; exit 1; }
+	$(call merge_flicker_fails,$(MERGE_FLICKER)/mutant-$*/tb +vectors=$(MERGE_FLICKER)/short.bin,$(MERGE_FLICKER)/mutant-$*.log,$(if $(filter collision,$*),read and written in one cycle,model [0-9a-f]))
 
 unit-merge-flicker-blanking: $(MERGE_FLICKER)/tb/tb $(MERGE_FLICKER)/blanking.bin
 	$(call merge_flicker_fails,$< +vectors=$(MERGE_FLICKER)/blanking.bin,$(MERGE_FLICKER)/blanking.log,walk still running)

@@ -145,10 +145,7 @@ def expected(plane, select):
 
 
 def frame_codes(case, index, background, regs):
-    if case.scene.startswith("edge_") or case.scene in flicker_scenes.SCENES:
-        raw = flicker_scenes.render(case.scene, index, case.spd_time, case.width, case.height, background=background)
-    else:
-        raise ValueError(f"no flicker scene {case.scene}")
+    raw = flicker_scenes.render(case.scene, index, case.spd_time, case.width, case.height, background=background)
     rows = np.arange(case.height)
     return align(raw.lpd, raw.spd, rows, align_settings(regs), tables.defect_table())
 
@@ -178,7 +175,7 @@ def run_case(writer, case, release):
     writer.idle(CLEAR_CYCLES + 100)
     tile_map = flicker.TileMap()
     enabled = False
-    figures = {"selects": np.zeros(5, dtype=np.int64), "pulses": [], "dropped": []}
+    figures = {"selects": np.zeros(5, dtype=np.int64), "pulses": []}
     print(f"flicker-vectors: case {case.name}: {case.scene} at {case.spd_time} ms, {width} x {height}, "
           f"{case.blanking} idle cycles after each row, {len(case.frames)} frames", flush=True)
 
@@ -269,8 +266,6 @@ def run_case(writer, case, release):
         high = np.uint64(WORD << 56) | np.arange(words.size, dtype=np.uint64)
         writer.put(np.stack([high, words], axis=1))
         figures["pulses"].append(pulses)
-        if dropped:
-            figures["dropped"].append(index)
         print(f"flicker-vectors: {case.name} frame {index}: {int((select == 4).sum())} flicker PS, {pulses} active tiles"
               f"{', adds nothing' if dropped else ''}{'' if plan.enable else ', mode off'}", flush=True)
 

@@ -55,6 +55,18 @@ merge-flicker: led_100 1080p frame 11: 2077440 passed, 0 failed
 | `unit-merge-flicker-bad` | 6 of 6 copies and the short blanking caught | 71 s at 4 jobs, after the short run |
 | `unit-merge-flicker-full` | 24,941,580 passed, 0 failed | 194 s (68 s of vectors, 118 s playing) |
 
+`make ci` at 95a6881 took 1,191 s (19 min 51 s) with the load average between 15
+and 20, the test stage ending last (1,191 s) just after `tb-ci` (1,182 s). Both
+new targets passed inside the test stage. The stage itself failed on
+`sim-4state`, which is not part of this change: Icarus stops on
+`rtl/merge/flicker_tiles.v` line 212, where `write_walk` is used before its
+declaration at line 217, and main at d9a9586 fails the same way.
+
+```
+rtl/merge/flicker_tiles.v:212: error: Unable to bind wire/reg/memory `write_walk' in `tb_fourstate.dut.gen_camera[0].channel.merge.tiles'
+ci stages: 6 passed, 1 failed in 1191 s
+```
+
 ## Reading of a clear in mid-frame
 
 The specification says that a frame during which a clear is requested adds
