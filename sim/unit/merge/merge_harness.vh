@@ -180,6 +180,25 @@
         end
     endtask
 
+    // Hold reset for a number of cycles while pixels are offered, dropping those in flight
+    integer dropped;
+    task hold_reset(input integer cycles);
+        begin
+            step;
+            reset = 1'b1;
+            dropped = dropped + (tail - head);
+            head = tail;
+            idle_inputs;
+            in_valid = 1'b1;
+            repeat (cycles - 1) begin
+                step;
+                idle_inputs;
+                in_valid = 1'b1;
+            end
+            release_pending = 1'b1;
+        end
+    endtask
+
     // Write one table entry once the pixels in flight are out
     task write_table(input [3:0] id, input [11:0] address, input [35:0] data);
         begin

@@ -20,7 +20,6 @@ module tb_merge;
     integer    cycle;
     integer    passed;
     integer    failed;
-    integer    dropped;
     integer    case_passed;
     integer    case_failed;
 
@@ -161,18 +160,7 @@ module tb_merge;
                 5: begin
                     fields = $fscanf(file, "%h\n", count);
                     expect_fields(fields, 1);
-                    step;
-                    reset = 1'b1;
-                    dropped = dropped + (tail - head);
-                    head = tail;
-                    idle_inputs;
-                    in_valid = 1'b1;
-                    repeat (count - 1) begin
-                        step;
-                        idle_inputs;
-                        in_valid = 1'b1;
-                    end
-                    release_pending = 1'b1;
+                    hold_reset(count);
                 end
                 default: begin
                     $display("merge: unknown command %0d", command);

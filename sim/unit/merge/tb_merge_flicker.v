@@ -78,7 +78,6 @@ module tb_merge_flicker;
     reg [10:0] want_x     [0:DEPTH-1];
     reg [10:0] want_y     [0:DEPTH-1];
     integer    sent_cycle [0:DEPTH-1];
-    integer    dropped;
 
     // Check every output against the oldest pixel in flight
     always @(posedge clk) begin
@@ -219,19 +218,8 @@ module tb_merge_flicker;
                     pulses = 0;
                 end
                 RESET: begin
-                    step;
-                    reset = 1'b1;
-                    dropped = dropped + (tail - head);
-                    head = tail;
+                    hold_reset(word[31:0]);
                     pulses = 0;
-                    idle_inputs;
-                    in_valid = 1'b1;
-                    repeat (word[31:0] - 1) begin
-                        step;
-                        idle_inputs;
-                        in_valid = 1'b1;
-                    end
-                    release_pending = 1'b1;
                 end
                 TABLE:
                     write_table(word[115:112], word[111:100], word[35:0]);
