@@ -2482,7 +2482,7 @@ every plane value and tile word still matched, so only the assertion shows it.
 The ``dead_band`` copy shows first in one tile word of ``led_2000`` in frames 24
 to 26, and in plane values only from frame 3 of ``led_100 c300``.
 
-.. table:: Merge unit flicker runs (``runs/tb-21.md``)
+.. table:: Merge unit flicker runs (commits 9cd74b5 to 0918017, ``runs/tb-21.md``)
 
    ================================= ========================================= ==============
    Run                               Result                                    Wall time
@@ -2490,7 +2490,7 @@ to 26, and in plane values only from frame 3 of ``led_100 c300``.
    ``unit-merge-flicker``            12,013,370 passed, 0 failed               93 s
    ``unit-merge-flicker-bad``        6 of 6 copies and the short blanking      71 s, 4 jobs
                                      caught
-   ``unit-merge-flicker-full``       24,941,580 passed, 0 failed               194 s
+   ``unit-merge-flicker-full``       24,941,580 passed, 0 failed               173 s
    ================================= ========================================= ==============
 
 Both short targets are part of ``make test``. In ``make ci`` at 95a6881 they

@@ -24,8 +24,7 @@ COUNT = 16
 # Record commands, one 128-bit big-endian record each. The command is in bits [127:120].
 PIXEL, IDLE, RATIO, LIMITS, FLICKER_CTRL, CLEAR, RESET, TABLE, CASE, FRAME, TILES, WORD = range(12)
 
-# Sites from the first cycle of a clear to the end of its walk, with the sof of the next frame
-# placed well to either side of it
+# Length of a clear in cycles, and the leads of a sof that falls inside it or well after it
 CLEAR_CYCLES = 1024
 SOF_IN_CLEAR = 400
 SOF_AFTER_CLEAR = 1500
@@ -42,7 +41,7 @@ class Frame:
     margin: int = MARGIN
     count: int = COUNT
     gray_rows: tuple = ()
-    control_before: int = 1500
+    control_before: int = SOF_AFTER_CLEAR
     clear_before: int = 0
     reset_before: int = 0
     clear_after_row: int = -1

@@ -36,8 +36,10 @@ and the copy fails in frame 12 on tile words 35 and 39.
 
 ## Runs
 
-Commit 9cd74b5 for the short cases and broken copies, and for the full-size case,
-with the machine's load average near 20.
+The counts below are the same at every commit from 9cd74b5 to 0918017. The wall
+times of the short targets were taken at 5ec1191 from an empty build folder, and
+that of the full-size case at 0918017, with the machine's load average between 15
+and 20.
 
 ```
 merge-flicker: led_100 frame 16: 155832 passed, 0 failed
@@ -53,7 +55,7 @@ merge-flicker: led_100 1080p frame 11: 2077440 passed, 0 failed
 |---|---|---|
 | `unit-merge-flicker` | 12,013,370 passed, 0 failed | 93 s from an empty build folder (30 s of vectors) |
 | `unit-merge-flicker-bad` | 6 of 6 copies and the short blanking caught | 71 s at 4 jobs, after the short run |
-| `unit-merge-flicker-full` | 24,941,580 passed, 0 failed | 194 s (68 s of vectors, 118 s playing) |
+| `unit-merge-flicker-full` | 24,941,580 passed, 0 failed | 173 s (58 s of vectors, 115 s playing) |
 
 `make ci` at 95a6881 took 1,191 s (19 min 51 s) with the load average between 15
 and 20, the test stage ending last (1,191 s) just after `tb-ci` (1,182 s). Both
