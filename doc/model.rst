@@ -525,7 +525,9 @@ frames and false tiles of other MARGIN and COUNT values from the same runs.
 Each frame is merged with the active map that the walks of the earlier frames
 left (mode on) and without it (mode off), and the mode-off merge is compared bit
 for bit with the merge of release 1.0, which the report loads from the release
-commit with ``git show``. The float reference is run with the same map. The
+commit with ``git show``. While no tile is active the mode-on merge is not run
+again, because the specification makes it equal to the mode off. The float
+reference takes the mode-on merge's select-4 mask. The
 report exits with status 1 and prints each scene and LED that misses a bar,
 and with status 3 if it could not complete.
 
@@ -563,14 +565,14 @@ without excusing them.
    ======================= ========================================================================= ===========
    Target                  Action                                                                    Time
    ======================= ========================================================================= ===========
-   ``flicker-report``      every scene, report in ``build/model/flicker``                            15 min
+   ``flicker-report``      every scene, report in ``build/model/flicker``                            20 min
    ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        15 s
    ``flicker-test-bad``    18 broken copies of the detector, merge and renderer, each must fail a    30 s
                            test of ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 
 The first run of the report, with its misses and a sweep of MARGIN and COUNT,
-is recorded in ``runs/flicker-1.md``, which also gives its time of 15 min.
+is recorded in ``runs/flicker-1.md``, which also gives its time of 15 to 20 min.
 
 What the model does not cover
 -----------------------------

@@ -1,4 +1,4 @@
-# LED-flicker report, run 1: the specification's defaults on every scene
+# LED-flicker report, runs 1 and 2: the specification's defaults on every scene
 
 Command `python3 -m model.flicker_report --margin 16 --count 16 --sweep --jobs 6`
 at commit 265647d, 900 s on six processes (load average 13 to 20). MARGIN and
@@ -65,6 +65,33 @@ At MARGIN 8 and COUNT 8 the edges set 64 to 82 false tiles and every LED scene
 6 to 14, so MARGIN 16 stays. COUNT 8 meets the bars on more scenes than 16, and
 the unsaturated LED needs a change of the site class, for example a dark site
 that also requires its own difference to pass the threshold.
+
+## Run 2: the frame bit's dead band
+
+The model then gave the frame bit a dead band (kept down to half of COUNT after
+a set bit), classed PS = PL as dark and reset COUNT to 16 in the register map.
+Command `python3 -m model.flicker_report --sweep --jobs 6` at commit 9ba4914,
+1,154 s on six processes (load average 16 to 18), MARGIN 16 and COUNT 16 from
+the register map. It exits 1 with 19 misses.
+
+| Figure (20 ms SPD) | Run 1 | Run 2 |
+|---|---|---|
+| LEDs within reach that never activate | unsaturated, edge, 2,000 Hz 50% | the same |
+| Other LEDs within reach, activation | frames 3 to 13 | the same |
+| Most false tiles, `edge_2`, `edge_5`, `edge_10`, `edge_20` | 4, 0, 12, 4 | 0, 0, 0, 1 |
+| Most false tiles, `object` | 26 | 26 |
+| Static release 1.0 scenes, false tiles | 0 | 0 |
+| Unsaturated LED first active, COUNT 32 / 64 | 9 / 6 | never / 9 |
+| Edge LED and 2,000 Hz 50% LED at COUNT 8 | 4 and 9 | 4 and 9 |
+| Edges at COUNT 8, most false tiles | 0, 0, 0, 6 | 0, 0, 0, 0 |
+| Merge-accuracy misses, mode on and off, all below 500 units | 21,013 | 21,013 |
+| Mode off equal to release 1.0 | every frame | every frame |
+
+The dead band removes the edge misses but keeps the fringe's frame bit set through
+the unsaturated LED's lit frames down to half of COUNT, so that LED now needs
+COUNT 64. COUNT 8 with the dead band meets the activation and false-tile bars on
+every scene except the unsaturated LED, the 2,000 Hz LED at 50% (active from
+frame 9, one frame late) and `object`.
 
 ## Trial before this run
 
