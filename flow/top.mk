@@ -30,8 +30,15 @@ $(TOP_BUILD)/synth.json: $(TOP_BUILD)/synth.stamp
 	TOP=$(TOP) OUT=$(TOP_BUILD) SOURCES="$(RTL_SOURCES)" yosys -q -l $(TOP_BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/check_synth.py $(TOP_BUILD)/synth.log
 
+# Release 1.0's merge (1,165 LUTs, 1,798 flip-flops, 11 block RAMs, 9 multipliers) plus a tenth
+MERGE_LIMIT := 1281,1977,12,9
+
 synth: $(TOP_BUILD)/synth.json
-	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md
+	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md --merge-limit $(MERGE_LIMIT)
+
+# The growth check must refuse a limit that the netlist exceeds
+synth-limit-bad: $(TOP_BUILD)/synth.json
+	! python3 scripts/unit_resources.py $< --merge-limit 1200,1977,12,9
 
 pack: $(TOP_BUILD)/synth.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(TOP_BUILD)/pack.log

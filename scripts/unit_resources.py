@@ -76,6 +76,8 @@ def main():
     parser.add_argument("netlist", help="synthesized JSON netlist")
     parser.add_argument("--top", default="panay_isp_top")
     parser.add_argument("--out", help="write the table here as Markdown")
+    parser.add_argument("--merge-limit", metavar="LUTS,FFS,RAMS,MULTS",
+                        help="fail when any merge instance exceeds these counts")
     args = parser.parse_args()
 
     print(f"unit-resources: reading {args.netlist}")
@@ -86,6 +88,7 @@ def main():
     cells = design["modules"][args.top]["cells"]
 
     counts = collections.defaultdict(collections.Counter)
+    merges = collections.defaultdict(collections.Counter)
     unknown = []
     for name, cell in cells.items():
         kind = cell["type"]
@@ -99,6 +102,8 @@ def main():
             unknown.append(f"{kind} {name}")
             continue
         counts[unit][kind] += 1
+        if unit == "merge":
+            merges[name[len("gen_camera["):].split("]")[0]][kind] += 1
 
     if unknown:
         for line in unknown[:20]:
@@ -137,6 +142,23 @@ def main():
         with open(args.out, "w") as handle:
             handle.write(text)
     print("unit-resources: every cell assigned to a unit")
+
+    # Hold every merge instance to its growth limit
+    if args.merge_limit:
+        limit = [int(value) for value in args.merge_limit.split(",")]
+        if len(limit) != 4 or len(merges) != ESTIMATES["merge"][1]:
+            sys.exit(f"unit-resources: FAIL merge limit {args.merge_limit!r} or {len(merges)} merge instances")
+        failed = False
+        for camera, merge in sorted(merges.items()):
+            used = [lut_equivalents(merge), merge["TRELLIS_FF"], merge["DP16KD"], merge["MULT18X18D"]]
+            over = [f"{name} {value} > {most}" for name, value, most in zip(("LUTs", "FFs", "RAMs", "multipliers"),
+                                                                          used, limit) if value > most]
+            print(f"unit-resources: merge {camera}: {used[0]} LUTs, {used[1]} FFs, {used[2]} RAMs, "
+                  f"{used[3]} multipliers" + (f", FAIL {', '.join(over)}" if over else ""))
+            failed |= bool(over)
+        if failed:
+            sys.exit("unit-resources: FAIL a merge instance exceeds its growth limit")
+        print(f"unit-resources: every merge instance within {args.merge_limit}")
 
 
 if __name__ == "__main__":
