@@ -1169,9 +1169,10 @@ word, except where ``irq_n`` is named.
        by side. Leave the sensors in standby.
    * - 5
      - write the frame registers, every ``ENABLE`` still 0
-     - none. Any ``V_TOTAL`` that the register takes is allowed. Keep
-       ``V_ACTIVE`` at 76 rows or more at the 1080p line time if a relock that
-       needs a training retry must also end within two frames.
+     - none. Any ``V_TOTAL`` that the register takes is allowed. Keep the
+       relock limits of `Timing for another geometry`_ (``V_ACTIVE`` of 76 rows
+       or more at the 1080p line time) if a relock that needs a training retry
+       must also end within two frames.
    * - 6
      - write ``COMMAND.RESTART_TIMING`` (`Timing restart`_)
      - bit 1 of the next status word is 0
@@ -1272,12 +1273,14 @@ Two figures of the row width enter the rules, both in core cycles of 10 ns:
      - ``V_ACTIVE`` + 4 to 2,047
      - 1,125
 
-The relock within two frames of a reconnection, and the wait for the first live
-frame, are bounded for a frame that also keeps these limits:
+A camera relocks within two frames of a reconnection when the frame also keeps
+these limits, none of which bounds the blanking:
 
-* ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51 lines
-* ``H_TOTAL`` ≥ *S* + 364
-* ``V_TOTAL`` ≥ 75
+* ``H_TOTAL`` ≥ *S* + 364 and ``V_TOTAL`` ≥ 11.7 + 240 / ``H_TOTAL`` (13 lines
+  meet the second at any line), for a relock in which every pair connects at once
+* ``V_ACTIVE`` ≥ 75.7 + 240 / ``H_TOTAL``, which is 76 rows on a line of 800
+  cycles or more and 77 on a shorter one, for a relock that needs a training
+  retry
 
 .. list-table:: Frame-sync and transmit registers
    :header-rows: 1
@@ -1314,14 +1317,14 @@ top of its range gives the most margin against a transmit underrun and adds
 under a line of latency. With ``TX_CYCLE`` at 1,024, ``H_TOTAL`` must be at least
 *R* + 1,040 (2,776 at 1,920 pixels).
 
-The frame lasts ``H_TOTAL`` × ``V_TOTAL`` × 10 ns. The longest line is 4,094
-cycles (40.94 µs), so with at most 51 lines of blanking a frame of 1,080 rows runs
-at 21.6 frames per second or more, and one of 720 rows at 31.7 or more. A slower
-frame needs more blanking, and then neither the first live frame nor a relock is
-bounded (``make tb-bringup-long-blanking``, ``runs/tb-16.md``). The output link
-sends idle words for ``H_TOTAL`` − *R* core cycles between rows, 3/8 ×
-(``H_TOTAL`` − *R*) words per lane, and ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines pass
-from the start of the last row of a frame to the next row 0.
+The frame lasts ``H_TOTAL`` × ``V_TOTAL`` × 10 ns. The longest frame is 2,047
+lines of 4,094 cycles, 83.8 ms (11.9 frames per second), and at the default line
+of 2,960 cycles it is 60.59 ms (16.5 frames per second). You can set any rate
+down to that with a relock within two frames, as long as the frame keeps the
+limits above. The output link sends idle words for ``H_TOTAL`` − *R* core cycles
+between rows, 3/8 × (``H_TOTAL`` − *R*) words per lane, and ``V_TOTAL`` −
+``V_ACTIVE`` + 1 lines pass from the start of the last row of a frame to the next
+row 0.
 
 .. list-table:: Values that cannot be used
    :header-rows: 1
@@ -1343,18 +1346,19 @@ from the start of the last row of a frame to the next row 0.
        specification's *FIFO levels*).
    * - ``V_TOTAL`` above 2,047
      - does not fit the 11-bit field. 15 frames per second at 1,080 rows need a
-       line of 3,257 cycles or more.
+       line of 3,258 cycles or more.
 
 1,280 × 720 at 30 frames per second
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1,280 is not a multiple of 6, so you set the sensor's window two columns
 narrower, to 1,278. *S* is 4 × (9 + 426) = 1,740 and *R* is ⌈8/3 × 437⌉ = 1,166.
-A frame of 33.33 ms with at most 51 lines of blanking would need a line of
-33.33 ms / 771 = 43.2 µs, which ``H_TOTAL`` cannot reach, so this frame cannot
-keep the relock limit. The longest round line, 4,000 cycles, gives the shortest
-blanking: ``V_TOTAL`` of 833 is 33.32 ms, 30.01 frames per second, with 113
-lines of blanking. (4,094 × 814 gives 94 lines.)
+A frame of 33.33 ms fits any even line from the least of *S* + 364 = 2,104
+cycles, which takes 1,584 lines. A round line of 4,000 cycles with ``V_TOTAL`` of
+833 gives 33.32 ms, 30.01 frames per second, with 113 lines of blanking. The 720
+rows keep the retry limit, so a relock ends within 33.8 ms of the contact when
+every pair connects at once and within 40.9 ms after a retry, against two frames
+of 66.6 ms.
 
 .. list-table:: 1,278 × 720 at 30.01 frames per second
    :header-rows: 1
@@ -1368,14 +1372,14 @@ lines of blanking. (4,094 × 814 gives 94 lines.)
      - 213 × 6
    * - ``V_ACTIVE``
      - 720 (0x2D0)
-     -
+     - at least 75.7 + 240 / 4,000 = 75.8
    * - ``H_TOTAL``
      - 4,000 (0xFA0)
      - even, at least 1,478, 1,756 and 1,024 + 1,166 + 16 = 2,206. *S* + 364 =
        2,104 is met.
    * - ``V_TOTAL``
      - 833 (0x341)
-     - at least 724. The blanking of 113 lines exceeds 51.
+     - at least 724, and 11.7 + 240 / 4,000 = 11.8
    * - ``FSYNC_LINE``
      - 830 (0x33E)
      - 833 − 3
@@ -1398,10 +1402,11 @@ last row of a frame to the next row 0.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the default line of 29.6 µs, a frame of 66.67 ms needs ``V_TOTAL`` = 2,252,
-which the register cannot hold (2,047 at most). You lengthen the line instead:
-``H_TOTAL`` of 4,000 with ``V_TOTAL`` of 1,667 gives 66.68 ms, 14.997 frames per
-second. The blanking of 587 lines is far beyond the relock limit, which no
-geometry at this rate can keep.
+which the register cannot hold (2,047 at most). You lengthen the line to 3,258
+cycles or more instead: ``H_TOTAL`` of 4,000 with ``V_TOTAL`` of 1,667 gives
+66.68 ms, 14.997 frames per second, with 587 lines of blanking. A relock ends
+within 67.2 ms of the contact when every pair connects at once and within
+93.2 ms after a retry, against two frames of 133.4 ms.
 
 .. list-table:: 1,920 × 1,080 at 14.997 frames per second
    :header-rows: 1
@@ -1415,14 +1420,14 @@ geometry at this rate can keep.
      - 320 × 6
    * - ``V_ACTIVE``
      - 1,080 (0x438)
-     -
+     - at least 75.7 + 240 / 4,000 = 75.8
    * - ``H_TOTAL``
      - 4,000 (0xFA0)
      - even, at least 2,120, 2,612 and 1,024 + 1,736 + 16 = 2,776. *S* + 364 =
        2,960 is met.
    * - ``V_TOTAL``
      - 1,667 (0x683)
-     - at least 1,084. The blanking of 587 lines exceeds 51.
+     - at least 1,084, and 11.7 + 240 / 4,000 = 11.8
    * - ``FSYNC_LINE``
      - 1,664 (0x680)
      - 1,667 − 3
@@ -1442,13 +1447,16 @@ The sensor's line is 40.0 µs and its frame 1,665 lines. The output link idles f
 row of a frame to the next row 0.
 
 The test case writer's geometry check (``check_geometry`` in ``model/vectors.py``)
-accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm.
-Neither has been run at its full height. Cases of 6 rows with the line and timing
-registers of each example, and one at the least line and ``TX_CYCLE`` of 1,278
-pixels, passed in the top-level testbench (``runs/geometry-1.md``). A frame of
-1,278 × 30 pixels in 75 lines of 2,200 cycles, set up from this section alone,
-passed with its frame-sync pulses and its first live frame checked
-(``make tb-geometry``, ``runs/tb-20.md``).
+accepts both examples with the sensors at ±100 ppm and the oscillator at ±30 ppm,
+and ``make geometry-rules-check`` derives their registers with every limit of
+this section. Neither has been run at its full height, and their relock figures
+are computed, not run. Cases of 6 rows with the line and timing registers of
+each example, and one at the least line and ``TX_CYCLE`` of 1,278 pixels, passed
+in the top-level testbench (``runs/geometry-1.md``). A frame of 1,278 × 30
+pixels in 75 lines of 2,200 cycles, set up from this section alone, passed with
+its frame-sync pulses and its first live frame checked (``make tb-geometry``,
+``runs/tb-20.md``). Its 30 rows keep the first relock limit but not the retry
+limit, and it runs no relock.
 
 Control reset
 -------------

@@ -926,10 +926,13 @@ geometry itself must keep. Lengths are in core cycles (10 ns) and master lines o
        lines keeps two lines of blanking
      - 1,084
    * - G6
-     - ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51, ``H_TOTAL`` ≥ *S* + 364 and
-       ``V_TOTAL`` ≥ 75
-     - relock within two frames (below)
-     - 45, 2,960 and 1,125
+     - ``H_TOTAL`` ≥ *S* + 364 and ``V_TOTAL`` ≥ 11.7 + 240 / ``H_TOTAL``
+     - relock without a training retry within two frames (below)
+     - 2,960 and 1,125
+   * - G7
+     - ``V_ACTIVE`` ≥ 75.7 + 240 / ``H_TOTAL``
+     - relock after a training retry within two frames (below)
+     - 1,080
 
 G2 to G5 are rules 1, 3 and 4 of the test case geometry in ``doc/model.rst`` and
 its ``V_TOTAL`` check, and the testbench's sensor needs the even ``H_TOTAL``
@@ -1037,27 +1040,38 @@ Between rows the output link sends idle words for ``H_TOTAL`` − *R* cycles, 3/
 ``V_ACTIVE`` + 1 lines pass from the start of the last row of a frame to row 0 of
 the next.
 
-**Relock.** A training and alignment must lock on a row within the 63 lines that
-a retry lasts at least (`Cable loss and relock`_). The training takes up to
-0.3 ms at 1080p30, 10.1 lines, with a gap of ``H_TOTAL`` − *S* = 364 cycles after
-the SPD row. ``rx_train`` scores a tap only in a window of idle words, so a line
-with a longer gap scores at least as many taps, and the training takes at most
-10.1 lines wherever ``H_TOTAL`` ≥ *S* + 364. This follows from the RTL and has not
-been run at another geometry. A training that ends just after the last active
-row has started waits ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines for row 0, so the
-blanking must keep 10.1 + ``V_TOTAL`` − ``V_ACTIVE`` + 1 ≤ 63, which is
-``V_TOTAL`` − ``V_ACTIVE`` ≤ 51. The relock then takes at most 64 + 10.1 + 1 +
-(``V_TOTAL`` − 2) + 1.6 lines, within two frames for ``V_TOTAL`` ≥ 75.
+**Relock.** The relock bounds of `Relock budget`_ hold at another geometry once
+the training time *T* is bounded in lines. The training takes up to 0.3 ms at
+1080p30, 10.1 lines, with a gap of ``H_TOTAL`` − *S* = 364 cycles after the SPD
+row. ``rx_train`` scores a tap only in a window of idle words, so a line with a
+longer gap scores at least as many taps, and the training takes at most 10.1
+lines wherever ``H_TOTAL`` ≥ *S* + 364. This follows from the RTL and has not
+been run at another geometry. The restart sequence of 2.4 µs is 240 /
+``H_TOTAL`` lines.
+
+With the line time *L* and the sensor row's lead of 1.6 lines that the
+recommended ``FSYNC_CYCLE`` gives, a relock in which every pair connects at once
+ends within 2.4 µs + *T* + (``V_TOTAL`` + 1.6) × *L* of the contact. That is
+within two frames when ``V_TOTAL`` ≥ 1.6 + 10.1 + 240 / ``H_TOTAL``, which is
+G6. It needs 12 lines on a line of 800 cycles or more, and 13 lines meet it on
+every line that the gap allows (416 cycles or more). A relock that needs a
+training retry takes up to 64 + ``V_TOTAL`` − ``V_ACTIVE`` lines more, because a
+retry that expires in the blanking waits for master row 0. It stays within two
+frames when ``V_ACTIVE`` ≥ 64 + 11.7 + 240 / ``H_TOTAL``, which is G7, 76 rows on
+a line of 800 cycles or more and 77 on a shorter one. With fewer rows such a
+relock can take up to 2 + (75.7 + 240 / ``H_TOTAL`` − ``V_ACTIVE``) /
+``V_TOTAL`` frames. Neither rule limits the blanking.
 
 **Frame rate.** A frame lasts ``V_TOTAL`` × ``H_TOTAL`` × 10 ns. ``H_TOTAL`` is at
 most 4,094 (12 bits, even) and ``V_TOTAL`` at most 2,047 (11 bits), so the slowest
-frame is 83.8 ms (11.9 frames per second). With G6, a frame of ``V_ACTIVE`` rows
-lasts at most (``V_ACTIVE`` + 51) × 40.94 µs, which is 46.30 ms (21.6 frames per
-second) at 1,080 rows and 31.56 ms (31.7 frames per second) at 720 rows. A lower
-rate needs a longer blanking, and then neither the first live frame nor a relock
-after a cable drop is bounded (R24, ``runs/tb-16.md``). At the default line of
-2,960 cycles, 15 frames per second at 1,080 rows need 2,252 lines, beyond the
-2,047 that ``V_TOTAL`` holds, so ``H_TOTAL`` must be at least 3,257 for that rate.
+frame is 83.8 ms (11.9 frames per second). G6 and G7 do not depend on the
+blanking, so every rate down to that keeps a relock within two frames at 1,080
+or 720 rows. At the default line of 2,960 cycles the slowest frame is 60.59 ms
+(16.5 frames per second). 15 frames per second at 1,080 rows would need 2,252
+lines there, so they take a line of at least 3,258 cycles (even). At 2,047 lines
+of 4,094 cycles and 1,080 rows, a relock ends within 84.3 ms when every pair
+connects at once and within 126.5 ms after a retry, against two frames of
+167.6 ms. These figures follow from the bounds and have not been run.
 
 .. list-table:: The register rules at the defaults
    :header-rows: 1

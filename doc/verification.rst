@@ -1632,10 +1632,11 @@ Geometry case
 The ``geometry`` case sets up a frame other than 1080p from the interface guide's
 *Timing for another geometry* alone. ``model/control_cases.py --case geometry``
 derives the eight timing registers with the guide's rules, refuses a frame that
-breaks an allowed range or a relock limit, and writes the case through
+breaks an allowed range or the relock limit G6, and writes the case through
 ``model/vectors.py`` with the guide's values in place of the case writer's own.
 The frame has 1,278 pixels, the width of the guide's 1,280 × 720 example, cropped
-to 30 rows in 75 lines of 2,200 cycles, so it keeps the relock limits. The four
+to 30 rows in 75 lines of 2,200 cycles. It keeps G6 but not the retry limit G7,
+which needs 76 rows, and runs no relock. The four
 sensors run at −100, +30, +100 and −30 ppm against an oscillator at +30 ppm, for
 two case frames. The RTL testbench build plays it with ``--sensor-start standby
 --restart-timing --underrun-expected 0``, so the harness writes the registers,
@@ -1650,8 +1651,8 @@ restart*, and the sensors leave standby at the first frame-sync pulse.
    ``H_ACTIVE``      1,278   a multiple of 6 (213 × 6)
    ``V_ACTIVE``      30      4 to ``V_TOTAL`` − 4
    ``H_TOTAL``       2,200   even, at least 1,478, 1,756 and 1,018 + 1,166 + 16 = 2,200, and
-                             at least *S* + 364 = 2,104 for the relock limits
-   ``V_TOTAL``       75      at least 75, with 45 lines of blanking (51 at most)
+                             at least *S* + 364 = 2,104 for G6
+   ``V_TOTAL``       75      at least 34, and 11.7 + 240 / 2,200 = 11.8 for G6
    ``FSYNC_LINE``    72      ``V_TOTAL`` − 3
    ``FSYNC_CYCLE``   880     0.4 × 2,200, in 0 to 2,199 (*δ* = 9.4)
    ``FSYNC_WIDTH``   1,000   1,000 on a line longer than 1,000 cycles
@@ -1682,8 +1683,11 @@ differ by 33 ns. That is why the pulse interval is allowed 100 ns.
 
 ``make geometry-rules-check``, part of ``make test``, compares the registers that
 the case's rules derive with the guide's 1080p30 column and its two worked
-examples (without the relock limits, which both examples break), and requires
-six frames that each break one rule to be refused.
+examples, which keep every limit, and requires six frames that each break one
+rule to be refused: ``H_ACTIVE`` a multiple of 6, G7, the gap of G6, an even
+``H_TOTAL``, the ``V_TOTAL`` of G6 (checked without G7, which it cannot break
+alone) and ``TX_CYCLE``. The line that breaks ``TX_CYCLE`` also breaks G3 and
+G6.
 
 ``tb-geometry-negative`` writes ``FSYNC_LINE`` as ``V_TOTAL`` − 2, one line later
 than the guide allows, and runs to 4 ms. Each sensor row then starts 0.6 lines
@@ -1716,7 +1720,7 @@ The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine, and
 ``tb-geometry`` takes about 6 minutes on the shared machine, over what ``tb-ci``
 allows a case, so it runs in ``make full`` with both negative targets. The case
 does not run the guide's examples at full height, a line of 1,000 cycles or less,
-or a frame that breaks a relock limit.
+or a relock.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

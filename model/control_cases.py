@@ -5,6 +5,7 @@ import json
 import math
 import pathlib
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -489,8 +490,9 @@ def build_bringup(case_name, out):
 
 
 # A frame other than 1080p set from the interface guide's rules alone: 1,278 pixels, the width of its
-# 1,280 x 720 example, cropped to 30 rows in a frame of 75 lines of 2,200 cycles, which keeps the
-# relock limits. The timing registers are derived here and replace the case writer's own.
+# 1,280 x 720 example, cropped to 30 rows in a frame of 75 lines of 2,200 cycles. The timing registers are
+# derived here and replace the case writer's own. The case is checked without the retry rule, because its 30
+# rows are too few for a relock after a training retry to end within two frames, and it runs no relock.
 GEOMETRY = "geometry"
 GEOMETRY_FRAME = {"H_ACTIVE": 1278, "V_ACTIVE": 30, "H_TOTAL": 2200, "V_TOTAL": 75}
 GEOMETRY_CASE = {
@@ -505,12 +507,16 @@ GEOMETRY_CASE = {
 }
 TX_CYCLE_MOST = 1024
 FSYNC_WIDTH_CYCLES = 1000
-RELOCK_BLANKING = 51
-RELOCK_GAP = 364
-RELOCK_V_TOTAL = 75
+
+# Relock limits G6 and G7 in lines: the training of 10.1 lines and the read's lead of 1.6 lines, the retry of
+# 64 lines, and the restart sequence of 2.4 us, which is 240 / H_TOTAL lines
+TRAINING_GAP = 364
+RELOCK_LINES = Fraction("11.7")
+RETRY_LINES = 64
+RESTART_CYCLES = 240
 
 
-def guide_timing(h_active, v_active, h_total, v_total, relock=True):
+def guide_timing(h_active, v_active, h_total, v_total, retry=True):
     """Return the eight timing registers and the figures of the guide's rules, or raise CaseError."""
     sensor_rows = 4 * (9 + h_active // 3)
     output_row = -(-8 * (11 + h_active // 3) // 3)
@@ -525,6 +531,7 @@ def guide_timing(h_active, v_active, h_total, v_total, relock=True):
                      TX_CYCLE=tx_cycle)
 
     # Check every allowed range and the relock limits
+    retry_rows = RETRY_LINES + RELOCK_LINES
     rules = [
         (h_active % 6 == 0 and 12 <= h_active <= 1920, "H_ACTIVE a multiple of 6 from 12 to 1,920"),
         (4 <= v_active <= v_total - 4, "V_ACTIVE from 4 to V_TOTAL - 4"),
@@ -532,16 +539,15 @@ def guide_timing(h_active, v_active, h_total, v_total, relock=True):
         (h_total >= max(h_active + 200, sensor_rows + 16, tx_cycle + output_row + 16),
          "H_TOTAL at least H_ACTIVE + 200, S + 16 and TX_CYCLE + R + 16"),
         (v_total <= 2047, "V_TOTAL at most 2,047"),
-        (v_total - v_active <= RELOCK_BLANKING, f"vertical blanking at most {RELOCK_BLANKING} lines"),
-        (h_total >= sensor_rows + RELOCK_GAP, f"H_TOTAL at least S + {RELOCK_GAP}"),
-        (v_total >= RELOCK_V_TOTAL, f"V_TOTAL at least {RELOCK_V_TOTAL}"),
+        (h_total >= sensor_rows + TRAINING_GAP, f"H_TOTAL at least S + {TRAINING_GAP}"),
+        ((v_total - RELOCK_LINES) * h_total >= RESTART_CYCLES,
+         f"V_TOTAL at least {float(RELOCK_LINES)} + {RESTART_CYCLES} / H_TOTAL"),
+        (not retry or (v_active - retry_rows) * h_total >= RESTART_CYCLES,
+         f"V_ACTIVE at least {float(retry_rows)} + {RESTART_CYCLES} / H_TOTAL"),
         (fsync_least <= registers["FSYNC_CYCLE"] <= fsync_most, f"FSYNC_CYCLE from {fsync_least} to {fsync_most}"),
         (100 <= registers["FSYNC_WIDTH"] <= h_total - 1, "FSYNC_WIDTH from 100 to H_TOTAL - 1"),
         (tx_least <= tx_cycle, f"TX_CYCLE from {tx_least} to {TX_CYCLE_MOST}"),
     ]
-    if not relock:
-        relock_rules = ("vertical blanking", "H_TOTAL at least S", "V_TOTAL at least")
-        rules = [rule for rule in rules if not rule[1].startswith(relock_rules)]
     broken = [text for ok, text in rules if not ok]
     if broken:
         raise CaseError("the geometry breaks the guide's rules: " + "; ".join(broken))
@@ -550,36 +556,36 @@ def guide_timing(h_active, v_active, h_total, v_total, relock=True):
     return registers, figures
 
 
-# The guide's 1080p30 column and worked examples, which keep or break the relock limits, and frames that
-# break one rule each
+# The guide's 1080p30 column and worked examples, which keep every rule, and frames that break one rule each.
+# Only the line breaks the TX_CYCLE rule, so its frame also breaks G3 and G6.
 GUIDE_EXAMPLES = [
-    ((1920, 1080, 2960, 1125), True, (1122, 1184, 1000, 1024), [0, 2871]),
-    ((1278, 720, 4000, 833), False, (830, 1600, 1000, 1024), [0, 3999]),
-    ((1920, 1080, 4000, 1667), False, (1664, 1600, 1000, 1024), [0, 3999]),
+    ((1920, 1080, 2960, 1125), (1122, 1184, 1000, 1024), [0, 2871]),
+    ((1278, 720, 4000, 833), (830, 1600, 1000, 1024), [0, 3999]),
+    ((1920, 1080, 4000, 1667), (1664, 1600, 1000, 1024), [0, 3999]),
 ]
 GUIDE_BREAKS = [
-    ((1280, 30, 2200, 75), "H_ACTIVE a multiple of 6"),
-    ((1278, 30, 2202, 82), "vertical blanking"),
-    ((1278, 30, 2100, 75), "H_TOTAL at least S + 364"),
-    ((1278, 30, 2201, 75), "H_TOTAL even"),
-    ((1278, 20, 2200, 70), "V_TOTAL at least 75"),
-    ((1278, 30, 1620, 75), "TX_CYCLE from 442"),
+    ((1280, 80, 2200, 125), True, "H_ACTIVE a multiple of 6"),
+    ((1278, 75, 2200, 125), True, "V_ACTIVE at least 75.7"),
+    ((1278, 80, 2100, 125), True, "H_TOTAL at least S + 364"),
+    ((1278, 80, 2201, 125), True, "H_TOTAL even"),
+    ((1278, 4, 2200, 11), False, "V_TOTAL at least 11.7"),
+    ((1278, 80, 1620, 125), True, "TX_CYCLE from 442"),
 ]
 
 
 def check_rules():
     """Compare the derived registers with the guide's tables and require every broken frame refused."""
     misses = 0
-    for frame, relock, expected, fsync_range in GUIDE_EXAMPLES:
-        registers, figures = guide_timing(*frame, relock=relock)
+    for frame, expected, fsync_range in GUIDE_EXAMPLES:
+        registers, figures = guide_timing(*frame)
         got = tuple(registers[name] for name in ("FSYNC_LINE", "FSYNC_CYCLE", "FSYNC_WIDTH", "TX_CYCLE"))
         ok = got == expected and figures["fsync_cycle_range"] == fsync_range
         misses += not ok
         print(f"control_cases: {'PASS' if ok else 'FAIL'} {frame} gives FSYNC_LINE, FSYNC_CYCLE, FSYNC_WIDTH and "
               f"TX_CYCLE {got} and FSYNC_CYCLE {figures['fsync_cycle_range']}, the guide {expected} and {fsync_range}")
-    for frame, rule in GUIDE_BREAKS:
+    for frame, retry, rule in GUIDE_BREAKS:
         try:
-            guide_timing(*frame)
+            guide_timing(*frame, retry=retry)
             refusal = ""
         except CaseError as error:
             refusal = str(error)
@@ -594,7 +600,8 @@ def check_rules():
 
 def build_geometry(out):
     frame = GEOMETRY_FRAME
-    registers, figures = guide_timing(frame["H_ACTIVE"], frame["V_ACTIVE"], frame["H_TOTAL"], frame["V_TOTAL"])
+    registers, figures = guide_timing(frame["H_ACTIVE"], frame["V_ACTIVE"], frame["H_TOTAL"], frame["V_TOTAL"],
+                                      retry=False)
     print("control_cases: geometry registers from the guide's rules: " +
           ", ".join(f"{name} {value}" for name, value in registers.items()), flush=True)
     print(f"control_cases: S {figures['S']}, R {figures['R']}, delta {figures['delta']}, FSYNC_CYCLE range "

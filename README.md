@@ -158,12 +158,15 @@ Each entry stays until a run shows it resolved.
 
 1. A relock that needs a training retry (a clock pair connected before a data
    pair, or a contact bounce) can take longer than two frames when fewer than 76
-   rows are active at the 1080p line time: the retry lasts 64 lines, and one that
-   expires in the vertical blanking also waits for the next active row. `unit-link`
-   shows 2.06 frames with 12 active rows in 900 lines, and 5.28 with 12 in 18 as
-   before the change. Every other relock is within two frames at any `V_TOTAL`
-   (specification's *Relock budget*, `runs/tb-18.md`). No top-level case runs a
-   retry in a long blanking, and only seeds 1 and 2 were routed with the change.
+   rows are active at the 1080p line time (75.7 + 240 / `H_TOTAL` rows at any
+   line, rule G7 of the specification's *Timing registers at other geometries*):
+   the retry lasts 64 lines, and one that expires in the vertical blanking also
+   waits for the next active row. `unit-link` shows 2.06 frames with 12 active
+   rows in 900 lines, and 5.28 with 12 in 18 as before the change. Every other
+   relock is within two frames at any geometry that keeps rule G6, whatever the
+   blanking (specification's *Relock budget*, `runs/tb-18.md`). No top-level
+   case runs a retry in a long blanking, and only seeds 1 and 2 were routed with
+   the change.
 2. The core clock keeps 11.8 to 19.1% (111.86 to 119.08 MHz on seeds 1 to 4,
    `runs/pnr-10.md`), less than the third that the units keep out of context.
    The release kept 4.9 to 9.0%, because the four cameras' copies of `V_ACTIVE`
@@ -235,11 +238,11 @@ Each entry stays until a run shows it resolved.
    not started.
 16. Some geometries cannot be set. `H_ACTIVE` must be a multiple of 6 up to
    1,920, so a 1,280-pixel row is not possible and the guide's 720-row example
-   uses 1,278. `V_TOTAL` holds at most 2,047 lines, so 15 frames per second at
-   1,080 rows need a line of 3,257 cycles or more instead of the 2,252 lines that
-   the default line would take. `H_TOTAL` caps the line at 40.94 µs, so with the
-   51 lines of blanking of known issue 1 the slowest frame with a bounded relock
-   runs at 21.6 frames per second at 1,080 rows and 31.7 at 720 rows. 30 frames
-   per second at 720 rows and every rate below 21.6 at 1,080 rows (15 at 1,080
-   rows among them) need more blanking, so they depend on the RTL fix of known
-   issue 1.
+   uses 1,278. `V_TOTAL` holds at most 2,047 lines and `H_TOTAL` at most 4,094
+   cycles, so the slowest frame is 83.8 ms (11.9 frames per second), and 60.59 ms
+   (16.5 frames per second) at the default line. 15 frames per second at 1,080
+   rows therefore need a line of 3,258 cycles or more instead of the 2,252 lines
+   that the default line would take. The blanking does not limit the relock
+   (known issue 1), so every rate down to 11.9 keeps it within two frames at
+   1,080 or 720 rows, but the guide's examples at 15 and 30 frames per second
+   have not run at full height (known issue 13).
