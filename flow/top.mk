@@ -128,7 +128,7 @@ $(addprefix full-stage-,$(FULL_STAGES)): full-stage-%:
 # and packing. The stages run side by side, each into its own log, and CI_JOBS bounds the jobs of
 # all of them together through make's job server. They start longest first, and packing reads the
 # synthesis result, so it waits.
-CI_STAGES := synth pack tb-ci test ci-mutants lint docs-check
+CI_STAGES := synth pack synth-limit-bad tb-ci test ci-mutants lint docs-check
 CI_JOBS   ?= 4
 CI_LOGS   := $(BUILD)/ci
 
@@ -146,7 +146,7 @@ ci:
 		done; \
 		echo "ci stages: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
 
-ci-stage-pack: ci-stage-synth
+ci-stage-pack ci-stage-synth-limit-bad: ci-stage-synth
 
 $(addprefix ci-stage-,$(CI_STAGES)): ci-stage-%:
 	@echo "ci: stage $* started"; start=$$(date +%s); \
