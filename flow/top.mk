@@ -30,8 +30,15 @@ $(TOP_BUILD)/synth.json: $(TOP_BUILD)/synth.stamp
 	TOP=$(TOP) OUT=$(TOP_BUILD) SOURCES="$(RTL_SOURCES)" yosys -q -l $(TOP_BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/check_synth.py $(TOP_BUILD)/synth.log
 
+# Release 1.0's merge (1,165 LUTs, 1,798 flip-flops, 11 block RAMs, 9 multipliers) plus a tenth
+MERGE_LIMIT := 1281,1977,12,9
+
 synth: $(TOP_BUILD)/synth.json
-	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md
+	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md --merge-limit $(MERGE_LIMIT)
+
+# The growth check must refuse a limit that the netlist exceeds
+synth-limit-bad: $(TOP_BUILD)/synth.json
+	! python3 scripts/unit_resources.py $< --merge-limit 1200,1977,12,9
 
 pack: $(TOP_BUILD)/synth.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(TOP_BUILD)/pack.log
@@ -121,7 +128,7 @@ $(addprefix full-stage-,$(FULL_STAGES)): full-stage-%:
 # and packing. The stages run side by side, each into its own log, and CI_JOBS bounds the jobs of
 # all of them together through make's job server. They start longest first, and packing reads the
 # synthesis result, so it waits.
-CI_STAGES := synth pack tb-ci test ci-mutants lint docs-check
+CI_STAGES := synth pack synth-limit-bad tb-ci test ci-mutants lint docs-check
 CI_JOBS   ?= 4
 CI_LOGS   := $(BUILD)/ci
 
@@ -139,7 +146,7 @@ ci:
 		done; \
 		echo "ci stages: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
 
-ci-stage-pack: ci-stage-synth
+ci-stage-pack ci-stage-synth-limit-bad: ci-stage-synth
 
 $(addprefix ci-stage-,$(CI_STAGES)): ci-stage-%:
 	@echo "ci: stage $* started"; start=$$(date +%s); \
