@@ -209,8 +209,6 @@ module flicker_tiles (
 
     wire active = (frame_bit & gap_below_set) | (was_active & (history != 8'd0));
 
-    assign tile_active = write_walk & active;
-
     // Write the span count, the walked word or zero
     // The count is zero in a walk or clear write, because the compare and the request clear it.
     reg write_span;
@@ -218,6 +216,8 @@ module flicker_tiles (
     reg write_clear;
 
     wire write_enable = write_span | write_walk | write_clear;
+
+    assign tile_active = write_walk & active;
 
     always @(posedge clk) begin
         if (write_enable)
