@@ -1456,8 +1456,10 @@ Clears and interruptions
 A clear writes zero to every tile word in a walk of 1,024 core cycles, so no tile
 is active until it ends. A frame whose ``sof`` reaches the merge while a clear
 runs, or during which a clear is requested, adds nothing to the tile words: none
-of its sites is counted and none of its tile rows is walked. Its decisions use
-the cleared map, so it equals release 1.0.
+of its sites is counted and none of its tile rows is walked. Its sites from the
+request on use the cleared map and equal release 1.0. Sites merged before a
+request in the middle of a frame have already taken their decision from the old
+map (``unit-merge-flicker``, ``runs/tb-21.md``).
 
 A clear requested at the apply point ends within 1,200 core cycles of it, and
 the next frame's ``sof`` reaches the merge at least ``H_TOTAL`` cycles after it.
