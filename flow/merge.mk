@@ -11,10 +11,10 @@ MERGE_TB_FLAGS := --binary --timing -Wno-fatal -j 4
 merge_check = { $(1); echo "exit status $$?"; } 2>&1 | tee $(2); \
 	grep -q '^exit status 0$$' $(2) && grep -q '^[1-9][0-9]* passed, 0 failed$$' $(2)
 
-.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short ooc-recip ooc-merge
+.PHONY: lint-merge unit-recip unit-merge unit-flicker unit-flicker-short unit-flicker-sign-bad ooc-recip ooc-merge
 
 lint: lint-merge
-test: unit-recip unit-merge unit-flicker unit-flicker-short
+test: unit-recip unit-merge unit-flicker unit-flicker-short unit-flicker-sign-bad
 
 lint-merge:
 	verilator --lint-only -Wall rtl/common/recip.v
@@ -99,6 +99,20 @@ unit-flicker:
 	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -Mdir $(FLICKER_UNIT)/merge -o tb \
 		sim/unit/merge/tb_flicker_merge.v $(MERGE_RTL)
 	$(call merge_check,$(FLICKER_UNIT)/merge/tb,$(FLICKER_UNIT)/merge.log)
+
+# Require the merge-level flicker test to fail on a copy whose dark sign ignores the neighbours
+FLICKER_BAD_RTL := $(filter-out rtl/merge/hdr_merge.v,$(MERGE_RTL)) $(FLICKER_UNIT)/sign-bad/hdr_merge.v
+
+unit-flicker-sign-bad:
+	mkdir -p $(FLICKER_UNIT)/sign-bad
+	sed 's/<= centre_above_s8 & left_agrees_s8 & right_agrees_s8;/<= centre_above_s8;/' rtl/merge/hdr_merge.v \
+		> $(FLICKER_UNIT)/sign-bad/hdr_merge.v
+	! cmp -s rtl/merge/hdr_merge.v $(FLICKER_UNIT)/sign-bad/hdr_merge.v
+	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -Mdir $(FLICKER_UNIT)/sign-bad -o tb \
+		sim/unit/merge/tb_flicker_merge.v $(FLICKER_BAD_RTL)
+	{ $(FLICKER_UNIT)/sign-bad/tb; echo "exit status $$?"; } 2>&1 | tee $(FLICKER_UNIT)/sign-bad.log; \
+		grep -q '^exit status [1-9]' $(FLICKER_UNIT)/sign-bad.log && \
+		grep -q 'striped sites counted as dark' $(FLICKER_UNIT)/sign-bad.log
 
 # Require the same test to fail with one idle cycle less than the walk needs
 unit-flicker-short:

@@ -113,7 +113,8 @@ def merge(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables,
     9-bit table entry and its fraction), the blend factor in U0.alpha_bits, the
     divider seed index of seed_bits and the motion factor in U1.motion_bits. A
     narrower weight drops fraction bits. A dict passed as detail receives the
-    motion factor, both scaled weights, the whole motion index and PS > PL.
+    motion factor, both scaled weights, the whole motion index and the dark
+    sign (PS >= PL at the site and at each neighbour in its motion sum).
     flicker is None with the LED-flicker mode off, or {"active": H x W bool of
     sites in active tiles, "margin": MARGIN}.
     """
@@ -199,8 +200,15 @@ def merge(lpd_code, spd_code, lpd_black, spd_black, rows, cfg, tables,
               np.where(flicker_ps, 4,
                np.where(sc <= floor, 2, np.where(total_weight == 0, 3, 0))))
     if detail is not None:
+        # dark sign: PS >= PL at the site and at each neighbour that entered the motion sum
+        above = ps >= pl
+        dark_sign = above.copy()
+        for offset in (-2, 2):
+            na, nvalid = neighbours(above, offset)
+            nu, _ = neighbours(usable, offset)
+            dark_sign &= ~(nvalid & nu) | na
         detail.update(motion=k, motion_one=one, lpd_weight=wl2, spd_weight=ws2, alpha=alpha,
-                      whole=whole, dark_sign=ps >= pl)
+                      whole=whole, dark_sign=dark_sign)
     plane = np.clip(plane, 0, PLANE_MAX)
     return plane, select
 

@@ -29,7 +29,7 @@ def recurrence(history):
 
 
 def dark_sites(detail, margin):
-    """Return the LPD-dark sites of a merge's detail: whole motion index at MARGIN or above and PS > PL."""
+    """Return the LPD-dark sites of a merge's detail: whole motion index at MARGIN or above and the dark sign."""
     return (np.asarray(detail["whole"]) >= int(margin)) & np.asarray(detail["dark_sign"], dtype=bool)
 
 
@@ -39,9 +39,14 @@ def check_size(height, width):
 
 
 class TileMap:
-    """Tile words of one camera, 32 x 32 tiles of 64 x 64 sites, addressed ty * 32 + tx."""
+    """Tile words of one camera, 32 x 32 tiles of 64 x 64 sites, addressed ty * 32 + tx.
 
-    def __init__(self):
+    dead_band False sets the frame bit at COUNT alone, as a figure for the report. The RTL always
+    has the dead band.
+    """
+
+    def __init__(self, dead_band=True):
+        self.dead_band = dead_band
         self.clear()
 
     def clear(self):
@@ -82,7 +87,7 @@ class TileMap:
         # walk the tiles of every tile row
         walked = np.unique(self.addresses(height, width))
         frame_count = self.count[walked]
-        last = (self.history[walked] & 1) == 1
+        last = ((self.history[walked] & 1) == 1) & self.dead_band
         bit = ((frame_count >= int(count)) | (last & (frame_count >= int(count) // 2))).astype(np.int64)
         history = ((self.history[walked] << 1) | bit) & HISTORY_MASK
         self.active[walked] = np.where(recurrence(history), True,

@@ -29,6 +29,11 @@ ROUNDING_LIMIT = 500
 STATIC_RELEASE = ("tunnel", "headlights", "patches", "sky", "knee256", "black",
                   "flat_low", "flat_mid", "flat_knee", "flat_high")
 
+# Release 1.0 scenes whose shapes return to the same tiles within the eight-frame history. Their
+# disagreement is periodic, so the tiles on the shapes' paths may go active and only the others are
+# held to the moving-edge bar.
+PERIODIC = {"object": "the disc jumps back every 4.4 frames and the sign every 5.3 frames"}
+
 
 def release_merge():
     """Return the merge of release 1.0, loaded from its commit."""
@@ -104,6 +109,31 @@ def footprint(scene, frame, width, height):
     return wide
 
 
+def path_grid(name, frames, spd_time, width, height, step=4):
+    """Return a 32 x 32 bool map of the tiles that a periodic scene's shapes reach in either exposure of any frame.
+
+    Sites are sampled every step sites, so each shape is widened by step sites and by the motion sum's reach.
+    """
+    scene = scenes.SCENES[name]
+    view = scenes.View(width / height, height)
+    rows = np.arange(0, height, step)
+    cols = np.arange(0, width, step)
+    x = ((cols + 0.5) / height)[None, :]
+    y = ((rows + 0.5) / height)[:, None]
+    delay = rows[:, None] * flicker_scenes.LINE_TIME
+    grow = (step + 3.0) / height
+    lpd_times, spd_times = scenes.exposure_times(flicker_scenes.flicker_sensor(spd_time), True)
+    reached = np.zeros((rows.size, cols.size), dtype=bool)
+    for frame in range(frames):
+        for t in np.concatenate([lpd_times, spd_times]):
+            for distance in scene.distances(x, y, frame * scenes.FRAME_TIME + t + delay, view):
+                reached |= distance < grow
+    grid = np.zeros((32, 32), dtype=bool)
+    ys, xs = np.nonzero(reached)
+    grid[rows[ys] >> 6, cols[xs] >> 6] = True
+    return grid
+
+
 def variation(means):
     """Return the largest change between consecutive frames, relative to their mean."""
     means = np.asarray(means, dtype=np.float64)
@@ -150,6 +180,9 @@ def run_task(task):
     gray = np.zeros(height, dtype=bool)
     release = release_merge()
     tile_map = flicker.TileMap()
+    threshold_map = flicker.TileMap(dead_band=False)
+    threshold_false = 0
+    most_dark = 0
     sweeps = {(m, c): flicker.TileMap() for m in SWEEP_MARGINS for c in SWEEP_COUNTS} if sweep else {}
     sweep_first = {key: {} for key in sweeps}
     sweep_false = {key: 0 for key in sweeps}
@@ -163,6 +196,8 @@ def run_task(task):
     status = []
     selects = np.zeros(5, dtype=np.int64)
     rates = {}
+    path = path_grid(name, frames, spd_time, width, height) if name in PERIODIC else None
+    path_active = []
     for frame in range(frames):
         if kind == "flicker":
             raw = flicker_scenes.render(scene, frame, spd_time, background=background)
@@ -216,10 +251,17 @@ def run_task(task):
 
         # detector walks of this frame
         dark = flicker.dark_sites(detail, margin)
+        most_dark = max(most_dark, int(np.bincount(tile_map.addresses(height, width)[dark], minlength=1).max()))
         status.append(int(tile_map.update(dark, gray, count)))
+        threshold_map.update(dark, gray, count)
         led_grid = tile_grid(footprint(scene, frame, width, height)) if lights else np.zeros((32, 32), dtype=bool)
+        if path is not None:
+            led_grid = path
         after = active_grid(tile_map, height, width)
         false_share.append(int((after & ~led_grid).sum()))
+        threshold_false = max(threshold_false, int((active_grid(threshold_map, height, width) & ~led_grid).sum()))
+        if path is not None:
+            path_active.append(int((after & path).sum()))
         for (m, c), other in sweeps.items():
             other.update(flicker.dark_sites(detail, m), gray, c)
             other_grid = active_grid(other, height, width)
@@ -234,6 +276,9 @@ def run_task(task):
               "frames": frames, "tiles": tiles_total, "accuracy": accuracy, "release_differ": release_differ,
               "false_tiles": false_share, "status": status, "selects": selects.tolist(),
               "moving": bool(scene.moving) if scene else scenes.SCENES[name].moving,
+              "periodic": PERIODIC.get(name, ""), "path_tiles": 0 if path is None else int(path.sum()),
+              "path_active": max(path_active, default=0), "most_dark": most_dark,
+              "threshold_false": threshold_false,
               "leds": {}, "sweep": {f"{m},{c}": {"first": sweep_first[(m, c)], "false": sweep_false[(m, c)]}
                                     for m, c in sweeps}}
     for light in lights:
@@ -318,7 +363,8 @@ def judge(result):
         if not result["moving"] and worst_false:
             misses.append(f"{where}: {worst_false} active tiles on a static scene without LEDs")
         if result["moving"] and worst_false > EDGE_SHARE_BAR * result["tiles"]:
-            misses.append(f"{where}: {worst_false} of {result['tiles']} tiles active with moving edges")
+            off_path = " off the shapes' paths" if result["periodic"] else ""
+            misses.append(f"{where}: {worst_false} of {result['tiles']} tiles active{off_path} with moving edges")
     for key in ("on", "off"):
         a = result["accuracy"][key]
         if a["misses"]:
@@ -370,20 +416,37 @@ def write_markdown(path, results, judged, args, margin, count, seconds):
               "False tiles are the most tiles active after one frame's walks that hold no LED. Accuracy counts "
               f"pixels whose float merged value is at least {FLOOR} plane units, and a miss is a relative error "
               f"above {BAR * 100:.1f}%. Below {ROUNDING_LIMIT} plane units half a unit of rounding exceeds the bar "
-              f"by itself, so those misses are counted apart. Release 1.0 is commit {RELEASE_1}.", "",
-              "| Scene | SPD ms | Tiles | False tiles | Share % | Most active tiles | Flicker PS sites | "
+              f"by itself, so those misses are counted apart. Release 1.0 is commit {RELEASE_1}. Most dark is "
+              "the largest dark count of one tile in one frame, and the false tiles without the dead band come "
+              "from a second map that sets the frame bit at COUNT alone.", "",
+              "| Scene | SPD ms | Tiles | False tiles | Share % | Without dead band | Most dark | Most active tiles | "
+              "Flicker PS sites | "
               f"Max error on % | Misses on (below {ROUNDING_LIMIT}) | Max error off % | "
               f"Misses off (below {ROUNDING_LIMIT}) | Off equal to release 1.0 |",
-              "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|"]
+              "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|"]
     for result in results:
         worst = max(result["false_tiles"])
         a = result["accuracy"]
         lines.append(
             f"| {result['scene']} | {result['spd_time']:g} | {result['tiles']} | {worst} | "
-            f"{pct(worst / result['tiles'])} | {max(result['status'])} | {result['selects'][4]} | "
+            f"{pct(worst / result['tiles'])} | {result['threshold_false']} | {result['most_dark']} | "
+            f"{max(result['status'])} | {result['selects'][4]} | "
             f"{pct(a['on']['max'], 4)} | {a['on']['misses']} ({a['on']['rounding']}) | {pct(a['off']['max'], 4)} | "
             f"{a['off']['misses']} ({a['off']['rounding']}) | "
             f"{'yes' if not result['release_differ'] else 'no, frames ' + str(result['release_differ'])} |")
+
+    periodic = [r for r in results if r["periodic"]]
+    if periodic:
+        lines += ["", "## Periodic scenes without LEDs", "",
+                  "These release 1.0 scenes return their moving shapes to the same tiles within the eight-frame "
+                  "history, so the two exposures disagree there periodically and the tiles on the paths may go "
+                  "active. Every other tile is held to the moving-edge bar, and the false tiles above count only "
+                  "those.", "",
+                  "| Scene | SPD ms | Period | Tiles on the paths | Most active on the paths | Most active off them |",
+                  "|---|---:|---|---:|---:|---:|"]
+        for r in periodic:
+            lines.append(f"| {r['scene']} | {r['spd_time']:g} | {r['periodic']} | {r['path_tiles']} | "
+                         f"{r['path_active']} | {max(r['false_tiles'])} |")
 
     swept = [r for r in results if r["sweep"]]
     if swept:

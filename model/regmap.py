@@ -117,7 +117,7 @@ CAMERA = [
          "Statistics window, columns START to END inclusive"),
     _reg("STATS_WINDOW_Y", 0x2B, "RW", "frame", [("START", 0, 11, 0), ("END", 16, 11, 1079)],
          "Statistics window, rows START to END inclusive"),
-    _reg("FLICKER_CTRL", 0x2C, "RW", "frame", [("ENABLE", 0, 1, 0), ("MARGIN", 8, 8, 16), ("COUNT", 16, 9, 16)],
+    _reg("FLICKER_CTRL", 0x2C, "RW", "frame", [("ENABLE", 0, 1, 0), ("MARGIN", 8, 8, 16), ("COUNT", 16, 9, 8)],
          "LED-flicker mode. MARGIN: least whole motion index of a dark or flicker site. COUNT: dark sites "
          "that set a tile's frame bit"),
     _reg("FLICKER_STATUS", 0x2D, "RO", "-", [("ACTIVE_TILES", 0, 11)],

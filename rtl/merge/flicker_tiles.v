@@ -18,7 +18,7 @@ module flicker_tiles (
     input  wire        site_eof,
     input  wire        site_gray,
     input  wire        site_at_margin,
-    input  wire        site_spd_above,
+    input  wire        site_dark_sign,
 
     // PS alone for the site, three cycles after it
     output reg         site_flicker,
@@ -128,7 +128,7 @@ module flicker_tiles (
         end
         first_t1     <= site_sol | span_end;
         eol_t1       <= site_eol;
-        dark_t1      <= site_at_margin & site_spd_above & ~site_gray;
+        dark_t1      <= site_at_margin & site_dark_sign & ~site_gray;
         at_margin_t1 <= site_at_margin;
         first_t2     <= first_t1;
         last_t2      <= last_t1;

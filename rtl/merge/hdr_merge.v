@@ -232,6 +232,10 @@ module hdr_merge #(
     reg        usable_s7;
     reg        usable_s8;
     reg        usable_s9;
+    reg        spd_above_s6;
+    reg        spd_above_s7;
+    reg        spd_above_s8;
+    reg        spd_above_s9;
     always @(posedge clk) begin
         magnitude_s6 <= magnitude_s5;
         magnitude_s7 <= magnitude_s6;
@@ -241,6 +245,10 @@ module hdr_merge #(
         usable_s7    <= usable_s6;
         usable_s8    <= usable_s7;
         usable_s9    <= usable_s8;
+        spd_above_s6 <= spd_above_s5;
+        spd_above_s7 <= spd_above_s6;
+        spd_above_s8 <= spd_above_s7;
+        spd_above_s9 <= spd_above_s8;
     end
 
     // Carry the stream flags
@@ -296,6 +304,25 @@ module hdr_merge #(
         right_s8 <= take_right ? magnitude_s5 : 24'd0;
         count_s8 <= {1'b0, usable_s7} + {1'b0, take_left} + {1'b0, take_right};
     end
+
+    // Class the site for the flicker count
+    // A site is dark only where PS >= PL at the site and at each neighbour in the sum, so the
+    // sites beside an LED that the LPD catches never count. The three terms are registered
+    // apart, which synthesizes smaller than one five-input term.
+    reg centre_above_s8;
+    reg left_agrees_s8;
+    reg right_agrees_s8;
+    reg dark_sign_s9;
+    always @(posedge clk) begin
+        centre_above_s8 <= spd_above_s7;
+        left_agrees_s8  <= ~take_left | spd_above_s9;
+        right_agrees_s8 <= ~take_right | spd_above_s5;
+        dark_sign_s9    <= centre_above_s8 & left_agrees_s8 & right_agrees_s8;
+    end
+
+    wire dark_sign_s22;
+    delay_line #(.WIDTH(1), .DEPTH(13)) dark_sign_to_s22 (
+        .clk(clk), .reset(1'b0), .in(dark_sign_s9), .out(dark_sign_s22));
 
     // Sum the differences and the thresholds
     wire [17:0] threshold_s8 = noise_s8[17:0];
@@ -447,17 +474,15 @@ module hdr_merge #(
         .clk(clk), .reset(1'b0), .in(quiet_s11), .out(quiet_s20));
 
     // Hold both weights, the limits and the marks in block RAM
-    // The sign of PS - PL enters two stages behind the rest, so it leaves at stage 22.
     wire [8:0] lpd_weight_s20;
     wire [8:0] spd_weight_s20;
     wire       saturated_s20;
     wire       floored_s20;
     wire [4:0] marks_s20;
-    wire       spd_above_s22;
-    delay_line #(.WIDTH(26), .DEPTH(17), .BLOCK_RAM(1)) weights_to_s20 (
+    delay_line #(.WIDTH(25), .DEPTH(17), .BLOCK_RAM(1)) weights_to_s20 (
         .clk(clk), .reset(reset),
-        .in({lpd_weight_s3, spd_weight_s3, saturated_s3, floored_s3, flags_s3[GRAY:SOL], spd_above_s5}),
-        .out({lpd_weight_s20, spd_weight_s20, saturated_s20, floored_s20, marks_s20, spd_above_s22}));
+        .in({lpd_weight_s3, spd_weight_s3, saturated_s3, floored_s3, flags_s3[GRAY:SOL]}),
+        .out({lpd_weight_s20, spd_weight_s20, saturated_s20, floored_s20, marks_s20}));
 
     wire       saturated_s22;
     wire       floored_s22;
@@ -488,7 +513,7 @@ module hdr_merge #(
         .site_eof       (marks_s22[3]),
         .site_gray      (marks_s22[4]),
         .site_at_margin (at_margin_s22),
-        .site_spd_above (spd_above_s22),
+        .site_dark_sign (dark_sign_s22),
         .site_flicker   (flicker_s25),
         .tile_active    (flicker_tile_active)
     );

@@ -313,7 +313,56 @@ def test_active_tile_selects_ps_from_margin(margin):
     assert (chosen & (ps > pl)).any() and (chosen & (ps < pl)).any()
     assert (chosen & (sc <= 72)).any(), "no site below the SPD floor reached the flicker select"
     assert (active_sites & (whole < margin) & (lc < 4000)).any()
-    assert np.array_equal(detail["dark_sign"], ps >= pl)
+    assert np.array_equal(detail["dark_sign"], dark_sign_of(lc, sc, ps, pl))
+
+
+def dark_sign_of(lc, sc, ps, pl):
+    """PS >= PL at the site and at each same-channel neighbour that enters its motion sum."""
+    height, width = lc.shape
+    usable = (lc < 4000) & (sc > 72)
+    out = ps >= pl
+    for y in range(height):
+        for x in range(width):
+            for n in (x - 2, x + 2):
+                if 0 <= n < width and usable[y, n] and ps[y, n] < pl[y, n]:
+                    out[y, x] = False
+    return out
+
+
+def led_frame(rng, caught):
+    """Return codes of a flat background with an 8 x 8 LED at rows 4 to 11 and columns 40 to 47."""
+    spd_black = np.full((16, 96), 20)
+    lpd_black = np.round(20 * 64 + rng.normal(0, 20, spd_black.shape)).astype(np.int64)
+    if caught:
+        lpd_black[4:12, 40:48] = 3000
+    else:
+        spd_black[4:12, 40:48] = 60
+    return lpd_black + BLACK, spd_black + BLACK, lpd_black, spd_black, np.arange(16)
+
+
+def test_dark_sign_needs_the_neighbours_in_the_sum():
+    rng = np.random.default_rng(11)
+    table_set = tables.default_tables(Sensor())
+    cfg = config()
+    fringe = np.zeros((16, 96), dtype=bool)
+    fringe[4:12, 38:50] = True
+
+    # an LED that the LPD catches leaves no dark site beside it, where its own sign alone would
+    data = led_frame(rng, caught=True)
+    detail = {}
+    arith.merge(*data, cfg, table_set, detail=detail)
+    ps = (data[3] * (64 * 256) + 8) >> 4
+    pl = data[2] << 4
+    assert ((detail["whole"] >= MARGIN) & (ps >= pl) & fringe).sum() >= 8
+    assert not (flicker.dark_sites(detail, MARGIN) & fringe).any()
+
+    # an LED that the LPD misses is dark wherever both neighbours lie inside it
+    data = led_frame(rng, caught=False)
+    detail = {}
+    arith.merge(*data, cfg, table_set, detail=detail)
+    assert flicker.dark_sites(detail, MARGIN)[4:12, 42:46].all()
+    ps = (data[3] * (64 * 256) + 8) >> 4
+    assert np.array_equal(detail["dark_sign"], dark_sign_of(data[0], data[1], ps, data[2] << 4))
 
 
 def test_float_reference_takes_the_flicker_selection():
@@ -380,7 +429,11 @@ MUTANTS = [
      '(whole >= int(flicker["margin"])) & (sc > floor)', "selects_ps"),
     ("flicker PS above MARGIN", "model/arith.py", '(whole >= int(flicker["margin"]))', '(whole > int(flicker["margin"]))',
      "selects_ps"),
-    ("dark sign without PS = PL", "model/arith.py", "dark_sign=ps >= pl)", "dark_sign=ps > pl)", "selects_ps"),
+    ("dark sign without PS = PL", "model/arith.py", "above = ps >= pl", "above = ps > pl", "selects_ps"),
+    ("dark sign of the site alone", "model/arith.py", "dark_sign &= ~(nvalid & nu) | na", "dark_sign &= True",
+     "dark_sign"),
+    ("dark sign from unusable neighbours", "model/arith.py", "dark_sign &= ~(nvalid & nu) | na",
+     "dark_sign &= ~nvalid | na", "selects_ps or dark_sign"),
     ("blend without rounding", "model/arith.py", "blend = pl + (((ps - pl) * alpha + (1 << (alpha_bits - 1))) >> alpha_bits)",
      "blend = pl + (((ps - pl) * alpha) >> alpha_bits)", "release_1"),
     ("float reference without the mask", "model/arith.py",

@@ -107,16 +107,21 @@ module tb_flicker_merge;
         end
     end
 
-    // Frames 0 and 2 have PS above PL in tile (1, 0) only, and PS sits one code below PL
-    // everywhere else, so the tile is active in frame 3
+    // Frames 0 and 2 have PS above PL in tile (1, 0), and PS sits one code below PL everywhere
+    // else, so the tile is active in frame 3. In the same frames tile (2, 0) has PS above PL in
+    // every other column pair, whose neighbours x - 2 and x + 2 have PS below PL, so none of its
+    // sites is dark and the tile stays clear.
     task send_frame(input integer frame);
         integer x, y;
         reg     lit;
+        reg     striped;
         begin
             for (y = 0; y < HEIGHT + 2; y = y + 1) begin
                 for (x = 0; x < WIDTH; x = x + 1) begin
                     @(negedge clk);
                     lit          = y < 64 && x >= 64 && x < 128;
+                    striped      = y < 64 && x >= 128 && x % 4 < 2;
+                    lit          = lit || striped;
                     in_valid     = 1'b1;
                     in_sol       = x == 0;
                     in_eol       = x == WIDTH - 1;
@@ -124,7 +129,7 @@ module tb_flicker_merge;
                     in_eof       = x == WIDTH - 1 && y == HEIGHT - 1;
                     in_lpd_black = 12'd500 + x[11:0] % 12'd7;
                     in_spd_black = in_lpd_black + ((frame == 0 || frame == 2) && lit ? 12'd10 : 12'hfff);
-                    want_alone[tail % DEPTH] = frame == 3 && lit;
+                    want_alone[tail % DEPTH] = frame == 3 && lit && !striped;
                     want_ps[tail % DEPTH]    = {8'd0, in_spd_black, 4'd0};
                     tail = tail + 1;
                 end
@@ -167,6 +172,10 @@ module tb_flicker_merge;
         end
         if (dut.tiles.words[1] !== {1'b1, 8'b00001010, 9'd0}) begin
             $display("flicker-merge: tile (1, 0) word %h", dut.tiles.words[1]);
+            failed = failed + 1;
+        end
+        if (dut.tiles.words[2] !== 18'd0) begin
+            $display("flicker-merge: tile (2, 0) word %h, striped sites counted as dark", dut.tiles.words[2]);
             failed = failed + 1;
         end
         $display("%0d passed, %0d failed", passed, failed);

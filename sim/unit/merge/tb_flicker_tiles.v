@@ -27,7 +27,7 @@ module tb_flicker_tiles;
     reg        site_eof;
     reg        site_gray;
     reg        site_at_margin;
-    reg        site_spd_above;
+    reg        site_dark_sign;
     wire       site_flicker;
 
     flicker_tiles dut (
@@ -43,7 +43,7 @@ module tb_flicker_tiles;
         .site_eof       (site_eof),
         .site_gray      (site_gray),
         .site_at_margin (site_at_margin),
-        .site_spd_above (site_spd_above),
+        .site_dark_sign (site_dark_sign),
         .site_flicker   (site_flicker)
     );
 
@@ -135,7 +135,7 @@ module tb_flicker_tiles;
                 {site_valid, site_sol, site_eol, site_sof, site_eof} = 5'd0;
                 site_gray      = 1'($random);
                 site_at_margin = 1'($random);
-                site_spd_above = 1'($random);
+                site_dark_sign = 1'($random);
                 expected       = {expected[1:0], 1'b0};
             end
         end
@@ -172,12 +172,12 @@ module tb_flicker_tiles;
                     site_sof       = x == 0 && y == 0;
                     site_eof       = x == WIDTH - 1 && y == HEIGHT - 1;
                     site_at_margin = 1'($random);
-                    site_spd_above = 1'b0;
+                    site_dark_sign = 1'b0;
                     if (y < HEIGHT && ((x + 3 * y + frame) % (lit(frame, (y / 64) * COLUMNS + x / 64) ? 4 : 197) == 0)) begin
                         site_at_margin = 1'b1;
-                        site_spd_above = 1'b1;
+                        site_dark_sign = 1'b1;
                     end
-                    dark = site_at_margin & site_spd_above & ~site_gray;
+                    dark = site_at_margin & site_dark_sign & ~site_gray;
                     if (y < HEIGHT && counted) begin
                         expected = {expected[1:0], site_at_margin & model[tile][17]};
                         if (dark && model[tile][8:0] != 9'd511)
@@ -237,7 +237,7 @@ module tb_flicker_tiles;
         model_counting = 1'b1;
         {site_valid, site_sol, site_eol, site_sof, site_eof, site_gray} = 6'd0;
         site_at_margin = 1'b0;
-        site_spd_above = 1'b0;
+        site_dark_sign = 1'b0;
         model_clear;
         $display("flicker: %0d x %0d sites, %0d x %0d tiles, %0d idle cycles after every row",
                  WIDTH, HEIGHT, COLUMNS, ROWS, GAP);
