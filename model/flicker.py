@@ -158,12 +158,12 @@ def false_dark_rate(margin, step=2e-3):
     """Return the share of sites that noise alone makes dark, three usable sites of Gaussian PL - PS.
 
     T is 2 sigma, so whole >= margin needs |z1| + |z2| + |z3| >= 6 + margin / 8 in sigma.
-    Flipping the centre's sign keeps the sum, so PS > PL halves the tail.
+    Flipping any site's sign keeps the sum, so PS >= PL at all three sites takes an eighth of the tail.
     """
     z = np.arange(0.0, 16.0, step)
     folded = 2.0 * np.exp(-z * z / 2.0) / np.sqrt(2.0 * np.pi) * step
     total = np.convolve(np.convolve(folded, folded)[:z.size], folded)[:z.size]
-    return float(total[int(round((6.0 + margin / 8.0) / step)):].sum() / 2.0)
+    return float(total[int(round((6.0 + margin / 8.0) / step)):].sum() / 8.0)
 
 
 def main():
