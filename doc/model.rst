@@ -95,8 +95,11 @@ gray rows, walks every tile row of the frame and returns ``ACTIVE_TILES``.
 ``active_sites(height, width)`` gives the sites whose tile is active, and
 ``words`` the packed 18-bit words, for comparison with the RTL's block RAM.
 ``clear()`` zeroes the map. ``flicker.dark_sites(detail, margin)`` takes the
-``detail`` of a merge, which holds the whole motion index (``whole``) and
-*PS* ≥ *PL* (``dark_sign``) of every site.
+``detail`` of a merge, which holds the whole motion index (``whole``) and the
+dark sign (``dark_sign``) of every site: *PS* ≥ *PL* at the site and at each
+same-channel neighbour whose difference entered its motion sum.
+``TileMap(dead_band=False)`` sets the frame bit at ``COUNT`` alone, which the
+report uses for a figure and the RTL never does.
 
 ``arith.merge(..., flicker=None)`` runs release 1.0. With ``flicker={"active":
 sites, "margin": MARGIN}`` it selects *PS* alone, select code 4, at the active
@@ -529,7 +532,9 @@ commit with ``git show``. While no tile is active the mode-on merge is not run
 again, because the specification makes it equal to the mode off. The float
 reference takes the mode-on merge's select-4 mask. The
 report exits with status 1 and prints each scene and LED that misses a bar,
-and with status 3 if it could not complete.
+and with status 3 if it could not complete. For every scene it also gives the
+most dark sites of one tile in one frame and the false tiles of a second map
+without the dead band.
 
 .. table:: Bars of the flicker report
 
@@ -543,7 +548,8 @@ and with status 3 if it could not complete.
    Variation            with the 20 ms SPD, the largest change of that mean between consecutive
                         frames is at most 5%, and larger with the mode off
    False tiles          no active tile on a static scene without LEDs, at most 2% of the tiles
-                        with moving edges, counted after each frame's walks
+                        with moving edges, counted after each frame's walks. In a periodic
+                        scene only the tiles off its shapes' paths count
    Merge accuracy       no pixel above 64 plane units more than 0.1% from the float reference,
                         mode on and off
    Release 1.0          mode off equal to release 1.0 in plane and select, every frame
@@ -556,9 +562,20 @@ the specification states it (nearly locked, bands over the LED in every frame, a
 start phase the LPD never catches, a 4 × 4 LED at a tile corner, an LED moving
 into new tiles) are reported with their figures and not judged. A within-reach
 LED whose pattern shows no frame with every row caught, or none with a dark row,
-is reported as a fault of the scene. Below 500 plane units half a unit of
-rounding is more than 0.1%, so the report counts those accuracy misses apart
-without excusing them.
+is reported as a fault of the scene.
+
+The release 1.0 scene ``object`` is periodic: its disc jumps back every 4.4
+frames and its sign every 5.3 frames, so its tiles see a recurring disagreement
+that the mode is meant to catch (specification, LED-flicker mode, Periodic
+motion). The report finds the tiles that either shape reaches in either exposure
+of any frame, sampled every four sites and widened by the motion sum's reach
+(``flicker_report.path_grid``), reports how many of them are active, and holds
+only the other tiles to the moving-edge bar.
+
+The accuracy bar uses the noise floor of the merge accuracy report, 64 plane
+units. Every accuracy miss of the flicker scenes lies between 64 and 500 units,
+above that floor, so each one stays a miss. There half a unit of rounding is more
+than 0.1%, and the report counts those misses apart to show the cause.
 
 .. table:: Make targets of the flicker report
 
@@ -567,12 +584,13 @@ without excusing them.
    ======================= ========================================================================= ===========
    ``flicker-report``      every scene, report in ``build/model/flicker``                            20 min
    ``flicker-report-bad``  ``led_100`` for 12 frames at COUNT 511, must exit 1 naming the LED        15 s
-   ``flicker-test-bad``    18 broken copies of the detector, merge and renderer, each must fail a    30 s
+   ``flicker-test-bad``    20 broken copies of the detector, merge and renderer, each must fail a    30 s
                            test of ``tests/model/test_flicker.py``
    ======================= ========================================================================= ===========
 
-The first run of the report, with its misses and a sweep of MARGIN and COUNT,
-is recorded in ``runs/flicker-1.md``, which also gives its time of 15 to 20 min.
+The first runs of the report, with their misses and a sweep of MARGIN and COUNT,
+are recorded in ``runs/flicker-1.md``, which also gives their time of 15 to 20
+min, and the run with the dark sign of the neighbours in ``runs/flicker-2.md``.
 
 What the model does not cover
 -----------------------------

@@ -1294,31 +1294,50 @@ Site class
 The merge's motion index *i* = 16 (*d* − *nT*) / *T* (`HDR merge`_, step 3)
 classes each site. Its whole part ⌊*i*⌋ counts sixteenths of a threshold *T* by
 which the three-site difference *d* exceeds its noise allowance *nT*. A site is
-*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* ≥ *PL*, on a row that is not gray. No
-compare against *T* is added. The sign is the sign bit of the difference that
-the merge already forms. A strict *PS* > *PL* would add a 24-bit zero test, eight
-LUTs that the merge's growth limit does not leave, and a site whose index
-reaches ``MARGIN`` with *PS* = *PL* exactly is rare enough to count either way.
+*LPD dark* when ⌊*i*⌋ ≥ ``MARGIN`` and *PS* ≥ *PL* at the site and at each
+same-channel neighbour (*x* − 2, *x* + 2) whose difference entered *d*, on a row
+that is not gray. No compare against *T* is added. The signs are the sign bits of
+the differences that the merge already forms, delayed alongside the site. A
+strict *PS* > *PL* would add a 24-bit zero test, eight LUTs that the merge's
+growth limit does not leave, and a site whose index reaches ``MARGIN`` with
+*PS* = *PL* exactly is rare enough to count either way.
+
+The neighbours' signs are needed because of the sites beside an LED. A site in
+the two columns on either side of an LED holds one LED site in its sum, so its
+index passes ``MARGIN`` whenever the LED disagrees, while its own sign is the
+background's. With its own sign alone, about half of these sites were dark in
+the frames in which the LPD catches the LED as well as in those in which it
+misses it. An unsaturated 16 × 16 LED then left 25 to 35 dark sites in its tile
+in every caught frame, its frame bit never cleared and no recurrence formed
+(``runs/flicker-1.md``). A site beside a caught LED now has a neighbour with
+*PS* < *PL*, so it is never dark. A saturated LED never had this fringe, because
+saturated LPD sites do not enter the sum.
 
 With ``MARGIN`` at 16, a site with three usable sites is dark when *d* exceeds
 4 *T*. *T* is 2σ of *PL* − *PS* in the noise table that ``model/tables.py``
 builds for the sensor, so noise alone needs three unit Gaussians whose
-magnitudes add up to 8 or more, and the sign test halves that share. Inside a
-4 × 4 LED, each site's three-site sum holds two LED sites, so the LED's sites are
-dark once *PS* − *PL* reaches 2\ *T*. The sites in the two columns on either side
-hold one LED site and need 4\ *T*. Their own *PS* − *PL* is the background's, so
-about half of these 16 sites pass the sign test, in the frames in which the LPD
-misses the LED and in those in which it catches it alike.
+magnitudes add up to 8 or more, and the three signs take an eighth of that
+share.
 
-.. table:: Dark sites from noise alone (``python3 -m model.flicker``, commit 7317de2)
+In a frame in which the LPD misses a 4 × 4 LED, each of its sites has one
+same-channel neighbour inside the LED and one outside. An LED site is dark when
+its outer neighbour, a background site, has *PS* ≥ *PL*, and that neighbour is
+dark itself when its own outer neighbour has *PS* ≥ *PL* too. Each dark row of
+the LED therefore holds four independent pairs that give 0, 1 or 2 dark sites
+with chances of 1/2, 1/4 and 1/4, which is three dark sites per row on average.
+In a frame in which the LPD catches the LED in every row, the LED and the sites
+beside it give none. A larger LED is dark in its interior, where both
+neighbours are LED sites, and gives the same fringe.
+
+.. table:: Dark sites from noise alone (``python3 -m model.flicker``, commit 3e93fa0)
 
    ========== ========================= ===================================
    ``MARGIN`` Per site                  Per tile of 4,096 sites and frame
    ========== ========================= ===================================
-   8          1.06 × 10\ :sup:`-4`      0.43
-   16         7.73 × 10\ :sup:`-6`      0.032
-   24         4.08 × 10\ :sup:`-7`      0.0017
-   32         1.56 × 10\ :sup:`-8`      0.00006
+   8          2.65 × 10\ :sup:`-5`      0.109
+   16         1.93 × 10\ :sup:`-6`      0.0079
+   24         1.02 × 10\ :sup:`-7`      0.00042
+   32         3.90 × 10\ :sup:`-9`      0.000016
    ========== ========================= ===================================
 
 Tile map
@@ -1407,19 +1426,24 @@ Registers and defaults
                                             last complete frame
    ================== ====== ====== ======= =============================================================
 
-``MARGIN`` defaults to 16, one threshold of excess, where noise alone gives 0.032
-dark sites per tile and frame (table above). The chance of eight of them in one
-tile is then below 10\ :sup:`-16` per frame, so a static scene without LEDs sets
-no frame bit. ``COUNT`` defaults to 16, the sites of a 4 × 4 LED. With *k* of its
-four rows dark, such an LED gives 4\ *k* dark sites and a binomial share (16,
-one half) of the 16 sites beside it. The frame bit is then set with a chance of
-one at *k* = 4, 0.989 at *k* = 3 and 0.60 at *k* = 2, and of
-1.5 × 10\ :sup:`-5` in a frame in which the LPD catches the LED in every row.
-``COUNT`` = 8 would set the bit in 60% of those caught frames, which breaks the
-recurrence of a beat with one caught frame in three. An LED split by a tile edge
-leaves fewer sites in each tile and sets the bit only where 16 of its dark sites
-fall in one tile. A larger ``MARGIN`` needs more contrast from the LED, and a
-larger ``COUNT`` misses the smallest LEDs.
+``MARGIN`` defaults to 16, one threshold of excess, where noise alone gives
+0.0079 dark sites per tile and frame (table above). The chance of eight of them
+in one tile is then below 10\ :sup:`-21` per frame, and of four, the dead band's
+floor, below 10\ :sup:`-9`, so a static scene without LEDs sets no frame bit.
+
+``COUNT`` defaults to 8. With *k* of a 4 × 4 LED's four rows dark, the LED and
+the sites beside it give 4\ *k* pairs (`Site class`_), 3\ *k* dark sites on
+average. The frame bit is then set with a chance of 0.92 at *k* = 4, 0.69 at
+*k* = 3 and 0.26 at *k* = 2. After a set bit the dead band keeps it from four
+dark sites, with a chance of 0.997 at *k* = 4 and 0.98 at *k* = 3. In a frame in
+which the LPD catches the LED in every row, only noise can set the bit. A 4 × 4
+LED split by a vertical tile edge leaves two pairs per dark row in each tile,
+which set the bit with a chance of 0.26 at *k* = 4 and keep it with 0.86. The
+former default of 16 is twice the 4 × 4 LED's 12 dark sites when every row is
+dark, and the neighbours' signs leave no fringe to make up the rest. A larger
+``MARGIN`` needs more contrast from the LED, and a larger ``COUNT`` misses the
+smallest LEDs. The flicker report's sweep of ``COUNT`` (``runs/flicker-2.md``)
+shows the same order.
 
 ``ACTIVE_TILES`` counts the tiles whose ``ACTIVE`` is set after their walk in the
 last complete frame. The detector gives one pulse for each tile that a walk
@@ -1520,9 +1544,10 @@ A frame at exactly 30 frames per second (33.333 ms) would give 2,000 Hz a
 three-frame cycle and lock 90 and 150 Hz exactly. The figures here are for the
 master frame that the registers set by default.
 
-A 4 × 4 LED sets the frame bit when at least three of its four rows are dark
-(``COUNT`` = 16), and an LED that fills a tile's 64 rows when any of its rows is
-dark. The table below runs both over 100 start phases φ\ :sub:`0` for 30 frames
+The table below takes a 4 × 4 LED as setting the frame bit when at least three
+of its four rows are dark, which ``COUNT`` = 8 does in 69 to 92% of such frames
+(`Registers and defaults`_), and an LED that fills a tile's 64 rows as setting it
+when any of its rows is dark. It runs both over 100 start phases φ\ :sub:`0` for 30 frames
 and gives the share of start phases whose tile is active by frame 8. In
 parentheses it gives the latest activation frame, where every start phase
 activates within the 30 frames. Frame 1 is the LED's first frame, and the tile's
@@ -1578,6 +1603,23 @@ Outside the mode's reach, stated with their figures and not claimed:
   100 Hz at 50% duty still activates (99% of start phases).
 * A small LED split by a tile edge, and an LED that moves into a new tile, which
   starts that tile's history afresh.
+
+Periodic motion
+~~~~~~~~~~~~~~~
+
+A moving shape that returns to the same tiles within the eight-frame history
+makes the two exposures disagree there periodically, and the mode treats it as it
+treats an LED. The release 1.0 scene ``object`` is such a case. Its disc jumps
+back to the start of its path every 4.4 frames and its sign every 5.3 frames, so
+a tile on the disc's path sees a disagreement in one frame of four or five. That
+is the recurrence that a 2,000 Hz LED gives with its five-frame cycle, and no
+tile history can tell the two apart. The requirement asks for the SPD wherever
+the exposures disagree periodically, so these tiles are the mode's intended
+response and not false activations. In such a tile the sites whose index
+reaches ``MARGIN`` take *PS* alone, which integrates over the whole SPD exposure,
+in place of the motion-weighted blend. A shape that passes a tile once gives one
+unbroken run of frame bits and never a recurrence, as in the edge scenes, and
+those tiles are held to the bar of 2%.
 
 RCCB reconstruction
 -------------------
