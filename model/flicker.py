@@ -29,7 +29,7 @@ def recurrence(history):
 
 
 def dark_sites(detail, margin):
-    """Return the LPD-dark sites of a merge's detail: whole motion index at MARGIN or above and PS > PL."""
+    """Return the LPD-dark sites of a merge's detail: whole motion index at MARGIN or above and the dark sign."""
     return (np.asarray(detail["whole"]) >= int(margin)) & np.asarray(detail["dark_sign"], dtype=bool)
 
 
@@ -39,9 +39,14 @@ def check_size(height, width):
 
 
 class TileMap:
-    """Tile words of one camera, 32 x 32 tiles of 64 x 64 sites, addressed ty * 32 + tx."""
+    """Tile words of one camera, 32 x 32 tiles of 64 x 64 sites, addressed ty * 32 + tx.
 
-    def __init__(self):
+    dead_band False sets the frame bit at COUNT alone, as a figure for the report. The RTL always
+    has the dead band.
+    """
+
+    def __init__(self, dead_band=True):
+        self.dead_band = dead_band
         self.clear()
 
     def clear(self):
@@ -82,7 +87,7 @@ class TileMap:
         # walk the tiles of every tile row
         walked = np.unique(self.addresses(height, width))
         frame_count = self.count[walked]
-        last = (self.history[walked] & 1) == 1
+        last = ((self.history[walked] & 1) == 1) & self.dead_band
         bit = ((frame_count >= int(count)) | (last & (frame_count >= int(count) // 2))).astype(np.int64)
         history = ((self.history[walked] << 1) | bit) & HISTORY_MASK
         self.active[walked] = np.where(recurrence(history), True,
@@ -153,12 +158,12 @@ def false_dark_rate(margin, step=2e-3):
     """Return the share of sites that noise alone makes dark, three usable sites of Gaussian PL - PS.
 
     T is 2 sigma, so whole >= margin needs |z1| + |z2| + |z3| >= 6 + margin / 8 in sigma.
-    Flipping the centre's sign keeps the sum, so PS > PL halves the tail.
+    Flipping any site's sign keeps the sum, so PS >= PL at all three sites takes an eighth of the tail.
     """
     z = np.arange(0.0, 16.0, step)
     folded = 2.0 * np.exp(-z * z / 2.0) / np.sqrt(2.0 * np.pi) * step
     total = np.convolve(np.convolve(folded, folded)[:z.size], folded)[:z.size]
-    return float(total[int(round((6.0 + margin / 8.0) / step)):].sum() / 2.0)
+    return float(total[int(round((6.0 + margin / 8.0) / step)):].sum() / 8.0)
 
 
 def main():
