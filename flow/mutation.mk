@@ -5,13 +5,17 @@ MUTANT_TABLE := tests/mutations.csv
 MUTANT_JOBS  ?= 12
 DRAW_RTL     ?= 1
 DRAW_FLOW    ?= 0
+DRAW_FILES   ?=
+DRAW_SINCE   ?=
 
 .PHONY: mutants mutants-draw mutants-lookup ci-mutants
 
-# Append rows to the table, which is then committed on its own before any run
+# Append rows to the table, which is then committed on its own before any run. DRAW_FILES and
+# DRAW_SINCE limit the RTL rows to some files and to the lines changed after a commit.
 mutants-draw:
 	$(PYTHON) scripts/mutation/draw.py --table $(MUTANT_TABLE) --build $(MUTANT_BUILD) \
-		--rtl $(DRAW_RTL) --flow $(DRAW_FLOW)
+		--rtl $(DRAW_RTL) --flow $(DRAW_FLOW) $(if $(DRAW_FILES),--files $(DRAW_FILES)) \
+		$(if $(DRAW_SINCE),--since $(DRAW_SINCE))
 
 # Every active row in its own copy of the repository, side by side
 mutants:

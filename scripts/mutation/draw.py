@@ -19,10 +19,12 @@ SEED = 1
 
 # Narrowest check of each source, first match wins. The top-level files other than video_timing
 # are left out of the draw because only the top-level testbench covers them, and one of its cases
-# takes about half an hour. io_check_top is the pin plan's check design, not part of the image.
+# takes about half an hour. camera_channel is drawn only when --files names it, and its rows run
+# outside CI. io_check_top is the pin plan's check design, not part of the image.
 CHECKS = [
     ("rtl/align/", "unit-align"),
     ("rtl/common/async_fifo.v", "unit-rx"),
+    ("rtl/common/delay_line.v", "unit-merge unit-recon"),
     ("rtl/common/sync_bit.v", "unit-rx"),
     ("rtl/common/sync_pulse.v", "unit-rx"),
     ("rtl/common/recip.v", "unit-recip"),
@@ -30,12 +32,16 @@ CHECKS = [
     ("rtl/common/reset_sync.v", "io-sim"),
     ("rtl/ctrl/", "unit-ctrl"),
     ("rtl/io/", "io-sim"),
+    ("rtl/merge/flicker_tiles.v", "unit-flicker"),
+    ("rtl/merge/hdr_merge.v", "unit-merge unit-flicker"),
     ("rtl/merge/", "unit-merge"),
     ("rtl/recon/", "unit-recon"),
     ("rtl/rx/", "unit-rx"),
+    ("rtl/stats/", "unit-stats"),
     ("rtl/tone/", "unit-tone"),
     ("rtl/tx/", "unit-tx"),
     ("rtl/top/video_timing.v", "unit-timing"),
+    ("rtl/top/camera_channel.v", "tb-smoke"),
     ("constraints/panay_isp.lpf", "io-pinout"),
     ("flow/synth.tcl", "pack"),
     ("flow/top.mk", "pack"),
@@ -453,6 +459,17 @@ def committed_lines(revision, path):
     return text.split("\n")[:-1] if text.endswith("\n") else text.split("\n")
 
 
+def changed_lines(since, revision, path):
+    """Numbers of the lines of a file at a revision that were added or changed after another commit."""
+    diff = subprocess.run(["git", "-C", ROOT, "diff", "-U0", since, revision, "--", path], check=True,
+                          capture_output=True, text=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(start, start + count))
+    return numbers
+
+
 def read_table(path):
     if not os.path.exists(path):
         return []
@@ -476,27 +493,35 @@ def main():
     parser.add_argument("--revision", default="HEAD", help="commit whose files are drawn from")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutants"), help="scratch folder")
     parser.add_argument("--db", default=TRELLIS_DB, help="Trellis I/O database of the device")
+    parser.add_argument("--files", nargs="+", metavar="PATH", help="draw the RTL rows from these files only")
+    parser.add_argument("--since", metavar="REV", help="draw only RTL lines added or changed after this commit")
     parser.add_argument("--list", action="store_true", help="print every candidate fault and draw nothing")
     parser.add_argument("--mark-equivalent", metavar="ID", help="mark one row equivalent instead of drawing")
-    parser.add_argument("--reason", help="why the marked row is equivalent")
+    parser.add_argument("--mark-outside-ci", metavar="ID", help="mark one row as not caught by CI instead of drawing")
+    parser.add_argument("--reason", help="why the marked row is equivalent or not caught by CI")
     args = parser.parse_args()
 
     rows = read_table(args.table)
 
-    # Mark an equivalent row, touching only its status and reason
-    if args.mark_equivalent:
+    # Mark a row, touching only its status and reason
+    marked = [(args.mark_equivalent, "equivalent"), (args.mark_outside_ci, "outside-ci")]
+    marked = [(identifier, status) for identifier, status in marked if identifier]
+    if len(marked) > 1:
+        raise SystemExit("draw: mark one row at a time")
+    if marked:
+        identifier, status = marked[0]
         if not args.reason:
-            raise SystemExit("draw: --mark-equivalent needs --reason")
-        matches = [row for row in rows if row["id"] == args.mark_equivalent]
+            raise SystemExit("draw: a marked row needs --reason")
+        matches = [row for row in rows if row["id"] == identifier]
         if len(matches) != 1:
-            raise SystemExit(f"draw: no single row {args.mark_equivalent} in {args.table}")
-        matches[0]["status"] = "equivalent"
+            raise SystemExit(f"draw: no single row {identifier} in {args.table}")
+        matches[0]["status"] = status
         matches[0]["reason"] = args.reason
         with open(args.table, "w", newline="", encoding="utf-8") as handle:
             writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
             writer.writeheader()
             writer.writerows(rows)
-        print(f"draw: {args.mark_equivalent} marked equivalent")
+        print(f"draw: {identifier} marked {status}")
         return 0
 
     if args.rtl + args.flow == 0 and not args.list:
@@ -506,13 +531,21 @@ def main():
     files = subprocess.run(["git", "-C", ROOT, "ls-tree", "-r", "--name-only", args.revision],
                            check=True, capture_output=True, text=True).stdout.split()
     rtl_pool, flow_pool = [], []
+    if args.files:
+        unknown = [path for path in args.files if path not in files or not path.endswith(".v")]
+        if unknown:
+            raise SystemExit(f"draw: {', '.join(unknown)} is not a Verilog file of {args.revision}")
     for path in sorted(files):
         if path.startswith("rtl/") and path.endswith(".v") and not path.startswith("rtl/tables/"):
-            if path in NOT_DRAWN:
+            if args.files and path not in args.files or path in NOT_DRAWN and not args.files:
                 continue
             if check_for(path) is None:
                 raise SystemExit(f"draw: no check is named for {path}")
-            rtl_pool += rtl_candidates(path, committed_lines(args.revision, path))
+            candidates = rtl_candidates(path, committed_lines(args.revision, path))
+            if args.since:
+                changed = changed_lines(args.since, args.revision, path)
+                candidates = [c for c in candidates if c[1] in changed]
+            rtl_pool += candidates
     database = json.load(open(args.db, encoding="utf-8"))
     flow_pool += lpf_candidates("constraints/panay_isp.lpf",
                                 committed_lines(args.revision, "constraints/panay_isp.lpf"), database)

@@ -37,10 +37,10 @@ def read_table(path):
     for number, row in enumerate(rows, 2):
         if not all(row[column] for column in COLUMNS[:8]) or not row["line_hint"].isdigit():
             raise ValueError(f"line {number} of {path} has an empty or malformed field")
-        if row["status"] not in ("active", "equivalent"):
+        if row["status"] not in ("active", "equivalent", "outside-ci"):
             raise ValueError(f"row {row['id']} has status '{row['status']}'")
-        if row["status"] == "equivalent" and not row["reason"]:
-            raise ValueError(f"row {row['id']} is marked equivalent without a reason")
+        if row["status"] != "active" and not row["reason"]:
+            raise ValueError(f"row {row['id']} is marked {row['status']} without a reason")
         if row["original"] == row["mutated"]:
             raise ValueError(f"row {row['id']} changes nothing")
     identifiers = [row["id"] for row in rows]
@@ -187,10 +187,15 @@ def main():
             print("0 passed, 1 failed")
             return 1
         rows = [row for row in rows if row["id"] in args.only]
-    active = [row for row in rows if row["status"] == "active"]
+
+    # A row outside CI runs only when it is named
+    runnable = ("active", "outside-ci") if args.only else ("active",)
+    active = [row for row in rows if row["status"] in runnable]
     for row in rows:
         if row["status"] == "equivalent":
             say(f"{row['id']}: listed as equivalent and not run ({row['reason']})")
+        elif row["status"] == "outside-ci" and not args.only:
+            say(f"{row['id']}: listed as not caught by CI and not run ({row['reason']})")
 
     # A full run needs enough faults, one of them in the constraints or flow settings
     problems = []
