@@ -72,8 +72,8 @@ def failure_line(log_path):
 class Clean:
     """Checks on an unchanged copy, each run once and shared by the faults that use it."""
 
-    def __init__(self, folder, revision, worktree, timeout):
-        self.folder, self.timeout = folder, timeout
+    def __init__(self, folder, revision, worktree, timeout, limiter):
+        self.folder, self.timeout, self.limiter = folder, timeout, limiter
         self.tree = os.path.join(folder, "tree")
         self.results = {}
         self.lock = threading.Lock()
@@ -92,9 +92,10 @@ class Clean:
         if owner:
             slug = key.replace(" ", "+")
             log = os.path.join(self.folder, f"{slug}.log")
-            say(f"clean copy: running {key}")
-            started = time.monotonic()
-            status = run_make(self.tree, os.path.join(self.folder, "out", slug), targets, log, self.timeout)
+            with self.limiter:
+                say(f"clean copy: running {key}")
+                started = time.monotonic()
+                status = run_make(self.tree, os.path.join(self.folder, "out", slug), targets, log, self.timeout)
             say(f"clean copy: {key} {'passed' if status == 0 else 'FAILED'} in {time.monotonic() - started:.0f} s")
             future.set_result((status, log))
         return future.result()
@@ -119,7 +120,7 @@ def find_rows(rows, revision, worktree):
     return found, stale
 
 
-def run_row(row, clean, build, revision, worktree, timeout):
+def run_row(row, clean, build, revision, worktree, timeout, limiter):
     """Verdict of one fault: caught, missed, stale, not built or no baseline."""
     identifier = row["id"]
     folder = os.path.join(build, identifier)
@@ -143,7 +144,8 @@ def run_row(row, clean, build, revision, worktree, timeout):
         status, log = clean.result(["lint"])
         if status != 0:
             return verdict("no baseline", f"lint fails on the clean copy, see {log}")
-        status = run_make(tree, os.path.join(folder, "out"), ["lint"], os.path.join(folder, "lint.log"), timeout)
+        with limiter:
+            status = run_make(tree, os.path.join(folder, "out"), ["lint"], os.path.join(folder, "lint.log"), timeout)
         if status != 0:
             return verdict("not built", f"lint fails, {first_message(os.path.join(folder, 'lint.log'))}")
 
@@ -153,7 +155,8 @@ def run_row(row, clean, build, revision, worktree, timeout):
         return verdict("no baseline", f"{row['check']} fails on the clean copy, see {log}")
     say(f"{identifier}: running {row['check']}")
     log = os.path.join(folder, "check.log")
-    status = run_make(tree, os.path.join(folder, "out"), checks, log, timeout)
+    with limiter:
+        status = run_make(tree, os.path.join(folder, "out"), checks, log, timeout)
     if status is None:
         return verdict("missed", f"{row['check']} timed out after {timeout} s")
     if status == 0:
@@ -165,7 +168,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", default=os.path.join(ROOT, "tests", "mutations.csv"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutants"))
-    parser.add_argument("--jobs", type=int, default=12, help="faults and clean checks run side by side")
+    parser.add_argument("--jobs", type=int, default=12, help="make runs, clean or planted, side by side")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for one make run")
     parser.add_argument("--revision", default="HEAD", help="commit that is copied")
     parser.add_argument("--worktree", action="store_true", help="copy the working tree's tracked files instead")
@@ -214,25 +217,24 @@ def main():
     os.makedirs(build, exist_ok=True)
     if not active:
         return finish(results, problems, build, started)
+
+    # Every make run, clean or planted, takes one of the jobs. A fault waits for its clean check
+    # without holding a job, and each waiting fault has its own thread.
+    limiter = threading.Semaphore(max(args.jobs, 1))
     try:
-        clean = Clean(os.path.join(build, "clean"), args.revision, args.worktree, args.timeout)
+        clean = Clean(os.path.join(build, "clean"), args.revision, args.worktree, args.timeout, limiter)
     except (OSError, RuntimeError, subprocess.CalledProcessError) as error:
         say(f"FAIL cannot copy the repository: {error}")
         print(f"0 passed, {len(active) + len(problems) or 1} failed")
         return 1
 
-    # Clean checks and faults share one pool. A fault waits for its clean check inside its own job,
-    # so the pool must leave room for the clean checks to start.
-    workers = max(args.jobs, 2)
     checks = sorted({row["check"] for row in active})
-    with concurrent.futures.ThreadPoolExecutor(max_workers=workers + len(checks) + 1) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(active) + len(checks) + 1) as pool:
         warmups = [pool.submit(clean.result, ["lint"])] if any(not is_setting(r["file"]) for r in active) else []
         warmups += [pool.submit(clean.result, check.split()) for check in checks]
-        limiter = threading.Semaphore(workers)
 
         def limited(row):
-            with limiter:
-                return run_row(row, clean, build, args.revision, args.worktree, args.timeout)
+            return run_row(row, clean, build, args.revision, args.worktree, args.timeout, limiter)
 
         futures = [pool.submit(limited, row) for row in active]
         for future in concurrent.futures.as_completed(futures):
