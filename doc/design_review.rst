@@ -10,8 +10,10 @@ specification, rows R15 and R16 from working the timing restart and the resets
 through the RTL, and row R17 from the event cases of ``runs/tb-5.md``. Rows R18
 to R26 come from closing release 1.0: place and route, the timing budgets of the
 external interfaces, the crossing checks and a bring-up case written from the
-interface guide alone. The last column names the test or run that covers the
-row, or says that it does not exist yet.
+interface guide alone. Rows L1 to L5 come from the review of the LED-flicker
+mode's plan, and rows L6 to L9 from faults found while the mode was built. The
+last column names the test or run that covers the row, or says that it does not
+exist yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -152,6 +154,51 @@ row, or says that it does not exist yet.
      - minor
      - None. The STOP release is still inside its window (2.365 of 3.333 ns), which the skew report checks on every seed.
      - ``make placement-report``, fails on seed 1 (``runs/release-1.md``)
+   * - L1
+     - A site decision that selects *PS* only where *PS* exceeds *PL* fixes only the frames in which the LED is off. A 100 Hz LED at 50% duty and 1,000 e/ms, with a 1 ms LPD and an 11.1 ms SPD, gives *PS* of about 125 codes in its dark frames and leaves *PL* of about 250, weighted toward the LPD, in its lit frames, so the output steps between the two against a 5% bar.
+     - major
+     - In an active tile every site whose motion index reaches ``MARGIN``, with either sign, selects *PS* alone, in a priority-select entry after LPD saturation.
+     - The unsaturated LED of the model scene ``led_100`` in ``make flicker-report``, not yet run. The merge-level test of ``make unit-flicker`` finds *PS* alone at exactly the 4,096 sites of its active tile (``runs/ooc-flicker-1.md``). No top-level case with the mode on exists yet
+   * - L2
+     - A tile active while at least three of its last eight frame bits are set turns off in exactly the frames that need it when the LED is dark in one frame of three, because such a frame's history holds only two set bits. The first activation came at frame 8.
+     - major
+     - Hysteresis. A tile becomes active on a recurrence (a set bit, a clear bit, a set bit) and stays active until its history is empty.
+     - The LED ``third`` of ``led_100`` with its activation frame in ``make flicker-report``, not yet run. The walk's recurrence and hysteresis against the testbench's reference in ``make unit-flicker`` (``runs/ooc-flicker-1.md``)
+   * - L3
+     - An SPD exposure of 11.1 ms does not average the PWM. A 100 Hz LED at 10% duty integrates 2.0, 1.0 and 1.0 ms in three frames, so a flat-output bar fails with a perfect detector.
+     - major
+     - The scenes run at an SPD exposure of 20 ms, which holds whole periods at 100, 150, 400 and 2,000 Hz, and at 11.1 ms. The merged value of each LED is compared with the same frame's float *PS*, and the frame-to-frame bar applies at 20 ms, with the SPD's own variation reported.
+     - The LED scenes at both SPD exposures in ``make flicker-report``, not yet run
+   * - L4
+     - A veto on the balance of dark and bright sites in a tile passes slow edges and rejects PWM that fills a tile. The trailing edge of a bright object moving 10 sites per frame leaves about 190 LPD-dark sites per tile for 6 to 7 frames and no bright site, so about 10% of the tiles go active against a bar of 2%, and a 400 Hz LED at 50% duty filling a tile never sets its bit.
+     - major
+     - No veto within a frame. A tile needs two dark frames with a clear frame between them, which unlocked PWM gives and a passing edge does not. PWM locked or nearly locked to the frame rate and bands that fill a tile are outside the mode's reach, with their figures in the specification.
+     - The scenes ``edge_2``, ``edge_5``, ``edge_10`` and ``edge_20`` against the 2% bar, the tile-filling 400 Hz LED of ``led_band`` and the 90 Hz LED of ``led_locked`` in ``make flicker-report``, not yet run
+   * - L5
+     - The detector as planned, with new 11-bit position counters, a 24-bit compare against the noise threshold, two counts with a ratio compare and a widened map of 32 entries, needs about 200 LUTs against the merge's growth limit of 116.
+     - major
+     - The site class reuses the motion index, one dark count per tile, one 18-bit word per tile in one DP16KD read and written once per span, and the detector synthesized out of context before the rest.
+     - ``make ooc-merge``: 1,358 of 1,367 LUTs, 1,882 of 1,977 flip-flops, 12 block RAMs and 9 multipliers, and 1,267 LUTs against 1,281 by the resource script on a whole design with the ports driven from uncommitted registers (``runs/ooc-flicker-1.md``). The resource script (``make synth``) has not run on the committed connection
+   * - L6
+     - A static scene makes a recurrence from noise when a tile's dark count sits near ``COUNT``, so the frame bit sets and clears at random. With the plain threshold, two tiles of ``sky`` and four of ``tunnel`` were active within twelve frames at 960 × 540.
+     - major
+     - A dead band. The frame bit sets at ``COUNT`` and, when the last frame bit was set, stays set down to half of ``COUNT``. No tile of either scene was active with it.
+     - The walk's reference in ``make unit-flicker`` takes the dead band. The false-tile bar of ``make flicker-report``, not yet run
+   * - L7
+     - The count of active tiles for ``FLICKER_STATUS``, with its tally and status register, took 12 LUTs and 22 flip-flops, which left the merge above its growth limit.
+     - major
+     - The merge sends one pulse per tile that a walk leaves active, and each camera channel counts them outside the merge and takes the total at the next frame's first site.
+     - ``make ooc-merge`` (``runs/ooc-flicker-1.md``) and the control block's broken copy ``flicker-sample-early`` in ``make unit-ctrl-mutants``. The count in the camera channel has no check, and its planted faults M10 and M12 are not caught (``runs/mutants-1.md``)
+   * - L8
+     - The strict test *PS* > *PL* needs a zero test of the 24-bit difference beside its sign, and with the dead band's compare the merge no longer kept its growth limit.
+     - minor
+     - A site counts as dark at *PS* ≥ *PL*, the sign of the difference alone. A site with *PS* = *PL* exactly is rare enough to count either way.
+     - ``make ooc-merge`` (no run record of this form yet) and the merge-level test of ``make unit-flicker``, which holds *PS* one code below *PL* outside the lit tile
+   * - L9
+     - An LED whose LPD is dark in almost every frame activates late or never. At 100 Hz and 10% duty with the 0.25 ms LPD a 4 × 4 LED is active by frame 8 from 39% of the start phases and takes up to 69 frames from others, and one that fills a tile's 64 rows from none.
+     - minor
+     - None. The specification states such LEDs outside the mode's reach, except from the start phases in its table, with their figures.
+     - ``python3 -m model.flicker`` (the specification's activation table), the LEDs ``duty 10%`` and ``duty 10%, missed`` of ``led_100`` in ``make flicker-report``, not yet run
 
 The parts built after the review have these top-level cases, each named in
 ``doc/verification.rst``: the sensor I2C masters ``make tb-i2c`` (write and read
