@@ -1800,9 +1800,11 @@ the make target that must fail on it.
    * - ``check``
      - make target expected to fail
    * - ``status``
-     - ``active``, or ``equivalent`` when no check can see the fault
+     - ``active``, ``equivalent`` when no check can see the fault, or
+       ``outside-ci`` when no check of the CI flow catches it
    * - ``reason``
-     - why an equivalent fault changes no behaviour
+     - why an equivalent fault changes no behaviour, or why a fault outside CI
+       is not caught there
 
 ``scripts/mutation/draw.py`` picks the lines with a fixed seed (1) from the
 committed files. The random stream depends only on the seed and the number of
@@ -1813,6 +1815,13 @@ come from ``rtl/**/*.v`` outside comments, ``ifdef`` blocks, system tasks and
 loop headers, and never from inside a bit select, a replication count or a
 parameter override. An RTL fault that makes ``make lint`` fail is skipped and
 the next one is drawn, because CI's lint would stop it before any check ran.
+
+To draw from new RTL alone, give ``--files`` with the files to draw from and
+``--since`` with a commit, and only the lines added or changed after that commit
+(``git diff``) can be drawn (``DRAW_FILES`` and ``DRAW_SINCE`` of
+``make mutants-draw``). A file that is otherwise not drawn can then be named. The
+seed and the stream are the same as for a whole draw, so the draw can be
+repeated from its command.
 
 .. table:: Operators
 
@@ -1846,11 +1855,17 @@ the next one is drawn, because CI's lint would stop it before any check ran.
    ``recip``, ``scale``                              ``unit-recip``
    ``rtl/io``, ``reset_sync``                        ``io-sim``
    ``rtl/ctrl``                                      ``unit-ctrl``
-   ``rtl/merge``                                     ``unit-merge``
+   ``flicker_tiles``                                 ``unit-flicker``
+   ``hdr_merge``                                     ``unit-merge`` and
+                                                     ``unit-flicker``
+   ``delay_line``                                    ``unit-merge`` and
+                                                     ``unit-recon``
    ``rtl/recon``                                     ``unit-recon``
+   ``rtl/stats``                                     ``unit-stats``
    ``rtl/tone``                                      ``unit-tone``
    ``rtl/tx``                                        ``unit-tx``
    ``video_timing``                                  ``unit-timing``
+   ``camera_channel``, only with ``--files``         ``tb-smoke``
    ``constraints/panay_isp.lpf``                     ``io-pinout``
    ``flow/synth.tcl``, device and pack options of    ``pack``
    ``flow/top.mk``
@@ -1858,7 +1873,9 @@ the next one is drawn, because CI's lint would stop it before any check ran.
 
 ``panay_isp_top``, ``camera_channel`` and ``link_monitor`` are not drawn,
 because only the top-level testbench covers them and one of its cases takes
-about half an hour, well beyond the CI budget. ``io_check_top`` is the pin
+about half an hour, well beyond the CI budget. ``camera_channel`` is drawn
+when ``--files`` names it, and its rows name ``tb-smoke``, the CI case that
+builds the whole design. ``io_check_top`` is the pin
 plan's check design and not part of the image. ``flow/floorplan.py`` and the
 place and route options are not drawn, because only place and route, which runs
 outside CI, reads them.
@@ -1874,7 +1891,8 @@ hint. For each row found, it exports the commit into ``build/mutants/<id>/tree``
 replaces the line, runs ``make lint`` for an RTL fault,
 and then runs the row's check with its own build folder. The same lint and
 each check also run once on an unchanged copy in ``build/mutants/clean``, and must
-pass there. Up to 12 rows run side by side (``MUTANT_JOBS``). The run prints
+pass there. Up to 12 make runs, clean or planted, go side by side
+(``MUTANT_JOBS``), and a fault that waits for its clean check holds none. The run prints
 its progress, writes ``build/mutants/report.csv`` and ends with
 ``N passed, N failed``, where a caught fault counts as passed.
 
@@ -1897,7 +1915,8 @@ of two rows, one whose text is in no file and one whose text (``end``) stands at
 two lines of ``rtl/rx/lvds_rx.v``, and passes only if both are stale before
 anything is copied. With the repeated-text test taken out of the lookup, it
 fails. Use ``--only ID`` to rerun rows by hand, and ``--worktree`` to test your
-uncommitted changes instead of ``HEAD``.
+uncommitted changes instead of ``HEAD``. A row marked ``outside-ci`` is listed
+with its reason and not run, except when ``--only`` names it.
 
 Changing the table
 ~~~~~~~~~~~~~~~~~~
@@ -1912,6 +1931,11 @@ commit:
 
    python3 scripts/mutation/draw.py --mark-equivalent M5 --reason "..."
    make mutants-draw DRAW_RTL=1 DRAW_FLOW=0
+
+A fault that only a check outside CI catches, or that no check catches yet,
+is marked the same way with ``--mark-outside-ci ID --reason "..."``. It stays in
+the table and in the known issues until a CI check catches it and the row is
+made active again.
 
 A row marked equivalent is made active again, in a commit of its own, when a
 change of the design makes its fault visible. A row is not changed when its line
@@ -1953,6 +1977,30 @@ fault drops it on every other row. ``make mutants`` at commit 5358872, after
 ``merge_delay`` and ``recon_delay`` became ``delay_line``, caught all seven
 active rows in 148 s, M7 with 16 mismatches in ``unit-recon``'s case
 ``gray_second_16x10`` (``runs/tb-10.md``).
+
+The third draw took six rows from the lines that the LED-flicker mode added
+after release 1.0 (``--since 5919701``) in ``flicker_tiles``, ``hdr_merge`` and
+``camera_channel``. ``make mutants`` with three jobs at commit a6df59d caught all
+eleven active rows in 299 s (``runs/mutants-1.md``).
+
+.. table:: Planted faults of the LED-flicker RTL at commit a6df59d
+
+   === ================================= ============== ================ ================================
+   Id  Line                              Operator       Check            Result
+   === ================================= ============== ================ ================================
+   M9  ``rtl/merge/flicker_tiles.v:253`` ``constant``   ``unit-flicker`` caught, 17,466 failed (one tile)
+   M10 ``rtl/top/camera_channel.v:410``  ``logic-swap`` ``tb-smoke``     missed, outside CI
+   M11 ``rtl/merge/flicker_tiles.v:59``  ``logic-swap`` ``unit-flicker`` caught, 115 failed (three tiles)
+   M12 ``rtl/top/camera_channel.v:433``  ``constant``   ``tb-smoke``     missed, outside CI
+   M13 ``rtl/merge/flicker_tiles.v:125`` ``logic-swap`` ``unit-flicker`` caught, 22,797 failed (one tile)
+   M14 ``rtl/merge/flicker_tiles.v:225`` ``logic-swap`` ``unit-flicker`` caught, 17,463 failed (one tile)
+   === ================================= ============== ================ ================================
+
+M10 clears the tile map only when a timing restart and a relock come together,
+and M12 starts the active-tile count at 1. Neither is equivalent, but
+``tb-smoke`` runs the mode off and never reads ``FLICKER_STATUS``, and no other
+check runs the camera channel's flicker logic, so both are listed outside CI
+until a top-level case with the mode on catches them.
 
 Pin plan faults
 ~~~~~~~~~~~~~~~
