@@ -23,7 +23,7 @@ draw: M13 rtl/merge/flicker_tiles.v:125 logic-swap, checked by unit-flicker
 draw: M14 rtl/merge/flicker_tiles.v:225 logic-swap, checked by unit-flicker
 ```
 
-Commit 5919701 is release 1.0. Of the 100 lines, 77 are in `flicker_tiles`, 15 in `hdr_merge`
+Commit 5919701 is release 1.0. Of the 100 lines, 76 are in `flicker_tiles`, 16 in `hdr_merge`
 and 8 in `camera_channel`. No `hdr_merge` line was drawn.
 
 ## Results
