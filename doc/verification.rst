@@ -1980,27 +1980,35 @@ active rows in 148 s, M7 with 16 mismatches in ``unit-recon``'s case
 
 The third draw took six rows from the lines that the LED-flicker mode added
 after release 1.0 (``--since 5919701``) in ``flicker_tiles``, ``hdr_merge`` and
-``camera_channel``. ``make mutants`` with three jobs at commit a6df59d caught all
-eleven active rows in 299 s (``runs/mutants-1.md``).
+``camera_channel``, and none fell in ``hdr_merge``. A fourth draw took two rows
+from ``hdr_merge``'s new lines alone. ``make mutants`` with three jobs at commit
+6bd94c6 caught all twelve active rows in 308 s, and ``make ci-mutants`` with one
+job, as CI runs it, in 591 s (``runs/mutants-1.md``).
 
-.. table:: Planted faults of the LED-flicker RTL at commit a6df59d
+.. table:: Planted faults of the LED-flicker RTL at commit 6bd94c6
 
-   === ================================= ============== ================ ================================
-   Id  Line                              Operator       Check            Result
-   === ================================= ============== ================ ================================
-   M9  ``rtl/merge/flicker_tiles.v:253`` ``constant``   ``unit-flicker`` caught, 17,466 failed (one tile)
-   M10 ``rtl/top/camera_channel.v:410``  ``logic-swap`` ``tb-smoke``     missed, outside CI
-   M11 ``rtl/merge/flicker_tiles.v:59``  ``logic-swap`` ``unit-flicker`` caught, 115 failed (three tiles)
-   M12 ``rtl/top/camera_channel.v:433``  ``constant``   ``tb-smoke``     missed, outside CI
-   M13 ``rtl/merge/flicker_tiles.v:125`` ``logic-swap`` ``unit-flicker`` caught, 22,797 failed (one tile)
-   M14 ``rtl/merge/flicker_tiles.v:225`` ``logic-swap`` ``unit-flicker`` caught, 17,463 failed (one tile)
-   === ================================= ============== ================ ================================
+   === ================================= =============== ================ ================================
+   Id  Line                              Operator        Check            Result
+   === ================================= =============== ================ ================================
+   M9  ``rtl/merge/flicker_tiles.v:253`` ``constant``    ``unit-flicker`` caught, 17,466 failed (one tile)
+   M10 ``rtl/top/camera_channel.v:410``  ``logic-swap``  ``tb-smoke``     missed, outside CI
+   M11 ``rtl/merge/flicker_tiles.v:59``  ``logic-swap``  ``unit-flicker`` caught, 115 failed (three tiles)
+   M12 ``rtl/top/camera_channel.v:433``  ``constant``    ``tb-smoke``     missed, outside CI
+   M13 ``rtl/merge/flicker_tiles.v:125`` ``logic-swap``  ``unit-flicker`` caught, 22,797 failed (one tile)
+   M14 ``rtl/merge/flicker_tiles.v:225`` ``logic-swap``  ``unit-flicker`` caught, 17,463 failed (one tile)
+   M15 ``rtl/merge/hdr_merge.v:460``     ``concat-swap`` ``unit-merge``   caught, 9,828 failed
+                                                         ``unit-flicker``
+   M16 ``rtl/merge/hdr_merge.v:356``     ``constant``    ``unit-merge``   missed, outside CI
+                                                         ``unit-flicker``
+   === ================================= =============== ================ ================================
 
 M10 clears the tile map only when a timing restart and a relock come together,
-and M12 starts the active-tile count at 1. Neither is equivalent, but
-``tb-smoke`` runs the mode off and never reads ``FLICKER_STATUS``, and no other
-check runs the camera channel's flicker logic, so both are listed outside CI
-until a top-level case with the mode on catches them.
+and M12 starts the active-tile count at 1. ``tb-smoke`` runs the mode off and
+never reads ``FLICKER_STATUS``, and no other check runs the camera channel's
+flicker logic. M16 gives a quiet site an index of at most 4,095 instead of 0,
+which changes its ``MARGIN`` compare only at a ``MARGIN`` of 1 to 15, and the
+merge tests run the mode off or at ``MARGIN`` 0. None of the three is
+equivalent, and each is listed outside CI until a check catches it.
 
 Pin plan faults
 ~~~~~~~~~~~~~~~

@@ -120,7 +120,7 @@ without another record are from the release run.
 | Merge against the float reference, above 64 plane units | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-1.md`, `runs/model-accuracy-2.md` |
 | Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-1.md` |
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
-| Planted bugs | 11 of 11 active rows caught, four of them in the LED-flicker tile map, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
+| Planted bugs | 12 of 12 active rows caught, four of them in the LED-flicker tile map and one in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
 | CI from a clean clone | 7 of 7 stages passed in 697 s at c796141 and in 941 s at dae29a3, against the aim of 20 minutes | this README |
 
@@ -131,7 +131,7 @@ without another record are from the release run.
 | Relock within two frames at any vertical blanking | fails with 888 lines of blanking (`tb-bringup-long-blanking`, 21 failed checks); holds at 51 lines or less of 29.6 µs, which the specification's 1080p frame meets with 45 | `runs/tb-16.md`, `runs/release-1.md` |
 | Placement report on every seed | seed 1 fails: one STOP flip-flop placed a column outside its region, its STOP window still met | `runs/release-1.md`, `runs/pnr-9.md` |
 | Core clock margin | 4.9% on seeds 1 and 2, against the third that the units keep out of context | `runs/pnr-9.md` |
-| Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by no check, listed outside CI | `runs/mutants-1.md` |
+| Planted bugs in the LED-flicker logic | M10 and M12 in the camera channel's clear and tile count and M16 in the merge's quiet-site index caught by no check, listed outside CI | `runs/mutants-1.md` |
 
 ### Resources per unit
 
@@ -240,6 +240,8 @@ Each entry stays until a run shows it resolved.
    rows among them) need more blanking, so they depend on the RTL fix of known
    issue 1.
 17. No check catches the planted faults M10 and M12 in the camera channel's
-   LED-flicker clear and active-tile count, so both are listed outside CI
+   LED-flicker clear and active-tile count, or M16, which gives a quiet site a
+   nonzero index in the merge, so the three are listed outside CI
    (`tests/mutations.csv`, `runs/mutants-1.md`). `tb-smoke` runs the mode off and
-   never reads `FLICKER_STATUS`, and no top-level case runs the mode yet.
+   never reads `FLICKER_STATUS`, no top-level case runs the mode yet, and no merge
+   test runs a `MARGIN` between 1 and 15, the only values at which M16 shows.

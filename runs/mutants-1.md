@@ -23,13 +23,21 @@ draw: M13 rtl/merge/flicker_tiles.v:125 logic-swap, checked by unit-flicker
 draw: M14 rtl/merge/flicker_tiles.v:225 logic-swap, checked by unit-flicker
 ```
 
-Commit 5919701 is release 1.0. Of the 100 lines, 76 are in `flicker_tiles`, 16 in `hdr_merge`
-and 8 in `camera_channel`. No `hdr_merge` line was drawn.
+Commit 5919701 is release 1.0. Of the 100 lines, 79 are in `flicker_tiles`, 13 in `hdr_merge`
+and 8 in `camera_channel`. No `hdr_merge` line was drawn, so a further draw of two rows from
+its 13 lines followed at a1b8516, committed alone as 085af96:
+
+```
+make mutants-draw DRAW_RTL=2 DRAW_FLOW=0 DRAW_FILES=rtl/merge/hdr_merge.v DRAW_SINCE=5919701
+draw: M15 rtl/merge/hdr_merge.v:460 concat-swap, checked by unit-merge unit-flicker
+draw: M16 rtl/merge/hdr_merge.v:356 constant, checked by unit-merge unit-flicker
+```
 
 ## Results
 
 `make mutants MUTANT_JOBS=3` at de930c1 (Verilator 5.046, load about 14) caught the four tile
-map faults and missed both camera channel faults:
+map faults and missed both camera channel faults, and `run.py --only M15 M16 --jobs 3` at
+085af96 caught M15 and missed M16:
 
 ```
 mutants: M9: caught after 167 s, unit-flicker failed: 5 passed, 17466 failed
@@ -37,6 +45,8 @@ mutants: M11: caught after 276 s, unit-flicker failed: 30750 passed, 115 failed
 mutants: M12: MISSED after 293 s, tb-smoke passed with the fault planted
 mutants: M10: MISSED after 330 s, tb-smoke passed with the fault planted
 11 passed, 2 failed
+mutants: M15: caught after 132 s, unit-merge unit-flicker failed: 7340 passed, 9828 failed
+1 passed, 1 failed
 ```
 
 | Row | Line | Fault | Check | Result |
@@ -46,43 +56,51 @@ mutants: M10: MISSED after 330 s, tb-smoke passed with the fault planted
 | M11 | `flicker_tiles.v:59` | a frame counts whenever no clear is requested | `unit-flicker` | caught, three tiles: 115 failed from frame 17, whose sof comes inside the clear |
 | M12 | `camera_channel.v:433` | the tile count starts at 1 | `tb-smoke` | missed |
 | M13 | `flicker_tiles.v:125` | a walk starts at every tracked site | `unit-flicker` | caught, one tile: 22,797 failed |
-| M14 | `flicker_tiles.v:225` | a walk writes no history or ACTIVE | `unit-flicker` | caught, one tile: 17,463 failed |
+| M14 | `flicker_tiles.v:225` | neither a walk nor a clear writes the history and ACTIVE | `unit-flicker` | caught, one tile: 17,463 failed |
+| M15 | `hdr_merge.v:460` | the saturated and floored bits swapped out of the weights ring | `unit-merge unit-flicker` | caught, `unit-merge`: 9,828 failed |
+| M16 | `hdr_merge.v:356` | a quiet site's mantissa is 1, not 0 | `unit-merge unit-flicker` | missed |
 
-Neither miss is an equivalent fault. M10 keeps the tile history of another geometry or cable
+No miss is an equivalent fault. M10 keeps the tile history of another geometry or cable
 session after a timing restart or a relock, and M12 makes `ACTIVE_TILES` read one more than the
 count, and 1 with the mode off. `tb-smoke` runs the mode off and never reads `FLICKER_STATUS`,
 `unit-ctrl` drives the count from a stand-in, and no top-level case runs the mode yet. Both rows
 are marked `outside-ci` (a6df59d) with that reason, and stay listed until a top-level case with
-the mode on catches them.
+the mode on catches them. M16 gives a quiet site an index of at most 4,095 instead of 0, so its
+`MARGIN` compare changes at a `MARGIN` of 1 to 15 alone. The merge-level test of `unit-flicker`
+runs `MARGIN` 0, which every site reaches, `unit-merge` runs the mode off, and the reset value is
+16. M16 is marked `outside-ci` too (6bd94c6), until a merge test with quiet sites at a `MARGIN`
+below 16 catches it.
 
 `run.py` let every clean check start at once whatever `--jobs` said, seven make runs at the
 start of a full run. Since de930c1 every make run, clean or planted, takes one job.
 
-`make mutants MUTANT_JOBS=3` at a6df59d, with M10 and M12 listed and not run:
+`make mutants MUTANT_JOBS=3` caught 11 of 11 in 299 s at a6df59d, with M10 and M12 listed and
+not run, and at 6bd94c6, with M16 listed too:
 
 ```
-mutants: 11 faults from tests/mutations.csv, copies of HEAD in .../build/mutants, 3 at a time
-mutants: report in /work/wt/mutation/build/mutants/report.csv, 299 s in all
-11 passed, 0 failed
+mutants: 12 faults from tests/mutations.csv, copies of HEAD in .../build/mutants, 3 at a time
+mutants: M15: caught after 182 s, unit-merge unit-flicker failed: 7340 passed, 9828 failed
+mutants: report in /work/wt/mutation/build/mutants/report.csv, 308 s in all
+12 passed, 0 failed
 ```
 
-| Figure | Before (8840da3, 5358872) | This run (a6df59d) |
+| Figure | Before (5358872) | After (6bd94c6) |
 |---|---|---|
-| Rows in the table | 8 | 14 |
-| Active rows caught | 7 of 7 | 11 of 11 |
-| Rows in LED-flicker RTL | 0 | 6, 4 active |
-| Listed outside CI | 0 | 2 (M10, M12) |
-| Wall time of `make mutants` | 148 s, 12 jobs | 299 s, 3 jobs |
+| Rows in the table | 8 | 16 |
+| Active rows caught | 7 of 7 | 12 of 12 |
+| Rows in LED-flicker RTL | 0 | 8, 5 active |
+| Listed outside CI | 0 | 3 (M10, M12, M16) |
+| Wall time of `make mutants` | 148 s, 12 jobs | 308 s, 3 jobs |
 
 CI runs the rows one make run at a time (`CI_MUTANT_JOBS=1`). `make ci-mutants MUTANT_JOBS=1`
-at a6df59d passed the lookup check and caught 11 of 11 in 678 s, against 150 to 205 s for the
-seven rows before (`runs/tb-9.md`). The four `unit-flicker` rows and its clean run take about
-80 s each, most of it the 2,046-site case, and the clean checks no longer run beside the first
-fault. The stage stays shorter than `tb-ci` (973 s at three jobs, `runs/tb-19.md`), but CI as a
-whole was not run here.
+passed the lookup check and caught 11 of 11 in 678 s at a6df59d and 12 of 12 in 591 s at
+6bd94c6, with the machine shared, against 150 to 205 s for the seven rows before
+(`runs/tb-9.md`). Each `unit-flicker` run takes about 80 s, nearly all of it building its four
+testbenches (their runs take 8.4 s), and the clean checks no longer run beside the first fault.
+The stage stays shorter than `tb-ci` (973 s at three jobs, `runs/tb-19.md`), but CI as a whole
+was not run here.
 
 ## Not checked
 
-No `hdr_merge` line was drawn, so the flicker lines of the merge carry no planted fault. The
-rows of `camera_channel` are caught by no check. `flicker-report`, the model tests of the mode
-and the top-level flicker cases are not in the repository yet and were not run here.
+M10, M12 and M16 are caught by no check. `flicker-report`, the model tests of the mode and the
+top-level flicker cases are not in the repository yet and were not run here.
