@@ -30,8 +30,15 @@ $(TOP_BUILD)/synth.json: $(TOP_BUILD)/synth.stamp
 	TOP=$(TOP) OUT=$(TOP_BUILD) SOURCES="$(RTL_SOURCES)" yosys -q -l $(TOP_BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/check_synth.py $(TOP_BUILD)/synth.log
 
+# Release 1.0's merge (1,165 LUTs, 1,798 flip-flops, 11 block RAMs, 9 multipliers) plus a tenth
+MERGE_LIMIT := 1281,1977,12,9
+
 synth: $(TOP_BUILD)/synth.json
-	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md
+	python3 scripts/unit_resources.py $< --out $(TOP_BUILD)/unit_resources.md --merge-limit $(MERGE_LIMIT)
+
+# The growth check must refuse a limit that the netlist exceeds
+synth-limit-bad: $(TOP_BUILD)/synth.json
+	! python3 scripts/unit_resources.py $< --merge-limit 1200,1977,12,9
 
 pack: $(TOP_BUILD)/synth.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(TOP_BUILD)/pack.log
@@ -43,7 +50,7 @@ $(TOP_BUILD)/seed%/routed.config: $(TOP_BUILD)/synth.json $(TOP_BUILD)/pnr.stamp
 	mkdir -p $(TOP_BUILD)/seed$*
 	CLOCK_ROUTES=$(TOP_BUILD)/seed$*/clock_routes.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-		--pre-place flow/floorplan.py --post-route flow/route_clocks.py \
+		--pre-place flow/floorplan.py --pre-route flow/floorplan.py --post-route flow/route_clocks.py \
 		--textcfg $@.tmp --write $(TOP_BUILD)/seed$*/routed.json \
 		--report $(TOP_BUILD)/seed$*/report.json --detailed-timing-report \
 		-l $(TOP_BUILD)/seed$*/pnr.log > $(TOP_BUILD)/seed$*/stdout.txt 2>&1; routed=$$?; \
@@ -71,8 +78,9 @@ bitstream: $(TOP_BUILD)/seed$(SEED)/routed.config
 FULL_JOBS   ?= 12
 FULL_LOGS   := $(BUILD)/full
 FULL_SHARED := $(TB_BUILD)/rtl/tb_sim $(TBE_SIM) $(TBC_SIM) $(TOP_BUILD)/synth.json
-FULL_STAGES := tb-full-length place-and-route tb-netlist tb-bringup tb-bringup-long-blanking tb-least-tx-cycle tb-coverage \
-	tb-stats tb-stats-negative tb-ctrl tb-geometry tb-geometry-negative tb-geometry-fsync-broken \
+FULL_STAGES := tb-full-length place-and-route tb-netlist tb-bringup tb-bringup-long-blanking tb-relock-long-frame \
+	tb-relock-long-frame-broken tb-least-tx-cycle tb-coverage tb-stats tb-stats-negative tb-ctrl \
+	tb-geometry tb-geometry-negative tb-geometry-fsync-broken \
 	tb-events tb-events-negative tb-reload-broken tb-restart-status-broken tb-full-line tb-r2 \
 	tb-bringup-negative tb-bit-order-negative unit-loader-late tb-hactive-broken-hold sim-4state model-report \
 	model-vectors
@@ -120,7 +128,7 @@ $(addprefix full-stage-,$(FULL_STAGES)): full-stage-%:
 # and packing. The stages run side by side, each into its own log, and CI_JOBS bounds the jobs of
 # all of them together through make's job server. They start longest first, and packing reads the
 # synthesis result, so it waits.
-CI_STAGES := synth pack tb-ci test ci-mutants lint docs-check
+CI_STAGES := synth pack synth-limit-bad tb-ci test ci-mutants lint docs-check
 CI_JOBS   ?= 4
 CI_LOGS   := $(BUILD)/ci
 
@@ -138,7 +146,7 @@ ci:
 		done; \
 		echo "ci stages: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
 
-ci-stage-pack: ci-stage-synth
+ci-stage-pack ci-stage-synth-limit-bad: ci-stage-synth
 
 $(addprefix ci-stage-,$(CI_STAGES)): ci-stage-%:
 	@echo "ci: stage $* started"; start=$$(date +%s); \
