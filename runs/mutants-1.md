@@ -80,9 +80,11 @@ not run, and at 6bd94c6, with M16 listed too:
 ```
 mutants: 12 faults from tests/mutations.csv, copies of HEAD in .../build/mutants, 3 at a time
 mutants: M15: caught after 182 s, unit-merge unit-flicker failed: 7340 passed, 9828 failed
-mutants: report in /work/wt/mutation/build/mutants/report.csv, 308 s in all
+mutants: report in .../build/mutants/report.csv, 308 s in all
 12 passed, 0 failed
 ```
+
+After `main` was merged (764c66e), the same command caught 12 of 12 again in 219 s.
 
 | Figure | Before (5358872) | After (6bd94c6) |
 |---|---|---|
@@ -102,5 +104,6 @@ was not run here.
 
 ## Not checked
 
-M10, M12 and M16 are caught by no check. `flicker-report`, the model tests of the mode and the
-top-level flicker cases are not in the repository yet and were not run here.
+M10, M12 and M16 are caught by no check. The top-level flicker cases and a merge test against
+the model on flicker scenes are not in the repository yet. The flicker report and the model
+tests of the mode were not run here.
