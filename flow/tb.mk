@@ -21,8 +21,10 @@ TB_VERILATE := verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps --
 
 .PHONY: tb-selftest tb-smoke tb-full-line tb-r2 tb-dropped tb-stats tb-stats-negative tb-ci tb-coverage \
 	tb-netlist tb-top-check tb-cell-check tb-full-length-a tb-full-length-b tb-full-length \
+	tb-full-length-a-short tb-full-length-b-short \
 	tb-bit-order tb-bit-order-negative tb-hactive-broken tb-restart-status \
-	tb-restart-status-broken unit-tx-flush-late
+	tb-restart-status-broken unit-tx-flush-late \
+	$(addprefix tb-,$(TB_FLICKER_CASES)) tb-flicker-relock-broken
 
 # Stand-in image for the self-test
 $(TB_BUILD)/stub/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(wildcard sim/tb/stub/*.v)
@@ -219,6 +221,45 @@ unit-tx-flush-late-%: rtl/common/async_fifo.v sim/unit/tx/tb_lvds_tx.v sim/unit/
 		{ tail -5 $(TX_FLUSH_LATE)/$*/check.log; echo "tb: FAIL the flush that lags by $* was not caught"; exit 1; }; \
 	fi
 
+# LED-flicker cases on 126 x 64 crops of the flicker scenes. FLICKER_CTRL writes, the pipeline reset,
+# the cable contacts and a FLICKER_STATUS read of every camera in every frame are timed events.
+TB_FLICKER_CASES := flicker_mixed flicker_enable flicker_reset flicker_relock
+TB_CI_FLICKER    := tb-flicker_reset tb-flicker_relock
+
+define tb_flicker_case
+tb-$(1): $$(TB_BUILD)/rtl/tb_sim
+	$$(TB_RUN) $$< $(1) $$(TB_BUILD)/$(1) $$(TB_SHORT) --events $$(TB_BUILD)/$(1)/events.txt \
+		-- --events $$(TB_BUILD)/$(1)/events.txt
+endef
+$(foreach name,$(TB_FLICKER_CASES),$(eval $(call tb_flicker_case,$(name))))
+
+# The relock case on a copy of the RTL whose cameras clear their tile maps after a timing restart but not
+# when they go live again. Camera 2 then keeps its active tile through the gray frames, so the status read
+# in its first live frame must fail, and no check of the other cameras may.
+TB_FLICKER_BROKEN := $(TB_BUILD)/flicker_relock_broken
+TB_FLICKER_FILE   := rtl/top/camera_channel.v
+TB_FLICKER_BREAK  := s/flicker_clear <= !reset \&\& (timing_restart || relock_event);/flicker_clear <= !reset \&\& timing_restart;/
+
+tb-flicker-relock-broken: | tb-top-check
+	rm -rf $(TB_FLICKER_BROKEN) && mkdir -p $(TB_FLICKER_BROKEN) && cp -r rtl $(TB_FLICKER_BROKEN)/rtl
+	sed -i "$(TB_FLICKER_BREAK)" $(TB_FLICKER_BROKEN)/$(TB_FLICKER_FILE)
+	@! cmp -s $(TB_FLICKER_FILE) $(TB_FLICKER_BROKEN)/$(TB_FLICKER_FILE) || \
+		{ echo "tb: FAIL the relock clear was not removed from $(TB_FLICKER_FILE)"; exit 1; }
+	@echo "tb: building the testbench around the copy without the relock clear"
+	$(TB_VERILATE) $(TB_PROBES) -Mdir $(TB_FLICKER_BROKEN)/obj -o tb_sim sim/tb/tb_top.v $(TB_MODELS) \
+		$(addprefix $(TB_FLICKER_BROKEN)/,$(TB_RTL)) $(TB_HARNESS) > $(TB_FLICKER_BROKEN)/build.log 2>&1 \
+		|| { tail -40 $(TB_FLICKER_BROKEN)/build.log; exit 1; }
+	! $(TB_RUN) $(TB_FLICKER_BROKEN)/obj/tb_sim flicker_relock $(TB_FLICKER_BROKEN)/flicker_relock $(TB_SHORT) \
+		--events $(TB_FLICKER_BROKEN)/events.txt -- --events $(TB_FLICKER_BROKEN)/events.txt \
+		> $(TB_FLICKER_BROKEN)/run.out 2>&1
+	@grep -E "FAIL camera 2 frame 9 FLICKER_STATUS.ACTIVE_TILES: read [1-9][0-9]*, expected 0" \
+		$(TB_FLICKER_BROKEN)/flicker_relock/run.log || \
+		{ echo "tb: FAIL the copy did not fail the status read of camera 2's first live frame"; exit 1; }
+	@! grep -E "FAIL camera [013]" $(TB_FLICKER_BROKEN)/flicker_relock/run.log || \
+		{ echo "tb: FAIL the copy failed a check of another camera"; exit 1; }
+	@echo "tb: PASS the relock case fails on a copy that keeps the tile map over a relock ($$(tail -1 \
+		$(TB_FLICKER_BROKEN)/flicker_relock/run.log))"
+
 # R2 keeps the case's slowest clock on every sensor, streams from power-on and adds the longest
 # synchronizer delay
 tb-r2: $(TB_BUILD)/rtl/tb_sim
@@ -233,7 +274,8 @@ TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-re
 
 tb-ci:
 	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-restart-status tb-bit-order \
-		tb-hactive-broken tb-least-tx-cycle-negative unit-tx-flush-late $(TB_CI_EVENTS) $(TB_CI_CONTROL)
+		tb-hactive-broken tb-least-tx-cycle-negative unit-tx-flush-late $(TB_CI_EVENTS) $(TB_CI_CONTROL) \
+		$(TB_CI_FLICKER)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check
@@ -348,11 +390,29 @@ $(TB_FULL)/tb_sim: $(TB_FULL)/profile.stamp
 
 # Four 1080p30 streams for three frames after every camera is live, about three hours each with
 # the two cases side by side. The FIFO levels become checks here.
+# Cameras 1 and 3 have the LED-flicker mode written on in frame 0, and every camera's FLICKER_STATUS is read
+# once a frame, as timed events.
 tb-full-length-a: $(TB_FULL)/tb_sim
-	$(TB_RUN) $< full_length_a $(TB_BUILD)/full_length_a -- --require-probes
+	$(TB_RUN) $< full_length_a $(TB_BUILD)/full_length_a --events $(TB_BUILD)/full_length_a/events.txt \
+		-- --require-probes --events $(TB_BUILD)/full_length_a/events.txt
 
 tb-full-length-b: $(TB_FULL)/tb_sim
-	$(TB_RUN) $< full_length_b $(TB_BUILD)/full_length_b -- --require-probes
+	$(TB_RUN) $< full_length_b $(TB_BUILD)/full_length_b --events $(TB_BUILD)/full_length_b/events.txt \
+		-- --require-probes --events $(TB_BUILD)/full_length_b/events.txt
+
+# The full-length descriptions cut to 64 full-width rows from scene row 64, the tile row of the LEDs, in
+# 70 lines after a timing restart: the same scenes, mode, events and status reads in a few minutes
+TB_FULL_SHORT := $(TB_BUILD)/full_length_short
+
+tb-full-length-a-short tb-full-length-b-short: tb-full-length-%-short: $(TB_BUILD)/rtl/tb_sim
+	rm -rf $(TB_FULL_SHORT)/$* && mkdir -p $(TB_FULL_SHORT)/$*
+	$(PYTHON) -m model.fullrun tests/cases/full_length_$*.json --rows 64 --origin 64 --out $(TB_FULL_SHORT)/$*/case \
+		> $(TB_FULL_SHORT)/$*/case.log
+	$(PYTHON) sim/tb/case_plan.py $(TB_FULL_SHORT)/$*/case --out $(TB_FULL_SHORT)/$*/plan.txt $(TB_SHORT) \
+		--events $(TB_FULL_SHORT)/$*/events.txt
+	$< --plan $(TB_FULL_SHORT)/$*/plan.txt --events $(TB_FULL_SHORT)/$*/events.txt > $(TB_FULL_SHORT)/$*/run.log 2>&1; \
+		status=$$?; tail -1 $(TB_FULL_SHORT)/$*/run.log; \
+		tail -1 $(TB_FULL_SHORT)/$*/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' && test $$status -eq 0
 
 tb-full-length: $(TB_FULL)/tb_sim
 	$(MAKE) -j2 -k tb-full-length-a tb-full-length-b

@@ -38,14 +38,28 @@ def load(path):
     return case
 
 
+def shorten(case, rows, origin):
+    """Keep rows full-width rows of every frame, from scene row origin, in a frame of rows + 6 lines."""
+    if rows % 2 or origin % 64 or not 4 <= rows <= case["active"][1] - origin:
+        raise ValueError(f"{rows} rows from row {origin} do not fit the frame on tile and CFA edges")
+    return dict(case, active=(case["active"][0], rows), v_total=rows + 6, flicker_origin=(origin, 0),
+                text=f"The first {case['frames']} frames of {case['name']} cut to {rows} full-width rows from scene "
+                     f"row {origin}, in {rows + 6} lines, after a timing restart.",
+                generator=f"{case['generator']} --rows {rows} --origin {origin}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a full-length testbench case folder")
     parser.add_argument("description", type=pathlib.Path, help="case description, JSON")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder to write")
     parser.add_argument("--jobs", type=int, default=3, help="cameras written side by side")
+    parser.add_argument("--rows", type=int, help="write a short variant of this many full-width rows")
+    parser.add_argument("--origin", type=int, default=64, help="first scene row of the short variant")
     args = parser.parse_args()
     try:
         case = load(args.description)
+        if args.rows:
+            case = shorten(case, args.rows, args.origin)
         build_case(case["name"], args.out, case=case, jobs=args.jobs)
     except (OSError, KeyError, ValueError) as error:
         print(f"fullrun: FAIL {error}")

@@ -11,8 +11,8 @@ import tempfile
 
 import numpy as np
 
-from . import regmap, tables
-from .pipeline import REGISTERS, FlickerDetector, camera_registers, run_frame, with_fields
+from . import flicker_scenes, regmap, tables
+from .pipeline import REGISTERS, FlickerDetector, apply_clear, camera_registers, run_frame, with_fields
 from .scenes import SCENES, place_defects, render
 from .stats import DEFINED as STATS_DEFINED, Window, frame_statistics
 
@@ -370,10 +370,134 @@ CASES["stats"] = {
 }
 
 
+# LED-flicker cases. Each camera with the mode crops a flicker scene at 20 ms SPD from a tile corner, so that
+# the crop's tiles are the scene's own and its rows keep their place on the rolling shutter. ENABLE is written
+# in the frame before the one that applies it, and every camera's FLICKER_STATUS is read once a frame, which
+# gives the active tiles of the frame before.
+FLICKER_ORIGIN = (64, 64)
+FLICKER_ACTIVE = (126, 64)
+FLICKER_SPD_TIME = 20.0
+FLICKER_WRITE_ROW = 20
+FLICKER_READ_ROW = 40
+
+
+def flicker_camera(scene, ppm, skew_ui, mode=(), **events):
+    return dict(events, scene=scene, setting="flicker", ppm=ppm, skew_ui=skew_ui, mode=list(mode))
+
+
+def flicker_case(text, frames, cameras):
+    return {"text": text, "active": FLICKER_ACTIVE, "frame": (1920, 1080), "flicker_origin": FLICKER_ORIGIN,
+            "v_blank": 6, "frames": frames, "cameras": cameras}
+
+
+CASES.update({
+    "flicker_mixed": flicker_case(
+        "LED-flicker mode on in cameras 0 and 1 from frame 1 and off in cameras 2 and 3, four flicker "
+        "scenes for 30 frames: each LED's tile becomes active within the run, every output word and "
+        "every camera's ACTIVE_TILES equal the model.",
+        30, [
+            flicker_camera("led_100", -100, (0, 0, 0), mode=[(1, 1)]),
+            flicker_camera("led_400", 30, (2, 0, 1), mode=[(1, 1)]),
+            flicker_camera("led_2000", 100, (0, 4, 0)),
+            flicker_camera("led_moving", -30, (1, 1, 1)),
+        ]),
+    "flicker_enable": flicker_case(
+        "LED-flicker mode enabled in mid-stream on cameras 1 and 3 while their LEDs flicker, and on camera 0 "
+        "cleared for one frame and set again: the tiles are cleared, the frame of the clear adds nothing, "
+        "and the tiles become active again from the frames after it.",
+        16, [
+            flicker_camera("led_400", -100, (0, 0, 0), mode=[(1, 1), (8, 0), (9, 1)]),
+            flicker_camera("led_100", 30, (2, 0, 1), mode=[(7, 1)]),
+            flicker_camera("led_2000", 100, (0, 4, 0)),
+            flicker_camera("led_400", -30, (1, 1, 1), mode=[(8, 1)]),
+        ]),
+    "flicker_reset": flicker_case(
+        "RESET.PIPELINE of camera 1 while its LED tile is active: its tiles are cleared at the apply point "
+        "and become active again, cameras 0 and 3 keep their active tiles.",
+        15, [
+            flicker_camera("led_100", -100, (0, 0, 0), mode=[(1, 1)]),
+            flicker_camera("led_400", 30, (2, 0, 1), mode=[(1, 1)], pipeline_resets=[7]),
+            flicker_camera("led_2000", 100, (0, 4, 0)),
+            flicker_camera("led_400", -30, (1, 1, 1), mode=[(1, 1)]),
+        ]),
+    "flicker_relock": flicker_case(
+        "Camera 2 loses its cable in the vertical blanking while its LED tile is active and reconnects in the "
+        "next frame's blanking: gray frames with unchanged timing, the tiles cleared at the relock, whose "
+        "frame adds nothing, and active again after it, the other cameras unaffected.",
+        18, [
+            flicker_camera("led_400", -100, (0, 0, 0), mode=[(1, 1)]),
+            flicker_camera("led_2000", 30, (2, 0, 1)),
+            flicker_camera("led_100", 100, (0, 4, 0), mode=[(1, 1)], cable={"drop": 6, "reconnect": 7, "live": 9}),
+            flicker_camera("led_moving", -30, (1, 1, 1)),
+        ]),
+})
+
+
+def flicker_frame(setup, case, frame):
+    """Render one frame of a flicker scene, cropped to the case's active area at its origin."""
+    top, left = case.get("flicker_origin", (0, 0))
+    cols, rows = case["active"]
+    image = flicker_scenes.render(setup["scene"], frame, setup.get("spd_time", FLICKER_SPD_TIME),
+                                  width=left + cols, height=top + rows)
+    image.lpd = image.lpd[top:, left:]
+    image.spd = image.spd[top:, left:]
+    image.defects = []
+    return image
+
+
+def flicker_plan(setup, case, index, regs, v_active):
+    """Return per frame the applied ENABLE, the clear, and whether the camera is live, with the timed events.
+
+    A pipeline reset written in frame f is taken at the apply point that ends it and clears before frame f + 1.
+    A cable drops in the vertical blanking of its frame and reconnects in that of its reconnect frame, and the
+    camera is live again at row 0 of its live frame, which the relock clears.
+    """
+    frames = case["frames"]
+    enable = [0] * frames
+    clears = [None] * frames
+    live = [True] * frames
+    events = []
+    mode = sorted(setup.get("mode", []))
+    for start, value in mode:
+        for frame in range(start, frames):
+            enable[frame] = value
+        data = with_fields(regs, "FLICKER_CTRL", ENABLE=value)["FLICKER_CTRL"]
+        events.append({"type": "spi_write", "camera": index, "frame": start - 1, "row": FLICKER_WRITE_ROW,
+                       "phase": 0.1, "address": address_of("FLICKER_CTRL", index), "data": data, "gray": [],
+                       "pause": [], "relock_lines": 0,
+                       "text": f"FLICKER_CTRL.ENABLE {value} of camera {index} in frame {start - 1}"})
+    for frame in setup.get("pipeline_resets", []):
+        events.append(reset_write("PIPELINE", index, frame, FLICKER_READ_ROW + 4, 0.1))
+        clears[frame + 1] = apply_clear(regs)
+    cable = setup.get("cable")
+    if cable:
+        blanking = v_active + 3
+        events.append(contact(index, cable["drop"], blanking, 0.5, [],
+                              f"camera {index} cable drops in the blanking after frame {cable['drop']}"))
+        events.append(contact(index, cable["reconnect"], blanking, 0.5, ALL_PAIRS,
+                              f"camera {index} cable reconnects in the blanking after frame {cable['reconnect']}"))
+        events.append({"type": "relock", "camera": index, "frame": cable["live"], "row": 0, "phase": 0.0,
+                       "text": f"camera {index} live again from frame {cable['live']}"})
+        for frame in range(cable["drop"] + 1, cable["live"]):
+            live[frame] = False
+        clears[cable["live"]] = "dropped"
+    return enable, clears, live, events
+
+
+def status_read(index, frame, expected):
+    field = next(f for f in REGISTERS["FLICKER_STATUS"].fields if f.name == "ACTIVE_TILES")
+    return {"type": "spi_read", "camera": index, "frame": frame, "row": FLICKER_READ_ROW, "phase": 0.1,
+            "address": address_of("FLICKER_STATUS", index), "expect": expected,
+            "mask": ((1 << field.width) - 1) << field.lsb,
+            "text": f"camera {index} frame {frame} FLICKER_STATUS.ACTIVE_TILES"}
+
+
 def window_of(case):
-    """Crop the centre of the case's frame to its active size, on even rows and columns."""
+    """Crop the centre of the case's frame to its active size, on even rows and columns, or at the flicker origin."""
     width, height = case["frame"]
     cols, rows = case["active"]
+    if "flicker_origin" in case:
+        return (*case["flicker_origin"], rows, cols)
     return ((height - rows) // 4 * 2, (width - cols) // 4 * 2, rows, cols)
 
 
@@ -397,7 +521,9 @@ def compact_json(value):
 def camera_case(name, case, index, geometry, out):
     """Write the frames of one camera and return its register writes, tables, events and files."""
     setup = case["cameras"][index]
-    scene = SCENES[setup["scene"]]
+    flickering = setup.get("setting") == "flicker"
+    scene = flicker_scenes.SCENES[setup["scene"]] if flickering else SCENES[setup["scene"]]
+    sensor = flicker_scenes.flicker_sensor(setup.get("spd_time", FLICKER_SPD_TIME)) if flickering else scene.sensor
     options = dict(setup.get("options", {}))
     result = {"writes": [], "table_lines": [], "events": [], "stats_writes": [],
               "files": {"lpd": [], "spd": [], "out": [], "stats": []}}
@@ -406,7 +532,7 @@ def camera_case(name, case, index, geometry, out):
     regs = camera_registers(**{k: v for k, v in geometry.items()})
     regs = with_fields(regs, "CAM_CTRL", ENABLE=0, **options)
     for c in "RCB":
-        regs[f"RATIO_{c}"] = scene.sensor.ratio_register
+        regs[f"RATIO_{c}"] = sensor.ratio_register
     if "window" in setup:
         regs.update(setup["window"].registers())
     defaults = camera_registers()
@@ -420,10 +546,13 @@ def camera_case(name, case, index, geometry, out):
     frame_width, frame_height = case["frame"]
     window = window_of(case)
     offset = options.get("SPD_OFFSET", 0)
-    renders = [render(scene, frame_width, frame_height, frame=n, window=window, spd_offset=offset)
-               for n in range(case["frames"])]
+    if setup.get("setting") == "flicker":
+        renders = [flicker_frame(setup, case, n) for n in range(case["frames"])]
+    else:
+        renders = [render(scene, frame_width, frame_height, frame=n, window=window, spd_offset=offset)
+                   for n in range(case["frames"])]
     for image in renders:
-        image.defects += place_defects(image.lpd, image.spd, setup.get("defects", ()), scene.sensor)
+        image.defects += place_defects(image.lpd, image.spd, setup.get("defects", ()), sensor)
     table_set = tables.default_tables(defects=())
     if setup.get("static_list"):
         entries = {}
@@ -448,11 +577,24 @@ def camera_case(name, case, index, geometry, out):
         for reg, value in setup["window_next"].registers().items():
             result["stats_writes"].append([after, address_of(reg, index), value, f"CAM{index}_{reg}"])
 
+    # LED-flicker mode, clears and cable of each frame, and the status read once a frame
+    enable, clears, live, flicker_events = flicker_plan(setup, case, index, regs, case["active"][1])
+    result["events"] += flicker_events
+    flicker_case = any(camera.get("setting") == "flicker" for camera in case["cameras"])
+    active_before = 0
+
     detector = FlickerDetector()
     for frame, image in enumerate(renders):
         spd = image.spd
-        frame_result = run_frame(image.lpd, spd, regs, table_set, camera=index, frame_count=frame,
-                                 dropped_rows=drops.get(frame, ()), detector=detector)
+        frame_regs = with_fields(regs, "FLICKER_CTRL", ENABLE=enable[frame])
+        frame_result = run_frame(image.lpd, spd, frame_regs, table_set, camera=index, frame_count=frame,
+                                 dropped_rows=drops.get(frame, ()), live=live[frame], detector=detector,
+                                 clear=clears[frame])
+        if flicker_case:
+            cleared = clears[frame] is not None or (enable[frame] and (frame == 0 or not enable[frame - 1]))
+            expected = active_before if enable[frame] and not cleared else 0
+            result["events"].append(status_read(index, frame, expected))
+            active_before = frame_result.active_tiles
         stem = f"cam{index}_f{frame}"
         (out / f"{stem}_lpd.hex").write_text(hex_rows(image.lpd, 3))
         (out / f"{stem}_spd.hex").write_text(hex_rows(spd, 3))
@@ -467,8 +609,12 @@ def camera_case(name, case, index, geometry, out):
         for kind in ("lpd", "spd", "out"):
             result["files"][kind].append(f"{stem}_{kind}.hex")
         gray, missing = int(frame_result.gray.sum()), int(frame_result.missing.sum())
+        flicker_text = ""
+        if flicker_case:
+            flicker_text = (f", mode {'on' if enable[frame] else 'off'}, {frame_result.active_tiles} active tiles "
+                            f"after it, {int((frame_result.select == 4).sum())} sites of flicker PS")
         print(f"vectors: {name}: camera {index} frame {frame} {setup['scene']}, {gray} gray rows, "
-              f"{missing} missing", flush=True)
+              f"{missing} missing{flicker_text}", flush=True)
     return result
 
 

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import regmap  # noqa: E402
 
-KINDS = ("spi_write", "cable", "retry", "control_reset", "device_reset", "first_cycle")
+KINDS = ("spi_write", "spi_read", "cable", "retry", "relock", "control_reset", "device_reset", "first_cycle")
 PAIRS = {"lane0": 1, "lane1": 2, "lane2": 4, "clock": 8}
 SPI_FRAME_BITS = 48
 
@@ -45,8 +45,11 @@ def event_lines(case, spi_khz):
             pause = sum(1 << int(c) for c in event.get("pause", []))
             lines.append(f"at {camera} {frame} {row} {phase:.4f} spi_write {int(event['address']):03x} "
                          f"{int(event['data']):08x} {gray:x} {pause:x} {int(event.get('relock_lines', 0))} {text}")
-        elif kind == "retry":
-            lines.append(f"at {camera} {frame} {row} {phase:.4f} retry {text}")
+        elif kind == "spi_read":
+            lines.append(f"at {camera} {frame} {row} {phase:.4f} spi_read {int(event['address']):03x} "
+                         f"{int(event['expect']):08x} {int(event['mask']):08x} {text}")
+        elif kind in ("retry", "relock"):
+            lines.append(f"at {camera} {frame} {row} {phase:.4f} {kind} {text}")
         elif kind == "first_cycle":
             lines.append(f"at {camera} {frame} {row} {phase:.4f} first_cycle {event['port']} {text}")
         elif kind == "control_reset":

@@ -39,8 +39,19 @@ bool EventRunner::parse(std::istream& file, const std::string& path, std::string
                 event.gray = unsigned(std::stoul(gray, nullptr, 16));
                 event.pause = unsigned(std::stoul(pause, nullptr, 16));
             }
+        } else if (ok && kind == "spi_read") {
+            std::string address, data, mask;
+            event.kind = Kind::SpiRead;
+            ok = bool(tokens >> address >> data >> mask);
+            if (ok) {
+                event.address = uint32_t(std::stoul(address, nullptr, 16));
+                event.data = uint32_t(std::stoul(data, nullptr, 16));
+                event.mask = uint32_t(std::stoul(mask, nullptr, 16));
+            }
         } else if (ok && kind == "retry") {
             event.kind = Kind::Retry;
+        } else if (ok && kind == "relock") {
+            event.kind = Kind::Relock;
         } else if (ok && kind == "first_cycle") {
             event.kind = Kind::FirstCycle;
             ok = bool(tokens >> event.port) &&
@@ -123,6 +134,25 @@ void EventRunner::fire(uint64_t time_ps) {
             spi_write(event.address, event.data, [this, pending] { written(*pending); });
             continue;
         }
+        if (event.kind == Kind::SpiRead) {
+            if (!spi_read) {
+                report.check(false, true, "no SPI host for: %s", event.text.c_str());
+                continue;
+            }
+            const Event* pending = &event;
+            ++reads_pending_;
+            spi_read(event.address, [this, pending](uint32_t value) {
+                --reads_pending_;
+                ++reads_answered_;
+                report.check((value & pending->mask) == pending->data, true, "%s: read %u, expected %u (%03x reads "
+                             "%08x)", pending->text.c_str(), value & pending->mask, pending->data, pending->address,
+                             value);
+            });
+            continue;
+        }
+        // The first live frame is judged at the end, from the gray window
+        if (event.kind == Kind::Relock)
+            continue;
         if (event.kind == Kind::FirstCycle) {
             if (!first_cycle)
                 report.check(false, true, "no reset probes for: %s", event.text.c_str());
@@ -316,8 +346,14 @@ bool EventRunner::framing(int camera, uint64_t time_ps) const {
 }
 
 void EventRunner::summarize() {
-    for (const Event& event : events_)
+    for (const Event& event : events_) {
         report.check(event.done, true, "event done: %s", event.text.c_str());
+        if (event.kind == Kind::Relock)
+            check_relock(event);
+    }
+    if (reads_pending_ || reads_answered_)
+        report.check(reads_pending_ == 0, true, "%d SPI reads of the events answered, %d unanswered", reads_answered_,
+                     reads_pending_);
     for (const Window& window : windows_) {
         report.check(window.closed, true, "camera %d contact restored after: %s", window.camera, window.text.c_str());
         // A reset of the register bank may leave rows out instead, which the scoreboard counts
@@ -359,4 +395,16 @@ void EventRunner::check_retry(const Event& event, uint64_t time_ps) {
                  "camera %d link monitor went from TRAIN to RESTART %d times between %.3f and %.3f us%s: %s",
                  event.camera, retries, last_contact_ps_[event.camera] * 1e-6, double(time_ps) * 1e-6,
                  state_probe ? "" : " (no state probe in this build)", event.text.c_str());
+}
+
+// Require the camera's last gray window to end with the first live row at the event's frame and row
+void EventRunner::check_relock(const Event& event) const {
+    const Window* last = nullptr;
+    for (const Window& window : windows_)
+        if (window.camera == event.camera)
+            last = &window;
+    report.check(last && last->first_live_frame == event.frame && last->first_live_row == event.row, true,
+                 "camera %d first live row after its last gray window is case frame %d row %d, expected frame %d "
+                 "row %d: %s", event.camera, last ? last->first_live_frame : -1, last ? last->first_live_row : -1,
+                 event.frame, event.row, event.text.c_str());
 }

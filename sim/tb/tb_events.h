@@ -23,6 +23,9 @@ public:
     // Start an SPI write and call done when its last bit has been sent
     std::function<void(uint32_t address, uint32_t data, std::function<void()> done)> spi_write;
 
+    // Start an SPI read and call done with the word read
+    std::function<void(uint32_t address, std::function<void(uint32_t value)> done)> spi_read;
+
     // Resets that clear the register bank: the control reset write, with the shortest frame end, and the
     // device reset pin. After either, the harness sets the image up again and then calls reconfigured.
     std::function<void(uint32_t address, uint32_t data, std::function<void()> done)> control_write;
@@ -67,7 +70,7 @@ public:
     void summarize();
 
 private:
-    enum class Kind { SpiWrite, Cable, Retry, ControlReset, DeviceReset, FirstCycle };
+    enum class Kind { SpiWrite, SpiRead, Cable, Retry, Relock, ControlReset, DeviceReset, FirstCycle };
 
     struct Event {
         Kind kind = Kind::SpiWrite;
@@ -77,6 +80,7 @@ private:
         double phase = 0.0;
         uint32_t address = 0;
         uint32_t data = 0;
+        uint32_t mask = 0;
         unsigned connected = ALL_PAIRS;
         unsigned gray = 0;
         unsigned pause = 0;
@@ -134,11 +138,14 @@ private:
     unsigned affected_ = 0;
     unsigned lost_ = 0;
     bool bank_reset_ = false;
+    int reads_pending_ = 0;
+    int reads_answered_ = 0;
 
     double frame_ps() const { return double(test_.geometry.v_total) * test_.line_ps(); }
     void written(const Event& event);
     void open_window(int camera, double time_ps, const std::string& text);
     void restore(int camera, double time_ps, int relock_lines);
     void check_retry(const Event& event, uint64_t time_ps);
+    void check_relock(const Event& event) const;
     void reset_every_camera(const Event& event, double time_ps, bool device);
 };

@@ -88,6 +88,9 @@ public:
                 done();
             });
         };
+        events_.spi_read = [this](uint32_t address, std::function<void(uint32_t)> done) {
+            spi_.read(uint16_t(address), [done](uint16_t, uint32_t value) { done(value); });
+        };
         for (int camera = 0; camera < CAMERAS; ++camera) {
             sensor_[camera].reset(new Sensor(camera, test, test.seed * 7919u + camera));
             sensor_[camera]->choose_frame = [this](int c, uint64_t t) { return choose_frame(c, t); };
