@@ -577,8 +577,10 @@ What the model does not cover
 
 The model gives the words of every row and not their timing. Link monitor states,
 relock, resets and I2C are not modelled. The case writer carries an LED-flicker
-detector for every camera, but no case sets ``FLICKER_CTRL``, and it does not
-turn the reset, restart and relock events of a case into clears. The statistics are (``model/stats.py``),
+detector for every camera. It takes ``FLICKER_CTRL`` per frame from the writes of
+the LED-flicker cases and turns their pipeline resets and relocks into clears,
+but the frame of a relock is given by the case, and timing restarts and control
+resets are not turned into clears. The statistics are (``model/stats.py``),
 and the calibration image is generated and checked by ``model/calib.py``, but the
 loader's timing is not. The merge
 report measures the merge only. The accuracy of the reconstruction's ratio

@@ -318,12 +318,22 @@ How to run
      - the tx unit test on FIFO copies whose ``read_flush`` lags by 3 and by 4 tx SCLK cycles, the
        first of which must pass and the second fail the flush margin check
      - ``tb-ci``
+   * - ``tb-flicker_mixed``, ``tb-flicker_enable``
+     - the ``flicker_mixed`` and ``flicker_enable`` cases on the RTL (*LED-flicker cases*)
+     - ``make full``
+   * - ``tb-flicker_reset``, ``tb-flicker_relock``
+     - the ``flicker_reset`` and ``flicker_relock`` cases on the RTL
+     - ``tb-ci``
+   * - ``tb-flicker-relock-broken``
+     - ``flicker_relock`` on a copy without the relock clear, which must fail the status read of
+       camera 2's first live frame and no check of another camera
+     - ``make full``
    * - ``tb-ci``
      - ``tb-selftest``, ``tb-cell-check``, ``tb-smoke``, ``tb-dropped``, ``tb-restart-status``,
        ``tb-bit-order``, ``tb-hactive-broken``, ``tb-least-tx-cycle-negative``,
        ``unit-tx-flush-late``, the five reset and three first-cycle event cases,
-       ``tb-reset-negative``, ``tb-table-broken`` and the three short loader cases (*Control-plane
-       cases*), four jobs at a time unless a job server runs
+       ``tb-reset-negative``, ``tb-table-broken``, the three short loader cases (*Control-plane
+       cases*) and two LED-flicker cases, four jobs at a time unless a job server runs
      - ``make ci``, stage ``tb-ci``
    * - ``tb-coverage``
      - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of
@@ -337,6 +347,9 @@ How to run
      - by hand
    * - ``tb-full-length-b``
      - ``full_length_b`` likewise
+     - by hand
+   * - ``tb-full-length-a-short``, ``tb-full-length-b-short``
+     - each full-length description cut to 64 full-width rows in 70 lines, after a timing restart
      - by hand
    * - ``tb-full-length``
      - both full-length cases side by side
@@ -661,6 +674,10 @@ its own line length. Lines beyond ``V_ACTIVE`` fall in vertical blanking.
                  ``lane2``) follow the sensor, every other pair is held low
    ``retry``     a check that the camera's link monitor went from ``TRAIN`` to
                  ``RESTART`` at least once since the camera's last cable event
+   ``spi_read``  an SPI read of one register, started at the given phase, whose
+                 masked word must equal the case's value
+   ``relock``    a check at the end that the camera's last gray window ended with
+                 its first live row at this frame and row
    ============= ================================================================
 
 The sensor model keeps its own timing while a pair is held low, so on contact
@@ -882,6 +899,122 @@ Their reconstruction window read the zeros of the rows after the loss, and they
 went out with camera valid set. They are now gray, as the specification's *Rows
 next to a gray row* requires.
 
+LED-flicker cases
+-----------------
+
+The LED-flicker cases run the mode of the specification's *LED-flicker mode* at
+the top level, over enough frames for a tile to become active, with every output
+word and every camera's ``FLICKER_STATUS.ACTIVE_TILES`` compared with the model.
+The case writer keeps one tile map per camera across the frames of a case
+(``FlickerDetector`` of ``model/pipeline.py``) and gives each frame the
+``ENABLE`` that the apply point before it takes, together with the clears that
+the case's events cause.
+
+Each camera crops a flicker scene (``model/flicker_scenes.py``, 20 ms SPD) to
+126 × 64 sites from scene row 64 and column 64. The crop starts on a tile corner,
+so its two tiles are the scene's tiles (1, 1) and (2, 1), and every scene places
+an LED in tile (1, 1). The renderer times each row by its scene row, so the
+cropped rows keep their place on the rolling shutter and each LED beats against
+the frame as in the whole scene. The LEDs of tile (1, 1) are 4 × 4 to 16 × 16
+sites and lie wholly inside the crop, so each tile's dark count and frame bits
+are those of the whole scene, apart from the noise, which the renderer draws
+afresh for the frame size. The frame is 70 lines of 480 cycles (0.336 ms), so
+``H_TOTAL`` is below 900 and the frame after a clear at the apply point adds
+nothing to the tiles.
+
+The mode's register accesses are timed events (*Event cases*):
+
+.. table:: Events of the LED-flicker cases
+
+   ========================== ====================================================================
+   Event                      Timing and model
+   ========================== ====================================================================
+   ``FLICKER_CTRL`` write     row 20 of the frame before the one that applies it, so that the
+                              apply point at the end of that frame takes it. A rising ``ENABLE``
+                              clears the map, and that frame adds nothing.
+   ``RESET.PIPELINE``         row 44 of frame *f*. The reset is taken at the apply point that
+                              ends frame *f*, and frame *f* + 1 adds nothing.
+   Cable drop and reconnect   line ``V_ACTIVE`` + 3.5 of their frames, in the vertical blanking
+                              after the last row read, so the frame before the drop counts whole
+                              and every frame up to the relock is gray. The relock frame adds
+                              nothing. A ``relock`` event names the first live frame.
+   ``FLICKER_STATUS`` read    row 40 of every frame *f* of every camera
+   ========================== ====================================================================
+
+The status read in frame *f* follows the first site of frame *f*, so it returns
+the active tiles after the walks of frame *f* − 1. It must read 0 when ``ENABLE``
+is clear in frame *f* or a clear comes before frame *f*, and otherwise the
+model's count after frame *f* − 1. The first live frame of a relock is fixed in
+the case, because the model cannot time the link. The case writer prints, per
+camera and frame, the mode, the active tiles after the frame and the sites that
+select *PS* alone.
+
+.. table:: LED-flicker cases (``model/vectors.py``)
+
+   ==================== ====== =================================================================
+   Case                 Frames What it checks
+   ==================== ====== =================================================================
+   ``flicker_mixed``    30     the mode on in cameras 0 (``led_100``) and 1 (``led_400``) from
+                                frame 1 and off in cameras 2 (``led_2000``) and 3
+                                (``led_moving``). The LED tiles of cameras 0 and 1 become active
+                                with the walks of frames 5 and 4, and the cameras with the mode
+                                off equal release 1.0.
+   ``flicker_enable``   16     the mode set in mid-stream on cameras 1 (from frame 7) and 3 (from
+                                frame 8), whose LEDs flicker from frame 0, and on camera 0 cleared
+                                for frame 8 and set again from frame 9. The tiles of cameras 1, 3
+                                and 0 become active with the walks of frames 11, 11 and 14, each
+                                at least three frames after its clear.
+   ``flicker_reset``    15     ``RESET.PIPELINE`` of camera 1 in frame 7 with its tile active. The
+                                tile is inactive from frame 8 and active again after frame 11,
+                                while cameras 0 and 3 keep their active tiles.
+   ``flicker_relock``   18     camera 2 (``led_100``) drops its cable after frame 6 with its tile
+                                active and reconnects after frame 7. Frames 7 and 8 are gray, the
+                                camera is live again at frame 9 with its map cleared, and the tile
+                                is active again after frame 14.
+   ==================== ====== =================================================================
+
+Every case has frames in which the active tiles select *PS* alone (up to 320
+sites a frame) after each activation, so the words check the selection as well as
+the status reads check the detector.
+
+Results
+~~~~~~~
+
+``runs/tb-22.md`` holds the runs of these cases on 266e460, on a machine with a
+load of about 23. Every output word, every ``ACTIVE_TILES`` read and the relock
+frame matched the model, so no case found the RTL or the model away from the
+specification.
+
+.. table:: LED-flicker runs on 266e460
+
+   ================================ ================================== ============
+   Target                           Result                             Wall time
+   ================================ ================================== ============
+   ``tb-flicker_mixed``             7,985 passed, 0 failed             16.5 minutes
+   ``tb-flicker_enable``            4,292 passed, 0 failed             6.7 minutes
+   ``tb-flicker_reset``             4,027 passed, 0 failed             7.9 minutes
+   ``tb-flicker_relock``            4,823 passed, 0 failed             7.3 minutes
+   ``tb-flicker-relock-broken``     fails as it must, 4,776 passed,    6.1 minutes
+                                    47 failed
+   ``tb-full-length-a-short``       857 passed, 0 failed               5.1 minutes
+   ``tb-full-length-b-short``       857 passed, 0 failed               8.8 minutes
+   ================================ ================================== ============
+
+The wall times are the simulator's own, taken side by side with other runs, so
+they vary by a factor of about 1.5 with the load. ``tb-ci`` with
+``tb-flicker_reset`` and ``tb-flicker_relock`` took 915 s at four jobs, within
+the 20-minute aim. ``flicker_mixed`` alone takes longer than the rest of
+``tb-ci``, so it runs in ``make full`` with ``flicker_enable``.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``tb-flicker-relock-broken`` runs ``flicker_relock`` on a copy of
+``rtl/top/camera_channel.v`` whose ``flicker_clear`` follows the timing restart
+alone. Camera 2 then keeps its active tile through the gray frames, and the
+target passes only if the status read of frame 9 fails on camera 2 and no check
+of another camera fails.
+
 Full-length runs
 ----------------
 
@@ -908,8 +1041,10 @@ cameras written side by side on idle cores, 8 to 10 minutes on a loaded machine)
    ====================== ============================== ==============================
    Setting                ``full_length_a``              ``full_length_b``
    ====================== ============================== ==============================
-   Scenes, cameras 0 to 3 edge, object, headlights,      sky, edge, knee256, object
-                          tunnel
+   Scenes, cameras 0 to 3 edge, ``led_400``,             sky, ``led_2000``, knee256,
+                          headlights, ``led_100``        ``led_moving``
+   LED-flicker mode       on in cameras 1 and 3 from     on in cameras 1 and 3 from
+                          frame 1                        frame 1
    Sensor clocks          −100, −30, +30, +100 ppm       +100, +30, −30, −100 ppm
    Oscillator             +30 ppm                        −30 ppm
    Row 0 after the pulse  1.55 lines and 8 cycles        0.42 lines and 2 cycles
@@ -917,10 +1052,24 @@ cameras written side by side on idle cores, 8 to 10 minutes on a loaded machine)
    window
    ====================== ============================== ==============================
 
-The scenes include moving edges (``edge``, ``object``), whose position changes
-from frame to frame, and saturated regions (the lamps of ``headlights``, the
-glare of ``tunnel``, the bright side of ``edge``, the sky of ``sky``), and every
-frame has its own noise.
+The scenes include moving edges (``edge``), whose position changes from frame
+to frame, and saturated regions (the lamps of ``headlights``, the bright side of
+``edge``, the sky of ``sky``), and every frame has its own noise. Cameras 1 and 3
+show flicker scenes (20 ms SPD) rendered at 1,920 × 1,080, whose PWM LEDs lie in
+the first 640 × 384 sites. Their ``FLICKER_CTRL.ENABLE`` is
+written in row 20 of case frame 0, as in the LED-flicker cases, and every
+camera's ``FLICKER_STATUS`` is read in row 40 of every frame, so the targets pass
+``--events`` to the plan and the harness. At 2,960 cycles a line the clear of the
+rising ``ENABLE`` ends before frame 1, which counts. Frames 1 and 2 then walk
+every tile at full width, but three case frames leave no room for a recurrence,
+so no tile becomes active and no site selects *PS* alone in these runs. The
+selection is checked by the LED-flicker cases.
+
+``tb-full-length-a-short`` and ``tb-full-length-b-short`` write each description
+through ``model.fullrun --rows 64 --origin 64``, which keeps 64 full-width rows
+from scene row 64, the tile row of the LEDs, in a frame of 70 lines of 2,960
+cycles, and run it with the timing restart. They show in minutes that the model,
+the events and the status reads of the full-length descriptions start and match.
 
 Frame-sync latency range
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2453,6 +2602,9 @@ stages passed, N failed`` and fails if any stage failed.
    ``sim-4state``                   the four-state run
    ``model-report``,                the merge accuracy report and the model's case
    ``model-vectors``                folders
+   ``tb-flicker_mixed``,            the two longer LED-flicker cases and the copy
+   ``tb-flicker_enable``,           without the relock clear
+   ``tb-flicker-relock-broken``
    ================================ ==================================================
 
 No record yet holds a ``make full`` run with these stages, so the document gives
@@ -2462,7 +2614,8 @@ bring-up checks were each recorded on their own commit before they were merged
 (``runs/tb-12.md`` to ``runs/tb-15.md``), and their check counts differ from
 record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
 the flush margin targets, 973 s at three jobs against 840 s without the two new
-targets. No record yet holds a ``make ci`` run with all of them.
+targets, and ``runs/tb-22.md`` one with two LED-flicker cases added, 915 s at
+four jobs. No record yet holds a ``make ci`` run with all of them.
 
 Checks seen to fail
 -------------------
@@ -2489,6 +2642,8 @@ check fails on its input.
    ``tb-bringup-negative``          the first command's ``I2C_DONE`` interrupt       ``make full``
    ``tb-geometry-negative``         the first live frame                             ``make full``
    ``tb-geometry-fsync-broken``     the first frame-sync pulse and its width         ``make full``
+   ``tb-flicker-relock-broken``     ``ACTIVE_TILES`` in the first live frame after   ``make full``
+                                    a relock, camera 2 alone
    ``unit-tx-broken``               underrun pulses in rows cut by a core reset      ``make test``
    ``unit-tone-broken``             tone RAM address                                 ``make test``
    ``unit-stats-broken-shown``      buffer collisions                                ``make test``

@@ -267,15 +267,16 @@ tb-r2: $(TB_BUILD)/rtl/tb_sim
 
 # Run the CI subset side by side, with four jobs of its own unless a job server (make ci) is running.
 # It holds the reset of every domain and the access in the first cycle after each, each about a
-# minute with the timing restart.
+# minute with the timing restart. The two LED-flicker cases take about ten minutes each, so they
+# start first.
 TB_JOBS := $(if $(findstring jobserver,$(MAKEFLAGS)),,-j4)
 TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-reset_device tb-first_cycle_rx \
 	tb-first_cycle_pipeline tb-first_cycle_tx tb-reset-negative tb-table-broken
 
 tb-ci:
-	$(MAKE) $(TB_JOBS) tb-selftest tb-cell-check tb-smoke tb-dropped tb-restart-status tb-bit-order \
-		tb-hactive-broken tb-least-tx-cycle-negative unit-tx-flush-late $(TB_CI_EVENTS) $(TB_CI_CONTROL) \
-		$(TB_CI_FLICKER)
+	$(MAKE) $(TB_JOBS) $(TB_CI_FLICKER) tb-selftest tb-cell-check tb-smoke tb-dropped tb-restart-status \
+		tb-bit-order tb-hactive-broken tb-least-tx-cycle-negative unit-tx-flush-late $(TB_CI_EVENTS) \
+		$(TB_CI_CONTROL)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check

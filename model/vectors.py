@@ -370,10 +370,8 @@ CASES["stats"] = {
 }
 
 
-# LED-flicker cases. Each camera with the mode crops a flicker scene at 20 ms SPD from a tile corner, so that
-# the crop's tiles are the scene's own and its rows keep their place on the rolling shutter. ENABLE is written
-# in the frame before the one that applies it, and every camera's FLICKER_STATUS is read once a frame, which
-# gives the active tiles of the frame before.
+# LED-flicker cases. The crop starts on a tile corner, so that its tiles are the scene's own. The status read
+# of frame f gives the active tiles after the walks of frame f - 1.
 FLICKER_ORIGIN = (64, 64)
 FLICKER_ACTIVE = (126, 64)
 FLICKER_SPD_TIME = 20.0
@@ -457,8 +455,9 @@ def flicker_plan(setup, case, index, regs, v_active):
     clears = [None] * frames
     live = [True] * frames
     events = []
-    mode = sorted(setup.get("mode", []))
-    for start, value in mode:
+    for start, value in sorted(setup.get("mode", [])):
+        if not 1 <= start < frames:
+            raise ValueError(f"camera {index}: ENABLE applied from frame {start}, which no write in the case reaches")
         for frame in range(start, frames):
             enable[frame] = value
         data = with_fields(regs, "FLICKER_CTRL", ENABLE=value)["FLICKER_CTRL"]
@@ -493,7 +492,7 @@ def status_read(index, frame, expected):
 
 
 def window_of(case):
-    """Crop the centre of the case's frame to its active size, on even rows and columns, or at the flicker origin."""
+    """Crop the centre of the case's frame to its active size on even rows and columns, or at its flicker origin."""
     width, height = case["frame"]
     cols, rows = case["active"]
     if "flicker_origin" in case:
@@ -546,7 +545,7 @@ def camera_case(name, case, index, geometry, out):
     frame_width, frame_height = case["frame"]
     window = window_of(case)
     offset = options.get("SPD_OFFSET", 0)
-    if setup.get("setting") == "flicker":
+    if flickering:
         renders = [flicker_frame(setup, case, n) for n in range(case["frames"])]
     else:
         renders = [render(scene, frame_width, frame_height, frame=n, window=window, spd_offset=offset)
@@ -580,7 +579,7 @@ def camera_case(name, case, index, geometry, out):
     # LED-flicker mode, clears and cable of each frame, and the status read once a frame
     enable, clears, live, flicker_events = flicker_plan(setup, case, index, regs, case["active"][1])
     result["events"] += flicker_events
-    flicker_case = any(camera.get("setting") == "flicker" for camera in case["cameras"])
+    with_flicker = any(camera.get("setting") == "flicker" for camera in case["cameras"])
     active_before = 0
 
     detector = FlickerDetector()
@@ -590,11 +589,14 @@ def camera_case(name, case, index, geometry, out):
         frame_result = run_frame(image.lpd, spd, frame_regs, table_set, camera=index, frame_count=frame,
                                  dropped_rows=drops.get(frame, ()), live=live[frame], detector=detector,
                                  clear=clears[frame])
-        if flicker_case:
+        flicker_text = ""
+        if with_flicker:
             cleared = clears[frame] is not None or (enable[frame] and (frame == 0 or not enable[frame - 1]))
             expected = active_before if enable[frame] and not cleared else 0
             result["events"].append(status_read(index, frame, expected))
             active_before = frame_result.active_tiles
+            flicker_text = (f", mode {'on' if enable[frame] else 'off'}, {frame_result.active_tiles} active tiles "
+                            f"after it, {int((frame_result.select == 4).sum())} sites of flicker PS")
         stem = f"cam{index}_f{frame}"
         (out / f"{stem}_lpd.hex").write_text(hex_rows(image.lpd, 3))
         (out / f"{stem}_spd.hex").write_text(hex_rows(spd, 3))
@@ -609,10 +611,6 @@ def camera_case(name, case, index, geometry, out):
         for kind in ("lpd", "spd", "out"):
             result["files"][kind].append(f"{stem}_{kind}.hex")
         gray, missing = int(frame_result.gray.sum()), int(frame_result.missing.sum())
-        flicker_text = ""
-        if flicker_case:
-            flicker_text = (f", mode {'on' if enable[frame] else 'off'}, {frame_result.active_tiles} active tiles "
-                            f"after it, {int((frame_result.select == 4).sum())} sites of flicker PS")
         print(f"vectors: {name}: camera {index} frame {frame} {setup['scene']}, {gray} gray rows, "
               f"{missing} missing{flicker_text}", flush=True)
     return result
