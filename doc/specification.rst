@@ -926,10 +926,13 @@ geometry itself must keep. Lengths are in core cycles (10 ns) and master lines o
        lines keeps two lines of blanking
      - 1,084
    * - G6
-     - ``V_TOTAL`` − ``V_ACTIVE`` ≤ 51, ``H_TOTAL`` ≥ *S* + 364 and
-       ``V_TOTAL`` ≥ 75
-     - relock within two frames (below)
-     - 45, 2,960 and 1,125
+     - ``H_TOTAL`` ≥ *S* + 364 and ``V_TOTAL`` ≥ 11.7 + 240 / ``H_TOTAL``
+     - relock without a training retry within two frames (below)
+     - 2,960 and 1,125
+   * - G7
+     - ``V_ACTIVE`` ≥ 75.7 + 240 / ``H_TOTAL``
+     - relock after a training retry within two frames (below)
+     - 1,080
 
 G2 to G5 are rules 1, 3 and 4 of the test case geometry in ``doc/model.rst`` and
 its ``V_TOTAL`` check, and the testbench's sensor needs the even ``H_TOTAL``
@@ -1037,27 +1040,38 @@ Between rows the output link sends idle words for ``H_TOTAL`` − *R* cycles, 3/
 ``V_ACTIVE`` + 1 lines pass from the start of the last row of a frame to row 0 of
 the next.
 
-**Relock.** A training and alignment must lock on a row within the 63 lines that
-a retry lasts at least (`Cable loss and relock`_). The training takes up to
-0.3 ms at 1080p30, 10.1 lines, with a gap of ``H_TOTAL`` − *S* = 364 cycles after
-the SPD row. ``rx_train`` scores a tap only in a window of idle words, so a line
-with a longer gap scores at least as many taps, and the training takes at most
-10.1 lines wherever ``H_TOTAL`` ≥ *S* + 364. This follows from the RTL and has not
-been run at another geometry. A training that ends just after the last active
-row has started waits ``V_TOTAL`` − ``V_ACTIVE`` + 1 lines for row 0, so the
-blanking must keep 10.1 + ``V_TOTAL`` − ``V_ACTIVE`` + 1 ≤ 63, which is
-``V_TOTAL`` − ``V_ACTIVE`` ≤ 51. The relock then takes at most 64 + 10.1 + 1 +
-(``V_TOTAL`` − 2) + 1.6 lines, within two frames for ``V_TOTAL`` ≥ 75.
+**Relock.** The relock bounds of `Relock budget`_ hold at another geometry once
+the training time *T* is bounded in lines. The training takes up to 0.3 ms at
+1080p30, 10.1 lines, with a gap of ``H_TOTAL`` − *S* = 364 cycles after the SPD
+row. ``rx_train`` scores a tap only in a window of idle words, so a line with a
+longer gap scores at least as many taps, and the training takes at most 10.1
+lines wherever ``H_TOTAL`` ≥ *S* + 364. This follows from the RTL and has not
+been run at another geometry. The restart sequence of 2.4 µs is 240 /
+``H_TOTAL`` lines.
+
+With the line time *L* and the sensor row's lead of 1.6 lines that the
+recommended ``FSYNC_CYCLE`` gives, a relock in which every pair connects at once
+ends within 2.4 µs + *T* + (``V_TOTAL`` + 1.6) × *L* of the contact. That is
+within two frames when ``V_TOTAL`` ≥ 1.6 + 10.1 + 240 / ``H_TOTAL``, which is
+G6. It needs 12 lines on a line of 800 cycles or more, and 13 lines meet it on
+every line that the gap allows (416 cycles or more). A relock that needs a
+training retry takes up to 64 + ``V_TOTAL`` − ``V_ACTIVE`` lines more, because a
+retry that expires in the blanking waits for master row 0. It stays within two
+frames when ``V_ACTIVE`` ≥ 64 + 11.7 + 240 / ``H_TOTAL``, which is G7, 76 rows on
+a line of 800 cycles or more and 77 on a shorter one. With fewer rows such a
+relock can take up to 2 + (75.7 + 240 / ``H_TOTAL`` − ``V_ACTIVE``) /
+``V_TOTAL`` frames. Neither rule limits the blanking.
 
 **Frame rate.** A frame lasts ``V_TOTAL`` × ``H_TOTAL`` × 10 ns. ``H_TOTAL`` is at
 most 4,094 (12 bits, even) and ``V_TOTAL`` at most 2,047 (11 bits), so the slowest
-frame is 83.8 ms (11.9 frames per second). With G6, a frame of ``V_ACTIVE`` rows
-lasts at most (``V_ACTIVE`` + 51) × 40.94 µs, which is 46.30 ms (21.6 frames per
-second) at 1,080 rows and 31.56 ms (31.7 frames per second) at 720 rows. A lower
-rate needs a longer blanking, and then neither the first live frame nor a relock
-after a cable drop is bounded (R24, ``runs/tb-16.md``). At the default line of
-2,960 cycles, 15 frames per second at 1,080 rows need 2,252 lines, beyond the
-2,047 that ``V_TOTAL`` holds, so ``H_TOTAL`` must be at least 3,257 for that rate.
+frame is 83.8 ms (11.9 frames per second). G6 and G7 do not depend on the
+blanking, so every rate down to that keeps a relock within two frames at 1,080
+or 720 rows. At the default line of 2,960 cycles the slowest frame is 60.59 ms
+(16.5 frames per second). 15 frames per second at 1,080 rows would need 2,252
+lines there, so they take a line of at least 3,258 cycles (even). At 2,047 lines
+of 4,094 cycles and 1,080 rows, a relock ends within 84.3 ms when every pair
+connects at once and within 126.5 ms after a retry, against two frames of
+167.6 ms. These figures follow from the bounds and have not been run.
 
 .. list-table:: The register rules at the defaults
    :header-rows: 1
@@ -1442,8 +1456,10 @@ Clears and interruptions
 A clear writes zero to every tile word in a walk of 1,024 core cycles, so no tile
 is active until it ends. A frame whose ``sof`` reaches the merge while a clear
 runs, or during which a clear is requested, adds nothing to the tile words: none
-of its sites is counted and none of its tile rows is walked. Its decisions use
-the cleared map, so it equals release 1.0.
+of its sites is counted and none of its tile rows is walked. Its sites from the
+request on use the cleared map and equal release 1.0. Sites merged before a
+request in the middle of a frame have already taken their decision from the old
+map (``unit-merge-flicker``, ``runs/tb-21.md``).
 
 A clear requested at the apply point ends within 1,200 core cycles of it, and
 the next frame's ``sof`` reaches the merge at least ``H_TOTAL`` cycles after it.
@@ -1918,9 +1934,11 @@ drives its rx reset, its gearbox sequencer and its ``camera_live`` flag.
                 receiver, release in order, restart ``rx_eclk``
    ``TRAIN``    the receiver trains every lane's DELAYF on the idle     ``ALIGN`` when every lane shows the idle
                 pattern                                                 pattern in a valid eye, ``RESTART`` after
-                                                                        ``RETRY_LINES`` without that
+                                                                        ``RETRY_LINES`` without that, taken in
+                                                                        the master active window
    ``ALIGN``    word and lane alignment on the next SOR                 ``WAIT`` on lock, ``RESTART`` after
-                                                                        ``RETRY_LINES``
+                                                                        ``RETRY_LINES``, taken in the master
+                                                                        active window
    ``WAIT``     rows are written to the ring, output still gray         ``LIVE`` at the first master frame start
                                                                         after a complete sensor row 0
    ``LIVE``     rows are sent                                           ``ALIGN`` on a row loss, ``RESTART`` on a
@@ -1933,8 +1951,11 @@ A clock loss is declared when the clock-present toggle (rx SCLK / 16, a period o
 ``WATCHDOG`` consecutive rows are missing at their read points inside the master
 active window (rows 0 to ``V_ACTIVE`` − 1). The watchdog is never armed in
 vertical blanking, where a healthy sensor sends no row for about 45 lines.
-``RETRY_LINES`` is 64 lines (1.9 ms). Any state other than ``LIVE`` holds
-``camera_live`` low, so the camera's rows are gray with camera valid clear. The
+``RETRY_LINES`` is 64 lines (1.9 ms). A retry that expires in the vertical
+blanking is held until the master timing reads row 0, so a receiver that has
+trained in the blanking waits for the next row instead of training again. Any
+state other than ``LIVE`` holds ``camera_live`` low, so the camera's rows are
+gray with camera valid clear. The
 aligner samples ``camera_live`` when it reads a row, and the transmitter sends
 that same sample as the row's camera-valid bit, so a row is never sent with
 camera valid clear and real pixels. The move to ``LIVE`` is taken a cycle before
@@ -1949,19 +1970,74 @@ because row 0 of the first live frame reads no row above it.
 
 The RTL monitor has no separate ``ALIGN`` state. Its ``TRAIN`` state covers
 training and alignment, leaves for ``WAIT`` when the receiver reports lock, and
-restarts after ``RETRY_LINES`` from its own entry. A row loss in ``LIVE`` goes
-back to ``TRAIN`` with a relock request, which realigns the receiver without new
-training. The receiver's ``RX_STATE`` tells the two steps apart.
+restarts once ``RETRY_LINES`` line starts have passed since its own entry and
+the master timing reads an active row (read row below ``V_ACTIVE``). That compare
+is registered, so the restart comes a core cycle after the line start. A row
+loss in ``LIVE`` goes back to ``TRAIN`` with a relock request, which realigns the
+receiver without new training. The receiver's ``RX_STATE`` tells the two steps
+apart.
 
-Because training is accepted only on a valid eye on all three lanes, and a failed
-training or alignment restarts from the edge clock, a clock pair that reconnects
-before a data pair, or a contact bounce shorter than the 2 µs clock-loss
-detection, ends in a fresh ``RESTART`` within 64 lines of the data pair's contact.
-The relock time after the last pair connects is at most one retry (1.9 ms), one
-training (up to 0.3 ms while full-size rows arrive, because a tap is scored only in
-the idle gaps between rows), one line for alignment and one sensor frame to the next
-row 0, which then goes live at the master frame start 1.6 lines later. That is
-under 35.5 ms, within the specification's limit of two frames (66.7 ms).
+Relock budget
+~~~~~~~~~~~~~
+
+The budget below holds at any ``V_TOTAL`` that the register takes (up to 2,047
+lines). It uses the line time *L* (29.6 µs at 1080p), the training time *T* (up
+to 0.3 ms, 10.1 lines, while full-size rows arrive, because a tap is scored only in
+the idle gaps between rows), the vertical blanking *B* = ``V_TOTAL`` −
+``V_ACTIVE``, and the lead of each sensor row over its read, 1.6 lines (`Frame
+synchronization, ring and latency`_). The clock-present detection and the restart
+sequence take 2.4 µs after the clock pair connects.
+
+When every pair connects at once, the first training locks, whatever the
+blanking. A training that ends while rows of its frame remain locks on the next
+row half, at most *T* / *L* + 1 lines after its entry. A training that ends after
+the last row of a frame has started waits for sensor row 0 of the next frame.
+Until then the master timing stays in its active window for at most the 1.6
+lines by which it trails the sensor, so at most *T* / *L* + 3 line starts (14 at
+1080p) pass there, far below ``RETRY_LINES``, and in the blanking no retry is
+taken. Sensor row 0 is complete 0.7 line (21.4 µs) before the master reads it,
+so the lock comes before the active window opens. The camera goes
+live at the first master frame start after a complete sensor row 0. In the worst
+case the training ends just after row 0 has started and waits a frame for the
+next one, so the relock takes at most
+
+   2.4 µs + *T* + (``V_TOTAL`` + 1.6) × *L*,
+
+which is within two frames for any ``V_TOTAL`` of 12 lines or more at the 1080p
+line time.
+
+A link can also need a retry: a clock pair that reconnects before a data pair,
+or a contact bounce shorter than the 2 µs clock-loss detection, can leave a
+training or a gearbox that never locks. The retry then comes at most 64 lines
+after the last contact, or, if that point falls in the blanking, when the master
+reads the next row 0, at most 64 + *B* lines after the contact. The fresh
+training then follows the bound above, so the relock takes at most
+
+   2.4 µs + *T* + (64 + *B* + ``V_TOTAL`` + 1.6) × *L*,
+
+which is within two frames when ``V_ACTIVE`` is 76 rows or more at the 1080p line
+time (64 + 1.6 + 10.1 lines and the 2.4 µs). With fewer active rows, a relock
+that needs a retry can take longer than two frames (up to 2.04 frames with 6
+active rows in 2,047 lines of 4 µs), as it could before in any frame of fewer than
+76 lines. A relock without a retry stays within the first bound.
+
+.. table:: Relock bounds at the 1080p line time, 1,080 active rows
+
+   =========== ====== ===================== ===================== ==========
+   ``V_TOTAL`` *B*    Every pair at once    After a retry         Two frames
+   =========== ====== ===================== ===================== ==========
+   1,125       45     33.7 ms               36.9 ms               66.6 ms
+   2,047       967    61.0 ms               91.5 ms               121.2 ms
+   =========== ====== ===================== ===================== ==========
+
+``make unit-link`` runs the link monitor against a model of the receiver that
+trains for *T* and locks on the first row half that starts after that. It
+reconnects at 32 phases of the frame for each of five geometries, among them
+2,047 lines with 1,080 and with 6 active rows, and requires each relock within
+these bounds, with no retry when every pair connects at once. Before this rule the
+monitor restarted every 64 lines in the blanking too, which bounded the relock
+only for a blanking of 51 lines or less at 1080p. The copy that keeps that rule
+fails the same test on the long frames (``runs/tb-18.md``).
 
 Resets
 ------

@@ -700,7 +700,9 @@ fails. Once the camera has sent a model row after its gray rows, a further gray
 row fails. Every row that starts later than two frames after
 the contact (``V_TOTAL`` lines) must be the model's row, plus a retry's 64 lines
 where a pair connects late, because a failed training waits ``RETRY_LINES`` before
-it restarts.
+it restarts. A retry that expires in the vertical blanking also waits for the next
+active row, which the 64 lines do not cover. The cases with a late pair have 6
+lines of blanking.
 
 A ``RESET.TX`` write opens a pause window instead, from the write to three
 lines later. In it that camera's link may leave rows out and cut the row in
@@ -801,6 +803,9 @@ the other three, against the rows their sensors leave out.
    ``frame_grow``           4      ``FSYNC_LINE`` 21 in frame 1, line 3.1, and ``V_TOTAL`` 24
                                    in line 7.1, so the apply at the end of that frame takes
                                    a frame of 24 lines in place of 18
+   ``relock_long_frame``    4      6 active rows in 2,047 lines: camera 2 loses every pair in
+                                   frame 0 line 2.1 and regains them in line 1,019.1, 1,028
+                                   lines before the next row 0
    ======================== ====== ============================================================
 
 In ``frame_grow`` the harness also keeps the leading edge of every frame-sync
@@ -815,6 +820,22 @@ no sensor row missed its read point across the change.
 
 ``reset_pipeline`` cannot tell a reset that was taken from one that was ignored,
 since both give model rows. It shows that the reset does not disturb the output.
+
+``relock_long_frame`` has the largest blanking that the registers allow (2,041
+lines) with the 48-pixel rows of the other cases, and 6 active rows, which keep
+the model and the frames short. Camera 2's training after the contact ends more
+than 1,000 lines before the next row, so it must wait through 16 retry periods for
+row 0 without a restart. ``make tb-relock-long-frame`` runs it on the event
+testbench and requires, beyond the case's checks, one ``TRAIN`` to ``WAIT`` and no
+``TRAIN`` to ``RESTART`` of camera 2 in the state log after the contact. The
+contact line also sets where a retry every 64 lines from it would fall. With a
+frame of 2,047 lines (32 retries less one line), such retries start 3.3, 2.3 and
+1.3 lines before row 0 in the three frames after the contact, so a training
+restarted there, which takes 11.4 lines with these rows, cannot end before the
+last of the 6 rows has started. ``make tb-relock-long-frame-broken`` runs the case on a copy of
+the RTL that takes the retry in the blanking too, as before, and must fail on gray
+rows of camera 2 in case frame 3, after its deadline. Each run takes about an hour
+on a loaded machine, so both are stages of ``make full``.
 
 Run a case with ``make tb-<case>``, all of them side by side with ``make tb-events``
 (``TBE_JOBS`` at a time, 5 unless you set it). Each writes
@@ -882,6 +903,10 @@ equal to the model or, inside a window, to an allowed gray row:
    ``cable_drop``          passes   46 gray rows, live again 54 and 92 µs after the contacts
    ``staggered_reconnect`` passes   107 gray rows, one retry while lane 2 was open, live again
                                     50 and 98 µs after lane 2's contacts
+   ``relock_long_frame``   passes   6 gray rows, one training of 1,027.5 lines without a
+                                    restart, live again 4.12 ms (0.50 frame) after the
+                                    contact (``runs/tb-18.md``). The copy with the old rule
+                                    restarts 80 times and fails 10 checks
    ======================= ======== ===========================================================
 
 ``reset_control``, ``reset_device`` and the three first-cycle cases passed in the
@@ -1638,7 +1663,8 @@ How to run
      - ``bringup`` with ``I2C_DONE`` on the wrong bits up to 3 ms, which must fail on
        the first command's interrupt. Part of ``make full``
    * - ``tb-bringup-long-blanking``
-     - not yet defined (*Bring-up case*)
+     - ``bringup_long_blanking``, the bring-up case with 12 active rows in its
+       900-line frame (*Bring-up case*), part of ``make full``
    * - ``tb-geometry``
      - the ``geometry`` case (*Geometry case*), part of ``make full``
    * - ``geometry-rules-check``
@@ -1737,13 +1763,13 @@ The runs are in ``runs/tb-15.md``, made with ``make tb-bringup`` at c1a0a20.
                             37 s                      interrupt, as it must
    ======================== ========================= ===========================================
 
-An earlier run with 12 active rows in the 900-line frame failed. The link
-monitor restarts a training that sees no start of row within ``RETRY_LINES``
-(64 lines), so in 888 lines of blanking camera 2 kept restarting and was not live
-again two frames after its reconnection. The guide now keeps the vertical
-blanking under 64 lines. ``tb-bringup-long-blanking`` is to keep that geometry
-as a listed miss in ``make full``, but the target is not yet defined in
-``flow/tbctrl.mk``.
+``tb-bringup-long-blanking`` runs the same case with 12 active rows in the
+900-line frame, 888 lines of vertical blanking. It failed while the link monitor
+took its 64-line retry in the blanking, because camera 2 kept restarting and was
+not live again two frames after its reconnection (``runs/tb-16.md``). With the
+retry held to the active window it passes with 394 checks in 2,824 s, and camera
+2 is live again from case frame 3 row 0, 1.0 frame after the contact
+(``runs/tb-18.md``).
 
 ``tb-bringup`` takes about half an hour, so it runs in ``make full`` with
 ``tb-bringup-negative``. It does not toggle ``CAM_CTRL.SENSOR_RESET``, does not
@@ -1755,10 +1781,11 @@ Geometry case
 The ``geometry`` case sets up a frame other than 1080p from the interface guide's
 *Timing for another geometry* alone. ``model/control_cases.py --case geometry``
 derives the eight timing registers with the guide's rules, refuses a frame that
-breaks an allowed range or a relock limit, and writes the case through
+breaks an allowed range or the relock limit G6, and writes the case through
 ``model/vectors.py`` with the guide's values in place of the case writer's own.
 The frame has 1,278 pixels, the width of the guide's 1,280 × 720 example, cropped
-to 30 rows in 75 lines of 2,200 cycles, so it keeps the relock limits. The four
+to 30 rows in 75 lines of 2,200 cycles. It keeps G6 but not the retry limit G7,
+which needs 76 rows, and runs no relock. The four
 sensors run at −100, +30, +100 and −30 ppm against an oscillator at +30 ppm, for
 two case frames. The RTL testbench build plays it with ``--sensor-start standby
 --restart-timing --underrun-expected 0``, so the harness writes the registers,
@@ -1773,8 +1800,8 @@ restart*, and the sensors leave standby at the first frame-sync pulse.
    ``H_ACTIVE``      1,278   a multiple of 6 (213 × 6)
    ``V_ACTIVE``      30      4 to ``V_TOTAL`` − 4
    ``H_TOTAL``       2,200   even, at least 1,478, 1,756 and 1,018 + 1,166 + 16 = 2,200, and
-                             at least *S* + 364 = 2,104 for the relock limits
-   ``V_TOTAL``       75      at least 75, with 45 lines of blanking (51 at most)
+                             at least *S* + 364 = 2,104 for G6
+   ``V_TOTAL``       75      at least 34, and 11.7 + 240 / 2,200 = 11.8 for G6
    ``FSYNC_LINE``    72      ``V_TOTAL`` − 3
    ``FSYNC_CYCLE``   880     0.4 × 2,200, in 0 to 2,199 (*δ* = 9.4)
    ``FSYNC_WIDTH``   1,000   1,000 on a line longer than 1,000 cycles
@@ -1805,8 +1832,11 @@ differ by 33 ns. That is why the pulse interval is allowed 100 ns.
 
 ``make geometry-rules-check``, part of ``make test``, compares the registers that
 the case's rules derive with the guide's 1080p30 column and its two worked
-examples (without the relock limits, which both examples break), and requires
-six frames that each break one rule to be refused.
+examples, which keep every limit, and requires six frames that each break one
+rule to be refused: ``H_ACTIVE`` a multiple of 6, G7, the gap of G6, an even
+``H_TOTAL``, the ``V_TOTAL`` of G6 (checked without G7, which it cannot break
+alone) and ``TX_CYCLE``. The line that breaks ``TX_CYCLE`` also breaks G3 and
+G6.
 
 ``tb-geometry-negative`` writes ``FSYNC_LINE`` as ``V_TOTAL`` − 2, one line later
 than the guide allows, and runs to 4 ms. Each sensor row then starts 0.6 lines
@@ -1839,7 +1869,7 @@ The runs are in ``runs/tb-20.md``, made at d039d2c on the shared machine, and
 ``tb-geometry`` takes about 6 minutes on the shared machine, over what ``tb-ci``
 allows a case, so it runs in ``make full`` with both negative targets. The case
 does not run the guide's examples at full height, a line of 1,000 cycles or less,
-or a frame that breaks a relock limit.
+or a relock.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1902,9 +1932,12 @@ Open items
    Cable drop and relock (R7)                ``cable_drop`` and ``staggered_reconnect`` pass
                                              (*Event cases*), on short frames, and the
                                              ``bringup`` case in frames of 900 lines
-   Relock in a long vertical blanking        fails with 888 lines of blanking
-                                             (``runs/tb-15.md``), and
-                                             ``tb-bringup-long-blanking`` is not defined yet
+   Relock after a retry, few active rows     a relock that needs a training retry can take
+                                             more than two frames with fewer than 76 active
+                                             rows at the 1080p line time (specification's
+                                             *Relock budget*). ``unit-link`` shows it, and
+                                             no top-level case runs a retry in a long
+                                             blanking
    Gearbox bit order                         both orders run in simulation only, on
                                              ``smoke``, and the device's order is not known
    ``H_ACTIVE`` read soon after a change     no case reads it less than 14,985 ns after a
@@ -2429,6 +2462,22 @@ and each has a broken copy that must fail it.
        by a cycle, which must print ``CHECK FAIL`` with missed register
        comparisons
      - ``make test``, ``runs/ooc-rx-3.md``
+   * - ``unit-link``
+     - every reconnection at 32 phases of five frames (1,125 and 2,047 lines
+       with 1,080 active rows, 2,047 with 6, 900 with 12 and 18 with 12) goes
+       live within the specification's *Relock budget*, and within two frames
+       with no restart when every pair connects at once
+     - ``unit-link-broken``: the retry taken in the vertical blanking too, which
+       must print ``MISS every pair`` on the 2,047-line and 900-line frames with
+       few active rows
+     - ``make test``, ``runs/tb-18.md``
+
+``unit-link`` drives ``link_monitor`` alone, in lines of 100 core cycles, with a
+model of the receiver that trains for a fixed time after the monitor releases it
+(0.3 ms of 29.6 µs lines, or 11.4 lines for the 48-pixel cases) and locks at the
+end of the first row half that starts after that. A second pass breaks the first
+training after each contact, which stands for a gearbox left wrong by a contact
+bounce, and requires a retry and the bound after a retry.
 
 The receiver's comparison covers ``count_zero``, ``count_low``, ``count_end``,
 ``lane_good``, ``last_point``, ``last_tap``, ``seek_at_end``, ``retry_end``,
@@ -2458,6 +2507,12 @@ headers disagree and invert one pointer bit in the FIFO's full test.
    ``unit-rx``, six cases          38,775 to 276,492 register comparisons per  ``runs/ooc-rx-3.md``
                                    case, none missed
    ``unit-rx-broken``              all three copies caught                     ``runs/ooc-rx-3.md``
+   ``unit-link``                   320 passed, 0 failed, worst relock 1.004    ``runs/tb-18.md``
+                                   frames with every pair, 2.060 after a
+                                   retry at 900 lines and 5.284 at 18 lines,
+                                   whose retry alone is 3.6 frames
+   ``unit-link-broken``            28 passed, 36 failed (2,047 lines) and 34   ``runs/tb-18.md``
+                                   passed, 30 failed (900 lines), caught
    =============================== =========================================== ======================
 
 The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
@@ -2465,6 +2520,139 @@ The netlist runs leave two of these checks out. ``unit-tone-netlist`` has no
 ``unit-stats-netlist`` has no buffer addresses to probe and runs one check fewer.
 The loader passed with an output valid time of 28 ns in a run by hand, so the
 late copy's 32 ns lies just past the sampling edge.
+
+Merge unit on the flicker scenes
+--------------------------------
+
+``tb_merge_flicker`` streams frames of the LED-flicker scenes through
+``hdr_merge`` and compares the unit with the bit-exact model frame by frame.
+``sim/unit/merge/flicker_vectors.py`` renders each frame with
+``model/flicker_scenes.py``, aligns it with the default registers of the flicker
+setting and merges it with ``arith.merge``, passing the model's tile map
+(``flicker.TileMap``) of the earlier frames. It then counts and walks the frame in
+the tile map and writes one binary record per pixel, idle cycle run, setting,
+clear, reset, table write and check. The testbench plays the records into the unit
+with the same harness as ``tb_merge`` (``merge_harness.vh``) and checks the
+following:
+
+* every plane value, ``out_spd_alone``, ``out_lpd_alone`` and the stream flags,
+  41 cycles after the pixel, on every site and both flush rows of every frame,
+* after the walks of each frame, the number of ``flicker_tile_active`` pulses
+  against the ``ACTIVE_TILES`` that ``TileMap.update`` returns (0 for a frame that
+  adds nothing),
+* after each frame, all 1,024 tile words in the unit's block RAM against
+  ``TileMap.words``,
+* on every cycle, that no tile word is read in the cycle in which it is written,
+* on every cycle, that a tile row's walk has ended when the next row's first site
+  reaches the tile map. The walk may take its last tile in that very cycle,
+  because the site reads its word one cycle later.
+
+Rows are ``H_ACTIVE`` consecutive pixels followed by the row blanking of the case
+(idle cycles),
+and every frame ends with the two flush rows of zeros. ``FLICKER_CTRL`` changes in
+the vertical blanking, 1,500 cycles ahead of the ``sof`` unless a case says
+otherwise. A clear, a reset or a rising ``ENABLE`` placed 400 cycles ahead of the
+``sof`` makes the frame add nothing, and one placed 1,500 or more cycles ahead
+lets it count from the cleared map. The generator refuses any lead in between,
+where the outcome depends on the RTL's latencies. Each case starts with
+``ENABLE`` clear, a pipeline reset and the tables of its sensor written through
+the table port.
+
+.. table:: Cases of ``make unit-merge-flicker``
+
+   ================ ============= ======== ======= ==============================================
+   Case             Size          Blanking Frames  Settings and events
+   ================ ============= ======== ======= ==============================================
+   ``led_100``      516 × 300,    20       30      defaults (``MARGIN`` 16, ``COUNT`` 16).
+                    20 ms SPD     (least)          Tile row 1 (rows 64 to 127) and rows 0, 63,
+                                                   150 and 299 gray in frames 12 and 13.
+                                                   ``flicker_clear`` between rows 150 and 151 of
+                                                   frame 16, 400 cycles ahead of frame 25 and
+                                                   1,500 ahead of frame 28
+   ``led_2000``     516 × 140,    200      30      mode off in frames 0 to 3, ``ENABLE`` set
+                    11.1 ms SPD                    between rows 70 and 71 of frame 4,
+                                                   ``MARGIN`` 8 and ``COUNT`` 24 in frames 10 and
+                                                   11, a reset after site 41,480 of frame 12,
+                                                   resets 400 cycles ahead of frame 13 and 2,000
+                                                   ahead of frame 21, mode off in frames 25 and
+                                                   26, ``ENABLE`` set 400 cycles ahead of frame 27
+   ``led_400``      516 × 240,    200      16      ``PREFER_SPD`` set, ``MARGIN`` 24, ``COUNT`` 8
+                    20 ms SPD
+   ``led_100 c300`` 516 × 300     40       14      ``MARGIN`` 8, ``COUNT`` 300, so that a count of
+                                                   the 24 × 24 LED that wraps at 512 instead of
+                                                   saturating falls below ``COUNT``
+   ``edge_10``      552 × 200     60       8       defaults, a moving edge and no LED, which must
+                                                   leave every tile inactive
+   ================ ============= ======== ======= ==============================================
+
+The least row blanking is 2 × ⌈``H_ACTIVE`` / 64⌉ + 2 idle cycles. None of the
+sizes is a multiple of 64 in either direction, so every frame ends on a partial
+tile row and column. Where no tile of the map is active, the generator also
+merges the frame with release 1.0's merge (commit 5919701) and stops if the two
+differ, so the mode-off frames and the frames after a clear are compared with
+release 1.0 as well.
+
+``make unit-merge-flicker-full`` runs the 100 Hz scene at 1,920 × 1,080 for 12
+frames, 30 × 17 tiles with a last tile row of 56 rows, with the master line of
+2,960 cycles (1,040 of row blanking) and 45 lines of vertical blanking. It is a
+stage of ``make full``. Its 400 MB of records take about a minute to write and
+two to play.
+
+A frame with a clear or reset in mid-frame adds nothing to the tile words, as the
+specification requires. The sites that reach the tile map before the request
+still take the map of the earlier frames, and only the later ones equal
+release 1.0, so the testbench expects exactly that. In ``led_100`` frame 16, 448
+sites above row 151 select *PS* alone before the clear.
+
+Broken copies
+~~~~~~~~~~~~~
+
+``make unit-merge-flicker-bad`` builds six copies of ``flicker_tiles`` with one
+fault each (``sim/unit/merge/flicker_mutants.py``) and plays the short cases on
+each. Every copy must fail. The collision copy must fail on the tile word
+assertion, and the short cases of ``led_100`` with 19 idle cycles after each row,
+one below the least, must fail on the walk assertion. The testbench stops after
+200 failures.
+
+.. table:: Broken copies of the tile map
+
+   ================ =========================================================== ==========================
+   Copy             Fault                                                       First failure
+   ================ =========================================================== ==========================
+   ``recurrence``   a set bit above a set bit counts as the gap                 ``led_100`` frame 2
+   ``saturation``   the dark count wraps at 512                                 ``led_100 c300`` frame 0
+   ``clear``        a clear leaves ``HISTORY`` and ``ACTIVE``                   ``led_100`` frame 16
+   ``dead_band``    the frame bit needs ``COUNT`` after a set bit too           ``led_2000`` frame 24
+   ``gray``         gray rows count their dark sites                            ``led_100`` frame 12
+   ``collision``    the span's tile word is read again as it is written         ``led_100`` frame 0, by
+                                                                                the tile word assertion
+   row blanking 19  vectors one cycle short of the least blanking               ``led_100`` frame 0, by
+                                                                                the walk assertion
+   ================ =========================================================== ==========================
+
+With one cycle too few, the walk's last read meets the next row's first site, but
+every plane value and tile word still matched, so only the assertion shows it.
+The ``dead_band`` copy shows first in one tile word of ``led_2000`` in frames 24
+to 26, and in plane values only from frame 3 of ``led_100 c300``.
+
+.. table:: Merge unit flicker runs (commits 9cd74b5 to 0918017, ``runs/tb-21.md``)
+
+   ================================= ========================================= ==============
+   Run                               Result                                    Wall time
+   ================================= ========================================= ==============
+   ``unit-merge-flicker``            12,013,370 passed, 0 failed               93 s
+   ``unit-merge-flicker-bad``        6 of 6 copies and the short blanking      71 s, 4 jobs
+                                     caught
+   ``unit-merge-flicker-full``       24,941,580 passed, 0 failed               173 s
+   ================================= ========================================= ==============
+
+Both short targets are part of ``make test``. In ``make ci`` at 95a6881 they
+passed, and the whole run took 1,191 s.
+
+The testbench does not cover a clear in the middle of a row, a change of
+``MARGIN`` or ``COUNT`` inside a frame, or a change of ``H_ACTIVE`` or
+``V_ACTIVE`` at an ordinary apply. It reads the tile words through the hierarchy
+(``dut.tiles.words``), so a renamed memory breaks the build rather than passing.
 
 Place and route reports
 -----------------------
@@ -2486,9 +2674,9 @@ on after a failure. It is part of the ``place-and-route`` stage of ``make full``
                           bound, or the row's evidence is open
    ``io-timing``          a routed pin path exceeds the allowance of its interface budget,
                           a link net has no routing, or an input file is missing
-   ``placement-report``   a cell of a camera is unplaced or outside its region, a camera has
-                          no cells or no region, or a transmit STOP flip-flop is outside its
-                          STOP region (``doc/floorplan.rst``)
+   ``placement-report``   a cell of a camera is unplaced or outside its region or DSP row
+                          band, a camera has no cells or no region, or a transmit STOP
+                          flip-flop is outside its STOP region (``doc/floorplan.rst``)
    ====================== ==================================================================
 
 ``make sta-reports-bad`` runs each report on bad copies of one seed's files
@@ -2510,8 +2698,9 @@ runs by hand only, after ``make pnr`` and the reports of that seed, and neither
                               a forwarded clock 300 ps late (0.300 ns against the 0.100 ns
                               allowance)
    ``placement-report-bad``   a missing design, a cell without placement, a camera with no
-                              cells and one with no region, and a block RAM and a STOP
-                              flip-flop moved out of their regions
+                              cells and one with no region, and a block RAM, a multiplier's
+                              operand flip-flop and a STOP flip-flop moved out of their
+                              regions, counted apart from the seed's own failures
    ========================== =============================================================
 
 .. table:: Report runs
@@ -2587,6 +2776,9 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-geometry-negative``,        frame-sync pulse
    ``tb-geometry-fsync-broken``
    ``tb-least-tx-cycle``            the bring-up case at ``TX_CYCLE`` 302
+   ``tb-bringup-long-blanking``     the bring-up case with 888 lines of blanking
+   ``tb-relock-long-frame``,        ``relock_long_frame`` and its run on the copy
+   ``tb-relock-long-frame-broken``  that retries in the blanking
    ``tb-coverage``                  line coverage
    ``tb-stats``,                    the ``stats`` case and its negative
    ``tb-stats-negative``
@@ -2649,6 +2841,9 @@ check fails on its input.
    ``unit-stats-broken-shown``      buffer collisions                                ``make test``
    ``unit-loader-late``             registers and tables loaded from the flash       ``make full``
    ``unit-rx-broken``               register comparisons (third copy)                ``make test``
+   ``unit-link-broken``             relock with every pair, long frames              ``make test``
+   ``tb-relock-long-frame-broken``  camera 2 live two frames after the contact,      ``make full``
+                                    and no restart after it
    ``cdc-report-bad``               crossing bound, table, and open evidence         by hand
    ``io-timing-bad``                pin routing, report inputs and clock skew        by hand
    ``placement-report-bad``         placement inputs and regions                     by hand
