@@ -1390,13 +1390,13 @@ walked once:
 4. ``COUNT_OF_FRAME`` is cleared.
 
 The dead band of step 1 keeps a steady disagreement from flickering the frame
-bit. A static tile whose count sits near ``COUNT`` (14 to 22 dark sites from
-frame to frame at the edges of the ``sky`` and ``tunnel`` scenes, read in
-``runs/flicker-1.md``) would otherwise set and clear its bit by noise alone and
+bit. A tile whose count sits near ``COUNT`` from frame to frame, at a moving edge
+or a static boundary, would otherwise set and clear its bit by noise alone and
 make a recurrence, where an LED's count falls far below half of ``COUNT`` in
-its caught frames. With the threshold alone two of the sky's tiles and four of
-the tunnel's were active within twelve frames at 960 × 540, and none with the
-dead band. It costs one more compare in the walk.
+its caught frames. With the threshold alone at ``COUNT`` 16 the scenes
+``edge_2``, ``edge_5``, ``edge_10`` and ``edge_20`` left at most 4, 0, 12 and 4
+active tiles, and with the dead band 0, 0, 0 and 1 (``runs/flicker-1.md``, runs 1
+and 2, with the former site class). It costs one more compare in the walk.
 
 The hysteresis of step 3 keeps a tile active through the frames of a beat in
 which the LED happens to be caught, and through a run of dark frames. A tile

@@ -49,4 +49,4 @@ flicker-report-bad:
 flicker-test-bad:
 	PYTHONPATH=. $(PYTHON) tests/model/test_flicker.py $(MODEL_BUILD)/flicker-mutants
 
-test: tables-check model-smoke model-cases-check
+test: tables-check model-smoke model-cases-check flicker-report-bad flicker-test-bad

@@ -18,8 +18,8 @@ MUTANTS = {
               "if (write_walk)\n"),
     "dead_band": ("running >= {1'b0, count[8:1]}",
                   "running >= count"),
-    "gray": ("dark_t1      <= site_at_margin & site_spd_above & ~site_gray;",
-             "dark_t1      <= site_at_margin & site_spd_above;"),
+    "gray": ("dark_t1      <= site_at_margin & site_dark_sign & ~site_gray;",
+             "dark_t1      <= site_at_margin & site_dark_sign;"),
     "collision": ("wire read_enable = (tracked_t1 & first_t1) | walk_read;",
                   "wire read_enable = (tracked_t1 & first_t1) | walk_read | write_span;"),
 }
