@@ -871,9 +871,10 @@ Choosing MARGIN and COUNT
 
 ``MARGIN`` is compared with the whole part of the merge's motion index (the
 excess of the exposures' difference over the noise threshold, in sixteenths of
-the threshold, specification *HDR merge*). A site at or above it with the SPD
-above the LPD is dark, and in an active tile a site at or above it, of either
-sign, takes the SPD alone. ``COUNT`` is the number of dark sites, of the 4,096 in
+the threshold, specification *HDR merge*). A site at or above it is dark where the
+SPD is at or above the LPD there and at the same-channel neighbours that entered
+its motion sum. In an active tile a site at or above it, of either sign, takes
+the SPD alone. ``COUNT`` is the number of dark sites, of the 4,096 in
 a tile, that mark the tile's frame as dark. You start from the reset values,
 which are the specification's defaults, and move them as follows.
 

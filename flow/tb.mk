@@ -286,12 +286,15 @@ $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl
 		$(TB_HARNESS) > $(TB_BUILD)/coverage/build.log 2>&1 || { tail -40 $(TB_BUILD)/coverage/build.log; exit 1; }
 
 # Run the coverage cases side by side with make -j
-TB_COVERAGE_CASES := smoke dropped_row full_line
+# flicker_reset runs the LED-flicker tile map, which the other cases leave off
+TB_COVERAGE_CASES := smoke dropped_row full_line flicker_reset
 TB_COVERAGE_DATA  := $(addprefix $(TB_BUILD)/coverage/,$(addsuffix .dat,$(TB_COVERAGE_CASES)))
+TB_PLAN_flicker_reset := --events $(TB_BUILD)/coverage/flicker_reset/events.txt
+TB_SIM_flicker_reset  := --events $(TB_BUILD)/coverage/flicker_reset/events.txt
 
 $(TB_COVERAGE_DATA): $(TB_BUILD)/coverage/%.dat: $(TB_BUILD)/coverage/tb_sim FORCE
 	rm -f $@
-	$(TB_RUN) $< $* $(TB_BUILD)/coverage/$* $(TB_SHORT) $(TB_PLAN_$*) -- --coverage $@
+	$(TB_RUN) $< $* $(TB_BUILD)/coverage/$* $(TB_SHORT) $(TB_PLAN_$*) -- --coverage $@ $(TB_SIM_$*)
 
 tb-coverage: $(TB_COVERAGE_DATA)
 	verilator_coverage --write-info $(TB_BUILD)/coverage/lines.info $^
