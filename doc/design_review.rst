@@ -11,7 +11,7 @@ through the RTL, and row R17 from the event cases of ``runs/tb-5.md``. Rows R18
 to R26 come from closing release 1.0: place and route, the timing budgets of the
 external interfaces, the crossing checks and a bring-up case written from the
 interface guide alone. Rows L1 to L5 come from the review of the LED-flicker
-mode's plan, and rows L6 to L9 from faults found while the mode was built. The
+mode's plan, and rows L6 to L10 from faults found while the mode was built. The
 last column names the test or run that covers the row, or says that it does not
 exist yet.
 
@@ -158,32 +158,32 @@ exist yet.
      - A site decision that selects *PS* only where *PS* exceeds *PL* fixes only the frames in which the LED is off. A 100 Hz LED at 50% duty and 1,000 e/ms, with a 1 ms LPD and an 11.1 ms SPD, gives *PS* of about 125 codes in its dark frames and leaves *PL* of about 250, weighted toward the LPD, in its lit frames, so the output steps between the two against a 5% bar.
      - major
      - In an active tile every site whose motion index reaches ``MARGIN``, with either sign, selects *PS* alone, in a priority-select entry after LPD saturation.
-     - The unsaturated LED of the model scene ``led_100`` in ``make flicker-report`` fails: it never activates at ``COUNT`` 16, because the sites beside it set the frame bit in its lit frames too, and needs ``COUNT`` 64 (``runs/flicker-1.md``, run 2). It stays in as a listed miss. The merge-level test of ``make unit-flicker`` finds *PS* alone at exactly the 4,096 sites of its active tile (``runs/ooc-flicker-1.md``). No top-level case with the mode on exists yet
+     - The unsaturated LED of the model scene ``led_100`` in ``make flicker-report``: active from frame 6, within 0.6% of the frame's float *PS* with the 20 ms SPD and 1.2% with 11.1 ms (``runs/flicker-2.md``, after the fix of row L10). The merge-level test of ``make unit-flicker`` finds *PS* alone at exactly the 4,096 sites of its active tile (``runs/ooc-flicker-1.md``). The top-level cases of ``runs/tb-22.md`` match every output word with the mode on
    * - L2
      - A tile active while at least three of its last eight frame bits are set turns off in exactly the frames that need it when the LED is dark in one frame of three, because such a frame's history holds only two set bits. The first activation came at frame 8.
      - major
      - Hysteresis. A tile becomes active on a recurrence (a set bit, a clear bit, a set bit) and stays active until its history is empty.
-     - The LED ``third`` of ``led_100`` in ``make flicker-report``, active within the frames 3 to 13 of every LED within reach that activates (``runs/flicker-1.md``). The walk's recurrence and hysteresis against the testbench's reference in ``make unit-flicker`` (``runs/ooc-flicker-1.md``)
+     - The LED ``third`` of ``led_100`` in ``make flicker-report``, active from frame 6 and within 0.0% of the frame's float *PS* from then on (``runs/flicker-2.md``). The walk's recurrence and hysteresis against the testbench's reference in ``make unit-flicker`` (``runs/ooc-flicker-1.md``)
    * - L3
      - An SPD exposure of 11.1 ms does not average the PWM. A 100 Hz LED at 10% duty integrates 2.0, 1.0 and 1.0 ms in three frames, so a flat-output bar fails with a perfect detector.
      - major
      - The scenes run at an SPD exposure of 20 ms, which holds whole periods at 100, 150, 400 and 2,000 Hz, and at 11.1 ms. The merged value of each LED is compared with the same frame's float *PS*, and the frame-to-frame bar applies at 20 ms, with the SPD's own variation reported.
-     - The LED scenes at both SPD exposures in ``make flicker-report`` (``runs/flicker-1.md``). The 11.1 ms exposure is not held to the variation bar
+     - The LED scenes at both SPD exposures in ``make flicker-report`` (``runs/flicker-2.md``: at most 3.3% frame-to-frame with the 20 ms SPD, the SPD's own 3.3%). The 11.1 ms exposure is not held to the variation bar
    * - L4
      - A veto on the balance of dark and bright sites in a tile passes slow edges and rejects PWM that fills a tile. The trailing edge of a bright object moving 10 sites per frame leaves about 190 LPD-dark sites per tile for 6 to 7 frames and no bright site, so about 10% of the tiles go active against a bar of 2%, and a 400 Hz LED at 50% duty filling a tile never sets its bit.
      - major
      - No veto within a frame. A tile needs two dark frames with a clear frame between them, which unlocked PWM gives and a passing edge does not. PWM locked or nearly locked to the frame rate and bands that fill a tile are outside the mode's reach, with their figures in the specification.
-     - ``make flicker-report`` (``runs/flicker-1.md``, run 2): at most 0, 0, 0 and 1 false tiles of 510 in ``edge_2``, ``edge_5``, ``edge_10`` and ``edge_20`` against the 2% bar. The tile-filling 400 Hz LED of ``led_band`` and the 90 Hz LED of ``led_locked`` are reported and not judged. The release 1.0 scene ``object``, whose disc wraps every 4.4 frames, sets 26 false tiles and fails
+     - ``make flicker-report`` (``runs/flicker-2.md``): no false tile of 510 in ``edge_2``, ``edge_5``, ``edge_10`` and ``edge_20`` against the 2% bar. The tile-filling 400 Hz LED of ``led_band`` and the 90 Hz LED of ``led_locked`` are reported and not judged. The release 1.0 scene ``object``, whose disc wraps every 4.4 frames, activates 29 tiles on the paths of its shapes and none off them, which the specification treats as periodic motion (*Periodic motion*)
    * - L5
      - The detector as planned, with new 11-bit position counters, a 24-bit compare against the noise threshold, two counts with a ratio compare and a widened map of 32 entries, needs about 200 LUTs against the merge's growth limit of 116.
      - major
      - The site class reuses the motion index, one dark count per tile, one 18-bit word per tile in one DP16KD read and written once per span, and the detector synthesized out of context before the rest.
-     - ``make ooc-merge``: 1,358 of 1,367 LUTs, 1,882 of 1,977 flip-flops, 12 block RAMs and 9 multipliers, and 1,267 LUTs against 1,281 by the resource script on a whole design with the ports driven from uncommitted registers (``runs/ooc-flicker-1.md``). ``make synth`` holds every merge instance of the committed design to 1,281 LUTs, 1,977 flip-flops, 12 block RAMs and 9 multipliers in CI, and ``synth-limit-bad`` must fail, but no run record of it exists yet
+     - ``make ooc-merge``: 1,360 of 1,367 LUTs, 1,902 of 1,977 flip-flops, 12 block RAMs and 9 multipliers (``runs/ooc-flicker-2.md``). ``make synth`` holds every merge instance of the committed design to 1,281 LUTs, 1,977 flip-flops, 12 block RAMs and 9 multipliers in CI, and ``synth-limit-bad`` must fail. The whole design's merge is 1,277 LUTs and 1,902 flip-flops (``runs/pnr-11.md``)
    * - L6
-     - A static scene makes a recurrence from noise when a tile's dark count sits near ``COUNT``, so the frame bit sets and clears at random. With the plain threshold, two tiles of ``sky`` and four of ``tunnel`` were active within twelve frames at 960 × 540.
+     - A tile whose dark count sits near ``COUNT`` from frame to frame makes a recurrence by noise alone, so the frame bit sets and clears at random. With the plain threshold at ``COUNT`` 16, the edge scenes ``edge_2``, ``edge_10`` and ``edge_20`` left 4, 12 and 4 tiles active (``runs/flicker-1.md``, run 1).
      - major
-     - A dead band. The frame bit sets at ``COUNT`` and, when the last frame bit was set, stays set down to half of ``COUNT``. No tile of either scene was active with it.
-     - The walk's reference in ``make unit-flicker`` takes the dead band. ``make flicker-report`` finds no false tile on the static release 1.0 scenes and at most one on the edge scenes (``runs/flicker-1.md``, run 2)
+     - A dead band. The frame bit sets at ``COUNT`` and, when the last frame bit was set, stays set down to half of ``COUNT``. With it the same scenes left 0, 0 and 1.
+     - The walk's reference in ``make unit-flicker`` takes the dead band, and the merge testbench's ``dead_band`` copy must fail (``make unit-merge-flicker-bad``). ``make flicker-report`` finds no false tile on any scene with and without it at the defaults of row L10 (``runs/flicker-2.md``)
    * - L7
      - The count of active tiles for ``FLICKER_STATUS``, with its tally and status register, took 12 LUTs and 22 flip-flops, which left the merge above its growth limit.
      - major
@@ -193,12 +193,17 @@ exist yet.
      - The strict test *PS* > *PL* needs a zero test of the 24-bit difference beside its sign, and with the dead band's compare the merge no longer kept its growth limit.
      - minor
      - A site counts as dark at *PS* ≥ *PL*, the sign of the difference alone. A site with *PS* = *PL* exactly is rare enough to count either way.
-     - ``make ooc-merge`` (no run record of this form yet) and the merge-level test of ``make unit-flicker``, which holds *PS* one code below *PL* outside the lit tile
+     - ``make ooc-merge`` (``runs/ooc-flicker-2.md``) and the merge-level test of ``make unit-flicker``, which holds *PS* one code below *PL* outside the lit tile
    * - L9
      - An LED whose LPD is dark in almost every frame activates late or never. At 100 Hz and 10% duty with the 0.25 ms LPD a 4 × 4 LED is active by frame 8 from 39% of the start phases and takes up to 69 frames from others, and one that fills a tile's 64 rows from none.
      - minor
      - None. The specification states such LEDs outside the mode's reach, except from the start phases in its table, with their figures.
-     - ``python3 -m model.flicker`` (the specification's activation table), the LEDs ``duty 10%`` and ``duty 10%, missed`` of ``led_100`` in ``make flicker-report``, where the missed one is reported and not judged (``runs/flicker-1.md``)
+     - ``python3 -m model.flicker`` (the specification's activation table), the LEDs ``duty 10%`` and ``duty 10%, missed`` of ``led_100`` in ``make flicker-report``, where the missed one is reported and not judged (``runs/flicker-2.md``)
+   * - L10
+     - The sites in the two columns beside an unsaturated LED hold one LED site in their three-site motion sum, so their index passes ``MARGIN`` whenever the LED disagrees, with the background's sign. About half of them were dark in the frames in which the LPD caught the LED, so its frame bit never cleared and it never activated at ``COUNT`` 16 (``runs/flicker-1.md``).
+     - major
+     - A site is dark only where *PS* ≥ *PL* at the site and at each same-channel neighbour whose difference entered its sum, from the sign bits that the merge already forms. ``COUNT`` resets to 8, because a 4 × 4 LED now leaves about three dark sites per dark row.
+     - ``make unit-flicker-sign-bad`` (a striped tile that the site's own sign counts, must fail), ``make flicker-report`` (``runs/flicker-2.md``: the unsaturated LED active from frame 6, no false tile on any scene), ``make ooc-merge`` (``runs/ooc-flicker-2.md``)
 
 The parts built after the review have these top-level cases, each named in
 ``doc/verification.rst``: the sensor I2C masters ``make tb-i2c`` (write and read
