@@ -336,8 +336,8 @@ How to run
        cases*) and two LED-flicker cases, four jobs at a time unless a job server runs
      - ``make ci``, stage ``tb-ci``
    * - ``tb-coverage``
-     - ``smoke``, ``dropped_row`` and ``full_line`` with line coverage, and the summary against 90% of
-       the RTL's lines
+     - ``smoke``, ``dropped_row``, ``full_line`` and ``flicker_reset`` with line coverage, and the
+       summary against 90% of the RTL's lines
      - ``make full``
    * - ``tb-netlist``
      - the ``smoke`` case on the synthesized netlist
@@ -402,9 +402,12 @@ removes an input file, which must fail the case load.
 Coverage and netlist runs
 -------------------------
 
-``tb-coverage`` builds with ``--coverage-line``, merges the three runs with
+``tb-coverage`` builds with ``--coverage-line``, merges the four runs with
 ``verilator_coverage --write-info`` and counts the lines of files under ``rtl/``
-only. The target is 90%.
+only. The target is 90%. ``flicker_reset`` is among them because the other three
+run the LED-flicker mode off, which leaves the tile map's walk unexercised. At
+commit d6762d3 the four gave 93.0% (2,619 of 2,817 lines), with
+``rtl/merge/flicker_tiles.v`` at 113 of 113.
 
 ``tb-netlist`` converts the synthesis result (``build/top/synth.json``) to Verilog
 with ``write_verilog`` and simulates it with the cell models that Yosys installs
