@@ -82,7 +82,8 @@ unit-merge:
 	$(call merge_check,$(MERGE_UNIT)/init/tb +vectors=$(MERGE_UNIT)/init.hex,$(MERGE_UNIT)/init.log)
 
 # Run the flicker tile map's directed test at the least row blanking, 2 x ceil(H_ACTIVE / 64) + 2
-# idle cycles, for one, three and 32 tiles a row, then the flicker select through the whole merge
+# idle cycles, for one, three and 32 tiles a row, then the flicker select through the whole merge at
+# MARGIN 0 and, with quiet sites, at MARGIN 2
 FLICKER_UNIT := $(MERGE_BUILD)/unit-flicker
 FLICKER_TB   := sim/unit/merge/tb_flicker_tiles.v rtl/merge/flicker_tiles.v
 flicker_build = verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_tiles -GWIDTH=$(1) -GGAP=$(2) \
@@ -98,7 +99,10 @@ unit-flicker:
 	$(call merge_check,$(FLICKER_UNIT)/full/tb,$(FLICKER_UNIT)/full.log)
 	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -Mdir $(FLICKER_UNIT)/merge -o tb \
 		sim/unit/merge/tb_flicker_merge.v $(MERGE_RTL)
+	verilator $(MERGE_TB_FLAGS) --top-module tb_flicker_merge -GMARGIN=2 -GNOISE_FILE='"rtl/tables/noise.hex"' -Mdir $(FLICKER_UNIT)/quiet -o tb \
+		sim/unit/merge/tb_flicker_merge.v $(MERGE_RTL)
 	$(call merge_check,$(FLICKER_UNIT)/merge/tb,$(FLICKER_UNIT)/merge.log)
+	$(call merge_check,$(FLICKER_UNIT)/quiet/tb,$(FLICKER_UNIT)/quiet.log)
 
 # Require the merge-level flicker test to fail on a copy whose dark sign ignores the neighbours
 FLICKER_BAD_RTL := $(filter-out rtl/merge/hdr_merge.v,$(MERGE_RTL)) $(FLICKER_UNIT)/sign-bad/hdr_merge.v
