@@ -8,7 +8,7 @@ DRAW_FLOW    ?= 0
 DRAW_FILES   ?=
 DRAW_SINCE   ?=
 
-.PHONY: mutants mutants-draw mutants-lookup ci-mutants
+.PHONY: mutants mutants-draw mutants-lookup ci-mutants full-mutants
 
 # Append rows to the table, which is then committed on its own before any run. DRAW_FILES and
 # DRAW_SINCE limit the RTL rows to some files and to the lines changed after a commit.
@@ -26,3 +26,11 @@ mutants-lookup:
 	$(PYTHON) scripts/mutation/lookup_check.py
 
 ci-mutants: mutants-lookup mutants
+
+# Rows whose checks are top-level cases, a Verilator build and a run of several minutes each for the
+# clean copy and again for the fault, which CI has no time for
+FULL_MUTANT_JOBS ?= 4
+
+full-mutants: mutants-lookup
+	$(PYTHON) scripts/mutation/run.py --table $(MUTANT_TABLE) --build $(BUILD)/mutants-full \
+		--jobs $(FULL_MUTANT_JOBS) --status full

@@ -498,13 +498,14 @@ def main():
     parser.add_argument("--list", action="store_true", help="print every candidate fault and draw nothing")
     parser.add_argument("--mark-equivalent", metavar="ID", help="mark one row equivalent instead of drawing")
     parser.add_argument("--mark-outside-ci", metavar="ID", help="mark one row as not caught by CI instead of drawing")
-    parser.add_argument("--reason", help="why the marked row is equivalent or not caught by CI")
+    parser.add_argument("--mark-full", metavar="ID", help="mark one row as run by make full instead of drawing")
+    parser.add_argument("--reason", help="why the marked row is equivalent, not caught by CI or left to make full")
     args = parser.parse_args()
 
     rows = read_table(args.table)
 
     # Mark a row, touching only its status and reason
-    marked = [(args.mark_equivalent, "equivalent"), (args.mark_outside_ci, "outside-ci")]
+    marked = [(args.mark_equivalent, "equivalent"), (args.mark_outside_ci, "outside-ci"), (args.mark_full, "full")]
     marked = [(identifier, status) for identifier, status in marked if identifier]
     if len(marked) > 1:
         raise SystemExit("draw: mark one row at a time")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that a row finds its line by text, and is stale when the text is absent or repeated."""
+"""Check the lookup of a row's line by its text and the selection of rows by their status."""
 
 import csv
 import os
@@ -32,6 +32,24 @@ def lookup_error(text, original):
     return None
 
 
+def write_table(table, statuses):
+    with open(table, "w", newline="", encoding="utf-8") as handle:
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        for (identifier, original), status in zip((("M1", ABSENT), ("M2", REPEATED)), statuses):
+            writer.writerow({"id": identifier, "file": PATH, "line_hint": "1", "original": original,
+                             "operator": "constant", "mutated": original + " ", "check": "unit-rx",
+                             "status": status, "reason": "" if status == "active" else "run time"})
+
+
+def run_table(scratch, *options):
+    run = subprocess.run([sys.executable, RUN, "--table", os.path.join(scratch, "mutations.csv"),
+                          "--build", os.path.join(scratch, "build")] + list(options),
+                         capture_output=True, text=True, cwd=ROOT)
+    print(run.stdout, end="")
+    return run.returncode, run.stdout.splitlines()
+
+
 # Find a moved line by its text, whatever its hint says
 sample = "a\nb\nc\nb\n"
 check(locate(sample, PATH, "c") == 3, "a unique text is found at its line")
@@ -46,22 +64,28 @@ check(committed is not None and committed.splitlines().count(REPEATED) > 1,
 check(committed is not None and ABSENT not in committed.splitlines(), f"the absent text is not in {PATH}")
 with tempfile.TemporaryDirectory() as scratch:
     table = os.path.join(scratch, "mutations.csv")
-    with open(table, "w", newline="", encoding="utf-8") as handle:
-        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
-        writer.writeheader()
-        for identifier, original in (("M1", ABSENT), ("M2", REPEATED)):
-            writer.writerow({"id": identifier, "file": PATH, "line_hint": "1", "original": original,
-                             "operator": "constant", "mutated": original + " ", "check": "unit-rx",
-                             "status": "active", "reason": ""})
-    run = subprocess.run([sys.executable, RUN, "--table", table, "--build", os.path.join(scratch, "build"),
-                          "--only", "M1", "M2"], capture_output=True, text=True, cwd=ROOT)
-    print(run.stdout, end="")
-    lines = run.stdout.splitlines()
-    check(run.returncode == 1, f"run.py exits with status {run.returncode} on the two rows")
+    write_table(table, ("active", "active"))
+    status, lines = run_table(scratch, "--only", "M1", "M2")
+    check(status == 1, f"run.py exits with status {status} on the two rows")
     check(any("M1: STALE, the original text is not in" in line for line in lines), "the absent text is reported")
     check(any("M2: STALE, the original text stands at" in line for line in lines), "the repeated text is reported")
     check(not any("clean copy" in line or "planted" in line for line in lines), "no copy was checked or planted")
     check(bool(lines) and lines[-1] == "0 passed, 2 failed", "the run ends with 0 passed, 2 failed")
+
+    # Run the rows of make full alone, then the active rows, which must leave the full row listed
+    write_table(table, ("active", "full"))
+    status, lines = run_table(scratch, "--status", "full")
+    check(status == 1 and any("M2: STALE" in line for line in lines) and not any("M1:" in line for line in lines),
+          "--status full takes the full row alone")
+    status, lines = run_table(scratch)
+    check(any(line.startswith("mutants: M2: listed for make full and not run here") for line in lines)
+          and any("M1: STALE" in line for line in lines) and not any("M2: STALE" in line for line in lines),
+          "a run of the active rows lists the full row and does not run it")
+
+    # A selection of make full with no row must fail
+    write_table(table, ("active", "active"))
+    status, lines = run_table(scratch, "--status", "full")
+    check(status == 1 and any("FAIL no row of" in line for line in lines), "--status full fails with no full row")
 
 print(f"mutants-lookup: {'PASS' if failures == 0 else 'FAIL'}, {failures} failed")
 sys.exit(1 if failures else 0)

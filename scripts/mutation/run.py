@@ -15,6 +15,7 @@ import time
 from tree import ROOT, export_tree, file_text, locate, replace_line, run_make
 
 COLUMNS = ["id", "file", "line_hint", "original", "operator", "mutated", "check", "status", "reason"]
+STATUSES = ("active", "full", "equivalent", "outside-ci")
 MINIMUM_ROWS = 3
 PRINT_LOCK = threading.Lock()
 
@@ -37,7 +38,7 @@ def read_table(path):
     for number, row in enumerate(rows, 2):
         if not all(row[column] for column in COLUMNS[:8]) or not row["line_hint"].isdigit():
             raise ValueError(f"line {number} of {path} has an empty or malformed field")
-        if row["status"] not in ("active", "equivalent", "outside-ci"):
+        if row["status"] not in STATUSES:
             raise ValueError(f"row {row['id']} has status '{row['status']}'")
         if row["status"] != "active" and not row["reason"]:
             raise ValueError(f"row {row['id']} is marked {row['status']} without a reason")
@@ -173,6 +174,8 @@ def main():
     parser.add_argument("--revision", default="HEAD", help="commit that is copied")
     parser.add_argument("--worktree", action="store_true", help="copy the working tree's tracked files instead")
     parser.add_argument("--only", nargs="+", metavar="ID", help="run these rows only")
+    parser.add_argument("--status", choices=("active", "full"), default="active",
+                        help="run the rows of this status: active in CI, full in make full")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     started = time.monotonic()
@@ -191,22 +194,26 @@ def main():
             return 1
         rows = [row for row in rows if row["id"] in args.only]
 
-    # A row outside CI runs only when it is named
-    runnable = ("active", "outside-ci") if args.only else ("active",)
+    # A row of another status runs only when it is named
+    runnable = ("active", "full", "outside-ci") if args.only else (args.status,)
     active = [row for row in rows if row["status"] in runnable]
     for row in rows:
         if row["status"] == "equivalent":
             say(f"{row['id']}: listed as equivalent and not run ({row['reason']})")
         elif row["status"] == "outside-ci" and not args.only:
             say(f"{row['id']}: listed as not caught by CI and not run ({row['reason']})")
+        elif row["status"] == "full" and "full" not in runnable:
+            say(f"{row['id']}: listed for make full and not run here ({row['reason']})")
 
-    # A full run needs enough faults, one of them in the constraints or flow settings
+    # A run of every active row needs enough faults, one of them in the constraints or flow settings
     problems = []
-    if not args.only:
+    if not args.only and args.status == "active":
         if len(active) < MINIMUM_ROWS:
             problems.append(f"the table has {len(active)} active rows, at least {MINIMUM_ROWS} are needed")
         if not any(is_setting(row["file"]) for row in active):
             problems.append("no active row is in the constraints or flow settings")
+    if not args.only and args.status == "full" and not active:
+        problems.append(f"no row of {args.table} has status full")
     for problem in problems:
         say(f"FAIL {problem}")
 
