@@ -1982,11 +1982,12 @@ the make target that must fail on it.
    * - ``check``
      - make target expected to fail
    * - ``status``
-     - ``active``, ``equivalent`` when no check can see the fault, or
+     - ``active``, ``full`` when its check runs too long for CI and the fault
+       runs in ``make full``, ``equivalent`` when no check can see the fault, or
        ``outside-ci`` when no check of the CI flow catches it
    * - ``reason``
-     - why an equivalent fault changes no behaviour, or why a fault outside CI
-       is not caught there
+     - why an equivalent fault changes no behaviour, why a row runs in
+       ``make full`` only, or why a fault outside CI is not caught there
 
 ``scripts/mutation/draw.py`` picks the lines with a fixed seed (1) from the
 committed files. The random stream depends only on the seed and the number of
@@ -2057,7 +2058,9 @@ repeated from its command.
 because only the top-level testbench covers them and one of its cases takes
 about half an hour, well beyond the CI budget. ``camera_channel`` is drawn
 when ``--files`` names it, and its rows name ``tb-smoke``, the CI case that
-builds the whole design. ``io_check_top`` is the pin
+builds the whole design. Change the check of such a row to the case that
+exercises its line when ``tb-smoke`` cannot, as M10 and M12 were changed to
+the LED-flicker cases. ``io_check_top`` is the pin
 plan's check design and not part of the image. ``flow/floorplan.py`` and the
 place and route options are not drawn, because only place and route, which runs
 outside CI, reads them.
@@ -2096,9 +2099,22 @@ then ``mutants`` for the CI flow. ``mutants-lookup`` runs ``run.py`` on a table
 of two rows, one whose text is in no file and one whose text (``end``) stands at
 two lines of ``rtl/rx/lvds_rx.v``, and passes only if both are stale before
 anything is copied. With the repeated-text test taken out of the lookup, it
-fails. Use ``--only ID`` to rerun rows by hand, and ``--worktree`` to test your
-uncommitted changes instead of ``HEAD``. A row marked ``outside-ci`` is listed
-with its reason and not run, except when ``--only`` names it.
+fails. It then marks the second row ``full`` and requires ``--status full`` to
+take that row alone, a run of the active rows to list it without running it,
+and ``--status full`` on a table with no such row to fail. With ``run.py``
+taking both statuses in every run, those three checks fail. Use ``--only ID``
+to rerun rows by hand, and ``--worktree`` to test your uncommitted changes
+instead of ``HEAD``. A row marked ``full`` or ``outside-ci`` is listed with its
+reason and not run, except when ``--only`` names it.
+
+``make full-mutants`` runs the rows marked ``full`` (``run.py --status full``)
+in ``build/mutants-full`` with up to four make runs side by side
+(``FULL_MUTANT_JOBS``), after ``mutants-lookup``. It is a stage of
+``make full``. Their checks are the top-level LED-flicker cases, each a build
+of the top-level testbench and a run of 15 to 18 short frames. The clean copy
+and the fault each take 6 to 8 minutes, about half an hour for both rows one
+at a time, and ``ci-mutants`` already takes about 10 of CI's 20 minutes. The
+same cases run clean in ``tb-ci``.
 
 Changing the table
 ~~~~~~~~~~~~~~~~~~
@@ -2114,10 +2130,11 @@ commit:
    python3 scripts/mutation/draw.py --mark-equivalent M5 --reason "..."
    make mutants-draw DRAW_RTL=1 DRAW_FLOW=0
 
-A fault that only a check outside CI catches, or that no check catches yet,
-is marked the same way with ``--mark-outside-ci ID --reason "..."``. It stays in
-the table and in the known issues until a CI check catches it and the row is
-made active again.
+A fault that no check catches yet is marked the same way with
+``--mark-outside-ci ID --reason "..."``. It stays in the table and in the known
+issues until a check catches it. A fault that only a check too long for CI
+catches is marked with ``--mark-full ID --reason "..."`` and runs in
+``make full-mutants``.
 
 A row marked equivalent is made active again, in a commit of its own, when a
 change of the design makes its fault visible. A row is not changed when its line
@@ -2186,11 +2203,33 @@ job, as CI runs it, in 591 s (``runs/mutants-1.md``).
 
 M10 clears the tile map only when a timing restart and a relock come together,
 and M12 starts the active-tile count at 1. ``tb-smoke`` runs the mode off and
-never reads ``FLICKER_STATUS``, and no other check runs the camera channel's
-flicker logic. M16 gives a quiet site an index of at most 4,095 instead of 0,
-which changes its ``MARGIN`` compare only at a ``MARGIN`` of 1 to 15, and the
-merge tests run the mode off or at ``MARGIN`` 0. None of the three is
-equivalent, and each is listed outside CI until a check catches it.
+never reads ``FLICKER_STATUS``, so both were missed. M16 gives a quiet site an
+index of at most 4,095 instead of 0, which changes its ``MARGIN`` compare only
+at a ``MARGIN`` of 1 to 15, and the merge tests then ran the mode off or at
+``MARGIN`` 0, so it was missed too.
+
+The three rows are caught now. M10 names ``tb-flicker_relock`` and M12
+``tb-flicker_reset``, the top-level LED-flicker cases, which read
+``FLICKER_STATUS`` of every camera in every frame. They are marked ``full`` and
+run in ``make full-mutants``, because each case takes 6 to 8 minutes for the
+clean copy and again for the fault. ``unit-flicker`` runs its merge-level test
+a second time at ``MARGIN`` 2 with the default noise table, where sites whose
+PS stands one code above PL are quiet and must leave their tiles clear, and M16
+is active with that check.
+
+.. table:: LED-flicker faults caught since commit e29a3f8
+
+   === ========== ===================== =============================================
+   Id  Status     Check                 Result
+   === ========== ===================== =============================================
+   M10 ``full``   ``tb-flicker_relock`` caught, camera 2's status read in frame 9 is 1
+   M12 ``full``   ``tb-flicker_reset``  caught, all 60 status reads one too high
+   M16 ``active`` ``unit-flicker``      caught, 770 failed at ``MARGIN`` 2
+   === ========== ===================== =============================================
+
+M10 and M12 were caught by ``run.py --only M10 M12 --jobs 4`` at commit
+5ea4562 in 801 s, and ``make ci-mutants`` with one job caught all 13 active
+rows at commit e29a3f8 in 631 s (``runs/mutants-1.md``).
 
 Pin plan faults
 ~~~~~~~~~~~~~~~
@@ -2853,6 +2892,7 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-flicker_mixed``,            the two longer LED-flicker cases and the copy
    ``tb-flicker_enable``,           without the relock clear
    ``tb-flicker-relock-broken``
+   ``full-mutants``                 the planted bugs marked ``full`` (M10, M12)
    ================================ ==================================================
 
 No record yet holds a ``make full`` run with these stages, so the document gives

@@ -58,9 +58,9 @@ route of the whole design on seeds 1 to 4 with the skew, crossing, pin timing an
 placement reports of each seed, the reports' bad inputs and the bitstream, the
 netlist smoke case, line coverage, the bring-up case written from the interface
 guide and its copy at the least `TX_CYCLE` of 302, the statistics, control-plane,
-event and R2 cases with their negatives, the four-state check and the model's
-accuracy report. The full-length cases take
-about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
+event and R2 cases with their negatives, the four-state check, the model's
+accuracy report and the planted bugs that are too slow for CI. The full-length
+cases take about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
 ### Building a calibration image
@@ -122,7 +122,8 @@ without another record are from the release run.
 | Merge against the float reference, above 64 plane units | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-1.md`, `runs/model-accuracy-2.md` |
 | Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-1.md` |
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
-| Planted bugs | 12 of 12 active rows caught, four of them in the LED-flicker tile map and one in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
+| Planted bugs | 13 of 13 active rows caught, four of them in the LED-flicker tile map and two in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
+| Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset` | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
 | CI from a clean clone | 7 of 7 stages passed in 697 s at c796141 and in 941 s at dae29a3, against the aim of 20 minutes | this README |
 
@@ -132,7 +133,6 @@ without another record are from the release run.
 |---|---|---|
 | Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
 | Core clock margin | 11.8% on seed 4 (15.5 to 19.1% on the others), against the third that the units keep out of context; the release kept 4.9% | `runs/pnr-10.md` |
-| Planted bugs in the LED-flicker logic | M10 and M12 in the camera channel's clear and tile count and M16 in the merge's quiet-site index caught by no check, listed outside CI | `runs/mutants-1.md` |
 
 ### Resources per unit
 
@@ -247,9 +247,8 @@ Each entry stays until a run shows it resolved.
    (known issue 1), so every rate down to 11.9 keeps it within two frames at
    1,080 or 720 rows, but the guide's examples at 15 and 30 frames per second
    have not run at full height (known issue 13).
-17. No check catches the planted faults M10 and M12 in the camera channel's
-   LED-flicker clear and active-tile count, or M16, which gives a quiet site a
-   nonzero index in the merge, so the three are listed outside CI
-   (`tests/mutations.csv`, `runs/mutants-1.md`). `tb-smoke` runs the mode off and
-   never reads `FLICKER_STATUS`, no top-level case runs the mode yet, and no merge
-   test runs a `MARGIN` between 1 and 15, the only values at which M16 shows.
+17. The planted faults M10 and M12 in the camera channel's LED-flicker clear and
+   active-tile count are caught only by top-level LED-flicker cases, which take 6
+   to 8 minutes for the clean copy and again for each fault, so they run in
+   `make full` (`full-mutants`) and not in CI (`tests/mutations.csv`,
+   `runs/mutants-1.md`).

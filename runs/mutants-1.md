@@ -107,3 +107,126 @@ was not run here.
 M10, M12 and M16 are caught by no check. The top-level flicker cases and a merge test against
 the model on flicker scenes are not in the repository yet. The flicker report and the model
 tests of the mode were not run here.
+
+# Camera channel faults on the LED-flicker cases, and M16 in the merge
+
+Four top-level LED-flicker cases now exist (`runs/tb-22.md`), and each reads
+`FLICKER_STATUS` of every camera in every frame. M10 now names
+`tb-flicker_relock`, in which camera 2 relocks with an active tile, and M12
+names `tb-flicker_reset` (5ea4562). Any case that reads the status catches M12,
+because its count reads one more from the first frame on. `tb-flicker_reset`
+also takes the count's reset through a pipeline reset.
+
+`python3 scripts/mutation/run.py --only M10 M12 --jobs 4` at 5ea4562 (Verilator
+5.046, load 13 to 30) caught both in 801 s:
+
+```
+mutants: clean copy: tb-flicker_reset passed in 336 s
+mutants: clean copy: tb-flicker_relock passed in 387 s
+mutants: M12: caught after 711 s, tb-flicker_reset failed: [    1.346593 ms] FAIL camera 2 frame 0 FLICKER_STATUS.ACTIVE_TILES: read 1, expected 0 (32d reads 00000001)
+mutants: M10: caught after 800 s, tb-flicker_relock failed: [    4.370431 ms] FAIL camera 2 frame 9 FLICKER_STATUS.ACTIVE_TILES: read 1, expected 0 (32d reads 00000001)
+2 passed, 0 failed
+```
+
+M10 fails as `tb-flicker-relock-broken` does (4,776 passed, 47 failed). Camera
+2 keeps its tile through the gray frames, its reads of frames 9 to 14 return 1,
+and 40 rows of frames 11 and 14 differ (995 pixel words). No check of another
+camera fails. M12 fails the 60 `ACTIVE_TILES` reads (4 cameras, 15
+frames) and nothing else (3,967 passed, 60 failed). The planted make runs took
+413 s and 375 s, each a testbench build and the case.
+
+While that run was going, a first start of `make ci-mutants` used the same
+`build/mutants` folder and removed the clean copy's folder (and the logs of
+its two checks) before it was stopped. Both clean checks had passed a few
+seconds before, and the planted copies were not touched. The run above is
+therefore kept, and its clean logs are lost. `ci-mutants` was then run with
+`MUTANT_BUILD=build/mutants-ci`.
+
+## Where the two rows run
+
+Run one at a time as CI runs the planted bugs, the two rows need both clean
+checks and both faults, 336 + 387 + 375 + 413 = 1,511 s, against the 20 minutes
+that CI aims at in all, of which `ci-mutants` takes about 10 and `tb-ci` 15. No
+shorter case catches M10, which needs an active tile before the relock (frame 5)
+and the read of the first live frame (frame 9). M12 shows at the first status
+read, so a short case that reads it would do, but the faults would still cost a
+top-level build and run each, which CI has no room for either.
+
+The table gained a status `full`. `run.py --status full` runs those rows, and a
+run of the active rows lists them with their reason and does not run them.
+`make full-mutants` runs them with up to four make runs (`FULL_MUTANT_JOBS`) in
+`build/mutants-full` and is a stage of `make full`. `draw.py --mark-full` marks
+a row. M10 and M12 are marked `full` (e29a3f8), with the run time as the reason.
+
+`mutants-lookup` now also requires that `--status full` takes the `full` row of
+its table alone, that a run of the active rows lists it without running it,
+and that `--status full` fails on a table with no such row. With `run.py`
+changed to take both statuses in every run, those three checks failed:
+
+```
+mutants-lookup: FAIL --status full takes the full row alone
+mutants-lookup: FAIL a run of the active rows lists the full row and does not run it
+mutants-lookup: FAIL --status full fails with no full row
+mutants-lookup: FAIL, 3 failed
+```
+
+## M16
+
+The merge-level flicker test of `unit-flicker` runs with the noise table left
+empty, so every index is 0 and `MARGIN` 0 is the only margin it can test. It now
+runs a second time at `MARGIN` 2 with the default noise table (3c05d84). The SPD
+code of 48 takes entry 3 (*T* of 1,887), the lit tile has PS 500 codes from PL,
+above it in frames 0 and 2 and below it in frame 3, and the rows from 64 on
+have PS one code above PL in frames 0, 2 and 3. By the specification those rows
+are quiet, their index is 0 and below the margin, so tiles (0, 1) and (1, 1)
+must stay clear and none of their sites may take PS alone. With M16 a quiet
+site's index is 555 (whole part 2), so they do both:
+
+```
+flicker-merge: 4864 sites took PS alone, 4096 expected
+flicker-merge: tile (0, 1) word 21600, tile (1, 1) word 21600, quiet sites counted as dark at margin 2
+37248 passed, 770 failed
+```
+
+On the tree committed as 3c05d84, `make unit-flicker` passed in 61 s (the new
+run 38,016 passed, 0 failed), and `make unit-flicker-sign-bad`, which builds the
+test at its default `MARGIN` 0, still failed on its striped tile as it must.
+
+M16 is active with `unit-flicker` as its check. `unit-merge` was dropped from its
+check, because it runs the mode off and cannot see the fault. With the default
+table's largest inverse (35,564) a quiet site under M16 reaches a whole part of
+2 at most, so a test on that table can catch it at a `MARGIN` of 1 or 2 only.
+
+## CI run
+
+`make ci-mutants MUTANT_JOBS=1 MUTANT_BUILD=build/mutants-ci` at e29a3f8 passed
+the lookup check and caught 13 of 13 active rows in 631 s (632 s for the
+target), for its first 7 minutes beside the two top-level faults above:
+
+```
+mutants: M10: listed for make full and not run here (Checked by tb-flicker_relock, ...)
+mutants: M12: listed for make full and not run here (Checked by tb-flicker_reset, ...)
+mutants: M15: caught after 451 s, unit-merge unit-flicker failed: 7340 passed, 9828 failed
+mutants: M16: caught after 631 s, unit-flicker failed: 37248 passed, 770 failed
+13 passed, 0 failed
+```
+
+M15 is caught at its new line (485) as before. Each `unit-flicker` run builds one
+more testbench, and the clean run took 59 s against about 80 s before.
+
+| Figure | Before | After (e29a3f8) |
+|---|---|---|
+| Active rows caught in CI | 12 of 12 (764c66e) | 13 of 13 |
+| Rows run in `make full` | none | 2 (M10, M12), both caught |
+| Listed outside CI, caught by no check | 3 (M10, M12, M16) | none |
+| Wall time of `ci-mutants`, one job | 591 s (6bd94c6) | 631 s |
+
+## Not run
+
+- `make ci` and `make full` as a whole. The CI time with one more `unit-flicker`
+  testbench was measured in `ci-mutants` alone, and `make test` did not run as
+  a whole.
+- A quiet site at a `MARGIN` of 3 to 15, which needs a noise table with a
+  smaller *T* than the default gives.
+- The clean logs of the first `--only M10 M12` run, which were removed as
+  described above.
