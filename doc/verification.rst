@@ -2112,9 +2112,9 @@ in ``build/mutants-full`` with up to four make runs side by side
 (``FULL_MUTANT_JOBS``), after ``mutants-lookup``. It is a stage of
 ``make full``. Their checks are the top-level LED-flicker cases, each a build
 of the top-level testbench and a run of 15 to 18 short frames. The clean copy
-and the fault each take 6 to 8 minutes, about half an hour for both rows one
-at a time, and ``ci-mutants`` already takes about 10 of CI's 20 minutes. The
-same cases run clean in ``tb-ci``.
+and the fault each take 6 to 8 minutes, about 25 minutes for both rows one at
+a time, which CI's 20 minutes cannot hold beside ``tb-ci`` (about 15 minutes)
+and ``ci-mutants`` (about 10). Both cases run clean in ``tb-ci``.
 
 Changing the table
 ~~~~~~~~~~~~~~~~~~
@@ -2227,9 +2227,9 @@ is active with that check.
    M16 ``active`` ``unit-flicker``      caught, 770 failed at ``MARGIN`` 2
    === ========== ===================== =============================================
 
-M10 and M12 were caught by ``run.py --only M10 M12 --jobs 4`` at commit
-5ea4562 in 801 s, and ``make ci-mutants`` with one job caught all 13 active
-rows at commit e29a3f8 in 631 s (``runs/mutants-1.md``).
+At commit e29a3f8 ``make full-mutants`` caught M10 and M12 in 751 s with four
+jobs, and ``make ci-mutants`` with one job caught all 13 active rows in 631 s
+(``runs/mutants-1.md``).
 
 Pin plan faults
 ~~~~~~~~~~~~~~~

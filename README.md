@@ -123,7 +123,7 @@ without another record are from the release run.
 | Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-1.md` |
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
 | Planted bugs | 13 of 13 active rows caught, four of them in the LED-flicker tile map and two in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
-| Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset` | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
+| Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset`, 751 s at four jobs | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
 | CI from a clean clone | 7 of 7 stages passed in 697 s at c796141 and in 941 s at dae29a3, against the aim of 20 minutes | this README |
 

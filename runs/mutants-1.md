@@ -118,7 +118,7 @@ because its count reads one more from the first frame on. `tb-flicker_reset`
 also takes the count's reset through a pipeline reset.
 
 `python3 scripts/mutation/run.py --only M10 M12 --jobs 4` at 5ea4562 (Verilator
-5.046, load 13 to 30) caught both in 801 s:
+5.046, load 9 to 17 when sampled) caught both in 801 s:
 
 ```
 mutants: clean copy: tb-flicker_reset passed in 336 s
@@ -145,8 +145,9 @@ therefore kept, and its clean logs are lost. `ci-mutants` was then run with
 ## Where the two rows run
 
 Run one at a time as CI runs the planted bugs, the two rows need both clean
-checks and both faults, 336 + 387 + 375 + 413 = 1,511 s, against the 20 minutes
-that CI aims at in all, of which `ci-mutants` takes about 10 and `tb-ci` 15. No
+checks and both faults, 336 + 387 + 375 + 413 = 1,511 s. CI aims at 20 minutes
+in all, with its stages side by side in four jobs, `tb-ci` for about 15 minutes
+and `ci-mutants` for about 10, so another 25 minutes of make runs cannot fit. No
 shorter case catches M10, which needs an active tile before the relock (frame 5)
 and the read of the first live frame (frame 9). M12 shows at the first status
 read, so a short case that reads it would do, but the faults would still cost a
@@ -157,6 +158,18 @@ run of the active rows lists them with their reason and does not run them.
 `make full-mutants` runs them with up to four make runs (`FULL_MUTANT_JOBS`) in
 `build/mutants-full` and is a stage of `make full`. `draw.py --mark-full` marks
 a row. M10 and M12 are marked `full` (e29a3f8), with the run time as the reason.
+
+`make full-mutants` at e29a3f8 (four jobs, with nothing else of this work
+running) passed the lookup check and caught both rows in 751 s (752 s for the
+target), with the same failures as the run above:
+
+```
+mutants: clean copy: tb-flicker_reset passed in 343 s
+mutants: clean copy: tb-flicker_relock passed in 413 s
+mutants: M12: caught after 645 s, tb-flicker_reset failed: [    1.346593 ms] FAIL camera 2 frame 0 FLICKER_STATUS.ACTIVE_TILES: read 1, expected 0 (32d reads 00000001)
+mutants: M10: caught after 751 s, tb-flicker_relock failed: [    4.370431 ms] FAIL camera 2 frame 9 FLICKER_STATUS.ACTIVE_TILES: read 1, expected 0 (32d reads 00000001)
+2 passed, 0 failed
+```
 
 `mutants-lookup` now also requires that `--status full` takes the `full` row of
 its table alone, that a run of the active rows lists it without running it,
@@ -211,19 +224,20 @@ mutants: M16: caught after 631 s, unit-flicker failed: 37248 passed, 770 failed
 13 passed, 0 failed
 ```
 
-M15 is caught at its new line (485) as before. Each `unit-flicker` run builds one
-more testbench, and the clean run took 59 s against about 80 s before.
+M15 is caught at its new line (485) with the same 9,828 failures as before.
+Each `unit-flicker` run now builds one more testbench. Its clean run took 59 s
+here against about 80 s in the earlier runs, so the load hides the added cost.
 
 | Figure | Before | After (e29a3f8) |
 |---|---|---|
 | Active rows caught in CI | 12 of 12 (764c66e) | 13 of 13 |
-| Rows run in `make full` | none | 2 (M10, M12), both caught |
+| Rows run in `make full` | none | 2 (M10, M12), both caught, 751 s at four jobs |
 | Listed outside CI, caught by no check | 3 (M10, M12, M16) | none |
 | Wall time of `ci-mutants`, one job | 591 s (6bd94c6) | 631 s |
 
 ## Not run
 
-- `make ci` and `make full` as a whole. The CI time with one more `unit-flicker`
+- `make ci` and `make full` as a whole (`full-mutants` ran alone). The CI time with one more `unit-flicker`
   testbench was measured in `ci-mutants` alone, and `make test` did not run as
   a whole.
 - A quiet site at a `MARGIN` of 3 to 15, which needs a noise table with a
