@@ -188,7 +188,7 @@ exist yet.
      - The count of active tiles for ``FLICKER_STATUS``, with its tally and status register, took 12 LUTs and 22 flip-flops, which left the merge above its growth limit.
      - major
      - The merge sends one pulse per tile that a walk leaves active, and each camera channel counts them outside the merge and takes the total at the next frame's first site.
-     - ``make ooc-merge`` (``runs/ooc-flicker-1.md``) and the control block's broken copy ``flicker-sample-early`` in ``make unit-ctrl-mutants``. The count in the camera channel has no check, and its planted faults M10 and M12 are not caught (``runs/mutants-1.md``)
+     - ``make ooc-merge`` (``runs/ooc-flicker-1.md``) and the control block's broken copy ``flicker-sample-early`` in ``make unit-ctrl-mutants``. The top-level LED-flicker cases read ``FLICKER_STATUS`` of every camera in every frame (``runs/tb-22.md``), and ``make full-mutants`` finds the planted faults M10 and M12 of the camera channel's clear and count with them (``runs/mutants-1.md``)
    * - L8
      - The strict test *PS* > *PL* needs a zero test of the 24-bit difference beside its sign, and with the dead band's compare the merge no longer kept its growth limit.
      - minor
