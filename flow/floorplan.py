@@ -55,6 +55,13 @@ MULTIPLIER_PRODUCT = re.compile(r"P\d+$")
 STOP_REGIONS = {"left": (2, 40, 11, 53), "right": (115, 40, 124, 53)}
 TX_EDGE = re.compile(r"gen_tx_edge\[(\d)\]\.edge_sync$")
 
+# Hold the first flip-flop after each SPI input next to the pads (AL28, AM28 and
+# AM29 of the frozen pinout, X96 to X98 on the bottom edge). The interface
+# guide allows 3.0 ns from pad to flip-flop, and a free flip-flop placed 30
+# columns away took 3.152 ns on seed 1 of place and route 11.
+PIN_REGIONS = {"spi_pins": (86, 84, 108, 94)}
+PIN_INPUTS = {"spi_sclk$tr_io": "spi_pins", "spi_cs_n$tr_io": "spi_pins", "spi_mosi$tr_io": "spi_pins"}
+
 
 def multiplier_flip_flops(cell):
     """Flip-flops that drive an operand of a multiplier or take its product."""
@@ -109,6 +116,13 @@ def held_cells():
             stops += 1
     if stops != 4:
         raise RuntimeError(f"floorplan: found {stops} transmit STOP flip-flops, expected 4")
+
+    for pad, region in PIN_INPUTS.items():
+        flip_flops = [user.cell.name for user in ctx.cells[pad].ports["O"].net.users
+                      if user.cell.type == "TRELLIS_FF"]
+        if len(flip_flops) != 1:
+            raise RuntimeError(f"floorplan: {pad} feeds {len(flip_flops)} flip-flops, expected 1")
+        held[flip_flops[0]] = region
     return held
 
 
@@ -116,6 +130,7 @@ def boxes():
     found = {f"camera{camera}": box for camera, box in REGIONS.items()}
     found.update(MULTIPLIER_BANDS)
     found.update({f"tx_stop_{side}": box for side, box in STOP_REGIONS.items()})
+    found.update(PIN_REGIONS)
     return found
 
 
@@ -180,9 +195,51 @@ def return_strays(held):
             ctx.unbindBel(bel)
             ctx.bindBel(old, cell, STRENGTH_WEAK)
         else:
-            print(f"floorplan: ERROR no free legal site for {name} in region {region}, left at {old}")
-            continue
+            moved = take_site(cell, regions[region], sites[cell.type], held)
+            if moved is None:
+                print(f"floorplan: ERROR no legal site for {name} in region {region}, left at {old}")
+                continue
+            print(f"floorplan: moved {moved[0]} from {moved[1]} to {moved[2]} to free a site")
         print(f"floorplan: moved {name} from {old} into region {region} at {cell.bel}")
+
+
+def bind_nearest(cell, location, sites):
+    """Bind a cell to the nearest free legal site. Returns the site, or None."""
+    for _, bel in sorted((abs(other.x - location.x) + abs(other.y - location.y), bel)
+                         for bel, other in sites if ctx.checkBelAvail(bel)):
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        if ctx.isBelLocationValid(bel, False):
+            return bel
+        ctx.unbindBel(bel)
+    return None
+
+
+def take_site(cell, box, sites, held):
+    """Give a held cell the site of a free cell inside its region when no site there is free.
+
+    A full STOP region left camera 3's STOP flip-flop outside it on seed 2 of
+    place and route 11. The free cell goes to the nearest legal site instead.
+    Returns the free cell's name, old site and new site, or None.
+    """
+    old = cell.bel
+    here = ctx.getBelLocation(old)
+    taken = sorted((abs(location.x - here.x) + abs(location.y - here.y), bel)
+                   for bel, location in sites if inside(box, location) and not ctx.checkBelAvail(bel))
+    for _, bel in taken:
+        occupant = ctx.getBoundBelCell(bel)
+        if occupant is None or occupant.name in held:
+            continue
+        ctx.unbindBel(bel)
+        ctx.unbindBel(old)
+        ctx.bindBel(bel, cell, STRENGTH_STRONG)
+        if ctx.isBelLocationValid(bel, False):
+            new = bind_nearest(occupant, ctx.getBelLocation(bel), sites)
+            if new is not None:
+                return occupant.name, bel, new
+        ctx.unbindBel(bel)
+        ctx.bindBel(old, cell, STRENGTH_WEAK)
+        ctx.bindBel(bel, occupant, STRENGTH_WEAK)
+    return None
 
 
 # Create the regions before placement, and return strays before routing

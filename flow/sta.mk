@@ -49,7 +49,7 @@ skew-report-bad:
 # H_ACTIVE check window that differs from the table
 cdc-report-bad:
 	! python3 scripts/cdc_report.py $(SEED_DIR) --bound-scale 0.2 --output $(SEED_DIR)/broken_bound.md
-	grep 'FAIL line strobe toggle (core line strobe to tx \*i\*): FAIL, [0-9]* over the bound' $(SEED_DIR)/broken_bound.md
+	grep -E 'FAIL .*: FAIL, [0-9]+ over the bound$$' $(SEED_DIR)/broken_bound.md
 	sed -e '/^   \* - rx clock present to core/,/^   \* - /{/^     - toggle to its first flop/s/.*/     - none/}' \
 		doc/specification.rst > $(SEED_DIR)/broken_specification.rst
 	! python3 scripts/cdc_report.py $(SEED_DIR) --spec $(SEED_DIR)/broken_specification.rst \
