@@ -4,7 +4,10 @@ FPGA image of a four-camera RCCB HDR processor on a Lattice LFE5U-85F-8BG756.
 Each of four pipelines receives a split-pixel RCCB sensor over three LVDS lanes,
 merges the large- and small-photodiode exposures into a 24-bit linear plane,
 reconstructs RGB, applies a colour matrix and a loaded tone curve, and sends 8-bit
-YUV 4:2:2 over three LVDS lanes, at 1080p30 with a 100 MHz core.
+YUV 4:2:2 over three LVDS lanes, at 1080p30 with a 100 MHz core. In the
+LED-flicker mode (release 2.0) the merge finds 64 × 64 tiles where the two
+exposures disagree periodically, as a PWM-driven LED makes them, and takes the
+small-photodiode exposure alone there.
 
 | Document | Contents |
 |---|---|
@@ -36,8 +39,10 @@ the CI cases (smoke, dropped row, a reset of every domain with an access in the
 first cycle after it, the timing restart's status, the gearbox bit order flipped
 in the design and the primitives, copies that change `H_ACTIVE` or write a table
 at the wrong time, the `H_ACTIVE` check at the least `TX_CYCLE` with a window
-3.33 ns too wide, tx FIFO copies whose flush lags by 3 and 4 cycles, and three
-calibration-loader cases), synthesizes the whole
+3.33 ns too wide, tx FIFO copies whose flush lags by 3 and 4 cycles, three
+calibration-loader cases, and the LED-flicker mode across a pipeline reset and
+a cable drop with active tiles), checks that the merge unit keeps its growth
+limit, synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
 clone with an empty HOME, `.ci/run` took 697 s (11 min 37 s) at commit c796141
@@ -59,7 +64,9 @@ placement reports of each seed, the reports' bad inputs and the bitstream, the
 netlist smoke case, line coverage, the bring-up case written from the interface
 guide and its copy at the least `TX_CYCLE` of 302, the statistics, control-plane,
 event and R2 cases with their negatives, the four-state check, the model's
-accuracy report and the planted bugs that are too slow for CI. The full-length
+accuracy report, the LED-flicker report, the other two LED-flicker cases and the
+copy without the relock clear, the merge unit testbench at 1080p with the mode
+on, and the planted bugs that are too slow for CI. The full-length
 cases take about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
@@ -235,8 +242,22 @@ Each entry stays until a run shows it resolved.
    keeps the rule.
 14. The statistics case (40 min), the bring-up case (about 30 min) and its copy at
    the least `TX_CYCLE` (32 min) are too slow for CI and run in `make full` only.
-15. The LED-flicker mode of the merge weights, due after the first release, is
-   not started.
+15. The LED-flicker report (`make flicker-report`, `runs/flicker-2.md`) exits 1
+   with two kinds of miss. The 2,000 Hz LED at 50% duty of scene `led_2000` is
+   active from frame 9, one frame after the bar, because its LPD is dark in
+   every row in one frame of five, and the first recurrence needs two of them;
+   the specification gives this LED active by frame 8 from 98% of start phases
+   and by frame 10 from all. Every merge-accuracy miss of the flicker scenes lies
+   between 64 and 500 plane units (12,074 in `object` with the mode off), where
+   half a unit of rounding of the 1/16-code plane is more than 0.1% by itself;
+   with the 20 ms SPD larger than the LPD the plane's low values come from the
+   scaled SPD. The release 1.0 scenes in their own exposures have none.
+   Further, the 11.1 ms SPD is not held to the variation bar (the SPD itself
+   varies by up to 48% there), the mode's reach excludes PWM locked or nearly
+   locked to the frame rate, bands that fill a tile, a 4 × 4 LED at a tile
+   corner and moving LEDs (specification, *LED-flicker mode*, *Reach*), and the
+   release 1.0 scene `object`, whose disc returns every 4.4 frames, activates
+   29 tiles on its path as periodic motion.
 16. Some geometries cannot be set. `H_ACTIVE` must be a multiple of 6 up to
    1,920, so a 1,280-pixel row is not possible and the guide's 720-row example
    uses 1,278. `V_TOTAL` holds at most 2,047 lines and `H_TOTAL` at most 4,094
@@ -252,3 +273,10 @@ Each entry stays until a run shows it resolved.
    to 8 minutes for the clean copy and again for each fault, so they run in
    `make full` (`full-mutants`) and not in CI (`tests/mutations.csv`,
    `runs/mutants-1.md`).
+18. The two full-length cases turn the LED-flicker mode on in cameras 1 and 3,
+   but run three frames after every camera is live, too few for a recurrence,
+   so no tile becomes active in a top-level case at 1,920 × 1,080. The
+   selection of *PS* alone at full size is shown by the merge unit testbench at
+   1080p (`unit-merge-flicker-full`) and at the top level only on 126 × 64
+   crops (`runs/tb-22.md`). No top-level case requests a clear inside a frame
+   or restarts the timing while the mode is on.
