@@ -118,8 +118,10 @@ def held_cells():
         raise RuntimeError(f"floorplan: found {stops} transmit STOP flip-flops, expected 4")
 
     for pad, region in PIN_INPUTS.items():
-        flip_flops = [user.cell.name for user in ctx.cells[pad].ports["O"].net.users
-                      if user.cell.type == "TRELLIS_FF"]
+        flip_flops = []
+        for user in ctx.cells[pad].ports["O"].net.users:
+            if user.cell.type == "TRELLIS_FF":
+                flip_flops.append(user.cell.name)
         if len(flip_flops) != 1:
             raise RuntimeError(f"floorplan: {pad} feeds {len(flip_flops)} flip-flops, expected 1")
         held[flip_flops[0]] = region
