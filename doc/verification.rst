@@ -2896,6 +2896,10 @@ stages passed, N failed`` and fails if any stage failed.
    ``tb-flicker_enable``,           without the relock clear
    ``tb-flicker-relock-broken``
    ``full-mutants``                 the planted bugs marked ``full`` (M10, M12)
+   ``unit-merge-flicker-full``      the merge unit testbench at 1,920 × 1,080 with
+                                    the LED-flicker mode on
+   ``flicker-report``               the LED-flicker report on every scene, which
+                                    fails on any miss of its bars
    ================================ ==================================================
 
 No record yet holds a ``make full`` run with these stages, so the document gives
