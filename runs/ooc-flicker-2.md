@@ -64,5 +64,6 @@ fail with the tile's word named.
 
 ## Not covered
 
-The whole design was not placed and routed with this change. The resource script's figure for the
-merge in the whole design is given in `runs/flicker-2.md` if its synthesis completed there.
+This run did not place the whole design. Place and route 11 (`runs/pnr-11.md`) synthesized the
+whole design with this change: its merge is 1,277 LUTs and 1,902 flip-flops by the resource script,
+against the limit of 1,281 and 1,977.
