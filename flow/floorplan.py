@@ -176,10 +176,13 @@ def return_strays(held):
 
     kinds = {ctx.cells[name].type for name, _ in strays}
     sites = {}
+    slice_bels = {}
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
         if kind in kinds:
             sites.setdefault(kind, []).append((bel, ctx.getBelLocation(bel)))
+        if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
+            slice_bels.setdefault(str(bel).rsplit(".", 1)[0], []).append(bel)
 
     # Leave a cell that finds no site where it is, so that the placement report fails on it
     for name, region in strays:
@@ -197,7 +200,7 @@ def return_strays(held):
             ctx.unbindBel(bel)
             ctx.bindBel(old, cell, STRENGTH_WEAK)
         else:
-            moved = take_site(cell, regions[region], sites[cell.type], held)
+            moved = take_site(cell, regions[region], sites[cell.type], slice_bels, held)
             if moved is None:
                 print(f"floorplan: ERROR no legal site for {name} in region {region}, left at {old}")
                 continue
@@ -205,10 +208,18 @@ def return_strays(held):
         print(f"floorplan: moved {name} from {old} into region {region} at {cell.bel}")
 
 
-def bind_nearest(cell, location, sites):
-    """Bind a cell to the nearest free legal site. Returns the site, or None."""
+def bind_nearest(cell, location, sites, slice_bels):
+    """Bind a flip-flop to the nearest slice that is wholly free. Returns the site, or None.
+
+    A free site in a used slice passes nextpnr's legality test but can leave the
+    flip-flop's data input unroutable: on seed 4 of place and route 12 the router
+    found no route to a flip-flop moved beside another slice's cells.
+    """
+    def empty(bel):
+        return all(ctx.checkBelAvail(other) for other in slice_bels[str(bel).rsplit(".", 1)[0]])
+
     for _, bel in sorted((abs(other.x - location.x) + abs(other.y - location.y), bel)
-                         for bel, other in sites if ctx.checkBelAvail(bel)):
+                         for bel, other in sites if ctx.checkBelAvail(bel) and empty(bel)):
         ctx.bindBel(bel, cell, STRENGTH_WEAK)
         if ctx.isBelLocationValid(bel, False):
             return bel
@@ -216,7 +227,7 @@ def bind_nearest(cell, location, sites):
     return None
 
 
-def take_site(cell, box, sites, held):
+def take_site(cell, box, sites, slice_bels, held):
     """Give a held cell the site of a free cell inside its region when no site there is free.
 
     A full STOP region left camera 3's STOP flip-flop outside it on seed 2 of
@@ -235,7 +246,7 @@ def take_site(cell, box, sites, held):
         ctx.unbindBel(old)
         ctx.bindBel(bel, cell, STRENGTH_STRONG)
         if ctx.isBelLocationValid(bel, False):
-            new = bind_nearest(occupant, ctx.getBelLocation(bel), sites)
+            new = bind_nearest(occupant, ctx.getBelLocation(bel), sites, slice_bels)
             if new is not None:
                 return occupant.name, bel, new
         ctx.unbindBel(bel)
