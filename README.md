@@ -45,9 +45,10 @@ a cable drop with active tiles), checks that the merge unit keeps its growth
 limit, synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
-clone with an empty HOME, `.ci/run` took 697 s (11 min 37 s) at commit c796141
-with all 7 stages passed, and 941 s at dae29a3 while the release run shared the
-machine.
+clone with an empty HOME, `.ci/run` took 1,286 s (21 min 26 s) at commit 32087ed
+with all 8 stages passed, while a place-and-route run and the release run
+shared the machine (load average 15 to 23 on 15 cores). The top-level stage
+`tb-ci` set that time (1,285 s), with the two LED-flicker cases in it.
 
 Full-size results are one target, outside CI:
 
@@ -132,7 +133,7 @@ without another record are from the release run.
 | Planted bugs | 13 of 13 active rows caught, four of them in the LED-flicker tile map and two in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
 | Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset`, 751 s at four jobs | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
-| CI from a clean clone | 7 of 7 stages passed in 697 s at c796141 and in 941 s at dae29a3, against the aim of 20 minutes | this README |
+| CI from a clean clone | 8 of 8 stages passed in 1,286 s at 32087ed on a shared machine, against the aim of 20 minutes (697 s at c796141 before the LED-flicker cases) | this README |
 
 ### Open
 
