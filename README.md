@@ -133,13 +133,14 @@ without another record are from the release run.
 | Planted bugs | 13 of 13 active rows caught, four of them in the LED-flicker tile map and two in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
 | Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset`, 751 s at four jobs | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
 | Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
-| CI from a clean clone | 8 of 8 stages passed in 1,286 s at 32087ed on a shared machine, against the aim of 20 minutes (697 s at c796141 before the LED-flicker cases) | this README |
+| CI from a clean clone | 8 of 8 stages passed at 32087ed | this README |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
 | Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
+| CI within its 20-minute aim | 1,286 s at 32087ed, 86 s over, on a machine shared with two place-and-route runs; `tb-ci` with its two LED-flicker cases sets it, and it has not run alone since they joined (697 s at c796141 before them) | this README |
 | Core clock margin | 11.8% on seed 4 (15.5 to 19.1% on the others), against the third that the units keep out of context; the release kept 4.9% | `runs/pnr-10.md` |
 
 ### Resources per unit
