@@ -145,22 +145,35 @@ without another record are from the release run.
 
 ### Resources per unit
 
-`scripts/unit_resources.py` on the release netlist, which `make synth` writes to
-`build/top/unit_resources.md`. LUTs count a LUT4 as one, a carry cell as two and a
-16 × 4 distributed RAM as six; the estimates are the requirements'.
+`scripts/unit_resources.py` on the release 2.0 netlist (RTL of commit 41ca325,
+unchanged since), which `make synth` writes to `build/top/unit_resources.md`.
+LUTs count a LUT4 as one, a carry cell as two and a 16 × 4 distributed RAM as
+six; the estimates are the requirements'.
 
 | Unit | Instances | LUTs each | Estimate | RAMs each | Estimate | Multipliers each | Estimate | FFs each |
 |---|---|---|---|---|---|---|---|---|
-| LVDS receiver, lane align, sync decode | 4 | 1,374 | 1,200 | 1 | 1 | 0 | 0 | 934 |
-| Exposure alignment, black level, defects | 4 | 1,327 | 2,500 | 9 | 6 | 0 | 2 | 1,480 |
-| HDR merge with motion weight and divide | 4 | 1,165 | 4,000 | 11 | 10 | 9 | 8 | 1,798 |
-| RCCB reconstruction and color matrix | 4 | 3,158 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
-| Tone curve, YUV, statistics | 4 | 1,790 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
-| LVDS transmitter, video timing | 4 | 593 | 500 | 1 | 1 | 0 | 0 | 520 |
-| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,600 | 2,500 | 2 | 2 | 0 | 0 | 7,804 |
-| Camera channel glue (settings copies, live flags) | 4 | 318 | - | 0 | - | 0 | - | 526 |
-| Clocks and reset synchronizers | 1 | 6 | - | 0 | - | 0 | - | 27 |
-| Whole design | | 41,505 | 54,100 | 170 | 146 | 128 | 112 | 54,430 |
+| LVDS receiver, lane align, sync decode | 4 | 1,398 | 1,200 | 1 | 1 | 0 | 0 | 936 |
+| Exposure alignment, black level, defects | 4 | 1,387 | 2,500 | 9 | 6 | 0 | 2 | 1,481 |
+| HDR merge with motion weight, divide and LED-flicker tiles | 4 | 1,277 | 4,000 | 12 | 10 | 9 | 8 | 1,902 |
+| RCCB reconstruction and color matrix | 4 | 3,128 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
+| Tone curve, YUV, statistics | 4 | 1,823 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
+| LVDS transmitter, video timing | 4 | 602 | 500 | 1 | 1 | 0 | 0 | 520 |
+| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,651 | 2,500 | 2 | 2 | 0 | 0 | 8,074 |
+| Camera channel glue (settings copies, live flags, active-tile count) | 4 | 343 | - | 0 | - | 0 | - | 601 |
+| Clocks and reset synchronizers | 1 | 6 | - | 0 | - | 0 | - | 34 |
+| Whole design | | 42,488 | 54,100 | 174 | 146 | 128 | 112 | 55,435 |
+
+The LED-flicker mode's growth, against the netlist of place and route 10
+(commit 5cf3a95, the release 1.0 RTL with the closure changes), per instance
+(`runs/pnr-11.md`):
+
+| Unit | Release 1.0 | Release 2.0 | Growth | Limit |
+|---|---|---|---|---|
+| HDR merge, LUTs | 1,165 (release run), 1,164 (run 10) | 1,277 | +113, 9.7% | 1,281 |
+| HDR merge, flip-flops | 1,798 | 1,902 | +104, 5.8% | 1,977 |
+| HDR merge, block RAMs and multipliers | 11 and 9 | 12 and 9 | +1 and 0 | 12 and 9 |
+| Camera channel glue, outside the merge | 326 LUTs, 557 FFs | 343 LUTs, 601 FFs | +17 LUTs, +44 FFs | |
+| Control block, outside the merge | 2,602 LUTs, 7,804 FFs | 2,651 LUTs, 8,074 FFs | +49 LUTs, +270 FFs | |
 
 ## Known issues
 
