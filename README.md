@@ -221,12 +221,12 @@ Each entry stays until a run shows it resolved.
    DCCA-driven PLL input unrouted; the added jitter is not estimated.
 6. nextpnr 0.11 skips every global clock beyond the eighth with a block RAM load,
    without an error. `flow/route_clocks.py` routes the skipped clocks after routing.
-7. Units over the requirements' estimates (the table above): the receiver 1,374
-   LUTs against 1,200, tone with statistics 1,790 against 1,200, the control
-   block 2,600 against 2,500, the transmitter 593 against 500, the aligner's 9 and
-   the reconstruction's 15 block RAMs against 6 and 12, and multipliers 128
-   against 112 in all. The whole design uses 41,505 LUTs against the estimate of
-   54,100 and 170 block RAMs against 146, of the device's 208.
+7. Units over the requirements' estimates (the table above): the receiver 1,398
+   LUTs against 1,200, tone with statistics 1,823 against 1,200, the control
+   block 2,651 against 2,500, the transmitter 602 against 500, the aligner's 9,
+   the merge's 12 and the reconstruction's 15 block RAMs against 6, 10 and 12, and
+   multipliers 128 against 112 in all. The whole design uses 42,488 LUTs against
+   the estimate of 54,100 and 174 block RAMs against 146, of the device's 208.
 8. `lvds_tx` misses its out-of-context target of 200 MHz at 194.74 MHz, because
    Yosys maps the FIFO's block RAM without its output register (`runs/tb-12.md`,
    `runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock.
