@@ -189,6 +189,9 @@ def return_strays(held):
         cell = ctx.cells[name]
         old = cell.bel
         here = ctx.getBelLocation(old)
+        if cell.type == "TRELLIS_FF" and fed_by_own_lut(cell, old):
+            print(f"floorplan: ERROR {name} is packed with the LUT beside it, left at {old}")
+            continue
         candidates = sorted((abs(location.x - here.x) + abs(location.y - here.y), bel)
                             for bel, location in sites[cell.type]
                             if inside(regions[region], location) and ctx.checkBelAvail(bel))
@@ -209,12 +212,7 @@ def return_strays(held):
 
 
 def bind_nearest(cell, location, sites, slice_bels):
-    """Bind a flip-flop to the nearest slice that is wholly free. Returns the site, or None.
-
-    A free site in a used slice passes nextpnr's legality test but can leave the
-    flip-flop's data input unroutable: on seed 4 of place and route 12 the router
-    found no route to a flip-flop moved beside another slice's cells.
-    """
+    """Bind a flip-flop to the nearest slice that is wholly free. Returns the site, or None."""
     def empty(bel):
         return all(ctx.checkBelAvail(other) for other in slice_bels[str(bel).rsplit(".", 1)[0]])
 
@@ -225,6 +223,20 @@ def bind_nearest(cell, location, sites, slice_bels):
             return bel
         ctx.unbindBel(bel)
     return None
+
+
+def fed_by_own_lut(flip_flop, bel):
+    """True where the LUT beside the flip-flop drives its data input.
+
+    Such a pair is packed together, and its data input is wired to the LUT's
+    output alone, so neither can move without the other. On seed 4 of place and
+    route 12 moving one left that input without a route.
+    """
+    net = flip_flop.ports["DI"].net
+    if net is None or net.driver.cell is None or net.driver.cell.bel is None:
+        return False
+    site = str(bel)
+    return str(net.driver.cell.bel) == site[:-3] + "K" + site[-1]
 
 
 def take_site(cell, box, sites, slice_bels, held):
@@ -240,7 +252,7 @@ def take_site(cell, box, sites, slice_bels, held):
                    for bel, location in sites if inside(box, location) and not ctx.checkBelAvail(bel))
     for _, bel in taken:
         occupant = ctx.getBoundBelCell(bel)
-        if occupant is None or occupant.name in held:
+        if occupant is None or occupant.name in held or fed_by_own_lut(occupant, bel):
             continue
         ctx.unbindBel(bel)
         ctx.unbindBel(old)
