@@ -232,7 +232,10 @@ def fed_by_own_lut(flip_flop, bel):
     output alone, so neither can move without the other. On seed 4 of place and
     route 12 moving one left that input without a route.
     """
-    net = flip_flop.ports["DI"].net
+    try:
+        net = flip_flop.ports["DI"].net
+    except KeyError:
+        return False
     if net is None or net.driver.cell is None or net.driver.cell.bel is None:
         return False
     site = str(bel)
