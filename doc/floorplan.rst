@@ -6,8 +6,9 @@ left edge of the LFE5U-85F and cameras 2 and 3 on the right (``doc/pinout.rst``)
 so each camera's block RAMs and receiver logic are held in a region on its own
 half of the device. Each unit's multipliers, with the flip-flops that feed them
 and take their products, are held in a band around one DSP row of that half. The
-four transmit STOP flip-flops are held beside their edge clock synchronizers.
-Every other cell is placed freely by nextpnr.
+four transmit STOP flip-flops are held beside their edge clock synchronizers,
+and the first flip-flop of each SPI input beside its pad. Every other cell is
+placed freely by nextpnr.
 
 The floorplan is ``flow/floorplan.py``, which ``make pnr`` and ``make pnr-seeds``
 pass to nextpnr-ecp5 twice, with ``--pre-place`` and with ``--pre-route``. Before
@@ -196,11 +197,31 @@ cell:
    floorplan: 88 of 15982 held cells placed outside their region
    floorplan: moved gen_camera[2].channel.tx_sequencer.eclk_stop_TRELLIS_FF_Q from X113/Y48/SLICED.FF0 into region tx_stop_right at X117/Y50/SLICEA.FF0
 
-Routing and every timing figure come after the move. A cell that finds no free
-legal site in its region is left where it is with an error line, and the
+Routing and every timing figure come after the move. The camera logic fills
+the right STOP region on some seeds, so a cell that finds no free legal site in
+its region takes the site of a flip-flop there that is not held, and that
+flip-flop goes to the nearest wholly free slice:
+
+::
+
+   floorplan: moved gen_camera[2].channel.monitor.seq_restart_TRELLIS_FF_Q from X117/Y52/SLICEA.FF0 to X115/Y54/SLICEA.FF0 to free a site
+
+A flip-flop that nextpnr packed with the LUT beside it (``SD`` = 1) takes its
+data from that LUT's output alone and is never moved, neither as a stray nor to
+free a site, because it would be left without a route (``runs/pnr-12.md``). A
+cell that still finds no site is left where it is with an error line, and the
 placement report then fails on it. In place and route 10, 60 to 88 held cells
 per seed were pushed out, 1 to 9 tiles, and every one was returned
 (``runs/pnr-10.md``).
+
+SPI input flip-flops
+--------------------
+
+The first flip-flop after each of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` is
+held in ``PIN_REGIONS`` (X86 to X108, Y84 to Y94), beside the pads at X96 to
+X98 on the bottom edge. The interface guide allows 3.0 ns from pad to flip-flop
+(*MISO timing budget*), and a free flip-flop placed 32 columns away took
+3.152 ns (``runs/pnr-11.md``).
 
 What is left free
 -----------------
