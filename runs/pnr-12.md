@@ -107,7 +107,7 @@ floorplan: moved settings_crossing.holding_TRELLIS_FF_Q_1305 from X119/Y53/SLICE
 The reports' bad inputs failed as they must on seed 1, and `make bitstream`
 packs seed 1 (`ecppack --compress`, 1,554,979 bytes).
 
-![Seed 1 placement with the camera, STOP and SPI regions](pnr-12.png)
+![Seed 1 placement with the camera and STOP regions](pnr-12.png)
 
 ## Not run
 
