@@ -85,63 +85,70 @@ record that would make the image invalid. `--check FILE` compares an image with
 a fresh generation, and `--flip WORD:BIT` writes a copy with one bit flipped.
 `tests/cases/calibration/image_a.json` is a complete example.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5919701. A release is named by its commit, because the
-repository carries no tags. Its release run, `make full` in a fresh
-clone of commit dae29a3 with `build/` empty, is `runs/release-1.md`. The commits
-after dae29a3 change only the `H_ACTIVE` check's window and the crossing bound
-that it shares (`runs/tb-17.md`), documents and run records, and the cases that
-the change affects were run again at 7bdb2cf (`runs/release-1.md`). The RTL,
-the constraints and the synthesis and place-and-route flow are those of dae29a3.
+A release is named by its commit, because the repository carries no tags.
 
-The hand-off set is `doc/pinout.rst` with `doc/pinout.csv`, `doc/clocks.rst`,
+| Release | Commit | Release run | Contents |
+|---|---|---|---|
+| 2.0 | 3bf9a35 | `runs/release-2.md`, `make full` in a fresh clone of 3bf9a35 with `build/` empty | the LED-flicker mode, relock at any vertical blanking, the core margin and placement fixes, the geometry rules |
+| 1.0 | 5919701 | `runs/release-1.md`, `make full` in a fresh clone of dae29a3 | the four-camera pipeline |
+
+The commits after 3bf9a35 change only documents and run records. The hand-off
+set is `doc/pinout.rst` with `doc/pinout.csv`, `doc/clocks.rst`,
 `doc/floorplan.rst` and `doc/interface.rst` with its bring-up section. Their
-routed figures, like those of the specification's budgets, are the release run's.
+routed figures, like those of the specification's budgets, are the release
+run's. The pinout is the frozen plan of release 1.0.
 
 ## Status
 
 Each figure names the run record that holds it. Records are in `runs/`. Figures
-without another record are from the release run.
+without another record are from the release 2.0 run.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different moving scene per camera, three frames after every camera is live: 12,960 rows matched per case, no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-1.md` |
-| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-1.md` |
-| Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-1.md` |
-| Every clock on every seed, hold too | seeds 1 to 4 (committed seed 1): core 111.86 to 119.08 MHz (release 104.91 to 108.98), control 63.88 to 67.34, receive SCLK 185.46 to 201.73, transmit SCLK 174.46 to 197.78, no hold violation | `runs/pnr-10.md`, `runs/release-1.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,652 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-1.md`, `runs/tb-14.md`, `runs/tb-17.md` |
-| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.772 to 2.365 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/release-1.md` |
-| Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance | `doc/specification.rst`, `doc/interface.rst`, `runs/release-1.md`, `runs/sta-2.md` |
-| Placement report on every seed | seeds 1 to 4 pass, every held cell and STOP flip-flop in its region after the pre-route pass; STOP release 1.553 to 2.262 ns | `runs/pnr-10.md` |
-| Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,536,155 bytes, with the global clock routes | `runs/release-1.md` |
-| Line coverage of the RTL by the top-level testbench | 92.4% (2,449 of 2,649 lines) against 90%, `smoke`, `dropped_row`, `full_line` | `runs/release-1.md` |
-| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-1.md` |
-| No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-1.md`, `runs/fourstate-2.md` |
-| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 304, `reset_pipeline` 207, `reset_tx` 206, `reset_control` 413, `reset_device` 416, `first_cycle_rx` 307, `first_cycle_pipeline` 259, `first_cycle_tx` 209 passed, 0 failed | `runs/release-1.md` |
-| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 454, `staggered_reconnect` 938, `single_drop` 206 passed, 0 failed, at the specification's 1080p blanking | `runs/release-1.md`, `runs/tb-18.md` |
-| Relock within two frames at any vertical blanking | the retry is taken in the active window only: `tb-bringup-long-blanking` 394 passed, 0 failed (888 lines of blanking, live again 1.0 frame after the contact), `relock_long_frame` 161 passed, 0 failed (2,041 lines, 0.50 frame, one training); bound with every pair at once 61.0 ms against 121.2 ms at `V_TOTAL` 2,047; the old rule caught by `tb-relock-long-frame-broken` and `unit-link-broken` | `runs/tb-18.md` |
-| Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,354 passed, 0 failed | `runs/tb-15.md`, `runs/tb-17.md`, `runs/release-1.md` |
-| Status flags | a timing restart leaves `TX_UNDERRUN` 0, a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 264 passed) | `runs/tb-12.md`, `runs/release-1.md` |
-| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,007, `loader_boot` 219, `loader_corrupt` 179, `loader_spi_write` 45, `loader_reload` 1,057, `r10_control_reset` 1,057, `r10_corrupt` 254 passed, 0 failed | `runs/release-1.md` |
-| Statistics of every camera against the model after each frame | 161 passed, 0 failed; a planted wrong value is found | `runs/release-1.md` |
-| Merge against the float reference, above 64 plane units | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-1.md`, `runs/model-accuracy-2.md` |
-| Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-1.md` |
+| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different scene per camera, the LED-flicker mode on in cameras 1 and 3, three frames after every camera is live: 12,960 rows matched per case (13,059 checks passed, 0 failed), no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-2.md` |
+| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-2.md` |
+| Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-2.md` |
+| Every clock with hold on the committed seed and on seeds 3 and 4 | seeds 1, 3 and 4 (committed seed 1): core 110.58 to 122.67 MHz, control 57.68 to 63.25, receive SCLK 178.54 to 202.06, transmit SCLK 155.62 to 197.01, no hold violation; seed 2 in the Open table | `runs/pnr-12.md`, `runs/release-2.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,772 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-2.md`, `runs/tb-14.md`, `runs/tb-17.md` |
+| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.715 to 2.270 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/release-2.md` |
+| Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance (SPI inputs 1.03 to 1.40 ns against 3.0) | `doc/specification.rst`, `doc/interface.rst`, `runs/release-2.md` |
+| Placement report on every seed | seeds 1 to 4 pass, every held cell and STOP flip-flop in its region after the pre-route pass | `runs/pnr-12.md`, `runs/release-2.md` |
+| Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,554,979 bytes, with the global clock routes | `runs/release-2.md` |
+| Line coverage of the RTL by the top-level testbench | 93.0% (2,619 of 2,817 lines) against 90%, the LED-flicker tile map 113 of 113; `smoke`, `dropped_row`, `full_line`, `flicker_reset` | `runs/release-2.md` |
+| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-2.md` |
+| No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-2.md`, `runs/fourstate-2.md` |
+| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 308, `reset_pipeline` 211, `reset_tx` 210, `reset_control` 417, `reset_device` 420, `first_cycle_rx` 311, `first_cycle_pipeline` 263, `first_cycle_tx` 213 passed, 0 failed | `make ci` at 32087ed |
+| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 458, `staggered_reconnect` 942, `single_drop` 210 passed, 0 failed, at the specification's 1080p blanking | `runs/release-2.md`, `runs/tb-18.md` |
+| Relock within two frames at any vertical blanking | the retry is taken in the active window only: `tb-bringup-long-blanking` 398 passed, 0 failed (888 lines of blanking), `relock_long_frame` 165 passed, 0 failed (2,041 lines, one training); bound with every pair at once 61.0 ms against 121.2 ms at `V_TOTAL` 2,047; the old rule caught by `tb-relock-long-frame-broken` and `unit-link-broken` | `runs/release-2.md`, `runs/tb-18.md` |
+| Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,358 passed, 0 failed, and the same at the least `TX_CYCLE` of 302 | `runs/release-2.md`, `runs/tb-19.md` |
+| Timing at another geometry from the guide alone | `tb-geometry` 313 passed, 0 failed; its negative and the moved frame-sync pulse fail as they must | `runs/release-2.md`, `runs/tb-20.md` |
+| Status flags | a timing restart leaves `TX_UNDERRUN` 0, a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 268 passed) | `runs/tb-12.md`, `runs/release-2.md` |
+| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,011, `loader_boot` 223, `loader_corrupt` 183, `loader_spi_write` 49, `loader_reload` 1,061, `r10_control_reset` 1,061, `r10_corrupt` 258 passed, 0 failed | `runs/release-2.md` |
+| Statistics of every camera against the model after each frame | 165 passed, 0 failed; a planted wrong value is found | `runs/release-2.md` |
+| Merge against the float reference, above 64 plane units, release 1.0 exposures | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-2.md`, `runs/model-accuracy-2.md` |
+| LED-flicker mode: merge growth | 1,277 LUTs, 1,902 flip-flops, 12 block RAMs and 9 multipliers per instance against 1,281, 1,977, 12 and 9; `make synth` fails above them (`synth-limit-bad`) | *Resources per unit*, `runs/pnr-11.md` |
+| LED-flicker mode: activation, output, false tiles, mode off | every LED within reach active by frame 8 but one (Open); from activation every judged LED within 0.6% of the frame's float *PS* with the 20 ms SPD and 1.2% with 11.1 ms; at most 3.3% frame-to-frame with the 20 ms SPD against 44% or more with the mode off; no false tile on any scene; mode off equal to release 1.0 in plane and select on every frame of every scene | `runs/flicker-2.md`, `runs/release-2.md` |
+| LED-flicker mode at the top level | mode on in two cameras and off in two, enabled in mid-stream, a pipeline reset and a cable drop with active tiles: every output word and `ACTIVE_TILES` read against the model (7,985, 4,292, 4,027 and 4,823 passed, 0 failed); the copy without the relock clear fails | `runs/tb-22.md`, `runs/release-2.md` |
+| LED-flicker merge unit testbench at 1,920 × 1,080 | 12 frames of `led_100`, 30 × 17 tiles, the last row partial: 24,941,580 passed, 0 failed | `runs/tb-21.md`, `runs/release-2.md` |
+| Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-2.md` |
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
-| Planted bugs | 13 of 13 active rows caught, four of them in the LED-flicker tile map and two in the merge, rows found by their text | `make ci-mutants`, in CI, `runs/mutants-1.md` |
-| Planted bugs in the camera channel's LED-flicker clear and tile count | M10 and M12 caught by `tb-flicker_relock` and `tb-flicker_reset`, 751 s at four jobs | `make full-mutants`, in `make full`, `runs/mutants-1.md` |
-| Units out of context, a third above their clock | merge 165.5, reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-rx-3.md` |
+| Planted bugs | 13 of 13 active rows caught in CI, four of them in the LED-flicker tile map and two in the merge; M10 and M12 in the camera channel's LED-flicker clear and tile count caught by `make full-mutants` | `make ci-mutants`, `runs/mutants-1.md`, `runs/release-2.md` |
+| Units out of context, a third above their clock | merge 165.9 (with the LED-flicker mode), reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-flicker-2.md`, `runs/ooc-rx-3.md` |
 | CI from a clean clone | 8 of 8 stages passed at 32087ed | this README |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
+| Every clock on seed 2 | `tx_sclk[0]` 149.66 MHz against 150.01 (−0.35%), camera 0's transmitter logic spread over 26 columns; every other clock of seed 2 met, no hold violation; its skew report fails on it | `runs/pnr-12.md`, `runs/release-2.md` |
+| LED-flicker report | exits 1 with 14 misses: the 2,000 Hz LED at 50% active from frame 9, one late, at both SPD exposures, and merge-accuracy misses below 500 plane units on 6 scene runs (known issue 15) | `runs/flicker-2.md`, `runs/release-2.md` |
 | Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
 | CI within its 20-minute aim | 1,286 s at 32087ed, 86 s over, on a machine shared with two place-and-route runs; `tb-ci` with its two LED-flicker cases sets it, and it has not run alone since they joined (697 s at c796141 before them) | this README |
-| Core clock margin | 11.8% on seed 4 (15.5 to 19.1% on the others), against the third that the units keep out of context; the release kept 4.9% | `runs/pnr-10.md` |
+| Core clock margin | 10.6% on seed 4 (16.7 to 22.7% on the others), against the third that the units keep out of context; release 1.0 kept 4.9% | `runs/pnr-12.md` |
 
 ### Resources per unit
 
@@ -169,7 +176,7 @@ The LED-flicker mode's growth, against the netlist of place and route 10
 
 | Unit | Release 1.0 | Release 2.0 | Growth | Limit |
 |---|---|---|---|---|
-| HDR merge, LUTs | 1,165 (release run), 1,164 (run 10) | 1,277 | +113, 9.7% | 1,281 |
+| HDR merge, LUTs | 1,165 (release 1.0 run), 1,164 (run 10) | 1,277 | +113, 9.7% | 1,281 |
 | HDR merge, flip-flops | 1,798 | 1,902 | +104, 5.8% | 1,977 |
 | HDR merge, block RAMs and multipliers | 11 and 9 | 12 and 9 | +1 and 0 | 12 and 9 |
 | Camera channel glue, outside the merge | 326 LUTs, 557 FFs | 343 LUTs, 601 FFs | +17 LUTs, +44 FFs | |
@@ -188,25 +195,27 @@ Each entry stays until a run shows it resolved.
    rows in 900 lines, and 5.28 with 12 in 18 as before the change. Every other
    relock is within two frames at any geometry that keeps rule G6, whatever the
    blanking (specification's *Relock budget*, `runs/tb-18.md`). No top-level
-   case runs a retry in a long blanking, and only seeds 1 and 2 were routed with
-   the change.
-2. The core clock keeps 11.8 to 19.1% (111.86 to 119.08 MHz on seeds 1 to 4,
-   `runs/pnr-10.md`), less than the third that the units keep out of context.
-   The release kept 4.9 to 9.0%, because the four cameras' copies of `V_ACTIVE`
+   case runs a retry in a long blanking.
+2. The core clock keeps 10.6 to 22.7% (110.58 to 122.67 MHz on seeds 1 to 4,
+   `runs/pnr-12.md`), less than the third that the units keep out of context.
+   Release 1.0 kept 4.9 to 9.0%, because the four cameras' copies of `V_ACTIVE`
    and `H_ACTIVE` were merged into one register each and the multipliers' registers
    sat a DSP row away from them. Both are fixed (`keep` on the copies' always
    block, and DSP row bands in `doc/floorplan.rst`). The paths nearest the limit
-   are now the aligner's own compares within one camera, the 11-level `V_ACTIVE`
-   row-flush compare (seeds 1 and 4) and the 8-level read-index compare (seeds 2
-   and 4), which only a change to the aligner would shorten.
+   are now the aligner's own compares within one camera (the 10- and 11-level
+   `H_ACTIVE` and `V_ACTIVE` compares), which only a change to the aligner would
+   shorten. The LED-flicker merge is not among them (at least 1.9 ns of slack at
+   9.5 ns on every seed of `runs/pnr-11.md`).
 3. nextpnr 0.11's annealing refinement swaps cells without testing the region of
    the cell it pushes out, so held cells can end outside their region without a
-   warning. It placed camera 2's transmit STOP flip-flop at X114 on release seed
-   1, one column outside its STOP region, and pushed out 60 to 88 held cells per
-   seed in run 10. `flow/floorplan.py` runs again before routing and returns each
-   one to the nearest free legal site in its region, and the placement report
-   passes on seeds 1 to 4 (`runs/pnr-10.md`). Of the free logic only the
-   receiver and the multipliers' registers are held: with more units, nextpnr
+   warning (60 to 96 per seed). `flow/floorplan.py` runs again before routing and
+   returns each one to the nearest free legal site in its region, and where the
+   camera logic fills a STOP region it displaces a free flip-flop there into the
+   nearest empty slice. A flip-flop that nextpnr packed with its LUT is never
+   moved, because its data input is wired to that LUT alone (`runs/pnr-12.md`);
+   a held cell left without a site fails the placement report. The report passes
+   on seeds 1 to 4. Of the free logic only the receiver, the multipliers'
+   registers and the SPI input flip-flops are held: with more units, nextpnr
    0.11's strict legaliser loops (`runs/pnr-6.md`, `doc/floorplan.rst`).
 4. The IDDRX2F and ODDRX2F bit order (Q0 and D0 taken as the earliest bit) is not
    confirmed by Lattice documentation found here, and the simulation models share
@@ -229,7 +238,8 @@ Each entry stays until a run shows it resolved.
    the estimate of 54,100 and 174 block RAMs against 146, of the device's 208.
 8. `lvds_tx` misses its out-of-context target of 200 MHz at 194.74 MHz, because
    Yosys maps the FIFO's block RAM without its output register (`runs/tb-12.md`,
-   `runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock.
+   `runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock
+   of seeds 1, 3 and 4 (known issue 19).
 9. DELAYF training takes up to 0.3 ms while full-size rows arrive, because taps
    are scored only in the idle gaps. The relock budget in the specification
    allows for it.
@@ -295,3 +305,8 @@ Each entry stays until a run shows it resolved.
    1080p (`unit-merge-flicker-full`) and at the top level only on 126 × 64
    crops (`runs/tb-22.md`). No top-level case requests a clear inside a frame
    or restarts the timing while the mode is on.
+19. Seed 2 misses camera 0's transmit clock by 0.35% (149.66 MHz against
+   150.01), because placement spread the transmitter's row-begin and pixel-count
+   logic over 26 columns; seeds 1, 3 and 4 meet every clock. The transmitter's
+   logic is not held, since holding more units has stalled nextpnr 0.11's
+   legaliser, and no fix was tried (`runs/pnr-12.md`).
