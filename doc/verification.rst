@@ -2902,15 +2902,15 @@ stages passed, N failed`` and fails if any stage failed.
                                     fails on any miss of its bars
    ================================ ==================================================
 
-No record yet holds a ``make full`` run with these stages, so the document gives
-no wall time for it. With the full-length cases at about two hours and a
-quarter, they set its length. The restart status, bit order, static crossing and
+The release 2.0 run (``runs/release-2.md``) took 5,768 s with these stages at
+12 jobs, of which the full-length cases took 5,472 s and set its length. The restart status, bit order, static crossing and
 bring-up checks were each recorded on their own commit before they were merged
 (``runs/tb-12.md`` to ``runs/tb-15.md``), and their check counts differ from
 record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
 the flush margin targets, 973 s at three jobs against 840 s without the two new
 targets, and ``runs/tb-22.md`` one with two LED-flicker cases added, 915 s at
-four jobs. No record yet holds a ``make ci`` run with all of them.
+four jobs. ``make ci`` from a clean clone with all of them passed at commit
+32087ed in 1,286 s on a shared machine (README).
 
 Checks seen to fail
 -------------------

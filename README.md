@@ -68,7 +68,8 @@ event and R2 cases with their negatives, the four-state check, the model's
 accuracy report, the LED-flicker report, the other two LED-flicker cases and the
 copy without the relock clear, the merge unit testbench at 1080p with the mode
 on, and the planted bugs that are too slow for CI. The full-length
-cases take about 2 hours 15 minutes side by side, which sets the wall time. `build/` may be a
+cases take about 90 minutes side by side, which sets the wall time: the release
+2.0 run took 1 h 36 min (`runs/release-2.md`). `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
 ### Building a calibration image
