@@ -2910,7 +2910,7 @@ record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
 the flush margin targets, 973 s at three jobs against 840 s without the two new
 targets, and ``runs/tb-22.md`` one with two LED-flicker cases added, 915 s at
 four jobs. ``make ci`` from a clean clone with all of them passed at commit
-32087ed in 1,286 s on a shared machine (README).
+fc37ff7 in 1,290 s alone on the machine, 90 s over the 20-minute aim (README).
 
 Checks seen to fail
 -------------------

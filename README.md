@@ -45,10 +45,10 @@ a cable drop with active tiles), checks that the merge unit keeps its growth
 limit, synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
-clone with an empty HOME, `.ci/run` took 1,286 s (21 min 26 s) at commit 32087ed
-with all 8 stages passed, while a place-and-route run and the first release
-2.0 run (`runs/release-2.md`) shared the machine (load average 15 to 23 on 15 cores). The top-level stage
-`tb-ci` set that time (1,285 s), with the two LED-flicker cases in it.
+clone with an empty HOME, `.ci/run` took 1,290 s (21 min 30 s) at commit
+fc37ff7 with all 8 stages passed, alone on the machine, and 1,286 s at 32087ed
+while other runs shared it. The top-level stage `tb-ci` sets that time (1,288
+s), with the two LED-flicker cases in it, and `test` follows at 1,083 s.
 
 Full-size results are one target, outside CI:
 
@@ -139,7 +139,7 @@ without another record are from the release 2.0 run.
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
 | Planted bugs | 13 of 13 active rows caught in CI, four of them in the LED-flicker tile map and two in the merge; M10 and M12 in the camera channel's LED-flicker clear and tile count caught by `make full-mutants` | `make ci-mutants`, `runs/mutants-1.md`, `runs/release-2.md` |
 | Units out of context, a third above their clock | merge 165.9 (with the LED-flicker mode), reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-flicker-2.md`, `runs/ooc-rx-3.md` |
-| CI from a clean clone | 8 of 8 stages passed at 32087ed | this README |
+| CI from a clean clone | 8 of 8 stages passed at 32087ed and at fc37ff7 | this README |
 
 ### Open
 
@@ -148,7 +148,7 @@ without another record are from the release 2.0 run.
 | Every clock on seed 2 | `tx_sclk[0]` 149.66 MHz against 150.01 (−0.35%), camera 0's transmitter logic spread over 26 columns; every other clock of seed 2 met, no hold violation; its skew report fails on it | `runs/pnr-12.md`, `runs/release-2.md` |
 | LED-flicker report | exits 1 with 14 misses: the 2,000 Hz LED at 50% active from frame 9, one late, at both SPD exposures, and merge-accuracy misses below 500 plane units on 6 scene runs (known issue 15) | `runs/flicker-2.md`, `runs/release-2.md` |
 | Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
-| CI within its 20-minute aim | 1,286 s at 32087ed, 86 s over, on a machine shared with a place-and-route run and a `make full` run; `tb-ci` with its two LED-flicker cases sets it, and it has not run alone since they joined (697 s at c796141 before them) | this README |
+| CI within its 20-minute aim | 1,290 s at fc37ff7 alone on the machine, 90 s over, and 1,286 s at 32087ed on a shared machine; `tb-ci` with its two LED-flicker cases sets it at four jobs (697 s at c796141 before them) | this README |
 | Core clock margin | 10.6% on seed 4 (16.7 to 22.7% on the others), against the third that the units keep out of context; release 1.0 kept 4.9% | `runs/pnr-12.md` |
 
 ### Resources per unit
