@@ -88,7 +88,7 @@ class TileMap:
         walked = np.unique(self.addresses(height, width))
         frame_count = self.count[walked]
         last = ((self.history[walked] & 1) == 1) & self.dead_band
-        bit = ((frame_count >= int(count)) | (last & (frame_count >= int(count) // 2))).astype(np.int64)
+        bit = ((frame_count >= int(count)) | (last & (frame_count >= max(1, int(count) // 2)))).astype(np.int64)
         history = ((self.history[walked] << 1) | bit) & HISTORY_MASK
         self.active[walked] = np.where(recurrence(history), True,
                                        np.where(history == 0, False, self.active[walked]))

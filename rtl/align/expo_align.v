@@ -51,6 +51,7 @@ module expo_align (
     output reg  [11:0] out_spd_black,
     output reg         row_dropped,
     output reg         row_missing,
+    output reg         row_present,
     output wire        row0_ready
 );
     // Ring write side
@@ -158,6 +159,7 @@ module expo_align (
 
     always @(posedge clk) begin
         row_missing <= 1'b0;
+        row_present <= 1'b0;
         row_dropped <= 1'b0;
         clear_slot  <= 1'b0;
         if (reset) begin
@@ -183,6 +185,7 @@ module expo_align (
             if (setup[2]) begin
                 row_gray    <= row_normal && !(slot_ready && live_at_read);
                 row_missing <= row_normal && !slot_ready;
+                row_present <= row_normal && slot_ready;
                 row_dropped <= row_normal && !(slot_ready && live_at_read);
                 clear_slot  <= row_normal;
             end

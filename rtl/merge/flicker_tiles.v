@@ -8,6 +8,7 @@ module flicker_tiles (
     // Settings
     input  wire        enable,
     input  wire [8:0]  count,
+    input  wire [7:0]  keep_count,
     input  wire        clear,
 
     // Site at the tile stage
@@ -170,8 +171,11 @@ module flicker_tiles (
         site_flicker <= tracked_t2 & read_word[17] & at_margin_t2;
 
     // Step the history and test for a recurrence
+    // The walk takes the dead band's count after a set frame bit and COUNT otherwise, so that
+    // one compare serves both.
     reg       was_active;
     reg [6:0] kept_history;
+    reg [8:0] threshold;
     reg       frame_bit;
 
     always @(posedge clk)
@@ -183,9 +187,10 @@ module flicker_tiles (
             if (walk_capture) begin
                 was_active   <= read_word[17];
                 kept_history <= read_word[15:9];
+                threshold    <= read_word[9] ? {1'b0, keep_count} : count;
             end
             if (walk_compare)
-                frame_bit <= running >= count || (kept_history[0] && running >= {1'b0, count[8:1]});
+                frame_bit <= running >= threshold;
         end
 
     wire [7:0] history = {kept_history, frame_bit};

@@ -38,6 +38,7 @@ module hdr_merge #(
     input  wire        flicker_enable,
     input  wire [7:0]  flicker_margin,
     input  wire [8:0]  flicker_count,
+    input  wire [7:0]  flicker_keep,
     input  wire        flicker_clear,
     output wire        flicker_tile_active,
 
@@ -505,6 +506,7 @@ module hdr_merge #(
         .reset          (reset),
         .enable         (flicker_enable),
         .count          (flicker_count),
+        .keep_count     (flicker_keep),
         .clear          (flicker_clear),
         .site_valid     (valid_s22),
         .site_sol       (marks_s22[0]),

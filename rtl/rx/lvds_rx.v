@@ -149,6 +149,7 @@ module lvds_rx #(
     wire        entry_full;
     wire        row_good;
     wire        row_error;
+    wire        row_boundary;
 
     rx_row_decode decode (
         .clk        (rx_sclk),
@@ -161,13 +162,27 @@ module lvds_rx #(
         .entry_data (entry_data),
         .entry_full (entry_full),
         .row_good   (row_good),
-        .row_error  (row_error)
+        .row_error  (row_error),
+        .row_boundary(row_boundary)
     );
+
+    // Count rows with errors, not error events
+    // One bad row can raise several events (a stray tag and then the other lanes' skew, or a
+    // slip and the row error it causes), so the first event counts and the rest wait for the
+    // decoder's next row boundary.
+    reg  row_counted;
+    wire error_event = row_error || |slip;
+    wire error_row   = error_event && !row_counted;
+
+    always @(posedge rx_sclk)
+        if (reset_sequence || hunt || row_boundary)
+            row_counted <= 1'b0;
+        else if (error_event)
+            row_counted <= 1'b1;
 
     // Sequence training, alignment and lock
     reg [1:0] errors;
     reg       locked;
-    wire      error_event = row_error || |slip;
 
     // Set decode_clear for the decoder's reset copy or for hunt, a cycle
     // ahead of both
@@ -194,12 +209,12 @@ module lvds_rx #(
                     else if (sweeping)
                         state <= STATE_TRAIN;
                 default: begin
-                    if (relock_rx || (error_event && errors == ERROR_LIMIT - 1)) begin
+                    if (relock_rx || (error_row && errors == ERROR_LIMIT - 1)) begin
                         hunt         <= 1'b1;
                         decode_clear <= 1'b1;
                         errors       <= 2'd0;
                         state        <= STATE_ALIGN;
-                    end else if (error_event) begin
+                    end else if (error_row) begin
                         errors <= errors + 1'b1;
                     end else if (row_good) begin
                         errors <= 2'd0;

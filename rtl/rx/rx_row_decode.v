@@ -14,7 +14,8 @@ module rx_row_decode #(
     output wire [35:0] entry_data,
     input  wire        entry_full,
     output reg         row_good,
-    output reg         row_error
+    output reg         row_error,
+    output reg         row_boundary
 );
     localparam [2:0] SEARCH = 3'd0;
     localparam [2:0] HEADER = 3'd1;
@@ -131,6 +132,7 @@ module rx_row_decode #(
     assign lane_data[1] = lane_state_1 == LANE_DATA;
     assign lane_data[2] = lane_state_2 == LANE_DATA;
 
+    wire [2:0] head_eor = present & {head_2[EOR], head_1[EOR], head_0[EOR]};
     wire skewed = |(head_sor & over_skew);
     wire [2:0] stray_tag = present & ~head_sor & {head_2[TAG] && !head_2[EOR], head_1[TAG] && !head_1[EOR],
                                                   head_0[TAG] && !head_0[EOR]};
@@ -192,6 +194,7 @@ module rx_row_decode #(
     always @(posedge clk) begin
         row_good  <= 1'b0;
         row_error <= 1'b0;
+        row_boundary <= 1'b0;
 
         // Drop the rest of a row once the FIFO refuses one of its entries
         if (entry_valid && entry_start)
@@ -217,7 +220,10 @@ module rx_row_decode #(
             end
 
             case (state)
+                // Mark a row boundary at the SORs of a row, or at the EOR of a row that the
+                // search passes over
                 SEARCH: begin
+                    row_boundary <= &head_sor || |(pop & head_eor);
                     if (&head_sor)
                         state <= HEADER;
                     else if (skewed || |stray_tag)

@@ -218,6 +218,7 @@ module camera_channel #(
     wire relock;
     wire clock_toggle;
     wire row_missing;
+    wire row_present;
     wire row_zero_ready;
     wire link_live;
     wire relock_event;
@@ -246,11 +247,11 @@ module camera_channel #(
         .rx_locked      (rx_locked),
         .line_start     (line_start),
         .frame_start    (frame_start_in),
-        .read_start     (read_start),
         .read_row       (read_row),
         .v_active       (v_active),
         .watchdog_rows  (watchdog_rows),
         .row_missing    (row_missing),
+        .row_present    (row_present),
         .row_zero_ready (row_zero_ready),
         .seq_restart    (seq_restart),
         .rx_hold        (rx_hold),
@@ -389,19 +390,25 @@ module camera_channel #(
         .out_spd_black (align_spd_black),
         .row_dropped   (row_dropped),
         .row_missing   (row_missing),
+        .row_present   (row_present),
         .row0_ready    (row_zero_ready)
     );
 
     // Register the LED-flicker settings and the timing restart inside the camera's region
+    // The walk's dead band keeps a set frame bit from half of COUNT, and from at least one dark
+    // site, so that a tile still clears at COUNT 1. COUNT 0 keeps 0, which every count reaches.
+    // The merge has no LUTs left for this floor.
     (* keep = "true" *) reg flicker_enable;
     (* keep = "true" *) reg [7:0] flicker_margin;
     (* keep = "true" *) reg [8:0] flicker_count;
+    (* keep = "true" *) reg [7:0] flicker_keep;
     (* keep = "true" *) reg timing_restart;
 
     always @(posedge clk) begin
         flicker_enable <= flicker_enable_in;
         flicker_margin <= flicker_margin_in;
         flicker_count <= flicker_count_in;
+        flicker_keep <= flicker_count_in[8:1] == 8'd0 ? {7'd0, flicker_count_in[0]} : flicker_count_in[8:1];
         timing_restart <= timing_restart_in;
     end
 
@@ -481,6 +488,7 @@ module camera_channel #(
         .flicker_enable  (flicker_enable),
         .flicker_margin  (flicker_margin),
         .flicker_count   (flicker_count),
+        .flicker_keep    (flicker_keep),
         .flicker_clear   (flicker_clear),
         .flicker_tile_active(flicker_tile_active),
         .table_clk       (table_clk),
@@ -674,12 +682,13 @@ module camera_channel #(
         .underrun    (tx_underrun)
     );
 
-    always @(posedge tx_sclk) begin
-        if (tx_reset)
-            tx_underrun_toggle <= 1'b0;
-        else if (tx_underrun)
+    // Keep the underrun toggle out of the transmitter reset, which does not reach the control
+    // block, so that the reset never makes an edge that the control block takes for an event
+    initial tx_underrun_toggle = 1'b0;
+
+    always @(posedge tx_sclk)
+        if (tx_underrun)
             tx_underrun_toggle <= ~tx_underrun_toggle;
-    end
 
     tx_phy #(
         .OUTPUT_DELAY(TX_OUTPUT_DELAY),

@@ -16,11 +16,11 @@ module link_monitor #(
 
     input  wire        line_start,
     input  wire        frame_start,
-    input  wire        read_start,
     input  wire [10:0] read_row,
     input  wire [10:0] v_active,
     input  wire [3:0]  watchdog_rows,
     input  wire        row_missing,
+    input  wire        row_present,
     input  wire        row_zero_ready,
 
     output reg         seq_restart,
@@ -78,15 +78,15 @@ module link_monitor #(
     assign clock_present = present;
 
     // Count consecutive missing rows inside the active window
+    // The aligner decides present or missing for each active row in one cycle, four cycles after
+    // its read start, so the count is cleared by that decision and never by the read start.
     reg [3:0] missing;
     wire      active_row = read_row < v_active;
 
     always @(posedge clk) begin
-        if (reset || state != LIVE)
+        if (reset || state != LIVE || row_present)
             missing <= 4'd0;
-        else if (read_start && active_row && !row_missing)
-            missing <= 4'd0;
-        else if (row_missing && active_row && missing != 4'hF)
+        else if (row_missing && missing != 4'hF)
             missing <= missing + 4'd1;
     end
 
@@ -161,7 +161,7 @@ module link_monitor #(
                         relock_event <= 1'b1;
                     end
                 LIVE:
-                    if (row_loss || !rx_locked) begin
+                    if (row_loss) begin
                         state <= TRAIN;
                         relock <= 1'b1;
                         lines <= 7'd0;

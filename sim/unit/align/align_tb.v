@@ -33,7 +33,7 @@ module align_tb;
     reg  [35:0] table_data = 36'd0;
     wire        out_valid, out_sol, out_eol, out_sof, out_eof, out_gray;
     wire [11:0] out_lpd_code, out_spd_code, out_lpd_black, out_spd_black;
-    wire        row_dropped, row_missing, row0_ready;
+    wire        row_dropped, row_missing, row_present, row0_ready;
 
     expo_align dut (
         .clk           (clk),
@@ -75,6 +75,7 @@ module align_tb;
         .out_spd_black (out_spd_black),
         .row_dropped   (row_dropped),
         .row_missing   (row_missing),
+        .row_present   (row_present),
         .row0_ready    (row0_ready)
     );
 

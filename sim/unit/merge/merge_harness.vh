@@ -84,6 +84,7 @@
         .flicker_enable      (flicker_enable),
         .flicker_margin      (flicker_margin),
         .flicker_count       (flicker_count),
+        .flicker_keep        (flicker_count[8:1] == 8'd0 ? {7'd0, flicker_count[0]} : flicker_count[8:1]),
         .flicker_clear       (flicker_clear),
         .flicker_tile_active (flicker_tile_active),
         .table_clk           (table_clk),

@@ -68,6 +68,7 @@ module tb_flicker_merge #(
         .flicker_enable   (1'b1),
         .flicker_margin   (MARGIN[7:0]),
         .flicker_count    (9'd100),
+        .flicker_keep     (8'd50),
         .flicker_clear    (1'b0),
         .flicker_tile_active  (tile_active),
         .table_clk        (1'b0),

@@ -35,6 +35,7 @@ module tb_flicker_tiles;
         .reset          (reset),
         .enable         (enable),
         .count          (count),
+        .keep_count     (count[8:1] == 8'd0 ? {7'd0, count[0]} : count[8:1]),
         .clear          (clear),
         .site_valid     (site_valid),
         .site_sol       (site_sol),
@@ -96,7 +97,8 @@ module tb_flicker_tiles;
             for (column = 0; column < COLUMNS; column = column + 1) begin
                 history = {model[tile_row * 32 + column][15:9],
                            model[tile_row * 32 + column][8:0] >= count
-                           || (model[tile_row * 32 + column][9] && model[tile_row * 32 + column][8:0] >= count / 2)};
+                           || (model[tile_row * 32 + column][9] && model[tile_row * 32 + column][8:0] != 9'd0
+                               && model[tile_row * 32 + column][8:0] >= count / 2)};
                 active  = recurrence(history) ? 1'b1 : (history == 8'd0 ? 1'b0 : model[tile_row * 32 + column][17]);
                 model[tile_row * 32 + column] = {active, history, 9'd0};
             end
