@@ -597,8 +597,9 @@ command, whatever its outcome.
 
 A command written while ``BUSY`` is set is refused: the command in progress goes
 on unchanged and ``WRITE_REFUSED`` is set. ``I2C_TARGET`` can be written at any
-time and takes effect at the next command. A one-byte write takes 108 to 119 µs
-and a two-byte read 162 to 179 µs, for bus rise times from 20 to 300 ns.
+time and takes effect at the next command. For bus rise times from 20 to 300 ns,
+a one-byte write takes 107.6 to 118.7 µs and a two-byte read 162.0 to 178.8 µs
+(``make unit-i2c``).
 
 Clock stretching and timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,7 +618,8 @@ A control reset releases both lines at the first ``clk_ctrl`` edge of the reset,
 which can cut a command in the middle of a byte. The first command after a
 control reset, and the first command after a timeout, begins with a bus recovery:
 nine SCL pulses with SDA released, then a STOP, then the command's START. This
-frees a device that was left driving SDA, and adds 30 to 33 µs to that command.
+frees a device that was left driving SDA, and adds 29.4 to 32.5 µs to that
+command at rise times from 20 to 300 ns (``make unit-i2c``).
 ``BUSY`` is set during the recovery.
 
 Bus timing
@@ -875,7 +877,8 @@ the threshold, specification *HDR merge*). A site at or above it is dark where t
 SPD is at or above the LPD there and at the same-channel neighbours that entered
 its motion sum. In an active tile a site at or above it, of either sign, takes
 the SPD alone. ``COUNT`` is the number of dark sites, of the 4,096 in
-a tile, that mark the tile's frame as dark. You start from the reset values,
+a tile, that mark the tile's frame as dark. After a dark frame, half of ``COUNT``
+(at least one site) keeps the next frame dark. You start from the reset values,
 which are the specification's defaults, and move them as follows.
 
 .. list-table:: Effect of MARGIN and COUNT
@@ -1212,8 +1215,8 @@ tb-bringup-long-blanking``) and across 2,041 lines (``make tb-relock-long-frame`
 ``runs/tb-18.md``).
 
 A camera whose sensor has not yet streamed is lost and misses every active row,
-so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on, and the
-restart can set ``TX_UNDERRUN``. Step 10 clears them, together with the count
+so ``LOST`` and ``ROW_DROPPED`` are set for every camera from power-on. Step 10
+clears them, together with the count
 of missing rows, before you take interrupts.
 
 In operation, you serve ``irq_n`` by reading ``IRQ_STATUS``, writing back the
@@ -1470,7 +1473,10 @@ goes through these steps:
 1. The control block resets. Every register returns to its reset value and the
    crossing stops being ready, so the core holds every camera's live flag low.
    The applies during the load keep the core's settings, so all four outputs turn
-   to flagged gray rows (camera valid clear) with unchanged timing.
+   to flagged gray rows (camera valid clear) with unchanged timing. A ``rst_n``
+   resets the core too, and its first apply takes back the pre-reset settings
+   (specification, *Ports around a reset*, device row), so the timing is again
+   the one that ran before the reset.
 2. The loader runs both passes while every camera stays gray.
 3. After a complete load, ``LOADER_BUSY`` clears. The next apply copies the loaded
    settings, and each enabled camera goes live at the following frame start, so
@@ -1610,8 +1616,8 @@ Parts built in this release
      - built
      - ``FLICKER_CTRL`` reaches each camera's merge as a frame setting, the clears
        of a timing restart and a relock reach it, and ``FLICKER_STATUS`` shows its
-       active-tile count. The detector in the merge is not built yet, so
-       ``ACTIVE_TILES`` reads 0 and the output is that of release 1.0.
+       active-tile count. The detector in the merge is built as the
+       specification's *LED-flicker mode* gives it.
 
 With the loader and the I2C masters, ``ctrl_top`` meets 67 MHz out of context
 (78.3 MHz at worst) and uses both of the block RAMs that the requirements give the

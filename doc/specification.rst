@@ -105,6 +105,18 @@ position of the 36-bit sync 0xFFF000000 on each lane, and deskews the lanes by u
 to three words on the SOR. A row is accepted when all three lanes decode the same
 SOR, header and EOR and the row holds ``H_ACTIVE`` pixels.
 
+A row that fails on any lane (sync, SOR, header, EOR or length) is not written, so
+it is missing at its read point and costs that row alone. The receiver counts
+rows with errors, not errors: a bad row can raise several (a stray sync tag and
+then the other lanes' skew, say), and only the first counts until the row
+decoder finds the next row's SOR or passes the EOR of a row that it skips. A good
+row clears the count. After two bad rows with no good row between them
+(``ERROR_LIMIT``), or on a relock request, the receiver finds each lane's sync
+again (word alignment) and drops ``rx_locked`` until a good row. The link monitor
+stays in ``LIVE`` through this. The rows missed meanwhile count toward
+``WATCHDOG`` like any others, so a receiver that does not find its rows again is
+declared lost by the row watchdog (`Cable loss and relock`_).
+
 Sensor link timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -224,7 +236,9 @@ the header, whose bit 15 is 1 and bit 11 is 0, is neither. The CRC is
 CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no
 final XOR) over the pixel words in pixel order, each word most significant bit
 first. It is the same on all three lanes. The frame count is the number of
-output frames sent since the transmitter's reset, modulo 4,096. A gray row
+frame starts sent since the transmitter's reset, this row's frame included, modulo
+4,096. Rows sent after a reset and before the next frame start carry 0, and the
+first whole frame carries 1. A gray row
 (dropped, lost or disabled camera, or within two rows of such a row, see
 `Rows next to a gray row`_) carries 0x8080 in every pixel word, with bit 13 of the
 status set, and bit 14 clear when the camera was not live at the row's read.
@@ -1157,7 +1171,8 @@ the next one and every write updates two words.
    ``expo_align``   ``fifo_*`` as above, ``read_start``, ``read_row[10:0]``, ``h_active``, ``v_active``,
                     ``camera_live``, settings of ``CAM_CTRL``, ``BLACK_*``, ``DEFECT_THRESHOLD``;
                     out ``out_lpd_code[11:0]``, ``out_spd_code[11:0]``, ``out_lpd_black[11:0]``,
-                    ``out_spd_black[11:0]``, ``row_dropped`` (pulse), ``row_missing`` (pulse).
+                    ``out_spd_black[11:0]``, ``row_dropped``, ``row_missing`` and ``row_present``
+                    (pulses, four cycles after ``read_start``).
    ``hdr_merge``    in as ``expo_align`` out; settings ``RATIO_*``, ``LPD_SAT_*``, ``SPD_FLOOR_*``,
                     ``prefer_spd``; out ``out_plane[23:0]``, ``out_spd_alone``, ``out_lpd_alone``.
    ``rccb_recon``   in ``in_plane[23:0]``; settings ``GREEN_*``, ``MATRIX_*`` (18-bit signed);
@@ -1192,7 +1207,9 @@ Exposure alignment, defects and black level
 the row index and exposure. At ``read_start`` it checks that slot ``read_row``
 mod 3 holds both exposures of ``read_row``, complete. It then sends the row and
 clears the slot's marks, or sends a gray row of zeros and pulses
-``row_dropped``. While ``camera_live`` is low every row is gray.
+``row_dropped``. While ``camera_live`` is low every row is gray. For each active
+row it pulses either ``row_present`` or ``row_missing`` (the slot was not
+complete, whatever ``camera_live``), four core cycles after ``read_start``.
 
 Each exposure is corrected on its own row, in sensor coordinates, with its own
 same-channel neighbours *a* = *p*\ (*x* − 2) and *b* = *p*\ (*x* + 2), both raw.
@@ -1244,7 +1261,7 @@ are:
    *T*\ :sub:`inv` and shifted right, with truncation, to give the index
    *i* = 16 (*d* − *nT*) / *T* in U8.8, clipped below 256, and *k* interpolates the
    257-entry motion table: *k* = 16 *M*\ [⌊*i*⌋] + ((*M*\ [⌊*i*⌋+1] − *M*\ [⌊*i*⌋])
-   frac(*i*) + 8) >> 4, in U1.12.
+   frac(*i*) + 8) >> 4, in U1.12. *k* is then clipped to at most 4,096.
 4. Scale. The preferred exposure (``PREFER_SPD``) keeps its weight, *w* << 8, and
    the other becomes (*w* *k* + 8) >> 4, both in units of 1/256.
 5. Priority select. An LPD code at or above ``LPD_SAT_<c>`` selects *PS* alone.
@@ -1264,7 +1281,8 @@ Both divides use one module, ``rtl/common/recip.v`` with ``scale``, and
 ``model/arith.py`` (``recip`` and ``scale``) is its exact definition. The divisor
 *D* ≥ 1 is normalized to an 18-bit mantissa *M* in [2\ :sup:`17`, 2\ :sup:`18`)
 with *p* = ⌊log\ :sub:`2` *D*⌋, truncating the bits of a wider divisor. A 512-entry seed table indexed by *M*\ [16:8] gives
-*r*\ :sub:`0` ≈ 2\ :sup:`18` / (*M* / 2\ :sup:`17`). One Newton-Raphson step gives
+*r*\ :sub:`0` ≈ 2\ :sup:`18` / (*M* / 2\ :sup:`17`). Entry *i* (0 to 511) is
+min(2\ :sup:`18` − 1, round(2\ :sup:`18` / (1 + (*i* + 0.5) / 512))). One Newton-Raphson step gives
 *e* = (2\ :sup:`36` − *M* *r*\ :sub:`0`) >> 18 and *r*\ :sub:`1` = (*r*\ :sub:`0` *e*)
 >> 17, clipped to 18 bits. The quotient of *N* is (*N* *r*\ :sub:`1` +
 2\ :sup:`17+p`) >> (18 + *p*). Over every 18-bit divisor the reciprocal is within
@@ -1381,8 +1399,8 @@ A tile row ends with its last row (*y* mod 64 = 63) or with the frame's last row
 walked once:
 
 1. The frame bit is set when ``COUNT_OF_FRAME`` ≥ ``COUNT``, or when the last
-   frame bit (``HISTORY``\ [0]) is set and ``COUNT_OF_FRAME`` ≥ ⌊``COUNT`` / 2⌋.
-   Otherwise it is clear.
+   frame bit (``HISTORY``\ [0]) is set and ``COUNT_OF_FRAME`` ≥
+   max(1, ⌊``COUNT`` / 2⌋). Otherwise it is clear.
 2. ``HISTORY`` becomes {``HISTORY``\ [6:0], frame bit}.
 3. ``ACTIVE`` is set when the new history holds two set bits with a clear bit
    between them (a recurrence), cleared when the history is zero, and kept
@@ -1396,7 +1414,11 @@ make a recurrence, where an LED's count falls far below half of ``COUNT`` in
 its caught frames. With the threshold alone at ``COUNT`` 16 the scenes
 ``edge_2``, ``edge_5``, ``edge_10`` and ``edge_20`` left at most 4, 0, 12 and 4
 active tiles, and with the dead band 0, 0, 0 and 1 (``runs/flicker-1.md``, runs 1
-and 2, with the former site class). It costs one more compare in the walk.
+and 2, with the former site class). The dead band's count is at least one dark
+site, so that at ``COUNT`` 1 a tile with no dark site still clears its bit. The
+camera channel forms max(1, ⌊``COUNT`` / 2⌋) for the merge (0 for ``COUNT`` 0,
+where the first test always holds), and the walk makes one compare, against that
+count after a set frame bit and against ``COUNT`` otherwise.
 
 The hysteresis of step 3 keeps a tile active through the frames of a beat in
 which the LED happens to be caught, and through a run of dark frames. A tile
@@ -1435,7 +1457,7 @@ Registers and defaults
    Register           Offset Access Applied Fields
    ================== ====== ====== ======= =============================================================
    ``FLICKER_CTRL``   0x2C   RW     frame   ``ENABLE`` [0], reset 0; ``MARGIN`` [15:8], reset 16;
-                                            ``COUNT`` [24:16], reset 16
+                                            ``COUNT`` [24:16], reset 8
    ``FLICKER_STATUS`` 0x2D   RO     \-      ``ACTIVE_TILES`` [10:0]: active tiles after the walks of the
                                             last complete frame
    ================== ====== ====== ======= =============================================================
@@ -1991,8 +2013,10 @@ drives its rx reset, its gearbox sequencer and its ``camera_live`` flag.
 A clock loss is declared when the clock-present toggle (rx SCLK / 16, a period of
 213 ns) shows no edge for 2 µs, in any state. A row loss is declared when
 ``WATCHDOG`` consecutive rows are missing at their read points inside the master
-active window (rows 0 to ``V_ACTIVE`` − 1). The watchdog is never armed in
-vertical blanking, where a healthy sensor sends no row for about 45 lines.
+active window (rows 0 to ``V_ACTIVE`` − 1). The monitor counts the aligner's
+``row_missing`` pulses and clears the count on its ``row_present`` pulses, which
+come in the same cycle of a row. The watchdog is never armed in vertical blanking, where a healthy sensor sends no row
+for about 45 lines.
 ``RETRY_LINES`` is 64 lines (1.9 ms). A retry that expires in the vertical
 blanking is held until the master timing reads row 0, so a receiver that has
 trained in the blanking waits for the next row instead of training again. Any
@@ -2011,7 +2035,8 @@ windows reach the first row read after the loss. A relock adds no such row,
 because row 0 of the first live frame reads no row above it.
 
 The RTL monitor has no separate ``ALIGN`` state. Its ``TRAIN`` state covers
-training and alignment, leaves for ``WAIT`` when the receiver reports lock, and
+training and alignment, leaves for ``WAIT`` when the receiver reports lock (and
+``WAIT`` goes back to ``TRAIN`` if ``rx_locked`` falls before the frame start), and
 restarts once ``RETRY_LINES`` line starts have passed since its own entry and
 the master timing reads an active row (read row below ``V_ACTIVE``). That compare
 is registered, so the restart comes a core cycle after the line start. A row
@@ -2119,7 +2144,8 @@ is in reset. A FIFO is flushed only when both of its sides have seen the reset.
                                                   start after a complete load, so no frame mixes two calibrations.
                                                   SPI writes are refused with the busy status until the load ends.
                                                   The core keeps the settings it applied last, and so its timing,
-                                                  until the first apply after the load ends.
+                                                  until the first apply after the load ends (after ``rst_n``,
+                                                  from its first apply, see the device row below).
    ================= ============================ ===============================================================
 
 The receiver registers ``rx_reset`` once for each of its parts, so the trainer,
@@ -2169,16 +2195,23 @@ logic behind it is in reset and in the first cycle after the reset ends.
      - output link *i*
      - the edge clock is stopped, so the forwarded clock and the lanes hold still
      - the link sends idle, and the first line strobe that finds a row header
-       starts a row. The frame count restarts from that frame.
+       starts a row. The frame count restarts at 0, and the next frame start sent
+       makes it 1 (`Output link`_).
    * - device (``rst_n``)
      - every port
      - SPI as for the control reset, every sensor link as for an rx reset, every
        output link as for a tx reset. ``cam<i>_fsync`` and ``cam<i>_reset_n`` are
        driven low, so the sensors see their reset pins asserted.
      - the control reset ends two ``clk_ctrl`` edges after ``rst_n`` rises, and a
-       frame from then on is served with the reset values. The geometry is the
-       reset value (1080p), so you write the registers again and restart the
-       timing (*Timing restart*) before you enable the cameras.
+       frame from then on is served with the reset values. After configuration the
+       geometry is the reset value (1080p). After ``rst_n``, the core's first apply
+       takes back the settings that it applied before the reset, because the
+       crossing's holding register is not reset. From the release until the first
+       apply after the boot load, the frame timing and the frame-sync pulses
+       therefore keep the pre-reset geometry, with every camera gray and
+       ``CAM_STATUS.ENABLED`` at 0, and that apply takes the bank's values. You
+       write the registers again and restart the timing (*Timing restart*) before
+       you enable the cameras.
 
 A ``RESET.CONTROL`` write resets the control domain for three ``clk_ctrl``
 cycles, which end before a host that keeps the interface's 100 ns chip-select

@@ -60,7 +60,7 @@ GLOBAL = [
     _reg("FSYNC_CYCLE", 0x015, "RW", "frame", [("VALUE", 0, 12, 1184)], "Cycle of the frame-sync leading edge"),
     _reg("FSYNC_WIDTH", 0x016, "RW", "frame", [("VALUE", 0, 12, 1000)], "Frame-sync pulse width in core cycles"),
     _reg("TX_CYCLE", 0x017, "RW", "frame", [("VALUE", 0, 12, 1024)], "Cycle of the transmit line strobe"),
-    _reg("WATCHDOG", 0x018, "RW", "frame", [("ROWS", 0, 4, 2)], "Missing rows in the active window that declare a camera lost"),
+    _reg("WATCHDOG", 0x018, "RW", "frame", [("ROWS", 0, 4, 2)], "Missing rows in the active window that declare a camera lost (0 turns the row watchdog off)"),
 ]
 
 # Per-camera registers, offsets from CAMERA_BASE + CAMERA_STRIDE * camera
