@@ -125,9 +125,11 @@ def test_count_restarts_every_frame():
     (32, (32, 16, 15, 16, 31, 32), "110001"),
     (17, (17, 8, 7, 9), "1100"),
     (16, (15, 8, 16, 8, 7), "00110"),
+    (1, (1, 0, 1, 1, 0, 0), "101100"),
+    (3, (3, 1, 0, 2, 3, 1), "110011"),
 ])
 def test_frame_bit_dead_band(count, counts, bits):
-    # after a set frame bit, half of COUNT (rounded down) keeps the next one set
+    # after a set frame bit, half of COUNT (rounded down, at least one site) keeps the next one set
     tile_map = flicker.TileMap()
     gray = np.zeros(TILE, dtype=bool)
     for number in counts:
@@ -413,9 +415,11 @@ MUTANTS = [
     ("count kept after the walk", "model/flicker.py", "        self.count[walked] = 0\n", "", "restarts"),
     ("frame bit above COUNT", "model/flicker.py", "(frame_count >= int(count)) |", "(frame_count > int(count)) |",
      "frame_bit_at_count"),
-    ("no dead band", "model/flicker.py", " | (last & (frame_count >= int(count) // 2))", "", "dead_band"),
-    ("dead band rounded up", "model/flicker.py", "frame_count >= int(count) // 2", "frame_count >= (int(count) + 1) // 2",
-     "dead_band"),
+    ("no dead band", "model/flicker.py", " | (last & (frame_count >= max(1, int(count) // 2)))", "", "dead_band"),
+    ("dead band rounded up", "model/flicker.py", "frame_count >= max(1, int(count) // 2)",
+     "frame_count >= max(1, (int(count) + 1) // 2)", "dead_band"),
+    ("dead band without its floor", "model/flicker.py", "frame_count >= max(1, int(count) // 2)",
+     "frame_count >= int(count) // 2", "dead_band"),
     ("30 tiles per row", "model/flicker.py", "ys[:, None] * TILES_PER_SIDE", "ys[:, None] * 30",
      "not_a_multiple or boundaries"),
     ("gray rows counted", "model/flicker.py", "counted = dark & ~gray_rows[:, None]", "counted = dark", "gray"),
