@@ -221,9 +221,10 @@ module rx_row_decode #(
 
             case (state)
                 // Mark a row boundary at the SORs of a row, or at the EOR of a row that the
-                // search passes over
+                // search passes over. The search pops every present head that is not a SOR, so
+                // the EOR heads are tested without the pop decode.
                 SEARCH: begin
-                    row_boundary <= &head_sor || |(pop & head_eor);
+                    row_boundary <= &head_sor || |head_eor;
                     if (&head_sor)
                         state <= HEADER;
                     else if (skewed || |stray_tag)
