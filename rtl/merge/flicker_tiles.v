@@ -173,10 +173,10 @@ module flicker_tiles (
     // Step the history and test for a recurrence
     // The walk takes the dead band's count after a set frame bit and COUNT otherwise, so that
     // one compare serves both.
-    reg       was_active;
-    reg [6:0] kept_history;
-    reg [8:0] threshold;
-    reg       frame_bit;
+    reg        was_active;
+    reg  [6:0] kept_history;
+    reg        frame_bit;
+    wire [8:0] threshold = kept_history[0] ? {1'b0, keep_count} : count;
 
     always @(posedge clk)
         if (request) begin
@@ -187,7 +187,6 @@ module flicker_tiles (
             if (walk_capture) begin
                 was_active   <= read_word[17];
                 kept_history <= read_word[15:9];
-                threshold    <= read_word[9] ? {1'b0, keep_count} : count;
             end
             if (walk_compare)
                 frame_bit <= running >= threshold;
