@@ -1,6 +1,7 @@
 # Testbench case folders
 
 import argparse
+import dataclasses
 import json
 import math
 import multiprocessing
@@ -12,7 +13,8 @@ import tempfile
 import numpy as np
 
 from . import flicker_scenes, regmap, tables
-from .pipeline import REGISTERS, FlickerDetector, apply_clear, camera_registers, run_frame, with_fields
+from .pipeline import (REGISTERS, FlickerDetector, apply_clear, camera_registers, field_value, run_frame,
+                       with_fields)
 from .scenes import SCENES, place_defects, render
 from .stats import DEFINED as STATS_DEFINED, Window, frame_statistics
 
@@ -431,11 +433,34 @@ CASES.update({
 })
 
 
+# COUNT 1 at the walk's dead band. Camera 0 takes COUNT 1 while its tile is active, and its LED goes dark
+# from the same frame, so that the tile has no dark site after walk 5, whose frame bit is set. Camera 1
+# takes COUNT 1 before its LED is lit, and the LED's caught frames then show no dark site between its
+# dark frames.
+CASES["flicker_count_one"] = flicker_case(
+    "FLICKER_CTRL.COUNT 1 written on camera 0 while its LED tile is active, the LED dark from then on, and on "
+    "camera 1 before its LED is lit: camera 0's tile clears eight walks after its last dark frame and camera "
+    "1's tile becomes active, every ACTIVE_TILES read and output word equal to the model.",
+    16, [
+        flicker_camera("led_400", -100, (0, 0, 0), mode=[(1, 1)], count=[(6, 1)], led_off=6),
+        flicker_camera("led_400", 30, (2, 0, 1), mode=[(1, 1)], count=[(2, 1)], led_on=3),
+        flicker_camera("led_2000", 100, (0, 4, 0)),
+        flicker_camera("led_moving", -30, (1, 1, 1)),
+    ])
+
+
 def flicker_frame(setup, case, frame):
-    """Render one frame of a flicker scene, cropped to the case's active area at its origin."""
+    """Render one frame of a flicker scene, cropped to the case's active area at its origin.
+
+    The scene's LEDs stay dark before the frame led_on and from the frame led_off, if the camera gives them.
+    """
     top, left = case.get("flicker_origin", (0, 0))
     cols, rows = case["active"]
-    image = flicker_scenes.render(setup["scene"], frame, setup.get("spd_time", FLICKER_SPD_TIME),
+    scene = flicker_scenes.SCENES[setup["scene"]]
+    if frame < setup.get("led_on", 0) or frame >= setup.get("led_off", case["frames"]):
+        dark = [dataclasses.replace(light, first=case["frames"]) if light.led else light for light in scene.lights]
+        scene = dataclasses.replace(scene, lights=tuple(dark))
+    image = flicker_scenes.render(scene, frame, setup.get("spd_time", FLICKER_SPD_TIME),
                                   width=left + cols, height=top + rows)
     image.lpd = image.lpd[top:, left:]
     image.spd = image.spd[top:, left:]
@@ -444,7 +469,7 @@ def flicker_frame(setup, case, frame):
 
 
 def flicker_plan(setup, case, index, regs, v_active):
-    """Return per frame the applied ENABLE, the clear, and whether the camera is live, with the timed events.
+    """Return per frame the applied ENABLE and COUNT, the clear, and whether the camera is live, with the timed events.
 
     A pipeline reset written in frame f is taken at the apply point that ends it and clears before frame f + 1.
     A cable drops in the vertical blanking of its frame and reconnects in that of its reconnect frame, and the
@@ -452,19 +477,22 @@ def flicker_plan(setup, case, index, regs, v_active):
     """
     frames = case["frames"]
     enable = [0] * frames
+    count = [field_value(regs, "FLICKER_CTRL", "COUNT")] * frames
     clears = [None] * frames
     live = [True] * frames
     events = []
-    for start, value in sorted(setup.get("mode", [])):
+    changes = sorted([(start, "ENABLE", value) for start, value in setup.get("mode", [])] +
+                     [(start, "COUNT", value) for start, value in setup.get("count", [])])
+    for start, name, value in changes:
         if not 1 <= start < frames:
-            raise ValueError(f"camera {index}: ENABLE applied from frame {start}, which no write in the case reaches")
+            raise ValueError(f"camera {index}: {name} applied from frame {start}, which no write in the case reaches")
         for frame in range(start, frames):
-            enable[frame] = value
-        data = with_fields(regs, "FLICKER_CTRL", ENABLE=value)["FLICKER_CTRL"]
+            (enable if name == "ENABLE" else count)[frame] = value
+        data = with_fields(regs, "FLICKER_CTRL", ENABLE=enable[start], COUNT=count[start])["FLICKER_CTRL"]
         events.append({"type": "spi_write", "camera": index, "frame": start - 1, "row": FLICKER_WRITE_ROW,
                        "phase": 0.1, "address": address_of("FLICKER_CTRL", index), "data": data, "gray": [],
                        "pause": [], "relock_lines": 0,
-                       "text": f"FLICKER_CTRL.ENABLE {value} of camera {index} in frame {start - 1}"})
+                       "text": f"FLICKER_CTRL.{name} {value} of camera {index} in frame {start - 1}"})
     for frame in setup.get("pipeline_resets", []):
         events.append(reset_write("PIPELINE", index, frame, FLICKER_READ_ROW + 4, 0.1))
         clears[frame + 1] = apply_clear(regs)
@@ -480,7 +508,7 @@ def flicker_plan(setup, case, index, regs, v_active):
         for frame in range(cable["drop"] + 1, cable["live"]):
             live[frame] = False
         clears[cable["live"]] = "dropped"
-    return enable, clears, live, events
+    return enable, count, clears, live, events
 
 
 def status_read(index, frame, expected):
@@ -577,7 +605,7 @@ def camera_case(name, case, index, geometry, out):
             result["stats_writes"].append([after, address_of(reg, index), value, f"CAM{index}_{reg}"])
 
     # LED-flicker mode, clears and cable of each frame, and the status read once a frame
-    enable, clears, live, flicker_events = flicker_plan(setup, case, index, regs, case["active"][1])
+    enable, count, clears, live, flicker_events = flicker_plan(setup, case, index, regs, case["active"][1])
     result["events"] += flicker_events
     with_flicker = any(camera.get("setting") == "flicker" for camera in case["cameras"])
     active_before = 0
@@ -585,7 +613,7 @@ def camera_case(name, case, index, geometry, out):
     detector = FlickerDetector()
     for frame, image in enumerate(renders):
         spd = image.spd
-        frame_regs = with_fields(regs, "FLICKER_CTRL", ENABLE=enable[frame])
+        frame_regs = with_fields(regs, "FLICKER_CTRL", ENABLE=enable[frame], COUNT=count[frame])
         frame_result = run_frame(image.lpd, spd, frame_regs, table_set, camera=index, frame_count=frame,
                                  dropped_rows=drops.get(frame, ()), live=live[frame], detector=detector,
                                  clear=clears[frame])

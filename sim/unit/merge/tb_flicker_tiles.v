@@ -97,8 +97,8 @@ module tb_flicker_tiles;
             for (column = 0; column < COLUMNS; column = column + 1) begin
                 history = {model[tile_row * 32 + column][15:9],
                            model[tile_row * 32 + column][8:0] >= count
-                           || (model[tile_row * 32 + column][9] && model[tile_row * 32 + column][8:0] != 9'd0
-                               && model[tile_row * 32 + column][8:0] >= count / 2)};
+                           || (model[tile_row * 32 + column][9]
+                               && model[tile_row * 32 + column][8:0] >= (count / 2 > 1 ? count / 2 : 9'd1))};
                 active  = recurrence(history) ? 1'b1 : (history == 8'd0 ? 1'b0 : model[tile_row * 32 + column][17]);
                 model[tile_row * 32 + column] = {active, history, 9'd0};
             end
@@ -112,9 +112,16 @@ module tb_flicker_tiles;
         end
     endtask
 
-    // Make every fourth site of a lit tile dark and every 197th of the others
+    // Make every fourth site of a lit tile dark and every 197th of the others, or none of the others
+    // in the COUNT 1 phase, which starts at frame count_one_start
+    integer count_one_start;
+
     function lit(input integer frame, input integer tile);
         begin
+            if (frame >= count_one_start)
+                lit = tile % 2 == 0 ? frame - count_one_start == 0 || frame - count_one_start == 2
+                                    : frame - count_one_start == 4 || frame - count_one_start == 6;
+            else
             case (tile % 9)
                 0: lit = frame == 0 || frame == 2;
                 1: lit = frame >= 1 && frame <= 5;
@@ -175,7 +182,8 @@ module tb_flicker_tiles;
                     site_eof       = x == WIDTH - 1 && y == HEIGHT - 1;
                     site_at_margin = 1'($random);
                     site_dark_sign = 1'b0;
-                    if (y < HEIGHT && ((x + 3 * y + frame) % (lit(frame, (y / 64) * COLUMNS + x / 64) ? 4 : 197) == 0)) begin
+                    if (y < HEIGHT && (lit(frame, (y / 64) * COLUMNS + x / 64) ? (x + 3 * y + frame) % 4 == 0
+                                       : frame < count_one_start && (x + 3 * y + frame) % 197 == 0)) begin
                         site_at_margin = 1'b1;
                         site_dark_sign = 1'b1;
                     end
@@ -233,6 +241,7 @@ module tb_flicker_tiles;
         collisions     = 0;
         expected       = 3'd0;
         count          = COUNT;
+        count_one_start = FRAMES + 11;
         enable         = 1'b1;
         clear          = 1'b0;
         reset          = 1'b1;
@@ -280,6 +289,24 @@ module tb_flicker_tiles;
         compare_words(FRAMES + 9);
         model_counting = 1'b1;
         send_frame(FRAMES + 10, -1, 1'b0);
+
+        // Activate the even tiles at COUNT, then write COUNT 1 with them active and leave them without a
+        // dark site. The odd tiles, inactive at the write, see two dark frames with a clear one between.
+        // Each tile must clear eight walks after its last dark frame, so none is active at the end.
+        for (frame = count_one_start; frame < count_one_start + 3; frame = frame + 1)
+            send_frame(frame, -1, 1'b0);
+        $display("flicker: COUNT 1 written with %0d active tiles in the model", active_count(0));
+        if (active_count(0) == 0)
+            failed = failed + 1;
+        count = 9'd1;
+        for (frame = count_one_start + 3; frame < count_one_start + 15; frame = frame + 1) begin
+            send_frame(frame, -1, 1'b0);
+            if (frame == count_one_start + 10 || frame == count_one_start + 14)
+                $display("flicker: COUNT 1 walk %0d, %0d active tiles in the model", frame - count_one_start,
+                         active_count(0));
+        end
+        if (active_count(0) != 0)
+            failed = failed + 1;
 
         if (collisions != 0)
             failed = failed + collisions;
