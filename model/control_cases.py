@@ -621,6 +621,40 @@ def build_geometry(out):
     print(f"control_cases: {GEOMETRY}: {case['frames']} frames, wrote {out}")
 
 
+# Underruns around a transmitter reset: 1,920 x 4 in 8 lines of 2,612 cycles at the least TX_CYCLE for 1,920
+# pixels, 514. Each round runs at TX_CYCLE 320 for two frames and its extra lines, goes back to 514 with a
+# timing restart and clears the events, then resets every transmitter. The cameras stay disabled, so every
+# output sends gray rows, which underrun as live ones do, and a timing restart is taken. The extra lines move
+# the second restart onto row 0 of the third frame, which changes the number of underrun rows from even to odd.
+TX_UNDERRUN = "tx_underrun_reset"
+TX_UNDERRUN_CASE = {
+    "text": "TX_CYCLE 320, below the least for 1,920 pixels, for two frames and 0 to 3 lines so that rows underrun, "
+            "then TX_CYCLE 514 with a timing restart and the events cleared, then RESET.TX of every camera: "
+            "TX_UNDERRUN stays clear after the restart and after the reset, whatever the number of underrun rows.",
+    "generator": f"python3 -m model.control_cases --case {TX_UNDERRUN} --out DIR",
+    "active": (1920, 4), "frame": (1920, 1080), "v_total": 8, "h_total": 2612, "tx_cycle": 514, "frames": 1,
+    "cameras": EVENT_CAMERAS,
+}
+TX_CYCLE_SHORT = 320
+UNDERRUN_EXTRA_LINES = (0, 1, 2, 3)
+
+
+def build_underrun(out):
+    build_case(TX_UNDERRUN, out, TX_UNDERRUN_CASE)
+    case = json.loads((out / "case.json").read_text())
+    case["enable_writes"] = []
+    (out / "case.json").write_text(compact_json(case) + "\n")
+
+    tx_cycle = REGISTERS["TX_CYCLE"]
+    lines = [f"# {TX_UNDERRUN_CASE['text']}", "script tx_underrun", "video no", "configure spi",
+             f"tx_cycle {TX_CYCLE_SHORT} {case['geometry']['tx_cycle']}",
+             "rounds " + " ".join(str(extra) for extra in UNDERRUN_EXTRA_LINES)]
+    lines += field_lines()
+    lines += [f"field TX_CYCLE.{f.name} -1 {tx_cycle.offset:03x} {f.lsb} {f.width}" for f in tx_cycle.fields]
+    (out / "control.txt").write_text("\n".join(lines) + "\n")
+    print(f"control_cases: {TX_UNDERRUN}: {len(UNDERRUN_EXTRA_LINES)} rounds, wrote {out}")
+
+
 VIDEO_LESS = ("loader_spi_write",)
 
 
@@ -650,7 +684,8 @@ def expect_lines(name, case, good, resets, after_regs):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a control-plane case folder, or the calibration images")
-    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES) + sorted(PLAIN_CASES) + [GEOMETRY])
+    parser.add_argument("--case", choices=sorted(CASES) + sorted(BRINGUP_CASES) + sorted(PLAIN_CASES) + [GEOMETRY,
+                                                                                                  TX_UNDERRUN])
     parser.add_argument("--out", type=pathlib.Path, help="case folder to write")
     parser.add_argument("--images", action="store_true", help="write the committed calibration images")
     parser.add_argument("--check-images", action="store_true", help="compare the committed images with a fresh "
@@ -680,6 +715,8 @@ def main():
             parser.error("give --case and --out, or --images")
         if args.case == GEOMETRY:
             build_geometry(args.out)
+        elif args.case == TX_UNDERRUN:
+            build_underrun(args.out)
         elif args.case in BRINGUP_CASES:
             build_bringup(args.case, args.out)
         elif args.case in PLAIN_CASES:

@@ -169,6 +169,14 @@ bool ControlScript::load(const std::string& path, std::string& error) {
             step.connect = kind == "connect";
             if (ok)
                 cable_steps_.push_back(step);
+        } else if (key == "tx_cycle") {
+            ok = bool(tokens >> tx_cycle_short_ >> tx_cycle_case_) && tx_cycle_short_ > 0 &&
+                 tx_cycle_short_ < tx_cycle_case_;
+        } else if (key == "rounds") {
+            int extra = 0;
+            while (tokens >> extra)
+                extra_lines_.push_back(extra);
+            ok = !extra_lines_.empty();
         } else if (key == "event") {
             ok = bool(tokens >> event_kind_ >> event_frame_ >> event_row_ >> event_phase_) &&
                  (event_kind_ == "reload" || event_kind_ == "control_reset");
@@ -181,7 +189,7 @@ bool ControlScript::load(const std::string& path, std::string& error) {
         }
     }
     static const char* const SCRIPTS[] = {"i2c", "loader_boot", "loader_spi_write", "loader_corrupt", "reload",
-                                          "control_reset", "bringup"};
+                                          "control_reset", "bringup", "tx_underrun"};
     if (std::find(std::begin(SCRIPTS), std::end(SCRIPTS), script_) == std::end(SCRIPTS)) {
         error = path + ": unknown script '" + script_ + "'";
         return false;
@@ -194,7 +202,11 @@ bool ControlScript::load(const std::string& path, std::string& error) {
         error = path + ": the bringup script needs sensor steps, expected statistics and a drop with its reconnection";
         return false;
     }
-    if (script_ != "i2c" && !has_flash) {
+    if (script_ == "tx_underrun" && (extra_lines_.empty() || tx_cycle_case_ == 0 || video_)) {
+        error = path + ": the tx_underrun script needs its TX_CYCLE values and rounds, and no video";
+        return false;
+    }
+    if (script_ != "i2c" && script_ != "tx_underrun" && !has_flash) {
         error = path + ": the " + script_ + " script needs a flash image";
         return false;
     }
@@ -379,6 +391,10 @@ void ControlScript::loading(Next resume) {
 }
 
 void ControlScript::booted(Next resume) {
+    if (script_ == "tx_underrun") {
+        underrun_script();
+        return;
+    }
     if (!has_flash) {
         resume();
         return;
@@ -939,6 +955,136 @@ void ControlScript::failed_load_script() {
     then([this](Next next) { check_registers(next); });
 }
 
+// Each round runs the outputs below the least TX_CYCLE, so that rows underrun, for two frames and its own
+// number of extra lines, which changes the number of underrun rows. TX_CYCLE then goes back to the case's
+// value with a timing restart, the events are cleared, and neither the restart nor a tx reset of every
+// camera two frames later may set TX_UNDERRUN. The script writes the case's registers itself and leaves
+// the cameras disabled and the sensors idle, because only the transmitters matter here.
+void ControlScript::underrun_script() {
+    report.progress("control: %zu underrun rounds at TX_CYCLE %d, then %d", extra_lines_.size(), tx_cycle_short_,
+                    tx_cycle_case_);
+
+    // Write the case's geometry, restart the timing and clear the events
+    then([this](Next next) {
+        for (const RegisterWrite& entry : test_.writes)
+            spi_.write(uint16_t(entry.address), entry.data);
+        write("COMMAND.RESTART_TIMING", -1, 1, [](uint16_t status) {
+            report.check(!(status & 2), true, "timing restart into the case geometry taken (status word %04x)",
+                         status);
+        });
+        spi_.write(uint16_t(field("IRQ_STATUS.TX_UNDERRUN").address), 0xFFFFFFFFu,
+                   [next](uint16_t, uint32_t) { next(); });
+    });
+    for (size_t round = 0; round < extra_lines_.size(); ++round)
+        underrun_round(round);
+    run();
+}
+
+void ControlScript::underrun_round(size_t round) {
+    uint64_t frames_ps = uint64_t(2.0 * double(test_.geometry.v_total) * line_ps_);
+    int extra = extra_lines_[round];
+
+    // Run short of data for two frames and the extra lines
+    then([this, round, extra, frames_ps](Next next) {
+        report.progress("control: round %zu, TX_CYCLE %d for two frames and %d lines", round, tx_cycle_short_, extra);
+        write("TX_CYCLE.VALUE", -1, uint32_t(tx_cycle_short_));
+        write("COMMAND.RESTART_TIMING", -1, 1, [](uint16_t status) {
+            report.check(!(status & 2), true, "timing restart at the short TX_CYCLE taken (status word %04x)", status);
+        });
+        spi_.wait_ps(frames_ps + uint64_t(extra * line_ps_), [next] { next(); });
+    });
+    then([this, round](Next next) {
+        read("IRQ_STATUS.TX_UNDERRUN", -1, [round, next](uint16_t, uint32_t underrun) {
+            report.check(underrun == 0xF, true, "round %zu: TX_UNDERRUN %x at the short TX_CYCLE, expected f", round,
+                         underrun);
+            next();
+        });
+    });
+
+    // Restore TX_CYCLE with a timing restart, clear the events and read them two frames later
+    then([this, round, frames_ps](Next next) {
+        write("TX_CYCLE.VALUE", -1, uint32_t(tx_cycle_case_));
+        write("COMMAND.RESTART_TIMING", -1, 1, [](uint16_t status) {
+            report.check(!(status & 2), true, "timing restart at the case's TX_CYCLE taken (status word %04x)",
+                         status);
+        });
+        spi_.write(uint16_t(field("IRQ_STATUS.TX_UNDERRUN").address), 0xFFFFFFFFu);
+        spi_.wait_ps(frames_ps, [this, round, next] {
+            read("IRQ_STATUS.TX_UNDERRUN", -1, [round, next](uint16_t, uint32_t underrun) {
+                report.check(underrun == 0, true, "round %zu: TX_UNDERRUN %x two frames after the timing restart, "
+                             "expected 0", round, underrun);
+                next();
+            });
+        });
+    });
+
+    // Reset every transmitter, then read the events two frames later
+    then([this, round, extra, frames_ps](Next next) {
+        bool odd = false;
+        for (int rows : underrun_rows_)
+            odd |= rows % 2 == 1;
+        odd_rounds_ += odd;
+        report.progress("control: round %zu, underrun rows since the last tx reset %d %d %d %d, RESET.TX of every "
+                        "camera", round, underrun_rows_[0], underrun_rows_[1], underrun_rows_[2], underrun_rows_[3]);
+        write("RESET.TX", -1, 0xF, [this](uint16_t) {
+            TxReset reset;
+            reset.time_ps = double(report.now_ps);
+            tx_resets_.push_back(reset);
+        });
+        spi_.wait_ps(frames_ps, [this, round, extra, odd, next] {
+            read("IRQ_STATUS.TX_UNDERRUN", -1, [this, round, extra, odd, next](uint16_t, uint32_t underrun) {
+                ++rounds_checked_;
+                report.check(underrun == 0, true, "round %zu (%d extra lines, %s underrun rows): TX_UNDERRUN %x two "
+                             "frames after RESET.TX, expected 0", round, extra, odd ? "odd" : "even", underrun);
+                next();
+            });
+        });
+    });
+}
+
+void ControlScript::underrun_summary() {
+    report.check(rounds_checked_ == int(extra_lines_.size()) && odd_rounds_ > 0, true,
+                 "%d of %zu underrun rounds read after RESET.TX, %d of them with an odd number of underrun rows",
+                 rounds_checked_, extra_lines_.size(), odd_rounds_);
+}
+
+// Count the underrun rows of each camera since its last tx reset
+void ControlScript::observe_tx(uint8_t underrun, uint8_t tx_reset) {
+    uint8_t rising = underrun & ~underrun_level_;
+    underrun_level_ = underrun;
+    for (int camera = 0; camera < CAMERAS; ++camera) {
+        if (tx_reset >> camera & 1)
+            underrun_rows_[camera] = 0;
+        else if (rising >> camera & 1)
+            ++underrun_rows_[camera];
+    }
+}
+
+// A tx reset may cut the row in progress, up to the strobe three lines later at which rows resume, and
+// the frame count starts again at the next frame start
+bool ControlScript::framing(int camera, uint64_t time_ps) const {
+    (void)camera;
+    for (const TxReset& reset : tx_resets_)
+        if (double(time_ps) >= reset.time_ps - line_ps_ && double(time_ps) <= reset.time_ps + 3.0 * line_ps_)
+            return true;
+    return false;
+}
+
+bool ControlScript::pause_row(int camera, double start_ps, bool frame_start) {
+    double frame_ps = double(test_.geometry.v_total) * line_ps_;
+    for (TxReset& reset : tx_resets_) {
+        if (start_ps < reset.time_ps - line_ps_)
+            continue;
+        if (start_ps <= reset.time_ps + 3.0 * line_ps_)
+            return true;
+        if (frame_start && !reset.restarted[camera] && start_ps < reset.time_ps + 3.0 * line_ps_ + 2.0 * frame_ps) {
+            reset.restarted[camera] = true;
+            return true;
+        }
+    }
+    return false;
+}
+
 void ControlScript::bringup_loading() {
     // Ask for the LOAD_DONE interrupt while the boot load runs, which the bank refuses
     then([this](Next next) {
@@ -1487,6 +1633,8 @@ void ControlScript::summarize() {
         report.check(false, true, "control: script %s did not finish", script_.c_str());
     if (script_ == "bringup")
         bringup_summary();
+    if (script_ == "tx_underrun")
+        underrun_summary();
     if (!affects_video())
         return;
 

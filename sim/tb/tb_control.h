@@ -46,6 +46,12 @@ public:
     uint64_t silence_deadline() const;
     void fire(uint64_t time_ps);
     void observe(uint64_t time_ps, uint8_t irq_n, uint8_t control_reset);
+    void observe_tx(uint8_t underrun, uint8_t tx_reset);
+
+    // Whether an output framing error, or a restart of the row and frame sequence, is expected now, after a
+    // tx reset of the script
+    bool framing(int camera, uint64_t time_ps) const;
+    bool pause_row(int camera, double start_ps, bool frame_start);
 
     // Rows: sensor starts, every decoded output row, and gray rows of the reload window
     void row_started(int camera, int frame, int row, double start_ps);
@@ -180,6 +186,20 @@ private:
     CameraIrq irq_[CAMERAS];
     long dropped_rows_[CAMERAS] = {-1, -1, -1, -1};
 
+    // Underrun rounds: TX_CYCLE below the least and back, a timing restart after each, then a tx reset
+    int tx_cycle_short_ = 0;
+    int tx_cycle_case_ = 0;
+    std::vector<int> extra_lines_;
+    uint8_t underrun_level_ = 0;
+    int underrun_rows_[CAMERAS] = {0, 0, 0, 0};
+    struct TxReset {
+        double time_ps = 0.0;
+        bool restarted[CAMERAS] = {false, false, false, false};
+    };
+    std::vector<TxReset> tx_resets_;
+    int odd_rounds_ = 0;
+    int rounds_checked_ = 0;
+
     const Field& field(const std::string& name, int camera = -1) const;
     void then(std::function<void(Next)> step) { steps_.push_back(std::move(step)); }
     void run();
@@ -200,6 +220,9 @@ private:
     void reload_script();
     void timed_write();
     void failed_load_script();
+    void underrun_script();
+    void underrun_round(size_t round);
+    void underrun_summary();
 
     void bringup_loading();
     void bringup_setup(Next resume);

@@ -177,6 +177,11 @@ public:
         // Keep the gray windows of the timed events when the case has them
         if (events_.active())
             return true;
+        for (int camera = 0; camera < CAMERAS; ++camera)
+            monitor_[camera]->framing_allowed = [this](int c, uint64_t time_ps) { return control_->framing(c, time_ps); };
+        score_.pause_allowed = [this](int camera, double start_ps, bool frame_start) {
+            return control_->pause_row(camera, start_ps, frame_start);
+        };
         score_.gray_allowed = [this](int camera, int frame, int row, double start_ps, bool gray, bool valid) {
             return control_->gray_allowed(camera, frame, row, start_ps, gray, valid);
         };
@@ -955,6 +960,7 @@ int Harness::run(uint64_t limit_ps, const char* trace_path, uint64_t trace_from_
                                     t->qspi_image_oe, t->qspi_image_out);
 #ifdef TB_PROBES
             control_->observe(now, t->irq_n, t->probe_ctrl_reset);
+            control_->observe_tx(t->probe_tx_underrun, t->probe_tx_reset);
 #else
             control_->observe(now, t->irq_n, 0);
 #endif

@@ -74,6 +74,7 @@ module tb_top (
     output wire [3:0]  probe_pipeline_reset,
     output wire [3:0]  probe_tx_reset,
     output wire [3:0]  probe_tx_strobe,
+    output wire [3:0]  probe_tx_underrun,
     output wire [39:0] probe_rx_write,
     output wire [39:0] probe_rx_read,
     output wire [43:0] probe_tx_write,
@@ -111,6 +112,10 @@ module tb_top (
                               dut.gen_camera[2].channel.transmitter.line_level,
                               dut.gen_camera[1].channel.transmitter.line_level,
                               dut.gen_camera[0].channel.transmitter.line_level};
+
+    // The transmitter's one-cycle flag of a row that ran out of data
+    assign probe_tx_underrun = {dut.gen_camera[3].channel.tx_underrun, dut.gen_camera[2].channel.tx_underrun,
+                                dut.gen_camera[1].channel.tx_underrun, dut.gen_camera[0].channel.tx_underrun};
 `endif
 
     // Pull up the open-drain and flash lines, which no device drives here
