@@ -40,7 +40,7 @@ TBM_RUN_keep       = $(TB_RUN) $(1)/obj/tb_sim flicker_count_one $(1)/case_run $
 TBM_RUN_toggle     = $(TBC_RUN) $(1)/obj/tb_sim tx_underrun_reset $(1)/case_run
 TBM_SEEN_keep     := FAIL camera 0 frame 14 FLICKER_STATUS.ACTIVE_TILES: read 1, expected 0
 TBM_SEEN_keep_2   := FAIL camera 1 frame 8 FLICKER_STATUS.ACTIVE_TILES: read 0, expected 1
-TBM_SEEN_toggle   := FAIL round [0-9]* ([0-9]* extra lines, odd underrun rows): TX_UNDERRUN f two frames after RESET.TX
+TBM_SEEN_toggle   := FAIL round [0-9]* \([0-9]* extra lines, odd underrun rows\): TX_UNDERRUN f two frames after RESET.TX
 TBM_SEEN_toggle_2 := PASS round [0-9]*: TX_UNDERRUN 0 two frames after the timing restart
 
 .PHONY: tb-mode-broken
