@@ -488,6 +488,9 @@ def flicker_plan(setup, case, index, regs, v_active):
             raise ValueError(f"camera {index}: {name} applied from frame {start}, which no write in the case reaches")
         for frame in range(start, frames):
             (enable if name == "ENABLE" else count)[frame] = value
+
+    # Write the whole register, so that each write keeps the other field's value at its frame
+    for start, name, value in changes:
         data = with_fields(regs, "FLICKER_CTRL", ENABLE=enable[start], COUNT=count[start])["FLICKER_CTRL"]
         events.append({"type": "spi_write", "camera": index, "frame": start - 1, "row": FLICKER_WRITE_ROW,
                        "phase": 0.1, "address": address_of("FLICKER_CTRL", index), "data": data, "gray": [],

@@ -178,7 +178,9 @@ public:
         if (events_.active())
             return true;
         for (int camera = 0; camera < CAMERAS; ++camera)
-            monitor_[camera]->framing_allowed = [this](int c, uint64_t time_ps) { return control_->framing(c, time_ps); };
+            monitor_[camera]->framing_allowed = [this](int c, uint64_t time_ps) {
+                return control_->framing(c, time_ps);
+            };
         score_.pause_allowed = [this](int camera, double start_ps, bool frame_start) {
             return control_->pause_row(camera, start_ps, frame_start);
         };
