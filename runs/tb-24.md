@@ -61,9 +61,11 @@ start within two frames, as the event cases do after a tx reset.
 
 ## Runs
 
-The branch runs are at 002935c. The flicker case ran once before at 850024c
-with the same result, where its target expected camera 1's first read of 1 one
-frame early, which 002935c corrects. The runs
+The branch runs are at 002935c, and both top-level cases ran again at 357076a
+(whose changes are the order of the case writer's loops and a wrapped line)
+with the same counts, side by side in 258 s with their rebuilds. The flicker
+case also ran at 850024c with the same result, where its target expected camera
+1's first read of 1 one frame early, which 002935c corrects. The runs
 before the mend used the RTL of 9a4d8e1 in a separate worktree, with `model/`,
 `sim/tb/` and the new make file copied in from the branch. The unit run before
 the mend used `rtl/merge/flicker_tiles.v` of 9a4d8e1 with the testbench's
@@ -142,8 +144,18 @@ Both top-level cases take minutes, so `tb-flicker_count_one`,
 
 ## Not run or not checked
 
-- `make full`, `make ci`, `tb-ci` and `make test` as wholes were not run. The
-  harness changes reach every control case (a new probe port, and framing and
+- `make -k -j2 test` at 357076a (6 min 4 s) passed every target but
+  `flicker-test-bad`. Two of its model mutants, "no dead band" and "dead band
+  rounded up" in `tests/model/test_flicker.py`, still look for the walk's text
+  before a50b7f1, so they plant nothing. That file was left as it is.
+
+  ```
+  flicker-mutants: FAIL, no dead band: the text to change occurs 0 times in model/flicker.py
+  flicker-mutants: FAIL, dead band rounded up: the text to change occurs 0 times in model/flicker.py
+  ```
+
+- `make full`, `make ci` and `tb-ci` as wholes were not run. The harness
+  changes reach every control case (a new probe port, and framing and
   sequence allowances that only this script's tx resets open). Of the other
   control cases only `loader_spi_write` (49 passed, 0 failed) and `loader_boot`
   (223 passed, 0 failed) were rerun, at 002935c.
