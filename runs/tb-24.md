@@ -50,8 +50,9 @@ restart, all ones to `IRQ_STATUS`, and two frames later a read that must show 0.
 Then `RESET.TX` of every camera and, two frames later, a read that must show 0.
 A new probe counts each transmitter's underrun flag since its last tx reset.
 The case fails unless one round reaches `RESET.TX` with an odd count. Rounds 0
-to 2 reached it with 8 underrun rows per camera and round 3 with 9, because its
-second restart met row 0 of the third frame.
+to 2 reached it with 8 underrun rows per camera and round 3 with 9. The ninth
+row is most likely row 0 of the third frame, which the three extra lines let
+start before the second restart, but the log does not name the row.
 
 The cameras stay disabled, because a timing restart with a camera enabled is
 refused. Every output therefore sends gray rows, which underrun as live ones do.
@@ -154,11 +155,11 @@ Both top-level cases take minutes, so `tb-flicker_count_one`,
   flicker-mutants: FAIL, dead band rounded up: the text to change occurs 0 times in model/flicker.py
   ```
 
-- `make full`, `make ci` and `tb-ci` as wholes were not run. The harness
-  changes reach every control case (a new probe port, and framing and
-  sequence allowances that only this script's tx resets open). Of the other
-  control cases only `loader_spi_write` (49 passed, 0 failed) and `loader_boot`
-  (223 passed, 0 failed) were rerun, at 002935c.
+- `make tb-ci` at 554bc2c passed every target in 346 s, with the testbench
+  builds at one Verilator job each. It holds the three loader control cases,
+  which the harness changes reach (a new probe port, and framing and sequence
+  allowances that only this script's tx resets open). The other control cases
+  and `make full` and `make ci` as wholes were not run.
 - The underrun case runs with the cameras disabled and the sensors idle, so
   underruns of live rows and a `RESET.TX` of one camera alone are not covered.
 - Only round 3 reached an odd count. The count depends on where the script's
