@@ -155,7 +155,7 @@ Both top-level cases take minutes, so `tb-flicker_count_one`,
   flicker-mutants: FAIL, dead band rounded up: the text to change occurs 0 times in model/flicker.py
   ```
 
-- `make tb-ci` at 554bc2c passed every target in 346 s, with the testbench
+- `make tb-ci` on the code of 357076a passed every target in 346 s, with the testbench
   builds at one Verilator job each. It holds the three loader control cases,
   which the harness changes reach (a new probe port, and framing and sequence
   allowances that only this script's tx resets open). The other control cases
