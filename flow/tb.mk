@@ -276,7 +276,7 @@ TB_CI_EVENTS := tb-reset_rx tb-reset_pipeline tb-reset_tx tb-reset_control tb-re
 tb-ci:
 	$(MAKE) $(TB_JOBS) $(TB_CI_FLICKER) tb-selftest tb-cell-check tb-smoke tb-dropped tb-restart-status \
 		tb-bit-order tb-hactive-broken tb-least-tx-cycle-negative unit-tx-flush-late $(TB_CI_EVENTS) \
-		$(TB_CI_CONTROL)
+		$(TB_CI_CONTROL) $(TB_CI_LINK)
 
 # Line coverage of the RTL over the CI cases
 $(TB_BUILD)/coverage/tb_sim: $(TB_DEPENDS) $(TB_MODELS) $(TB_RTL) $(wildcard rtl/tables/*.hex) | tb-top-check

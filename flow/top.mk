@@ -83,7 +83,8 @@ FULL_STAGES := tb-full-length place-and-route tb-netlist unit-merge-flicker-full
 	tb-geometry tb-geometry-negative tb-geometry-fsync-broken \
 	tb-events tb-events-negative tb-reload-broken tb-restart-status-broken tb-full-line tb-r2 \
 	tb-bringup-negative tb-bit-order-negative unit-loader-late tb-hactive-broken-hold sim-4state model-report \
-	model-vectors tb-flicker_mixed tb-flicker_enable tb-flicker-relock-broken flicker-report full-mutants
+	model-vectors tb-flicker_mixed tb-flicker_enable tb-flicker-relock-broken flicker-report full-mutants \
+	tb-bad_rows tb-link-broken
 
 .PHONY: place-and-route $(addprefix full-stage-,$(FULL_STAGES))
 

@@ -348,6 +348,141 @@ CASES["frame_grow"] = {
 }
 
 
+
+# Link faults on four short-frame cameras. Sensor row r starts 1.6 lines before its read point, and a
+# read takes its value 16 SPI bits (0.8 line) after its frame starts, so a read timed at row r + 0.2
+# sees the rows before r judged and row r not yet.
+def link_read(name, camera, frame, row, phase, text, **expected):
+    """Return a timed read of the named fields of one register, which must hold the given values."""
+    register = REGISTERS[name]
+    mask = value = 0
+    for key, field_value in expected.items():
+        head, _, tail = key.rpartition("_")
+        field_name, bit = (head, int(tail)) if tail.isdigit() else (key, None)
+        field = next(f for f in register.fields if f.name == field_name)
+        lsb = field.lsb + (bit or 0)
+        width = field.width if bit is None else 1
+        mask |= ((1 << width) - 1) << lsb
+        value |= int(field_value) << lsb
+    return {"type": "spi_read", "camera": camera, "frame": frame, "row": row, "phase": phase,
+            "address": regmap.camera_address(camera, register.offset) if register in regmap.CAMERA else register.offset,
+            "expect": value, "mask": mask, "text": text}
+
+
+def irq_clear(camera, frame, row, field):
+    bit = next(f.lsb for f in REGISTERS["IRQ_STATUS"].fields if f.name == field) + camera
+    return {"type": "spi_write", "camera": camera, "frame": frame, "row": row, "phase": 0.0,
+            "address": REGISTERS["IRQ_STATUS"].offset, "data": 1 << bit, "gray": [], "pause": [], "relock_lines": 0,
+            "text": f"IRQ_STATUS.{field}[{camera}] cleared in frame {frame} row {row}"}
+
+
+def row_loss_events(camera, frame, first, watchdog):
+    """Return the checks of a row loss after WATCHDOG missing rows from row first of frame, and of the
+    relock at the next frame start."""
+    loss = first + watchdog - 1
+    relock_frame = frame + 1
+    return [
+        link_read("CAM_STATUS", camera, frame, loss, 0.2, f"camera {camera} live after {watchdog - 1} missing rows",
+                  LIVE=1, LOST=0),
+        {"type": "row_loss", "camera": camera, "frame": frame, "row": first, "phase": 0.2, "loss_row": loss,
+         "relock_lines": 0, "text": f"camera {camera} lost at frame {frame} row {loss}"},
+        link_read("CAM_STATUS", camera, frame, loss + 1, 0.5, f"camera {camera} lost after {watchdog} missing rows",
+                  LIVE=0, LOST=1),
+        link_read("IRQ_STATUS", camera, frame, loss + 4, 0.0, f"IRQ_STATUS of camera {camera} after its row loss",
+                  **{f"LOST_{camera}": 1, f"RELOCKED_{camera}": 0, f"ROW_DROPPED_{camera}": 1}),
+        {"type": "relock", "camera": camera, "frame": relock_frame, "row": 0, "phase": 0.0,
+         "text": f"camera {camera} live again from frame {relock_frame}"},
+        link_read("CAM_STATUS", camera, relock_frame, 3, 0.0, f"camera {camera} live in frame {relock_frame}",
+                  LIVE=1, LOST=0),
+        link_read("IRQ_STATUS", camera, relock_frame, 6, 0.0, f"IRQ_STATUS of camera {camera} after its relock",
+                  **{f"LOST_{camera}": 1, f"RELOCKED_{camera}": 1}),
+    ]
+
+
+# Rows broken on the link, one kind each, every other frame from frame 1 at row 5: word changes on one
+# lane at (exposure, lane, {word index: value}), or a pixel word count changed on every lane. Word 3 is
+# the SOR code, word 4 the header, and the EOR code follows the pixel words and the sync.
+LINK_BAD_ROW = 5
+
+
+def bad_row_kinds(h_active):
+    end_code = 5 + h_active // 3 + 3
+    return [
+        ("start code 0x801 on lane 1", {"exposure": "lpd", "lane": 1, "words": {3: 0x801}}),
+        ("sync 0xFFF100000 on lane 2", {"exposure": "spd", "lane": 2, "words": {1: 0x100}}),
+        ("header of row 4 on lane 0", {"exposure": "lpd", "lane": 0, "words": {4: LINK_BAD_ROW - 1}}),
+        ("end code 0x901 on lane 1", {"exposure": "spd", "lane": 1, "words": {end_code: 0x901}}),
+        ("one pixel word short", {"exposure": "lpd", "pixel_words": -1}),
+        ("one pixel word long", {"exposure": "spd", "pixel_words": 1}),
+    ]
+
+
+def bad_row_events(camera, bad):
+    """Return the sensor events of one broken row."""
+    where = {"camera": camera, "frame": bad["frame"], "row": bad["row"], "exposure": bad["exposure"]}
+    if "pixel_words" in bad:
+        return [dict(where, type="row_length", pixel_words=bad["pixel_words"])]
+    return [dict(where, type="bad_word", lane=bad["lane"], word=int(word), value=value)
+            for word, value in sorted(bad["words"].items())]
+
+
+def bad_rows_case(camera, kinds):
+    bad_rows = [dict(kind, frame=1 + 2 * n, row=LINK_BAD_ROW, text=text) for n, (text, kind) in enumerate(kinds)]
+    frames = bad_rows[-1]["frame"] + 2
+    events = []
+    for n, bad in enumerate(bad_rows):
+        frame, row = bad["frame"], bad["row"]
+        events.append(link_read("IRQ_STATUS", camera, frame, row + 4, 0.0,
+                                f"IRQ_STATUS of camera {camera} after its row with {bad['text']}",
+                                **{f"LOST_{camera}": 0, f"RELOCKED_{camera}": 0, f"ROW_DROPPED_{camera}": 1}))
+        events.append(link_read("CAM_STATUS", camera, frame, row + 7, 0.0,
+                                f"camera {camera} live after its row with {bad['text']}", LIVE=1, LOST=0))
+        if n < len(bad_rows) - 1:
+            events.append(irq_clear(camera, frame + 1, 2, "ROW_DROPPED"))
+    events.append(link_read("IRQ_STATUS", camera, frames - 1, 6, 0.0, "IRQ_STATUS with no camera lost or relocked",
+                            **{f"LOST_{c}": 0 for c in range(regmap.CAMERAS)},
+                            **{f"RELOCKED_{c}": 0 for c in range(regmap.CAMERAS)}))
+    cameras = [dict(setup, bad_rows=bad_rows) if index == camera else setup
+               for index, setup in enumerate(EVENT_CAMERAS)]
+    return {"active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": frames, "registers": {"WATCHDOG": 2},
+            "cameras": cameras, "events": events}
+
+
+CASES.update({
+    "row_loss": {
+        "text": "Camera 2 omits rows 4 and 5 of frame 1 with WATCHDOG 2: LOST at row 5, every later row gray with "
+                "camera valid clear, RELOCKED and live again from frame 2, the other cameras bit-exact.",
+        "active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": 4, "registers": {"WATCHDOG": 2},
+        "cameras": [dict(setup, drop=[(1, 4, "both"), (1, 5, "both")]) if index == 2 else setup
+                    for index, setup in enumerate(EVENT_CAMERAS)],
+        "events": row_loss_events(2, 1, 4, 2),
+    },
+    "row_loss_single": {
+        "text": "Camera 2 omits row 5 of frame 1 with WATCHDOG 1: LOST at that row, every later row gray with camera "
+                "valid clear, RELOCKED and live again from frame 2.",
+        "active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": 4, "registers": {"WATCHDOG": 1},
+        "cameras": [dict(setup, drop=[(1, 5, "both")]) if index == 2 else setup
+                    for index, setup in enumerate(EVENT_CAMERAS)],
+        "events": row_loss_events(2, 1, 5, 1),
+    },
+    "data_drop": {
+        "text": "Camera 3 loses its three data pairs in row 4 of frame 1 with its clock pair connected, WATCHDOG 2: "
+                "LOST at row 5, gray rows with camera valid clear, and live again after the pairs return in row 9.",
+        "active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": 4, "registers": {"WATCHDOG": 2},
+        "cameras": EVENT_CAMERAS,
+        "events": [contact(3, 1, 4, 0.1, ["clock"], "camera 3 data pairs drop in frame 1 row 4, clock pair kept"),
+                   contact(3, 1, 9, 0.1, ALL_PAIRS, "camera 3 data pairs reconnect in frame 1 row 9")]
+        + row_loss_events(3, 1, 4, 2),
+    },
+    "bad_rows": dict(bad_rows_case(1, bad_row_kinds(48)), text=(
+        "Camera 1 sends one broken row every other frame: a start code, sync, header or end code changed on one "
+        "lane, a row one pixel word short and one long. Each row alone is dropped and counted, the camera stays "
+        "live, with no LOST and no RELOCKED.")),
+    "bad_sor": dict(bad_rows_case(1, bad_row_kinds(48)[:1]), text=(
+        "Camera 1 sends row 5 of frame 1 with start code 0x801 on lane 1: that row alone is dropped and counted, "
+        "the camera stays live, with no LOST and no RELOCKED.")),
+})
+
 # Statistics of every camera after every frame. Reading the 74 defined entries of four cameras
 # takes 4 x 77 SPI frames of 9.9 us (3.05 ms), so the frame is 130 lines of 29.6 us (3.85 ms).
 # Full rows let the plane sums of the whole frame carry into their high words.
@@ -569,6 +704,9 @@ def camera_case(name, case, index, geometry, out):
         drops.setdefault(frame, []).append(row)
         result["events"].append({"type": "drop_row", "camera": index, "frame": frame, "row": row,
                                  "exposure": exposure})
+    for bad in setup.get("bad_rows", []):
+        drops.setdefault(bad["frame"], []).append(bad["row"])
+        result["events"] += bad_row_events(index, bad)
 
     # window change, written after a frame's statistics have been read
     if "window_next" in setup:
@@ -640,6 +778,7 @@ def build_case(name, out, case=None, jobs=1):
 
     # global register writes, then each camera's
     writes = [[address_of(reg), value, reg] for reg, value in geometry.items()]
+    writes += [[address_of(reg), value, reg] for reg, value in case.get("registers", {}).items()]
     table_lines = ["// camera table index value"]
     events = []
     stats_writes = []

@@ -174,10 +174,15 @@ def plan(folder, options):
         kind = require(event, "type", "event")
         if kind in TIMED_EVENTS:
             continue
-        if kind != "drop_row":
+        where = f"{int(event['camera'])} {int(event['frame'])} {int(event['row'])} {event.get('exposure', 'both')}"
+        if kind == "drop_row":
+            lines.append(f"event drop_row {where}")
+        elif kind == "bad_word":
+            lines.append(f"event bad_word {where} {int(event['lane'])} {int(event['word'])} {int(event['value']):03x}")
+        elif kind == "row_length":
+            lines.append(f"event row_length {where} {int(event['pixel_words'])}")
+        else:
             raise PlanError(f"event type '{kind}' is not supported by the testbench")
-        lines.append(f"event drop_row {int(event['camera'])} {int(event['frame'])} {int(event['row'])} "
-                     f"{event.get('exposure', 'both')}")
 
     # Files
     files = require(case, "files")

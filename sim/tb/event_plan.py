@@ -7,7 +7,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import regmap  # noqa: E402
 
-KINDS = ("spi_write", "spi_read", "cable", "retry", "relock", "control_reset", "device_reset", "first_cycle")
+KINDS = ("spi_write", "spi_read", "cable", "retry", "relock", "control_reset", "device_reset", "first_cycle",
+         "row_loss")
 PAIRS = {"lane0": 1, "lane1": 2, "lane2": 4, "clock": 8}
 SPI_FRAME_BITS = 48
 
@@ -57,6 +58,9 @@ def event_lines(case, spi_khz):
             phase -= SPI_FRAME_BITS * 1e6 / spi_khz / line_ns
             lines.append(f"at {camera} {frame} {row} {phase:.4f} control_reset {int(event['address']):03x} "
                          f"{int(event['data']):08x} {int(event.get('relock_lines', 0))} {text}")
+        elif kind == "row_loss":
+            lines.append(f"at {camera} {frame} {row} {phase:.4f} row_loss {int(event['loss_row'])} "
+                         f"{int(event.get('relock_lines', 0))} {text}")
         elif kind == "device_reset":
             lines.append(f"at {camera} {frame} {row} {phase:.4f} device_reset {int(event['length_ns'])} "
                          f"{int(event.get('relock_lines', 0))} {text}")

@@ -129,13 +129,22 @@ bool Case::dropped(int camera_index, int frame, int row, int exposure) const {
     return false;
 }
 
-// Rows of the case that the sensor leaves out, each counted once whichever exposure it misses
+// Rows of the case that the sensor leaves out or sends broken, each counted once whichever exposure
+// it misses
 int Case::dropped_rows(int camera_index) const {
     std::set<std::pair<int, int>> rows;
     for (const Event& event : events)
-        if (event.kind == EventKind::DropRow && event.camera == camera_index && event.frame < frames)
+        if (event.camera == camera_index && event.frame < frames)
             rows.insert({event.frame, event.row});
     return int(rows.size());
+}
+
+std::vector<const Event*> Case::altered_rows(int camera_index) const {
+    std::vector<const Event*> out;
+    for (const Event& event : events)
+        if (event.kind != EventKind::DropRow && event.camera == camera_index)
+            out.push_back(&event);
+    return out;
 }
 
 bool load_case(const std::string& plan_path, Case& result, std::string& error) {
@@ -225,9 +234,24 @@ bool load_case(const std::string& plan_path, Case& result, std::string& error) {
         } else if (key == "event") {
             std::string kind, exposure;
             Event event;
-            ok = bool(tokens >> kind >> event.camera >> event.frame >> event.row >> exposure) && kind == "drop_row";
+            ok = bool(tokens >> kind >> event.camera >> event.frame >> event.row >> exposure);
             event.exposure = exposure == "lpd" ? 0 : exposure == "spd" ? 1 : exposure == "both" ? -1 : -2;
             ok = ok && event.exposure != -2 && event.camera >= 0 && event.camera < CAMERAS;
+
+            // Take the changed word or the pixel word count of a broken row, which names one exposure
+            if (ok && kind == "bad_word") {
+                std::string value;
+                event.kind = EventKind::BadWord;
+                ok = bool(tokens >> event.lane >> event.word >> value) && event.exposure >= 0 && event.lane >= 0 &&
+                     event.lane < LANES && event.word >= 0;
+                if (ok)
+                    event.value = uint16_t(std::stoul(value, nullptr, 16) & 0xFFF);
+            } else if (ok && kind == "row_length") {
+                event.kind = EventKind::RowLength;
+                ok = bool(tokens >> event.pixel_words) && event.exposure >= 0 && event.pixel_words != 0;
+            } else {
+                ok = ok && kind == "drop_row";
+            }
             if (ok)
                 result.events.push_back(event);
         } else if (key == "stats_write") {

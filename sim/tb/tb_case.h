@@ -39,14 +39,20 @@ struct TableWrite {
     uint64_t value = 0;
 };
 
-enum class EventKind { DropRow };
+enum class EventKind { DropRow, BadWord, RowLength };
 
+// Row that the sensor leaves out, sends with one word changed on one lane, or sends with more or
+// fewer pixel words on every lane
 struct Event {
     EventKind kind = EventKind::DropRow;
     int camera = 0;
     int frame = 0;
     int row = 0;
     int exposure = -1;
+    int lane = 0;
+    int word = 0;
+    uint16_t value = 0;
+    int pixel_words = 0;
 };
 
 // Register write made once the statistics of a case frame have been read
@@ -98,6 +104,7 @@ struct Case {
     double line_ps() const { return geometry.h_total * 10000.0; }
     bool dropped(int camera, int frame, int row, int exposure) const;
     int dropped_rows(int camera) const;
+    std::vector<const Event*> altered_rows(int camera) const;
 };
 
 // Read the plan written by case_plan.py and the hex files it names

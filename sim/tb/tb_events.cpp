@@ -48,6 +48,9 @@ bool EventRunner::parse(std::istream& file, const std::string& path, std::string
                 event.data = uint32_t(std::stoul(data, nullptr, 16));
                 event.mask = uint32_t(std::stoul(mask, nullptr, 16));
             }
+        } else if (ok && kind == "row_loss") {
+            event.kind = Kind::RowLoss;
+            ok = bool(tokens >> event.loss_row >> event.relock_lines) && event.loss_row >= 0;
         } else if (ok && kind == "retry") {
             event.kind = Kind::Retry;
         } else if (ok && kind == "relock") {
@@ -164,6 +167,10 @@ void EventRunner::fire(uint64_t time_ps) {
             check_retry(event, time_ps);
             continue;
         }
+        if (event.kind == Kind::RowLoss) {
+            declare_loss(event, double(time_ps));
+            continue;
+        }
         if (event.kind == Kind::ControlReset) {
             if (!control_write || !reset_taken) {
                 report.check(false, true, "no SPI host for: %s", event.text.c_str());
@@ -271,6 +278,27 @@ void EventRunner::open_window(int camera, double time_ps, const std::string& tex
     affected_ |= 1u << camera;
 }
 
+// Expect a row loss at the event's loss row. A cable drop still open holds it in its window. Rows that
+// the sensor leaves out get a window of their own, closed at once because the sensor goes on sending.
+void EventRunner::declare_loss(const Event& event, double time_ps) {
+    lost_ |= 1u << event.camera;
+    Window* window = nullptr;
+    for (Window& candidate : windows_)
+        if (candidate.camera == event.camera && !candidate.closed)
+            window = &candidate;
+    bool own = !window;
+    if (own) {
+        open_window(event.camera, time_ps, event.text);
+        window = &windows_.back();
+    }
+    window->loss_frame = event.frame;
+    window->loss_row = event.loss_row;
+    report.progress("camera %d must send every row read after frame %d row %d with camera valid clear until it "
+                    "is live again", event.camera, event.frame, event.loss_row);
+    if (own)
+        restore(event.camera, time_ps, event.relock_lines);
+}
+
 void EventRunner::restore(int camera, double time_ps, int relock_lines) {
     for (Window& window : windows_)
         if (window.camera == camera && !window.closed) {
@@ -304,6 +332,21 @@ bool EventRunner::output_row(int camera, int frame, int row, double start_ps, bo
                          frame, row);
             return false;
         }
+        // Rows read after a row loss have camera valid clear, and the rows before it have it set
+        if (window->loss_row >= 0) {
+            bool after = frame > window->loss_frame || (frame == window->loss_frame && row > window->loss_row);
+            window->rows_after_loss += after;
+            if (after && camera_valid) {
+                ++window->valid_after_loss;
+                report.check(false, false, "camera %d frame %d row %d gray with camera valid set after the row loss "
+                             "at frame %d row %d", camera, frame, row, window->loss_frame, window->loss_row);
+            } else if (!after && !camera_valid) {
+                ++window->invalid_before_loss;
+                report.check(false, false, "camera %d frame %d row %d gray with camera valid clear before the row "
+                             "loss at frame %d row %d", camera, frame, row, window->loss_frame, window->loss_row);
+            }
+        }
+
         // Rows read while the camera was live come first, with camera valid set
         if (camera_valid && window->invalid_seen)
             report.check(false, false, "camera %d frame %d row %d gray with camera valid set after a gray row "
@@ -363,6 +406,12 @@ void EventRunner::summarize() {
         else
             report.progress("camera %d sent %d gray rows (%d with camera valid set) after: %s", window.camera,
                             window.gray_rows, window.valid_gray_rows, window.text.c_str());
+        if (window.loss_row >= 0)
+            report.check(window.rows_after_loss > 0 && window.valid_after_loss == 0 && window.invalid_before_loss == 0,
+                         true, "camera %d: %d gray rows read after the row loss at frame %d row %d, %d of them with "
+                         "camera valid set, %d before it with camera valid clear", window.camera,
+                         window.rows_after_loss, window.loss_frame, window.loss_row, window.valid_after_loss,
+                         window.invalid_before_loss);
         report.check(window.first_live_frame >= 0 && window.relapses == 0, true,
                      "camera %d live again from case frame %d row %d, %d gray rows after that", window.camera,
                      window.first_live_frame, window.first_live_row, window.relapses);

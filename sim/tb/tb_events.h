@@ -70,7 +70,7 @@ public:
     void summarize();
 
 private:
-    enum class Kind { SpiWrite, SpiRead, Cable, Retry, Relock, ControlReset, DeviceReset, FirstCycle };
+    enum class Kind { SpiWrite, SpiRead, Cable, Retry, Relock, ControlReset, DeviceReset, FirstCycle, RowLoss };
 
     struct Event {
         Kind kind = Kind::SpiWrite;
@@ -85,6 +85,7 @@ private:
         unsigned gray = 0;
         unsigned pause = 0;
         int relock_lines = 0;
+        int loss_row = -1;
         uint64_t length_ps = 0;
         std::string port;
         uint64_t time_ps = UINT64_MAX;
@@ -108,6 +109,13 @@ private:
         int relock_lines = 0;
         bool awaiting = false;
         std::string text;
+
+        // Row loss inside the window, after which every row is sent with camera valid clear
+        int loss_frame = -1;
+        int loss_row = -1;
+        int rows_after_loss = 0;
+        int valid_after_loss = 0;
+        int invalid_before_loss = 0;
     };
 
     struct Transition {
@@ -147,5 +155,6 @@ private:
     void restore(int camera, double time_ps, int relock_lines);
     void check_retry(const Event& event, uint64_t time_ps);
     void check_relock(const Event& event) const;
+    void declare_loss(const Event& event, double time_ps);
     void reset_every_camera(const Event& event, double time_ps, bool device);
 };

@@ -14,6 +14,7 @@ namespace {
 const uint16_t SYNC_WORDS[3] = {0xFFF, 0x000, 0x000};
 const uint16_t START_CODE = 0x800;
 const uint16_t END_CODE = 0x900;
+const uint16_t FILLER_CODE = 0x555;
 const int LOOKAHEAD_BITS = 256;
 
 }  // namespace
@@ -22,8 +23,11 @@ int sensor_row_words(int h_active) {
     return 4 + 1 + (h_active + LANES - 1) / LANES + 4;
 }
 
-uint16_t sensor_word(const Case& test, int lane, const Plane& codes, int row, int exposure, int word) {
-    int pixel_words = (test.geometry.h_active + LANES - 1) / LANES;
+uint16_t sensor_word(const Case& test, int lane, const Plane& codes, int row, int exposure, int word,
+                     int pixel_words) {
+    int nominal_words = (test.geometry.h_active + LANES - 1) / LANES;
+    if (pixel_words < 0)
+        pixel_words = nominal_words;
     if (word < 3)
         return SYNC_WORDS[word];
     if (word == 3)
@@ -32,6 +36,8 @@ uint16_t sensor_word(const Case& test, int lane, const Plane& codes, int row, in
         return uint16_t((exposure << 11) | (row & 0x7FF));
     word -= 5;
     if (word < pixel_words) {
+        if (word >= nominal_words)
+            return FILLER_CODE;
         int x = word * LANES + lane;
         if (x >= test.geometry.h_active) {
             std::fprintf(stderr, "sensor: H_ACTIVE %d is not a multiple of 3, which the link format leaves open\n",
@@ -62,6 +68,15 @@ Sensor::Sensor(int camera, const Case& test, uint32_t seed)
     line_bits_ = int64_t(test.geometry.h_total) * 6;
     row_words_ = sensor_row_words(test.geometry.h_active);
     row_bits_ = int64_t(row_words_) * 12;
+
+    // Keep this camera's broken rows. A longer row runs into the idle gap after it, which only the
+    // SPD row has.
+    altered_ = test.altered_rows(camera);
+    for (const Event* event : altered_)
+        if (event->kind == EventKind::RowLength && event->exposure == 0 && event->pixel_words > 0) {
+            std::fprintf(stderr, "sensor %d: a longer LPD row would run into the SPD row\n", camera);
+            std::exit(2);
+        }
     if (line_bits_ % 12) {
         std::fprintf(stderr, "sensor %d: H_TOTAL %d is odd, so a line is not a whole number of words\n", camera,
                      test.geometry.h_total);
@@ -122,16 +137,28 @@ int Sensor::bit(int lane, int64_t n) const {
     if (row >= test_.geometry.v_active)
         return idle;
     int64_t position = offset % line_bits_;
-    int exposure = int(position / row_bits_);
-    if (exposure > 1)
-        return idle;
+    int exposure = int(std::min<int64_t>(position / row_bits_, 1));
+    position -= exposure * row_bits_;
     if (frame->case_frame >= 0 && test_.dropped(camera_, frame->case_frame, int(row), exposure))
         return idle;
-    position -= exposure * row_bits_;
+
+    // Apply a broken row's pixel word count and changed word
+    int index = int(position / 12);
+    int pixel_words = row_words_ - 9;
+    const Event* changed = nullptr;
+    for (const Event* event : altered_)
+        if (event->frame == frame->case_frame && event->row == row && event->exposure == exposure) {
+            if (event->kind == EventKind::RowLength)
+                pixel_words += event->pixel_words;
+            else if (event->lane == lane && event->word == index)
+                changed = event;
+        }
+    if (index >= pixel_words + 9)
+        return idle;
 
     // Take the bit, most significant first
     const Plane& codes = exposure == 0 ? test_.lpd[camera_][frame->data_frame] : test_.spd[camera_][frame->data_frame];
-    uint16_t word = sensor_word(test_, lane, codes, int(row), exposure, int(position / 12));
+    uint16_t word = changed ? changed->value : sensor_word(test_, lane, codes, int(row), exposure, index, pixel_words);
     return (word >> (11 - position % 12)) & 1;
 }
 

@@ -7,9 +7,11 @@
 
 #include "tb_case.h"
 
-// Words of one sensor row on one lane, per the sensor link format
+// Words of one sensor row on one lane, per the sensor link format. A row of more pixel words than
+// H_ACTIVE needs carries a filler code in the extra ones.
 int sensor_row_words(int h_active);
-uint16_t sensor_word(const Case& test, int lane, const Plane& codes, int row, int exposure, int word);
+uint16_t sensor_word(const Case& test, int lane, const Plane& codes, int row, int exposure, int word,
+                     int pixel_words = -1);
 
 class Sensor {
 public:
@@ -54,6 +56,7 @@ private:
     int64_t line_bits_;
     int64_t row_bits_;
     int row_words_;
+    std::vector<const Event*> altered_;
 
     bool sending_;
     int64_t clock_bit_ = 0;
