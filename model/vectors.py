@@ -369,11 +369,11 @@ def link_read(name, camera, frame, row, phase, text, **expected):
             "expect": value, "mask": mask, "text": text}
 
 
-def irq_clear(camera, frame, row, field):
-    bit = next(f.lsb for f in REGISTERS["IRQ_STATUS"].fields if f.name == field) + camera
+def irq_clear(camera, frame, row, fields):
+    data = sum(1 << (f.lsb + camera) for f in REGISTERS["IRQ_STATUS"].fields if f.name in fields)
     return {"type": "spi_write", "camera": camera, "frame": frame, "row": row, "phase": 0.0,
-            "address": REGISTERS["IRQ_STATUS"].offset, "data": 1 << bit, "gray": [], "pause": [], "relock_lines": 0,
-            "text": f"IRQ_STATUS.{field}[{camera}] cleared in frame {frame} row {row}"}
+            "address": REGISTERS["IRQ_STATUS"].offset, "data": data, "gray": [], "pause": [], "relock_lines": 0,
+            "text": f"IRQ_STATUS {', '.join(fields)} of camera {camera} cleared in frame {frame} row {row}"}
 
 
 def row_loss_events(camera, frame, first, watchdog):
@@ -401,7 +401,9 @@ def row_loss_events(camera, frame, first, watchdog):
 
 # Rows broken on the link, one kind each, every other frame from frame 1 at row 5: word changes on one
 # lane at (exposure, lane, {word index: value}), or a pixel word count changed on every lane. Word 3 is
-# the SOR code, word 4 the header, and the EOR code follows the pixel words and the sync.
+# the SOR code, word 4 the header, and the EOR code follows the pixel words and the sync. The events of
+# each row are read and cleared before the next, after the frame start at which a lost camera would
+# relock.
 LINK_BAD_ROW = 5
 
 
@@ -438,7 +440,10 @@ def bad_rows_case(camera, kinds):
         events.append(link_read("CAM_STATUS", camera, frame, row + 7, 0.0,
                                 f"camera {camera} live after its row with {bad['text']}", LIVE=1, LOST=0))
         if n < len(bad_rows) - 1:
-            events.append(irq_clear(camera, frame + 1, 2, "ROW_DROPPED"))
+            events.append(link_read("IRQ_STATUS", camera, frame + 1, 6, 0.0,
+                                    f"IRQ_STATUS of camera {camera} in the frame after its row with {bad['text']}",
+                                    **{f"LOST_{camera}": 0, f"RELOCKED_{camera}": 0}))
+            events.append(irq_clear(camera, frame + 1, 9, ("LOST", "RELOCKED", "ROW_DROPPED")))
     events.append(link_read("IRQ_STATUS", camera, frames - 1, 6, 0.0, "IRQ_STATUS with no camera lost or relocked",
                             **{f"LOST_{c}": 0 for c in range(regmap.CAMERAS)},
                             **{f"RELOCKED_{c}": 0 for c in range(regmap.CAMERAS)}))
