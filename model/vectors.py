@@ -376,9 +376,10 @@ def irq_clear(camera, frame, row, fields):
             "text": f"IRQ_STATUS {', '.join(fields)} of camera {camera} cleared in frame {frame} row {row}"}
 
 
-def row_loss_events(camera, frame, first, watchdog):
-    """Return the checks of a row loss after WATCHDOG missing rows from row first of frame, and of the
-    relock at the next frame start."""
+def row_loss_events(camera, frame, first, watchdog, missing=None):
+    """Return the checks of a row loss after WATCHDOG missing rows from row first of frame, of the relock
+    at the next frame start, and of the count of missing rows, which leaves out the rows that arrive
+    before the camera is live again."""
     loss = first + watchdog - 1
     relock_frame = frame + 1
     return [
@@ -396,6 +397,8 @@ def row_loss_events(camera, frame, first, watchdog):
                   LIVE=1, LOST=0),
         link_read("IRQ_STATUS", camera, relock_frame, 6, 0.0, f"IRQ_STATUS of camera {camera} after its relock",
                   **{f"LOST_{camera}": 1, f"RELOCKED_{camera}": 1}),
+        link_read("DROPPED_ROWS", camera, relock_frame, 9, 0.0, f"DROPPED_ROWS of camera {camera} after its relock",
+                  COUNT=missing or watchdog),
     ]
 
 
@@ -472,12 +475,13 @@ CASES.update({
     },
     "data_drop": {
         "text": "Camera 3 loses its three data pairs in row 4 of frame 1 with its clock pair connected, WATCHDOG 2: "
-                "LOST at row 5, gray rows with camera valid clear, and live again after the pairs return in row 9.",
+                "LOST at row 5, gray rows with camera valid clear, rows 4 to 9 counted as dropped, and live again "
+                "after the pairs return in row 9.",
         "active": (48, 12), "frame": (1920, 1080), "v_blank": 6, "frames": 4, "registers": {"WATCHDOG": 2},
         "cameras": EVENT_CAMERAS,
         "events": [contact(3, 1, 4, 0.1, ["clock"], "camera 3 data pairs drop in frame 1 row 4, clock pair kept"),
                    contact(3, 1, 9, 0.1, ALL_PAIRS, "camera 3 data pairs reconnect in frame 1 row 9")]
-        + row_loss_events(3, 1, 4, 2),
+        + row_loss_events(3, 1, 4, 2, missing=6),
     },
     "bad_rows": dict(bad_rows_case(1, bad_row_kinds(48)), text=(
         "Camera 1 sends one broken row every other frame: a start code, sync, header or end code changed on one "
