@@ -5,13 +5,9 @@ TBL_CASES := row_loss row_loss_single data_drop bad_sor bad_rows
 
 .PHONY: $(addprefix tb-,$(TBL_CASES)) tb-bad_sor-flipped tb-link tb-link-broken
 
-# Run one case on the event testbench, with its timed events in their own file
-define tbl_case
-tb-$(1): $$(TBE_SIM)
-	$$(TB_RUN) $$< $(1) $$(TBL_BUILD)/$(1) $$(TB_SHORT) --events $$(TBL_BUILD)/$(1)/events.txt \
-		-- --events $$(TBL_BUILD)/$(1)/events.txt
-endef
-$(foreach name,$(TBL_CASES),$(eval $(call tbl_case,$(name))))
+# Run each case on the event testbench as the event cases run, which flow/tbevents.mk defines before
+# this file is read
+$(foreach name,$(TBL_CASES),$(eval $(call tbe_case,$(name))))
 
 # The changed start code with both gearbox orders reversed in the models and cleared in the image,
 # on the build of tb-bit-order, which has no state probe
