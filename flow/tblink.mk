@@ -23,10 +23,11 @@ tb-link: $(TBE_SIM) $(TB_BUILD)/both_flipped/tb_sim
 
 # The cases on copies of the RTL with each fault planted back. The watchdog copy clears the count of
 # missing rows at every read start, before the aligner's decision, so WATCHDOG 2 never declares a
-# loss; row_loss and data_drop must fail on their LOST reads. The error copy counts every error event
-# against the receiver's limit and leaves LIVE when the receiver drops its lock, so the changed start
-# code must cost the camera its lock; bad_rows must fail on that row's status read and on the state log.
-# row_loss_single passes on both copies, because WATCHDOG 1 declares a loss at the first missing row.
+# loss. row_loss and data_drop must fail on their LOST reads, and row_loss on camera valid too.
+# row_loss_single passes on it, because WATCHDOG 1 declares a loss at the first missing row. The
+# errors copy counts every error event against the receiver's limit and leaves LIVE when the receiver
+# drops its lock, so the changed start code costs the camera its lock. bad_rows must fail on that
+# row's status read and on the state log. Either of its two plants alone passes bad_rows.
 TBL_BROKEN         := $(TBL_BUILD)/broken
 TBL_WATCHDOG_FILE  := rtl/top/camera_channel.v
 TBL_WATCHDOG_BREAK := s/\.row_present    (row_present),/.row_present    (read_start \&\& read_row < v_active \&\& !row_missing),/
@@ -75,6 +76,9 @@ TBL_SEEN_bad_rows  := IRQ_STATUS of camera 1 after its row with start code 0x801
 
 tb-link-broken: $(TBL_BROKEN)/watchdog/obj/tb_sim $(TBL_BROKEN)/errors/obj/tb_sim
 	$(call tbl_broken_run,watchdog,row_loss,$(TBL_SEEN_row_loss))
+	@grep -m1 "FAIL camera 2 frame 1 row 6 gray with camera valid set after the row loss" \
+		$(TBL_BROKEN)/watchdog/row_loss/run.log || \
+		{ echo "tblink: FAIL row_loss on the watchdog copy sent no row with camera valid set after the loss row"; exit 1; }
 	$(call tbl_broken_run,watchdog,data_drop,$(TBL_SEEN_data_drop))
 	$(call tbl_broken_run,errors,bad_rows,$(TBL_SEEN_bad_rows))
 	@grep -m1 "FAIL camera 1 link monitor stayed LIVE" $(TBL_BROKEN)/errors/bad_rows/run.log || \

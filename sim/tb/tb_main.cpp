@@ -1304,6 +1304,29 @@ int unit_checks() {
     report.check(parsed && order_caught, true, "a gray row with camera valid set after one with it clear fails");
     report.check(parsed && retry_caught && retry_seen, true,
                  "a retry check fails without a TRAIN to RESTART change and passes with one");
+
+    // Plant a camera-valid bit set after a row loss and one clear before it, which must both fail
+    report.progress("planting two row-loss faults, whose FAIL lines follow");
+    Case lossy;
+    lossy.frames = 1;
+    lossy.geometry.h_total = 400;
+    lossy.geometry.v_total = 18;
+    EventRunner loss_runner(lossy);
+    std::istringstream loss_text("at 2 0 2 0.0 row_loss 3 0 planted loss at row 3\n");
+    bool loss_parsed = loss_runner.parse(loss_text, "planted loss", error);
+    loss_runner.row_started(2, 0, 0, 0.0);
+    loss_runner.row_started(2, 0, 1, 4e6);
+    passed = report.passed;
+    failed = report.failed;
+    loss_runner.fire(8000000);
+    loss_runner.output_row(2, 0, 4, 9e6, true, true);
+    bool after_caught = report.failed == failed + 1;
+    loss_runner.output_row(2, 0, 1, 10e6, true, false);
+    bool before_caught = report.failed == failed + 2;
+    report.passed = passed;
+    report.failed = failed;
+    report.check(loss_parsed && after_caught && before_caught && loss_runner.lost() == 4u, true,
+                 "a gray row with camera valid set after a row loss fails, and one with it clear before the loss");
     std::printf("%d passed, %d failed\n", report.passed, report.failed);
     return report.failed == 0 ? 0 : 1;
 }
