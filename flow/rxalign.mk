@@ -6,13 +6,13 @@ RXALIGN_SEEDS           ?= 1 2 3
 
 RXALIGN_COMMON          := rtl/common/sync_bit.v rtl/common/sync_pulse.v rtl/common/async_fifo.v
 RXALIGN_RX_SOURCES      := $(RXALIGN_COMMON) rtl/rx/rx_lane_align.v rtl/rx/rx_train.v rtl/rx/rx_row_decode.v rtl/rx/lvds_rx.v
-RXALIGN_RX_CASES        := basic narrow traffic dense matched events
+RXALIGN_RX_CASES        := basic narrow traffic dense matched events bad_rows
 RXALIGN_FIFO_CLOCKS     := 3333:5000 5000:3333 3333:3400
 RXALIGN_VERILATOR       := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: unit-rx ooc-rx unit-align ooc-align unit-rx-broken unit-align-broken
+.PHONY: unit-rx ooc-rx unit-align ooc-align unit-rx-broken unit-rx-count-broken unit-align-broken
 
-test: unit-rx unit-align unit-rx-broken unit-align-broken
+test: unit-rx unit-align unit-rx-broken unit-rx-count-broken unit-align-broken
 
 $(RXALIGN_BUILD)/fifo/Vfifo_tb: sim/unit/rx/fifo_tb.v rtl/common/async_fifo.v rtl/common/sync_bit.v
 	mkdir -p $(dir $@)
@@ -138,6 +138,29 @@ unit-rx-broken: $(RXALIGN_RX_SOURCES) sim/unit/rx/rx_tb.v
 	$(RXALIGN_BROKEN)/fifo/Vfifo_tb +seed=11 | grep -E 'MISS|passed' | tail -n 4
 	$(RXALIGN_BROKEN)/fifo/Vfifo_tb +seed=11 | grep -q ' [1-9][0-9]* failed'
 	@echo "unit-rx-broken: all three broken copies were caught"
+
+# Count error events instead of rows with errors, as release 2.0 did. One row with
+# a start code of 0x801 on lane 1 must then send the receiver back to alignment.
+RXALIGN_COUNT           := $(RXALIGN_BROKEN)/count
+
+unit-rx-count-broken: $(RXALIGN_RX_SOURCES) sim/unit/rx/rx_tb.v sim/unit/rx/rx_vectors.py sim/unit/rx/rx_check.py
+	mkdir -p $(RXALIGN_COUNT)
+	cp $(RXALIGN_RX_SOURCES) $(RXALIGN_COUNT)/
+	sed -i 's/(error_row \&\& errors == ERROR_LIMIT - 1)/(error_event \&\& errors == ERROR_LIMIT - 1)/' $(RXALIGN_COUNT)/lvds_rx.v
+	! cmp -s rtl/rx/lvds_rx.v $(RXALIGN_COUNT)/lvds_rx.v
+	cp $(RXALIGN_COUNT)/lvds_rx.v $(RXALIGN_COUNT)/lvds_rx.first
+	sed -i 's/end else if (error_row) begin/end else if (error_event) begin/' $(RXALIGN_COUNT)/lvds_rx.v
+	! cmp -s $(RXALIGN_COUNT)/lvds_rx.first $(RXALIGN_COUNT)/lvds_rx.v
+	$(RXALIGN_VERILATOR) --top-module rx_tb -Mdir $(RXALIGN_COUNT)/obj -o ../Vrx_tb sim/unit/rx/rx_tb.v \
+		$(addprefix $(RXALIGN_COUNT)/,$(notdir $(RXALIGN_RX_SOURCES))) > $(RXALIGN_COUNT)/build.log 2>&1
+	$(PYTHON) sim/unit/rx/rx_vectors.py --case bad_rows --out $(RXALIGN_COUNT)/bad_rows
+	$(RXALIGN_COUNT)/Vrx_tb +case=$(RXALIGN_COUNT)/bad_rows $$(cat $(RXALIGN_COUNT)/bad_rows/plusargs) \
+		> $(RXALIGN_COUNT)/bad_rows/sim.log
+	! $(PYTHON) sim/unit/rx/rx_check.py $(RXALIGN_COUNT)/bad_rows $(RXALIGN_COUNT)/bad_rows/sim.log \
+		> $(RXALIGN_COUNT)/bad_rows/check.log
+	grep FAIL $(RXALIGN_COUNT)/bad_rows/check.log
+	grep -q 'FAIL rx_state 3 at cycle [0-9]* during row 4 (sor)' $(RXALIGN_COUNT)/bad_rows/check.log
+	@echo "unit-rx-count-broken: the event count was caught"
 
 unit-align-broken: $(RXALIGN_ALIGN_SOURCES) sim/unit/align/align_tb.v
 	mkdir -p $(RXALIGN_BROKEN)/align

@@ -31,13 +31,58 @@ def received_rows(path):
     return rows, stray
 
 
+def looks_clean(row, sent):
+    """A complete row without a lane error and with the pixel count that was sent."""
+    end = row["entries"][-1]
+    return not row["truncated"] and not (end >> 12) & 1 and (end & 0xFFF) == (sent["entries"][-1] & 0xFFF)
+
+
+def level_changes(path, name):
+    """Cycles and values of one status output from the testbench's change lines."""
+    changes = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"rx_tb: cycle (\d+), {name} (\d+)", line)
+            if match:
+                changes.append((int(match.group(1)), int(match.group(2))))
+    return changes
+
+
+def check_level(changes, name, home, away, realign, rows, verdict):
+    """Once at home, leave it only for away inside a realignment window, and come back in time."""
+    first = next((index for index, (_, value) in enumerate(changes) if value == home), None)
+    verdict(first is not None, f"{name} never reached {home}")
+    if first is None:
+        return
+    print(f"rx_check: {name} {home} from cycle {changes[first][0]}")
+    for cycle, value in changes[first + 1:]:
+        if value == home:
+            continue
+        window = next((w for w in realign if w["start"] <= cycle < w["end"]), None)
+        during = next((r for r in rows if r["start"] <= cycle < r["end"]), None)
+        where = f"row {during['index']} ({during['fault'] or 'clean'})" if during else "between rows"
+        verdict(window is not None and value == away,
+                f"{name} {value} at cycle {cycle} during {where}, outside any realignment window")
+    for window in realign:
+        left = [cycle for cycle, value in changes[first + 1:] if value == away
+                and window["start"] <= cycle < window["end"]]
+        verdict(bool(left), f"{name} stayed {home} through the bad row pair ending at row {window['row']}")
+        if left:
+            back = [cycle for cycle, value in changes if value == home and left[0] < cycle <= window["relock_by"]]
+            verdict(bool(back), f"{name} not {home} again by cycle {window['relock_by']}")
+            if back:
+                print(f"rx_check: {name} {away} at cycle {left[0]}, {home} again at cycle {back[0]} "
+                      f"after the pair ending at row {window['row']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("log")
     args = parser.parse_args()
 
-    expected = json.load(open(os.path.join(args.folder, "expected.json")))["rows"]
+    case = json.load(open(os.path.join(args.folder, "expected.json")))
+    expected = case["rows"]
     rows, stray = received_rows(os.path.join(args.folder, "received.hex"))
     print(f"rx_check: {len(rows)} rows received, {len(expected)} rows sent")
 
@@ -86,12 +131,12 @@ def main():
         exact = row["entries"] == sent["entries"]
         if sent["status"] == "required":
             verdict(exact, f"row {sent['index']} ({sent['fault'] or 'clean'}) differs")
+        elif sent["status"] == "flagged":
+            verdict(not looks_clean(row, sent), f"row {sent['index']} ({sent['fault']}) arrived without a lane error "
+                    f"and with {row['entries'][-1] & 0xFFF} pixels")
         else:
             # A lost row must never arrive looking complete and clean
-            end = row["entries"][-1]
-            looks_clean = not row["truncated"] and not (end >> 12) & 1 \
-                and (end & 0xFFF) == (sent["entries"][-1] & 0xFFF)
-            verdict(exact or not looks_clean, f"optional row {sent['index']} arrived clean but corrupt")
+            verdict(exact or not looks_clean(row, sent), f"optional row {sent['index']} arrived clean but corrupt")
         if (sent["index"] + 1) % 10 == 0:
             print(f"rx_check: checked up to row {sent['index']}")
     for index in range(pointer, len(expected)):
@@ -101,6 +146,12 @@ def main():
     for index, sent in enumerate(expected):
         if sent["status"] == "forbidden":
             verdict(index not in seen, f"row {sent['index']} ({sent['fault']}) should have been dropped")
+
+    # Lock held through single bad rows, realignment after a pair
+    if case.get("states") is not None:
+        realign = case["states"]["realign"]
+        check_level(level_changes(args.log, "rx_state"), "rx_state", 4, 3, realign, expected, verdict)
+        check_level(level_changes(args.log, "rx_locked"), "rx_locked", 1, 0, realign, expected, verdict)
 
     for text in notes[:20]:
         print(f"rx_check: FAIL {text}")

@@ -157,6 +157,13 @@ module rx_tb;
             last_state <= rx_state;
         end
 
+    reg last_locked = 1'b0;
+    always @(posedge clk)
+        if (rx_locked != last_locked) begin
+            $display("rx_tb: cycle %0d, rx_locked %0d", cycle, rx_locked);
+            last_locked <= rx_locked;
+        end
+
     // Count clock-present toggles
     integer toggles = 0;
     reg     toggle_last = 1'b0;

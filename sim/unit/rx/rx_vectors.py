@@ -11,6 +11,7 @@ SOR = [0xFFF, 0x000, 0x000, 0x800]
 EOR = [0xFFF, 0x000, 0x000, 0x900]
 LINE_WORDS = 1480          # 29.6 us at 600 Mb/s, 12-bit words
 CYCLES_PER_WORD = 3        # rx SCLK cycles per lane word
+LANE_FAULTS = ("bad_sync", "sync_gap", "sor", "header", "eor", "lane_short", "lane_long")
 
 
 def lane_words(header, pixels, lane, fault):
@@ -18,13 +19,22 @@ def lane_words(header, pixels, lane, fault):
     sor = list(SOR)
     eor = list(EOR)
     head = header
+    data = pixels[lane::3]
     if fault == ("bad_sync", lane):
         sor[0] = 0xFFE
+    if fault == ("sync_gap", lane):
+        sor[1] = 0x100
+    if fault == ("sor", lane):
+        sor[3] = 0x801
     if fault == ("header", lane):
         head = header ^ 0x004
     if fault == ("eor", lane):
         eor[3] = 0x901
-    return sor + [head] + pixels[lane::3] + eor
+    if fault == ("lane_short", lane):
+        data = data[:-1]
+    if fault == ("lane_long", lane):
+        data = data + [0x5A5]
+    return sor + [head] + data + eor
 
 
 def entries(header, pixels, lane_error):
@@ -40,10 +50,10 @@ CASES = {
     # Lane skew in whole words and in ps, a quiet start, errors in rows
     "basic": dict(width=1920, lines=14, lead=6000, skew_words=[0, 2, 3], skew_ps=[0, 700, 1300],
                   faults={3: "bad_sync", 7: "short", 11: "header", 15: "eor", 20: "short"},
-                  blank_after=None, events=[]),
+                  realign_rows=[], blank_after=None, events=[]),
     # Rows whose width is not a multiple of three, so lanes end apart
     "narrow": dict(width=64, lines=40, lead=6000, skew_words=[1, 0, 2], skew_ps=[200, 900, 1500],
-                   widths=[64, 65, 64, 62], faults={9: "eor", 30: "header"}, blank_after=None, events=[],
+                   widths=[64, 65, 64, 62], faults={9: "eor", 30: "header"}, realign_rows=[], blank_after=None, events=[],
                    line_words=400),
     # Training has to wait for the vertical blanking because rows are flowing
     "traffic": dict(width=1920, lines=24, lead=0, skew_words=[2, 0, 1], skew_ps=[1100, 300, 0],
@@ -55,6 +65,13 @@ CASES = {
     # Lanes with the same delay share their bad taps
     "matched": dict(width=1920, lines=20, lead=0, skew_words=[0, 0, 0], skew_ps=[300, 300, 300],
                     faults={}, blank_after=None, events=[], early_optional=True, optional_lines=12),
+    # Single bad rows of each kind between good rows, then two bad rows in a row,
+    # which alone must send the receiver back to word alignment
+    "bad_rows": dict(width=1920, lines=26, lead=6000, skew_words=[0, 2, 1], skew_ps=[500, 0, 1200],
+                     faults={4: ("sor", 1), 8: "bad_sync", 12: "sync_gap", 16: "header", 20: "eor",
+                             24: ("lane_short", 0), 28: ("lane_short", 2), 32: ("lane_long", 1),
+                             36: ("lane_long", 0), 40: ("sor", 1), 41: "eor"},
+                     realign_rows=[41], blank_after=None, events=[]),
     # Relock, a bit slip, a core reset, a FIFO overflow and an rx reset in mid-traffic
     "events": dict(width=1920, lines=44, lead=6000, skew_words=[0, 1, 0], skew_ps=[400, 0, 1000],
                    faults={}, blank_after=30, blank_lines=14,
@@ -83,12 +100,14 @@ def build(name, seed, out):
         for exposure in (0, 1):
             width = case.get("widths", [case["width"]])[line % len(case.get("widths", [1]))]
             fault = case["faults"].get(row_number)
+            faulted_lane = rng.randrange(3)
+            if isinstance(fault, tuple):
+                fault, faulted_lane = fault
             if fault == "short":
                 width -= 5
             pixels = [rng.randint(1, 0xFFE) for _ in range(width)]
             header = (exposure << 11) | (frame_row & 0x7FF)
-            faulted_lane = rng.randrange(3)
-            row_faults = (fault, faulted_lane) if fault in ("bad_sync", "header", "eor") else None
+            row_faults = (fault, faulted_lane) if fault in LANE_FAULTS else None
             streams = [lane_words(header, pixels, lane, row_faults) for lane in range(3)]
             length = max(len(s) for s in streams)
             for lane in range(3):
@@ -101,8 +120,10 @@ def build(name, seed, out):
                 lanes[lane] += [IDLE] * gap
             position += gap
             status = "required"
-            if fault in ("bad_sync", "header"):
+            if fault in ("bad_sync", "sync_gap", "sor", "header"):
                 status = "forbidden"
+            elif fault in ("lane_short", "lane_long"):
+                status = "flagged"
             rows.append(dict(index=row_number, header=header, status=status, fault=fault,
                              lane=faulted_lane if row_faults else None,
                              start=start_cycle, end=(position + max(case["skew_words"])) * CYCLES_PER_WORD,
@@ -152,12 +173,21 @@ def build(name, seed, out):
         if row["status"] == "required" and any(row["start"] < b and row["end"] > a for a, b in windows):
             row["status"] = "optional"
 
+    # Realign within a line of the pair's second row, lock again by the end of the row after next
+    realign = []
+    for index in case.get("realign_rows", []):
+        realign.append(dict(row=index, start=rows[index]["start"], end=rows[index]["end"] + line_cycles,
+                            relock_by=rows[index + 2]["end"]))
+        if rows[index + 1]["status"] == "required":
+            rows[index + 1]["status"] = "optional"
+
     os.makedirs(out, exist_ok=True)
     for lane in range(3):
         with open(os.path.join(out, f"lane{lane}.hex"), "w") as handle:
             handle.write("\n".join(f"{word:03x}" for word in lanes[lane]) + "\n")
     with open(os.path.join(out, "expected.json"), "w") as handle:
-        json.dump(dict(case=name, seed=seed, rows=rows), handle)
+        json.dump(dict(case=name, seed=seed, rows=rows, width=case["width"],
+                       states=dict(realign=realign) if "realign_rows" in case else None), handle)
     with open(os.path.join(out, "plusargs"), "w") as handle:
         handle.write(" ".join(plusargs) + "\n")
     required = sum(r["status"] == "required" for r in rows)
