@@ -10,7 +10,7 @@ RXALIGN_RX_CASES        := basic narrow traffic dense matched events bad_rows
 RXALIGN_FIFO_CLOCKS     := 3333:5000 5000:3333 3333:3400
 RXALIGN_VERILATOR       := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: unit-rx ooc-rx unit-align ooc-align unit-rx-broken unit-rx-count-broken unit-align-broken
+.PHONY: unit-rx unit-rx-length ooc-rx unit-align ooc-align unit-rx-broken unit-rx-count-broken unit-align-broken
 
 test: unit-rx unit-align unit-rx-broken unit-rx-count-broken unit-align-broken
 
@@ -22,6 +22,18 @@ $(RXALIGN_BUILD)/rx/Vrx_tb: sim/unit/rx/rx_tb.v $(RXALIGN_RX_SOURCES)
 	mkdir -p $(dir $@)
 	$(RXALIGN_VERILATOR) --top-module rx_tb -Mdir $(dir $@)obj -o ../Vrx_tb $^ > $(dir $@)build.log 2>&1
 
+# Vectors, the testbench, then the comparison, for each receiver case in $(1)
+define RXALIGN_RX_RUN
+	for case in $(1); do \
+		echo "$@: case $$case"; \
+		$(PYTHON) sim/unit/rx/rx_vectors.py --case $$case --out $(RXALIGN_BUILD)/rx/$$case || status=1; \
+		$(RXALIGN_BUILD)/rx/Vrx_tb +case=$(RXALIGN_BUILD)/rx/$$case $$(cat $(RXALIGN_BUILD)/rx/$$case/plusargs) \
+			> $(RXALIGN_BUILD)/rx/$$case/sim.log || status=1; \
+		grep -E '^(rx_tb|CHECK)' $(RXALIGN_BUILD)/rx/$$case/sim.log | grep -v 'entries read$$'; \
+		$(PYTHON) sim/unit/rx/rx_check.py $(RXALIGN_BUILD)/rx/$$case $(RXALIGN_BUILD)/rx/$$case/sim.log || status=1; \
+	done
+endef
+
 # Dual-clock FIFO under one-sided resets at three clock ratios, then the receiver cases
 unit-rx: $(RXALIGN_BUILD)/fifo/Vfifo_tb $(RXALIGN_BUILD)/rx/Vrx_tb
 	@status=0; \
@@ -31,14 +43,15 @@ unit-rx: $(RXALIGN_BUILD)/fifo/Vfifo_tb $(RXALIGN_BUILD)/rx/Vrx_tb
 		grep '^fifo_tb' $(RXALIGN_BUILD)/fifo/sim.log; \
 		grep -q ' 0 failed' $(RXALIGN_BUILD)/fifo/sim.log || status=1; \
 	done; \
-	for case in $(RXALIGN_RX_CASES); do \
-		echo "unit-rx: case $$case"; \
-		$(PYTHON) sim/unit/rx/rx_vectors.py --case $$case --out $(RXALIGN_BUILD)/rx/$$case || status=1; \
-		$(RXALIGN_BUILD)/rx/Vrx_tb +case=$(RXALIGN_BUILD)/rx/$$case $$(cat $(RXALIGN_BUILD)/rx/$$case/plusargs) \
-			> $(RXALIGN_BUILD)/rx/$$case/sim.log || status=1; \
-		grep -E '^(rx_tb|CHECK)' $(RXALIGN_BUILD)/rx/$$case/sim.log | grep -v 'entries read$$'; \
-		$(PYTHON) sim/unit/rx/rx_check.py $(RXALIGN_BUILD)/rx/$$case $(RXALIGN_BUILD)/rx/$$case/sim.log || status=1; \
-	done; \
+	$(call RXALIGN_RX_RUN,$(RXALIGN_RX_CASES)); \
+	exit $$status
+
+# Two rows with one lane a word short or long, in a pattern that a narrower or
+# wider row also gives. The receiver has no H_ACTIVE, passes both as good rows
+# and stays locked, so this target fails and stays out of make test.
+unit-rx-length: $(RXALIGN_BUILD)/rx/Vrx_tb
+	@status=0; \
+	$(call RXALIGN_RX_RUN,length_pair); \
 	exit $$status
 
 # Synthesis, then place and route on each seed side by side

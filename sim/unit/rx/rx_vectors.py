@@ -72,6 +72,11 @@ CASES = {
                              24: ("lane_short", 0), 28: ("lane_short", 2), 32: ("lane_long", 1),
                              36: ("lane_long", 0), 40: ("sor", 1), 41: "eor"},
                      realign_rows=[41], blank_after=None, events=[]),
+    # Two rows in a row with a lane a word short, then long, that end as a narrower
+    # and a wider row would
+    "length_pair": dict(width=1920, lines=26, lead=6000, skew_words=[0, 2, 1], skew_ps=[500, 0, 1200],
+                        faults={40: ("lane_short", 2), 41: ("lane_long", 0)},
+                        realign_rows=[41], blank_after=None, events=[]),
     # Relock, a bit slip, a core reset, a FIFO overflow and an rx reset in mid-traffic
     "events": dict(width=1920, lines=44, lead=6000, skew_words=[0, 1, 0], skew_ps=[400, 0, 1000],
                    faults={}, blank_after=30, blank_lines=14,
