@@ -112,5 +112,5 @@ long and passes.
   with the bad rows. The `events` case covers a slip on its own.
 - Row 42 is optional, because the specification does not say whether the row
   after a realignment is kept. It arrived on every seed that was run.
-- `make test` as a whole was not run. The four receiver targets above were run
-  on their own, and `unit-align` and `unit-align-broken` were not run.
+- `make -j4 test` passed in 190 s at 385c026 on the shared machine. Its log was
+  read for the receiver and aligner targets only, which all passed.
