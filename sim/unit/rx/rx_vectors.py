@@ -105,13 +105,16 @@ def build(name, seed, out):
         for exposure in (0, 1):
             width = case.get("widths", [case["width"]])[line % len(case.get("widths", [1]))]
             fault = case["faults"].get(row_number)
-            faulted_lane = rng.randrange(3)
+            fixed_lane = None
             if isinstance(fault, tuple):
-                fault, faulted_lane = fault
+                fault, fixed_lane = fault
             if fault == "short":
                 width -= 5
             pixels = [rng.randint(1, 0xFFE) for _ in range(width)]
             header = (exposure << 11) | (frame_row & 0x7FF)
+            faulted_lane = rng.randrange(3)
+            if fixed_lane is not None:
+                faulted_lane = fixed_lane
             row_faults = (fault, faulted_lane) if fault in LANE_FAULTS else None
             streams = [lane_words(header, pixels, lane, row_faults) for lane in range(3)]
             length = max(len(s) for s in streams)
