@@ -33,16 +33,17 @@ and reports the move to 3 during row 4. Both are in `make test`.
 
 ## Runs
 
-Current RTL: the branch at c6caa9d and 76f4607, whose `rtl/rx` is that of
-5ce15f9. Release 2.0: the four files of `rtl/rx` at 9a4d8e1, built with the
-testbench and `rtl/common` of c6caa9d. Verilator 5.046.
+Current RTL: the branch at 5d34651, whose `rtl/rx` is that of 5ce15f9.
+Release 2.0: the four files of `rtl/rx` at 9a4d8e1, built with the testbench and
+`rtl/common` of 5d34651. Verilator 5.046. The existing cases send the same words
+as before, and only their expected files gained the lock check.
 
 | Run | 9a4d8e1 | 5ce15f9 | Wall time |
 |---|---|---|---|
 | `bad_rows`, seed 1 | 62 passed, 6 failed | 68 passed, 0 failed | 0.3 s |
 | `bad_rows`, seeds 2 to 7 | not run | 68 passed, 0 failed each | |
-| `unit-rx-count-broken` | | caught | 9.0 s with its build |
-| `unit-rx`, seven cases | | every case passed | 21.1 s with both builds |
+| `unit-rx-count-broken` | | caught | 8.5 s with its build |
+| `unit-rx`, seven cases | | every case passed | 20.1 s with both builds |
 | `unit-rx-broken` | | all three copies caught | 25.6 s |
 | `length_pair` (`unit-rx-length`) | | 62 passed, 2 failed | 0.6 s |
 
@@ -51,7 +52,7 @@ At 9a4d8e1 the receiver left `LOCKED` on the first single bad row:
 ```
 rx_tb: cycle 26919, rx_state 3, taps 16 34 52
 rx_tb: cycle 26920, rx_locked 0
-rx_tb: cycle 30899, rx_state 4, taps 16 34 52
+rx_tb: cycle 30905, rx_state 4, taps 16 34 52
 rx_check: FAIL rx_state 3 at cycle 26919 during row 4 (sor), outside any realignment window
 rx_check: FAIL rx_state 3 at cycle 106839 during row 40 (sor), outside any realignment window
 rx_check: FAIL rx_state stayed 4 through the bad row pair ending at row 41
@@ -112,5 +113,6 @@ long and passes.
   with the bad rows. The `events` case covers a slip on its own.
 - Row 42 is optional, because the specification does not say whether the row
   after a realignment is kept. It arrived on every seed that was run.
-- `make -j4 test` passed in 190 s at 385c026 on the shared machine. Its log was
-  read for the receiver and aligner targets only, which all passed.
+- `make -j4 test` passed in 89 s at 5d34651 on the shared machine, with most
+  simulators already built (190 s at 385c026). Its log was read for the
+  receiver and aligner targets only.
