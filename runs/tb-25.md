@@ -113,6 +113,6 @@ long and passes.
   with the bad rows. The `events` case covers a slip on its own.
 - Row 42 is optional, because the specification does not say whether the row
   after a realignment is kept. It arrived on every seed that was run.
-- `make -j4 test` passed in 89 s at 5d34651 on the shared machine, with most
+- `make -j4 test` passed in 89 s at 5d34651 on a busy machine, with most
   simulators already built (190 s at 385c026). Its log was read for the
   receiver and aligner targets only.
