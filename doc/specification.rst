@@ -105,12 +105,17 @@ position of the 36-bit sync 0xFFF000000 on each lane, and deskews the lanes by u
 to three words on the SOR. A row is accepted when all three lanes decode the same
 SOR, header and EOR and the row holds ``H_ACTIVE`` pixels.
 
-A row that fails on any lane (sync, SOR, header, EOR or length) is not written, so
-it is missing at its read point and costs that row alone. The receiver counts
-rows with errors, not errors: a bad row can raise several (a stray sync tag and
-then the other lanes' skew, say), and only the first counts until the row
-decoder finds the next row's SOR or passes the EOR of a row that it skips. A good
-row clears the count. After two bad rows with no good row between them
+A row that fails on any lane (sync, SOR, header, EOR or length) is missing at its
+read point and costs that row alone. The receiver writes no entry for a row whose
+sync, SOR or header fails, and writes the others with the lane error set or with
+their own pixel count, which the aligner rejects. The receiver counts the rows in
+which it sees an error itself: a sync, SOR, header or EOR fault, or lanes whose
+ends fit no row length. It counts each row once, however many errors it raises
+(a stray sync tag and then the other lanes' skew, say), until the row decoder
+finds the next row's SOR or passes the EOR of a row that it skips. A row whose
+lanes end as a row of another length would (one word short on lane 2, say)
+carries no error and is a good row to the receiver, which has no ``H_ACTIVE``.
+The aligner rejects it for its pixel count. A good row clears the count. After two counted rows with no good row between them
 (``ERROR_LIMIT``), or on a relock request, the receiver finds each lane's sync
 again (word alignment) and drops ``rx_locked`` until a good row. The link monitor
 stays in ``LIVE`` through this. The rows missed meanwhile count toward

@@ -116,3 +116,13 @@ long and passes.
 - `make -j4 test` passed in 89 s at 5d34651 on a busy machine, with most
   simulators already built (190 s at 385c026). Its log was read for the
   receiver and aligner targets only.
+
+## After the run
+
+The specification's *Sensor link* now names the faults that the receiver counts
+(sync, SOR, header and EOR faults, and lanes whose ends fit no row length) and
+gives a row that ends as a row of another length as a good row to the receiver,
+rejected by the aligner alone. `length_pair` holds the earlier wording, which
+counted every length fault, and still fails as above. It stays in the tree as a
+listed miss (README known issues) and out of `make test`. The RTL was not
+changed for it, because realigning lanes that are aligned regains nothing.
