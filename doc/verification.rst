@@ -1043,6 +1043,92 @@ alone. Camera 2 then keeps its active tile through the gray frames, and the
 target passes only if the status read of frame 9 fails on camera 2 and no check
 of another camera fails.
 
+Fault cases of release 2.0
+--------------------------
+
+Release 2.0 (RTL of 9a4d8e1) had four faults that no case caught: a ``WATCHDOG``
+of 2 or more never declared a row loss, one bad row on one lane took a camera out
+of ``LIVE``, ``FLICKER_CTRL.COUNT`` 1 latched the LED-flicker tiles, and a
+transmitter reset set ``TX_UNDERRUN`` after an odd number of underrun rows. Each
+case below is written from the specification and the interface guide, fails on
+the RTL of 9a4d8e1 and passes on the mended RTL. Each ``-broken`` target plants a
+fault back into a copy of the current RTL (each ``sed`` checked with ``! cmp``)
+and must fail with that fault's own message.
+
+.. list-table:: Fault cases
+   :header-rows: 1
+   :widths: 28 58 14
+
+   * - Target
+     - What it checks
+     - Runs in
+   * - ``tb-row_loss``
+     - camera 2 omits rows 4 and 5 with ``WATCHDOG`` 2: live after row 4, lost after row 5 (``CAM_STATUS``, ``IRQ_STATUS.LOST``), later rows gray with camera valid clear, live again at row 0 of the next frame
+     - ``tb-ci``
+   * - ``tb-row_loss_single``
+     - the same with ``WATCHDOG`` 1 and one omitted row
+     - ``tb-ci``
+   * - ``tb-data_drop``
+     - camera 3's data pairs open with the clock pair kept: lost after ``WATCHDOG`` rows, relock when they return
+     - ``tb-ci``
+   * - ``tb-bad_sor``, ``tb-bad_sor-flipped``
+     - one row with start code 0x801 on lane 1, in both gearbox orders: that row dropped alone, ``DROPPED_ROWS`` + 1, no ``LOST`` or ``RELOCKED``, no link state change
+     - ``tb-ci``
+   * - ``tb-bad_rows``
+     - six kinds of broken row two frames apart (start code, sync, header, end code, one word short, one long), each judged as in ``tb-bad_sor``
+     - ``make full``
+   * - ``tb-link-broken``
+     - the watchdog copy fails ``row_loss`` and ``data_drop``, and the copy with the old receiver count and ``LIVE`` exit fails ``bad_rows``
+     - ``make full``
+   * - ``unit-rx`` (``bad_rows``)
+     - the receiver stays ``LOCKED`` through nine single bad rows and realigns after a bad pair
+     - ``make test``
+   * - ``unit-rx-count-broken``
+     - the receiver copy that counts error events leaves ``LOCKED`` at the first single row
+     - ``make test``
+   * - ``unit-flicker`` (``COUNT`` 1 phase)
+     - the tile map against its reference walk with ``COUNT`` 1 written while tiles are active and while none are
+     - ``make test``
+   * - ``unit-flicker-count-one-broken``
+     - the same with the dead band's count at ``COUNT`` / 2 alone
+     - ``make test``
+   * - ``tb-flicker_count_one``
+     - camera 0's tile clears eight walks after its last dark frame with ``COUNT`` 1, camera 1's becomes active with ``COUNT`` 1 written before, every read and word against the model
+     - ``make full``
+   * - ``tb-tx-underrun-reset``
+     - four rounds of underruns at ``TX_CYCLE`` 320, a restart to 514 and ``RESET.TX``: ``TX_UNDERRUN`` 0 after each, one round with an odd number of underrun rows
+     - ``make full``
+   * - ``tb-mode-broken``
+     - the copies with the dead band's count at ``COUNT`` / 2 and with the underrun toggle reset by the transmitter fail their cases
+     - ``make full``
+
+.. table:: Results, release 2.0 RTL against the mended RTL
+
+   ============================ ============================= ========================= =====================
+   Target                       9a4d8e1                       Mended                    Record
+   ============================ ============================= ========================= =====================
+   ``tb-row_loss``              270 passed, 8 failed          276 passed, 0 failed      ``runs/tb-23.md``
+   ``tb-row_loss_single``       276 passed, 0 failed          276 passed, 0 failed      ``runs/tb-23.md``
+   ``tb-data_drop``             273 passed, 11 failed         278 passed, 0 failed      ``runs/tb-23.md``
+   ``tb-bad_sor``               201 passed, 16 failed         217 passed, 0 failed      ``runs/tb-23.md``
+   ``tb-bad_sor-flipped``       198 passed, 15 failed         213 passed, 0 failed      ``runs/tb-23.md``
+   ``tb-bad_rows``              717 passed, 15 failed         732 passed, 0 failed      ``runs/tb-23.md``
+   ``unit-rx`` ``bad_rows``     62 passed, 6 failed           68 passed, 0 failed       ``runs/tb-25.md``
+   ``unit-flicker``, 132 wide   69,087 passed, 51,679 failed  102,814 passed, 0 failed  ``runs/tb-24.md``
+   ``tb-flicker_count_one``     4,176 passed, 115 failed      4,291 passed, 0 failed    ``runs/tb-24.md``
+   ``tb-tx-underrun-reset``     50 passed, 1 failed           51 passed, 0 failed       ``runs/tb-24.md``
+   ============================ ============================= ========================= =====================
+
+``row_loss_single`` passes on both, because ``WATCHDOG`` 1 worked in release 2.0,
+and of the six broken rows of ``bad_rows`` only the changed start code took the
+camera out of ``LIVE`` there. Either half of the second mend alone (the receiver's
+row count or the monitor staying in ``LIVE``) makes ``bad_rows`` pass at the top
+level, so the receiver's count is shown by ``unit-rx`` and
+``unit-rx-count-broken``. ``unit-rx-length`` runs a pair of rows that end as rows
+of 1,919 and 1,921 pixels and expects a realignment, which the specification's
+*Sensor link* does not ask for. It fails (62 passed, 2 failed) and stays out of
+``make test`` as a listed miss.
+
 Full-length runs
 ----------------
 
