@@ -169,19 +169,16 @@ module lvds_rx #(
     // Count rows with errors, not error events
     // One bad row can raise several events (a stray tag and then the other lanes' skew, or a
     // slip and the row error it causes), so the first event counts and the rest wait for the
-    // decoder's next row boundary. The counted error is registered, a cycle late, to keep the
-    // sequencer's enable paths short.
+    // decoder's next row boundary.
     reg  row_counted;
-    reg  error_row;
     wire error_event = row_error || |slip;
+    wire error_row   = error_event && !row_counted;
 
-    always @(posedge rx_sclk) begin
-        error_row <= error_event && !row_counted && !reset_sequence && !hunt;
+    always @(posedge rx_sclk)
         if (reset_sequence || hunt || row_boundary)
             row_counted <= 1'b0;
         else if (error_event)
             row_counted <= 1'b1;
-    end
 
     // Sequence training, alignment and lock
     reg [1:0] errors;
