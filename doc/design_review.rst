@@ -178,7 +178,7 @@ exist yet.
      - The detector as planned, with new 11-bit position counters, a 24-bit compare against the noise threshold, two counts with a ratio compare and a widened map of 32 entries, needs about 200 LUTs against the merge's growth limit of 116.
      - major
      - The site class reuses the motion index, one dark count per tile, one 18-bit word per tile in one DP16KD read and written once per span, and the detector synthesized out of context before the rest.
-     - ``make ooc-merge``: 1,360 of 1,367 LUTs, 1,902 of 1,977 flip-flops, 12 block RAMs and 9 multipliers (``runs/ooc-flicker-2.md``). ``make synth`` holds every merge instance of the committed design to 1,281 LUTs, 1,977 flip-flops, 12 block RAMs and 9 multipliers in CI, and ``synth-limit-bad`` must fail. The whole design's merge is 1,277 LUTs and 1,902 flip-flops (``runs/pnr-11.md``)
+     - ``make synth`` holds every merge instance of the committed design to 1,281 LUTs, 1,977 flip-flops, 12 block RAMs and 9 multipliers in CI, and ``synth-limit-bad`` must fail. The whole design's merge is 1,274 to 1,278 LUTs and 1,902 flip-flops (``runs/release-3.md``). Out of context, ``make ooc-merge`` gives 1,369 LUTs against the 1,367 that it derives from release 1.0 and fails (``runs/ooc-flicker-3.md``, README known issue 20); it gave 1,360 when the detector was first built (``runs/ooc-flicker-2.md``)
    * - L6
      - A tile whose dark count sits near ``COUNT`` from frame to frame makes a recurrence by noise alone, so the frame bit sets and clears at random. With the plain threshold at ``COUNT`` 16, the edge scenes ``edge_2``, ``edge_10`` and ``edge_20`` left 4, 12 and 4 tiles active (``runs/flicker-1.md``, run 1).
      - major

@@ -406,8 +406,9 @@ Coverage and netlist runs
 ``verilator_coverage --write-info`` and counts the lines of files under ``rtl/``
 only. The target is 90%. ``flicker_reset`` is among them because the other three
 run the LED-flicker mode off, which leaves the tile map's walk unexercised. At
-commit d6762d3 the four gave 93.0% (2,619 of 2,817 lines), with
-``rtl/merge/flicker_tiles.v`` at 113 of 113.
+commit 62fa27a the four gave 93.0% (2,626 of 2,825 lines), with
+``rtl/merge/flicker_tiles.v`` at 114 of 114, ``rtl/rx/lvds_rx.v`` at 45 of 53
+and ``rtl/top/link_monitor.v`` at 63 of 81 (``runs/release-3.md``).
 
 ``tb-netlist`` converts the synthesis result (``build/top/synth.json``) to Verilog
 with ``write_verilog`` and simulates it with the cell models that Yosys installs
@@ -2986,6 +2987,13 @@ stages passed, N failed`` and fails if any stage failed.
                                     the LED-flicker mode on
    ``flicker-report``               the LED-flicker report on every scene, which
                                     fails on any miss of its bars
+   ``tb-flicker_count_one``,        ``COUNT`` 1 written to an active and an idle
+   ``tb-tx-underrun-reset``,        tile, ``TX_UNDERRUN`` over a transmitter reset,
+   ``tb-mode-broken``               and both cases on copies with the release 2.0
+                                    faults planted back
+   ``tb-bad_rows``,                 every kind of single broken row, and the link
+   ``tb-link-broken``               cases on copies with the release 2.0 watchdog
+                                    and error-count faults planted back
    ================================ ==================================================
 
 The release 2.0 run (``runs/release-2.md``) took 5,768 s with these stages at
