@@ -2996,15 +2996,15 @@ stages passed, N failed`` and fails if any stage failed.
                                     and error-count faults planted back
    ================================ ==================================================
 
-The release 2.0 run (``runs/release-2.md``) took 5,768 s with these stages at
-12 jobs, of which the full-length cases took 5,472 s and set its length. The restart status, bit order, static crossing and
+The release 2.1 run (``runs/release-3.md``) took 4,272 s with these stages at
+12 jobs, of which the full-length cases took 4,106 s and set its length. The restart status, bit order, static crossing and
 bring-up checks were each recorded on their own commit before they were merged
 (``runs/tb-12.md`` to ``runs/tb-15.md``), and their check counts differ from
 record to record. ``runs/tb-19.md`` holds a ``tb-ci`` run with all of them and
 the flush margin targets, 973 s at three jobs against 840 s without the two new
 targets, and ``runs/tb-22.md`` one with two LED-flicker cases added, 915 s at
-four jobs. ``make ci`` from a clean clone with all of them passed at commit
-fc37ff7 in 1,290 s alone on the machine, 90 s over the 20-minute aim (README).
+four jobs. ``make ci`` from a clean clone with all of them and the link cases
+of release 2.1 passed at commit cf48769 in 1,032 s (``runs/release-3.md``).
 
 Checks seen to fail
 -------------------

@@ -40,15 +40,18 @@ first cycle after it, the timing restart's status, the gearbox bit order flipped
 in the design and the primitives, copies that change `H_ACTIVE` or write a table
 at the wrong time, the `H_ACTIVE` check at the least `TX_CYCLE` with a window
 3.33 ns too wide, tx FIFO copies whose flush lags by 3 and 4 cycles, three
-calibration-loader cases, and the LED-flicker mode across a pipeline reset and
-a cable drop with active tiles), checks that the merge unit keeps its growth
+calibration-loader cases, the LED-flicker mode across a pipeline reset and
+a cable drop with active tiles, row losses at `WATCHDOG` 2 and 1, the data pairs
+dropped with the clock pair kept, and a row with a bad start code in both
+gearbox orders), checks that the merge unit keeps its growth
 limit, synthesizes the whole
 design and packs it for the device. The stages run side by side within `CI_JOBS`
 jobs (4 unless you set it), each into `build/ci/<stage>.log`. From a clean
-clone with an empty HOME, `.ci/run` took 1,290 s (21 min 30 s) at commit
-fc37ff7 with all 8 stages passed, alone on the machine, and 1,286 s at 32087ed
-while other runs shared it. The top-level stage `tb-ci` sets that time (1,288
-s), with the two LED-flicker cases in it, and `test` follows at 1,083 s.
+clone with an empty HOME, `.ci/run` took 1,032 s (17 min 12 s) at commit
+cf48769 with all 8 stages passed, while two simulations of the release 2.1 run
+shared the machine (`runs/release-3.md`). The top-level stage `tb-ci` sets that
+time (1,031 s), and `test` follows at 729 s. At fc37ff7, on the machine of
+release 2.0, it took 1,290 s alone.
 
 Full-size results are one target, outside CI:
 
@@ -67,9 +70,11 @@ guide and its copy at the least `TX_CYCLE` of 302, the statistics, control-plane
 event and R2 cases with their negatives, the four-state check, the model's
 accuracy report, the LED-flicker report, the other two LED-flicker cases and the
 copy without the relock clear, the merge unit testbench at 1080p with the mode
-on, and the planted bugs that are too slow for CI. The full-length
-cases take about 90 minutes side by side, which sets the wall time: the release
-2.0 run took 1 h 36 min (`runs/release-2.md`). `build/` may be a
+on, `COUNT` 1 written to an active and an idle tile, `TX_UNDERRUN` over a
+transmitter reset, every kind of single broken row, the copies with the release
+2.0 faults planted back, and the planted bugs that are too slow for CI. The full-length
+cases take about 70 minutes side by side, which sets the wall time: the release
+2.1 run took 1 h 11 min (`runs/release-3.md`). `build/` may be a
 link to a cache folder; stages rerun when the content of their inputs changes.
 
 ### Building a calibration image
@@ -92,96 +97,104 @@ A release is named by its commit, because the repository carries no tags.
 
 | Release | Commit | Release run | Contents |
 |---|---|---|---|
+| 2.1 | 62fa27a | `runs/release-3.md`, `make full` in a fresh clone of 62fa27a with `build/` empty | four faults of release 2.0 mended: the row watchdog above 1, one bad row taking a camera out of `LIVE`, `FLICKER_CTRL.COUNT` 1, `TX_UNDERRUN` after a transmitter reset; a new layout (`runs/pnr-13.md`) |
 | 2.0 | 3bf9a35 | `runs/release-2.md`, `make full` in a fresh clone of 3bf9a35 with `build/` empty | the LED-flicker mode, relock at any vertical blanking, the core margin and placement fixes, the geometry rules |
 | 1.0 | 5919701 | `runs/release-1.md`, `make full` in a fresh clone of dae29a3 | the four-camera pipeline |
 
-The commits after 3bf9a35 change only documents and run records. The hand-off
+The commits after 62fa27a change only documents and run records. The hand-off
 set is `doc/pinout.rst` with `doc/pinout.csv`, `doc/clocks.rst`,
-`doc/floorplan.rst` and `doc/interface.rst` with its bring-up section. Their
-routed figures, like those of the specification's budgets, are the release
-run's. The pinout is the frozen plan of release 1.0.
+`doc/floorplan.rst` and `doc/interface.rst` with its bring-up section. Each of
+their routed figures, like those of the specification's budgets, names its run:
+the pin path tables are the release 1.0 run's, and every pin path of every seed
+of the release 2.1 run is within its allowance. The pinout is the frozen plan of
+release 1.0. Release 2.1 was laid out by a new run of the whole flow, so no ECO
+script or patch belongs to it.
 
 ## Status
 
 Each figure names the run record that holds it. Records are in `runs/`. Figures
-without another record are from the release 2.0 run.
+without another record are from the release 2.1 run (`runs/release-3.md`).
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different scene per camera, the LED-flicker mode on in cameras 1 and 3, three frames after every camera is live: 12,960 rows matched per case (13,059 checks passed, 0 failed), no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-2.md` |
-| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-2.md` |
-| Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-2.md` |
-| Every clock with hold on the committed seed and on seeds 3 and 4 | seeds 1, 3 and 4 (committed seed 1): core 110.58 to 122.67 MHz, control 57.68 to 63.25, receive SCLK 178.54 to 202.06, transmit SCLK 155.62 to 197.01, no hold violation; seed 2 in the Open table | `runs/pnr-12.md`, `runs/release-2.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,772 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-2.md`, `runs/tb-14.md`, `runs/tb-17.md` |
-| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.715 to 2.270 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/release-2.md` |
-| Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance (SPI inputs 1.03 to 1.40 ns against 3.0) | `doc/specification.rst`, `doc/interface.rst`, `runs/release-2.md` |
-| Placement report on every seed | seeds 1 to 4 pass, every held cell and STOP flip-flop in its region after the pre-route pass | `runs/pnr-12.md`, `runs/release-2.md` |
-| Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,554,979 bytes, with the global clock routes | `runs/release-2.md` |
-| Line coverage of the RTL by the top-level testbench | 93.0% (2,619 of 2,817 lines) against 90%, the LED-flicker tile map 113 of 113; `smoke`, `dropped_row`, `full_line`, `flicker_reset` | `runs/release-2.md` |
-| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-2.md` |
-| No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-2.md`, `runs/fourstate-2.md` |
-| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 308, `reset_pipeline` 211, `reset_tx` 210, `reset_control` 417, `reset_device` 420, `first_cycle_rx` 311, `first_cycle_pipeline` 263, `first_cycle_tx` 213 passed, 0 failed | `make ci` at 32087ed |
-| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 458, `staggered_reconnect` 942, `single_drop` 210 passed, 0 failed, at the specification's 1080p blanking | `runs/release-2.md`, `runs/tb-18.md` |
-| Relock within two frames at any vertical blanking | the retry is taken in the active window only: `tb-bringup-long-blanking` 398 passed, 0 failed (888 lines of blanking), `relock_long_frame` 165 passed, 0 failed (2,041 lines, one training); bound with every pair at once 61.0 ms against 121.2 ms at `V_TOTAL` 2,047; the old rule caught by `tb-relock-long-frame-broken` and `unit-link-broken` | `runs/release-2.md`, `runs/tb-18.md` |
-| Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,358 passed, 0 failed, and the same at the least `TX_CYCLE` of 302 | `runs/release-2.md`, `runs/tb-19.md` |
-| Timing at another geometry from the guide alone | `tb-geometry` 313 passed, 0 failed; its negative and the moved frame-sync pulse fail as they must | `runs/release-2.md`, `runs/tb-20.md` |
-| Status flags | a timing restart leaves `TX_UNDERRUN` 0, a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 268 passed) | `runs/tb-12.md`, `runs/release-2.md` |
-| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,011, `loader_boot` 223, `loader_corrupt` 183, `loader_spi_write` 49, `loader_reload` 1,061, `r10_control_reset` 1,061, `r10_corrupt` 258 passed, 0 failed | `runs/release-2.md` |
-| Statistics of every camera against the model after each frame | 165 passed, 0 failed; a planted wrong value is found | `runs/release-2.md` |
-| Merge against the float reference, above 64 plane units, release 1.0 exposures | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-2.md`, `runs/model-accuracy-2.md` |
-| LED-flicker mode: merge growth | 1,277 LUTs, 1,902 flip-flops, 12 block RAMs and 9 multipliers per instance against 1,281, 1,977, 12 and 9; `make synth` fails above them (`synth-limit-bad`) | *Resources per unit*, `runs/pnr-11.md` |
-| LED-flicker mode: activation, output, false tiles, mode off | every LED within reach active by frame 8 but one (Open); from activation every judged LED within 0.6% of the frame's float *PS* with the 20 ms SPD and 1.2% with 11.1 ms; at most 3.3% frame-to-frame with the 20 ms SPD against 44% or more with the mode off; no false tile on any scene; mode off equal to release 1.0 in plane and select on every frame of every scene | `runs/flicker-2.md`, `runs/release-2.md` |
-| LED-flicker mode at the top level | mode on in two cameras and off in two, enabled in mid-stream, a pipeline reset and a cable drop with active tiles: every output word and `ACTIVE_TILES` read against the model (7,985, 4,292, 4,027 and 4,823 passed, 0 failed); the copy without the relock clear fails | `runs/tb-22.md`, `runs/release-2.md` |
-| LED-flicker merge unit testbench at 1,920 × 1,080 | 12 frames of `led_100`, 30 × 17 tiles, the last row partial: 24,941,580 passed, 0 failed | `runs/tb-21.md`, `runs/release-2.md` |
-| Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-2.md` |
+| Four 1080p30 streams sustained at full length | two cases, 1,920 × 1,080 on all four cameras at the real line time, sensors at ±30 and ±100 ppm, a different scene per camera, the LED-flicker mode on in cameras 1 and 3, three frames after every camera is live: 12,960 rows matched per case (13,059 checks passed, 0 failed), no dropped, gray, repeated or late row, `TX_UNDERRUN` 0, rx FIFO peak 4 of 512, tx FIFO at least 786 of 1,024, as derived in the specification's *FIFO levels* | `runs/release-3.md` |
+| Latency, sensor row to output row | 3.234 to 4.689 lines against 16, over both ends of the ring window | `runs/release-3.md` |
+| Skew between the four outputs | 0 lines (one transmit strobe) against one line | `runs/release-3.md` |
+| Every clock with hold on seeds 1 to 4 | core 111.33 to 124.84 MHz, control 65.19 to 71.60, receive SCLK 150.81 to 202.68, transmit SCLK 168.61 to 197.01, no hold violation; the committed seed is 1; the receive margin of seed 3 is in the Open table | `runs/pnr-13.md`, `runs/release-3.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,772 crossing paths on each seed, each within the bound of its row of the specification's crossing table, none unmatched, every static crossing with its testbench check | `runs/release-3.md`, `runs/tb-14.md`, `runs/tb-17.md` |
+| ECLK to SCLK skew at every gearbox, transmit STOP window | −0.450 ns at each IDDRX2F and −0.100 ns at each ODDRX2F against ±0.833 ns; STOP release 1.747 to 2.196 ns against 0 to 3.333 ns, seeds 1 to 4 | `runs/pnr-13.md` |
+| Timing budget for every external interface | sensor and output LVDS links, frame sync and sensor reset, SPI, I2C and QSPI, assumed figures marked, every pin path of every seed within its allowance (SPI inputs 0.835 to 1.540 ns against 3.0) | `doc/specification.rst`, `doc/interface.rst`, `runs/pnr-13.md` |
+| Placement report on every seed | seeds 1 to 4 pass, every held cell and STOP flip-flop in its region after the pre-route pass (51 to 133 returned) | `runs/pnr-13.md` |
+| Bitstream | seed 1 packs for the LFE5U-85F CABGA756, 1,554,543 bytes, with the global clock routes | `runs/pnr-13.md` |
+| Line coverage of the RTL by the top-level testbench | 93.0% (2,626 of 2,825 lines) against 90%, the LED-flicker tile map 114 of 114; `smoke`, `dropped_row`, `full_line`, `flicker_reset` | `runs/release-3.md` |
+| Smoke case on the synthesized netlist | 146 passed, 0 failed | `runs/release-3.md` |
+| No unknown control output after reset (Icarus, four-state) | `absent` and `idle` 36 passed, 0 failed; a broken copy caught | `runs/release-3.md`, `runs/fourstate-2.md` |
+| Resets of every domain, alone in mid-traffic, with an access in the first cycle after each | `reset_rx` 308, `reset_pipeline` 211, `reset_tx` 210, `reset_control` 417, `reset_device` 420, `first_cycle_rx` 311, `first_cycle_pipeline` 263, `first_cycle_tx` 213 passed, 0 failed | `runs/release-3.md` |
+| Cable loss, relock within two frames, no valid row built from a missing one | `cable_drop` 458, `staggered_reconnect` 942, `single_drop` 210 passed, 0 failed, at the specification's 1080p blanking | `runs/release-3.md`, `runs/tb-18.md` |
+| Row loss at every `WATCHDOG` | `row_loss` (`WATCHDOG` 2) 276, `row_loss_single` (1) 276, `data_drop` (data pairs open, clock kept) 278 passed, 0 failed: `LOST` at the `WATCHDOG`-th missing row, gray rows with camera valid clear, relock; the release 2.0 count caught by `tb-link-broken` | `runs/tb-23.md`, `runs/release-3.md` |
+| One bad row costs that row alone | start code 0x801 on one lane in both gearbox orders 217 and 213, six kinds of broken row (`bad_rows`) 732 passed, 0 failed: the row gray, `DROPPED_ROWS` + 1, the camera live; the receiver holds its lock through nine single bad rows and realigns after a bad pair (`unit-rx` 68 passed); the release 2.0 event count caught at both levels | `runs/tb-23.md`, `runs/tb-25.md`, `runs/release-3.md` |
+| Relock within two frames at any vertical blanking | the retry is taken in the active window only: `tb-bringup-long-blanking` 398 passed, 0 failed (888 lines of blanking), `relock_long_frame` 165 passed, 0 failed (2,041 lines, one training); bound with every pair at once 61.0 ms against 121.2 ms at `V_TOTAL` 2,047; the old rule caught by `tb-relock-long-frame-broken` and `unit-link-broken` | `runs/release-3.md`, `runs/tb-18.md` |
+| Bring-up from the interface guide | calibration load, sensor set-up over I2C, geometry, live video, statistics on every frame-done interrupt, a cable drop and its relock: 17,358 passed, 0 failed, and the same at the least `TX_CYCLE` of 302 | `runs/release-3.md`, `runs/tb-19.md` |
+| Timing at another geometry from the guide alone | `tb-geometry` 313 passed, 0 failed; its negative and the moved frame-sync pulse fail as they must | `runs/release-3.md`, `runs/tb-20.md` |
+| Status flags | a timing restart and a `RESET.TX` of every camera leave `TX_UNDERRUN` 0 after odd and even counts of underrun rows (`tx_underrun_reset` 51 passed, 0 failed), a planted underrun sets it on its camera alone; a larger `V_TOTAL` at an apply keeps every frame whole (`frame_grow` 268 passed); the release 2.0 toggle reset caught by `tb-mode-broken` | `runs/tb-12.md`, `runs/tb-24.md`, `runs/release-3.md` |
+| Sensor I2C, calibration loader, R8 and R10 | `i2c_sensors` 1,011, `loader_boot` 223, `loader_corrupt` 183, `loader_spi_write` 49, `loader_reload` 1,061, `r10_control_reset` 1,061, `r10_corrupt` 258 passed, 0 failed | `runs/release-3.md` |
+| Statistics of every camera against the model after each frame | 165 passed, 0 failed; a planted wrong value is found | `runs/release-3.md` |
+| Merge against the float reference, above 64 plane units, release 1.0 exposures | worst pixel 0.0315%, no scene or region over 0.1% | `runs/release-3.md`, `runs/model-accuracy-2.md` |
+| LED-flicker mode: merge growth | 1,274 to 1,278 LUTs, 1,902 flip-flops, 12 block RAMs and 9 multipliers per instance against 1,281, 1,977, 12 and 9; `make synth` fails above them (`synth-limit-bad`) | *Resources per unit*, `runs/release-3.md` |
+| LED-flicker mode: activation, output, false tiles, mode off | every LED within reach active by frame 8 but one (Open); from activation every judged LED within 0.6% of the frame's float *PS* with the 20 ms SPD and 1.2% with 11.1 ms; at most 3.3% frame-to-frame with the 20 ms SPD against 44% or more with the mode off; no false tile on any scene; mode off equal to release 1.0 in plane and select on every frame of every scene | `runs/flicker-2.md`, `runs/release-3.md` |
+| LED-flicker mode at the top level | mode on in two cameras and off in two, enabled in mid-stream, a pipeline reset and a cable drop with active tiles: every output word and `ACTIVE_TILES` read against the model (7,985, 4,292, 4,027 and 4,823 passed, 0 failed), `COUNT` 1 written to an active and an idle tile (4,291 passed, 0 failed, the release 2.0 walk caught by `tb-mode-broken` and `unit-flicker-count-one-broken`); the copy without the relock clear fails | `runs/tb-22.md`, `runs/tb-24.md`, `runs/release-3.md` |
+| LED-flicker merge unit testbench at 1,920 × 1,080 | 12 frames of `led_100`, 30 × 17 tiles, the last row partial: 24,941,580 passed, 0 failed | `runs/tb-21.md`, `runs/release-3.md` |
+| Gearbox bit order | one parameter per direction; the smoke case passes with the order flipped in the design and the primitives, and fails with it flipped in the primitives alone | `runs/tb-13.md`, `runs/release-3.md` |
 | Pins, banks and I/O standards | every port checked against the frozen plan `doc/pinout.csv` and the device database, each clock input constrained at its fastest (sensors 300.03 MHz, oscillator 25.00075 MHz) | `make io-pinout io-pinout-moved`, in CI |
-| Planted bugs | 13 of 13 active rows caught in CI, four of them in the LED-flicker tile map and two in the merge; M10 and M12 in the camera channel's LED-flicker clear and tile count caught by `make full-mutants` | `make ci-mutants`, `runs/mutants-1.md`, `runs/release-2.md` |
-| Units out of context, a third above their clock | merge 165.9 (with the LED-flicker mode), reconstruction 149.2, tone 164.7, aligner 155.2, statistics 163.3, receiver 222.9 (rx, worst of six seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-flicker-2.md`, `runs/ooc-rx-3.md` |
-| CI from a clean clone | 8 of 8 stages passed at 32087ed and at fc37ff7 | this README |
+| Planted bugs | 13 of 13 active rows caught in CI, four of them in the LED-flicker tile map and two in the merge; M10 and M12 in the camera channel's LED-flicker clear and tile count caught by `make full-mutants`; each release 2.0 fault planted back caught by its case | `make ci-mutants`, `runs/mutants-1.md`, `runs/release-3.md` |
+| Units out of context, a third above their clock | merge 166.3 (with the LED-flicker mode), reconstruction 149.2, tone 164.7, aligner 145.8, statistics 163.3, receiver 214.4 (rx, worst of three seeds), control 78.3 to 82.9 (aim 67) MHz | `runs/ooc-*.md`, `runs/ooc-flicker-3.md`, `runs/ooc-rx-4.md`, `runs/ooc-align-3.md` |
+| CI from a clean clone within its 20-minute aim | 8 of 8 stages passed in 1,032 s at cf48769, `tb-ci` 1,031 s at four jobs, on a machine shared with two full-length simulations | `runs/release-3.md` |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
-| Every clock on seed 2 | `tx_sclk[0]` 149.66 MHz against 150.01 (−0.35%), camera 0's transmitter logic spread over 26 columns; every other clock of seed 2 met, no hold violation; its skew report fails on it | `runs/pnr-12.md`, `runs/release-2.md` |
-| LED-flicker report | exits 1 with 14 misses: the 2,000 Hz LED at 50% active from frame 9, one late, at both SPD exposures, and merge-accuracy misses below 500 plane units on 6 scene runs (known issue 15) | `runs/flicker-2.md`, `runs/release-2.md` |
+| Receive clock margin on seed 3 | camera 2's receive clock 150.81 MHz against 150.01 (+0.5%), from the receiver's row-count flip-flop placed 37 columns from its sequencer; every clock of every seed met with no hold violation (known issue 19) | `runs/pnr-13.md` |
+| LED-flicker report | exits 1 with 14 misses: the 2,000 Hz LED at 50% active from frame 9, one late, at both SPD exposures, and merge-accuracy misses below 500 plane units on 6 scene runs (known issue 15) | `runs/flicker-2.md`, `runs/release-3.md` |
 | Relock after a training retry with few active rows | within two frames at 1080p for any `V_TOTAL` (91.5 ms against 121.2 ms at 2,047 lines), longer with fewer than 76 active rows (2.06 frames at 12 active rows in 900 lines in `unit-link`) | `runs/tb-18.md` |
-| CI within its 20-minute aim | 1,290 s at fc37ff7 alone on the machine, 90 s over, and 1,286 s at 32087ed on a shared machine; `tb-ci` with its two LED-flicker cases sets it at four jobs (697 s at c796141 before them) | this README |
-| Core clock margin | 10.6% on seed 4 (16.7 to 22.7% on the others), against the third that the units keep out of context; release 1.0 kept 4.9% | `runs/pnr-12.md` |
+| Core clock margin | 11.3% on seed 4 (12.2 to 24.8% on the others), against the third that the units keep out of context; release 2.0 kept 10.6% (known issue 2) | `runs/pnr-13.md` |
+| Merge size margin | 1,274 to 1,278 LUTs per instance in the whole design against 1,281; out of context 1,369 against the 1,367 that `make ooc-merge` derives, so that target fails (known issue 20) | `runs/ooc-flicker-3.md`, `runs/release-3.md` |
+| Receiver row length rule | `unit-rx-length` (62 passed, 2 failed) holds the earlier wording, under which a lane a word short or long counts toward `ERROR_LIMIT`; kept out of `make test` as a listed miss (known issue 21) | `runs/tb-25.md` |
 
 ### Resources per unit
 
-`scripts/unit_resources.py` on the release 2.0 netlist (RTL of commit 41ca325,
-unchanged since), which `make synth` writes to `build/top/unit_resources.md`.
+`scripts/unit_resources.py` on the release 2.1 netlist (RTL of commit 29cf619,
+unchanged at 62fa27a), which `make synth` writes to `build/top/unit_resources.md`.
 LUTs count a LUT4 as one, a carry cell as two and a 16 × 4 distributed RAM as
-six; the estimates are the requirements'.
+six; the estimates are the requirements'. The merge row gives the mean of its
+four instances (1,274 to 1,278).
 
 | Unit | Instances | LUTs each | Estimate | RAMs each | Estimate | Multipliers each | Estimate | FFs each |
 |---|---|---|---|---|---|---|---|---|
-| LVDS receiver, lane align, sync decode | 4 | 1,398 | 1,200 | 1 | 1 | 0 | 0 | 936 |
-| Exposure alignment, black level, defects | 4 | 1,387 | 2,500 | 9 | 6 | 0 | 2 | 1,481 |
+| LVDS receiver, lane align, sync decode | 4 | 1,418 | 1,200 | 1 | 1 | 0 | 0 | 938 |
+| Exposure alignment, black level, defects | 4 | 1,380 | 2,500 | 9 | 6 | 0 | 2 | 1,482 |
 | HDR merge with motion weight, divide and LED-flicker tiles | 4 | 1,277 | 4,000 | 12 | 10 | 9 | 8 | 1,902 |
-| RCCB reconstruction and color matrix | 4 | 3,128 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
-| Tone curve, YUV, statistics | 4 | 1,823 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
-| LVDS transmitter, video timing | 4 | 602 | 500 | 1 | 1 | 0 | 0 | 520 |
-| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,651 | 2,500 | 2 | 2 | 0 | 0 | 8,074 |
-| Camera channel glue (settings copies, live flags, active-tile count) | 4 | 343 | - | 0 | - | 0 | - | 601 |
+| RCCB reconstruction and color matrix | 4 | 3,129 | 3,500 | 15 | 12 | 18 | 14 | 4,553 |
+| Tone curve, YUV, statistics | 4 | 1,826 | 1,200 | 5 | 6 | 5 | 4 | 1,839 |
+| LVDS transmitter, video timing | 4 | 600 | 500 | 1 | 1 | 0 | 0 | 520 |
+| Register bank, SPI host port, I2C, QSPI loader | 1 | 2,684 | 2,500 | 2 | 2 | 0 | 0 | 8,074 |
+| Camera channel glue (settings copies, live flags, active-tile count) | 4 | 343 | - | 0 | - | 0 | - | 609 |
 | Clocks and reset synchronizers | 1 | 6 | - | 0 | - | 0 | - | 34 |
-| Whole design | | 42,488 | 54,100 | 174 | 146 | 128 | 112 | 55,435 |
+| Whole design | | 42,583 | 54,100 | 174 | 146 | 128 | 112 | 55,479 |
 
 The LED-flicker mode's growth, against the netlist of place and route 10
 (commit 5cf3a95, the release 1.0 RTL with the closure changes), per instance
-(`runs/pnr-11.md`):
+(`runs/pnr-11.md`, `runs/release-3.md`):
 
-| Unit | Release 1.0 | Release 2.0 | Growth | Limit |
-|---|---|---|---|---|
-| HDR merge, LUTs | 1,165 (release 1.0 run), 1,164 (run 10) | 1,277 | +113, 9.7% | 1,281 |
-| HDR merge, flip-flops | 1,798 | 1,902 | +104, 5.8% | 1,977 |
-| HDR merge, block RAMs and multipliers | 11 and 9 | 12 and 9 | +1 and 0 | 12 and 9 |
-| Camera channel glue, outside the merge | 326 LUTs, 557 FFs | 343 LUTs, 601 FFs | +17 LUTs, +44 FFs | |
-| Control block, outside the merge | 2,602 LUTs, 7,804 FFs | 2,651 LUTs, 8,074 FFs | +49 LUTs, +270 FFs | |
+| Unit | Release 1.0 | Release 2.0 | Release 2.1 | Growth in 2.1 | Limit |
+|---|---|---|---|---|---|
+| HDR merge, LUTs | 1,165 (release 1.0 run), 1,164 (run 10) | 1,277 | 1,274 to 1,278 | +110 to +114, up to 9.8% | 1,281 |
+| HDR merge, flip-flops | 1,798 | 1,902 | 1,902 | +104, 5.8% | 1,977 |
+| HDR merge, block RAMs and multipliers | 11 and 9 | 12 and 9 | 12 and 9 | +1 and 0 | 12 and 9 |
+| Camera channel glue, outside the merge | 326 LUTs, 557 FFs | 343 LUTs, 601 FFs | 343 LUTs, 609 FFs | +17 LUTs, +52 FFs | |
+| Control block, outside the merge | 2,602 LUTs, 7,804 FFs | 2,651 LUTs, 8,074 FFs | 2,684 LUTs, 8,074 FFs | +82 LUTs, +270 FFs | |
 
 ## Known issues
 
@@ -197,25 +210,25 @@ Each entry stays until a run shows it resolved.
    relock is within two frames at any geometry that keeps rule G6, whatever the
    blanking (specification's *Relock budget*, `runs/tb-18.md`). No top-level
    case runs a retry in a long blanking.
-2. The core clock keeps 10.6 to 22.7% (110.58 to 122.67 MHz on seeds 1 to 4,
-   `runs/pnr-12.md`), less than the third that the units keep out of context.
+2. The core clock keeps 11.3 to 24.8% (111.33 to 124.84 MHz on seeds 1 to 4,
+   `runs/pnr-13.md`), less than the third that the units keep out of context.
    Release 1.0 kept 4.9 to 9.0%, because the four cameras' copies of `V_ACTIVE`
    and `H_ACTIVE` were merged into one register each and the multipliers' registers
    sat a DSP row away from them. Both are fixed (`keep` on the copies' always
    block, and DSP row bands in `doc/floorplan.rst`). The paths nearest the limit
-   are now the aligner's own compares within one camera (the 10- and 11-level
-   `H_ACTIVE` and `V_ACTIVE` compares), which only a change to the aligner would
+   are now the aligner's own row decision within one camera (`read_index` into
+   `row_gray`, 11 and 10 LUT levels on seeds 3 and 4), which only a change to the aligner would
    shorten. The LED-flicker merge is not among them (at least 1.9 ns of slack at
    9.5 ns on every seed of `runs/pnr-11.md`).
 3. nextpnr 0.11's annealing refinement swaps cells without testing the region of
    the cell it pushes out, so held cells can end outside their region without a
-   warning (60 to 96 per seed). `flow/floorplan.py` runs again before routing and
+   warning (51 to 133 per seed in `runs/pnr-13.md`). `flow/floorplan.py` runs again before routing and
    returns each one to the nearest free legal site in its region, and where the
    camera logic fills a STOP region it displaces a free flip-flop there into the
    nearest empty slice. A flip-flop that nextpnr packed with its LUT is never
    moved, because its data input is wired to that LUT alone (`runs/pnr-12.md`);
    a held cell left without a site fails the placement report. The report passes
-   on seeds 1 to 4. Of the free logic only the receiver, the multipliers'
+   on seeds 1 to 4 (`runs/pnr-13.md`). Of the free logic only the receiver, the multipliers'
    registers and the SPI input flip-flops are held: with more units, nextpnr
    0.11's strict legaliser loops (`runs/pnr-6.md`, `doc/floorplan.rst`).
 4. The IDDRX2F and ODDRX2F bit order (Q0 and D0 taken as the earliest bit) is not
@@ -231,16 +244,16 @@ Each entry stays until a run shows it resolved.
    DCCA-driven PLL input unrouted; the added jitter is not estimated.
 6. nextpnr 0.11 skips every global clock beyond the eighth with a block RAM load,
    without an error. `flow/route_clocks.py` routes the skipped clocks after routing.
-7. Units over the requirements' estimates (the table above): the receiver 1,398
-   LUTs against 1,200, tone with statistics 1,823 against 1,200, the control
-   block 2,651 against 2,500, the transmitter 602 against 500, the aligner's 9,
+7. Units over the requirements' estimates (the table above): the receiver 1,418
+   LUTs against 1,200, tone with statistics 1,826 against 1,200, the control
+   block 2,684 against 2,500, the transmitter 600 against 500, the aligner's 9,
    the merge's 12 and the reconstruction's 15 block RAMs against 6, 10 and 12, and
-   multipliers 128 against 112 in all. The whole design uses 42,488 LUTs against
+   multipliers 128 against 112 in all. The whole design uses 42,583 LUTs against
    the estimate of 54,100 and 174 block RAMs against 146, of the device's 208.
 8. `lvds_tx` misses its out-of-context target of 200 MHz at 194.74 MHz, because
    Yosys maps the FIFO's block RAM without its output register (`runs/tb-12.md`,
    `runs/ooc-tx-1.md`). The whole design meets 150 MHz on every transmit clock
-   of seeds 1, 3 and 4 (known issue 19).
+   of seeds 1 to 4, at 168.61 MHz or more (`runs/pnr-13.md`).
 9. DELAYF training takes up to 0.3 ms while full-size rows arrive, because taps
    are scored only in the idle gaps. The relock budget in the specification
    allows for it.
@@ -266,8 +279,11 @@ Each entry stays until a run shows it resolved.
    Past the test rule `H_TOTAL` ≥ `TX_CYCLE` + *R* + 16 every row is still sent,
    but the testbench's tx FIFO level probe then mixes two rows, so the guide
    keeps the rule.
-14. The statistics case (40 min), the bring-up case (about 30 min) and its copy at
-   the least `TX_CYCLE` (32 min) are too slow for CI and run in `make full` only.
+14. The statistics case (21 min), the bring-up case (22 min) and its copy at the
+   least `TX_CYCLE` (22 min) are too slow for CI and run in `make full` only
+   (`runs/release-3.md`), and so are `tb-bad_rows`, `tb-flicker_count_one`,
+   `tb-tx-underrun-reset` and the copies with the release 2.0 faults planted
+   back, which would add about 15 minutes of stage time to CI.
 15. The LED-flicker report (`make flicker-report`, `runs/flicker-2.md`) exits 1
    with two kinds of miss. The 2,000 Hz LED at 50% duty of scene `led_2000` is
    active from frame 9, one frame after the bar, because its LPD is dark in
@@ -306,8 +322,37 @@ Each entry stays until a run shows it resolved.
    1080p (`unit-merge-flicker-full`) and at the top level only on 126 × 64
    crops (`runs/tb-22.md`). No top-level case requests a clear inside a frame
    or restarts the timing while the mode is on.
-19. Seed 2 misses camera 0's transmit clock by 0.35% (149.66 MHz against
-   150.01), because placement spread the transmitter's row-begin and pixel-count
-   logic over 26 columns; seeds 1, 3 and 4 meet every clock. The transmitter's
-   logic is not held, since holding more units has stalled nextpnr 0.11's
-   legaliser, and no fix was tried (`runs/pnr-12.md`).
+19. Camera 2's receive clock on seed 3 keeps 0.5% (150.81 MHz against 150.01).
+   The path starts at the receiver's row-count flip-flop, which placement put 37
+   columns and 35 rows from the sequencer that it feeds; the receiver's cells
+   are held in the camera's region, which does not keep them together.
+   Registering the count (bb2f5a2) stalled nextpnr 0.11's strict legaliser on
+   seed 4 for over 11 minutes, and was taken back; a smaller region for the
+   receiver was not tried (`runs/pnr-13.md`). Out of context the receiver keeps
+   214.36 MHz against 200.02 (`runs/ooc-rx-4.md`).
+20. The merge is 1,274 to 1,278 LUTs per instance against its limit of 1,281,
+   and unchanged logic has moved by up to 8 LUTs between forms
+   (`runs/ooc-flicker-2.md`), so the next change to the merge must count again;
+   `make synth` fails above the limit in CI. Out of context it is 1,369 LUTs
+   against the 1,367 that `flow/merge.mk` derives from release 1.0, so
+   `make ooc-merge` fails (1,377 on the release 2.0 RTL). That target is in
+   neither CI nor `make full`, and its timing (166.25 MHz or more against 133)
+   was run with the limit raised (`runs/ooc-flicker-3.md`).
+21. The specification's *Sensor link* gives a row whose lanes end as a row of
+   another length as a good row to the receiver, which has no `H_ACTIVE`, and
+   the aligner rejects it. `unit-rx-length` holds the earlier wording, under
+   which a lane one word short or long counts toward `ERROR_LIMIT`, and fails
+   (62 passed, 2 failed). It stays in the tree as a listed miss, outside
+   `make test` (`runs/tb-25.md`). At the top level such a row costs that row
+   alone (`tb-bad_rows`).
+22. The fault cases of release 2.0 leave gaps (`doc/verification.rst`, *Fault
+   cases of release 2.0*). `tx_underrun_reset` runs with the cameras disabled,
+   so underruns of live rows and a `RESET.TX` of one camera alone are not run,
+   and it needs one round with an odd count of underrun rows, which depends on
+   where the SPI frames place the second restart. The receiver's return to word
+   alignment after a bad pair is shown by `unit-rx` only, because with the
+   monitor kept in `LIVE` it costs no further row at the top level.
+   `tb-bad_sor-flipped` runs on a build without the state probe, so the status
+   reads stand in for the state log. The read that requires the camera live
+   after `WATCHDOG` − 1 missing rows samples about 2.4 µs before the loss
+   (`runs/tb-23.md`, `runs/tb-24.md`).
