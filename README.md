@@ -283,7 +283,7 @@ Each entry stays until a run shows it resolved.
    least `TX_CYCLE` (22 min) are too slow for CI and run in `make full` only
    (`runs/release-3.md`), and so are `tb-bad_rows`, `tb-flicker_count_one`,
    `tb-tx-underrun-reset` and the copies with the release 2.0 faults planted
-   back, which would add about 15 minutes of stage time to CI.
+   back, 1,014 s of stage time in all (`runs/release-3.md`).
 15. The LED-flicker report (`make flicker-report`, `runs/flicker-2.md`) exits 1
    with two kinds of miss. The 2,000 Hz LED at 50% duty of scene `led_2000` is
    active from frame 9, one frame after the bar, because its LPD is dark in
